@@ -1,0 +1,186 @@
+.. ------------------------------------------------------------------
+.. design_review.rst: findings against the plan and their fixes
+.. ------------------------------------------------------------------
+
+=====================
+Agraffe-ISU review
+=====================
+
+1 Scope
+=======
+
+The plan was read against the requirements before design work, by readers who took no part in
+writing it. Each finding below was worked as a concrete case through the plan. A second reading of
+the plan later added the cases in section 3. Every row names the test or run that covers it; the
+runs are described in the verification plan.
+
+2 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An interferer whose data bit changes at period boundaries is cancelled with the previous
+       period's sign, which doubles it in those periods.
+     - serious
+     - The replica is held at zero for the first D samples of each period. The partial prompt over
+       those samples, against the previous prompt, decides the sign for the rest of the period.
+       Aiding can supply the bit instead.
+     - bench run with sign changes and no aiding
+   * - DR-2
+     - Excision ahead of the canceller removes part of a spread interferer, and the full-band
+       replica puts that part back into the zeroed bins.
+     - serious
+     - The channels work on the block read stream ahead of the window. Each sample is correlated
+       on its first read and the same replica is subtracted on both reads.
+     - bench run with a tone inside the interferer's band; unit test of equal replicas
+   * - DR-3
+     - The Gray pointer changes inside the synchronizer's window at lock, so the frame moves by one
+       cycle from one reset to the next.
+     - serious
+     - The lowest pointer bit is also sampled on the falling edge. A register selects which edge
+       decides the lock (see R2-1). The per-frame check allows one cycle and reports a slip
+       without locking again.
+     - bench run with the extra synchronizer cycle forced both ways
+   * - DR-4
+     - An adc-only reset either changes many Gray bits at once or, just after a wrap, changes
+       none, so the dsp side misses the restart.
+     - serious
+     - The adc reset state crosses as a level through its own synchronizer, and the pointer is
+       cleared two clk_adc cycles later. Any pointer step other than 0 or +1 is a restart.
+     - bench run with adc resets at several pointer values, one just after a wrap
+   * - DR-5
+     - SRAM contents after reset feed recursive state (bin power, overlap-add partner).
+     - serious
+     - The first block after a lock writes power without reading, with zeroing and the threshold
+       loop held. out_valid stays low until the first half-block whose partner was produced after
+       the lock.
+     - four-state reset simulation; gate-level runs from random and all-ones states; dsp reset run
+   * - DR-6
+     - A dsp-only reset in mid-packet loses framing, and an asynchronous reset drops cmd_ready in
+       mid-cycle.
+     - serious
+     - Packets end with cmd_last and rsp_last. After reset the parser drops words up to the first
+       cmd_last and the first response is a reset notice. The command unit uses a reset that is
+       asserted and released at clock edges.
+     - bench run with dsp resets in mid-packet and between packets
+   * - DR-7
+     - The time reorder reads sample 7 of a half-block one cycle before its sum is written.
+     - serious
+     - The read starts 197 plus the add-and-write depth plus one cycle after the first inverse
+       output, derived in the specification.
+     - bit-exact comparison of every output sample
+   * - DR-8
+     - adc_rst_n toggles during shift and clears chain 0.
+     - serious
+     - In test modes both domains take their reset from dsp_rst_n, and every asynchronous reset is
+       held inactive while scan_en is high.
+     - scan shift simulation with adc_rst_n toggling
+   * - DR-9
+     - Sizing the outline from the first synthesis ignores scan, tree and repair growth.
+     - serious
+     - The outline is sized from synthesis area plus 14.5 um² per flip-flop plus 7 percent, and
+       utilization is measured after placement and after the tree.
+     - floorplan check; runs table
+   * - DR-10
+     - Controller registers on the ungated root clock see far less clock delay than the leaves.
+     - serious
+     - They are clocked from a delayed branch matched to the leaves, under half a period.
+     - insertion and skew measurement in every mode and corner
+   * - DR-11
+     - The clk_dsp sink centroid lies under the time reorder macro.
+     - minor
+     - The dsp controller sits below the north pin gap near the centroid; the pin wire counts in
+       the insertion delay.
+     - insertion measurement
+   * - DR-12
+     - The west arm alone would hold the FFT at about 72 percent density.
+     - minor
+     - The FFT extends into the body, and the floorplan check bounds density in each arm.
+     - floorplan check; placement density map
+   * - DR-13
+     - 128 coefficients give the symmetric Hann window, whose overlap-add ripples.
+     - minor
+     - 129 coefficients are stored, with 1.0 exact.
+     - model test that the window sums to one; bit-exact bench
+   * - DR-14
+     - test_mode changing at an arbitrary phase shortens a clock pulse.
+     - minor
+     - test_mode changes only while dsp_rst_n is asserted and is retimed in each controller.
+     - controller netlist simulations
+   * - DR-15
+     - An error or slip report that finds the response queue full has no defined action.
+     - minor
+     - Error responses stall the command stream like reads. A slip sets a sticky bit and a counter.
+     - bench run with rsp_ready held low during errors
+   * - DR-16
+     - test_trigger is budgeted against clk_shift but feeds synchronizers on both fast clocks.
+     - minor
+     - The path into each first synchronizer stage is a bounded asynchronous input with a written
+       reason.
+     - constraint checks in capture mode
+
+3 Second review
+===============
+
+The cases of the second reading are listed in the following table, with the outcome for the
+design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Two pointer changes, one just after a rising edge and one just before a falling edge, give
+       the same rising and falling samples but need different lock cycles. No fixed rule over both
+       edge samples gives the same lock cycle at every clock phase.
+     - serious
+     - The lock edge is a register bit, calibrated once by the processor against the measured
+       phase and written after every reset. The capture unit does not lock until it is written.
+     - bench run with the lock edge set for each forced phase
+   * - R2-2
+     - After an adc-only reset the channels resume with NCOs far from the interferer and subtract
+       an uncorrelated replica from valid output.
+     - serious
+     - At every relock all channels stop, pending aiding is discarded, the sample count restarts
+       at zero and a restart notice is sent.
+     - adc reset run
+   * - R2-3
+     - A one-word reset notice completes an interrupted read response and is taken as its data.
+     - serious
+     - After a dsp reset the response stream sends one filler word with rsp_last, then the notice
+       as its own packet. The notice voids the packet before it.
+     - dsp reset run
+   * - R2-4
+     - The first packet after a dsp reset is both accepted and dropped under the two reset rules.
+     - serious
+     - The processor sends a one-word no-operation packet after every dsp reset. Acceptance in the
+       first cycle means the handshake.
+     - dsp reset run
+   * - R2-5
+     - cmd_ready stays high for a clock edge after the parser has been reset asynchronously.
+     - serious
+     - The whole command unit takes the clock-aligned reset, so the handshake and the logic
+       behind it reset in the same edge.
+     - dsp reset run
+   * - R2-6
+     - Aiding that arrives after its sample count has been read on its first read but before the
+       re-read changes the replica between the two reads.
+     - serious
+     - The sample count is compared on first reads only. Aiding whose count has been read changes
+       nothing and gets a late error response.
+     - late aiding run

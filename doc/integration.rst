@@ -1,0 +1,83 @@
+.. ------------------------------------------------------------------
+.. integration.rst: notes for chip integration of the block
+.. ------------------------------------------------------------------
+
+==============================
+Agraffe-ISU integration notes
+==============================
+
+1 Instances
+===========
+
+The chip carries two instances of ``agraffe_isu``, one for each wideband frequency, both from one
+layout. Each instance has its own clk_adc, ADC bus, adc_rst_n, command and response streams and
+correlator output. clk_dsp, clk_shift, dsp_rst_n and the test pins may be shared, but every
+instance must meet the port budgets of the specification at its own pins. The instances are
+placed in R0 or MX so that the ADC and AGC macro of each front end fills the notch of the L.
+
+2 Clocks
+========
+
+clk_dsp must run at exactly twice the frequency of clk_adc, and both must come from the
+receiver's common reference. Their phase is unknown but must drift by much less than a quarter of
+a clk_dsp period while the block runs. Fixed latency is impossible without this assumption,
+because the frame is locked once after each reset from the write pointer that crosses from clk_adc.
+
+clk_adc is forwarded by the front end with its data, so the ADC budget counts from clk_adc at the
+block's pin. The front end must launch adc_data and adc_q so that they arrive at most 6.5 ns and at
+least 1.0 ns after clk_adc at the pins.
+
+3 Frame lock calibration
+========================
+
+The lock cycle is decided by the rising-edge or the falling-edge sample of the write pointer,
+selected by a bit of the capture control register. No rule over both samples gives the same lock
+cycle at every phase between the two clocks, so the edge is chosen once for each board and
+instance, and the same value is written after every reset. The capture unit does not lock until
+the control register has been written with the lock enable bit.
+
+The edge is calibrated at first power-up as follows:
+
+1. Write the control register with the rising edge selected and lock enabled.
+2. Repeat a dsp reset, the no-operation packet and the control write at least 16 times, and read
+   the lock status register after each lock.
+3. If the lock status shows the same rising and falling samples every time, keep the rising edge.
+   Otherwise select the falling edge, repeat the procedure and check that the samples are now
+   stable.
+
+The capture document gives the register fields and the exact lock rule.
+
+4 Resets
+========
+
+dsp_rst_n and adc_rst_n are asynchronous and active low. They are synchronized inside the block.
+A reset of the adc domain alone restarts the capture write side, and the block locks again by
+itself once the reset ends. Every relock stops all canceller channels and is reported by a restart
+notice on the response stream, after which the processor must start the channels again.
+
+A reset of the dsp domain alone clears all configuration. After it the processor must:
+
+1. Send a one-word no-operation packet (a header with cmd_last).
+2. Discard the packet that was in progress on the response stream, if any, when the filler word
+   and the reset notice arrive.
+3. Write the configuration again, including the capture control register.
+
+5 Test
+======
+
+test_mode is static during a test session and may change only while dsp_rst_n is asserted. In test
+modes both domains take their reset from dsp_rst_n, and adc_rst_n is ignored. While scan_en is
+high every asynchronous reset inside the block is held inactive. clk_shift must be held low around
+every change of scan_en. In capture mode each rising edge of test_trigger gives exactly two
+functional clock pulses in each domain. There are eight scan chains on scan_in and scan_out. Chain
+0 holds the clk_adc registers and chains 1 to 7 the clk_dsp registers.
+
+6 Supply
+========
+
+The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 straps cross them and are
+joined to them by vias at every crossing, which are the feed points of the block's static IR drop
+analysis. The block's own drop is held to 3 percent of the supply on each rail, so the chip's
+grid down to those crossings must stay within the chip's budget less that share, because the two
+drops add. Signals use Metal1 to Metal5 inside the block, and nothing of the block's own lies
+above TopMetal1.
