@@ -1,0 +1,41 @@
+// ------------------------------------------------------------------
+// sram_1p_512x32.sv: single-port SRAM wrapper
+// ------------------------------------------------------------------
+module sram_1p_512x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [8:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  logic        scan_en
+);
+
+  // memory held off during shift
+  logic select;
+  logic read_select;
+
+  assign select = enable & ~scan_en;
+  assign read_select = ~write_enable;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (select),
+    .A_WEN       (write_enable),
+    .A_REN       (read_select),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+endmodule
