@@ -18,7 +18,7 @@ package agraffe_pkg;
   localparam int WINDOW_LATENCY = 4;
   localparam int FFT_LATENCY = 289;
   localparam int SPECTRUM_READ_LATENCY = 3;
-  localparam int EXCISION_LATENCY = 8;
+  localparam int EXCISION_LATENCY = 6;
 
   // forward sample 0 at the FFT input, as a function of the channel count
   function automatic int fft_input_cycle(input int channels);
