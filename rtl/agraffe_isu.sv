@@ -288,16 +288,11 @@ module agraffe_isu
     .out_index       (spec_index)
   );
 
-  excision #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_excision (
+  excision u_excision (
     .clk             (dsp_clock),
     .rst_n           (dsp_reset_n),
     .scan_en         (scan_en),
-    .seq_run         (seq_run),
     .seq_restart     (seq_restart),
-    .seq_frame_cycle (seq_frame_cycle),
-    .seq_block       (seq_block),
     .in_valid        (spec_valid),
     .in_data         (spec_data),
     .in_index        (spec_index),

@@ -7,8 +7,6 @@ package agraffe_pkg;
   // Frame
   // ------------------------------------------------------------------
   localparam int FRAME_CYCLES = 512;
-  localparam int BLOCK_SAMPLES = 256;
-  localparam int HOP_SAMPLES = 128;
 
   // ------------------------------------------------------------------
   // Unit latencies, in clk_dsp cycles
@@ -38,7 +36,5 @@ package agraffe_pkg;
   localparam logic [3:0] UNIT_EXCISION = 4'h2;
   localparam logic [3:0] UNIT_OUTPUT = 4'h3;
   localparam logic [3:0] UNIT_CHANNEL0 = 4'h4;
-
-  localparam int REGISTER_READ_LATENCY = 2;
 
 endpackage

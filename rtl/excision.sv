@@ -1,18 +1,11 @@
 // ------------------------------------------------------------------
 // excision.sv: averaged bin power, zeroing and threshold loop
 // ------------------------------------------------------------------
-module excision
-  import agraffe_pkg::*;
-#(
-  parameter int NUM_CHANNELS = 2
-) (
+module excision (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        seq_run,
   input  logic        seq_restart,
-  input  logic [8:0]  seq_frame_cycle,
-  input  logic [23:0] seq_block,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic [7:0]  in_index,

@@ -38,16 +38,11 @@ module excision_tb;
   logic [31:0] reg_rdata;
   logic        reg_error;
 
-  excision #(
-    .NUM_CHANNELS (2)
-  ) dut (
+  excision dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .seq_run         (seq_run),
     .seq_restart     (seq_restart),
-    .seq_frame_cycle (seq_frame_cycle),
-    .seq_block       (seq_block),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_index        (in_index),
