@@ -1,0 +1,25 @@
+.. ------------------------------------------------------------------
+.. index.rst: master document of the block documentation
+.. ------------------------------------------------------------------
+
+=============
+Agraffe-ISU
+=============
+
+Agraffe-ISU is the interference suppressor and canceller of one wideband GNSS channel. It cancels up
+to two spread interferers in the time domain, removes narrowband interference by excision in the
+frequency domain, and sends cleaned 8-bit I/Q to the correlators at a fixed latency. It is one
+hardened block in IHP SG13G2, placed twice on the chip from one layout.
+
+The specification describes the design, its units, frame, memories, floorplan, clock trees and test.
+The interface document states what is seen at the ports and registers. The integration notes give the
+rules for the chip around the block, and the review lists the faults found in the plan and their
+fixes.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,690 @@
+.. ------------------------------------------------------------------
+.. specification.rst: Agraffe-ISU block specification
+.. ------------------------------------------------------------------
+
+===========================
+Agraffe-ISU specification
+===========================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Agraffe-ISU removes narrowband interference and up to two strong spread interferers from one
+wideband GNSS channel. The front end delivers 10-bit interleaved I/Q at 61.44 MHz on clk_adc,
+which is 30.72 Msample/s of complex samples. The block cancels each tracked spread interferer in
+the time domain, suppresses narrowband interference by excision in the frequency domain, and
+sends cleaned 8-bit I/Q to the correlators once every fourth clk_dsp cycle. Cancellation comes
+before excision, because a full-band replica subtracted after excision would put the interferer
+back into the zeroed bins.
+
+The block is one hardened level, ``agraffe_isu``, in IHP SG13G2 with the kit's SRAMs. The chip
+carries two instances from one layout.
+
+clk_dsp runs at exactly four times the complex sample rate, so the data path has no idle cycle.
+One 512-cycle frame carries 128 new samples, one forward block of 256 cycles and one inverse
+block of 256 cycles through a single FFT.
+
+The data flow is shown below.
+
+.. code-block:: text
+
+   ADC -> capture -> sample buffer -> channel 0 -> channel 1 -> window -> FFT (forward)
+       -> spectrum reorder -> excision -> FFT (inverse) -> time reorder and overlap-add
+       -> output stage -> correlators
+
+The parameter NUM_CHANNELS sets the number of canceller channels (1 or 2). Its value, and the
+reason for it, are given with the synthesis results in the runs table.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has three clocks, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Source
+     - Setup / hold uncertainty (ns)
+   * - clk_dsp
+     - 122.88 MHz
+     - 8.138
+     - chip PLL
+     - 0.25 / 0.05
+   * - clk_adc
+     - 61.44 MHz
+     - 16.276
+     - front end, forwarded with the ADC bus
+     - 0.40 / 0.05
+   * - clk_shift
+     - 25 MHz
+     - 40.0
+     - test pad, shift only
+     - 0.80 / 0.05
+
+clk_adc and clk_dsp come from one reference with an exact 1:2 frequency ratio and an unknown
+phase (integration notes, section 2).
+
+Each fast domain has its own clock controller at the root of its tree. It is described in the
+clocking section of the unit chapters.
+
+Modes
+-----
+
+The block is timed in three modes, each with its control pins held constant, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clock at the dsp tree
+     - Clock at the adc tree
+   * - func
+     - 0
+     - 0
+     - clk_dsp
+     - clk_adc
+   * - shift
+     - 1
+     - 1
+     - clk_shift
+     - clk_shift
+   * - capture
+     - 1
+     - 0
+     - clk_dsp, two pulses per trigger
+     - clk_adc, two pulses per trigger
+
+clk_dsp and clk_adc are asynchronous in func and capture. Every path between them is bounded by a
+maximum delay that ignores clock latency, and has no hold check. In shift both trees carry
+clk_shift, so paths between the domains are ordinary synchronous paths.
+
+Resets
+------
+
+Each domain has its own active-low reset (dsp_rst_n, adc_rst_n), asserted asynchronously and
+released through a two-stage synchronizer in its domain. The command unit takes a copy of the dsp
+reset that is asserted and released at clk_dsp edges, so that cmd_ready and rsp_valid fall in the
+same edge as the parser, the queues and the response registers. No port accepts a transfer while
+the logic behind it is in reset.
+
+A reset of the adc domain alone restarts the capture write side. The adc reset state crosses into
+clk_dsp as a level through its own synchronizer, and the write pointer is cleared two clk_adc
+cycles later. While the level is set the dsp side ignores the pointer and holds out_valid low. The
+frame locks again once the level clears, and every relock stops the channels, discards pending
+aiding, restarts the sample count and sends a restart notice.
+
+A reset of the dsp domain alone clears all configuration and state but not SRAM contents. The
+parser then drops words up to and including the next cmd_last, and the response stream sends a
+filler word with rsp_last followed by a reset notice.
+
+After either reset SRAM contents are never trusted. The first block after a lock writes each bin's
+power without averaging, with zeroing and the threshold loop held, and out_valid stays low until
+the first half-block whose overlap partner was produced after the lock.
+
+In test modes both domains take their reset from dsp_rst_n. While scan_en is high every
+asynchronous reset is held inactive.
+
+Units
+=====
+
+.. include:: units/clocking.rst
+.. include:: units/capture.rst
+.. include:: units/canceller_channel.rst
+.. include:: units/window.rst
+.. include:: units/fft.rst
+.. include:: units/spectrum_reorder.rst
+.. include:: units/excision.rst
+.. include:: units/time_reorder.rst
+.. include:: units/output_stage.rst
+.. include:: units/command_unit.rst
+
+Frame and latency
+=================
+
+Frame schedule
+--------------
+
+Every step of the data path is tied to the frame, so that no unit waits for another and the latency
+is fixed by the package constants. Frame cycle 0 of frame k is the cycle in which the capture unit
+holds the read address of position 0 of block k, and frame k lasts 512 cycles. The schedule of block
+k is listed in the following table, as the frame and the frame cycle in which the named register
+holds the value. Position j runs from 0 to 255 in the block, p is the output position of the FFT, m
+the bin and t the sample of a half-block (0 to 127). A cycle of 512 or more belongs to the next frame,
+less 512.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 19 19
+
+   * - Step
+     - Frame
+     - Cycle, two channels
+     - Cycle, one channel
+   * - read address of position j (capture)
+     - k
+     - j
+     - j
+   * - sample buffer access
+     - k
+     - j + 1
+     - j + 1
+   * - read data register
+     - k
+     - j + 2
+     - j + 2
+   * - cap stream, CAPTURE_LATENCY = 3
+     - k
+     - j + 3
+     - j + 3
+   * - output of channel 0, CHANNEL_LATENCY = 6
+     - k
+     - j + 9
+     - j + 9
+   * - output of channel 1
+     - k
+     - j + 15
+     -
+   * - forward FFT input after the window, FFT_INPUT_CYCLE
+     - k
+     - j + 19
+     - j + 13
+   * - forward FFT output position p, FFT_LATENCY = 289
+     - k
+     - 308 + p
+     - 302 + p
+   * - arrival check of sample 128(k + 2), early, on time, late
+     - k
+     - 242, 243, 244
+     - 242, 243, 244
+   * - slip pulse
+     - k
+     - 245
+     - 245
+   * - spectrum read start R
+     - k + 1
+     - 266
+     - 260
+   * - bin m on the spectrum stream, SPECTRUM_READ_LATENCY = 3
+     - k + 1
+     - 269 + m
+     - 263 + m
+   * - bin m at the inverse FFT input, EXCISION_LATENCY = 6
+     - k + 1
+     - 275 + m
+     - 269 + m
+   * - bin 255 of block k leaves the excision unit
+     - k + 2
+     - 18
+     - 12
+   * - COUNT of block k
+     - k + 2
+     - 20
+     - 14
+   * - THRESHOLD stepped after block k
+     - k + 2
+     - 22
+     - 16
+   * - inverse FFT output position p, cycle c0 of the time reorder at p = 0
+     - k + 2
+     - 52 + p
+     - 46 + p
+   * - time reorder read address of sample t of half-block k
+     - k + 2
+     - 254 + 4t
+     - 248 + 4t
+   * - sample t of half-block k at the output stage input
+     - k + 2
+     - 256 + 4t
+     - 250 + 4t
+   * - out_valid with sample t of half-block k
+     - k + 2
+     - 258 + 4t
+     - 252 + 4t
+
+FFT_INPUT_CYCLE is CAPTURE_LATENCY + CHANNEL_LATENCY × NUM_CHANNELS + WINDOW_LATENCY, 19 for two
+channels and 13 for one, and R is FFT_INPUT_CYCLE + 256 − EXCISION_LATENCY − SPECTRUM_READ_LATENCY. The
+FFT input is therefore continuous while the frame runs: forward block k in frame cycles FFT_INPUT_CYCLE
+to FFT_INPUT_CYCLE + 255 of frame k, and the inverse block of block k − 1 in the 256 cycles after that.
+The inverse block of block k enters 768 cycles after its forward block, which leaves room for the
+forward pass (289 cycles) and for the bit-reversed order of the spectrum reorder (at least 226 cycles
+from the first write to the first read). Half-block k is the first half of block k added to the second
+half of block k − 1, which are the samples 128k to 128k + 127 counted from the lock.
+
+Latency
+-------
+
+The latency is counted from the write cycle of a sample, as the capture unit defines it for the
+selected lock edge, to the cycle in which out_valid is high with that sample. Let n be the write cycle
+of the sample that the lock takes (sample 0 of block 0). The clocks have an exact 1:2 ratio, so sample
+128k + j is written in cycle n + 512k + 4j. The steps of sample 128k + j, with j below 128, are listed
+in the following table for two channels, as cycles after n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Step
+     - Cycle after n
+     - Rule
+   * - write of sample 128k + j
+     - 512k + 4j
+     - one sample every four cycles
+   * - lock, selected change in the compare stage (lock sample only)
+     - 3
+     - capture, frame lock
+   * - frame cycle 0 of frame k
+     - 784 + 512k
+     - capture, frame lock
+   * - read address of position j of block k
+     - 784 + 512k + j
+     - frame cycle j
+   * - forward FFT input, position j
+     - 803 + 512k + j
+     - FFT_INPUT_CYCLE = 19
+   * - forward FFT output position 0 of block k
+     - 1,092 + 512k
+     - frame k, cycle 308
+   * - inverse FFT input, bin 0 of block k
+     - 1,571 + 512k
+     - frame k + 1, cycle 275
+   * - inverse FFT output position 0 of block k (c0)
+     - 1,860 + 512k
+     - frame k + 2, cycle 52
+   * - sample j of half-block k at the output stage input
+     - 2,064 + 512k + 4j
+     - c0 + 204 + 4j
+   * - out_valid with sample 128k + j
+     - 2,066 + 512k + 4j
+     - output stage, 2 cycles
+
+The terms in k and j are the same at both ends, so every sample has the latency
+
+   L = 784 + FFT_INPUT_CYCLE + 768 + FFT_LATENCY + 204 + 2
+
+which is 2,066 cycles for two channels and 2,060 for one. The read start of 784 cycles and the time
+reorder latency of 204 cycles are set by the capture and time reorder units. The output stage latency
+is 2 cycles. Every other step is a package constant. The lock fixes n once per reset from the selected
+edge sample, and every later step is counted in frame cycles from it, so the latency is the same after
+every reset. The limit of 3,000 cycles leaves 934 cycles. The Q half of a sample is sampled at the pins
+two clk_adc edges before its write, so the latency from that edge is 4 cycles longer.
+
+Sample 128k + j, with j below 128, is read twice, at position j of block k and at position j + 128 of
+block k − 1. Both reads reach half-block k, whose output time is set by the time reorder schedule
+above. The first half-block whose overlap partner was produced after the lock is half-block 1, so the
+first valid output after a lock is sample 128, and out_valid is high for it in cycle n + 2,578 with two
+channels (n + 2,572 with one).
+
+Memories
+========
+
+The block holds the eight SRAM instances listed in the following table (seven with one channel). Each
+is a kit macro, instance ``u_macro``, behind a wrapper. The read time is from the clock at the macro
+pin to valid read data at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 13 13 12 10
+
+   * - Wrapper instance
+     - Kit macro
+     - Size (um)
+     - Port A
+     - Port B
+     - Read (ns)
+   * - u_capture.u_sample_buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - write, clk_adc
+     - read, clk_dsp
+     - 6.6 to 6.7
+   * - u_fft.u_delay128
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - write and read, clk_dsp
+     -
+     - 5.2 to 5.3
+   * - u_fft.u_delay64
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - write and read, clk_dsp
+     -
+     - 5.2 to 5.3
+   * - u_spectrum_reorder.u_spectrum_buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - write, clk_dsp
+     - read, clk_dsp
+     - 6.6 to 6.7
+   * - u_excision.u_power_buffer
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - write, clk_dsp
+     - read, clk_dsp
+     - 5.3 to 5.4
+   * - u_time_reorder.u_time_buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - write, clk_dsp
+     - read, clk_dsp
+     - 6.6 to 6.7
+   * - g_channel[0].u_channel.u_code_buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.6 x 191.3
+     - write and read, clk_dsp
+     -
+     - 6.4 to 6.5
+   * - g_channel[1].u_channel.u_code_buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.6 x 191.3
+     - write and read, clk_dsp
+     -
+     - 6.4 to 6.5
+
+The macros take 0.809 mm² with two channels and 0.729 mm² with one. Each blocks Metal1 to Metal4 over
+its area. Its signal pins lie on Metal2 along one long edge, spread over the whole length, and its
+supply pins are Metal4 stripes at one end.
+
+Every read follows one rule. The address and the enable come from a register that is loaded at edge
+t − 1, the macro samples them at edge t, and the read data go into a register at edge t + 1 with no
+logic in between. A 512x32 macro gives its data 6.4 to 6.7 ns after edge t, which leaves about 1.4 ns of
+the 8.138 ns period, and less than 1 ns after the setup uncertainty of 0.25 ns, the derate of 5% and
+the register's setup time, so no gate fits in front of the register. The macro holds its read data until the next read. Every wrapper holds
+the memory enables low while scan_en is high, ties A_DLY and B_DLY to 1, ties the BIST inputs off and
+sets every bit mask to ones.
+
+SRAM contents are never trusted after a reset or a lock. Each unit that feeds recursive state from a
+memory writes every word after the lock before it reads it, or marks the outputs that depend on older
+words as not valid, as its own section states.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L around the front end's ADC and AGC macro, which fills a notch of 40% of the width
+and 35% of the height at the south-west corner. The L-shaped core is therefore 0.86 of its bounding
+box. The first outline is a box of about 2,400 x 1,500 um with a notch of 960 x 525 um, which gives a
+core of about 3.1 mm². After the first synthesis the outline is resized by the rule in section Outline
+sizing, measured again after placement and after the clock tree, and frozen at RTL freeze.
+
+The west arm is the part of the L above the notch and the south arm the part east of it. The body is
+the rest of the core, north of the south arm and east of the west arm.
+
+Macro placement
+---------------
+
+The macros are placed as listed in the following table, in R0 or MX only, each with its pin edge
+toward the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 10 26
+
+   * - Area
+     - Macros
+     - Orientation
+     - Logic beside the pins
+   * - west arm, north edge
+     - delay line 128 above delay line 64, stacked
+     - R0
+     - FFT, which extends east of the arm into the body
+   * - west arm, on the notch's north edge
+     - spectrum reorder below bin power, stacked
+     - MX
+     - excision, FFT input
+   * - north edge, middle
+     - time reorder
+     - R0
+     - overlap-add, canceller input
+   * - north edge, east corner
+     - code memory of channel 0
+     - R0
+     - channel 0
+   * - south arm, next to the notch
+     - sample buffer
+     - MX
+     - capture unit in the inner corner
+   * - south arm, east corner
+     - code memory of channel 1
+     - MX
+     - channel 1
+
+Two strips that share an arm are stacked with a channel of at least 60 um between them, and the channel
+is open at both ends. The read data registers of each SRAM are placed along its pin edge. A hop of more
+than about 600 um gets a transport register inside the latency of its unit.
+
+The macros set the least size of the outline, as listed in the following table, with W the width and
+H the height of the bounding box. The keep-outs around the macros come on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Macros
+     - Size taken (um)
+     - Least outline
+   * - north edge: delay lines, pin gap, time reorder, code memory of channel 0
+     - 784.5 + 200 + 685.5 + 416.6 = 2,086.6
+     - W ≥ 2,087 um
+   * - west arm (0.4 W): delay lines
+     - 784.5
+     - W ≥ 1,962 um
+   * - south arm (0.6 W): sample buffer and code memory of channel 1
+     - 685.5 + 416.6 = 1,102.1
+     - W ≥ 1,837 um
+   * - west arm (0.65 H): both stacks, each with its channel of 60 um
+     - 188.8 + 416.8 = 605.6, in height
+     - H ≥ 932 um
+
+The north edge sets the least width, and the first outline is only about 300 um wider.
+
+Logic placement
+---------------
+
+The capture unit sits in the inner corner of the L, next to the sample buffer and the ADC pins. The FFT
+spills from the west arm into the body, because the arm alone would hold its cells at about 72%
+density. The command unit sits below the north pin gap, east of the exit of the delay lines' channel.
+The dsp clock controller sits below the gap within about 100 um of the centroid of the clk_dsp sinks,
+which itself lies under the time reorder macro. The output registers sit at the middle of the east
+edge, between the two channels. The floorplan check in CI bounds the local density in each arm.
+
+Pins
+----
+
+The pins are placed on the edges listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Interface
+     - Ports
+     - Edge
+   * - ADC
+     - clk_adc, adc_data[9:0], adc_q, adc_rst_n
+     - notch, east-facing edge, near the inner corner
+   * - Clocks
+     - clk_dsp, clk_shift
+     - north, in the pin gap
+   * - Command and response
+     - cmd_data[31:0], cmd_last, cmd_valid, cmd_ready, rsp_data[31:0], rsp_last, rsp_valid,
+       rsp_ready
+     - north, in the pin gap
+   * - Reset
+     - dsp_rst_n
+     - north, in the pin gap
+   * - Test
+     - test_mode, test_trigger, scan_en, scan_in[7:0], scan_out[7:0]
+     - north, in the pin gap
+   * - Correlator output
+     - out_i[7:0], out_q[7:0], out_valid
+     - east, middle
+
+The pin gap is about 200 um of the north edge between the delay lines and the time reorder.
+
+Power grid and routing layers
+-----------------------------
+
+The grid has Metal1 rails along the rows, Metal5 straps that cross the Metal4 supply pins of every
+macro, and TopMetal1 straps across the whole core. The TopMetal1 straps are the block's supply pins.
+The chip's TopMetal2 straps cross them and are joined to them at every crossing, so the static IR
+analysis feeds the grid at those crossings. The block's own static IR drop is at most 3% per rail,
+and the drop of the chip's grid down to the crossings adds to it.
+
+Signals use Metal1 to Metal5. The router takes Metal2 to Metal5, Metal1 carries only the cell pins
+and the rails, and nothing of the signal routing lies above Metal5.
+
+Outline sizing
+--------------
+
+The outline is sized so that the final standard cells and macros fill 52% of the L-shaped core.
+Sizing from the first synthesis alone would end near 57%, because two kinds of growth come after it.
+Scan replaces every flip-flop (sg13g2_dfrbpq_1) by a scan cell (sg13g2_sdfrbpq_1), which adds 14.5 um²
+per flip-flop, about 0.11 mm² for 7,600 flip-flops. The clock tree, hold cells and repair add about 7%
+of the standard-cell area. With A_synth the standard-cell area after synthesis, N_ff the number of
+flip-flops and A_macro the macro area, the rule is
+
+   A_cells = 1.07 (A_synth + 14.5 um² × N_ff)
+
+   A_core = (A_cells + A_macro) / 0.52
+
+   A_box = A_core / 0.86
+
+The figures of the frozen outline are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - standard-cell area after synthesis, A_synth
+     - from run
+   * - flip-flops, N_ff
+     - from run
+   * - standard cells after scan, tree and repair, A_cells
+     - from run
+   * - macros, A_macro
+     - 0.809 mm² (two channels)
+   * - L-shaped core, A_core
+     - from run
+   * - bounding box, width x height
+     - from run
+   * - notch, width x height
+     - from run
+   * - utilization after placement
+     - from run
+   * - utilization after the clock tree
+     - from run
+   * - utilization after routing
+     - from run
+
+Clock trees
+===========
+
+Each fast domain has its own tree from its clock controller. The functional clock enters at its pin,
+passes the controller's clock gate (sg13g2_lgcp_1) and clock mux (sg13g2_mux2_2), and is then buffered with a
+fanout of 8 at most to the leaves. The dsp controller sits below the north pin gap within about 100 um
+of the centroid of the clk_dsp sinks, and the adc controller at the inner corner, near the sample
+buffer and the ADC pins. The wire from the clock pin to the controller counts in the insertion delay.
+
+The limits of each tree are listed in the following table. They hold in every mode at both corners,
+and the project's own script measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock in func and capture
+     - Clock in shift
+     - Insertion delay
+     - Skew
+   * - dsp
+     - clk_dsp
+     - clk_shift
+     - 2.7 ns at most, including the controller
+     - 0.6 ns at most
+   * - adc
+     - clk_adc
+     - clk_shift
+     - 2.7 ns at most, including the controller
+     - 0.6 ns at most
+
+The controller's own registers (trigger synchronizer, pulse counter, gate enable and the retimed
+test_mode) are clocked by the ungated functional clock through a delayed branch whose delay matches
+the leaves of the tree, and they count in its skew. On the root clock they would see about 0.2 ns of
+clock delay against 1.6 to 2.0 ns at the dsp leaves and about 0.9 ns at the adc leaves. The delay of
+the branch is under half a period, so the latch of the clock gate still takes a new enable while the
+clock is low. These registers are not scan cells.
+
+In shift mode both trees hang from clk_shift and count as one domain. The clk_shift branch into the
+shorter tree is delayed to match the longer one, so that the skew across both trees stays within
+0.6 ns, and hold between the domains closes at the fast corner. SRAM clock pins may be clocked early for their read paths, within the skew
+limit.
+
+A short netlist simulation of each controller checks two pulses at the functional period for each
+trigger, and no pulse shorter than half a period at any change of mode.
+
+Test
+====
+
+Scan chains
+-----------
+
+The block has the eight scan chains listed in the following table. Chain n runs from scan_in[n] to
+scan_out[n].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Length
+   * - 0
+     - clk_adc registers
+     - at most 1,200 cells
+   * - 1 to 7
+     - clk_dsp registers
+     - at most 1,200 cells each
+
+Scan cells replace the flip-flops after the floorplan, and the chains are stitched by location after
+global placement. The clock controllers' own registers are not in the chains. A load or unload takes
+at most 1,200 clk_shift cycles, 48 us at 25 MHz.
+
+Shift and capture
+-----------------
+
+test_mode is static during a test session and changes only while dsp_rst_n is asserted. Each controller retimes test_mode before it reaches its gate
+and its mux.
+
+In shift mode (scan_en high) both trees carry clk_shift. scan_in is sampled and scan_out changes at
+the rising edge of clk_shift, and every data pin is budgeted at 16 ns against it. The tester holds
+clk_shift low around every change of scan_en, so that both inputs of each clock mux are low when its
+select changes. The memory enables are held low, so shifting leaves the SRAM contents as they were.
+
+In capture mode (scan_en low) the gate of each controller is closed between triggers. Each rising edge
+of test_trigger gives exactly two pulses of the functional clock in each domain, one functional period
+apart. test_trigger must stay high and then low for at least two functional periods of each domain
+(32.6 ns for clk_adc). The memories are enabled, so the capture pulses time the twiddle multipliers and
+the SRAM reads at full speed. The pulse timing is given in the section Clocking and resets.
+
+Reset in test modes
+-------------------
+
+In test modes both domains take their reset from dsp_rst_n, which the tester controls, and adc_rst_n is
+ignored. While scan_en is high every asynchronous reset is held inactive, so a toggle of dsp_rst_n or
+adc_rst_n during shift leaves the chains intact. The stages of the reset synchronizers shift scan data
+and their outputs are forced inactive during shift. In capture mode dsp_rst_n resets both domains as in
+functional mode.
