@@ -22,10 +22,7 @@ Port              Dir   Width  Function
 clk               in    1      clk_dsp
 rst_n             in    1      synchronized reset, active low
 scan_en           in    1      shift mode, disables the SRAM
-seq_run           in    1      frame running (not used)
 seq_restart       in    1      restart pulse after every lock
-seq_frame_cycle   in    9      frame cycle (not used)
-seq_block         in    24     block number (not used)
 in_valid          in    1      spectrum stream valid
 in_data           in    32     bin word {I, Q}
 in_index          in    8      bin number m
