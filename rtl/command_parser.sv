@@ -456,7 +456,7 @@ module command_parser
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(reg_write && reg_read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reg_write && reg_read))
     else $error("register write and read in one cycle");
 
 endmodule

@@ -80,7 +80,7 @@ module command_response_queue (
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> count < 5'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> count < 5'(DEPTH))
     else $error("response queue written while full");
 
 endmodule
