@@ -1,0 +1,338 @@
+# ------------------------------------------------------------------
+# top.py: whole block, unit models composed in data path order
+# ------------------------------------------------------------------
+"""The block as a function of its ADC stream, its resets and its command packets.
+
+Time is counted in clk_dsp cycles. The caller gives every command packet the cycle in which its
+register accesses reach the units, and the cycle of every lock. A lock picks sample 0 of block 0.
+Block k then holds samples 128k to 128k + 255 of the lock, and half-block k (k >= 1) of the output
+holds samples 128k to 128k + 127. The first valid output after a lock is therefore sample 128, and
+the following samples leave in order until the next reset.
+
+The channels see every sample twice on the block read stream and correlate it on its first read,
+which for sample 128k + 128 + j of the lock is in frame k, cycle 128 + j plus the capture latency.
+Register accesses to a channel act between two first reads, so the channel model is advanced to
+the cycle of each access before the access is made.
+"""
+
+from . import channel
+from . import command
+from . import excision
+from . import fft
+from . import output
+from . import spectrum
+from . import time_reorder
+from . import window
+
+BLOCK_SAMPLES = 256
+HOP_SAMPLES = 128
+FRAME_CYCLES = 512
+READ_START = 784
+CAPTURE_LATENCY = 3
+CHANNEL_LATENCY = 6
+UNIT_MASK = 0xF000
+
+# command unit, capture, excision, output, channel 0, channel 1
+UNIT_COMMAND = 0x0000
+UNIT_CAPTURE = 0x1000
+UNIT_EXCISION = 0x2000
+UNIT_OUTPUT = 0x3000
+UNIT_CHANNEL = 0x4000
+
+# capture registers
+CAPTURE_CONTROL = 0x000
+CAPTURE_LOCK_STATUS = 0x001
+CAPTURE_SLIP_STATUS = 0x002
+CAPTURE_ARRIVAL_COUNT = 0x003
+
+# excision registers
+EXCISION_CONTROL = 0x000
+EXCISION_TARGET = 0x001
+EXCISION_THRESHOLD = 0x002
+EXCISION_THRESHOLD_MIN = 0x003
+EXCISION_THRESHOLD_MAX = 0x004
+EXCISION_COUNT = 0x005
+
+OUTPUT_SHIFT = 0x000
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def word_pair(word):
+    return signed16(word >> 16), signed16(word)
+
+
+def pair_word(pair):
+    return ((pair[0] & 0xFFFF) << 16) | (pair[1] & 0xFFFF)
+
+
+# ------------------------------------------------------------------
+# Edge samples of the lock
+# ------------------------------------------------------------------
+def edge_samples(first_address, falling_edge, write_in_second_half):
+    """LOCK_STATUS bits 5:2 for the lock, from the pattern table of the capture unit."""
+    old = first_address & 1
+    new = (first_address + 1) & 1
+    if not falling_edge:
+        rising_before, falling_before, rising, falling = (
+            (old, old, new, old) if write_in_second_half else (old, old, new, new))
+    else:
+        rising_before, falling_before, rising, falling = (
+            (new, old, new, new) if write_in_second_half else (old, old, new, new))
+    return falling << 2 | rising << 3 | falling_before << 4 | rising_before << 5
+
+
+# ------------------------------------------------------------------
+# Data path of one lock
+# ------------------------------------------------------------------
+class Lock:
+    """Window, FFT, excision, overlap-add and output stage from one lock on.
+
+    words are the sample words from sample 0 of block 0 on, after the canceller channels (the
+    block read stream as the window sees it).
+    """
+
+    def __init__(self, excision_state, excision_config, out_shift):
+        self.table = window.coefficients()
+        self.excision_state = excision.restart(excision_state)
+        self.excision_config = excision_config
+        self.out_shift = out_shift
+        self.states = []
+        self.counts = []
+
+    def inverse_block(self, block_words):
+        windowed = window.window_block(block_words, self.table)
+        positions = fft.fft_block([word_pair(word) for word in windowed], inverse=False)
+        bins = spectrum.reorder_block(positions)
+        cleaned, self.excision_state, count = excision.excise_block(
+            bins, self.excision_state, self.excision_config)
+        self.states.append(self.excision_state)
+        self.counts.append(count)
+        return fft.fft_block(cleaned, inverse=True)
+
+    def run(self, words, blocks):
+        """Output pairs (I, Q) of 8 bits for samples 128 to 128 * blocks - 1."""
+        if len(words) < HOP_SAMPLES * (blocks + 1):
+            raise ValueError("not enough samples for the blocks asked for")
+        inverse = []
+        for k in range(blocks):
+            start = HOP_SAMPLES * k
+            inverse.append(self.inverse_block(words[start:start + BLOCK_SAMPLES]))
+        halves = time_reorder.overlap_add(inverse, [True] * blocks)
+        samples = []
+        for summed, valid in halves[1:]:
+            if not valid:
+                raise ValueError("a half-block after the lock is invalid")
+            samples.extend(summed)
+        return output.output_samples(samples, self.out_shift)
+
+
+# ------------------------------------------------------------------
+# Whole block
+# ------------------------------------------------------------------
+class Block:
+    """Registers of every unit behind the command unit, the channels and the locks."""
+
+    def __init__(self, num_channels=2):
+        self.num_channels = num_channels
+        self.responses = []
+        self.adc_level = True
+        self.dsp_reset()
+
+    # resets
+    def dsp_reset(self):
+        self.capture_control = 0
+        self.lock_fields = 0
+        self.locked = False
+        self.excision_control = 0x430
+        self.excision_target = 8
+        self.excision_threshold = 0xFFFFFFFF
+        self.excision_minimum = 0x1000
+        self.excision_maximum = 0xFFFFFFFF
+        self.excision_count = 0
+        self.out_shift = output.OUT_SHIFT_RESET
+        self.channels = [channel.Channel() for _ in range(self.num_channels)]
+        self.lock_state = None
+        self.cycle = 0
+        self.command = command.CommandUnit(self, self.num_channels)
+        self.take_responses()
+
+    def adc_reset(self):
+        """Level set: the frame stops, the channels see no more first reads."""
+        self.adc_level = True
+        self.locked = False
+        self.lock_state = None
+
+    def adc_release(self):
+        self.adc_level = False
+
+    # responses, in the order in which the model queues them
+    def take_responses(self):
+        self.responses.extend(self.command.responses)
+        self.command.responses = []
+
+    # ------------------------------------------------------------------
+    # Locks and first reads
+    # ------------------------------------------------------------------
+    def lock(self, first_write_cycle, first_address, falling_edge, write_in_second_half, words):
+        """Frame lock at the sample written in first_write_cycle, with the lock's capture words."""
+        self.locked = True
+        self.lock_fields = (1 | int(falling_edge) << 6 | (first_address & 0x1FF) << 16
+                            | edge_samples(first_address, falling_edge, write_in_second_half))
+        self.restart_cycle = first_write_cycle + READ_START - 1
+        self.lock_state = {"base": first_write_cycle, "words": list(words),
+                           "chain": list(words[:HOP_SAMPLES]), "next": HOP_SAMPLES,
+                           "restarted": False}
+
+    def first_read_cycle(self, count, stage):
+        """Cycle of the first read of sample `count` of the lock at channel `stage`."""
+        k = (count - HOP_SAMPLES) // HOP_SAMPLES
+        j = (count - HOP_SAMPLES) % HOP_SAMPLES
+        return (self.lock_state["base"] + READ_START + FRAME_CYCLES * k + HOP_SAMPLES + j
+                + CAPTURE_LATENCY + CHANNEL_LATENCY * stage)
+
+    def advance(self, cycle):
+        """Carry out every event of the lock before `cycle`."""
+        state = self.lock_state
+        if state is None:
+            return
+        if not state["restarted"] and self.restart_cycle < cycle:
+            state["restarted"] = True
+            for unit in self.channels:
+                unit.restart()
+            self.command.restart()
+            self.take_responses()
+        while state["next"] < len(state["words"]) and self.first_read_cycle(state["next"], 0) < cycle:
+            count = state["next"]
+            word = state["words"][count]
+            for stage, unit in enumerate(self.channels):
+                before = len(unit.reports)
+                word = unit.first_read(count, word)
+                for report in unit.reports[before:]:
+                    data = 0
+                    for index, value in enumerate(report):
+                        data |= (value & 0xFFFFFFFF) << (32 * index)
+                    self.command.channel_report(stage, data)
+            state["chain"].append(word)
+            state["next"] += 1
+        self.take_responses()
+
+    def position(self):
+        """Channel access position: the samples up to position - 1 have been first read."""
+        if self.lock_state is None:
+            return HOP_SAMPLES
+        return self.lock_state["next"]
+
+    def chain_words(self):
+        return self.lock_state["chain"]
+
+    # ------------------------------------------------------------------
+    # Commands
+    # ------------------------------------------------------------------
+    def packet(self, cycle, words):
+        """One command packet whose accesses reach the units in `cycle`."""
+        self.advance(cycle)
+        self.cycle = cycle
+        for index, word in enumerate(words):
+            self.command.take(word, index == len(words) - 1)
+        self.take_responses()
+
+    def take_words(self, words):
+        """Words taken by the command stream with no timing of their own, as after a reset."""
+        for index, word in enumerate(words):
+            self.command.take(word, index == len(words) - 1)
+        self.take_responses()
+
+    # register bus of the command model
+    def read(self, address):
+        unit = address & UNIT_MASK
+        offset = address & 0xFFF
+        if unit == UNIT_CAPTURE:
+            if offset == CAPTURE_CONTROL:
+                return self.capture_control, False
+            if offset == CAPTURE_LOCK_STATUS:
+                return self.lock_status(), False
+            if offset in (CAPTURE_SLIP_STATUS, CAPTURE_ARRIVAL_COUNT):
+                return 0, False
+            return 0, True
+        if unit == UNIT_EXCISION:
+            values = {
+                EXCISION_CONTROL: self.excision_control,
+                EXCISION_TARGET: self.excision_target,
+                EXCISION_THRESHOLD: self.excision_threshold,
+                EXCISION_THRESHOLD_MIN: self.excision_minimum,
+                EXCISION_THRESHOLD_MAX: self.excision_maximum,
+                EXCISION_COUNT: self.excision_count,
+            }
+            if offset in values:
+                return values[offset], False
+            return 0, True
+        if unit == UNIT_OUTPUT:
+            if offset == OUTPUT_SHIFT:
+                return self.out_shift, False
+            return 0, True
+        index = (unit - UNIT_CHANNEL) >> 12
+        return self.channels[index].access(False, offset, 0, self.position())
+
+    def write(self, address, data):
+        unit = address & UNIT_MASK
+        offset = address & 0xFFF
+        if unit == UNIT_CAPTURE:
+            if offset == CAPTURE_CONTROL:
+                self.capture_control = data & 3
+                return False
+            return offset != CAPTURE_SLIP_STATUS and offset != CAPTURE_ARRIVAL_COUNT
+        if unit == UNIT_EXCISION:
+            if offset == EXCISION_CONTROL:
+                self.excision_control = data & 0xF71
+            elif offset == EXCISION_TARGET:
+                if data > 256:
+                    return True
+                self.excision_target = data
+            elif offset == EXCISION_THRESHOLD:
+                self.excision_threshold = data
+            elif offset == EXCISION_THRESHOLD_MIN:
+                self.excision_minimum = data
+            elif offset == EXCISION_THRESHOLD_MAX:
+                self.excision_maximum = data
+            else:
+                return True
+            return False
+        if unit == UNIT_OUTPUT:
+            if offset != OUTPUT_SHIFT or data & 0xF == 0:
+                return True
+            self.out_shift = data & 0xF
+            return False
+        index = (unit - UNIT_CHANNEL) >> 12
+        return self.channels[index].access(True, offset, data, self.position())[1]
+
+    def lock_status(self):
+        return self.lock_fields | int(self.adc_level) << 1
+
+    def excision_config(self):
+        return excision.ExcisionConfig(
+            enable=self.excision_control & 1,
+            avg_shift=(self.excision_control >> 4) & 7,
+            step_shift=(self.excision_control >> 8) & 0xF,
+            target=self.excision_target,
+            threshold_min=self.excision_minimum,
+            threshold_max=self.excision_maximum)
+
+    def excision_state(self):
+        return excision.ExcisionState(threshold=self.excision_threshold)
+
+    # ------------------------------------------------------------------
+    # Output of a lock
+    # ------------------------------------------------------------------
+    def lock_output(self, blocks):
+        """Outputs of the present lock for samples 128 to 128 * blocks - 1.
+
+        The channels must have been advanced past the first reads of every sample used, and the
+        excision settings must not have changed since the lock.
+        """
+        path = Lock(self.excision_state(), self.excision_config(), self.out_shift)
+        outputs = path.run(self.chain_words(), blocks)
+        return outputs, path
