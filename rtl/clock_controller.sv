@@ -21,7 +21,10 @@ module clock_controller (
   logic trigger_previous;
   logic trigger_rise;
 
-  reset_synchronizer u_reset_sync (
+  // The gate enable and the mux select may only change at a clock edge, so the controller's reset
+  // is asserted at an edge too. An asynchronous assertion opened the closed gate just ahead of a
+  // rising edge and cut the first pulse short.
+  aligned_reset u_reset_sync (
     .clk            (functional_clock),
     .reset_source_n (reset_n),
     .scan_en        (scan_en),

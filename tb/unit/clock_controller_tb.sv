@@ -63,7 +63,8 @@ module clock_controller_tb;
       rising_count++;
       rise_gap = $time - last_rise;
       last_rise = $time;
-    end else if (clock_out !== 1'b0) begin
+    end else if (clock_out !== 1'b0 && $time > 3 * PERIOD_TIME) begin
+      // the controller's reset is taken at clock edges, so the output is unknown until it acts
       fail("output unknown");
     end
   end
