@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------
+# flow.mk: layout stages, their DEF copies, picture and checks
+# ------------------------------------------------------------------
+# Included by the top-level Makefile after tools/tools.mk, which names
+# the router (ROUTER) and the synthesis folder (SYN_DIR).
+
+LAYOUT_DIR     ?= build/flow
+LAYOUT_HOME    := $(abspath $(LAYOUT_DIR))
+LAYOUT_RESULTS := $(LAYOUT_HOME)/results/ihp-sg13g2/agraffe_isu/base
+LAYOUT_REPORTS := $(LAYOUT_HOME)/reports/ihp-sg13g2/agraffe_isu/base
+LAYOUT_LOGS    := $(LAYOUT_HOME)/logs/ihp-sg13g2/agraffe_isu/base
+LAYOUT_IMAGE   ?= $(LAYOUT_HOME)/agraffe_isu.png
+LAYOUT_CORES   ?= 4
+
+# The netlist and constraints come from synthesis, so the flow starts at
+# its database step and never runs its own synthesis.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
+    OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-floorplan layout-place layout-gate layout-image layout-check
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+# A new netlist or constraint removes the first database, so that every
+# stage after it is made again.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYN_DIR)/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*)
+	mkdir -p $(@D)
+	echo "source $(abspath constraints/func.sdc)" > $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) floorplan
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
+
+layout-place: layout-floorplan
+	$(LAYOUT_MAKE) place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_place_gp_def
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_timing
+
+# ------------------------------------------------------------------
+# Gate
+# ------------------------------------------------------------------
+# Fails on an unconstrained endpoint, an illegal placement or macro and
+# an open supply. A constraint that matches nothing is found where the
+# constraints are first read, in the database step's log.
+layout-gate: layout-place
+	test -s $(LAYOUT_LOGS)/1_synth.log
+	! grep -E '\[WARNING STA-[0-9]+\] .* not found|does nothing' $(LAYOUT_LOGS)/1_synth.log
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/gate.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_gate
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+layout-image: layout-place
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
+	    RUN_SCRIPT=$(abspath flow/image.tcl) LAYOUT_STAGE=3_place \
+	    LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) RUN_LOG_NAME_STEM=image
+
+# ------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------
+layout-check: layout-place
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --def $(LAYOUT_RESULTS)/3_place.def --report $(LAYOUT_REPORTS)/floorplan_check.rpt

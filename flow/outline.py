@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# outline.py: L-shaped outline sized from the synthesis area
+# ------------------------------------------------------------------
+import math
+import os
+import re
+import sys
+
+# ------------------------------------------------------------------
+# Synthesis figures
+# ------------------------------------------------------------------
+# Taken from the netlist by "outline.py measure"; update them after every
+# synthesis until the outline is frozen.
+CELL_AREA = 1322690.0
+FLIP_FLOPS = 12910
+TIED_PINS = 9124
+MACRO_AREA = 808635.1
+
+# ------------------------------------------------------------------
+# Growth after synthesis and targets
+# ------------------------------------------------------------------
+SCAN_GROWTH = 14.5          # um2 from sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1
+TIE_AREA = 7.258            # um2 of sg13g2_tiehi and sg13g2_tielo
+REPAIR_GROWTH = 0.07        # clock tree, hold cells and repair
+UTILIZATION = 0.52
+
+# ------------------------------------------------------------------
+# Shape
+# ------------------------------------------------------------------
+ASPECT = 1.6                # width over height of the bounding box
+NOTCH_WIDTH = 0.40          # share of the width
+NOTCH_HEIGHT = 0.35         # share of the height
+CORE_MARGIN = 10.0          # um from every die edge to the core
+WIDTH_STEP = 10.0           # so that the notch width is a whole um
+HEIGHT_STEP = 20.0          # so that the notch height is a whole um
+
+
+# The flow's tie repair gives every tied pin a tie cell of its own, so a
+# flop without reset costs one more cell.
+def final_area(cell_area, flip_flops, tied_pins, macro_area):
+    grown = cell_area + SCAN_GROWTH * flip_flops + TIE_AREA * tied_pins
+    return grown * (1.0 + REPAIR_GROWTH) + macro_area
+
+
+def core_area(width, height):
+    # The core is the die inset by the margin, so the notch keeps its size.
+    notch = NOTCH_WIDTH * width * NOTCH_HEIGHT * height
+    return (width - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN) - notch
+
+
+def derive(cell_area=CELL_AREA, flip_flops=FLIP_FLOPS, tied_pins=TIED_PINS, macro_area=MACRO_AREA):
+    needed = final_area(cell_area, flip_flops, tied_pins, macro_area) / UTILIZATION
+    width = WIDTH_STEP * math.floor(math.sqrt(needed * ASPECT) / WIDTH_STEP)
+    while True:
+        height = HEIGHT_STEP * math.ceil(width / ASPECT / HEIGHT_STEP)
+        if core_area(width, height) >= needed:
+            break
+        width += WIDTH_STEP
+    return {
+        "width": width,
+        "height": height,
+        "notch_width": round(NOTCH_WIDTH * width, 3),
+        "notch_height": round(NOTCH_HEIGHT * height, 3),
+        "margin": CORE_MARGIN,
+        "needed": needed,
+        "core_area": core_area(width, height),
+        "final_area": final_area(cell_area, flip_flops, tied_pins, macro_area),
+    }
+
+
+def polygon(outline, inset):
+    # counter-clockwise from the notch's south-east corner
+    width = outline["width"] - inset
+    height = outline["height"] - inset
+    notch_x = outline["notch_width"] + inset
+    notch_y = outline["notch_height"] + inset
+    points = [(notch_x, inset), (width, inset), (width, height), (inset, height),
+              (inset, notch_y), (notch_x, notch_y)]
+    return " ".join(f"{x:g} {y:g}" for x, y in points)
+
+
+# ------------------------------------------------------------------
+# Figures from a netlist
+# ------------------------------------------------------------------
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = float(words[1]) * float(words[3])
+                    name = None
+    return sizes
+
+
+def measure(netlist, lefs):
+    sizes = lef_sizes(lefs)
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    tie = re.compile(r"\.L_(?:HI|LO)\((\S+?)\)")
+    cell_area = macro_area = 0.0
+    flip_flops = 0
+    tie_nets = set()
+    with open(netlist) as file:
+        text = file.read()
+    master = None
+    for line in text.splitlines():
+        found = instance.match(line)
+        if found and found.group(1) not in ("module", "input", "output", "wire", "assign"):
+            master = found.group(1)
+            if master not in sizes:
+                sys.exit(f"outline.py: no LEF size for {master}")
+            if master.startswith("RM_IHPSG13"):
+                macro_area += sizes[master]
+            else:
+                cell_area += sizes[master]
+                if re.match(r"sg13g2_s?df", master):
+                    flip_flops += 1
+        elif master and master.startswith("sg13g2_tie"):
+            tie_nets.update(tie.findall(line))
+    connection = re.compile(r"\.\w+\(\s*(\S+?)\s*\)")
+    tied_pins = sum(1 for net in connection.findall(text) if net in tie_nets) - len(tie_nets)
+    return cell_area, flip_flops, tied_pins, macro_area
+
+
+def kit_lefs():
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    sram = os.path.join(kit, "sg13g2_sram", "lef")
+    return [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
+        [os.path.join(sram, name) for name in sorted(os.listdir(sram))]
+
+
+def report(cell_area, flip_flops, tied_pins, macro_area):
+    outline = derive(cell_area, flip_flops, tied_pins, macro_area)
+    scan = SCAN_GROWTH * flip_flops
+    ties = TIE_AREA * tied_pins
+    repair = REPAIR_GROWTH * (cell_area + scan + ties)
+    rows = [
+        ("standard cells after synthesis", cell_area),
+        (f"scan growth ({flip_flops} flip-flops)", scan),
+        (f"tie cells ({tied_pins} tied pins)", ties),
+        ("clock tree, hold cells and repair", repair),
+        ("macros", macro_area),
+        ("final cells and macros", outline["final_area"]),
+        (f"L-shaped core needed at {UTILIZATION:.0%}", outline["needed"]),
+        ("L-shaped core of the outline", outline["core_area"]),
+    ]
+    for label, value in rows:
+        print(f"{label:40s} {value:12.0f} um2")
+    print(f"{'bounding box':40s} {outline['width']:g} x {outline['height']:g} um")
+    print(f"{'notch':40s} {outline['notch_width']:g} x {outline['notch_height']:g} um")
+    print(f"{'core margin':40s} {outline['margin']:g} um")
+    print(f"{'expected final utilization':40s} "
+          f"{outline['final_area'] / outline['core_area']:.1%}")
+
+
+def main(argv):
+    if len(argv) == 2 and argv[1] == "die":
+        print(polygon(derive(), 0.0))
+    elif len(argv) == 2 and argv[1] == "core":
+        print(polygon(derive(), CORE_MARGIN))
+    elif len(argv) == 2 and argv[1] == "report":
+        report(CELL_AREA, FLIP_FLOPS, TIED_PINS, MACRO_AREA)
+    elif len(argv) == 3 and argv[1] == "measure":
+        report(*measure(argv[2], kit_lefs()))
+    else:
+        sys.exit("usage: outline.py die | core | report | measure NETLIST")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
