@@ -1,0 +1,328 @@
+.. ------------------------------------------------------------------
+.. checks.rst: project checks beside the sign-off command
+.. ------------------------------------------------------------------
+
+================
+Project checks
+================
+
+.. sectnum::
+   :depth: 2
+
+The checks below cover what the sign-off command does not measure: the four-state reset simulation of
+the whole block, the netlist simulations of the two clock controllers and the scan shift simulation.
+Each is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
+on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
+and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
+ends early is a failure.
+
+Four-state reset simulation
+===========================
+
+Setup
+-----
+
+The testbench ``four_state_reset_tb`` runs the top level ``agraffe_isu`` in four states with the kit's
+SRAM models (``FUNCTIONAL`` defined) and cell models. Every register and every SRAM word starts unknown.
+It runs on the RTL and, unchanged, on a synthesized netlist with ``-nospecify``. A netlist has no
+parameters, so the check runs the default of two channels.
+
+clk_dsp (8.138 ns) and clk_adc (16.276 ns, offset 2.917 ns) run from time zero, and clk_shift runs but
+is not selected. test_mode, scan_en and test_trigger are low. The ADC inputs are known from the first
+edge, with I and Q halves alternating and values from a 16-bit LFSR. rsp_ready is high throughout.
+
+The run goes through the steps in the following table.
+
+=============== =========================================================================================
+Cycle           Step
+=============== =========================================================================================
+0 to 6          both resets released, all state unknown
+6               dsp_rst_n and adc_rst_n asserted
+8               outputs checked from here to the end of the run
+22              adc_rst_n released
+30              dsp_rst_n released
+31 to 36        no-operation packet, then a register write of LOCK_ENABLE into the capture CONTROL register
+824             restart notice after the first lock
+2616            first out_valid, then 256 valid outputs and 1024 more cycles
+4689            dsp_rst_n asserted alone for 24 cycles, while the output runs, then the same packets
+7268            first out_valid after the second lock
+9338            adc_rst_n asserted alone for 24 cycles, after which the capture unit locks by itself
+11932           first out_valid after the third lock, and the run ends in cycle 13976
+=============== =========================================================================================
+
+The RTL assertions are switched off until the reset has acted, because they evaluate unknown operands
+before the first reset as failures.
+
+Pass rule
+---------
+
+The outputs are sampled at every falling edge of clk_dsp from the second rising edge after dsp_rst_n
+falls. The clock-aligned reset of the command unit takes effect at that edge, and cmd_ready and rsp_last
+are unknown before it. The rule has the following parts.
+
+====================================================== ==================================================
+Condition                                              Fails when
+====================================================== ==================================================
+cmd_ready, rsp_valid, rsp_last, out_valid, scan_out     any bit is unknown in any sample
+rsp_data, out_i, out_q                                  any bit is unknown in any sample, valid or not
+out_i and out_q while out_valid is low                  either is not zero
+valid outputs after each lock                           fewer than 256 within 12,000 cycles
+responses                                               other than filler, reset notice and restart notice
+                                                        after each dsp reset, and a restart notice after
+                                                        the adc reset
+====================================================== ==================================================
+
+Results
+-------
+
+The check was run on the inputs in the following table.
+
+================================================================= ======= ============================
+Input                                                             Result  Unknown or nonzero samples
+================================================================= ======= ============================
+RTL with the canceller channel as it stood                        fail    0
+netlist synthesized from the same RTL, 86,886 cells               pass    0
+================================================================= ======= ============================
+
+The RTL run meets every part of the pass rule but fails because an RTL assertion of the canceller
+channel (``jump_fetched`` in channel 1) fails in four cycles from cycle 9320, when the frame stops after
+the adc reset. The netlist has no assertions.
+
+Faulty inputs
+-------------
+
+Each faulty input is a copy of one RTL file with one change, written by ``make_bad_inputs.py rtl``. Every
+one was rejected, as the following table shows.
+
+========================== =============================================== ================================
+Fault                      Change                                          Failure seen
+========================== =============================================== ================================
+stale_overlap              time reorder marks the first half-block valid   128 outputs unknown with
+                           before its overlap partner exists               out_valid high, from cycle 2104
+output_not_zeroed          output stage loads out_i while out_valid is     out_i unknown and nonzero with
+                           low                                             out_valid low, from cycle 33
+response_pointer_unreset   response queue read pointer without reset       rsp_last and rsp_data unknown
+                                                                           from cycle 34
+========================== =============================================== ================================
+
+Clock controller netlist simulations
+====================================
+
+Netlist and delays
+------------------
+
+``clock_controller`` is synthesized alone with the settings of the block's synthesis (slow-corner
+library, technology LEF, every register kept under its name and polarity). The full netlist is flat, so
+the controller cannot be taken from it. The netlist has 23 cells, 11 of them registers, with the kit's
+latch gate and clock mux instantiated. A static timing analyzer writes the cell delays of the netlist as
+SDF at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C), with ideal wires, an input
+slew of 0.1 ns and a load of 20 fF on ``clock_out``. The same netlist serves both controllers, which
+differ in their functional period.
+
+Each controller runs three times, as listed in the following table.
+
+============ =============== ===================================================================
+Controller   Period (ps)     Runs
+============ =============== ===================================================================
+dsp          8,138           zero delay, slow-corner SDF, fast-corner SDF
+adc          16,276          zero delay, slow-corner SDF, fast-corner SDF
+============ =============== ===================================================================
+
+The timed runs keep the timing checks of the cell models, report every violation to a table and leave
+the notifiers at rest, so that a violation does not turn the simulation unknown.
+
+Sequence
+--------
+
+The testbench ``clock_controller_netlist_tb`` sweeps the phase of every control change against the
+functional clock in 50 steps across one period. In step s each change of reset_n, test_mode, scan_en and
+test_trigger, and the first shift pulse, comes s/50 of a period after a rising edge of the functional
+clock. The test protocol is kept. test_mode changes only while reset_n is asserted, clk_shift is low for
+half a shift period before and after every change of scan_en, and test_trigger stays high and then low
+for four functional periods. Each step runs the following sequence.
+
+#. Functional clock for 20 periods, again with test_trigger high, and again after it falls.
+#. test_mode raised under reset with scan_en low, then capture idle and one trigger.
+#. scan_en raised, six shift pulses, scan_en lowered, capture idle and one trigger.
+#. A trigger with scan_en high, two shift pulses, scan_en lowered and one trigger.
+#. test_mode lowered under reset with scan_en low, then the functional clock.
+#. scan_en raised in functional mode, test_mode raised under reset, six shift pulses.
+#. reset_n asserted, scan_en lowered under reset, reset_n released, capture idle and one trigger.
+#. scan_en raised, two shift pulses, test_mode lowered under reset with scan_en high, the functional
+   clock, scan_en lowered and the functional clock.
+
+Pass rule
+---------
+
+The rule of the pulse checks is given in the following table. The distortion allowance is zero in the
+zero-delay runs and 100 ps in the timed runs, where unequal rise and fall delays shorten one phase by
+about 25 ps.
+
+============================ =================================================================================
+Check                        Fails when
+============================ =================================================================================
+phase width                  a high or low phase at ``clock_out`` is shorter than half the functional period
+                             less the distortion allowance, at any time after the first reset
+unknown output               ``clock_out`` is unknown at any time after the first reset
+functional mode              a window of 20 periods has other than 20 rising edges, or two edges are not
+                             exactly one period apart, or an edge follows no rising edge of the functional
+                             clock by 0 to 1,000 ps
+capture mode                 a trigger gives other than two pulses, the pulses are not exactly one period
+                             apart, the first follows the trigger by 3 periods or less or by more than
+                             4 periods and 1,000 ps, or the capture idle window has a pulse
+shift mode                   a burst gives other than one pulse per clk_shift pulse, exactly one shift period
+                             apart, each within 1,000 ps of a clk_shift rising edge
+trigger in shift mode        any pulse at ``clock_out``
+annotation                   a timed run shows no delay from a clock input to ``clock_out``, or a zero-delay
+                             run shows one
+============================ =================================================================================
+
+In the timed runs ``timing_violations.py`` also classifies every timing-check violation. Two kinds are
+allowed, and every other violation fails the run, in particular any violation at the latch gate.
+
+* Violations at the first stages of the trigger, test_mode and reset release synchronizers, which sample
+  asynchronous inputs by design.
+* Violations at registers while reset_n holds the controller in reset (reset_n low with scan_en low, up to
+  the second functional edge after the release), because the register then keeps its reset value.
+
+Results
+-------
+
+The results on the synthesized controller are given in the following table.
+
+============ ================ ============= ============== =========== ===========================
+Controller   Run              Pulse checks  Shortest high  Shortest    Timing checks
+                                            phase (ps)     low (ps)
+============ ================ ============= ============== =========== ===========================
+dsp          zero delay       pass          4,069          4,069
+dsp          slow corner      pass          4,092          4,046       fail, 2 of 27 at the gate
+dsp          fast corner      pass          4,083          4,055       pass, 4 allowed
+adc          zero delay       pass          8,138          8,138
+adc          slow corner      pass          8,161          8,115       fail, 2 of 9 at the gate
+adc          fast corner      pass          8,152          8,124       pass, 4 allowed
+============ ================ ============= ============== =========== ===========================
+
+The insertion delay from a clock input to ``clock_out`` is 233 to 361 ps at the slow corner and 114 to
+163 ps at the fast corner.
+
+The two failing violations are setup violations at the latch of the gate (GATE 81 ps before the rising
+edge of CLK against a limit of 114 ps). Both occur with the gate closed, when the controller's reset is
+asserted asynchronously 571 or 581 ps before a rising edge of the functional clock. The first is reset_n
+falling in capture mode, and the second is scan_en falling in shift mode while reset_n is asserted. Each
+was seen at one of the 50 phase steps. The reset sets the
+gate enable through the reset synchronizer, and the new enable reaches the latch inside its setup window,
+so the first pulse after the reset can be a runt. The simulation shows a full pulse because the model's
+latch does not resolve late. The domain is entering reset at that moment. The finding remains open in the
+controller design.
+
+These runs use cell delays and ideal wires. The delayed branch that clocks the controller's registers is
+built in layout, so the runs must be repeated on the controller of the routed netlist with its SDF.
+
+Faulty inputs
+-------------
+
+Each faulty netlist is a copy of the controller netlist with one change, written by
+``make_bad_inputs.py netlist``, which finds the cells by their connections. Each was run for both
+controllers, with zero delay and with slow-corner SDF, and each of these 12 runs was rejected, as the
+following table shows.
+
+=================== ============================================= ==================================================
+Fault               Change                                        Failure seen
+=================== ============================================= ==================================================
+latch_as_and        latch gate replaced by a plain AND            high phase of 0 ps (zero delay) or 329 ps (timed)
+                                                                  when the gate closes, and three capture pulses
+select_not_retimed  mux select taken from test_mode and scan_en   high phases from 0 ps up when test_mode rises
+                    without retiming                              under reset during a high phase
+single_pulse        second pulse register fed with zero           one capture pulse for each trigger
+=================== ============================================= ==================================================
+
+Scan shift simulation
+=====================
+
+The testbench ``scan_shift_tb`` is a draft that waits for the chains stitched in layout.
+
+Chain description
+-----------------
+
+The stitched netlist comes with a text file of one line per chain, in the order of the chain index. A
+line holds the chain index, the scan input bit, the scan output bit and the length, separated by spaces,
+as in the example below. Lines that start with ``#`` are comments.
+
+::
+
+   # chain scan_in scan_out length
+   0 scan_in[0] scan_out[0] 1649
+
+The length is the number of clk_shift cycles from scan_in to scan_out, which is the number of cells
+clocked on the rising edge of the tree clock. The falling-edge sample of the capture lock
+(``u_capture.u_lock.parity_falling``) is clocked by the inverted tree clock and adds no shift cycle where
+it sits between rising-edge cells, so it is not counted. The testbench refuses a line that it cannot read,
+a chain index out of order and a scan pin used twice.
+
+Sequence
+--------
+
+Both resets are asserted with test_mode and scan_en low, so that the controllers reset, then test_mode
+and scan_en are raised under reset and the resets are released. After 40 functional cycles the chains
+shift at 25 MHz with both functional clocks running. Each chain gets its own 32-bit LFSR sequence at
+scan_in, which changes while clk_shift is low. The run has the four parts in the following table, and
+each part with toggling pins is flushed out before the next begins.
+
+============================== ====================== ======================================================
+Part                           Shift cycles           Pins toggled every 37 shift cycles
+============================== ====================== ======================================================
+adc reset                      longest chain + 64     adc_rst_n
+first flush                    longest chain          none
+dsp reset and trigger          longest chain + 64     dsp_rst_n and test_trigger
+second flush                   longest chain          none
+============================== ====================== ======================================================
+
+Pass rule
+---------
+
+After j rising edges of clk_shift, the scan output of a chain of length L must show the bit that was
+at scan_in before edge j - L + 1. The run fails at any mismatch or unknown output from edge L on, and when a
+chain has not compared every bit shifted in. The log gives the mismatches of each chain and of each part,
+so that a failure tells which pins disturbed the chains.
+
+Results
+-------
+
+The draft was run on a synthesized netlist of the RTL as it stood, whose 12,888 scan cells were stitched
+in netlist order into eight chains of 1,610 and 1,611 cells, for this purpose only. It passed with no
+mismatch in 4,961 compared bits per chain. The layout's own chains have not been run yet, and the run was
+without delays, which is valid only while every cell of a chain sees the clock edge at once.
+
+Faulty inputs
+-------------
+
+The faults of the following table were synthesized from faulty RTL written by ``make_bad_inputs.py rtl``,
+stitched in the same way and run, or given a wrong chain description. The design holds adc_rst_n off in
+two ways (the test-mode source select and the scan_en gating), so the adc reset fault needs both changes
+to show.
+
+=============================================== ====== =============================================================
+Fault                                           Result Mismatches seen
+=============================================== ====== =============================================================
+chain 3 described one cell longer               fail   2,552 in chain 3
+reset outputs not held inactive during shift    fail   in every chain and every part
+reset source not gated by scan_en               fail   none while adc_rst_n toggles, 916 from dsp_rst_n
+source not gated, adc_rst_n kept in test mode   fail   83 while adc_rst_n toggles (DR-8), 690 from dsp_rst_n
+adc_rst_n taken in test mode alone              pass   none, the scan_en gating holds the adc reset off
+=============================================== ====== =============================================================
+
+Running the checks
+==================
+
+The checks run from the repository root with the make targets in the following table.
+
+========================== =================================================================
+Target                     Run
+========================== =================================================================
+checks-reset               four-state reset simulation on the RTL
+checks-reset-netlist       the same on the synthesized netlist
+checks-reset-faults        the faulty RTL inputs, each of which must be rejected
+checks-controller          the six controller runs with their timing-check classification
+checks-controller-faults   the faulty controller netlists, each of which must be rejected
+checks-scan                scan shift simulation of the stitched netlist and its chain file
+========================== =================================================================
