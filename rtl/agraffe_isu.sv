@@ -4,7 +4,7 @@
 module agraffe_isu
   import agraffe_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 2
+  parameter int NUM_CHANNELS = 1
 ) (
   input  logic        clk_dsp,
   input  logic        clk_adc,
