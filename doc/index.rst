@@ -6,8 +6,8 @@
 Agraffe-ISU
 =============
 
-Agraffe-ISU is the interference suppressor and canceller of one wideband GNSS channel. It cancels up
-to two spread interferers in the time domain, removes narrowband interference by excision in the
+Agraffe-ISU is the interference suppressor and canceller of one wideband GNSS channel. It cancels
+spread interferers (one channel in this build, up to two by its parameter) in the time domain, removes narrowband interference by excision in the
 frequency domain, and sends cleaned 8-bit I/Q to the correlators at a fixed latency. It is one
 hardened block in IHP SG13G2, placed twice on the chip from one layout.
 
@@ -16,10 +16,11 @@ The interface document states what is seen at the ports and registers. The integ
 rules for the chip around the block, and the review lists the faults found in the plan and their
 fixes.
 
-.. toctree::
-   :maxdepth: 2
+The documents are listed below.
 
-   specification
-   interface
-   integration
-   design_review
+* `Specification <specification.html>`_
+* `Interface <interface.html>`_
+* `Integration notes <integration.html>`_
+* `Design review <design_review.html>`_
+* `Verification <verification.html>`_
+* `Own checks <checks.html>`_
