@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# tools.mk: synthesis and equivalence command lines
+# ------------------------------------------------------------------
+# Included by the top-level Makefile, which runs from the repository root.
+
+# NUM_CHANNELS, if given, overrides the top level's default for a trial.
+NUM_CHANNELS ?=
+
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# package first, then the wrappers, then the units
+RTL := rtl/agraffe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+       $(filter-out rtl/agraffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SYN_DIR := build/syn
+
+# The layout flow runs on the router in place of OpenROAD.
+ROUTER := $(shell command -v laypnr)
+
+# The checker refuses paths through a link, and build is one.
+EQ_DIR        := $(shell realpath -m build)/syn/eqcheck
+EQ_LAYOUT_DIR := $(shell realpath -m build)/syn/eqcheck_layout
+
+# the placed database, named by the layout flow's make include
+LAYOUT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+
+REFERENCE := gatesyn ref --top agraffe_isu $(if $(NUM_CHANNELS),-G NUM_CHANNELS=$(NUM_CHANNELS)) \
+             $(addprefix --lib ,$(LIBERTY))
+
+.PHONY: syn eqcheck eqcheck-layout
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+syn: $(SYN_DIR)/synth.v
+
+$(SYN_DIR)/synth.v: tools/synth.tcl $(RTL) $(wildcard constraints/*)
+	rm -rf $(SYN_DIR)/stages
+	mkdir -p $(SYN_DIR)
+	gatesyn tools/synth.tcl $(SYN_DIR) $(NUM_CHANNELS) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -F '[FLOW-040]' $(SYN_DIR)/synth.log
+
+# ------------------------------------------------------------------
+# Equivalence of the synthesized netlist with the RTL
+# ------------------------------------------------------------------
+# Every input lies one folder below the run folder, as the checker needs.
+eqcheck: $(SYN_DIR)/synth.v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in/lib
+	$(REFERENCE) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
+	cp $(SYN_DIR)/synth.v $(EQ_DIR)/in/
+	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/
+	cp $(LIBERTY) $(EQ_DIR)/in/lib/
+	cp tools/eqcheck/agraffe_isu.yaml $(EQ_DIR)/
+	cd $(EQ_DIR) && eqcheck --config agraffe_isu.yaml > run.log 2>&1; status=$$?; \
+	    grep Verdict run.log; exit $$status
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------
+# The stitched chains drive scan_out, which the RTL ties low, so the port
+# leaves the reference and becomes a plain wire in the netlist's copy.
+eqcheck-layout: $(SYN_DIR)/synth.v
+	test -s $(LAYOUT_DB)
+	rm -rf $(EQ_LAYOUT_DIR)
+	mkdir -p $(EQ_LAYOUT_DIR)/in/lib
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(LAYOUT_DB)) $(EQ_LAYOUT_DIR)/placed.v \
+	    > $(EQ_LAYOUT_DIR)/write_netlist.tcl
+	$(ROUTER) -exit $(EQ_LAYOUT_DIR)/write_netlist.tcl > $(EQ_LAYOUT_DIR)/write_netlist.log 2>&1
+	perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' \
+	    $(EQ_LAYOUT_DIR)/placed.v > $(EQ_LAYOUT_DIR)/in/layout.v
+	$(REFERENCE) --remove-port scan_out --findings $(EQ_LAYOUT_DIR)/in/ref.findings \
+	    -o $(EQ_LAYOUT_DIR)/in/ref.v $(RTL) > $(EQ_LAYOUT_DIR)/ref.log 2>&1
+	cp -r $(SYN_DIR)/stages $(EQ_LAYOUT_DIR)/in/
+	cp $(LIBERTY) $(EQ_LAYOUT_DIR)/in/lib/
+	cp tools/eqcheck/agraffe_isu_layout.yaml $(EQ_LAYOUT_DIR)/
+	cd $(EQ_LAYOUT_DIR) && eqcheck --config agraffe_isu_layout.yaml > run.log 2>&1; status=$$?; \
+	    grep Verdict run.log; exit $$status
