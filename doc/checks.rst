@@ -195,25 +195,23 @@ Controller   Run              Pulse checks  Shortest high  Shortest    Timing ch
                                             phase (ps)     low (ps)
 ============ ================ ============= ============== =========== ===========================
 dsp          zero delay       pass          4,069          4,069
-dsp          slow corner      pass          4,092          4,046       fail, 2 of 27 at the gate
-dsp          fast corner      pass          4,083          4,055       pass, 4 allowed
+dsp          slow corner      pass          4,092          4,046       pass, 19 allowed
+dsp          fast corner      pass          4,083          4,055       pass, none
 adc          zero delay       pass          8,138          8,138
-adc          slow corner      pass          8,161          8,115       fail, 2 of 9 at the gate
-adc          fast corner      pass          8,152          8,124       pass, 4 allowed
+adc          slow corner      pass          8,161          8,115       pass, 3 allowed
+adc          fast corner      pass          8,152          8,124       pass, none
 ============ ================ ============= ============== =========== ===========================
 
 The insertion delay from a clock input to ``clock_out`` is 233 to 361 ps at the slow corner and 114 to
 163 ps at the fast corner.
 
-The two failing violations are setup violations at the latch of the gate (GATE 81 ps before the rising
-edge of CLK against a limit of 114 ps). Both occur with the gate closed, when the controller's reset is
-asserted asynchronously 571 or 581 ps before a rising edge of the functional clock. The first is reset_n
-falling in capture mode, and the second is scan_en falling in shift mode while reset_n is asserted. Each
-was seen at one of the 50 phase steps. The reset sets the
-gate enable through the reset synchronizer, and the new enable reaches the latch inside its setup window,
-so the first pulse after the reset can be a runt. The simulation shows a full pulse because the model's
-latch does not resolve late. The domain is entering reset at that moment. The finding remains open in the
-controller design.
+A first version of the controller failed the slow-corner runs with two setup violations at the latch
+of the gate (GATE 81 ps before the rising edge of CLK against a limit of 114 ps). Both occurred with the
+gate closed, when the controller's reset was asserted asynchronously 571 or 581 ps before a rising edge,
+once by reset_n falling in capture mode and once by scan_en falling in shift mode under reset, so the
+first pulse after the reset could be a runt. The controller's reset, with its hold during shift, is now
+taken through a synchronizer at functional clock edges, and the runs above are on that version. The
+allowed violations are all at the first stages of the synchronizers.
 
 These runs use cell delays and ideal wires. The delayed branch that clocks the controller's registers is
 built in layout, so the runs must be repeated on the controller of the routed netlist with its SDF.

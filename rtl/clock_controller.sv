@@ -21,14 +21,21 @@ module clock_controller (
   logic trigger_previous;
   logic trigger_rise;
 
-  // The gate enable and the mux select may only change at a clock edge, so the controller's reset
-  // is asserted at an edge too. An asynchronous assertion opened the closed gate just ahead of a
-  // rising edge and cut the first pulse short.
-  aligned_reset u_reset_sync (
-    .clk            (functional_clock),
-    .reset_source_n (reset_n),
-    .scan_en        (scan_en),
-    .reset_n        (controller_reset_n)
+  // The gate enable and the mux select may only change at a clock edge, so the controller's reset,
+  // and the hold of that reset during shift, are both taken at an edge. An asynchronous assertion,
+  // or a fall of scan_en under reset, opened the closed gate just ahead of a rising edge and cut
+  // the first pulse short.
+  logic reset_request_n;
+
+  assign reset_request_n = reset_n | scan_en;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_reset_sync (
+    .clk      (functional_clock),
+    .rst_n    (1'b1),
+    .data_in  (reset_request_n),
+    .data_out (controller_reset_n)
   );
 
   synchronizer #(

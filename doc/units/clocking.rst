@@ -62,12 +62,15 @@ around every change of scan_en and keeps test_mode static except while dsp_rst_n
 inputs are low at every change of the select. No phase at ``clock_out`` is then shorter than half a
 functional period.
 
-The controller's registers are clocked by the ungated functional clock and are not scan cells. They are
-reset by ``reset_n`` through a reset synchronizer of their own, which is held inactive while scan_en is
-high. The reset opens the gate and clears both test_mode copies. When test_mode has changed during a reset
-with scan_en low, the functional clock passes during the reset and for five cycles after its release,
-until the retimed copy has closed the gate. With scan_en high the controller is not reset, so the change takes effect under the
-reset.
+The controller's registers are clocked by the ungated functional clock and are not scan cells. Their
+reset is reset_n held inactive while scan_en is high, taken through a two-stage synchronizer with no
+asynchronous reset, so it is asserted and released only at functional clock edges. The gate enable and
+the mux select therefore change only just after an edge, far from the latch's setup window, even when
+reset_n falls or scan_en falls under reset. The reset opens the gate and clears both test_mode copies.
+When test_mode has changed during a reset with scan_en low, the functional clock passes during the
+reset and for five cycles after its release, until the retimed copy has closed the gate. With scan_en
+high the controller is not reset, so the change takes effect under the reset. At power-up the output is
+unknown until the second functional edge after reset_n is asserted.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~

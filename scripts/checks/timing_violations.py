@@ -15,7 +15,7 @@ import re
 import sys
 
 # The first stages of the synchronizers sample asynchronous inputs by design.
-SYNCHRONIZER_FIRST_STAGE = re.compile(r"(u_trigger_sync|u_test_mode_sync|u_release_sync)\.first_stage")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(u_trigger_sync|u_test_mode_sync|u_reset_sync)\.first_stage")
 
 # The controller's reset is released at the second functional edge after reset_n rises.
 RELEASE_PERIODS = 2

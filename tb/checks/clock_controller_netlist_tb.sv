@@ -294,7 +294,8 @@ module clock_controller_netlist_tb;
   initial begin
     #(PERIOD / 4);
     reset_n = 1'b0;
-    cycles(2);
+    // the controller takes its reset at the second functional edge, and its output is unknown before
+    cycles(3);
     armed = 1'b1;
     cycles(2);
     reset_n = 1'b1;
