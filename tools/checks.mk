@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------
+# checks.mk: project checks beside the sign-off command
+# ------------------------------------------------------------------
+# Included after tools.mk (KIT, MACROS, RTL, SYN_DIR), from the repository root.
+
+CHECKS_DIR ?= build/checks
+
+SIM := poppy sim --threads 4
+
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# A run passes only with exit code 0 and the testbench's pass line in its log.
+# A faulty input passes only when its run ends with the testbench's own failure.
+define expect_pass
+	grep -q "CHECK PASS" $(1) || { grep -v "^STAGE\|^CONTROL" $(1) | tail -20; exit 1; }
+endef
+
+define expect_failure
+	grep -q "CHECK FAIL" $(1) && ! grep -q "CHECK PASS" $(1) \
+	    || { echo "$(1): the faulty input was not rejected"; exit 1; }
+endef
+
+.PHONY: checks checks-reset checks-reset-netlist checks-reset-faults \
+        checks-controller checks-controller-faults checks-scan
+
+checks: checks-reset checks-controller
+
+# ------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------
+RESET_TB := tb/checks/four_state_reset_tb.sv
+
+$(CHECKS_DIR)/reset/rtl.f: $(RTL) $(RESET_TB)
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) > $@
+
+checks-reset: $(CHECKS_DIR)/reset/rtl.f
+	$(SIM) -f $< --top four_state_reset_tb > $(CHECKS_DIR)/reset/rtl.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/reset/rtl.log; exit 1; }
+	$(call expect_pass,$(CHECKS_DIR)/reset/rtl.log)
+
+checks-reset-netlist: $(SYN_DIR)/synth.v $(RESET_TB)
+	mkdir -p $(CHECKS_DIR)/reset
+	$(SIM) -DFUNCTIONAL $(SYN_DIR)/synth.v $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) -nospecify \
+	    --top four_state_reset_tb > $(CHECKS_DIR)/reset/netlist.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/reset/netlist.log; exit 1; }
+	$(call expect_pass,$(CHECKS_DIR)/reset/netlist.log)
+
+RESET_FAULTS := stale_overlap output_not_zeroed response_pointer_unreset
+
+checks-reset-faults: $(CHECKS_DIR)/reset/rtl.f
+	python3 scripts/checks/make_bad_inputs.py rtl $< $(CHECKS_DIR)/reset/faults
+	for fault in $(RESET_FAULTS); do \
+	    $(SIM) -f $(CHECKS_DIR)/reset/faults/$$fault.f --top four_state_reset_tb \
+	        > $(CHECKS_DIR)/reset/faults/$$fault.log 2>&1; \
+	    $(call expect_failure,$(CHECKS_DIR)/reset/faults/$$fault.log); \
+	done
+
+# ------------------------------------------------------------------
+# Clock controller netlist simulations
+# ------------------------------------------------------------------
+CONTROLLER_DIR    := $(CHECKS_DIR)/controller
+CONTROLLER_TB     := tb/checks/clock_controller_netlist_tb.sv
+CONTROLLER_RTL    := rtl/lib/synchronizer.sv rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv \
+                     rtl/clock_controller.sv
+CONTROLLER_SYNTH  ?= tools/synth_clock_controller.tcl
+CONTROLLER_DELAYS ?= tools/controller_sdf.tcl
+CORNERS           := slow_1p08V_125C fast_1p32V_m40C
+
+# functional period in ps of each controller
+PERIOD_dsp := 8138
+PERIOD_adc := 16276
+
+$(CONTROLLER_DIR)/clock_controller.v: $(CONTROLLER_SYNTH) $(CONTROLLER_RTL)
+	mkdir -p $(@D)
+	gatesyn $(CONTROLLER_SYNTH) $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# cell delays of a controller netlist at one corner, ideal wires
+$(CONTROLLER_DIR)/%.sdf: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DELAYS)
+	NETLIST=$< CORNER=$(lastword $(subst ., ,$*)) SDF=$@ \
+	    sta -no_init -exit $(CONTROLLER_DELAYS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	test -s $@
+
+# zero-delay run of one controller: $(1) dsp or adc, $(2) netlist, $(3) log
+define controller_zero_delay
+	$(SIM) $(CELL_MODELS) $(2) $(CONTROLLER_TB) --top clock_controller_netlist_tb -nospecify \
+	    -G PERIOD=$(PERIOD_$(1)) > $(3) 2>&1
+endef
+
+# timed run: $(1) dsp or adc, $(2) netlist, $(3) SDF, $(4) log, $(5) violation table
+define controller_timed
+	$(SIM) $(CELL_MODELS) $(2) $(CONTROLLER_TB) --top clock_controller_netlist_tb \
+	    -sdf max:clock_controller_netlist_tb.dut=$(3) +no_notifier -tchk_report $(5) \
+	    -G PERIOD=$(PERIOD_$(1)) -G TIMED=1 -G DISTORTION=100 > $(4) 2>&1
+endef
+
+CONTROLLER_RUNS := $(foreach controller,dsp adc,$(controller)_zero \
+                     $(foreach corner,$(CORNERS),$(controller)_$(corner)))
+
+$(CONTROLLER_DIR)/%_zero.pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_TB)
+	$(call controller_zero_delay,$*,$<,$(@:.pass=.log)) || { tail -20 $(@:.pass=.log); exit 1; }
+	$(call expect_pass,$(@:.pass=.log))
+	touch $@
+
+# timed run rule: $(1) dsp or adc, $(2) corner
+define controller_timed_rule
+$(CONTROLLER_DIR)/$(1)_$(2).pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DIR)/clock_controller.$(2).sdf $(CONTROLLER_TB)
+	$$(call controller_timed,$(1),$$<,$(CONTROLLER_DIR)/clock_controller.$(2).sdf,$$(@:.pass=.log),$$(@:.pass=.tsv)) \
+	    || { tail -20 $$(@:.pass=.log); exit 1; }
+	$$(call expect_pass,$$(@:.pass=.log))
+	python3 scripts/checks/timing_violations.py --violations $$(@:.pass=.tsv) --log $$(@:.pass=.log) \
+	    --period $(PERIOD_$(1)) > $$(@:.pass=.violations) || { cat $$(@:.pass=.violations); exit 1; }
+	touch $$@
+endef
+
+$(foreach controller,dsp adc,$(foreach corner,$(CORNERS),$(eval $(call controller_timed_rule,$(controller),$(corner)))))
+
+checks-controller: $(addprefix $(CONTROLLER_DIR)/,$(addsuffix .pass,$(CONTROLLER_RUNS)))
+
+CONTROLLER_FAULTS := latch_as_and select_not_retimed single_pulse
+
+checks-controller-faults: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DELAYS)
+	python3 scripts/checks/make_bad_inputs.py netlist $< $(CONTROLLER_DIR)/faults
+	for fault in $(CONTROLLER_FAULTS); do \
+	    for controller in dsp adc; do \
+	        netlist=$(CONTROLLER_DIR)/faults/$$fault.v; \
+	        run=$(CONTROLLER_DIR)/faults/$${fault}_$$controller; \
+	        period=$$(test $$controller = dsp && echo $(PERIOD_dsp) || echo $(PERIOD_adc)); \
+	        $(SIM) $(CELL_MODELS) $$netlist $(CONTROLLER_TB) --top clock_controller_netlist_tb -nospecify \
+	            -G PERIOD=$$period > $$run.zero.log 2>&1; \
+	        $(call expect_failure,$$run.zero.log); \
+	        NETLIST=$$netlist CORNER=slow_1p08V_125C SDF=$$run.sdf \
+	            sta -no_init -exit $(CONTROLLER_DELAYS) > $$run.sdf.log 2>&1 || exit 1; \
+	        $(SIM) $(CELL_MODELS) $$netlist $(CONTROLLER_TB) --top clock_controller_netlist_tb \
+	            -sdf max:clock_controller_netlist_tb.dut=$$run.sdf +no_notifier -tchk_report $$run.tsv \
+	            -G PERIOD=$$period -G TIMED=1 -G DISTORTION=100 > $$run.timed.log 2>&1; \
+	        $(call expect_failure,$$run.timed.log); \
+	    done; \
+	done
+
+# ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+# The stitched netlist and its chain description come from layout.
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
+SCAN_CHAINS  ?= $(LAYOUT_RESULTS)/scan_chains.txt
+SCAN_TB      := tb/checks/scan_shift_tb.sv
+
+checks-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+	mkdir -p $(CHECKS_DIR)/scan
+	$(SIM) -DFUNCTIONAL $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_TB) -nospecify \
+	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(CHECKS_DIR)/scan/shift.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/scan/shift.log; exit 1; }
+	$(call expect_pass,$(CHECKS_DIR)/scan/shift.log)
