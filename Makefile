@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/agraffe_isu.toml
 PLACED_DEF     := $(LAYOUT_RESULTS)/3_place.def
