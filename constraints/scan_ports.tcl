@@ -16,3 +16,8 @@ set_output_delay {*}$scan_outside -min  0.0 $scan_outputs
 # Outside shift the chains' last registers run on the functional clocks,
 # and the tester does not sample scan_out, so these paths are not timed.
 set_false_path -from [get_clocks {clk_dsp clk_adc}] -to $scan_outputs
+
+# Outside shift scan_en holds every scan flop on its functional input, so
+# scan_in reaches only scan data pins that nothing samples. The tester's
+# clk_shift has no common period with the functional clocks.
+set_false_path -from $scan_inputs -to [get_clocks {clk_dsp clk_adc}]
