@@ -58,9 +58,11 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_post.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
+export TIE_FANOUT             = 8
 
 # ------------------------------------------------------------------
 # Routing
@@ -76,4 +78,6 @@ LAYOUT_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/tracks.tcl \
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
-$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/scan_stitch.tcl
+$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/global_place_post.tcl $(FLOW_SCRIPTS)/clock_controller.tcl \
+                                   $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
+$(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk: layout stages, their DEF copies, picture and checks
+# flow.mk: layout stages, their DEF and netlist copies, picture and checks
 # ------------------------------------------------------------------
 # Included by the top-level Makefile after tools/tools.mk, which names
 # the router (ROUTER) and the synthesis folder (SYN_DIR).
@@ -47,6 +47,7 @@ layout-place: layout-floorplan
 	$(LAYOUT_MAKE) place
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_place_gp_def
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_netlist
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_timing
 
 # ------------------------------------------------------------------

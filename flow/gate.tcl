@@ -11,12 +11,44 @@ set failures {}
 # ------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------
-check_setup -verbose -unconstrained_endpoints > $report
-set file [open $report]
-set unconstrained [regexp -all -line {^Warning:} [read $file]]
+# check_setup also lists endpoints that only a set_max_delay times, such
+# as the first stages behind the asynchronous inputs. Those with a timed
+# path are kept apart, and any other line that it prints is a fault.
+check_setup -verbose -unconstrained_endpoints > $report.setup
+set file [open $report.setup]
+set lines [split [string trim [read $file]] "\n"]
 close $file
-if {$unconstrained > 0} {
-  lappend failures "unconstrained endpoints ($report)"
+
+set unconstrained {}
+set bounded {}
+foreach line $lines {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {$pins eq ""} {
+    set pins [get_ports -quiet $name]
+  }
+  if {$pins eq ""} {
+    lappend failures "check_setup printed a line that is no endpoint: $name"
+  } elseif {[llength [find_timing_paths -path_delay max -to $pins]] > 0} {
+    lappend bounded $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+
+set file [open $report w]
+foreach name $unconstrained {
+  puts $file "unconstrained $name"
+}
+foreach name $bounded {
+  puts $file "set_max_delay only $name"
+}
+close $file
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints ($report)"
 }
 
 # ------------------------------------------------------------------

@@ -12,16 +12,18 @@ import sys
 # ------------------------------------------------------------------
 # Taken from the netlist by "outline.py measure"; update them after every
 # synthesis until the outline is frozen.
-CELL_AREA = 1322690.0
-FLIP_FLOPS = 12910
-TIED_PINS = 9124
-MACRO_AREA = 808635.1
+CELL_AREA = 998649.4
+FLIP_FLOPS = 10088
+TIED_PINS = 7475
+SRAM_TIED_PINS = 1541
+MACRO_AREA = 728915.2
 
 # ------------------------------------------------------------------
 # Growth after synthesis and targets
 # ------------------------------------------------------------------
 SCAN_GROWTH = 14.5          # um2 from sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1
 TIE_AREA = 7.258            # um2 of sg13g2_tiehi and sg13g2_tielo
+TIE_FANOUT = 8              # tied pins that share one tie cell
 REPAIR_GROWTH = 0.07        # clock tree, hold cells and repair
 UTILIZATION = 0.52
 
@@ -29,6 +31,7 @@ UTILIZATION = 0.52
 # Shape
 # ------------------------------------------------------------------
 ASPECT = 1.6                # width over height of the bounding box
+ASPECT_SPREAD = 0.03        # share by which the outline may leave the aspect
 NOTCH_WIDTH = 0.40          # share of the width
 NOTCH_HEIGHT = 0.35         # share of the height
 CORE_MARGIN = 10.0          # um from every die edge to the core
@@ -36,10 +39,15 @@ WIDTH_STEP = 10.0           # so that the notch width is a whole um
 HEIGHT_STEP = 20.0          # so that the notch height is a whole um
 
 
-# The flow's tie repair gives every tied pin a tie cell of its own, so a
-# flop without reset costs one more cell.
-def final_area(cell_area, flip_flops, tied_pins, macro_area):
-    grown = cell_area + SCAN_GROWTH * flip_flops + TIE_AREA * tied_pins
+# Synthesis leaves one tie cell for each constant. Placement shares one
+# among up to TIE_FANOUT nearby cell pins and gives every tied SRAM pin
+# its own.
+def tie_cells(tied_pins, sram_tied_pins):
+    return math.ceil(tied_pins / TIE_FANOUT) + sram_tied_pins
+
+
+def final_area(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
+    grown = cell_area + SCAN_GROWTH * flip_flops + TIE_AREA * tie_cells(tied_pins, sram_tied_pins)
     return grown * (1.0 + REPAIR_GROWTH) + macro_area
 
 
@@ -49,14 +57,21 @@ def core_area(width, height):
     return (width - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN) - notch
 
 
-def derive(cell_area=CELL_AREA, flip_flops=FLIP_FLOPS, tied_pins=TIED_PINS, macro_area=MACRO_AREA):
-    needed = final_area(cell_area, flip_flops, tied_pins, macro_area) / UTILIZATION
-    width = WIDTH_STEP * math.floor(math.sqrt(needed * ASPECT) / WIDTH_STEP)
-    while True:
-        height = HEIGHT_STEP * math.ceil(width / ASPECT / HEIGHT_STEP)
-        if core_area(width, height) >= needed:
-            break
-        width += WIDTH_STEP
+def derive(cell_area=CELL_AREA, flip_flops=FLIP_FLOPS, tied_pins=TIED_PINS, sram_tied_pins=SRAM_TIED_PINS,
+           macro_area=MACRO_AREA):
+    final = final_area(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area)
+    needed = final / UTILIZATION
+    # smallest outline on the steps that holds the core, near the aspect
+    side = math.sqrt(needed * ASPECT)
+    widths = range(int(0.9 * side / WIDTH_STEP), int(1.2 * side / WIDTH_STEP) + 1)
+    heights = range(int(0.9 * side / ASPECT / HEIGHT_STEP), int(1.2 * side / ASPECT / HEIGHT_STEP) + 1)
+    fits = [(core_area(w * WIDTH_STEP, h * HEIGHT_STEP), w * WIDTH_STEP, h * HEIGHT_STEP)
+            for w in widths for h in heights
+            if abs(w * WIDTH_STEP / (h * HEIGHT_STEP) / ASPECT - 1.0) <= ASPECT_SPREAD and
+            core_area(w * WIDTH_STEP, h * HEIGHT_STEP) >= needed]
+    if not fits:
+        sys.exit("outline.py: no outline on the steps holds the core")
+    _, width, height = min(fits)
     return {
         "width": width,
         "height": height,
@@ -65,7 +80,7 @@ def derive(cell_area=CELL_AREA, flip_flops=FLIP_FLOPS, tied_pins=TIED_PINS, macr
         "margin": CORE_MARGIN,
         "needed": needed,
         "core_area": core_area(width, height),
-        "final_area": final_area(cell_area, flip_flops, tied_pins, macro_area),
+        "final_area": final,
     }
 
 
@@ -100,31 +115,39 @@ def lef_sizes(paths):
 
 def measure(netlist, lefs):
     sizes = lef_sizes(lefs)
-    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
-    tie = re.compile(r"\.L_(?:HI|LO)\((\S+?)\)")
+    instance = re.compile(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    connection = re.compile(r"\.\w+\(([^()]*)\)")
     cell_area = macro_area = 0.0
     flip_flops = 0
     tie_nets = set()
+    instances = []
     with open(netlist) as file:
         text = file.read()
-    master = None
-    for line in text.splitlines():
-        found = instance.match(line)
-        if found and found.group(1) not in ("module", "input", "output", "wire", "assign"):
-            master = found.group(1)
-            if master not in sizes:
-                sys.exit(f"outline.py: no LEF size for {master}")
-            if master.startswith("RM_IHPSG13"):
-                macro_area += sizes[master]
-            else:
-                cell_area += sizes[master]
-                if re.match(r"sg13g2_s?df", master):
-                    flip_flops += 1
-        elif master and master.startswith("sg13g2_tie"):
-            tie_nets.update(tie.findall(line))
-    connection = re.compile(r"\.\w+\(\s*(\S+?)\s*\)")
-    tied_pins = sum(1 for net in connection.findall(text) if net in tie_nets) - len(tie_nets)
-    return cell_area, flip_flops, tied_pins, macro_area
+    for master, body in instance.findall(text):
+        if master == "module":
+            continue
+        if master not in sizes:
+            sys.exit(f"outline.py: no LEF size for {master}")
+        # Bus pins of the SRAMs take concatenations, so every bit is counted.
+        nets = [bit.strip(" {}") for bits in connection.findall(body) for bit in bits.split(",")]
+        if master.startswith("sg13g2_tie"):
+            tie_nets.update(nets)
+        else:
+            instances.append((master, nets))
+        if master.startswith("RM_IHPSG13"):
+            macro_area += sizes[master]
+        else:
+            cell_area += sizes[master]
+            if re.match(r"sg13g2_s?df", master):
+                flip_flops += 1
+    tied_pins = sram_tied_pins = 0
+    for master, nets in instances:
+        tied = sum(1 for net in nets if net in tie_nets)
+        if master.startswith("RM_IHPSG13"):
+            sram_tied_pins += tied
+        else:
+            tied_pins += tied
+    return cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area
 
 
 def kit_lefs():
@@ -134,15 +157,15 @@ def kit_lefs():
         [os.path.join(sram, name) for name in sorted(os.listdir(sram))]
 
 
-def report(cell_area, flip_flops, tied_pins, macro_area):
-    outline = derive(cell_area, flip_flops, tied_pins, macro_area)
+def report(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
+    outline = derive(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area)
     scan = SCAN_GROWTH * flip_flops
-    ties = TIE_AREA * tied_pins
+    ties = TIE_AREA * tie_cells(tied_pins, sram_tied_pins)
     repair = REPAIR_GROWTH * (cell_area + scan + ties)
     rows = [
         ("standard cells after synthesis", cell_area),
         (f"scan growth ({flip_flops} flip-flops)", scan),
-        (f"tie cells ({tied_pins} tied pins)", ties),
+        (f"tie cells ({tied_pins} cell and {sram_tied_pins} SRAM pins)", ties),
         ("clock tree, hold cells and repair", repair),
         ("macros", macro_area),
         ("final cells and macros", outline["final_area"]),
@@ -164,7 +187,7 @@ def main(argv):
     elif len(argv) == 2 and argv[1] == "core":
         print(polygon(derive(), CORE_MARGIN))
     elif len(argv) == 2 and argv[1] == "report":
-        report(CELL_AREA, FLIP_FLOPS, TIED_PINS, MACRO_AREA)
+        report(CELL_AREA, FLIP_FLOPS, TIED_PINS, SRAM_TIED_PINS, MACRO_AREA)
     elif len(argv) == 3 and argv[1] == "measure":
         report(*measure(argv[2], kit_lefs()))
     else:

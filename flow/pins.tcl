@@ -70,7 +70,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 set north [microns [$die yMax]]
 set east  [microns [$die xMax]]
 
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+lassign $::env(MACRO_PLACE_HALO) halo_x
 set vertical_pitch   0.48
 set horizontal_pitch 0.42
 set edge_step        [expr {4 * $horizontal_pitch}]
@@ -120,42 +120,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------
-# Clock controllers beside their clock pins
+# adc clock controller beside its clock pin
 # ------------------------------------------------------------------
-# Each controller is fenced in a small box. The dsp one sits below the
-# north gap, clear of the strips along the north edge, and the adc one
-# in the inner corner next to the ADC bus.
-proc fence {controller x_min y_min x_max y_max} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $controller]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
-    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
-  set group [odb::dbGroup_create $region $controller]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $controller.* [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "pins: no cell of $controller"
-  }
-  puts [format "Pins: %d cells of %s fenced in %.1f %.1f %.1f %.1f" $count $controller \
-    $x_min $y_min $x_max $y_max]
-}
-
+# The adc controller is fenced in the inner corner next to the ADC bus.
+# The dsp one is placed at its sinks' centroid after global placement.
+set dbu        [$block getDbUnitsPerMicron]
 set fence_size 40.0
+set corner_x   [expr {$notch_x + [microns [expr {[$core xMin] - [$die xMin]}]]}]
+set corner_y   [expr {$notch_y + [microns [expr {[$core yMin] - [$die yMin]}]]}]
 
-set clock_x   [microns [[[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox] xCenter]]
-set strip_y   [microns [[[$block findInst u_time_reorder.u_time_buffer.u_macro] getBBox] yMin]]
-set fence_top [expr {$strip_y - $halo_y}]
-fence u_dsp_clock_controller [expr {$clock_x - $fence_size / 2}] [expr {$fence_top - $fence_size}] \
-  [expr {$clock_x + $fence_size / 2}] $fence_top
+set region [odb::dbRegion_create $block u_adc_clock_controller]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($corner_x * $dbu)}] [expr {round(($corner_y - $fence_size) * $dbu)}] \
+  [expr {round(($corner_x + $fence_size) * $dbu)}] [expr {round($corner_y * $dbu)}]
+set group [odb::dbGroup_create $region u_adc_clock_controller]
 
-set corner_x [expr {$notch_x + [microns [expr {[$core xMin] - [$die xMin]}]]}]
-set corner_y [expr {$notch_y + [microns [expr {[$core yMin] - [$die yMin]}]]}]
-fence u_adc_clock_controller $corner_x [expr {$corner_y - $fence_size}] \
-  [expr {$corner_x + $fence_size}] $corner_y
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_adc_clock_controller.* [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  error "pins: no cell of u_adc_clock_controller"
+}
+puts [format "Pins: %d cells of u_adc_clock_controller fenced at %.1f %.1f" $count $corner_x $corner_y]

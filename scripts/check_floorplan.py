@@ -18,6 +18,7 @@ UTILIZATION_RANGE = (0.45, 0.55)   # 52 % final, growth of the tree and repair s
 ARM_DENSITY_LIMIT = 0.70           # cell area over the free rows of each arm
 ADC_PIN_REACH = 100.0              # um from the inner corner
 CONTROLLER_REACH = 100.0           # um from the centroid of the clk_dsp sinks
+WIDE_NET = 32                      # pins of a net that places no macro's logic
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
@@ -680,20 +681,21 @@ def check_controllers(results, design, masters, plan):
     gate = design["components"].get(root)
     if gate is None or gate["x"] is None:
         raise CheckError("the dsp clock controller's mux is not placed")
-    distance = math.hypot(gate["x"] - centroid[0], gate["y"] - centroid[1]) / dbu
-    gap = (design["macro_boxes"][DELAY_LINE][2], design["macro_boxes"][TIME_REORDER][0])
-    below = gap[0] <= gate["x"] <= gap[1] and gate["y"] < design["macro_boxes"][TIME_REORDER][1]
-    results.add("dsp clock controller", below and distance <= CONTROLLER_REACH,
-                f"at {gate['x'] / dbu:.0f} {gate['y'] / dbu:.0f}, {distance:.0f} um from the clk_dsp sink "
-                f"centroid at {centroid[0] / dbu:.0f} {centroid[1] / dbu:.0f}, limit {CONTROLLER_REACH:g} um"
-                + ("" if below else ", not below the north gap"))
+    box = component_box(gate, masters[gate["master"]], dbu)
+    center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    distance = math.hypot(center[0] - centroid[0], center[1] - centroid[1]) / dbu
+    results.add("dsp clock controller", distance <= CONTROLLER_REACH,
+                f"at {center[0] / dbu:.0f} {center[1] / dbu:.0f}, {distance:.0f} um from the centroid of "
+                f"{len(sinks)} clk_dsp sinks at {centroid[0] / dbu:.0f} {centroid[1] / dbu:.0f}, "
+                f"limit {CONTROLLER_REACH:g} um")
     adc = design["components"].get("u_adc_clock_controller.u_clock_mux.u_cell")
     corner = math.hypot(adc["x"] - plan.south_arm_x, adc["y"] - plan.west_arm_y) / dbu if adc and adc["x"] else math.inf
     results.add("adc clock controller", corner <= 100.0, f"{corner:.0f} um from the inner corner")
 
 
 def logic_positions(design, masters):
-    # centroid of the cells on each macro's signal pins
+    # Centroid of the cells on each macro's signal pins. Clock, reset and
+    # other wide nets reach the whole block and are left out.
     netlist = Netlist(design, masters)
     dbu = design["dbu"]
     positions = {}
@@ -707,6 +709,8 @@ def logic_positions(design, masters):
             if data["use"] in ("POWER", "GROUND") or net is None:
                 continue
             terms = netlist.loads.get(net, []) + ([netlist.driver[net]] if net in netlist.driver else [])
+            if len(terms) > WIDE_NET:
+                continue
             for inst, _ in terms:
                 other = design["components"].get(inst)
                 if inst != name and other and other["x"] is not None and \

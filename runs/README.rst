@@ -1,0 +1,81 @@
+.. ------------------------------------------------------------------
+.. README.rst: table of the layout runs
+.. ------------------------------------------------------------------
+
+=============
+Layout runs
+=============
+
+1 Runs
+======
+
+Every run takes a synthesized netlist of agraffe_isu through floorplan, global placement and
+detailed placement (stage 3_place), with the scan cells swapped in and eight chains stitched. No run
+has been routed yet, so there is no DRC count. Timing is read on the placed design with ideal
+clocks, estimated wires, 5% on-chip variation and the specification's uncertainties. Setup is read
+at the slow corner and hold at both corners.
+
+The table below lists the runs in the order in which they were made. WNS and TNS count the paths
+that clk_dsp launches and captures, ports included. clk_adc kept more than 8 ns of slack in every
+run. Overflow is the placer's final density overflow, and area is the cell and macro area of the
+placed design. Utilization is that area over the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 8 8 8 9 8 8 9
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm²)
+     - Utilization
+   * - two_channel_trial
+     - two channels, 86,886 cells
+     - 3_place
+     - +0.35
+     - 0.00
+     - -0.67
+     - 0.100
+     - not routed
+     - 2.377
+     - 49.4%
+   * - one_channel
+     - 7a5d735, 63,756 cells
+     - 3_place
+     - +0.08
+     - 0.00
+     - -0.67
+     - 0.099
+     - not routed
+     - 1.917
+     - 49.6%
+   * - tie_sharing
+     - 7a5d735, 63,756 cells
+     - 3_place
+     - -1.12
+     - -6.96
+     - -0.68
+     - 0.100
+     - not routed
+     - 1.917
+     - 50.7%
+   * - placement_repair
+     - 15b4aa0, 63,836 cells
+     - 3_place
+     - +0.36
+     - 0.00
+     - -0.68
+     - 0.099
+     - not routed
+     - 1.913
+     - 50.5%
+
+The two-channel trial was timed under the constraints of its day, which gave the scan ports no
+delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
+the slow corner. These get their delay cells after the clock tree. Each run has a record of its own
+in this folder.
