@@ -99,8 +99,8 @@ The findings of the first review are listed in the following table.
    * - DR-11
      - The clk_dsp sink centroid lies under the time reorder macro.
      - minor
-     - The dsp controller sits below the north pin gap near the centroid; the pin wire counts in
-       the insertion delay.
+     - The dsp controller sits near the centroid, and the pin wire counts in the insertion delay
+       (see R3-1).
      - insertion measurement
    * - DR-12
      - The west arm alone would hold the FFT at about 72 percent density.
@@ -184,3 +184,39 @@ design as built.
      - The sample count is compared on first reads only. Aiding whose count has been read changes
        nothing and gets a late error response.
      - late aiding run
+
+4 Findings of the layout runs
+=============================
+
+The layout runs showed the faults of the plan listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The plan puts the dsp controller below the north pin gap and within about 100 um of the
+       clk_dsp sink centroid. After placement the centroid lies in the body, about 770 um from the
+       gap, so both rules cannot hold.
+     - minor
+     - The controller sits at the centroid, where the tree's root belongs. The clock pin stays in
+       the gap, and its wire counts in the 2.7 ns insertion delay.
+     - floorplan check; insertion and skew script
+   * - R3-2
+     - Flip-flops without a reset each get a tie cell on their reset pin, about 9,000 cells.
+     - minor
+     - Placement shares one tie among up to eight nearby pins, and the outline sizing counts them.
+     - tie sharing run
+   * - R3-3
+     - The design has about 10,000 flip-flops against the plan's 7,600, so the seven clk_dsp chains
+       exceed 1,200 cells.
+     - serious
+     - Open. The canceller channel is being reduced, and the chain lengths stay a listed miss
+       until they are under the limit.
+     - floorplan and scan check
+

@@ -496,8 +496,9 @@ Logic placement
 The capture unit sits in the inner corner of the L, next to the sample buffer and the ADC pins. The FFT
 spills from the west arm into the body, because the arm alone would hold its cells at about 72%
 density. The command unit sits below the north pin gap, east of the exit of the delay lines' channel.
-The dsp clock controller sits below the gap within about 100 um of the centroid of the clk_dsp sinks,
-which itself lies under the time reorder macro. The output registers sit at the middle of the east
+The dsp clock controller sits within about 100 um of the centroid of the clk_dsp sinks, which lies in
+the body about 770 um south of the pin gap, so the root of its tree is at the centroid and the wire
+from the clk_dsp pin counts in the insertion delay. The output registers sit at the middle of the east
 edge, between the two channels. The floorplan check in CI bounds the local density in each arm.
 
 Pins
@@ -553,10 +554,13 @@ The outline is sized so that the final standard cells and macros fill 52% of the
 Sizing from the first synthesis alone would end near 57%, because two kinds of growth come after it.
 Scan replaces every flip-flop (sg13g2_dfrbpq_1) by a scan cell (sg13g2_sdfrbpq_1), which adds 14.5 um²
 per flip-flop, about 0.11 mm² for 7,600 flip-flops. The clock tree, hold cells and repair add about 7%
-of the standard-cell area. With A_synth the standard-cell area after synthesis, N_ff the number of
-flip-flops and A_macro the macro area, the rule is
+of the standard-cell area. Synthesis also leaves one tie cell for each constant pin (7.26 um² each),
+mostly the reset pins of flip-flops without a reset. Placement shares one tie among up to eight nearby
+cell pins, while every tied SRAM pin keeps its own. With A_synth the standard-cell area after
+synthesis, N_ff the number of flip-flops, N_tie the tied cell pins, N_sram the tied SRAM pins and
+A_macro the macro area, the rule is
 
-   A_cells = 1.07 (A_synth + 14.5 um² × N_ff)
+   A_cells = 1.07 (A_synth + 14.5 um² × N_ff + 7.26 um² × (N_tie / 8 + N_sram))
 
    A_core = (A_cells + A_macro) / 0.52
 
@@ -596,8 +600,8 @@ Clock trees
 
 Each fast domain has its own tree from its clock controller. The functional clock enters at its pin,
 passes the controller's clock gate (sg13g2_lgcp_1) and clock mux (sg13g2_mux2_2), and is then buffered with a
-fanout of 8 at most to the leaves. The dsp controller sits below the north pin gap within about 100 um
-of the centroid of the clk_dsp sinks, and the adc controller at the inner corner, near the sample
+fanout of 8 at most to the leaves. The dsp controller sits within about 100 um of the centroid of the
+clk_dsp sinks, and the adc controller at the inner corner, near the sample
 buffer and the ADC pins. The wire from the clock pin to the controller counts in the insertion delay.
 
 The limits of each tree are listed in the following table. They hold in every mode at both corners,
