@@ -29,31 +29,51 @@ module canceller_channel
   output logic         reg_error
 );
 
-  // the saved state is restored in the inverse slot, after the last sample
-  // of either channel has left the pipeline
-  localparam logic [8:0] PREPARE_CYCLE = 9'd384;
+  // ------------------------------------------------------------------
+  // Read type and sample count
+  // ------------------------------------------------------------------
+  // First reads are contiguous in sample count, across block boundaries
+  // too, so the count of the next one is kept in a register rather than
+  // derived from the block number. Like every count, it wraps at 2^20.
+  logic        first_read;
+  logic        replay;
+  logic        half_start;
+  logic [19:0] next_unread;
+  logic [19:0] position;
+
+  assign first_read = in_valid & in_index[7];
+  assign replay = in_valid & ~in_index[7];
+  assign half_start = first_read & (in_index[6:0] == 7'd0);
+  assign position = next_unread + 20'(first_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_unread <= 20'd128;
+    end
+    else if (seq_restart) begin
+      next_unread <= 20'd128;
+    end
+    else if (first_read) begin
+      next_unread <= next_unread + 20'd1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Registers
   // ------------------------------------------------------------------
   logic        busy_after;
   logic        active_after;
-  logic        carrier_record_next;
-  logic        code_record_next;
+  logic        active;
+  logic        half_active;
   logic        start_hit;
   logic        stop_hit;
   logic        carrier_hit;
   logic        code_hit;
   logic        bits_hit;
-  logic        first_code;
-  logic        first_start;
-  logic [31:0] count_now;
-  logic [31:0] position;
-  logic [31:0] next_unread;
-  logic [31:0] lead_unread;
-  logic        first_read;
-  logic        locked;
+  logic        code_now;
   logic        bit_value;
+  logic signed [11:0] amplitude_i;
+  logic signed [11:0] amplitude_q;
   logic [31:0] nco_phase;
   logic [31:0] nco_frequency;
   logic [13:0] nco_chip;
@@ -61,28 +81,25 @@ module canceller_channel
   logic        aided_mode;
   logic        dll_enable;
   logic        fll_enable;
-  logic [13:0] length_less_one;
+  logic [13:0] length;
   logic [9:0]  hold;
   logic [16:0] reciprocal;
   logic [4:0]  dll_shift;
   logic [4:0]  fll_shift;
-  logic [12:0] threshold;
   logic [23:0] rate_base;
-  logic [31:0] start_at;
-  logic [31:0] stop_at;
-  logic [31:0] stop_at_next;
-  logic [31:0] carrier_count;
-  logic [31:0] carrier_frequency;
-  logic [31:0] carrier_phase;
-  logic [31:0] code_count;
-  logic [23:0] code_rate;
-  logic [31:0] code_phase;
-  logic [31:0] bit_count;
-  logic [31:0] bit_word;
+  logic [19:0] event_next;
   logic        start_armed;
   logic        stop_armed;
+  logic [19:0] carrier_count;
+  logic [23:0] carrier_frequency;
+  logic [15:0] carrier_phase;
   logic        carrier_armed;
+  logic [19:0] code_count;
+  logic [23:0] code_rate;
+  logic [25:0] code_phase;
   logic        code_armed;
+  logic [19:0] bit_count;
+  logic [15:0] bit_word;
   logic        bits_armed;
   logic        code_arm;
   logic        write_phase;
@@ -90,112 +107,69 @@ module canceller_channel
   logic        write_chip;
   logic        write_fraction;
   logic        code_write;
-  logic [8:0]  code_address;
-  logic [31:0] write_data;
   logic        invalidate;
 
   canceller_registers #(
     .CHANNEL (CHANNEL)
   ) u_registers (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .seq_restart         (seq_restart),
-    .reg_write           (reg_write),
-    .reg_read            (reg_read),
-    .reg_address         (reg_address),
-    .reg_wdata           (reg_wdata),
-    .reg_rdata           (reg_rdata),
-    .reg_error           (reg_error),
-    .first_read          (first_read),
-    .next_unread         (next_unread),
-    .lead_unread         (lead_unread),
-    .busy_after          (busy_after),
-    .active_after        (active_after),
-    .carrier_record      (carrier_record_next),
-    .code_record         (code_record_next),
-    .start_hit           (start_hit),
-    .stop_hit            (stop_hit),
-    .carrier_hit         (carrier_hit),
-    .code_hit            (code_hit),
-    .bits_hit            (bits_hit),
-    .code_applied        (first_code),
-    .start_applied       (first_start),
-    .start_applied_count (count_now[30:0]),
-    .locked              (locked),
-    .bit_value           (bit_value),
-    .nco_phase           (nco_phase),
-    .nco_frequency       (nco_frequency),
-    .nco_chip            (nco_chip),
-    .nco_fraction        (nco_fraction),
-    .aided_mode          (aided_mode),
-    .dll_enable          (dll_enable),
-    .fll_enable          (fll_enable),
-    .length_less_one     (length_less_one),
-    .hold                (hold),
-    .reciprocal          (reciprocal),
-    .dll_shift           (dll_shift),
-    .fll_shift           (fll_shift),
-    .threshold           (threshold),
-    .rate_base           (rate_base),
-    .start_at            (start_at),
-    .stop_at             (stop_at),
-    .stop_at_next        (stop_at_next),
-    .carrier_count       (carrier_count),
-    .carrier_frequency   (carrier_frequency),
-    .carrier_phase       (carrier_phase),
-    .code_count          (code_count),
-    .code_rate           (code_rate),
-    .code_phase          (code_phase),
-    .bit_count           (bit_count),
-    .bit_word            (bit_word),
-    .start_armed         (start_armed),
-    .stop_armed          (stop_armed),
-    .carrier_armed       (carrier_armed),
-    .code_armed          (code_armed),
-    .bits_armed          (bits_armed),
-    .code_arm            (code_arm),
-    .write_phase         (write_phase),
-    .write_frequency     (write_frequency),
-    .write_chip          (write_chip),
-    .write_fraction      (write_fraction),
-    .code_write          (code_write),
-    .code_address        (code_address),
-    .write_data          (write_data),
-    .invalidate          (invalidate)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .seq_restart       (seq_restart),
+    .reg_write         (reg_write),
+    .reg_read          (reg_read),
+    .reg_address       (reg_address),
+    .reg_wdata         (reg_wdata),
+    .reg_rdata         (reg_rdata),
+    .reg_error         (reg_error),
+    .first_read        (first_read),
+    .next_unread       (next_unread),
+    .busy_after        (busy_after),
+    .active_after      (active_after),
+    .active            (active),
+    .half_active       (half_active),
+    .start_hit         (start_hit),
+    .stop_hit          (stop_hit),
+    .carrier_hit       (carrier_hit),
+    .code_hit          (code_hit),
+    .bits_hit          (bits_hit),
+    .code_applied      (code_now),
+    .bit_value         (bit_value),
+    .amplitude         ({amplitude_i, amplitude_q}),
+    .nco_phase         (nco_phase),
+    .nco_frequency     (nco_frequency),
+    .nco_chip          (nco_chip),
+    .nco_fraction      (nco_fraction),
+    .aided_mode        (aided_mode),
+    .dll_enable        (dll_enable),
+    .fll_enable        (fll_enable),
+    .length            (length),
+    .hold              (hold),
+    .reciprocal        (reciprocal),
+    .dll_shift         (dll_shift),
+    .fll_shift         (fll_shift),
+    .rate_base         (rate_base),
+    .event_next        (event_next),
+    .start_armed       (start_armed),
+    .stop_armed        (stop_armed),
+    .carrier_count     (carrier_count),
+    .carrier_frequency (carrier_frequency),
+    .carrier_phase     (carrier_phase),
+    .carrier_armed     (carrier_armed),
+    .code_count        (code_count),
+    .code_rate         (code_rate),
+    .code_phase        (code_phase),
+    .code_armed        (code_armed),
+    .bit_count         (bit_count),
+    .bit_word          (bit_word),
+    .bits_armed        (bits_armed),
+    .code_arm          (code_arm),
+    .write_phase       (write_phase),
+    .write_frequency   (write_frequency),
+    .write_chip        (write_chip),
+    .write_fraction    (write_fraction),
+    .code_write        (code_write),
+    .invalidate        (invalidate)
   );
-
-  // ------------------------------------------------------------------
-  // Read type and sample count
-  // ------------------------------------------------------------------
-  // first reads are contiguous in sample count, across block boundaries
-  // too, so the count of the next one is kept in a register rather than
-  // derived from the block number
-  logic        replay;
-  logic        snapshot;
-  logic        restore;
-
-  assign first_read = in_valid & in_index[7];
-  assign replay = in_valid & ~in_index[7];
-  assign snapshot = first_read & (in_index == 8'd128);
-  assign restore = (seq_frame_cycle == PREPARE_CYCLE);
-  assign count_now = next_unread;
-  assign position = first_read ? next_unread + 32'd1 : next_unread;
-
-  // the count 16 samples ahead serves the lead checks of the registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_unread <= 32'd128;
-      lead_unread <= 32'd144;
-    end
-    else if (seq_restart) begin
-      next_unread <= 32'd128;
-      lead_unread <= 32'd144;
-    end
-    else if (first_read) begin
-      next_unread <= next_unread + 32'd1;
-      lead_unread <= lead_unread + 32'd1;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Armed counts, compared one sample ahead
@@ -203,295 +177,414 @@ module canceller_channel
   // a first read always follows the sample before it in the previous
   // cycle, so its count is compared in that cycle and the match waits in
   // a register
-  logic equal_start;
-  logic equal_stop;
+  logic equal_event;
   logic equal_carrier;
   logic equal_code;
   logic equal_bits;
 
   always_ff @(posedge clk) begin
-    equal_start <= (position == start_at);
-    equal_stop <= (position == stop_at_next);
+    equal_event <= (position == event_next);
     equal_carrier <= (position == carrier_count);
     equal_code <= (position == code_count);
     equal_bits <= (position == bit_count);
   end
 
-  assign start_hit = first_read & equal_start & start_armed;
-  assign stop_hit = first_read & equal_stop & stop_armed;
+  assign start_hit = first_read & equal_event & start_armed;
+  assign stop_hit = first_read & equal_event & stop_armed;
   assign carrier_hit = first_read & equal_carrier & carrier_armed;
   assign code_hit = first_read & equal_code & code_armed;
   assign bits_hit = first_read & equal_bits & bits_armed;
 
   // ------------------------------------------------------------------
-  // Records of the first read, replayed on the re-read
-  // ------------------------------------------------------------------
-  logic               update_record;
-  logic [6:0]         update_index;
-  logic signed [11:0] update_amplitude_i;
-  logic signed [11:0] update_amplitude_q;
-  logic               update_flip;
-  logic [31:0]        update_frequency;
-  logic [23:0]        update_rate;
-  logic               carrier_record;
-  logic [6:0]         carrier_index;
-  logic               code_record;
-  logic [6:0]         code_index;
-  logic               start_record;
-  logic [6:0]         start_index;
-  logic               stop_record;
-  logic [6:0]         stop_index;
-  logic               update_match;
-  logic               carrier_match;
-  logic               code_match;
-  logic               start_match;
-  logic               stop_match;
-
-  assign update_match = replay & update_record & (in_index[6:0] == update_index);
-  assign carrier_match = replay & carrier_record & (in_index[6:0] == carrier_index);
-  assign code_match = replay & code_record & (in_index[6:0] == code_index);
-  assign start_match = replay & start_record & (in_index[6:0] == start_index);
-  assign stop_match = replay & stop_record & (in_index[6:0] == stop_index);
-
-  // ------------------------------------------------------------------
   // Events of the present sample
   // ------------------------------------------------------------------
-  logic active;
-  logic start_now;
-  logic stop_now;
   logic active_sample;
   logic carrier_now;
-  logic code_now;
   logic bits_now;
   logic update_now;
-  logic event_now;
+  logic pending_valid;
   logic held_now;
   logic wrap_now;
+  logic event_now;
   logic partial_now;
-  logic pending_valid;
+  logic half_active_next;
 
-  assign start_now = start_hit | start_match;
-  assign stop_now = stop_hit | stop_match;
-  assign active_sample = in_valid & (active | start_now) & ~stop_now;
-  assign carrier_now = active_sample & (carrier_hit | carrier_match);
-  assign code_now = active_sample & (code_hit | code_match);
+  assign active_sample = first_read & (active | start_hit) & ~stop_hit;
+  assign carrier_now = active_sample & carrier_hit;
+  assign code_now = active_sample & code_hit;
   assign bits_now = active_sample & bits_hit;
-  assign first_code = first_read & code_now;
-  assign first_start = first_read & start_now;
 
-  // one update per half-block, because the record holds one
-  always_comb begin
-    if (first_read) begin
-      update_now = active_sample & event_now & pending_valid
-                 & (~update_record | snapshot);
-    end
-    else begin
-      update_now = active_sample & update_match;
-    end
-  end
+  // the update of a period end takes effect at the first sample of the
+  // half-block that follows it, so that both reads of a half-block see
+  // one amplitude
+  assign update_now = active_sample & half_start & pending_valid & ~start_hit;
 
-  // ------------------------------------------------------------------
-  // Running state, restored for the re-read
-  // ------------------------------------------------------------------
-  logic saved_active;
-  logic half_active_first;
-  logic half_active_first_next;
+  assign active_after = first_read ? ((active | start_hit) & ~stop_hit) : active;
+  assign half_active_next = half_start ? active_sample : (half_active | active_sample);
 
-  assign active_after = in_valid ? ((active | start_now) & ~stop_now) : active;
-  assign half_active_first_next = snapshot ? active_sample
-                                           : (half_active_first | (first_read & active_sample));
   // a half-block with active samples keeps the channel busy until its
   // re-read has ended, which is when the next first read begins
-  assign busy_after = active_after | half_active_first_next;
+  assign busy_after = active_after | half_active_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      saved_active <= 1'b0;
-      half_active_first <= 1'b0;
+      half_active <= 1'b0;
     end
     else if (seq_restart) begin
       active <= 1'b0;
-      saved_active <= 1'b0;
-      half_active_first <= 1'b0;
-    end
-    else if (restore) begin
-      active <= saved_active;
+      half_active <= 1'b0;
     end
     else begin
       active <= active_after;
-      half_active_first <= half_active_first_next;
-      if (snapshot) begin
-        saved_active <= active_sample;
-      end
+      half_active <= half_active_next;
     end
   end
 
   // ------------------------------------------------------------------
-  // Record writes
-  // ------------------------------------------------------------------
-  logic pending_flip;
-  logic signed [11:0] pending_amplitude_i;
-  logic signed [11:0] pending_amplitude_q;
-  logic [31:0] pending_frequency;
-  logic [23:0] pending_rate;
-  logic        first_update;
-  logic        first_carrier;
-  logic        first_stop;
-  logic        record_clear;
-
-  assign first_update = first_read & update_now;
-  assign first_carrier = first_read & carrier_now;
-  assign first_stop = first_read & stop_now;
-  assign record_clear = snapshot;
-  assign carrier_record_next = first_carrier | (carrier_record & ~record_clear);
-  assign code_record_next = first_code | (code_record & ~record_clear);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_record <= 1'b0;
-      carrier_record <= 1'b0;
-      code_record <= 1'b0;
-      start_record <= 1'b0;
-      stop_record <= 1'b0;
-    end
-    else if (seq_restart) begin
-      update_record <= 1'b0;
-      carrier_record <= 1'b0;
-      code_record <= 1'b0;
-      start_record <= 1'b0;
-      stop_record <= 1'b0;
-    end
-    else begin
-      update_record <= first_update | (update_record & ~record_clear);
-      carrier_record <= carrier_record_next;
-      code_record <= code_record_next;
-      start_record <= first_start | (start_record & ~record_clear);
-      stop_record <= first_stop | (stop_record & ~record_clear);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_update) begin
-      update_index <= in_index[6:0];
-      update_amplitude_i <= pending_amplitude_i;
-      update_amplitude_q <= pending_amplitude_q;
-      update_frequency <= pending_frequency;
-      update_rate <= pending_rate;
-    end
-    if (first_carrier) begin
-      carrier_index <= in_index[6:0];
-    end
-    if (first_code) begin
-      code_index <= in_index[6:0];
-    end
-    if (first_start) begin
-      start_index <= in_index[6:0];
-    end
-    if (first_stop) begin
-      stop_index <= in_index[6:0];
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Carrier and code NCOs
+  // Carrier and code NCOs, stepped on first reads only
   // ------------------------------------------------------------------
   logic [7:0]  phase_index;
   logic [13:0] chip_now;
   logic [23:0] fraction_now;
+  logic        advance;
+  logic [23:0] pending_frequency;
+  logic        rate_write;
+  logic [23:0] rate_value;
 
   canceller_carrier_nco u_carrier_nco (
     .clk              (clk),
     .rst_n            (rst_n),
     .step             (active_sample),
-    .snapshot         (snapshot),
-    .restore          (restore),
     .aid              (carrier_now),
     .aid_phase        (carrier_phase),
-    .aid_frequency    (carrier_frequency),
+    .aid_frequency    ({carrier_frequency, 8'd0}),
     .update           (update_now),
-    .update_frequency (first_read ? pending_frequency : update_frequency),
+    .update_frequency (pending_frequency),
     .write_phase      (write_phase),
     .write_frequency  (write_frequency),
-    .write_data       (write_data),
+    .write_data       (reg_wdata),
     .phase_index      (phase_index),
     .phase            (nco_phase),
     .frequency        (nco_frequency)
   );
 
-  // the re-read of a start takes the present base rate even after a code
-  // aiding in that half-block changed it, because the replica stays zero
-  // until the first update and the aiding sets phase and rate again
   canceller_code_nco u_code_nco (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .length_less_one (length_less_one),
-    .hold            (hold),
-    .step            (active_sample),
-    .snapshot        (snapshot),
-    .restore         (restore),
-    .start           (start_now),
-    .start_rate      (rate_base),
-    .aid             (code_now),
-    .aid_chip        (code_phase[31:18]),
-    .aid_fraction    ({code_phase[17:0], 6'd0}),
-    .aid_rate        (code_rate),
-    .update          (update_now),
-    .update_rate     (first_read ? pending_rate : update_rate),
-    .write_chip      (write_chip),
-    .write_fraction  (write_fraction),
-    .write_data      (write_data),
-    .chip_now        (chip_now),
-    .fraction_now    (fraction_now),
-    .held_now        (held_now),
-    .wrap_now        (wrap_now),
-    .event_now       (event_now),
-    .partial_now     (partial_now),
-    .chip            (nco_chip),
-    .fraction        (nco_fraction)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .length         (length),
+    .hold           (hold),
+    .step           (active_sample),
+    .start          (start_hit),
+    .start_rate     (rate_base),
+    .aid            (code_now),
+    .aid_chip       (code_phase[25:12]),
+    .aid_fraction   ({code_phase[11:0], 12'd0}),
+    .aid_rate       (code_rate),
+    .rate_write     (rate_write),
+    .rate_value     (rate_value),
+    .write_chip     (write_chip),
+    .write_fraction (write_fraction),
+    .write_data     (reg_wdata),
+    .chip_now       (chip_now),
+    .fraction_now   (fraction_now),
+    .advance        (advance),
+    .held_now       (held_now),
+    .wrap_now       (wrap_now),
+    .event_now      (event_now),
+    .partial_now    (partial_now),
+    .chip           (nco_chip),
+    .fraction       (nco_fraction)
   );
 
   // ------------------------------------------------------------------
-  // Code memory and chips
+  // Period state of the first read
+  // ------------------------------------------------------------------
+  logic        primed;
+  logic        reached;
+  logic        first_active;
+  logic        latch;
+  logic        decide_now;
+  logic [15:0] queue;
+  logic [15:0] queue_base;
+  logic [15:0] queue_now;
+  logic        take;
+
+  assign first_active = active_sample;
+  assign latch = first_active & wrap_now;
+  assign decide_now = first_active & partial_now & primed;
+  assign queue_base = start_hit ? 16'd1 : queue;
+  assign queue_now = bits_now ? ((bit_word > 16'd1) ? bit_word : 16'd1) : queue_base;
+  assign take = decide_now & aided_mode & (queue_now > 16'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+      reached <= 1'b0;
+      queue <= 16'd1;
+    end
+    else if (seq_restart) begin
+      primed <= 1'b0;
+      reached <= 1'b0;
+      queue <= 16'd1;
+    end
+    else if (first_active) begin
+      if (start_hit) begin
+        primed <= 1'b0;
+        reached <= 1'b0;
+      end
+      else if (wrap_now) begin
+        primed <= 1'b1;
+        reached <= 1'b0;
+      end
+      else if (event_now) begin
+        reached <= 1'b1;
+      end
+      queue <= take ? (queue_now >> 1) : queue_now;
+    end
+    else if (start_hit) begin
+      queue <= 16'd1;
+    end
+  end
+
+  // the period end and the bit decision wait for their sample to reach
+  // the accumulators, five and six cycles later
+  logic [2:0] end_delay;
+  logic       end_process;
+  logic [2:0] decide_delay;
+  logic       restart_5;
+  logic       period_end;
+  logic       decide_6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_delay <= '0;
+      end_process <= 1'b0;
+      decide_delay <= '0;
+    end
+    else if (seq_restart) begin
+      end_delay <= '0;
+      end_process <= 1'b0;
+      decide_delay <= '0;
+    end
+    else begin
+      if (latch) begin
+        end_delay <= 3'd5;
+        end_process <= primed & reached;
+      end
+      else if (end_delay != 3'd0) begin
+        end_delay <= end_delay - 3'd1;
+      end
+      if (decide_now) begin
+        decide_delay <= 3'd6;
+      end
+      else if (decide_delay != 3'd0) begin
+        decide_delay <= decide_delay - 3'd1;
+      end
+    end
+  end
+
+  assign restart_5 = (end_delay == 3'd1);
+  assign period_end = restart_5 & end_process;
+  assign decide_6 = (decide_delay == 3'd1);
+
+  // ------------------------------------------------------------------
+  // Sample pipeline
+  // ------------------------------------------------------------------
+  logic        valid_1;
+  logic        valid_2;
+  logic        valid_3;
+  logic        valid_4;
+  logic        valid_5;
+  logic [31:0] data_1;
+  logic [31:0] data_2;
+  logic [31:0] data_3;
+  logic [31:0] data_4;
+  logic [31:0] data_5;
+  logic        first_1;
+  logic        first_2;
+  logic        first_3;
+  logic        first_4;
+  logic        accumulate_1;
+  logic        accumulate_2;
+  logic        accumulate_3;
+  logic        accumulate_4;
+  logic        accumulate_5;
+  logic        on_1;
+  logic        on_2;
+  logic        on_3;
+  logic        replay_1;
+  logic        replay_2;
+  logic        replay_3;
+  logic [7:0]  phase_1;
+  logic [7:0]  phase_2;
+  logic [7:0]  phase_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      first_1 <= 1'b0;
+      first_2 <= 1'b0;
+      first_3 <= 1'b0;
+      first_4 <= 1'b0;
+      accumulate_1 <= 1'b0;
+      accumulate_2 <= 1'b0;
+      accumulate_3 <= 1'b0;
+      accumulate_4 <= 1'b0;
+      accumulate_5 <= 1'b0;
+      on_1 <= 1'b0;
+      on_2 <= 1'b0;
+      on_3 <= 1'b0;
+      replay_1 <= 1'b0;
+      replay_2 <= 1'b0;
+      replay_3 <= 1'b0;
+    end
+    else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+      first_1 <= first_read;
+      first_2 <= first_1;
+      first_3 <= first_2;
+      first_4 <= first_3;
+      accumulate_1 <= first_active;
+      accumulate_2 <= accumulate_1;
+      accumulate_3 <= accumulate_2;
+      accumulate_4 <= accumulate_3;
+      accumulate_5 <= accumulate_4;
+      on_1 <= first_active & ~held_now;
+      on_2 <= on_1;
+      on_3 <= on_2;
+      replay_1 <= replay & half_active;
+      replay_2 <= replay_1;
+      replay_3 <= replay_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_1 <= in_data;
+    data_2 <= data_1;
+    data_3 <= data_2;
+    data_4 <= data_3;
+    data_5 <= data_4;
+    phase_1 <= phase_index;
+    phase_2 <= phase_1;
+    phase_3 <= phase_2;
+  end
+
+  // ------------------------------------------------------------------
+  // Replica amplitude and bit of the amplitude's period
+  // ------------------------------------------------------------------
+  // The amplitude is used at cycle 4 and the sign at cycle 3, so an update
+  // loads each one cycle before that stage of its sample, and the update
+  // is taken from the pending values at cycle 3. A start clears both at
+  // once, because the samples ahead of it carry no replica. The valid flag
+  // marks an amplitude from an update. A half-block that is started part
+  // way has words of the store that were never written, and its amplitude
+  // stays zero until the next half-block.
+  logic               half_start_3;
+  logic               update_2;
+  logic               update_3;
+  logic signed [11:0] pending_amplitude_i;
+  logic signed [11:0] pending_amplitude_q;
+  logic               report_bit;
+  logic               amplitude_bit;
+  logic               amplitude_valid;
+
+  // a sample after a gap and a first read after a re-read begin a
+  // half-block
+  assign half_start_3 = valid_3 & (~valid_4 | (first_3 & ~first_4));
+  assign update_2 = first_2 & ~first_3 & accumulate_2 & pending_valid;
+  assign update_3 = first_3 & ~first_4 & accumulate_3 & pending_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_i <= '0;
+      amplitude_q <= '0;
+      amplitude_valid <= 1'b0;
+      amplitude_bit <= 1'b0;
+    end
+    else if (seq_restart || start_hit) begin
+      amplitude_i <= '0;
+      amplitude_q <= '0;
+      amplitude_valid <= 1'b0;
+      amplitude_bit <= 1'b0;
+    end
+    else begin
+      if (update_3) begin
+        amplitude_i <= pending_amplitude_i;
+        amplitude_q <= pending_amplitude_q;
+        amplitude_valid <= 1'b1;
+      end
+      if (update_2) begin
+        amplitude_bit <= report_bit;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Code memory, chips and replica store
   // ------------------------------------------------------------------
   logic        memory_enable;
   logic        memory_write;
   logic [8:0]  memory_address;
   logic [31:0] memory_write_data;
   logic [31:0] memory_read_data;
-  logic        early_chip;
-  logic        late_chip;
-  logic        prompt_chip;
-  logic        refreshed;
+  logic        early_3;
+  logic        late_3;
+  logic        prompt_3;
+  logic        replica_on_3;
+  logic        replica_neg_3;
+  logic [7:0]  replica_phase_3;
   logic        jump_ready;
 
   canceller_code_chips u_code_chips (
     .clk               (clk),
     .rst_n             (rst_n),
-    .length_less_one   (length_less_one),
+    .length            (length),
     .sample            (active_sample),
     .chip_now          (chip_now),
     .fraction_now      (fraction_now),
+    .advance           (advance),
     .jump              (code_now),
-    .chip              (nco_chip),
-    .fraction          (nco_fraction),
-    .invalidate        (invalidate | restore | seq_restart),
+    .force_fetch       (half_start | start_hit),
+    .invalidate        (invalidate),
     .jump_arm          (code_arm),
     .jump_wanted       (code_armed),
-    .jump_chip         (code_phase[31:18]),
-    .jump_fraction     ({code_phase[17:0], 6'd0}),
+    .jump_chip         (code_phase[25:12]),
+    .jump_fraction     ({code_phase[11:0], 12'd0}),
     .code_write        (code_write),
-    .code_address      (code_address),
-    .code_data         (write_data),
+    .code_address      (reg_address[8:0]),
+    .code_data         (reg_wdata),
+    .stream            (in_valid),
+    .replay_read       (replay & half_active),
+    .replay_index      (in_index[6:0]),
+    .valid_3           (valid_3),
+    .sample_3          (accumulate_3),
+    .half_start_3      (half_start_3),
+    .first_3           (first_3),
+    .replay_3          (replay_3),
+    .store_enable      (half_active),
+    .on_3              (on_3),
+    .sign_3            (bit_value ^ amplitude_bit),
+    .phase_3           (phase_3),
     .memory_enable     (memory_enable),
     .memory_write      (memory_write),
     .memory_address    (memory_address),
     .memory_write_data (memory_write_data),
     .memory_read_data  (memory_read_data),
-    .early_chip        (early_chip),
-    .late_chip         (late_chip),
-    .prompt_chip       (prompt_chip),
-    .refreshed         (refreshed),
+    .early_3           (early_3),
+    .late_3            (late_3),
+    .prompt_3          (prompt_3),
+    .replica_on_3      (replica_on_3),
+    .replica_neg_3     (replica_neg_3),
+    .replica_phase_3   (replica_phase_3),
     .jump_ready        (jump_ready)
   );
 
@@ -506,295 +599,46 @@ module canceller_channel
   );
 
   // ------------------------------------------------------------------
-  // Period state of the first read
-  // ------------------------------------------------------------------
-  logic        primed;
-  logic        reached;
-  logic        first_active;
-  logic        latch;
-  logic        process_now;
-  logic        decide_now;
-  logic [31:0] queue;
-  logic [31:0] queue_base;
-  logic [31:0] queue_now;
-  logic        take;
-  logic [27:0] period_last;
-
-  assign first_active = first_read & active_sample;
-  assign latch = first_active & wrap_now;
-  assign process_now = primed & reached;
-  assign decide_now = first_active & partial_now & primed;
-  assign queue_base = first_start ? 32'd1 : queue;
-  assign queue_now = bits_now ? ((bit_word > 32'd1) ? bit_word : 32'd1) : queue_base;
-  assign take = decide_now & aided_mode & (queue_now > 32'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      primed <= 1'b0;
-      reached <= 1'b0;
-      queue <= 32'd1;
-    end
-    else if (seq_restart) begin
-      primed <= 1'b0;
-      reached <= 1'b0;
-      queue <= 32'd1;
-    end
-    else if (first_active) begin
-      if (first_start) begin
-        primed <= 1'b0;
-        reached <= 1'b0;
-      end
-      else if (wrap_now) begin
-        primed <= 1'b1;
-        reached <= 1'b0;
-      end
-      else if (event_now) begin
-        reached <= 1'b1;
-      end
-      queue <= take ? (queue_now >> 1) : queue_now;
-    end
-    else if (first_start) begin
-      queue <= 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (latch) begin
-      period_last <= count_now[27:0] - 28'd1;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Sample pipeline
-  // ------------------------------------------------------------------
-  logic        valid_1;
-  logic        valid_2;
-  logic        valid_3;
-  logic        valid_4;
-  logic        valid_5;
-  logic [7:0]  index_1;
-  logic [7:0]  index_2;
-  logic [7:0]  index_3;
-  logic [7:0]  index_4;
-  logic [7:0]  index_5;
-  logic [31:0] data_1;
-  logic [31:0] data_2;
-  logic [31:0] data_3;
-  logic [31:0] data_4;
-  logic [31:0] data_5;
-  logic        replica_on_1;
-  logic        replica_on_2;
-  logic        replica_on_3;
-  logic        replica_on_4;
-  logic        update_1;
-  logic        update_2;
-  logic        update_3;
-  logic        first_1;
-  logic        first_2;
-  logic        first_3;
-  logic        start_1;
-  logic        start_2;
-  logic        start_3;
-  logic        snapshot_1;
-  logic        snapshot_2;
-  logic        snapshot_3;
-  logic        accumulate_1;
-  logic        accumulate_2;
-  logic        accumulate_3;
-  logic        accumulate_4;
-  logic        wrap_1;
-  logic        wrap_2;
-  logic        wrap_3;
-  logic        wrap_4;
-  logic        process_1;
-  logic        process_2;
-  logic        process_3;
-  logic        process_4;
-  logic        decide_1;
-  logic        decide_2;
-  logic        decide_3;
-  logic        decide_4;
-  logic        take_1;
-  logic        take_2;
-  logic        take_3;
-  logic        take_4;
-  logic        take_bit_1;
-  logic        take_bit_2;
-  logic        take_bit_3;
-  logic        take_bit_4;
-  logic [7:0]  phase_index_1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      replica_on_1 <= 1'b0;
-      replica_on_2 <= 1'b0;
-      replica_on_3 <= 1'b0;
-      replica_on_4 <= 1'b0;
-      update_1 <= 1'b0;
-      update_2 <= 1'b0;
-      update_3 <= 1'b0;
-      start_1 <= 1'b0;
-      start_2 <= 1'b0;
-      start_3 <= 1'b0;
-      snapshot_1 <= 1'b0;
-      snapshot_2 <= 1'b0;
-      snapshot_3 <= 1'b0;
-      accumulate_1 <= 1'b0;
-      accumulate_2 <= 1'b0;
-      accumulate_3 <= 1'b0;
-      accumulate_4 <= 1'b0;
-      decide_1 <= 1'b0;
-      decide_2 <= 1'b0;
-      decide_3 <= 1'b0;
-      decide_4 <= 1'b0;
-    end
-    else begin
-      valid_1 <= in_valid;
-      valid_2 <= valid_1;
-      valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
-      replica_on_1 <= active_sample & ~held_now;
-      replica_on_2 <= replica_on_1;
-      replica_on_3 <= replica_on_2;
-      replica_on_4 <= replica_on_3;
-      update_1 <= update_now;
-      update_2 <= update_1;
-      update_3 <= update_2;
-      start_1 <= start_now;
-      start_2 <= start_1;
-      start_3 <= start_2;
-      snapshot_1 <= snapshot;
-      snapshot_2 <= snapshot_1;
-      snapshot_3 <= snapshot_2;
-      accumulate_1 <= first_active;
-      accumulate_2 <= accumulate_1;
-      accumulate_3 <= accumulate_2;
-      accumulate_4 <= accumulate_3;
-      decide_1 <= decide_now;
-      decide_2 <= decide_1;
-      decide_3 <= decide_2;
-      decide_4 <= decide_3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    index_1 <= in_index;
-    index_2 <= index_1;
-    index_3 <= index_2;
-    index_4 <= index_3;
-    index_5 <= index_4;
-    data_1 <= in_data;
-    data_2 <= data_1;
-    data_3 <= data_2;
-    data_4 <= data_3;
-    data_5 <= data_4;
-    first_1 <= first_read;
-    first_2 <= first_1;
-    first_3 <= first_2;
-    wrap_1 <= wrap_now;
-    wrap_2 <= wrap_1;
-    wrap_3 <= wrap_2;
-    wrap_4 <= wrap_3;
-    process_1 <= process_now;
-    process_2 <= process_1;
-    process_3 <= process_2;
-    process_4 <= process_3;
-    take_1 <= take;
-    take_2 <= take_1;
-    take_3 <= take_2;
-    take_4 <= take_3;
-    take_bit_1 <= queue_now[0];
-    take_bit_2 <= take_bit_1;
-    take_bit_3 <= take_bit_2;
-    take_bit_4 <= take_bit_3;
-    phase_index_1 <= phase_index;
-  end
-
-  // ------------------------------------------------------------------
-  // Replica amplitude and sign, loaded one stage before their use
-  // ------------------------------------------------------------------
-  logic signed [11:0] amplitude_i;
-  logic signed [11:0] amplitude_q;
-  logic signed [11:0] amplitude_next_i;
-  logic signed [11:0] amplitude_next_q;
-  logic signed [11:0] saved_amplitude_i;
-  logic signed [11:0] saved_amplitude_q;
-  logic               sign;
-  logic               sign_next;
-  logic               saved_sign;
-
-  always_comb begin
-    amplitude_next_i = amplitude_i;
-    amplitude_next_q = amplitude_q;
-    if (start_1) begin
-      amplitude_next_i = '0;
-      amplitude_next_q = '0;
-    end
-    else if (update_1) begin
-      amplitude_next_i = update_amplitude_i;
-      amplitude_next_q = update_amplitude_q;
-    end
-  end
-
-  always_comb begin
-    sign_next = sign;
-    if (start_3) begin
-      sign_next = 1'b0;
-    end
-    else if (update_3) begin
-      sign_next = first_3 ? pending_flip : update_flip;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      amplitude_i <= '0;
-      amplitude_q <= '0;
-      saved_amplitude_i <= '0;
-      saved_amplitude_q <= '0;
-      sign <= 1'b0;
-      saved_sign <= 1'b0;
-    end
-    else if (restore) begin
-      amplitude_i <= saved_amplitude_i;
-      amplitude_q <= saved_amplitude_q;
-      sign <= saved_sign;
-    end
-    else begin
-      amplitude_i <= amplitude_next_i;
-      amplitude_q <= amplitude_next_q;
-      sign <= sign_next;
-      if (snapshot_1) begin
-        saved_amplitude_i <= amplitude_i;
-        saved_amplitude_q <= amplitude_q;
-      end
-      if (snapshot_3) begin
-        saved_sign <= sign;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (update_3 && first_3) begin
-      update_flip <= pending_flip;
-    end
-  end
-
-  // ------------------------------------------------------------------
   // Carrier, mixer and replica multipliers
   // ------------------------------------------------------------------
+  logic               on_4;
+  logic               on_5;
+  logic               neg_4;
+  logic               neg_5;
+  logic               prompt_4;
+  logic               prompt_5;
+  logic               early_4;
+  logic               early_5;
+  logic               late_4;
+  logic               late_5;
   logic signed [9:0]  cosine;
   logic signed [9:0]  sine;
   logic signed [12:0] mixed_i;
   logic signed [12:0] mixed_q;
   logic signed [12:0] rotated_i;
   logic signed [12:0] rotated_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      on_4 <= 1'b0;
+      on_5 <= 1'b0;
+    end
+    else begin
+      on_4 <= replica_on_3 & (amplitude_valid | ~replay_3);
+      on_5 <= on_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    neg_4 <= replica_neg_3;
+    neg_5 <= neg_4;
+    prompt_4 <= prompt_3;
+    prompt_5 <= prompt_4;
+    early_4 <= early_3;
+    early_5 <= early_4;
+    late_4 <= late_3;
+    late_5 <= late_4;
+  end
 
   // the mixer takes the sample saturated to 12 bits, ample for the ADC's
   // 10 bits after a channel in front, and the subtraction takes it whole
@@ -812,25 +656,29 @@ module canceller_channel
 
   canceller_sine_table u_sine_table (
     .clk    (clk),
-    .index  (phase_index_1),
+    .index  (replica_phase_3),
     .cosine (cosine),
     .sine   (sine)
   );
 
+  // the mixer takes the carrier rounded down to 8 bits, which is ample for
+  // the correlation, while the replica takes all 10
   canceller_complex_multiplier #(
-    .CONJUGATE (1'b1)
+    .CONJUGATE    (1'b1),
+    .CARRIER_BITS (8)
   ) u_mixer (
     .clk      (clk),
-    .value_i  (limit(data_2[31:16])),
-    .value_q  (limit(data_2[15:0])),
-    .cosine   (cosine),
-    .sine     (sine),
+    .value_i  (limit(data_4[31:16])),
+    .value_q  (limit(data_4[15:0])),
+    .cosine   (cosine[9:2]),
+    .sine     (sine[9:2]),
     .result_i (mixed_i),
     .result_q (mixed_q)
   );
 
   canceller_complex_multiplier #(
-    .CONJUGATE (1'b0)
+    .CONJUGATE    (1'b0),
+    .CARRIER_BITS (10)
   ) u_replica (
     .clk      (clk),
     .value_i  (amplitude_i),
@@ -844,75 +692,71 @@ module canceller_channel
   // ------------------------------------------------------------------
   // Despreader and loop filter, first reads only
   // ------------------------------------------------------------------
-  logic signed [31:0] running_prompt_i;
-  logic signed [31:0] prompt_i;
-  logic signed [31:0] prompt_q;
-  logic [32:0]        early_magnitude;
-  logic [32:0]        late_magnitude;
-  logic signed [18:0] partial_i;
-  logic signed [18:0] partial_q;
-  logic               loop_clear;
-  logic               loop_busy;
-  logic               decision_busy;
+  logic signed [29:0] prompt_i;
+  logic signed [29:0] prompt_q;
+  logic signed [30:0] error;
+  logic               have_previous;
+  logic               period_flip;
+  logic               reference_i;
+  logic               reference_q;
+  logic               take_bit;
+
+  assign take_bit = queue_now[0];
 
   canceller_despreader u_despreader (
-    .clk              (clk),
-    .enable           (accumulate_4),
-    .period_start     (wrap_4),
-    .partial          (decide_4),
-    .mixed_i          (mixed_i),
-    .mixed_q          (mixed_q),
-    .early_chip       (early_chip),
-    .prompt_chip      (prompt_chip),
-    .late_chip        (late_chip),
-    .running_prompt_i (running_prompt_i),
-    .prompt_i         (prompt_i),
-    .prompt_q         (prompt_q),
-    .early_magnitude  (early_magnitude),
-    .late_magnitude   (late_magnitude),
-    .partial_i        (partial_i),
-    .partial_q        (partial_q)
+    .clk         (clk),
+    .enable      (accumulate_5),
+    .restart     (restart_5),
+    .mixed_i     (mixed_i),
+    .mixed_q     (mixed_q),
+    .prompt_chip (prompt_5),
+    .early_chip  (early_5),
+    .late_chip   (late_5),
+    .error_gate  (on_5 & have_previous),
+    .reference_i (reference_i ^ period_flip),
+    .reference_q (reference_q ^ period_flip),
+    .prompt_i    (prompt_i),
+    .prompt_q    (prompt_q),
+    .error       (error)
   );
-
-  assign loop_clear = seq_restart | first_start;
 
   canceller_loop_filter u_loop_filter (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .clear               (loop_clear),
+    .clear               (seq_restart | start_hit),
     .latch               (latch),
+    .first_read          (first_read),
+    .next_unread         (next_unread),
     .reciprocal          (reciprocal),
     .dll_shift           (dll_shift),
     .fll_shift           (fll_shift),
-    .threshold           (threshold),
     .dll_enable          (dll_enable),
     .fll_enable          (fll_enable),
     .rate_base           (rate_base),
-    .rate_aid            (first_code),
-    .aid_rate            (code_rate),
-    .period_end          (accumulate_4 & wrap_4 & process_4),
-    .period_last         (period_last),
-    .running_prompt_i    (running_prompt_i),
+    .rate_aid            (code_now),
+    .period_end          (period_end),
     .prompt_i            (prompt_i),
     .prompt_q            (prompt_q),
-    .early_magnitude     (early_magnitude),
-    .late_magnitude      (late_magnitude),
-    .decide              (accumulate_4 & decide_4),
-    .take                (take_4),
-    .take_bit            (take_bit_4),
-    .partial_i           (partial_i),
-    .partial_q           (partial_q),
-    .consume             (first_update),
+    .error               (error),
+    .decide_start        (decide_now),
+    .decide              (decide_6),
+    .take                (take),
+    .take_bit            (take_bit),
+    .amplitude_i         (amplitude_i),
+    .amplitude_q         (amplitude_q),
+    .consume             (update_3),
     .pending_valid       (pending_valid),
     .pending_amplitude_i (pending_amplitude_i),
     .pending_amplitude_q (pending_amplitude_q),
     .pending_frequency   (pending_frequency),
-    .pending_rate        (pending_rate),
-    .pending_flip        (pending_flip),
-    .locked              (locked),
+    .report_bit          (report_bit),
     .bit_value           (bit_value),
-    .period_busy         (loop_busy),
-    .decision_busy       (decision_busy),
+    .period_flip         (period_flip),
+    .have_previous       (have_previous),
+    .reference_i         (reference_i),
+    .reference_q         (reference_q),
+    .rate_write          (rate_write),
+    .rate_value          (rate_value),
     .report_valid        (report_valid),
     .report_data         (report_data)
   );
@@ -920,25 +764,19 @@ module canceller_channel
   // ------------------------------------------------------------------
   // Replica and output
   // ------------------------------------------------------------------
-  logic signed [12:0] replica_i;
-  logic signed [12:0] replica_q;
+  // the replica sign is folded into the subtraction, which adds ~m + 1 or m
+  // through the same adder
+  logic signed [12:0] operand_i;
+  logic signed [12:0] operand_q;
+  logic               carry;
   logic signed [17:0] difference_i;
   logic signed [17:0] difference_q;
 
-  always_ff @(posedge clk) begin
-    if (!replica_on_4) begin
-      replica_i <= '0;
-      replica_q <= '0;
-    end
-    else if (sign ^ prompt_chip) begin
-      replica_i <= -rotated_i;
-      replica_q <= -rotated_q;
-    end
-    else begin
-      replica_i <= rotated_i;
-      replica_q <= rotated_q;
-    end
-  end
+  assign operand_i = !on_5 ? 13'sd0 : (neg_5 ? rotated_i : ~rotated_i);
+  assign operand_q = !on_5 ? 13'sd0 : (neg_5 ? rotated_q : ~rotated_q);
+  assign carry = on_5 & ~neg_5;
+  assign difference_i = 18'($signed(data_5[31:16])) + 18'(operand_i) + 18'(carry);
+  assign difference_q = 18'($signed(data_5[15:0])) + 18'(operand_q) + 18'(carry);
 
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -952,9 +790,8 @@ module canceller_channel
     end
   endfunction
 
-  assign difference_i = 18'($signed(data_5[31:16])) - 18'(replica_i);
-  assign difference_q = 18'($signed(data_5[15:0])) - 18'(replica_q);
-
+  // out_index counts the positions of the slot, whose samples always come
+  // in order from position 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -964,7 +801,7 @@ module canceller_channel
     else begin
       out_valid <= valid_5;
       if (valid_5) begin
-        out_index <= index_5;
+        out_index <= out_valid ? out_index + 8'd1 : 8'd0;
         out_data <= {saturate(difference_i), saturate(difference_q)};
       end
     end
@@ -973,29 +810,16 @@ module canceller_channel
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  property first_read_follows;
+  property index_follows;
     @(posedge clk) disable iff (!rst_n)
-      first_read |-> $past(in_valid) && ($past(in_index) == in_index - 8'd1);
+      in_valid |-> ($past(in_valid) ? (in_index == $past(in_index) + 8'd1) : (in_index == 8'd0));
   endproperty
 
+  // the sequencer clears the block number as soon as the frame stops, while
+  // the last samples of a block may still be on the stream
   property count_matches_block;
     @(posedge clk) disable iff (!rst_n)
-      first_read |-> (count_now == {1'b0, seq_block, 7'd0} + {24'd0, in_index});
-  endproperty
-
-  property update_ready;
-    @(posedge clk) disable iff (!rst_n)
-      (first_active && event_now) |-> !loop_busy;
-  endproperty
-
-  property decision_ready;
-    @(posedge clk) disable iff (!rst_n)
-      (update_3 && first_3) |-> !decision_busy;
-  endproperty
-
-  property start_refreshed;
-    @(posedge clk) disable iff (!rst_n)
-      (start_now && active_sample) |-> refreshed;
+      (first_read && seq_run) |-> (next_unread == 20'({seq_block, 7'd0} + {24'd0, in_index}));
   endproperty
 
   property jump_fetched;
@@ -1003,17 +827,14 @@ module canceller_channel
       code_now |-> jump_ready;
   endproperty
 
-  property restore_idle;
+  property update_in_gap;
     @(posedge clk) disable iff (!rst_n)
-      restore |-> !in_valid && !valid_1 && !valid_2 && !valid_3 && !valid_4 && !valid_5;
+      rate_write |-> !first_read;
   endproperty
 
-  assert property (first_read_follows);
+  assert property (index_follows);
   assert property (count_matches_block);
-  assert property (update_ready);
-  assert property (decision_ready);
-  assert property (start_refreshed);
   assert property (jump_fetched);
-  assert property (restore_idle);
+  assert property (update_in_gap);
 
 endmodule

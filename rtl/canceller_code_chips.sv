@@ -1,16 +1,16 @@
 // ------------------------------------------------------------------
-// canceller_code_chips.sv: early, prompt and late chips from the code memory
+// canceller_code_chips.sv: code memory port, chips and replica store
 // ------------------------------------------------------------------
 module canceller_code_chips (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [13:0] length_less_one,
+  input  logic [13:0] length,
   input  logic        sample,
   input  logic [13:0] chip_now,
   input  logic [23:0] fraction_now,
+  input  logic        advance,
   input  logic        jump,
-  input  logic [13:0] chip,
-  input  logic [23:0] fraction,
+  input  logic        force_fetch,
   input  logic        invalidate,
   input  logic        jump_arm,
   input  logic        jump_wanted,
@@ -19,23 +19,43 @@ module canceller_code_chips (
   input  logic        code_write,
   input  logic [8:0]  code_address,
   input  logic [31:0] code_data,
+  input  logic        stream,
+  input  logic        replay_read,
+  input  logic [6:0]  replay_index,
+  input  logic        valid_3,
+  input  logic        sample_3,
+  input  logic        half_start_3,
+  input  logic        first_3,
+  input  logic        replay_3,
+  input  logic        store_enable,
+  input  logic        on_3,
+  input  logic        sign_3,
+  input  logic [7:0]  phase_3,
   output logic        memory_enable,
   output logic        memory_write,
   output logic [8:0]  memory_address,
   output logic [31:0] memory_write_data,
   input  logic [31:0] memory_read_data,
-  output logic        early_chip,
-  output logic        late_chip,
-  output logic        prompt_chip,
-  output logic        refreshed,
+  output logic        early_3,
+  output logic        late_3,
+  output logic        prompt_3,
+  output logic        replica_on_3,
+  output logic        replica_neg_3,
+  output logic [7:0]  replica_phase_3,
   output logic        jump_ready
 );
+
+  // the replica store takes words 448 to 490, so the code has at most
+  // 448 words
+  localparam logic [8:0] STORE_BASE = 9'd448;
 
   // ------------------------------------------------------------------
   // Late and early chip index of a code phase
   // ------------------------------------------------------------------
-  // the late chip is the one half a chip behind the phase, the early chip
-  // the one after it, both modulo the code length
+  logic [13:0] length_less_one;
+
+  assign length_less_one = length - 14'd1;
+
   function automatic logic [13:0] late_index(input logic [13:0] index, input logic [23:0] part,
                                              input logic [13:0] last);
     if (part[23]) begin
@@ -62,74 +82,104 @@ module canceller_code_chips (
     end
   endfunction
 
-  logic [13:0] sample_late;
   logic [13:0] sample_early;
-  logic [13:0] resting_late;
-  logic [13:0] resting_early;
   logic [13:0] target_late;
+  logic [13:0] target_early;
 
-  assign sample_late = late_index(chip_now, fraction_now, length_less_one);
   assign sample_early = early_index(chip_now, fraction_now, length_less_one);
-  assign resting_late = late_index(chip, fraction, length_less_one);
-  assign resting_early = early_index(chip, fraction, length_less_one);
   assign target_late = late_index(jump_chip, jump_fraction, length_less_one);
+  assign target_early = early_index(jump_chip, jump_fraction, length_less_one);
 
   // ------------------------------------------------------------------
-  // Access choice: bus write, sample miss, jump prefetch, refresh
+  // Replica store position, counted at cycle 3
   // ------------------------------------------------------------------
-  // the early chip of a jump sample comes through the cache like any other,
-  // so only its late chip, which has no sample before it, is fetched ahead
-  localparam logic [1:0] ACCESS_NONE = 2'd0;
-  localparam logic [1:0] ACCESS_SAMPLE = 2'd1;
-  localparam logic [1:0] ACCESS_LATE = 2'd2;
-  localparam logic [1:0] ACCESS_WORD = 2'd3;
+  // Word m of the store holds the entries of samples 3m to 3m + 2 of a
+  // half-block, and the half-block ends with word 42 after two entries. An
+  // entry holds the replica switch, its sign and the carrier index.
+  logic [9:0] entry;
+  logic [1:0] slot;
+  logic [5:0] word;
+  logic [1:0] slot_now;
+  logic [5:0] word_now;
+  logic       word_end;
+  logic       completing;
+  logic       store_pending;
 
-  logic [8:0]  cache_address;
-  logic [13:0] previous_late;
-  logic [1:0]  refresh_left;
-  logic        jump_needed;
-  logic        jump_refetch;
-  logic        miss;
-  logic        advance;
-  logic [1:0]  access;
-  logic        jump_access;
-  logic        refresh_access;
-  logic [8:0]  access_address;
-  logic [4:0]  access_bit;
+  assign entry = {on_3, sign_3 ^ prompt_3, phase_3};
+  assign slot_now = half_start_3 ? 2'd0 : slot;
+  assign word_now = half_start_3 ? 6'd0 : word;
+  assign word_end = (slot_now == 2'd2) | ((word_now == 6'd42) & (slot_now == 2'd1));
+  assign completing = valid_3 & first_3 & store_enable & word_end;
 
-  assign jump_refetch = jump_arm | ((invalidate | code_write) & jump_wanted);
-  assign miss = sample & (sample_early[13:5] != cache_address);
-  assign advance = ~jump & (sample_late != previous_late);
+  // re-read position n takes word n / 3, here as (171 n) / 512, which is
+  // exact for n below 128
+  logic [14:0] replay_scaled;
+  logic [5:0]  replay_word;
+  logic        replay_first;
 
-  // samples never meet a bus write, because code writes are refused while
-  // the channel runs
+  assign replay_scaled = 15'(replay_index) * 15'd171;
+  assign replay_word = replay_scaled[14:9];
+  assign replay_first = (7'(replay_word) * 7'd3 == replay_index);
+
+  // ------------------------------------------------------------------
+  // Access choice: bus write, sample miss, store, jump prefetch
+  // ------------------------------------------------------------------
+  // A sample reads the word of its early chip when the early chip enters a
+  // new word, and at every forced fetch. Store reads and prefetches land in
+  // the same word register, so prefetches wait for the inverse slot and
+  // the first sample of every first read fetches its word again. Every
+  // code word holds at least two chips and the rate is below one chip, so
+  // at most two sample misses fall into any three cycles, which leaves
+  // every store word a free cycle among the three after it is complete.
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_JUMP_LATE = 2'd1;
+  localparam logic [1:0] KIND_JUMP_EARLY = 2'd2;
+
+  logic       after_jump;
+  logic       jump_late_pending;
+  logic       jump_early_pending;
+  logic       jump_refetch;
+  logic       miss;
+  logic       access_read;
+  logic       access_write;
+  logic [1:0] kind;
+  logic [5:0] store_word;
+  logic [8:0] access_address;
+
+  assign jump_refetch = jump_arm | (invalidate & jump_wanted);
+  assign store_word = completing ? word_now : word - 6'd1;
+  assign miss = sample & ~jump
+              & (force_fetch | after_jump | (advance & (sample_early[4:0] == 5'd0)));
+
   always_comb begin
-    access = ACCESS_NONE;
-    jump_access = 1'b0;
-    refresh_access = 1'b0;
+    access_read = 1'b0;
+    access_write = 1'b0;
+    kind = KIND_NONE;
     access_address = sample_early[13:5];
-    access_bit = target_late[4:0];
     if (code_write) begin
-      access = ACCESS_NONE;
+      access_write = 1'b1;
+      access_address = code_address;
     end
     else if (miss) begin
-      access = ACCESS_SAMPLE;
+      access_read = 1'b1;
     end
-    else if (jump_needed) begin
-      access = ACCESS_LATE;
-      jump_access = 1'b1;
+    else if (replay_read && replay_first) begin
+      access_read = 1'b1;
+      access_address = STORE_BASE + 9'(replay_word);
+    end
+    else if (completing || store_pending) begin
+      access_write = 1'b1;
+      access_address = STORE_BASE + 9'(store_word);
+    end
+    else if (!stream && jump_late_pending) begin
+      access_read = 1'b1;
+      kind = KIND_JUMP_LATE;
       access_address = target_late[13:5];
     end
-    else if (!sample && refresh_left == 2'd2) begin
-      access = ACCESS_LATE;
-      refresh_access = 1'b1;
-      access_address = resting_late[13:5];
-      access_bit = resting_late[4:0];
-    end
-    else if (!sample && refresh_left == 2'd1) begin
-      access = ACCESS_WORD;
-      refresh_access = 1'b1;
-      access_address = resting_early[13:5];
+    else if (!stream && jump_early_pending) begin
+      access_read = 1'b1;
+      kind = KIND_JUMP_EARLY;
+      access_address = target_early[13:5];
     end
   end
 
@@ -143,119 +193,116 @@ module canceller_code_chips (
       memory_address <= '0;
     end
     else begin
-      memory_enable <= code_write | (access != ACCESS_NONE);
-      memory_write <= code_write;
-      memory_address <= code_write ? code_address : access_address;
+      memory_enable <= access_read | access_write;
+      memory_write <= access_write;
+      memory_address <= access_address;
     end
   end
+
+  logic [19:0] builder;
 
   always_ff @(posedge clk) begin
     if (code_write) begin
       memory_write_data <= code_data;
     end
+    else if (completing) begin
+      memory_write_data <= {2'd0, (slot_now == 2'd2) ? entry : 10'd0,
+                            (slot_now == 2'd2) ? builder[19:10] : entry, builder[9:0]};
+    end
   end
 
   // ------------------------------------------------------------------
-  // Issue-side state
+  // Pending accesses
   // ------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cache_address <= '0;
-      previous_late <= '0;
-      refresh_left <= 2'd2;
-      jump_needed <= 1'b0;
+      jump_late_pending <= 1'b0;
+      jump_early_pending <= 1'b0;
+      after_jump <= 1'b0;
+      store_pending <= 1'b0;
     end
     else begin
-      if (sample) begin
-        previous_late <= sample_late;
-      end
-      else if (refresh_access && access == ACCESS_LATE) begin
-        previous_late <= resting_late;
-      end
-
-      if (access == ACCESS_SAMPLE || access == ACCESS_WORD) begin
-        cache_address <= access_address;
-      end
-
-      if (invalidate || code_write) begin
-        refresh_left <= 2'd2;
-      end
-      else if (refresh_access) begin
-        refresh_left <= refresh_left - 2'd1;
-      end
-
       if (jump_refetch) begin
-        jump_needed <= 1'b1;
+        jump_late_pending <= 1'b1;
+        jump_early_pending <= 1'b1;
       end
-      else if (jump_access) begin
-        jump_needed <= 1'b0;
+      else begin
+        if (kind == KIND_JUMP_LATE) begin
+          jump_late_pending <= 1'b0;
+        end
+        if (kind == KIND_JUMP_EARLY) begin
+          jump_early_pending <= 1'b0;
+        end
       end
+
+      if (sample) begin
+        after_jump <= jump;
+      end
+
+      store_pending <= (completing | store_pending) & ~access_write;
     end
   end
 
-  assign refreshed = (refresh_left == 2'd0);
-
-  // ------------------------------------------------------------------
-  // Access and sample pipelines to the read data
-  // ------------------------------------------------------------------
-  logic [1:0]  access_1;
-  logic [1:0]  access_2;
-  logic [1:0]  access_3;
-  logic        jump_access_1;
-  logic        jump_access_2;
-  logic        jump_access_3;
-  logic [4:0]  access_bit_1;
-  logic [4:0]  access_bit_2;
-  logic [4:0]  access_bit_3;
-  logic        sample_1;
-  logic        sample_2;
-  logic        sample_3;
-  logic [4:0]  early_bit_1;
-  logic [4:0]  early_bit_2;
-  logic [4:0]  early_bit_3;
-  logic        jump_1;
-  logic        jump_2;
-  logic        jump_3;
-  logic        advance_1;
-  logic        advance_2;
-  logic        advance_3;
-  logic        select_1;
-  logic        select_2;
-  logic        select_3;
-  logic [31:0] read_word;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_1 <= ACCESS_NONE;
-      access_2 <= ACCESS_NONE;
-      access_3 <= ACCESS_NONE;
-      jump_access_1 <= 1'b0;
-      jump_access_2 <= 1'b0;
-      jump_access_3 <= 1'b0;
-      sample_1 <= 1'b0;
-      sample_2 <= 1'b0;
-      sample_3 <= 1'b0;
+      slot <= '0;
+      word <= '0;
     end
-    else begin
-      access_1 <= access;
-      access_2 <= access_1;
-      access_3 <= access_2;
-      jump_access_1 <= jump_access;
-      jump_access_2 <= jump_access_1;
-      jump_access_3 <= jump_access_2;
-      sample_1 <= sample;
-      sample_2 <= sample_1;
-      sample_3 <= sample_2;
+    else if (valid_3) begin
+      slot <= word_end ? 2'd0 : slot_now + 2'd1;
+      word <= word_end ? word_now + 6'd1 : word_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    access_bit_1 <= access_bit;
-    access_bit_2 <= access_bit_1;
-    access_bit_3 <= access_bit_2;
-    early_bit_1 <= sample_early[4:0];
-    early_bit_2 <= early_bit_1;
-    early_bit_3 <= early_bit_2;
+    if (valid_3 && first_3 && slot_now == 2'd0) begin
+      builder[9:0] <= entry;
+    end
+    if (valid_3 && first_3 && slot_now == 2'd1) begin
+      builder[19:10] <= entry;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Access and sample pipelines to the read data
+  // ------------------------------------------------------------------
+  logic       read_1;
+  logic       read_2;
+  logic [1:0] kind_1;
+  logic [1:0] kind_2;
+  logic [1:0] kind_3;
+  logic       jump_1;
+  logic       jump_2;
+  logic       jump_3;
+  logic       advance_1;
+  logic       advance_2;
+  logic       advance_3;
+  logic       select_1;
+  logic       select_2;
+  logic       select_3;
+  logic [4:0] early_bit_1;
+  logic [4:0] early_bit_2;
+  logic [4:0] early_bit_3;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+      kind_1 <= KIND_NONE;
+      kind_2 <= KIND_NONE;
+      kind_3 <= KIND_NONE;
+    end
+    else begin
+      read_1 <= access_read;
+      read_2 <= read_1;
+      kind_1 <= kind;
+      kind_2 <= kind_1;
+      kind_3 <= kind_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     jump_1 <= jump;
     jump_2 <= jump_1;
     jump_3 <= jump_2;
@@ -265,66 +312,76 @@ module canceller_code_chips (
     select_1 <= fraction_now[23];
     select_2 <= select_1;
     select_3 <= select_2;
+    early_bit_1 <= sample_early[4:0];
+    early_bit_2 <= early_bit_1;
+    early_bit_3 <= early_bit_2;
   end
 
   always_ff @(posedge clk) begin
-    if (access_2 != ACCESS_NONE) begin
+    if (read_2) begin
       read_word <= memory_read_data;
     end
   end
 
   // ------------------------------------------------------------------
-  // Chip selection
+  // Chips and store entries at cycle 3
   // ------------------------------------------------------------------
-  logic [31:0] cache_word;
-  logic        jump_late;
-  logic        early_history;
-  logic        late_history;
-  logic [31:0] sample_word;
-  logic        early_now;
-  logic        late_now;
-  logic        access_chip;
+  logic       early_history;
+  logic       late_history;
+  logic       jump_late;
+  logic       jump_early;
+  logic [9:0] stored;
 
-  assign sample_word = (access_3 == ACCESS_SAMPLE) ? read_word : cache_word;
-  assign early_now = sample_word[early_bit_3];
-  assign late_now = jump_3 ? jump_late : (advance_3 ? early_history : late_history);
-  assign access_chip = read_word[access_bit_3];
+  assign early_3 = jump_3 ? jump_early : read_word[early_bit_3];
+  assign late_3 = jump_3 ? jump_late : (advance_3 ? early_history : late_history);
+  assign prompt_3 = select_3 ? late_3 : early_3;
 
-  always_ff @(posedge clk) begin
-    if (access_3 == ACCESS_SAMPLE || access_3 == ACCESS_WORD) begin
-      cache_word <= read_word;
-    end
-    if (jump_access_3) begin
-      jump_late <= access_chip;
-    end
-  end
+  assign stored = read_word[10 * slot_now +: 10];
+  assign replica_on_3 = replay_3 ? stored[9] : on_3;
+  assign replica_neg_3 = replay_3 ? stored[8] : entry[8];
+  assign replica_phase_3 = replay_3 ? stored[7:0] : phase_3;
 
-  always_ff @(posedge clk) begin
-    if (sample_3) begin
-      early_history <= early_now;
-      late_history <= late_now;
-    end
-    else if (access_3 == ACCESS_LATE && !jump_access_3) begin
-      late_history <= access_chip;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early_chip <= early_now;
-    late_chip <= late_now;
-    prompt_chip <= select_3 ? late_now : early_now;
-  end
-
+  // After a write of the code phase or the code, the histories are stale
+  // until the late index first moves on. This is never seen: a start
+  // resets the amplitude to zero, its period is not integrated, and the
+  // late chip serves as prompt only from a half chip on, after the move.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jump_ready <= 1'b0;
+      early_history <= 1'b0;
+      late_history <= 1'b0;
     end
-    else if (jump_refetch) begin
-      jump_ready <= 1'b0;
-    end
-    else if (jump_access_3 && !jump_needed) begin
-      jump_ready <= 1'b1;
+    else if (sample_3) begin
+      early_history <= early_3;
+      late_history <= late_3;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (kind_3 == KIND_JUMP_LATE) begin
+      jump_late <= read_word[target_late[4:0]];
+    end
+    if (kind_3 == KIND_JUMP_EARLY) begin
+      jump_early <= read_word[target_early[4:0]];
+    end
+  end
+
+  assign jump_ready = ~jump_late_pending & ~jump_early_pending
+                    & (kind_1 == KIND_NONE) & (kind_2 == KIND_NONE) & (kind_3 == KIND_NONE);
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+  property store_written_in_time;
+    @(posedge clk) disable iff (!rst_n)
+      completing |-> !store_pending;
+  endproperty
+
+  property no_bus_write_while_storing;
+    @(posedge clk) disable iff (!rst_n)
+      code_write |-> !store_pending && !completing;
+  endproperty
+
+  assert property (store_written_in_time);
+  assert property (no_bus_write_while_storing);
 
 endmodule

@@ -1,43 +1,43 @@
 // ------------------------------------------------------------------
-// canceller_loop_filter.sv: amplitude, bit decision, DLL, FLL and report
+// canceller_loop_filter.sv: period report, bit decision, amplitude, DLL and FLL
 // ------------------------------------------------------------------
 module canceller_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               latch,
+  input  logic               first_read,
+  input  logic [19:0]        next_unread,
   input  logic [16:0]        reciprocal,
   input  logic [4:0]         dll_shift,
   input  logic [4:0]         fll_shift,
-  input  logic [12:0]        threshold,
   input  logic               dll_enable,
   input  logic               fll_enable,
   input  logic [23:0]        rate_base,
   input  logic               rate_aid,
-  input  logic [23:0]        aid_rate,
   input  logic               period_end,
-  input  logic [27:0]        period_last,
-  input  logic signed [31:0] running_prompt_i,
-  input  logic signed [31:0] prompt_i,
-  input  logic signed [31:0] prompt_q,
-  input  logic [32:0]        early_magnitude,
-  input  logic [32:0]        late_magnitude,
+  input  logic signed [29:0] prompt_i,
+  input  logic signed [29:0] prompt_q,
+  input  logic signed [30:0] error,
+  input  logic               decide_start,
   input  logic               decide,
   input  logic               take,
   input  logic               take_bit,
-  input  logic signed [18:0] partial_i,
-  input  logic signed [18:0] partial_q,
+  input  logic signed [11:0] amplitude_i,
+  input  logic signed [11:0] amplitude_q,
   input  logic               consume,
   output logic               pending_valid,
   output logic signed [11:0] pending_amplitude_i,
   output logic signed [11:0] pending_amplitude_q,
-  output logic [31:0]        pending_frequency,
-  output logic [23:0]        pending_rate,
-  output logic               pending_flip,
-  output logic               locked,
+  output logic [23:0]        pending_frequency,
+  output logic               report_bit,
   output logic               bit_value,
-  output logic               period_busy,
-  output logic               decision_busy,
+  output logic               period_flip,
+  output logic               have_previous,
+  output logic               reference_i,
+  output logic               reference_q,
+  output logic               rate_write,
+  output logic [23:0]        rate_value,
   output logic               report_valid,
   output logic [127:0]       report_data
 );
@@ -45,331 +45,115 @@ module canceller_loop_filter (
   // ------------------------------------------------------------------
   // Settings taken with the first sample of the period
   // ------------------------------------------------------------------
-  logic [16:0] period_reciprocal;
+  // the reciprocal needs no copy, because it is written only while the
+  // channel is stopped
   logic [4:0]  period_dll_shift;
   logic [4:0]  period_fll_shift;
-  logic [12:0] period_threshold;
   logic        period_dll_enable;
   logic        period_fll_enable;
-  logic [23:0] period_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_reciprocal <= '0;
       period_dll_shift <= '0;
       period_fll_shift <= '0;
-      period_threshold <= '0;
       period_dll_enable <= 1'b0;
       period_fll_enable <= 1'b0;
-      period_base <= '0;
     end
     else if (latch) begin
-      period_reciprocal <= reciprocal;
       period_dll_shift <= dll_shift;
       period_fll_shift <= fll_shift;
-      period_threshold <= threshold;
       period_dll_enable <= dll_enable;
       period_fll_enable <= fll_enable;
-      period_base <= rate_aid ? aid_rate : rate_base;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Sequence counters
-  // ------------------------------------------------------------------
-  // the period sequence uses the multiplier in steps 0 to 6 and the
-  // decision, at least seven cycles after a period end, in its steps 1
-  // and 2, so the two never meet
-  logic [3:0] step;
-  logic [2:0] decision_step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= 4'd0;
-      decision_step <= 3'd0;
-    end
-    else if (clear) begin
-      step <= 4'd0;
-      decision_step <= 3'd0;
-    end
-    else begin
-      if (period_end) begin
-        step <= 4'd1;
-      end
-      else if (step == 4'd10) begin
-        step <= 4'd0;
-      end
-      else if (step != 4'd0) begin
-        step <= step + 4'd1;
-      end
-
-      if (decide) begin
-        decision_step <= 3'd1;
-      end
-      else if (decision_step == 3'd5) begin
-        decision_step <= 3'd0;
-      end
-      else if (decision_step != 3'd0) begin
-        decision_step <= decision_step + 3'd1;
-      end
-    end
-  end
-
-  assign period_busy = (step != 4'd0);
-  assign decision_busy = (decision_step != 3'd0);
-
-  // ------------------------------------------------------------------
-  // Shared multiplier
-  // ------------------------------------------------------------------
-  logic signed [18:0] multiplicand;
-  logic signed [17:0] multiplier;
-  logic signed [36:0] product;
-  logic signed [36:0] product_hold;
-  logic signed [11:0] amplitude_i;
-  logic signed [11:0] amplitude_q;
-  logic signed [11:0] amplitude_now;
-  logic signed [17:0] reciprocal_operand;
-
-  assign reciprocal_operand = $signed({1'b0, period_reciprocal});
-
-  always_ff @(posedge clk) begin
-    if (period_end) begin
-      multiplicand <= 19'($signed(running_prompt_i[31:18]));
-      multiplier <= reciprocal_operand;
-    end
-    else if (step == 4'd1) begin
-      multiplicand <= $signed({1'b0, prompt_i[17:0]});
-      multiplier <= reciprocal_operand;
-    end
-    else if (step == 4'd2) begin
-      multiplicand <= 19'($signed(prompt_q[31:18]));
-      multiplier <= reciprocal_operand;
-    end
-    else if (step == 4'd3) begin
-      multiplicand <= $signed({1'b0, prompt_q[17:0]});
-      multiplier <= reciprocal_operand;
-    end
-    else if (step == 4'd4) begin
-      multiplicand <= 19'(amplitude_now);
-      multiplier <= 18'(pending_amplitude_q);
-    end
-    else if (step == 4'd6) begin
-      multiplicand <= 19'(amplitude_now);
-      multiplier <= 18'(pending_amplitude_i);
-    end
-    else if (decision_step == 3'd1) begin
-      multiplicand <= partial_i;
-      multiplier <= 18'(pending_amplitude_i);
-    end
-    else if (decision_step == 3'd2) begin
-      multiplicand <= partial_q;
-      multiplier <= 18'(pending_amplitude_q);
-    end
-  end
-
-  canceller_multiplier u_multiplier (
-    .clk          (clk),
-    .multiplicand (multiplicand),
-    .multiplier   (multiplier),
-    .product      (product)
-  );
-
-  // ------------------------------------------------------------------
-  // Amplitude, (P * reciprocal) >>> 24 from the two halves of P
-  // ------------------------------------------------------------------
-  logic signed [33:0] amplitude_sum;
-  logic signed [27:0] amplitude_shifted;
-
-  // the lower half of P is unsigned, so its product is too
-  assign amplitude_sum = 34'(product_hold) + $signed({17'd0, product[34:18]});
-  assign amplitude_shifted = 28'(amplitude_sum >>> 6);
-
-  always_comb begin
-    if (amplitude_shifted > 28'sd2047) begin
-      amplitude_now = 12'sd2047;
-    end
-    else if (amplitude_shifted < -28'sd2048) begin
-      amplitude_now = -12'sd2048;
-    end
-    else begin
-      amplitude_now = amplitude_shifted[11:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == 4'd3 || step == 4'd5 || step == 4'd7 || decision_step == 3'd4) begin
-      product_hold <= product;
-    end
-    if (step == 4'd4) begin
-      amplitude_i <= amplitude_now;
-    end
-    if (step == 4'd6) begin
-      amplitude_q <= amplitude_now;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Lock state
-  // ------------------------------------------------------------------
-  logic [12:0] magnitude;
-
-  assign magnitude = 13'(amplitude_i[11] ? -13'(amplitude_i) : 13'(amplitude_i))
-                   + 13'(amplitude_q[11] ? -13'(amplitude_q) : 13'(amplitude_q));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      locked <= 1'b0;
-    end
-    else if (clear) begin
-      locked <= 1'b0;
-    end
-    else if (step == 4'd7) begin
-      locked <= (magnitude >= period_threshold);
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Shifter shared by the two loops, DLL in step 2 and FLL in step 10
-  // ------------------------------------------------------------------
-  logic signed [33:0] dll_error;
-  logic signed [25:0] cross_product;
-  logic signed [49:0] shift_input;
-  logic [4:0]         shift_amount;
-  logic signed [49:0] shifted;
-
-  always_comb begin
-    if (step == 4'd2) begin
-      shift_input = 50'(dll_error) <<< 8;
-      shift_amount = period_dll_shift;
-    end
-    else begin
-      shift_input = 50'(cross_product) <<< 16;
-      shift_amount = period_fll_shift;
-    end
-  end
-
-  assign shifted = shift_input >>> shift_amount;
-
-  // ------------------------------------------------------------------
-  // Delay-locked loop, rate = base + (e << 8) >>> dll_shift, clamped
-  // ------------------------------------------------------------------
-  logic signed [26:0] dll_step;
-  logic signed [45:0] dll_shifted;
-  logic signed [27:0] rate_sum;
-  logic [23:0]        rate_next;
-  logic               rate_override;
-
-  assign dll_shifted = shifted[45:0];
-  assign rate_sum = 28'($signed({1'b0, period_base})) + 28'(dll_step);
-
-  always_comb begin
-    if (!period_dll_enable) begin
-      rate_next = period_base;
-    end
-    else if (rate_sum < 28'sd0) begin
-      rate_next = 24'd0;
-    end
-    else if (rate_sum > 28'sd16777215) begin
-      rate_next = 24'hFFFFFF;
-    end
-    else begin
-      rate_next = rate_sum[23:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == 4'd1) begin
-      dll_error <= $signed({1'b0, early_magnitude}) - $signed({1'b0, late_magnitude});
-    end
-    if (step == 4'd2) begin
-      if (dll_shifted > 46'sd33554432) begin
-        dll_step <= 27'sd33554432;
-      end
-      else if (dll_shifted < -46'sd33554432) begin
-        dll_step <= -27'sd33554432;
-      end
-      else begin
-        dll_step <= dll_shifted[26:0];
-      end
     end
   end
 
   // a code aiding after the first sample of the period replaces the rate
-  // that this period's sequence would set
+  // that this period's computation would set
+  logic rate_aided;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_override <= 1'b0;
+      rate_aided <= 1'b0;
     end
     else if (clear || latch) begin
-      rate_override <= 1'b0;
+      rate_aided <= 1'b0;
     end
     else if (rate_aid) begin
-      rate_override <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rate_aid) begin
-      pending_rate <= aid_rate;
-    end
-    else if (step == 4'd3 && !rate_override) begin
-      pending_rate <= rate_next;
+      rate_aided <= 1'b1;
     end
   end
 
   // ------------------------------------------------------------------
-  // Frequency-locked loop, (cross_product << 16) >>> fll_shift, saturated
+  // Report, taken in the cycle of the period end
   // ------------------------------------------------------------------
-  logic               have_previous;
-  logic               report_bit;
+  // The period end comes five cycles after the first sample of the next
+  // period, so the count of the last sample is rebuilt from the first
+  // reads counted since then. The sums are kept without their lowest six
+  // bits, and the period results are computed from this copy.
+  logic [2:0]         reads_since;
+  logic [19:0]        report_count;
   logic               report_flip;
   logic               report_aided;
-  logic [27:0]        report_last;
-  logic signed [25:0] cross_difference;
-  logic signed [49:0] cross_shifted;
-  logic [31:0]        frequency_next;
+  logic signed [24:0] report_error;
+  logic signed [23:0] report_prompt_i;
+  logic signed [23:0] report_prompt_q;
+  logic               period_aided;
 
-  assign cross_difference = 26'(product) - 26'(product_hold);
-  assign cross_shifted = shifted;
-
-  always_comb begin
-    if (cross_shifted > 50'sd2147483647) begin
-      frequency_next = 32'h7FFFFFFF;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_since <= '0;
     end
-    else if (cross_shifted < -50'sd2147483648) begin
-      frequency_next = 32'h80000000;
+    else if (latch) begin
+      reads_since <= '0;
+    end
+    else if (first_read && reads_since != 3'd7) begin
+      reads_since <= reads_since + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_count <= '0;
+      report_bit <= 1'b0;
+      report_flip <= 1'b0;
+      report_aided <= 1'b0;
+      report_error <= '0;
+      report_prompt_i <= '0;
+      report_prompt_q <= '0;
     end
     else begin
-      frequency_next = cross_shifted[31:0];
+      report_valid <= period_end & ~clear;
+      if (period_end && !clear) begin
+        report_count <= next_unread - 20'd2 - 20'(reads_since);
+        report_bit <= bit_value;
+        report_flip <= period_flip;
+        report_aided <= period_aided;
+        report_error <= error[30:6];
+        report_prompt_i <= prompt_i[29:6];
+        report_prompt_q <= prompt_q[29:6];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step == 4'd9) begin
-      if (!(period_fll_enable && have_previous)) begin
-        cross_product <= '0;
-      end
-      else if (report_flip) begin
-        cross_product <= -cross_difference;
-      end
-      else begin
-        cross_product <= cross_difference;
-      end
-    end
-  end
+  assign report_data = {{8{report_prompt_q[23]}}, report_prompt_q,
+                        {8{report_prompt_i[23]}}, report_prompt_i,
+                        {7{report_error[24]}}, report_error,
+                        1'b0, report_bit, report_flip, report_aided, 8'd0, report_count};
+  assign reference_i = report_prompt_i[23];
+  assign reference_q = report_prompt_q[23];
 
   // ------------------------------------------------------------------
   // Bit decision from the partial prompt or the aiding queue
   // ------------------------------------------------------------------
   logic               period_take;
   logic               period_take_bit;
-  logic               period_flip;
-  logic               period_aided;
-  logic signed [37:0] dot;
+  logic signed [30:0] dot;
   logic               flip_next;
   logic               bit_next;
 
-  assign dot = 38'(product) + 38'(product_hold);
+  assign dot = (reference_i ? -31'(prompt_i) : 31'(prompt_i))
+             + (reference_q ? -31'(prompt_q) : 31'(prompt_q));
 
   always_comb begin
     if (!have_previous) begin
@@ -381,13 +165,13 @@ module canceller_loop_filter (
       bit_next = period_take_bit;
     end
     else begin
-      flip_next = dot[37];
-      bit_next = bit_value ^ dot[37];
+      flip_next = dot[30];
+      bit_next = bit_value ^ dot[30];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (decide_start) begin
       period_take <= take;
       period_take_bit <= take_bit;
     end
@@ -398,71 +182,247 @@ module canceller_loop_filter (
       bit_value <= 1'b0;
       period_flip <= 1'b0;
       period_aided <= 1'b0;
-      pending_flip <= 1'b0;
+      have_previous <= 1'b0;
     end
     else if (clear) begin
       bit_value <= 1'b0;
       period_flip <= 1'b0;
       period_aided <= 1'b0;
-      pending_flip <= 1'b0;
-    end
-    else if (decision_step == 3'd5) begin
-      bit_value <= bit_next;
-      period_flip <= flip_next;
-      period_aided <= period_take;
-      pending_flip <= flip_next;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Pending update and report
-  // ------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (period_end) begin
-      report_bit <= bit_value;
-      report_flip <= period_flip;
-      report_aided <= period_aided;
-      report_last <= period_last;
-    end
-    if (step == 4'd7) begin
-      pending_amplitude_i <= amplitude_i;
-      pending_amplitude_q <= amplitude_q;
-    end
-    if (step == 4'd10) begin
-      pending_frequency <= frequency_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
       have_previous <= 1'b0;
-    end
-    else if (clear) begin
-      pending_valid <= 1'b0;
-      have_previous <= 1'b0;
-    end
-    else if (step == 4'd10) begin
-      pending_valid <= 1'b1;
-      have_previous <= 1'b1;
-    end
-    else if (consume) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      report_valid <= 1'b0;
-      report_data <= '0;
     end
     else begin
-      report_valid <= (step == 4'd10) & ~clear;
-      if (step == 4'd10 && !clear) begin
-        report_data <= {prompt_q, prompt_i, 16'(amplitude_i), 16'(amplitude_q),
-                        locked, report_bit, report_flip, report_aided, report_last};
+      if (decide) begin
+        bit_value <= bit_next;
+        period_flip <= flip_next;
+        period_aided <= period_take;
+      end
+      if (period_end) begin
+        have_previous <= 1'b1;
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Serial engine for the period results
+  // ------------------------------------------------------------------
+  // One adder works through the amplitude (17 steps for each of the two
+  // prompt sums), the cross product of the FLL (24 steps), the two gain
+  // shifts and the rate, all within about 90 cycles. The results wait for the
+  // first sample of the next half-block, except the code rate, which is
+  // written in the first cycle without a first read, since the NCO rate is
+  // neither read back nor used by the re-read.
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_AMPLITUDE_I,
+    ENGINE_AMPLITUDE_Q,
+    ENGINE_CROSS,
+    ENGINE_FREQUENCY,
+    ENGINE_DLL,
+    ENGINE_WAIT
+  } engine_t;
+
+  localparam logic signed [27:0] STEP_LIMIT = 28'sd33554432;
+  localparam logic signed [27:0] FREQUENCY_MAXIMUM = 28'sd8388607;
+  localparam logic signed [27:0] FREQUENCY_MINIMUM = -28'sd8388608;
+
+  engine_t            engine;
+  logic signed [27:0] accumulator;
+  logic [4:0]         count;
+  logic               second;
+  logic               left;
+
+  function automatic logic signed [27:0] limit(input logic signed [27:0] value,
+                                               input logic signed [27:0] low,
+                                               input logic signed [27:0] high);
+    if (value > high) begin
+      limit = high;
+    end
+    else if (value < low) begin
+      limit = low;
+    end
+    else begin
+      limit = value;
+    end
+  endfunction
+
+  function automatic logic signed [11:0] amplitude_of(input logic signed [27:0] value);
+    logic signed [27:0] shifted;
+    shifted = value >>> 1;
+    if (shifted > 28'sd2047) begin
+      amplitude_of = 12'sd2047;
+    end
+    else if (shifted < -28'sd2048) begin
+      amplitude_of = -12'sd2048;
+    end
+    else begin
+      amplitude_of = shifted[11:0];
+    end
+  endfunction
+
+  // amplitude step, (P * reciprocal) >>> 17 from the lowest bit up
+  logic signed [27:0] prompt_operand;
+  logic signed [27:0] amplitude_sum;
+
+  assign prompt_operand = (engine == ENGINE_AMPLITUDE_I) ? 28'(report_prompt_i)
+                                                         : 28'(report_prompt_q);
+  assign amplitude_sum = (accumulator + (reciprocal[count] ? prompt_operand : 28'sd0)) >>> 1;
+
+  // Cross product A_q Ar_i - A_i Ar_q in pairs of steps, negated when the
+  // period changed the bit. The operands carry 2^12, so no bit is lost to
+  // the shift. The product stays below 2^23 in magnitude, and the shifts
+  // that follow limit it at every step to the left, so it needs no limit
+  // of its own. The DLL step needs one only to the left for the same
+  // reason.
+  logic               cross_minus;
+  logic               cross_bit;
+  logic signed [27:0] cross_operand;
+  logic signed [27:0] cross_sum;
+
+  assign cross_minus = (count == 5'd11) ^ report_flip ^ second;
+  assign cross_bit = second ? amplitude_q[count[3:0]] : amplitude_i[count[3:0]];
+  assign cross_operand = second ? (28'(pending_amplitude_i) <<< 12)
+                                : (28'(pending_amplitude_q) <<< 12);
+  assign cross_sum = accumulator + (cross_bit ? (cross_minus ? -cross_operand : cross_operand)
+                                              : 28'sd0);
+
+  logic [4:0] frequency_distance;
+  logic [4:0] dll_distance;
+
+  assign frequency_distance = (period_fll_shift < 5'd16) ? 5'd16 - period_fll_shift
+                                                         : period_fll_shift - 5'd16;
+  assign dll_distance = (period_dll_shift < 5'd15) ? 5'd15 - period_dll_shift
+                                                   : period_dll_shift - 5'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine <= ENGINE_IDLE;
+      pending_valid <= 1'b0;
+    end
+    else if (clear) begin
+      engine <= ENGINE_IDLE;
+      pending_valid <= 1'b0;
+    end
+    else if (period_end) begin
+      engine <= ENGINE_AMPLITUDE_I;
+      pending_valid <= 1'b0;
+    end
+    else begin
+      case (engine)
+        ENGINE_AMPLITUDE_I: begin
+          if (count == 5'd16) begin
+            engine <= ENGINE_AMPLITUDE_Q;
+          end
+        end
+        ENGINE_AMPLITUDE_Q: begin
+          if (count == 5'd16) begin
+            engine <= ENGINE_CROSS;
+          end
+        end
+        ENGINE_CROSS: begin
+          if (count == 5'd11 && second) begin
+            engine <= ENGINE_FREQUENCY;
+          end
+        end
+        ENGINE_FREQUENCY: begin
+          if (count == 5'd0) begin
+            engine <= ENGINE_DLL;
+            pending_valid <= 1'b1;
+          end
+        end
+        ENGINE_DLL: begin
+          if (count == 5'd0) begin
+            engine <= ENGINE_WAIT;
+          end
+        end
+        ENGINE_WAIT: begin
+          if (!first_read) begin
+            engine <= ENGINE_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (consume) begin
+        pending_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (period_end) begin
+      accumulator <= '0;
+      count <= '0;
+    end
+    else begin
+      case (engine)
+        ENGINE_AMPLITUDE_I, ENGINE_AMPLITUDE_Q: begin
+          if (count == 5'd16) begin
+            accumulator <= '0;
+            count <= '0;
+            second <= 1'b0;
+          end
+          else begin
+            accumulator <= amplitude_sum;
+            count <= count + 5'd1;
+          end
+        end
+        ENGINE_CROSS: begin
+          second <= ~second;
+          if (!second) begin
+            accumulator <= cross_sum;
+          end
+          else if (count == 5'd11) begin
+            accumulator <= cross_sum >>> 1;
+            count <= frequency_distance;
+            left <= (period_fll_shift < 5'd16);
+          end
+          else begin
+            accumulator <= cross_sum >>> 1;
+            count <= count + 5'd1;
+          end
+        end
+        ENGINE_FREQUENCY: begin
+          if (count == 5'd0) begin
+            accumulator <= 28'(report_error);
+            count <= dll_distance;
+            left <= (period_dll_shift < 5'd15);
+          end
+          else begin
+            accumulator <= left ? limit(accumulator <<< 1, FREQUENCY_MINIMUM, FREQUENCY_MAXIMUM)
+                                : accumulator >>> 1;
+            count <= count - 5'd1;
+          end
+        end
+        ENGINE_DLL: begin
+          if (count == 5'd0) begin
+            accumulator <= limit(accumulator + 28'($signed({1'b0, rate_base})), 28'sd0,
+                                 28'sd16777215);
+          end
+          else begin
+            accumulator <= left ? limit(accumulator <<< 1, -STEP_LIMIT, STEP_LIMIT)
+                                : accumulator >>> 1;
+            count <= count - 5'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine == ENGINE_AMPLITUDE_I && count == 5'd16) begin
+      pending_amplitude_i <= amplitude_of(amplitude_sum);
+    end
+    if (engine == ENGINE_AMPLITUDE_Q && count == 5'd16) begin
+      pending_amplitude_q <= amplitude_of(amplitude_sum);
+    end
+    if (engine == ENGINE_FREQUENCY && count == 5'd0) begin
+      pending_frequency <= period_fll_enable ? accumulator[23:0] : 24'd0;
+    end
+  end
+
+  assign rate_write = (engine == ENGINE_WAIT) & ~first_read & ~rate_aided;
+  assign rate_value = period_dll_enable ? accumulator[23:0] : rate_base;
 
 endmodule

@@ -16,22 +16,19 @@ module canceller_registers
   output logic [31:0] reg_rdata,
   output logic        reg_error,
   input  logic        first_read,
-  input  logic [31:0] next_unread,
-  input  logic [31:0] lead_unread,
+  input  logic [19:0] next_unread,
   input  logic        busy_after,
   input  logic        active_after,
-  input  logic        carrier_record,
-  input  logic        code_record,
+  input  logic        active,
+  input  logic        half_active,
   input  logic        start_hit,
   input  logic        stop_hit,
   input  logic        carrier_hit,
   input  logic        code_hit,
   input  logic        bits_hit,
   input  logic        code_applied,
-  input  logic        start_applied,
-  input  logic [30:0] start_applied_count,
-  input  logic        locked,
   input  logic        bit_value,
+  input  logic [23:0] amplitude,
   input  logic [31:0] nco_phase,
   input  logic [31:0] nco_frequency,
   input  logic [13:0] nco_chip,
@@ -39,28 +36,25 @@ module canceller_registers
   output logic        aided_mode,
   output logic        dll_enable,
   output logic        fll_enable,
-  output logic [13:0] length_less_one,
+  output logic [13:0] length,
   output logic [9:0]  hold,
   output logic [16:0] reciprocal,
   output logic [4:0]  dll_shift,
   output logic [4:0]  fll_shift,
-  output logic [12:0] threshold,
   output logic [23:0] rate_base,
-  output logic [31:0] start_at,
-  output logic [31:0] stop_at,
-  output logic [31:0] stop_at_next,
-  output logic [31:0] carrier_count,
-  output logic [31:0] carrier_frequency,
-  output logic [31:0] carrier_phase,
-  output logic [31:0] code_count,
-  output logic [23:0] code_rate,
-  output logic [31:0] code_phase,
-  output logic [31:0] bit_count,
-  output logic [31:0] bit_word,
+  output logic [19:0] event_next,
   output logic        start_armed,
   output logic        stop_armed,
+  output logic [19:0] carrier_count,
+  output logic [23:0] carrier_frequency,
+  output logic [15:0] carrier_phase,
   output logic        carrier_armed,
+  output logic [19:0] code_count,
+  output logic [23:0] code_rate,
+  output logic [25:0] code_phase,
   output logic        code_armed,
+  output logic [19:0] bit_count,
+  output logic [15:0] bit_word,
   output logic        bits_armed,
   output logic        code_arm,
   output logic        write_phase,
@@ -68,8 +62,6 @@ module canceller_registers
   output logic        write_chip,
   output logic        write_fraction,
   output logic        code_write,
-  output logic [8:0]  code_address,
-  output logic [31:0] write_data,
   output logic        invalidate
 );
 
@@ -88,8 +80,7 @@ module canceller_registers
   localparam logic [11:0] OFFSET_RECIPROCAL = 12'h009;
   localparam logic [11:0] OFFSET_DLL_SHIFT = 12'h00A;
   localparam logic [11:0] OFFSET_FLL_SHIFT = 12'h00B;
-  localparam logic [11:0] OFFSET_LOCK_THRESHOLD = 12'h00C;
-  localparam logic [11:0] OFFSET_START_COUNT = 12'h00D;
+  localparam logic [11:0] OFFSET_AMPLITUDE = 12'h00E;
   localparam logic [11:0] OFFSET_START_AT = 12'h0F0;
   localparam logic [11:0] OFFSET_START_NOW = 12'h0F1;
   localparam logic [11:0] OFFSET_STOP_AT = 12'h0F2;
@@ -103,41 +94,24 @@ module canceller_registers
   localparam logic [11:0] OFFSET_BIT_COUNT = 12'h0FC;
   localparam logic [11:0] OFFSET_BIT_WORD = 12'h0FD;
 
-  // A count is late when it has been read: below next_unread, or equal
-  // to it while that sample is read in this cycle. Starts and code aidings
-  // must lie 16 samples further, beyond lead_unread in the same way.
+  localparam logic [13:0] MAXIMUM_LENGTH = 14'd14336;
 
   // ------------------------------------------------------------------
-  // Request register
+  // Request, taken in the cycle of the bus pulse
   // ------------------------------------------------------------------
-  logic        request_write;
-  logic        request_read;
-  logic [11:0] request_offset;
-  logic [31:0] request_data;
+  // A write acts on the state after the sample read in its own cycle, and
+  // a read returns that state one cycle later, so both see the same count.
   logic        selected;
+  logic        writing;
+  logic        reading;
+  logic [11:0] offset;
+  logic [19:0] position;
 
   assign selected = (reg_address[15:12] == 4'(UNIT_CHANNEL0 + 4'(CHANNEL)));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_write <= 1'b0;
-      request_read <= 1'b0;
-    end
-    else begin
-      request_write <= reg_write & selected;
-      request_read <= reg_read & selected;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((reg_write || reg_read) && selected) begin
-      request_offset <= reg_address[11:0];
-      request_data <= reg_wdata;
-    end
-  end
-
-  assign write_data = request_data;
-  assign code_address = request_offset[8:0];
+  assign writing = reg_write & selected;
+  assign reading = reg_read & selected;
+  assign offset = reg_address[11:0];
+  assign position = next_unread + 20'(first_read);
 
   // ------------------------------------------------------------------
   // Write acceptance
@@ -149,75 +123,79 @@ module canceller_registers
   logic        code_armed_after;
   logic        bits_armed_after;
   logic        busy_now;
-  logic        carrier_idle;
-  logic        code_idle;
+  logic [19:0] compared;
+  logic [19:0] ahead;
+  logic [19:0] code_reach;
   logic        accept;
 
-  assign code_window = (request_offset[11:9] == 3'b100);
+  assign code_window = (offset[11:9] == 3'b100);
   assign start_armed_after = start_armed & ~start_hit;
   assign stop_armed_after = stop_armed & ~stop_hit;
   assign carrier_armed_after = carrier_armed & ~carrier_hit;
   assign code_armed_after = code_armed & ~code_hit;
   assign bits_armed_after = bits_armed & ~bits_hit;
   assign busy_now = busy_after | start_armed_after;
-  assign carrier_idle = ~carrier_armed_after & ~carrier_record;
-  assign code_idle = ~code_armed_after & ~code_record;
 
-  function automatic logic unread(input logic [31:0] count, input logic [31:0] limit,
-                                  input logic taken);
-    unread = (count >= limit) & ~(taken & (count == limit));
-  endfunction
+  // Counts are kept modulo 2^20, and one that lies 2^19 or more ahead
+  // counts as already read. One subtraction serves the count of the write.
+  always_comb begin
+    case (offset)
+      OFFSET_CARRIER_AID_PHASE: compared = carrier_count;
+      OFFSET_CODE_AID_PHASE: compared = code_count;
+      OFFSET_BIT_WORD: compared = bit_count;
+      default: compared = reg_wdata[19:0];
+    endcase
+  end
+
+  assign ahead = compared - position;
+  assign code_reach = ahead + {13'd0, position[6:0]};
 
   always_comb begin
     accept = 1'b0;
     if (code_window) begin
-      accept = ~busy_now;
+      accept = ~busy_now & (offset[8:6] != 3'b111);
     end
     else begin
-      case (request_offset)
-        OFFSET_CONTROL, OFFSET_RECIPROCAL, OFFSET_DLL_SHIFT, OFFSET_FLL_SHIFT,
-        OFFSET_LOCK_THRESHOLD: begin
+      case (offset)
+        OFFSET_CONTROL, OFFSET_DLL_SHIFT, OFFSET_FLL_SHIFT, OFFSET_STOP_NOW: begin
           accept = 1'b1;
         end
+        // a last code word of a single chip would need two memory reads in
+        // consecutive samples at the wrap, so such lengths are refused
         OFFSET_CODE_LENGTH: begin
-          accept = ~busy_now & (request_data[13:0] != 14'd0);
+          accept = ~busy_now & (reg_wdata[13:0] != 14'd0) & (reg_wdata[13:0] <= MAXIMUM_LENGTH)
+                 & ((reg_wdata[4:0] != 5'd1) | (reg_wdata[13:5] == 9'd0));
         end
         OFFSET_CARRIER_FREQUENCY, OFFSET_CARRIER_PHASE, OFFSET_CODE_RATE, OFFSET_CODE_CHIP,
-        OFFSET_CODE_FRACTION: begin
+        OFFSET_CODE_FRACTION, OFFSET_RECIPROCAL, OFFSET_START_NOW: begin
           accept = ~busy_now;
         end
         OFFSET_HOLD: begin
-          accept = ~busy_now & (request_data[9:0] >= 10'd16);
+          accept = ~busy_now & (reg_wdata[9:4] != 6'd0);
         end
         OFFSET_START_AT: begin
-          accept = ~busy_now & unread(request_data, lead_unread, first_read);
-        end
-        OFFSET_START_NOW: begin
-          accept = ~busy_now;
+          accept = ~busy_now & ~ahead[19] & (ahead[18:4] != 15'd0);
         end
         OFFSET_STOP_AT: begin
-          accept = unread(request_data, next_unread, first_read);
-        end
-        OFFSET_STOP_NOW: begin
-          accept = 1'b1;
+          accept = ~ahead[19];
         end
         OFFSET_CARRIER_COUNT, OFFSET_CARRIER_AID_FREQUENCY: begin
-          accept = carrier_idle;
+          accept = ~carrier_armed_after;
         end
         OFFSET_CARRIER_AID_PHASE: begin
-          accept = carrier_idle & unread(carrier_count, next_unread, first_read);
+          accept = ~carrier_armed_after & ~ahead[19];
         end
         OFFSET_CODE_COUNT, OFFSET_CODE_AID_RATE: begin
-          accept = code_idle;
+          accept = ~code_armed_after;
         end
         OFFSET_CODE_AID_PHASE: begin
-          accept = code_idle & unread(code_count, lead_unread, first_read);
+          accept = ~code_armed_after & ~ahead[19] & (code_reach[19:7] != 13'd0);
         end
         OFFSET_BIT_COUNT: begin
           accept = ~bits_armed_after;
         end
         OFFSET_BIT_WORD: begin
-          accept = ~bits_armed_after & unread(bit_count, next_unread, first_read);
+          accept = ~bits_armed_after & ~ahead[19];
         end
         default: begin
           accept = 1'b0;
@@ -228,64 +206,56 @@ module canceller_registers
 
   logic written;
 
-  assign written = request_write & accept;
+  assign written = writing & accept;
 
-  function automatic logic hit(input logic [11:0] offset, input logic [11:0] target);
-    hit = (offset == target);
+  function automatic logic hit(input logic [11:0] value, input logic [11:0] target);
+    hit = (value == target);
   endfunction
 
   assign code_write = written & code_window;
-  assign write_phase = written & hit(request_offset, OFFSET_CARRIER_PHASE);
-  assign write_frequency = written & hit(request_offset, OFFSET_CARRIER_FREQUENCY);
-  assign write_chip = written & hit(request_offset, OFFSET_CODE_CHIP);
-  assign write_fraction = written & hit(request_offset, OFFSET_CODE_FRACTION);
-  assign code_arm = written & hit(request_offset, OFFSET_CODE_AID_PHASE);
-  assign invalidate = write_chip | write_fraction
-                    | (written & hit(request_offset, OFFSET_CODE_LENGTH));
+  assign write_phase = written & hit(offset, OFFSET_CARRIER_PHASE);
+  assign write_frequency = written & hit(offset, OFFSET_CARRIER_FREQUENCY);
+  assign write_chip = written & hit(offset, OFFSET_CODE_CHIP);
+  assign write_fraction = written & hit(offset, OFFSET_CODE_FRACTION);
+  assign code_arm = written & hit(offset, OFFSET_CODE_AID_PHASE);
+  assign invalidate = write_chip | write_fraction | code_write
+                    | (written & hit(offset, OFFSET_CODE_LENGTH));
 
   // ------------------------------------------------------------------
   // Settings
   // ------------------------------------------------------------------
-  logic [13:0] length;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aided_mode <= 1'b0;
       dll_enable <= 1'b0;
       fll_enable <= 1'b0;
       length <= 14'd1023;
-      length_less_one <= 14'd1022;
       hold <= 10'd64;
       reciprocal <= '0;
       dll_shift <= '0;
       fll_shift <= '0;
-      threshold <= '0;
     end
     else if (written) begin
-      case (request_offset)
+      case (offset)
         OFFSET_CONTROL: begin
-          aided_mode <= request_data[0];
-          dll_enable <= request_data[1];
-          fll_enable <= request_data[2];
+          aided_mode <= reg_wdata[0];
+          dll_enable <= reg_wdata[1];
+          fll_enable <= reg_wdata[2];
         end
         OFFSET_CODE_LENGTH: begin
-          length <= request_data[13:0];
-          length_less_one <= request_data[13:0] - 14'd1;
+          length <= reg_wdata[13:0];
         end
         OFFSET_HOLD: begin
-          hold <= request_data[9:0];
+          hold <= reg_wdata[9:0];
         end
         OFFSET_RECIPROCAL: begin
-          reciprocal <= request_data[16:0];
+          reciprocal <= reg_wdata[16:0];
         end
         OFFSET_DLL_SHIFT: begin
-          dll_shift <= request_data[4:0];
+          dll_shift <= reg_wdata[4:0];
         end
         OFFSET_FLL_SHIFT: begin
-          fll_shift <= request_data[4:0];
-        end
-        OFFSET_LOCK_THRESHOLD: begin
-          threshold <= request_data[12:0];
+          fll_shift <= reg_wdata[4:0];
         end
         default: begin
         end
@@ -298,22 +268,11 @@ module canceller_registers
     if (!rst_n) begin
       rate_base <= '0;
     end
-    else if (written && request_offset == OFFSET_CODE_RATE) begin
-      rate_base <= request_data[23:0];
+    else if (written && offset == OFFSET_CODE_RATE) begin
+      rate_base <= reg_wdata[23:0];
     end
     else if (code_applied) begin
       rate_base <= code_rate;
-    end
-  end
-
-  logic [30:0] start_count;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_count <= '0;
-    end
-    else if (start_applied) begin
-      start_count <= start_applied_count;
     end
   end
 
@@ -322,28 +281,38 @@ module canceller_registers
   // ------------------------------------------------------------------
   // a stop can fall on the very next sample, so the count comparison of
   // the stream takes the value being written
+  logic [19:0] event_count;
+
   always_comb begin
-    stop_at_next = stop_at;
-    if (written && request_offset == OFFSET_STOP_AT) begin
-      stop_at_next = request_data;
-    end
-    else if (written && request_offset == OFFSET_STOP_NOW) begin
-      stop_at_next = next_unread + 32'(first_read);
+    event_next = event_count;
+    if (written) begin
+      case (offset)
+        OFFSET_START_AT, OFFSET_STOP_AT: begin
+          event_next = reg_wdata[19:0];
+        end
+        OFFSET_START_NOW: begin
+          event_next = position + 20'd16;
+        end
+        OFFSET_STOP_NOW: begin
+          event_next = position;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stop_at <= '0;
+      event_count <= '0;
     end
     else begin
-      stop_at <= stop_at_next;
+      event_count <= event_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_at <= '0;
       carrier_count <= '0;
       carrier_frequency <= '0;
       carrier_phase <= '0;
@@ -354,36 +323,30 @@ module canceller_registers
       bit_word <= '0;
     end
     else if (written) begin
-      case (request_offset)
-        OFFSET_START_AT: begin
-          start_at <= request_data;
-        end
-        OFFSET_START_NOW: begin
-          start_at <= lead_unread + 32'(first_read);
-        end
+      case (offset)
         OFFSET_CARRIER_COUNT: begin
-          carrier_count <= request_data;
+          carrier_count <= reg_wdata[19:0];
         end
         OFFSET_CARRIER_AID_FREQUENCY: begin
-          carrier_frequency <= request_data;
+          carrier_frequency <= reg_wdata[31:8];
         end
         OFFSET_CARRIER_AID_PHASE: begin
-          carrier_phase <= request_data;
+          carrier_phase <= reg_wdata[31:16];
         end
         OFFSET_CODE_COUNT: begin
-          code_count <= request_data;
+          code_count <= reg_wdata[19:0];
         end
         OFFSET_CODE_AID_RATE: begin
-          code_rate <= request_data[23:0];
+          code_rate <= reg_wdata[23:0];
         end
         OFFSET_CODE_AID_PHASE: begin
-          code_phase <= request_data;
+          code_phase <= reg_wdata[31:6];
         end
         OFFSET_BIT_COUNT: begin
-          bit_count <= request_data;
+          bit_count <= reg_wdata[19:0];
         end
         OFFSET_BIT_WORD: begin
-          bit_word <= request_data;
+          bit_word <= reg_wdata[15:0];
         end
         default: begin
         end
@@ -394,10 +357,8 @@ module canceller_registers
   logic start_written;
   logic stop_written;
 
-  assign start_written = written & (hit(request_offset, OFFSET_START_AT)
-                                    | hit(request_offset, OFFSET_START_NOW));
-  assign stop_written = written & (hit(request_offset, OFFSET_STOP_AT)
-                                   | hit(request_offset, OFFSET_STOP_NOW));
+  assign start_written = written & (hit(offset, OFFSET_START_AT) | hit(offset, OFFSET_START_NOW));
+  assign stop_written = written & (hit(offset, OFFSET_STOP_AT) | hit(offset, OFFSET_STOP_NOW));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -417,55 +378,103 @@ module canceller_registers
     else begin
       start_armed <= (start_armed_after | start_written) & ~stop_written;
       stop_armed <= stop_written ? active_after : (stop_armed_after & ~start_written);
-      carrier_armed <= carrier_armed_after
-                     | (written & hit(request_offset, OFFSET_CARRIER_AID_PHASE));
+      carrier_armed <= carrier_armed_after | (written & hit(offset, OFFSET_CARRIER_AID_PHASE));
       code_armed <= code_armed_after | code_arm;
-      bits_armed <= bits_armed_after | (written & hit(request_offset, OFFSET_BIT_WORD));
+      bits_armed <= bits_armed_after | (written & hit(offset, OFFSET_BIT_WORD));
     end
   end
 
   // ------------------------------------------------------------------
   // Read data and refusal, two cycles after the request
   // ------------------------------------------------------------------
-  logic [31:0] status;
-  logic [31:0] read_value;
-  logic        read_known;
+  typedef enum logic [3:0] {
+    READ_ZERO,
+    READ_CONTROL,
+    READ_STATUS,
+    READ_LENGTH,
+    READ_FREQUENCY,
+    READ_PHASE,
+    READ_RATE,
+    READ_CHIP,
+    READ_FRACTION,
+    READ_HOLD,
+    READ_RECIPROCAL,
+    READ_DLL_SHIFT,
+    READ_FLL_SHIFT,
+    READ_AMPLITUDE,
+    READ_EVENT
+  } read_t;
 
-  assign status = {23'd0, bit_value, locked, bits_armed_after, ~code_idle, ~carrier_idle,
-                   stop_armed_after, start_armed_after, active_after, busy_now};
+  read_t select_now;
+  logic  known;
+  read_t select;
+  logic  read_pending;
+  logic  error_pending;
 
   always_comb begin
-    read_known = 1'b1;
-    case (request_offset)
-      OFFSET_CONTROL: read_value = {29'd0, fll_enable, dll_enable, aided_mode};
-      OFFSET_STATUS: read_value = status;
-      OFFSET_CODE_LENGTH: read_value = {18'd0, length};
-      OFFSET_CARRIER_FREQUENCY: read_value = nco_frequency;
-      OFFSET_CARRIER_PHASE: read_value = nco_phase;
-      OFFSET_CODE_RATE: read_value = {8'd0, rate_base};
-      OFFSET_CODE_CHIP: read_value = {18'd0, nco_chip};
-      OFFSET_CODE_FRACTION: read_value = {8'd0, nco_fraction};
-      OFFSET_HOLD: read_value = {22'd0, hold};
-      OFFSET_RECIPROCAL: read_value = {15'd0, reciprocal};
-      OFFSET_DLL_SHIFT: read_value = {27'd0, dll_shift};
-      OFFSET_FLL_SHIFT: read_value = {27'd0, fll_shift};
-      OFFSET_LOCK_THRESHOLD: read_value = {19'd0, threshold};
-      OFFSET_START_COUNT: read_value = {1'b0, start_count};
-      OFFSET_START_AT: read_value = start_at;
-      OFFSET_STOP_AT: read_value = stop_at;
-      OFFSET_START_NOW, OFFSET_STOP_NOW: read_value = 32'd0;
-      OFFSET_CARRIER_COUNT: read_value = carrier_count;
-      OFFSET_CARRIER_AID_FREQUENCY: read_value = carrier_frequency;
-      OFFSET_CARRIER_AID_PHASE: read_value = carrier_phase;
-      OFFSET_CODE_COUNT: read_value = code_count;
-      OFFSET_CODE_AID_RATE: read_value = {8'd0, code_rate};
-      OFFSET_CODE_AID_PHASE: read_value = code_phase;
-      OFFSET_BIT_COUNT: read_value = bit_count;
-      OFFSET_BIT_WORD: read_value = bit_word;
+    known = 1'b1;
+    case (offset)
+      OFFSET_CONTROL: select_now = READ_CONTROL;
+      OFFSET_STATUS: select_now = READ_STATUS;
+      OFFSET_CODE_LENGTH: select_now = READ_LENGTH;
+      OFFSET_CARRIER_FREQUENCY: select_now = READ_FREQUENCY;
+      OFFSET_CARRIER_PHASE: select_now = READ_PHASE;
+      OFFSET_CODE_RATE: select_now = READ_RATE;
+      OFFSET_CODE_CHIP: select_now = READ_CHIP;
+      OFFSET_CODE_FRACTION: select_now = READ_FRACTION;
+      OFFSET_HOLD: select_now = READ_HOLD;
+      OFFSET_RECIPROCAL: select_now = READ_RECIPROCAL;
+      OFFSET_DLL_SHIFT: select_now = READ_DLL_SHIFT;
+      OFFSET_FLL_SHIFT: select_now = READ_FLL_SHIFT;
+      OFFSET_AMPLITUDE: select_now = READ_AMPLITUDE;
+      OFFSET_START_AT, OFFSET_STOP_AT: select_now = READ_EVENT;
+      OFFSET_START_NOW, OFFSET_STOP_NOW, OFFSET_CARRIER_COUNT, OFFSET_CARRIER_AID_FREQUENCY,
+      OFFSET_CARRIER_AID_PHASE, OFFSET_CODE_COUNT, OFFSET_CODE_AID_RATE, OFFSET_CODE_AID_PHASE,
+      OFFSET_BIT_COUNT, OFFSET_BIT_WORD: select_now = READ_ZERO;
       default: begin
-        read_value = 32'd0;
-        read_known = 1'b0;
+        select_now = READ_ZERO;
+        known = 1'b0;
       end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= READ_ZERO;
+      read_pending <= 1'b0;
+      error_pending <= 1'b0;
+    end
+    else begin
+      select <= select_now;
+      read_pending <= reading & known;
+      error_pending <= (reading & ~known) | (writing & ~accept);
+    end
+  end
+
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  assign status = {23'd0, bit_value, 1'b0, bits_armed, code_armed, carrier_armed, stop_armed,
+                   start_armed, active, start_armed | active | half_active};
+
+  always_comb begin
+    case (select)
+      READ_CONTROL: read_value = {29'd0, fll_enable, dll_enable, aided_mode};
+      READ_STATUS: read_value = status;
+      READ_LENGTH: read_value = {18'd0, length};
+      READ_FREQUENCY: read_value = nco_frequency;
+      READ_PHASE: read_value = nco_phase;
+      READ_RATE: read_value = {8'd0, rate_base};
+      READ_CHIP: read_value = {18'd0, nco_chip};
+      READ_FRACTION: read_value = {8'd0, nco_fraction};
+      READ_HOLD: read_value = {22'd0, hold};
+      READ_RECIPROCAL: read_value = {15'd0, reciprocal};
+      READ_DLL_SHIFT: read_value = {27'd0, dll_shift};
+      READ_FLL_SHIFT: read_value = {27'd0, fll_shift};
+      READ_AMPLITUDE: read_value = {{4{amplitude[23]}}, amplitude[23:12],
+                                    {4{amplitude[11]}}, amplitude[11:0]};
+      READ_EVENT: read_value = {12'd0, event_count};
+      default: read_value = 32'd0;
     endcase
   end
 
@@ -475,8 +484,8 @@ module canceller_registers
       reg_error <= 1'b0;
     end
     else begin
-      reg_rdata <= (request_read && read_known) ? read_value : 32'd0;
-      reg_error <= (request_read & ~read_known) | (request_write & ~accept);
+      reg_rdata <= read_pending ? read_value : 32'd0;
+      reg_error <= error_pending;
     end
   end
 

@@ -13,6 +13,7 @@ the half-block that ends at S - 1 and the re-read of that half-block.
 import math
 
 MASK14 = (1 << 14) - 1
+MASK16 = (1 << 16) - 1
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
 HALF_CHIP = 1 << 23
@@ -20,9 +21,17 @@ HOP = 128
 DECISION_GUARD = 8
 MIX_BITS = 12
 AMPLITUDE_BITS = 12
-ACCUMULATOR_BITS = 32
+PROMPT_BITS = 30
+ERROR_BITS = 31
+REPORT_SHIFT = 6
+STEP_LIMIT = 1 << 25
+FREQUENCY_STEP_BITS = 24
 START_LEAD = 16
-CODE_AIDING_LEAD = 16
+COUNT_BITS = 20
+COUNT_MASK = (1 << COUNT_BITS) - 1
+COUNT_WINDOW = 1 << (COUNT_BITS - 1)
+CODE_WORDS = 448
+MAXIMUM_LENGTH = 32 * CODE_WORDS
 
 # ------------------------------------------------------------------
 # Register offsets
@@ -39,8 +48,7 @@ HOLD = 0x008
 RECIPROCAL = 0x009
 DLL_SHIFT = 0x00A
 FLL_SHIFT = 0x00B
-LOCK_THRESHOLD = 0x00C
-START_COUNT_READ = 0x00D
+AMPLITUDE = 0x00E
 START_AT = 0x0F0
 START_NOW = 0x0F1
 STOP_AT = 0x0F2
@@ -54,7 +62,8 @@ CODE_AID_PHASE = 0x0FA
 BIT_AID_COUNT = 0x0FC
 BIT_AID_BITS = 0x0FD
 CODE_MEMORY = 0x800
-CODE_WORDS = 512
+WRITE_ONLY = (START_NOW, STOP_NOW, CARRIER_AID_COUNT, CARRIER_AID_FREQUENCY, CARRIER_AID_PHASE,
+              CODE_AID_COUNT, CODE_AID_RATE, CODE_AID_PHASE, BIT_AID_COUNT, BIT_AID_BITS)
 
 
 def quarter_table():
@@ -91,6 +100,10 @@ def saturate(value, bits):
     return max(-top - 1, min(top, value))
 
 
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
 def word_pair(word):
     return signed(word >> 16, 16), signed(word, 16)
 
@@ -100,10 +113,12 @@ def pair_word(pair):
 
 
 def mix(x, c, s):
-    """x, saturated to 12 bits, times the conjugate carrier, rounded to 13 bits."""
+    """x, saturated to 12 bits, times the conjugate carrier rounded down to 8 bits."""
     i = saturate(x[0], MIX_BITS)
     q = saturate(x[1], MIX_BITS)
-    return (i * c + q * s + 256) >> 9, (q * c - i * s + 256) >> 9
+    c >>= 2
+    s >>= 2
+    return (i * c + q * s + 64) >> 7, (q * c - i * s + 64) >> 7
 
 
 def rotate(a, c, s):
@@ -114,6 +129,11 @@ def rotate(a, c, s):
 def code_phase_word(chip, fraction):
     """Packed code phase of the code aiding word: chip in 31:18, fraction 23:6 in 17:0."""
     return ((chip & MASK14) << 18) | ((fraction >> 6) & 0x3FFFF)
+
+
+def ahead(count, position):
+    """Samples from the next one to be read to a stored count, modulo the count width."""
+    return (count - position) & COUNT_MASK
 
 
 # ------------------------------------------------------------------
@@ -137,10 +157,7 @@ class Channel:
         self.reciprocal = 0
         self.dll_shift = 0
         self.fll_shift = 0
-        self.threshold = 0
-        self.start_count = 0
-        self.start_at = 0
-        self.stop_at = 0
+        self.event_count = 0
         self.carrier_count = 0
         self.carrier_frequency = 0
         self.carrier_phase = 0
@@ -149,6 +166,7 @@ class Channel:
         self.code_phase = 0
         self.bit_count = 0
         self.bit_word = 0
+        self.rate = 0
         self.reports = []
         self.trace = []
         self.restart()
@@ -162,18 +180,14 @@ class Channel:
         self.code_armed = False
         self.bits_armed = False
         self.last_active_half = None
-        self.carrier_half = None
-        self.code_half = None
-        self.rate = 0
         self.position = 0
         self.wrap = False
         self.event_flag = False
         self.amplitude = (0, 0)
-        self.flip = 0
+        self.amplitude_bit = 0
         self.reset_loop()
 
     def reset_loop(self):
-        self.locked = False
         self.primed = False
         self.reached = False
         self.have_previous = False
@@ -181,46 +195,40 @@ class Channel:
         self.pending_amplitude = (0, 0)
         self.pending_frequency = 0
         self.pending_rate = 0
-        self.pending_flip = 0
         self.rate_override = False
         self.bit = 0
         self.period_flip = 0
         self.period_aided = 0
         self.queue = 1
-        self.update_half = None
-        self.accumulators = [0] * 6
+        self.prompt = [0, 0]
+        self.error = 0
+        self.report_prompt = (0, 0)
+        self.report_bit = 0
         self.latched = None
 
     # ------------------------------------------------------------------
     # Register bus
     # ------------------------------------------------------------------
-    def pending_replay(self, half, position):
-        return half is not None and position <= HOP * (half + 1)
-
     def busy(self, position):
-        return (self.start_armed or self.active
-                or self.pending_replay(self.last_active_half, position))
-
-    def carrier_idle(self, position):
-        return not self.carrier_armed and not self.pending_replay(self.carrier_half, position)
-
-    def code_idle(self, position):
-        return not self.code_armed and not self.pending_replay(self.code_half, position)
+        replay = (self.last_active_half is not None
+                  and position <= HOP * (self.last_active_half + 1))
+        return self.start_armed or self.active or replay
 
     def status(self, position):
         value = int(self.busy(position))
         value |= int(self.active) << 1
         value |= int(self.start_armed) << 2
         value |= int(self.stop_armed) << 3
-        value |= int(not self.carrier_idle(position)) << 4
-        value |= int(not self.code_idle(position)) << 5
+        value |= int(self.carrier_armed) << 4
+        value |= int(self.code_armed) << 5
         value |= int(self.bits_armed) << 6
-        value |= int(self.locked) << 7
         value |= self.bit << 8
         return value
 
     def read_value(self, offset, position):
         """Read data of an offset, or None for an offset that refuses reads."""
+        if offset in WRITE_ONLY:
+            return 0
         values = {
             CONTROL: self.aided_mode | self.dll_enable << 1 | self.fll_enable << 2,
             STATUS: self.status(position),
@@ -234,20 +242,9 @@ class Channel:
             RECIPROCAL: self.reciprocal,
             DLL_SHIFT: self.dll_shift,
             FLL_SHIFT: self.fll_shift,
-            LOCK_THRESHOLD: self.threshold,
-            START_COUNT_READ: self.start_count,
-            START_AT: self.start_at,
-            START_NOW: 0,
-            STOP_AT: self.stop_at,
-            STOP_NOW: 0,
-            CARRIER_AID_COUNT: self.carrier_count,
-            CARRIER_AID_FREQUENCY: self.carrier_frequency,
-            CARRIER_AID_PHASE: self.carrier_phase,
-            CODE_AID_COUNT: self.code_count,
-            CODE_AID_RATE: self.code_rate,
-            CODE_AID_PHASE: self.code_phase,
-            BIT_AID_COUNT: self.bit_count,
-            BIT_AID_BITS: self.bit_word,
+            AMPLITUDE: pair_word(self.amplitude),
+            START_AT: self.event_count,
+            STOP_AT: self.event_count,
         }
         return values.get(offset)
 
@@ -264,21 +261,26 @@ class Channel:
         """Carry out a write, or return False for a refused write."""
         busy = self.busy(position)
         start_fields = {
-            CODE_LENGTH: "length", CARRIER_FREQUENCY: "frequency", CARRIER_PHASE: "phase",
-            CODE_RATE: "rate_base", CODE_CHIP: "chip", CODE_FRACTION: "fraction",
+            CARRIER_FREQUENCY: ("frequency", MASK32), CARRIER_PHASE: ("phase", MASK32),
+            CODE_RATE: ("rate_base", MASK24), CODE_CHIP: ("chip", MASK14),
+            CODE_FRACTION: ("fraction", MASK24), RECIPROCAL: ("reciprocal", 0x1FFFF),
         }
-        masks = {"length": MASK14, "frequency": MASK32, "phase": MASK32,
-                 "rate_base": MASK24, "chip": MASK14, "fraction": MASK24}
         if CODE_MEMORY <= offset < CODE_MEMORY + CODE_WORDS:
             if busy:
                 return False
             self.code[offset - CODE_MEMORY] = data
             return True
         if offset in start_fields:
-            field = start_fields[offset]
-            if busy or (field == "length" and data & MASK14 == 0):
+            if busy:
                 return False
-            setattr(self, field, data & masks[field])
+            field, mask = start_fields[offset]
+            setattr(self, field, data & mask)
+            return True
+        if offset == CODE_LENGTH:
+            length = data & MASK14
+            if busy or not 1 <= length <= MAXIMUM_LENGTH or (length > 1 and length % 32 == 1):
+                return False
+            self.length = data & MASK14
             return True
         if offset == HOLD:
             if busy or data & 0x3FF < 16:
@@ -290,63 +292,65 @@ class Channel:
             self.dll_enable = (data >> 1) & 1
             self.fll_enable = (data >> 2) & 1
             return True
-        settings = {RECIPROCAL: ("reciprocal", 0x1FFFF), DLL_SHIFT: ("dll_shift", 0x1F),
-                    FLL_SHIFT: ("fll_shift", 0x1F), LOCK_THRESHOLD: ("threshold", 0x1FFF)}
+        settings = {DLL_SHIFT: ("dll_shift", 0x1F), FLL_SHIFT: ("fll_shift", 0x1F)}
         if offset in settings:
             field, mask = settings[offset]
             setattr(self, field, data & mask)
             return True
         if offset in (START_AT, START_NOW):
             count = data if offset == START_AT else position + START_LEAD
-            if busy or count < position + START_LEAD:
+            distance = ahead(count, position)
+            if busy or not START_LEAD <= distance < COUNT_WINDOW:
                 return False
-            self.start_at = count & MASK32
+            self.event_count = count & COUNT_MASK
             self.start_armed = True
             self.stop_armed = False
             return True
         if offset in (STOP_AT, STOP_NOW):
             count = data if offset == STOP_AT else position
-            if count < position:
+            if ahead(count, position) >= COUNT_WINDOW:
                 return False
             self.start_armed = False
-            self.stop_at = count & MASK32
+            self.event_count = count & COUNT_MASK
             self.stop_armed = self.active
             return True
         if offset in (CARRIER_AID_COUNT, CARRIER_AID_FREQUENCY, CARRIER_AID_PHASE):
-            if not self.carrier_idle(position):
+            if self.carrier_armed:
                 return False
             if offset == CARRIER_AID_COUNT:
-                self.carrier_count = data
+                self.carrier_count = data & COUNT_MASK
             elif offset == CARRIER_AID_FREQUENCY:
-                self.carrier_frequency = data
+                self.carrier_frequency = data & ~0xFF
             else:
-                if self.carrier_count < position:
+                if ahead(self.carrier_count, position) >= COUNT_WINDOW:
                     return False
-                self.carrier_phase = data
+                self.carrier_phase = data >> 16
                 self.carrier_armed = True
             return True
         if offset in (CODE_AID_COUNT, CODE_AID_RATE, CODE_AID_PHASE):
-            if not self.code_idle(position):
+            if self.code_armed:
                 return False
             if offset == CODE_AID_COUNT:
-                self.code_count = data
+                self.code_count = data & COUNT_MASK
             elif offset == CODE_AID_RATE:
                 self.code_rate = data & MASK24
             else:
-                if self.code_count < position + CODE_AIDING_LEAD:
+                # the count must lie in a later half-block than the next sample to be read
+                distance = ahead(self.code_count, position)
+                if not HOP - position % HOP <= distance < COUNT_WINDOW:
                     return False
-                self.code_phase = data
+                self.code_phase = data & ~0x3F
                 self.code_armed = True
             return True
         if offset in (BIT_AID_COUNT, BIT_AID_BITS):
             if self.bits_armed:
                 return False
             if offset == BIT_AID_COUNT:
-                self.bit_count = data
+                self.bit_count = data & COUNT_MASK
             else:
-                if self.bit_count < position:
+                if ahead(self.bit_count, position) >= COUNT_WINDOW:
                     return False
-                self.bit_word = data
+                self.bit_word = data & MASK16
                 self.bits_armed = True
             return True
         return False
@@ -355,7 +359,8 @@ class Channel:
     # Code chips
     # ------------------------------------------------------------------
     def code_bit(self, index):
-        return (self.code[(index >> 5) & 0x1FF] >> (index & 31)) & 1
+        word = index >> 5
+        return (self.code[word] >> (index & 31)) & 1 if word < CODE_WORDS else 0
 
     def chips(self):
         """Early, late and prompt code bits (1 means -1) at the present code phase."""
@@ -377,27 +382,27 @@ class Channel:
     def first_read(self, count, word):
         """Process the first read of sample `count`; returns the output word."""
         half = count // HOP
+        stored = count & COUNT_MASK
 
-        if self.start_armed and count == self.start_at:
+        if self.start_armed and stored == self.event_count:
             self.trace.append(("start", count, 0))
             self.start_armed = False
             self.active = True
-            self.start_count = count & 0x7FFFFFFF
             self.rate = self.rate_base
             self.position = self.hold
             self.wrap = False
             self.event_flag = False
             self.amplitude = (0, 0)
-            self.flip = 0
+            self.amplitude_bit = 0
             self.reset_loop()
-        if self.stop_armed and count == self.stop_at:
+        if self.stop_armed and stored == self.event_count:
             self.trace.append(("stop", count, 0))
             self.stop_armed = False
             self.active = False
 
-        carrier_now = self.carrier_armed and count == self.carrier_count
-        code_now = self.code_armed and count == self.code_count
-        bits_now = self.bits_armed and count == self.bit_count
+        carrier_now = self.carrier_armed and stored == self.carrier_count
+        code_now = self.code_armed and stored == self.code_count
+        bits_now = self.bits_armed and stored == self.bit_count
         if carrier_now:
             self.carrier_armed = False
         if code_now:
@@ -411,63 +416,62 @@ class Channel:
         frequency = self.frequency
         if carrier_now:
             self.trace.append(("carrier", count, 0))
-            self.carrier_half = half
-            self.phase = self.carrier_phase
+            self.phase = self.carrier_phase << 16
             frequency = self.carrier_frequency
         if code_now:
             self.trace.append(("code", count, 0))
-            self.code_half = half
             self.chip = (self.code_phase >> 18) & MASK14
             self.fraction = (self.code_phase & 0x3FFFF) << 6
             self.rate = self.code_rate
             self.rate_base = self.code_rate
-            self.pending_rate = self.code_rate
             self.rate_override = True
         if bits_now:
             self.queue = self.bit_word if self.bit_word > 1 else 1
 
-        event = self.event_flag
-        if event and self.pending and self.update_half == half:
-            self.trace.append(("skipped", count, 0))
-        if event and self.pending and self.update_half != half:
-            self.trace.append(("update", count, self.pending_flip))
-            self.update_half = half
-            frequency = (frequency + self.pending_frequency) & MASK32
-            self.rate = self.pending_rate
+        # the update of the last period end takes effect at the first sample of a half-block
+        if self.pending and count % HOP == 0:
+            self.trace.append(("update", count, self.report_bit))
             self.amplitude = self.pending_amplitude
-            self.flip = self.pending_flip
+            self.amplitude_bit = self.report_bit
+            frequency = (frequency + self.pending_frequency) & MASK32
+            if self.rate_override:
+                self.trace.append(("override", count, 0))
+            else:
+                self.rate = self.pending_rate
             self.pending = False
 
         # replica and output
         cosine, sine = carrier(self.phase)
         early, late, prompt = self.chips()
         x = word_pair(word)
+        on = self.position >= self.hold
         replica = (0, 0)
-        if self.position >= self.hold:
+        if on:
             m = rotate(self.amplitude, cosine, sine)
-            replica = (-m[0], -m[1]) if self.flip ^ prompt else m
+            replica = (-m[0], -m[1]) if self.bit ^ self.amplitude_bit ^ prompt else m
         out = (saturate(x[0] - replica[0], 16), saturate(x[1] - replica[1], 16))
 
         # correlation
         z = mix(x, cosine, sine)
         if self.wrap:
-            self.latched = (self.reciprocal, self.dll_shift, self.fll_shift, self.threshold,
-                            self.dll_enable, self.fll_enable, self.rate_base)
+            self.latched = (self.dll_shift, self.fll_shift, self.dll_enable, self.fll_enable)
             self.rate_override = False
             if self.primed and self.reached:
                 self.end_of_period(count - 1)
             self.primed = True
             self.reached = False
-            self.accumulators = [0] * 6
-        for k, chip in enumerate((early, prompt, late)):
-            sign = -1 if chip else 1
-            self.accumulators[2 * k] = signed(self.accumulators[2 * k] + sign * z[0],
-                                              ACCUMULATOR_BITS)
-            self.accumulators[2 * k + 1] = signed(self.accumulators[2 * k + 1] + sign * z[1],
-                                                  ACCUMULATOR_BITS)
+            self.prompt = [0, 0]
+            self.error = 0
+        sign = -1 if prompt else 1
+        self.prompt = [signed(p + sign * v, PROMPT_BITS) for p, v in zip(self.prompt, z)]
+        if on and self.have_previous:
+            # early minus late against the direction of the previous prompt and this bit
+            u = [-1 if (p < 0) ^ self.period_flip else 1 for p in self.report_prompt]
+            self.error = signed(self.error + (late - early) * (u[0] * z[0] + u[1] * z[1]),
+                                ERROR_BITS)
         if self.position == self.hold - (DECISION_GUARD + 1) and self.primed:
             self.decide()
-        if event:
+        if self.event_flag:
             self.reached = True
 
         # NCO step
@@ -489,7 +493,6 @@ class Channel:
 
     def decide(self):
         """Bit of the period from the partial prompt, or from the aiding queue."""
-        partial = (self.accumulators[2] >> 4, self.accumulators[3] >> 4)
         taken = self.aided_mode and self.queue > 1
         aided_bit = self.queue & 1
         if taken:
@@ -499,8 +502,8 @@ class Channel:
                 bit = aided_bit
                 flip = bit ^ self.bit
             else:
-                previous = self.pending_amplitude
-                dot = partial[0] * previous[0] + partial[1] * previous[1]
+                u = [-1 if p < 0 else 1 for p in self.report_prompt]
+                dot = u[0] * self.prompt[0] + u[1] * self.prompt[1]
                 flip = int(dot < 0)
                 bit = self.bit ^ flip
         else:
@@ -509,39 +512,49 @@ class Channel:
         self.bit = bit
         self.period_flip = flip
         self.period_aided = int(taken)
-        self.pending_flip = flip
 
     def end_of_period(self, last):
-        reciprocal, dll_shift, fll_shift, threshold, dll_enable, fll_enable, base = self.latched
-        early = self.accumulators[0:2]
-        prompt = self.accumulators[2:4]
-        late = self.accumulators[4:6]
-        amplitude = tuple(saturate((p * reciprocal) >> 24, AMPLITUDE_BITS) for p in prompt)
-        self.locked = abs(amplitude[0]) + abs(amplitude[1]) >= threshold
-        error = abs(early[0]) + abs(early[1]) - abs(late[0]) - abs(late[1])
-        rate = base
-        if dll_enable:
-            rate = max(0, min(MASK24, base + ((error << 8) >> dll_shift)))
+        dll_shift, fll_shift, dll_enable, fll_enable = self.latched
+        # the report keeps the sums without their lowest bits, and the results are taken from it
+        prompt = tuple(p >> REPORT_SHIFT for p in self.prompt)
+        error = self.error >> REPORT_SHIFT
+        amplitude = tuple(saturate((p * self.reciprocal) >> (24 - REPORT_SHIFT), AMPLITUDE_BITS)
+                          for p in prompt)
         frequency = 0
-        if fll_enable and self.have_previous:
-            previous = self.pending_amplitude
+        # the amplitude in force is zero at the first period end after a start
+        if fll_enable:
+            previous = self.amplitude
             cross = amplitude[1] * previous[0] - amplitude[0] * previous[1]
             if self.period_flip:
                 cross = -cross
-            frequency = saturate((cross << 16) >> fll_shift, 32) & MASK32
-        flags = int(self.locked) << 31 | self.bit << 30 | self.period_flip << 29
-        flags |= self.period_aided << 28
+            frequency = (cross << 16) >> fll_shift
+            if frequency != saturate(frequency, FREQUENCY_STEP_BITS):
+                self.trace.append(("frequency limit", last, 0))
+            frequency = saturate(frequency, FREQUENCY_STEP_BITS)
+        rate = self.rate_base
+        if dll_enable:
+            step = (error << (9 + REPORT_SHIFT)) >> dll_shift
+            if abs(step) > STEP_LIMIT:
+                self.trace.append(("step limit", last, 0))
+            step = clamp(step, -STEP_LIMIT, STEP_LIMIT)
+            if not 0 <= self.rate_base + step <= MASK24:
+                self.trace.append(("rate limit", last, 0))
+            rate = clamp(self.rate_base + step, 0, MASK24)
+        flags = self.bit << 30 | self.period_flip << 29 | self.period_aided << 28
         self.reports.append((
-            flags | (last & 0x0FFFFFFF),
-            pair_word(amplitude),
+            flags | (last & COUNT_MASK),
+            error & MASK32,
             prompt[0] & MASK32,
             prompt[1] & MASK32,
         ))
+        if self.pending:
+            self.trace.append(("skipped", last, 0))
+        self.pending = True
         self.pending_amplitude = amplitude
         self.pending_frequency = frequency
-        if not self.rate_override:
-            self.pending_rate = rate
-        self.pending = True
+        self.pending_rate = rate
+        self.report_prompt = prompt
+        self.report_bit = self.bit
         self.have_previous = True
 
     def state(self):
@@ -734,7 +747,8 @@ class Schedule:
     """Register accesses of one lock, with their place in the frame for the testbench.
 
     An access at a multiple of 128 goes into slot i of the inverse slot before the re-read,
-    at frame cycle 300 + 3i, so that up to 27 accesses end before the restore at cycle 384.
+    at frame cycle 300 + 3i. An access inside a first read is requested in the cycle of the
+    last sample that it counts as read.
     """
 
     def __init__(self):
@@ -781,6 +795,8 @@ def first_lock(frames):
     chip, fraction = code_start(source.chips_at(start) + 0.07, 127)
     setup = [write(CODE_MEMORY + i, word) for i, word in enumerate(source.code_words())]
     setup += [
+        write(CODE_MEMORY + CODE_WORDS, 0),
+        write(CODE_LENGTH, MAXIMUM_LENGTH + 2),
         write(CODE_LENGTH, 127),
         write(CARRIER_FREQUENCY, frequency_word(source.frequency + 1.5e-5)),
         write(CARRIER_PHASE, phase_word(source.phase + source.frequency * start
@@ -792,12 +808,17 @@ def first_lock(frames):
         write(RECIPROCAL, int(round((1 << 24) / 387.0))),
         write(DLL_SHIFT, 12),
         write(FLL_SHIFT, 14),
-        write(LOCK_THRESHOLD, 100),
         write(CONTROL, 0b110),
         read(STATUS),
+        write(START_AT, start + COUNT_WINDOW),
         write(START_NOW, 0),
+        write(CODE_RATE, 5),
+        write(RECIPROCAL, 1),
         read(STATUS),
         read(START_AT),
+        write(CARRIER_AID_COUNT, start + COUNT_WINDOW),
+        write(CARRIER_AID_PHASE, 0),
+        read(AMPLITUDE),
     ]
     return source, words, clean, setup
 
@@ -816,7 +837,7 @@ def build_first(frames, aiding):
         write(CARRIER_AID_COUNT, HOP * 10 - 1), write(CARRIER_AID_PHASE, 0),
         write(BIT_AID_COUNT, HOP * 10 - 1), write(BIT_AID_BITS, 0),
         write(BIT_AID_COUNT, HOP * 10), write(BIT_AID_BITS, 0),
-        write(CODE_AID_COUNT, HOP * 10 + CODE_AIDING_LEAD - 1), write(CODE_AID_PHASE, 0),
+        write(CODE_AID_COUNT, HOP * 11 - 1), write(CODE_AID_PHASE, 0),
     ])
     schedule.boundary(20, [write(CONTROL, 0b111)] + aiding.get("bits", [])
                       + [write(BIT_AID_COUNT, 0)])
@@ -826,15 +847,23 @@ def build_first(frames, aiding):
         schedule.inside(position, *item)
     schedule.boundary(50, aiding.get("code", []) + [read(STATUS), write(CODE_AID_RATE, 0)])
     schedule.boundary(51, [read(STATUS), write(CODE_AID_COUNT, 0)])
-    schedule.boundary(60, [write(CONTROL, 0b110), read(STATUS), read(CODE_AID_PHASE)])
-    stop = HOP * 110 + 70
+    schedule.boundary(60, [write(CONTROL, 0b110), read(STATUS), read(CODE_AID_PHASE),
+                           read(AMPLITUDE)])
+
+    # the stop falls after a period end and before its update
+    stop = HOP * 110 + 127
     schedule.boundary(110, [write(STOP_AT, HOP * 110 - 1), write(STOP_AT, stop), read(STATUS),
                             read(STOP_AT)])
-    schedule.boundary(111, [read(STATUS), write(CODE_MEMORY + 5, 1), write(START_NOW, 0)])
+    schedule.boundary(111, [read(STATUS), write(CODE_MEMORY + 5, 1), write(START_NOW, 0),
+                            read(AMPLITUDE)])
+    # a second start in the same lock begins with the amplitude at zero again
     schedule.boundary(112, [read(STATUS), read(CODE_CHIP), read(CODE_FRACTION),
-                            read(CARRIER_PHASE), write(CODE_CHIP, 9)])
-    schedule.boundary(114, [write(START_AT, HOP * 130), write(BIT_AID_COUNT, HOP * 125),
-                            write(BIT_AID_BITS, 0x5), read(STATUS)])
+                            read(CARRIER_PHASE), read(AMPLITUDE), write(CODE_CHIP, 9),
+                            write(CODE_LENGTH, 33), write(CODE_LENGTH, 1), read(CODE_LENGTH),
+                            write(CODE_LENGTH, 127), write(START_AT, HOP * 112 + 60)])
+    schedule.boundary(113, [read(AMPLITUDE), write(STOP_AT, HOP * 116 + 10)])
+    schedule.boundary(118, [write(START_AT, HOP * 130), write(BIT_AID_COUNT, HOP * 125),
+                            write(BIT_AID_BITS, 0x5), read(STATUS), read(AMPLITUDE)])
     schedule.sort()
     return source, words, clean, schedule, stop
 
@@ -842,7 +871,7 @@ def build_first(frames, aiding):
 def period_start_after(reports, position):
     """First sample of the first period that starts at or after `position`."""
     for report in reports:
-        start = (report[0] & 0x0FFFFFFF) + 1
+        start = (report[0] & COUNT_MASK) + 1
         if start >= position:
             return start
     raise ValueError("no period starts after %d" % position)
@@ -856,11 +885,11 @@ def late_bit(code, chip, fraction, length):
 
 def decision_bits(source, reports, after, hold, count):
     """Aiding bits for the periods whose decision comes at or after sample `after`."""
-    first_end = reports[0][0] & 0x0FFFFFFF
+    first_end = reports[0][0] & COUNT_MASK
     reference = source.bits[source.period_at(first_end - 100) % len(source.bits)]
     bits = []
     for report in reports[1:]:
-        start = (report[0] & 0x0FFFFFFF) + 1
+        start = (report[0] & COUNT_MASK) + 1
         if start + hold - DECISION_GUARD - 1 >= after and len(bits) < count:
             true_bit = source.bits[source.period_at(start + 100) % len(source.bits)]
             bits.append(true_bit ^ reference)
@@ -871,14 +900,17 @@ def decision_bits(source, reports, after, hold, count):
 
 
 def second_lock(frames, extra):
-    """Second lock: minimum hold, exact lock threshold, and a code jump near a period end.
+    """Second lock: minimum hold, code aiding at its earliest count and a code jump.
 
-    The interferer's code phase puts an update with a sign change on the first sample of a
-    half-block (sample 1536). A code aiding later in the half-block of the start (sample 360)
-    changes the base code rate before that half-block is read again. The code aiding two
-    samples after the first sample of a period (sample 4231) replaces the rate of the period's
-    update, and its jump to chip 120 ends the period after about 20 samples, so that a second
-    update falls into the same half-block.
+    A code aiding in the half-block of the start (sample 360) is refused, and one at the first
+    sample of the next half-block (sample 384) changes the code rate. A code aiding two samples
+    after the first sample of a period (extra["override"]) replaces the rate of the period's
+    update. The code aiding at sample 4231 jumps to chip 120, which ends the period after about
+    20 samples, so that a second period ends before the update of the first and the first
+    update is skipped. An FLL shift of 0 drives the frequency step into its limit. The jump
+    at sample 4786 puts the code off, so that the many decisions after it are taken from noise
+    and often lie close to their threshold. Code aidings to the end of the code at rates close
+    to zero and to one chip per sample then let a DLL shift of 0 drive the rate into its limits.
     """
     total = HOP * (frames + 1)
     source = Interferer(seed=23, length=127, rate=(127.0 / 387.0) * (1 - 2e-5), chip=9.3,
@@ -899,23 +931,23 @@ def second_lock(frames, extra):
         read(STATUS), write(STOP_NOW, 0), read(STATUS), write(START_AT, start), read(START_AT),
     ] + extra.get(2, []))
     for half, items in extra.items():
-        if half == 2:
-            continue
-        schedule.boundary(half, items)
-    schedule.inside(HOP * 40 + 30, True, STOP_NOW, 0)
-    schedule.boundary(42, [read(STATUS), read(STOP_AT), read(CARRIER_FREQUENCY),
+        if half != 2:
+            schedule.boundary(half, items)
+    schedule.boundary(23, [write(FLL_SHIFT, 0)])
+    schedule.boundary(26, [write(FLL_SHIFT, 13)])
+    schedule.boundary(60, [write(DLL_SHIFT, 0)])
+    for turn, half in enumerate(range(62, 74, 2)):
+        schedule.boundary(half, [write(CODE_AID_COUNT, HOP * (half + 1) + 10),
+                                 write(CODE_AID_RATE, (2000, 0xFFF000)[turn % 2]),
+                                 write(CODE_AID_PHASE, code_phase_word(126, 0xFF0000))])
+    schedule.inside(HOP * 78 + 30, True, STOP_NOW, 0)
+    schedule.boundary(79, [read(STATUS), read(STOP_AT), read(CARRIER_FREQUENCY),
                            read(CODE_RATE)])
+    # a start after a stop in a reached period begins a new period at its first wrap
+    schedule.boundary(80, [write(CODE_RATE, int(round((1 << 24) * 127.0 / 387.0))),
+                           write(CODE_CHIP, 120), write(START_AT, HOP * 80 + 30)])
     schedule.sort()
     return source, words, clean, schedule
-
-
-def magnitude_after(reports, position):
-    """L1 amplitude of the first period that ends at or after `position`."""
-    for report in reports:
-        if (report[0] & 0x0FFFFFFF) + 1 >= position:
-            amplitude = word_pair(report[1])
-            return abs(amplitude[0]) + abs(amplitude[1])
-    raise ValueError("no period ends after %d" % position)
 
 
 def residual_ratio(words, outputs, clean, first, last):
@@ -930,7 +962,7 @@ def residual_ratio(words, outputs, clean, first, last):
     return after / before
 
 
-def scenario(frames_first=120, frames_second=44):
+def scenario(frames_first=120, frames_second=84):
     """Both locks of the unit testbench, with aiding values taken from probe runs."""
     aiding = {}
     channel = Channel()
@@ -943,7 +975,7 @@ def scenario(frames_first=120, frames_second=44):
 
     carrier_count = HOP * 30 + 127
     inside_count = HOP * 40 + 50
-    code_count = period_start_after(channel.reports, HOP * 50 + CODE_AIDING_LEAD)
+    code_count = period_start_after(channel.reports, HOP * 51)
     watch = (carrier_count, inside_count, code_count)
     for _ in range(2):
         channel = Channel()
@@ -976,39 +1008,49 @@ def scenario(frames_first=120, frames_second=44):
             write(CODE_AID_PHASE, code_phase_word(chip % 127, shifted & MASK24)),
             read(STATUS),
         ]
+    if not any(stop - HOP < (report[0] & COUNT_MASK) < stop for report in channel.reports):
+        raise ValueError("no period ends just before the stop")
     first = (source, words, clean, schedule, outputs, results, list(channel.reports))
     first_channel = channel_copy(channel)
 
     same_half_count = 2 * HOP + 104
+    next_half_count = 3 * HOP
     jump_count = HOP * 33 + 7
     late_count = HOP * 37 + 50
+    override_halves = range(HOP * 6, HOP * 31)
     extra = {}
     for _ in range(2):
         state = channel_copy(first_channel)
         second_source, second_words, second_clean, second_schedule = second_lock(frames_second,
                                                                                  extra)
-        second_outputs, second_results, states = run_lock(state, second_words,
-                                                          second_schedule.accesses,
-                                                          (same_half_count, jump_count,
-                                                           late_count))
+        second_outputs, second_results, states = run_lock(
+            state, second_words, second_schedule.accesses,
+            (next_half_count, jump_count, late_count) + tuple(override_halves))
         probe = state.reports[len(first[6]):]
+        # two samples after a period start, with both in one first read
+        override_count = next((report[0] & COUNT_MASK) + 3 for report in probe
+                              if (report[0] & COUNT_MASK) + 3 in override_halves
+                              and ((report[0] & COUNT_MASK) + 3) % HOP >= 2)
+        override = states[override_count]
         target = states[jump_count]
         before = states[late_count]
         history = late_bit(second_source.code, before["chip"], before["fraction"], 127)
         late_chip = next(chip for chip in range(40, 80)
                          if second_source.code[chip] != history)
-        same_half = states[same_half_count]
+        next_half = states[next_half_count]
+        next_phase = code_phase_word(next_half["chip"], next_half["fraction"])
         extra = {
-            2: [write(CODE_AID_COUNT, same_half_count),
-                write(CODE_AID_RATE, same_half["rate"] + 40),
-                write(CODE_AID_PHASE, code_phase_word(same_half["chip"], same_half["fraction"]))],
-            20: [write(LOCK_THRESHOLD, magnitude_after(probe, HOP * 20))],
-            24: [write(LOCK_THRESHOLD, magnitude_after(probe, HOP * 24) + 1)],
+            2: [write(CODE_AID_COUNT, same_half_count), write(CODE_AID_PHASE, next_phase),
+                write(CODE_AID_COUNT, next_half_count), write(CODE_AID_RATE, next_half["rate"] + 40),
+                write(CODE_AID_PHASE, next_phase)],
             32: [write(CODE_AID_COUNT, jump_count), write(CODE_AID_RATE, target["rate"]),
                  write(CODE_AID_PHASE, code_phase_word(120, target["fraction"])),
                  read(STATUS)],
             36: [write(CODE_AID_COUNT, late_count), write(CODE_AID_RATE, before["rate"]),
                  write(CODE_AID_PHASE, code_phase_word(late_chip, 0xC00000))],
+            override_count // HOP - 1: [
+                write(CODE_AID_COUNT, override_count), write(CODE_AID_RATE, override["rate"] + 60),
+                write(CODE_AID_PHASE, code_phase_word(override["chip"], override["fraction"]))],
         }
     channel = state
     second_reports = channel.reports[len(first[6]):]
@@ -1029,7 +1071,7 @@ def write_hex(path, words, generator):
             handle.write("%08x\n" % (word & MASK32))
 
 
-def write_vectors(directory, frames_first=120, frames_second=44):
+def write_vectors(directory, frames_first=120, frames_second=84):
     """Write the unit testbench vectors and return a summary of the run."""
     import os
     generator = "model/agraffe/channel.py"
@@ -1054,10 +1096,12 @@ def write_vectors(directory, frames_first=120, frames_second=44):
         for report in lock_reports:
             reports += list(report)
         frame_offset += frames
-    needed = {("update", 0, 1), ("update", 127, 1), ("carrier", 127, 0),
-              ("stop", 30, 0), ("skipped", None, 0)}
+    needed = {("update", 0, 0), ("update", 0, 1), ("carrier", 127, 0), ("code", 0, 0),
+              ("stop", 30, 0), ("skipped", None, 0), ("override", None, 0),
+              ("frequency limit", None, 0), ("rate limit", None, 0)}
     seen = {(kind, count % HOP, detail) for kind, count, detail in second[7]}
-    seen |= {(kind, None, detail) for kind, count, detail in second[7] if kind == "skipped"}
+    seen |= {(kind, None, detail) for kind, count, detail in second[7]
+             if kind in ("skipped", "override", "frequency limit", "rate limit")}
     if not needed <= seen:
         raise ValueError("scenario misses %s" % sorted(needed - seen))
     depth_first = HOP * 12

@@ -93,7 +93,7 @@ module canceller_channel_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "build/chan/vectors";
+      $fatal(1, "no +vectors folder given");
     end
     $readmemh({directory, "/channel_header.hex"}, header);
     $readmemh({directory, "/channel_samples.hex"}, samples);
@@ -226,7 +226,7 @@ module canceller_channel_tb;
     if (place >= 'h100) begin
       return GAP_ACCESS_CYCLE + 3 * (place - 'h100);
     end
-    return STREAM_START + place - 1;
+    return STREAM_START + place;
   endfunction
 
   task automatic drive_bus(input int frame, input int cycle);
