@@ -18,7 +18,6 @@
     "rtl/canceller_complex_multiplier.sv",
     "rtl/canceller_despreader.sv",
     "rtl/canceller_loop_filter.sv",
-    "rtl/canceller_multiplier.sv",
     "rtl/canceller_registers.sv",
     "rtl/canceller_sine_table.sv",
     "rtl/capture.sv",

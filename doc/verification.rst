@@ -31,8 +31,8 @@ The parts of the testbench are listed in the following table.
      - clk_dsp from the period of the run, clk_adc at exactly twice that period with the phase of the
        test case, clk_shift held low
    * - ADC source
-     - interleaved I and Q halves from the test case, one half per clk_adc cycle, and the write cycle of
-       every sample
+     - interleaved I and Q halves from the test case, one half per clk_adc cycle, the write cycle of
+       every sample, and on request the I half of one sample driven twice
    * - command driver
      - a queue of command words on the valid and ready handshake, cmd_last on the final word of each
        packet
@@ -46,7 +46,9 @@ The parts of the testbench are listed in the following table.
    * - watchdog
      - ends a run that exceeds the cycle count of its test case
 
-test_mode, scan_en and test_trigger are held low and scan_in is zero in every run.
+test_mode, scan_en and test_trigger are held low and scan_in is zero in every run. The testbench does
+not override parameters, so it runs the block with the default of one channel. Every run reads the
+identity register after power-on, and its channel count must be 1.
 
 Clocks and sampling
 ===================
@@ -81,8 +83,10 @@ reference.
 The first valid output after a lock is sample 128 of the lock. The model gives the lock sample from the
 lock rule, and the testbench reads LOCK_STATUS after every lock, so FIRST_ADDRESS (P0) is compared with
 the model. Every valid output is assigned to its sample in this way, and its latency must equal the
-specified 2,066 cycles for two channels (specification, section Frame and latency). Each run prints the
-figures in the following table.
+specified 2,060 cycles for one channel (specification, section Frame and latency). A sample whose I half
+was driven twice is written two cycles later, so its latency would be two cycles shorter. The cases place
+that step so that no such sample leaves before the next reset. Each run prints the figures in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +146,10 @@ Test cases and model
 Each run reads three files of its own test case: the script, the ADC input (10-bit I and Q per sample)
 and the expected outputs (8-bit I and Q per valid sample). Each file states in its first line that it is
 generated. They are written by the case generator of the model, which is run from the project's root
-as ``python3 model/make_cases.py``. The ADC input is made from spread interferers with 127-chip codes at
-about three samples per chip (381 samples per code period), tones and Gaussian noise.
+as ``python3 model/make_cases.py`` and takes about 4 s for all ten cases. The cases must be written again
+whenever a unit model changes. The ADC input is made from spread interferers with 127-chip codes at
+about three samples per chip (381 samples per code period), one interferer with an 11-chip code at
+12 samples per chip (132 samples per period), tones and Gaussian noise.
 
 The model of the whole block composes the unit models in data path order, as listed in the following
 table.
@@ -156,25 +162,35 @@ table.
      - Unit models
    * - capture
      - sample word from the I and Q halves
-   * - canceller channels
-     - channel 0 then channel 1, each advanced to the cycle of every register access and fed the first
-       read of each sample in time order
+   * - canceller channel
+     - channel 0, advanced to the cycle of every register access and fed the first read of each sample
+       in time order
    * - window, FFT, spectrum reorder, excision
      - one forward block of 256 samples every 128 samples, excision state carried from block to block
-       and restarted at every lock
+       and restarted at every lock, and excision registers written while the frame runs taken from
+       the next block on
    * - inverse FFT, overlap-add, output stage
      - half-block k from the first half of block k and the second half of block k − 1, from half-block 1
        of each lock
    * - command unit
-     - packet parser, registers of every unit behind one register bus, and the response order
+     - packet parser, registers of every unit behind one register bus, the response order, and the
+       slips and dropped reports that the generator places
 
 The generator places every access that depends on its exact cycle where the exact cycle does not matter.
 It estimates that an access reaches its unit about four cycles after its packet is sent and that each
 payload word takes five cycles. Channel starts, stops, aiding and channel register reads are sent in
 the inverse slot of a frame (frame cycles 256 to 511), where the channel's next first read is a multiple
-of 128 samples. A run that locks after a dsp reset uses a timed control write. Its last word is taken
+of 128 samples. Excision writes while the frame runs are sent near frame cycle 100, which applies them
+to the whole next block, and reads of THRESHOLD and COUNT are refused by the generator within 12 cycles
+of a loop update. A run that locks after a dsp reset uses a timed control write. Its last word is taken
 two cycles before the write cycle of the chosen sample, which gives that lock whether the register
 write follows the word by one, two, three or four cycles.
+
+A slip is made by driving the I half of one sample twice. That sample and every later one are written
+one clk_adc period late, so every later arrival is two cycles late and each frame slips until the next
+reset. The generator counts one slip in frame cycle 245 of every frame whose expected sample is late.
+A dropped report is made by holding rsp_ready low over two reports of the channel with the response
+queue filled by reads. The first report waits, and the second replaces it and is counted.
 
 Runs
 ====
@@ -191,13 +207,17 @@ sign-off command adds ``+period_ns=8.138``.
      - What it checks
      - Covers
    * - workload
-     - Sustained traffic for 15,000 cycles: two spread interferers tracked by both channels, a
-       narrowband tone zeroed by excision, and noise. Throughput over 8,000 cycles, channel reports
-       of both channels, and the activity for power.
+     - Sustained traffic for 14,500 cycles: two spread interferers, of which channel 0 tracks the
+       first and the second passes uncancelled, a narrowband tone zeroed by excision, and noise.
+       Throughput over 8,000 cycles, every channel report, and the activity for power. rsp_ready is
+       held low over two reports with the queue filled by reads, so one report is dropped, and the
+       drop count and status are read.
      - DR-7, throughput
    * - excision
      - Three tones, excision enabled with a target of 6 bins, the threshold loop stepping from a
-       written start value. COUNT and THRESHOLD read in four frames and compared with the model.
+       written start value. THRESHOLD_MIN is then raised above the threshold, THRESHOLD_MAX lowered
+       below it, both set below it with the limits crossed, and THRESHOLD written, each while blocks
+       pass. THRESHOLD, both limits and COUNT are read after each change and compared with the model.
      - DR-5 (first block), DR-7, DR-13
    * - tracking
      - One interferer whose data bit changes at 60% of period boundaries, decided by the channel
@@ -222,7 +242,11 @@ sign-off command adds ``+period_ns=8.138``.
      - adc resets alone with channel 0 running, at write pointer 0 just after a wrap, at pointer 170
        (eight Gray bits at once) and at pointer 1 after the second wrap. After each relock the restart
        notice, LOCK_STATUS, the channel read back stopped, an aiding sent before the reset discarded,
-       and the latency of the new lock.
+       and the latency of the new lock. Before the second reset one I half is driven twice, which
+       gives two slips, and the slip counters are read, kept by clears of the other counters and
+       status bits, and cleared. After the last relock the channel tracks the 11-chip interferer at
+       12 samples per chip with a hold of 16, whose slow chips keep the late chip of the first
+       samples of every re-read in use where the window shows it.
      - DR-4, R2-2
    * - dsp_reset
      - dsp resets alone between packets with a no-operation packet in the first cycle after the
@@ -232,21 +256,29 @@ sign-off command adds ``+period_ns=8.138``.
        valid outputs against the model.
      - DR-5, DR-6, R2-3, R2-4, R2-5
    * - errors
-     - Every error code: unknown opcodes 0x9 to 0xF, the length errors, the address errors and refused
-       accesses, with rsp_ready held low until the command stream stalls, then every response in
-       order. Error counter and status, then reads and errors under random rsp_ready.
+     - Before the lock every register of every unit that can be read back is written with two
+       complementary bit patterns and read, and the start, stop and aiding registers are armed and
+       cancelled or discarded. Then every error code: unknown opcodes 0x9 to 0xF, the length
+       errors, the address errors (channel 1 is absent) and refused accesses, with rsp_ready held
+       low until the command stream stalls, then every response in order. Error counter and
+       status, then reads and errors under random rsp_ready. OUT_SHIFT is 1, so the lowest bit of
+       every overlap-add sum reaches the output.
      - DR-15
    * - aiding
-     - Carrier and code aiding on time and late (refused), a code load into the running channel
-       (refused, the next packet carried out), a code load into the stopped channel, and bit aiding
-       in aided mode.
+     - Carrier and code aiding on time and late (refused), and two code aiding jumps onto code word
+       boundaries in the half-block after the next, where the late chip is the prompt chip and lies
+       in the word before the early chip. The second jump is armed during a first read, and the
+       base rate is read back after each. A code load into the running channel (refused, the next
+       packet carried out), bit aiding in aided mode, and a code load into the stopped channel.
      - R2-6
 
 Results
 =======
 
 The results of the full RTL in Verilator are listed in the following table. The ten runs take about
-1.3 s together (excluding the build).
+1.1 s together (excluding the build). The design file list still names the channel multiplier, which
+the revised channel no longer has, so these results, the mutants and the coverage were obtained with
+that file left out of the list.
 
 .. list-table::
    :header-rows: 1
@@ -261,95 +293,207 @@ The results of the full RTL in Verilator are listed in the following table. The 
      - Responses checked
    * - workload
      - pass
-     - 2,066
+     - 2,060
      - 0
-     - 2,944
-     - 15,006
-     - 6 command, 6 and 7 reports, 1 restart, 1 reset
+     - 2,816
+     - 14,488
+     - 9 command, 5 reports, 1 restart, 1 reset
    * - excision
      - pass
-     - 2,066
-     - 0
-     - 2,048
-     - 11,422
-     - 6 command, 1 restart, 1 reset
-   * - tracking
-     - pass
-     - 2,066
-     - 0
-     - 2,816
-     - 14,494
-     - 4 command, 6 reports, 1 restart, 1 reset
-   * - tone_in_band
-     - pass
-     - 2,066
-     - 0
-     - 2,816
-     - 14,494
-     - 4 command, 6 reports, 1 restart, 1 reset
-   * - lock_rising
-     - pass
-     - 2,066
-     - 0
-     - 840
-     - 17,258
-     - 7 command, 5 restart, 2 reset
-   * - lock_falling
-     - pass
-     - 2,066
-     - 0
-     - 838
-     - 17,258
-     - 7 command, 5 restart, 2 reset
-   * - adc_reset
-     - pass
-     - 2,066
-     - 0
-     - 2,085
-     - 18,870
-     - 8 command, 5 reports, 4 restart, 1 reset
-   * - dsp_reset
-     - pass
-     - 2,066
-     - 0
-     - 1,478
-     - 20,586
-     - 14 command, 5 restart, 5 reset
-   * - errors
-     - pass
-     - 2,066
-     - 0
-     - 640
-     - 5,790
-     - 51 command, 1 restart, 1 reset
-   * - aiding
-     - pass
-     - 2,066
+     - 2,060
      - 0
      - 2,304
-     - 12,446
-     - 7 command, 5 reports, 1 restart, 1 reset
+     - 12,440
+     - 9 command, 1 restart, 1 reset
+   * - tracking
+     - pass
+     - 2,060
+     - 0
+     - 2,816
+     - 14,488
+     - 5 command, 6 reports, 1 restart, 1 reset
+   * - tone_in_band
+     - pass
+     - 2,060
+     - 0
+     - 2,816
+     - 14,488
+     - 5 command, 6 reports, 1 restart, 1 reset
+   * - lock_rising
+     - pass
+     - 2,060
+     - 0
+     - 847
+     - 17,252
+     - 8 command, 5 restart, 2 reset
+   * - lock_falling
+     - pass
+     - 2,060
+     - 0
+     - 846
+     - 17,252
+     - 8 command, 5 restart, 2 reset
+   * - adc_reset
+     - fail (RTL assertion)
+     - 2,060
+     - 0
+     - 2,089
+     - 18,866
+     - 14 command, 14 reports, 2 slip, 4 restart, 1 reset
+   * - dsp_reset
+     - pass
+     - 2,060
+     - 0
+     - 1,485
+     - 20,580
+     - 15 command, 5 restart, 5 reset
+   * - errors
+     - pass
+     - 2,060
+     - 0
+     - 640
+     - 6,296
+     - 100 command, 1 restart, 1 reset
+   * - aiding
+     - pass
+     - 2,060
+     - 0
+     - 2,816
+     - 14,488
+     - 10 command, 5 reports, 1 restart, 1 reset
 
 The workload gives samples_per_kcycle = 250 against the specification's minimum of 250, and every run
-gives a latency of 2,066 cycles (limit 3,000) with a spread of 0. The same ten runs also pass from three
-random starts and from an all-ones start of every register and SRAM of the RTL, with the RTL assertions
-off. In the simulator, with four states, every run passes its testbench checks, but two RTL assertions
-of the command unit fail at the first clock edges. The clock-aligned reset has no asynchronous reset of
-its own, so it is unknown until its second edge, and the assertions are not disabled by it then. The
-same assertion fails from a random start in Verilator. Gate-level runs have not been made yet.
+gives a latency of 2,060 cycles (limit 3,000) with a spread of 0. The adc_reset run stops at the first
+adc reset on the channel assertion count_matches_block. That reset stops the frame during a first read,
+seq_block is held at 0 from the fall of seq_run, and the last three samples of the cap stream still
+reach the channel, so the assertion compares their count with block 0. Every testbench check of the run
+passes with the assertions off, and the figures in its row are from that run. The run stays in the list
+and is entered in the pending list until the assertion holds off while seq_run is low.
+
+Mutants
+=======
+
+The mutants check draws 30 mutants over all modules and 20 more in control logic. The runs catch 28 of
+the 30 (one more was proved equivalent) and 18 of the 20, against bars of 26 and 14. The survivors and
+the reason that no run catches them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - u_fft.u_delay64.read_select stuck at 1
+     - The macro then also reads in every write cycle and gives the written word (write-through). The
+       delay line takes a sample from the macro only in the cycle after a read, and the word of a
+       write cycle is overwritten in the read register before it is used, so no output changes.
+   * - u_excision.block_discard is never reset
+     - The spectrum stream is idle from reset until the frame runs, and seq_restart sets
+       block_discard one cycle before the frame starts, so its reset value is never used.
+   * - bit 2 of the lower limit of the frequency step in the loop filter
+     - The FLL step reaches its limit only for a carrier error far beyond what the loop pulls in
+       with the FLL shift of 14 that the runs use.
+   * - completing inverted in the write request of the code chips
+     - The replica store is then written in every free cycle with the word completed last, at its
+       own address, so its contents stay the same. Code aiding prefetches are only delayed, and in
+       the runs every delayed fetch still comes before its jump sample.
+
+For the revised channel the aiding run arms its second code aiding during a first read, because the
+prefetch of its chips must wait for the inverse slot. A copy of the RTL in which the prefetch does not
+wait fails the aiding run.
+
+The runs were improved for the survivors of earlier draws, made with the channel before its revision,
+as listed in the following table. The first five rows answer the survivors of the first draw with one
+channel, and each of those mutants was then caught. The other rows answer survivors of a draw with two
+channels, whose mutants lay in channel 1 and are not drawn with one channel, so those tests are not
+proved against their mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Weakness
+     - Test added
+   * - lowest bit of the overlap-add sum in time reorder
+     - OUT_SHIFT of 1 in the errors run. With a shift of 2 or more the rounding of the output stage
+       never depends on bit 0 of its input.
+   * - clear of the slip counter
+     - Slips in the adc_reset run, with clears of the other command unit counters and status bits
+       before the slip counter itself.
+   * - bits of THRESHOLD_MAX and of every other register
+     - Two complementary patterns written to every writable register and read back, and the loop held
+       at each limit in the excision run.
+   * - base rate after a code aiding
+     - CODE_RATE read after each code aiding in the aiding run.
+   * - replayed sign of an update (update_flip)
+     - The 11-chip interferer with a hold of 16 in the adc_reset run, whose next decision is taken
+       between an update and its replay.
+   * - code chip fetch after a jump
+     - Code aiding jumps onto code word boundaries in the aiding run.
+   * - waiting and replaced channel report
+     - Back-pressure over two reports in the workload run.
+   * - saved NCO state at the first sample of a first read
+     - Updates on the first and on the last sample of a half-block in the tracking and tone_in_band
+       runs.
+
+A second draw (seed 2) of that channel was used to look for further weaknesses. It left six
+survivors. A lock threshold set one above the magnitude of one period caught the survivor in the lock
+state, and the test in the following table caught a second one, after which 26 of its 30 mutants over
+all modules and all 20 in control logic were caught. The revised channel has no lock state, so that
+threshold test has been removed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Weakness
+     - Test added
+   * - late chip of the first samples of a re-read
+     - The 11-chip interferer at 12 samples per chip in the adc_reset run. At three samples per chip
+       the late chip of a re-read is refreshed within two samples, where the window is below 0.002,
+       so a wrong chip there never reaches the output.
+
+The other survivors of that draw cannot be caught by the runs for the reasons in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - saturated overlap-add sum in time reorder, and the saturation of FFT stage 5
+     - No run saturates these sums, which needs a channel output above 2,048 in magnitude or an
+       inverse spectrum near full scale.
+   * - bit 20 of seq_block after seq_restart
+     - Only bit 0 of seq_block is used by the data path. The higher bits are read by the channel
+       assertion alone, which the mutants check leaves out.
+   * - early chip history of the code chips held inverted
+     - The register holds only between forward slots, which are 256 cycles apart, so the inversion
+       cancels, and the chain is refreshed after every restore before the history is used.
+
+With one channel the arbiter has a single report source, so its choice between the reports of two
+channels cannot be tested by this testbench.
+
+Coverage
+========
+
+Coverage is not measured by the sign-off while the adc_reset run fails. With the one failing assertion
+left out of a copy of the RTL, the ten runs reach 97.6% of the lines (2,139 of 2,192) and 96.5% of the
+branches (1,058 of 1,096), against a bar of 90%. The branches that are not reached include the test
+mode paths, saturation and limits in the channel and its loop filter, and the early and late arrival
+counts.
 
 Not covered
 ===========
 
 The following are not covered by the runs:
 
-* Capture slips and early or late arrivals. The phase changes only while the adc domain is in reset,
-  so no lock sees a drift.
-* Dropped channel reports and merged restart notices, which need a full response queue while channels
-  run. No run holds rsp_ready low with a channel running.
-* Writes to OUT_SHIFT and excision registers while samples pass, and a THRESHOLD write at a loop
-  update. The runs write these registers only before the lock.
-* The NCO registers of a channel read back after a relock without being written again. The model and
-  the RTL differ there (CARRIER_PHASE by three carrier steps after an adc reset in the first-read half
-  of a block), and the channel section of the specification does not give the value yet.
-* NUM_CHANNELS of 1, because the testbench does not override parameters, and the test modes.
+* Early and late arrivals. The phase changes only while the adc domain is in reset, so no lock sees a
+  drift, and the slips of the adc_reset run are two cycles late.
+* Merged restart notices and merged slip reports, which need a full response queue at the event.
+* Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
+  replica much larger than the interferer and of the wrong sign gives.
+* Writes to OUT_SHIFT while samples pass, and a THRESHOLD write in the cycle of a loop update.
+* The NCO registers of a channel read back while it runs or after a relock without being written
+  again. The channel section of the specification does not give the value after a relock yet.
+* NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.

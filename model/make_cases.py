@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import copy  # noqa: E402
 import math  # noqa: E402
 import random  # noqa: E402
 
@@ -43,6 +44,7 @@ OP_WAIT_RESPONSES = 0x0E
 OP_RELEASE_DSP = 0x0F
 OP_RELEASE_ADC = 0x10
 OP_SEND_TIMED = 0x11
+OP_REPEAT_I_HALF = 0x12
 OP_END = 0xFF
 
 READY_LOW = 0
@@ -121,6 +123,9 @@ class Script:
     def release_adc(self, sample):
         self.step(OP_RELEASE_ADC, sample)
 
+    def repeat_i_half(self, sample):
+        self.step(OP_REPEAT_I_HALF, sample)
+
     def dsp_reset(self, cycles, after_words, accept_cycle, words=()):
         if cycles < 4 or len(words) > 255:
             raise ValueError("a dsp reset holds for four cycles or more")
@@ -179,10 +184,15 @@ def write_case(folder, script, adc_pairs, outputs):
 PERIOD_PS = 8138
 HALF_PS = PERIOD_PS // 2
 
+# the top level's default, which the testbench cannot override
+NUM_CHANNELS = 1
+IDENTITY = command.IDENTITY | NUM_CHANNELS
+
 # write cycle of sample 128k + t to its output: capture read start 784, two frames from the
-# forward read of block k to the inverse block, time reorder c0 = 52 plus 204 and the output
-# stage 2 (two channels), with sample t of the half-block 4t later on both sides
-LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + 52 + 204 + 2
+# forward read of block k to the inverse block, time reorder c0 (FFT input cycle + 33) plus 204
+# and the output stage 2, with sample t of the half-block 4t later on both sides
+FFT_INPUT_CYCLE = top.CAPTURE_LATENCY + top.CHANNEL_LATENCY * NUM_CHANNELS + top.WINDOW_LATENCY
+LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + 33 + 204 + 2
 
 # out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
 # synchronizer resolves late
@@ -198,6 +208,9 @@ POWER_ON_RELEASE = 160
 
 # cycles that a register access takes in the parser, per payload word
 ACCESS_CYCLES = 5
+
+# a missed arrival raises slip in this frame cycle
+SLIP_CYCLE = 245
 
 
 # ------------------------------------------------------------------
@@ -251,11 +264,15 @@ def channel_address(target, offset):
 # Signals
 # ------------------------------------------------------------------
 class Spread:
-    """BPSK interferer with a 127-chip code and one data bit per code period."""
+    """BPSK interferer with a 127-chip code and one data bit per code period.
 
-    def __init__(self, seed, rate, chip, frequency, phase, magnitude, changes, length=127):
+    rate is the true chip rate in chips per sample, and nominal the rate that the channel is given.
+    """
+
+    def __init__(self, seed, rate, chip, frequency, phase, magnitude, changes, length=127, nominal=1 / 3):
         generator = random.Random(seed)
         self.length = length
+        self.nominal = nominal
         self.code = [generator.getrandbits(1) for _ in range(length)]
         self.rate = rate
         self.chip = chip
@@ -315,7 +332,7 @@ def phase_word(cycles):
     return int(round((cycles % 1.0) * (1 << 32))) & 0xFFFFFFFF
 
 
-def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, code=True):
+def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, code=True, hold=64):
     """Packets that set up a stopped channel for `source` at absolute sample `sample`."""
     chips = source.chips_at(sample) + chip_error
     chip = int(math.floor(chips))
@@ -327,14 +344,13 @@ def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, cod
         source.length,
         frequency_word(source.frequency),
         phase_word(source.phase + source.frequency * sample + carrier_error),
-        int(round((1 << 24) / 3.0)),
+        int(round((1 << 24) * source.nominal)),
         chip % source.length,
         fraction,
-        64,
-        int(round((1 << 24) / (3.0 * source.length))),
+        hold,
+        int(round((1 << 24) * source.nominal / source.length)),
         12,
         14,
-        100,
     ]
     packets = [code_packet(target, 0, source.code_words())] if code else []
     return packets + [
@@ -357,7 +373,7 @@ class Case:
         self.falling = falling
         self.shift = initial_step
         self.script = Script(phase, 0, falling, LATENCY, initial_step, ADC_STOP_CYCLES)
-        self.block = top.Block()
+        self.block = top.Block(NUM_CHANNELS)
         self.outputs = []
         self.stream_start = None
         self.segment = None
@@ -368,18 +384,24 @@ class Case:
         self.notes = []
         self.segment_paths = []
         self.closed = None
+        self.delays = []
+        self.dropped = []
         self.take_responses(before_reset=True)
 
     # ------------------------------------------------------------------
     # Cycles of the ADC stream
     # ------------------------------------------------------------------
+    def delay(self, sample):
+        """Cycles by which repeated I halves have delayed a sample."""
+        return 2 * sum(1 for first in self.delays if sample >= first)
+
     def write_cycle(self, sample):
         """Write cycle of a sample at the nominal phase, for the selected edge."""
         offset = self.phase_ps + (HALF_PS if self.falling else 0)
-        return 4 * sample + 7 + offset // PERIOD_PS
+        return 4 * sample + 7 + offset // PERIOD_PS + self.delay(sample)
 
     def q_cycle(self, sample):
-        return 4 * sample + 3 + (self.phase_ps + self.shift) // PERIOD_PS
+        return 4 * sample + 3 + (self.phase_ps + self.shift) // PERIOD_PS + self.delay(sample)
 
     def wait_until(self, cycle):
         """Wait steps until at least `cycle`, counted from the ADC stream."""
@@ -414,6 +436,9 @@ class Case:
                 if not before_reset:
                     raise ValueError("reset notice outside a reset")
                 self.script.expect(STREAM_RESET, packet)
+            elif kind == command.RESPONSE_CHANNEL_REPORT and packet in self.dropped:
+                self.dropped.remove(packet)
+                self.block.command.report_dropped()
             else:
                 stream = {command.RESPONSE_CHANNEL_REPORT: STREAM_REPORT[(packet[0] >> 24) & 1],
                           command.RESPONSE_SLIP: STREAM_SLIP,
@@ -429,16 +454,21 @@ class Case:
     # ------------------------------------------------------------------
     # Commands
     # ------------------------------------------------------------------
-    def send(self, words, cycle=None, void=False):
+    def send(self, words, cycle=None, void=False, margin=12):
         """Send one packet now, or at `cycle`.
 
         Sending does not hold the script, so `now` stays. The model takes the packet's accesses
-        after those of the packets before it, at about five cycles each.
+        after those of the packets before it, at about five cycles each, and margin bounds the
+        error of that estimate where a register value depends on it.
         """
         if cycle is not None:
             self.wait_until(cycle)
         landing = max(self.now, self.command_free) + 4
-        self.block.packet(landing, words)
+
+        # events up to the landing come first, so that a dropped report is counted
+        self.block.advance(landing)
+        self.take_responses()
+        self.block.packet(landing, words, margin)
         self.command_free = landing + ACCESS_CYCLES * max(1, len(words) - 1)
         if void:
             self.void_responses()
@@ -463,10 +493,18 @@ class Case:
         self.script.release_dsp(ACCEPT_AFTER_RELEASE)
         self.block.take_words(no_operation())
         self.now = 24
+        self.send(read_packet(top.UNIT_COMMAND + command.REGISTER_IDENTITY, 1, tag=0x01))
+        if self.block.responses[-1][1:] != [IDENTITY]:
+            raise ValueError(f"{self.name}: the model's identity is not that of {NUM_CHANNELS} channel")
         for words in configuration:
             self.send(words)
         self.wait_sent()
-        self.release_adc(POWER_ON_RELEASE)
+
+        # a long configuration moves the release on, with room for the estimate of its cycles
+        release = POWER_ON_RELEASE
+        while self.q_cycle(release) < self.now + 100:
+            release += 16
+        self.release_adc(release)
 
     def release_adc(self, sample):
         """Release before the I half of `sample`: the stream starts two samples later."""
@@ -496,8 +534,14 @@ class Case:
             while base + 4 * (top.HOP_SAMPLES + emitted) + LATENCY < stop_cycle - 2:
                 emitted += 1
             minimum = emitted
+            if any(segment["first"] + top.HOP_SAMPLES + emitted > first >= segment["first"]
+                   for first in self.delays):
+                raise ValueError(f"{self.name}: a delayed sample leaves before the reset")
             self.check_cut(stop_cycle)
+            self.slips(segment, stop_cycle)
         else:
+            if any(first >= segment["first"] for first in self.delays):
+                raise ValueError(f"{self.name}: the last lock of a run has a delayed sample")
             blocks = final_count // top.HOP_SAMPLES + 1
             end = base + 4 * (top.HOP_SAMPLES + final_count) + LATENCY + 2000
             self.block.advance(end)
@@ -532,11 +576,35 @@ class Case:
         self.segment = None
         return segment
 
+    def slips(self, segment, stop_cycle):
+        """Arrivals missed after a repeated I half, up to the frame stop in stop_cycle.
+
+        Every arrival from the delayed sample on is two cycles late, so each frame slips.
+        """
+        delayed = [first for first in self.delays if first >= segment["first"]]
+        if not delayed:
+            return
+        frame = 0
+        while self.lock_cycle(frame, SLIP_CYCLE) < stop_cycle + 16:
+            if abs(self.lock_cycle(frame, SLIP_CYCLE) - stop_cycle) < 16:
+                raise ValueError(f"{self.name}: a slip falls close to the frame stop")
+            if segment["first"] + top.HOP_SAMPLES * (frame + 2) >= min(delayed):
+                self.block.capture_slip()
+            frame += 1
+
+    def repeat_i_half(self, sample):
+        """The I half of `sample` is driven twice, so that it and every later sample are two
+        cycles late."""
+        if self.q_cycle(sample - 1) < self.now + 8:
+            raise ValueError(f"{self.name}: the repeated I half of sample {sample} is too early")
+        self.script.repeat_i_half(sample)
+        self.delays.append(sample)
+
     def check_cut(self, stop_cycle):
         """No period of a running channel may end close to the cycle where the frame stops."""
         for unit in self.block.channels:
             for report in unit.reports:
-                last = report[0] & 0x0FFFFFFF
+                last = report[0] & channel.COUNT_MASK
                 cycle = self.block.first_read_cycle(last, 0) if last >= top.HOP_SAMPLES else 0
                 if abs(cycle - stop_cycle) < 24:
                     raise ValueError(f"{self.name}: a period ends {cycle - stop_cycle} cycles from a reset")
@@ -550,7 +618,7 @@ class Case:
             self.wait_sample(assert_sample)
         stop = self.now
         self.close_lock(stop)
-        self.block.adc_reset()
+        self.block.adc_reset(stop)
         self.shift += step_ps
         self.script.adc_reset(release_sample, step_ps)
         self.release_adc_after(release_sample)
@@ -654,8 +722,13 @@ def threshold_for(pairs, first, blocks, rank):
 # Runs
 # ------------------------------------------------------------------
 def case_excision():
-    """Two tones and noise, the threshold loop stepping towards its target, COUNT and THRESHOLD read."""
-    total = 4800
+    """Three tones and noise, the threshold loop stepping towards its target, then held at each limit.
+
+    THRESHOLD_MIN is raised above the threshold, THRESHOLD_MAX lowered below it, both are set
+    below it with the limits crossed, and THRESHOLD is written, each while blocks pass. THRESHOLD,
+    the limits and COUNT are read after the loop update of the first block that each change reaches.
+    """
+    total = 6400
     sources = [Tone(0.0703, 150.0, 0.2), Tone(-0.2188, 60.0, 0.7), Tone(0.3301, 25.0)]
     pairs = adc_samples(total, sources, 30.0, seed=5)
     first = POWER_ON_RELEASE + 2
@@ -663,23 +736,37 @@ def case_excision():
     case = Case("excision", pairs)
     excision_values = [0x341, 6, threshold, 0x2000, 0x7FFFFFFF]
     case.power_on(base_configuration(False, excision_values, out_shift=5))
-
-    # COUNT and THRESHOLD after block j - 2 are held in frame j from cycle 22 on
-    reads = (3, 6, 9, 14)
-    case.block.advance(case.lock_cycle(0, 0))
     lock_status_read(case)
-    path_blocks = max(reads) + 1
-    case.block.advance(case.block.first_read_cycle(128 * (path_blocks + 1), 0) + 1)
-    _, path = case.block.lock_output(path_blocks)
-    for frame in reads:
-        state = path.states[frame - 2]
-        case.block.excision_threshold = state.threshold
-        case.block.excision_count = path.counts[frame - 2]
+
+    def read(frame):
         case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_THRESHOLD, 4, tag=frame),
                   case.lock_cycle(frame, 200))
-    case.block.excision_threshold = threshold
-    case.block.excision_count = 0
-    case.finish(128 * 16)
+
+    def write(frame, offset, values):
+        case.wait_until(case.lock_cycle(frame, 100))
+        case.block.advance(case.now)
+        _, completed = case.block.excision_at(case.now)
+        now = case.block.lock_state["path"].states[completed - 1].threshold
+        case.send(write_packet(top.UNIT_EXCISION + offset, values(now), tag=0x70 + frame))
+        return now
+
+    # the loop from the written start value
+    for frame in (3, 6):
+        read(frame)
+
+    # minimum above the threshold, maximum below it, then both below it and crossed, which
+    # takes the step above the maximum to the minimum
+    write(7, top.EXCISION_THRESHOLD_MIN, lambda now: [(now + (now >> 1)) ^ 0x5A5])
+    read(8)
+    write(10, top.EXCISION_THRESHOLD_MIN, lambda now: [0x2000, (now >> 2) ^ 0xA5A])
+    read(11)
+    write(13, top.EXCISION_THRESHOLD_MIN, lambda now: [(now >> 1) ^ 0x3C3, (now >> 2) ^ 0x1C1])
+    read(14)
+
+    # a written threshold inside restored limits, from which the loop steps
+    write(16, top.EXCISION_THRESHOLD, lambda now: [(now << 1) ^ 0x1234, 0x2000, 0x7FFFFFFF])
+    read(17)
+    case.finish(128 * 18)
     return case
 
 
@@ -769,13 +856,105 @@ def case_dsp_reset():
     return case
 
 
+# distinct bit patterns for the register checks, which also write their complements
+PATTERNS = (0xA5C35A3C, 0x3CA5C35A, 0x5A3CA5C3)
+
+
+def low(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def pattern_checks(first, second):
+    """Writes of two patterns into every writable register while the frame is stopped, each read
+    back. first and second are the patterns of the 32-bit registers, in order."""
+    one, two, three = first
+    packets = []
+
+    def write_read(address, values, count=None):
+        packets.append(write_packet(address, values, tag=0x0A))
+        packets.append(read_packet(address, count or len(values), tag=0x0B))
+
+    # command unit: identity ignores writes, status and counters clear
+    write_read(top.UNIT_COMMAND, [one, 0x1F, two, three, one])
+
+    # capture control, and the clearing registers
+    capture = top.UNIT_CAPTURE + top.CAPTURE_CONTROL
+    write_read(capture, [low(one, 2)])
+    write_read(capture, [low(second[0], 2)])
+    packets.append(write_packet(top.UNIT_CAPTURE + top.CAPTURE_SLIP_STATUS, [one, two], tag=0x0A))
+    packets.append(read_packet(capture, 4, tag=0x0B))
+
+    # excision, TARGET limited to 256
+    for values in (first, second):
+        control = 0xA51 if values is first else 0x520
+        target = 0x0A5 if values is first else 0x05A
+        write_read(top.UNIT_EXCISION, [control, target] + list(values), 6)
+    write_read(top.UNIT_EXCISION + top.EXCISION_TARGET, [0x100])
+
+    # output stage, bits 31:4 ignored
+    write_read(top.UNIT_OUTPUT, [0xA])
+    write_read(top.UNIT_OUTPUT, [0xFFFFFFF5])
+
+    # channel settings, with the code length, code chip and hold inside their limits
+    base = channel_address(0, 0)
+    for values, control, length, chip, hold, dll, fll in (
+            (first, 0b101, 0x25A5, 0x1A5A, 0x2A5, 0x15, 0x0A),
+            (second, 0b010, 0x1A5A, 0x0A5A, 0x15A, 0x0A, 0x15)):
+        a, b, c = values
+        packets.append(write_packet(base + channel.CONTROL, [control], tag=0x0A))
+        packets.append(write_packet(base + channel.CODE_LENGTH,
+                                    [length, a, b, low(c, 24), chip, low(a, 24), hold, low(b, 17), dll, fll],
+                                    tag=0x0A))
+        packets.append(read_packet(base + channel.CONTROL, channel.FLL_SHIFT + 1, tag=0x0B))
+        packets.append(read_packet(base + channel.AMPLITUDE, 1, tag=0x0B))
+
+    # start and stop counts: a start armed far ahead is cancelled by the stop
+    for start, stop in ((one, second[0]), (second[0], one)):
+        packets.append(write_packet(base + channel.START_AT, [start], tag=0x0A))
+        packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+        write_read(base + channel.STOP_AT, [stop])
+        packets.append(read_packet(base + channel.START_AT, 4, tag=0x0B))
+        packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+    packets.append(write_packet(base + channel.START_NOW, [one], tag=0x0A))
+    packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+    packets.append(write_packet(base + channel.STOP_NOW, [two], tag=0x0A))
+    packets.append(read_packet(base + channel.START_AT, 4, tag=0x0B))
+    packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+
+    # aiding counts and values, then armed far ahead until the lock discards them
+    for address, width, arm in ((base + channel.CARRIER_AID_COUNT, 32, three),
+                                (base + channel.CODE_AID_COUNT, 24, one),
+                                (base + channel.BIT_AID_COUNT, None, two)):
+        pairs = [[one, low(two, width)], [second[0], low(second[1], width)]] if width else [[three], [second[2]]]
+        for values in pairs:
+            write_read(address, values, len(values) + 1)
+        write_read(address + len(pairs[0]), [arm])
+        packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+    return packets
+
+
 def case_errors():
-    """Every kind of command error, first with rsp_ready held low until the command stream stalls."""
+    """Every kind of command error, first with rsp_ready held low until the command stream stalls.
+
+    Every register that reads back is written with two bit patterns before the lock, and OUT_SHIFT
+    is 1, so the lowest bit of every overlap-add sum reaches the output.
+    """
     total = 5200
     pairs = adc_samples(total, [Tone(0.1484, 90.0)], 30.0, seed=41)
     case = Case("errors", pairs)
-    case.power_on(base_configuration(False))
+    inverted = tuple(value ^ 0xFFFFFFFF for value in PATTERNS)
+    # equal limits hold the threshold, so that reads at any time give it
+    held = [0x430, 8] + [PATTERNS[2]] * 3
+    case.power_on(pattern_checks(PATTERNS, inverted) + base_configuration(False, held, out_shift=1))
     lock_status_read(case)
+
+    # the aiding values again, with the complements, armed while the channel is stopped and
+    # discarded when their counts are read
+    base = channel_address(0, 0)
+    case.send(carrier_aiding(0, 256 + 100, PATTERNS[1], inverted[2], tag=0x0C))
+    case.send(code_aiding(0, 256 + 40, low(inverted[1], 24), inverted[0], tag=0x0C))
+    case.send(bit_aiding(0, 256 + 20, inverted[1], tag=0x0C))
+    case.send(read_packet(base + channel.STATUS, 1, tag=0x0D))
 
     case.wait_until(case.lock_cycle(1, 300))
     case.script.ready(READY_LOW)
@@ -794,10 +973,11 @@ def case_errors():
         read_packet(top.UNIT_COMMAND + 3, 3, tag=0x28),
         write_packet(0x10000 | top.UNIT_OUTPUT, [5], tag=0x29),
         write_packet(top.UNIT_COMMAND + 5, [1], tag=0x2A),
-        start_packet(2, 500, tag=0x2B),
-        code_packet(1, 0x200, [1, 2], tag=0x2C),
+        start_packet(NUM_CHANNELS, 500, tag=0x2B),
+        code_packet(0, 0x200, [1, 2], tag=0x2C),
+        read_packet(channel_address(NUM_CHANNELS, channel.CONTROL), 1, tag=0x2B),
         write_packet(top.UNIT_CAPTURE + top.CAPTURE_LOCK_STATUS, [0], tag=0x2D),
-        write_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, [7, 0], tag=0x2E),
+        write_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, [1, 0], tag=0x2E),
         write_packet(top.UNIT_EXCISION + top.EXCISION_TARGET, [300], tag=0x2F),
         read_packet(top.UNIT_CAPTURE + 4, 1, tag=0x30),
     ]
@@ -811,12 +991,15 @@ def case_errors():
     case.now = case.command_free + 600
 
     # counters and status, then reads under random back-pressure
+    for address, count in ((channel.CARRIER_AID_COUNT, 3), (channel.CODE_AID_COUNT, 3),
+                           (channel.BIT_AID_COUNT, 2), (channel.STATUS, 1)):
+        case.send(read_packet(base + address, count, tag=0x4F))
     case.send(read_packet(top.UNIT_COMMAND, 5, tag=0x50))
     case.send(write_packet(top.UNIT_COMMAND + 1, [0x8, 0, 0, 0], tag=0x51))
     case.send(read_packet(top.UNIT_COMMAND, 5, tag=0x52))
     case.script.ready(READY_RANDOM)
     for index in range(8):
-        case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 5, tag=0x60 + index))
+        case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 5, tag=0x60 + index), margin=1000)
         case.send([header(0xA, 0, 0x70 + index)])
     case.script.wait_responses(3000)
     case.script.ready(READY_HIGH)
@@ -826,6 +1009,9 @@ def case_errors():
 
 
 START_COUNT = 2 * top.HOP_SAMPLES + channel.START_LEAD
+
+# code phase of the short-code interferer of the adc reset run
+SHORT_CHIP = 1.0
 
 
 def start_channels(case, targets, count=START_COUNT):
@@ -884,8 +1070,43 @@ def tracking_case(name, sources, noise, seed, excision_values, targets, final_co
     return case
 
 
+def future_reports(case, target):
+    """Report packets of a channel still to come, and the cycle of each report_valid, from a copy
+    of the model advanced to the end of the ADC input."""
+    probe = copy.deepcopy(case.block)
+    known = len(probe.channels[target].reports)
+    probe.advance(10 ** 9)
+    packets = []
+    cycles = []
+    for report in probe.channels[target].reports[known:]:
+        packets.append([command.response_header(command.RESPONSE_CHANNEL_REPORT, target, 0, 0, 4)]
+                       + [word & 0xFFFFFFFF for word in report])
+        cycles.append(probe.first_read_cycle((report[0] & channel.COUNT_MASK) + 1, target) + 15)
+    return packets, cycles
+
+
+def hold_reports(case):
+    """rsp_ready low over two reports of channel 0 with the queue filled by reads, so that the
+    first report waits and the second replaces it and counts one dropped report."""
+    packets, cycles = future_reports(case, 0)
+    index = next(k for k, cycle in enumerate(cycles) if cycle > case.now + 900)
+    if cycles[index + 2] < cycles[index + 1] + 400:
+        raise ValueError(f"{case.name}: reports too close for the back-pressure")
+    case.wait_until(cycles[index] - 500)
+    case.script.ready(READY_LOW)
+    for tag in range(3):
+        case.send(read_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, 4, tag=0xF0 + tag))
+    case.wait_until(cycles[index + 1] + 150)
+    case.script.ready(READY_HIGH)
+    case.dropped.append(packets[index])
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xF3), cycles[index + 1] + 400)
+
+
 def case_workload():
-    """Sustained traffic: two spread interferers, a narrowband tone and noise, excision on."""
+    """Sustained traffic: two spread interferers, a narrowband tone and noise, excision on.
+
+    With one channel the second interferer is not cancelled and passes to the output.
+    """
     sources = [
         Spread(seed=3, rate=(1 / 3) * (1 + 4e-5), chip=17.4, frequency=2.9e-4, phase=0.15,
                magnitude=170.0, changes=0.3),
@@ -893,10 +1114,15 @@ def case_workload():
                magnitude=120.0, changes=0.3),
         Tone(0.0703, 70.0, 0.4),
     ]
-    case = tracking_case("workload", sources, 18.0, 2, [0x341, 8, None, 0x2000, 0xFFFFFFFF], [0, 1], 2560,
-                         extra=lambda case: case.script.throughput(8000))
+    def extra(case):
+        case.script.throughput(8000)
+        hold_reports(case)
+
+    case = tracking_case("workload", sources, 18.0, 2, [0x341, 8, None, 0x2000, 0xFFFFFFFF], [0], 2560,
+                         extra=extra)
     case.finish(2560)
-    case.notes.append(f"residual of both interferers {residual_db(case, sources[:2], 1500, 2500):.1f} dB")
+    case.notes.append(f"residual of the tracked interferer {residual_db(case, sources[:1], 1500, 2500):.1f} dB, "
+                      f"of both {residual_db(case, sources[:2], 1500, 2500):.1f} dB")
     return case
 
 
@@ -915,7 +1141,7 @@ def case_tracking():
 
 def case_tone_in_band():
     """A narrowband tone inside the band of the tracked interferer, zeroed by excision."""
-    source = Spread(seed=9, rate=(1 / 3) * (1 - 1e-5), chip=3.1, frequency=-2.2e-4, phase=0.8,
+    source = Spread(seed=9, rate=(1 / 3) * (1 - 1e-5), chip=2.43, frequency=-2.2e-4, phase=0.8,
                     magnitude=200.0, changes=0.3)
     tone = Tone(-2.2e-4 + 0.0312, 90.0, 0.1)
     case = tracking_case("tone_in_band", [source, tone], 18.0, 10, [0x341, 6, None, 0x2000, 0xFFFFFFFF],
@@ -927,15 +1153,23 @@ def case_tone_in_band():
     return case
 
 
-def interferer_setup(case, source, target, first, count=START_COUNT, code=True):
-    return channel_setup(target, source, first + count, carrier_error=0.01, chip_error=0.07, code=code)
+def interferer_setup(case, source, target, first, count=START_COUNT, code=True, hold=64):
+    return channel_setup(target, source, first + count, carrier_error=0.01, chip_error=0.07, code=code,
+                         hold=hold)
 
 
-def case_adc_reset(chip=12.9):
-    """adc resets with a channel running, just after a pointer wrap and at pointers 170 and 1."""
+def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
+    """adc resets with a channel running, just after a pointer wrap and at pointers 170 and 1.
+
+    After the last relock the channel takes a second interferer with an 11-chip code at 12 samples
+    per chip (periods of 132 samples) and a hold of 16. The late chip at the start of a re-read
+    then lasts for up to six samples, where the window already shows it.
+    """
     source = Spread(seed=13, rate=(1 / 3) * (1 + 3e-5), chip=chip, frequency=2.4e-4, phase=0.05,
-                    magnitude=190.0, changes=0.3)
-    pairs = adc_samples(6600, [source, Tone(-0.1211, 50.0)], 20.0, seed=14)
+                    magnitude=170.0, changes=0.3)
+    short = Spread(seed=32, rate=(1 / 12) * (1 - 5e-5), chip=short_chip, frequency=-1.7e-4, phase=0.3,
+                   magnitude=120.0, changes=0.5, length=11, nominal=1 / 12)
+    pairs = adc_samples(6600, [source, short, Tone(-0.1211, 50.0)], 20.0, seed=14)
     case = Case("adc_reset", pairs)
     first = POWER_ON_RELEASE + 2
     case.power_on(base_configuration(False) + interferer_setup(case, source, 0, first))
@@ -948,13 +1182,31 @@ def case_adc_reset(chip=12.9):
         if turn == 1:
             case.send(carrier_aiding(0, 700, frequency_word(source.frequency), phase_word(0.5), tag=0xC1),
                       case.lock_cycle(0, 300))
+
+            # a repeated I half makes every later arrival late, so the frames slip until the reset
+            case.repeat_i_half(assertion - 220)
         case.adc_reset(None, assertion + 6, assert_sample=assertion)
 
         # the relock has stopped the channel: it is set up again after the restart
         case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xC0 + turn), case.lock_cycle(0, 1))
-        case.send_all(interferer_setup(case, source, 0, case.stream_start, code=False))
+        if turn < 2:
+            case.send_all(interferer_setup(case, source, 0, case.stream_start, code=False))
+        else:
+            case.send_all(interferer_setup(case, short, 0, case.stream_start, hold=16))
         case.send(start_packet(0, START_COUNT, tag=0xC8 + turn))
         lock_status_read(case, 1)
+
+    # slip counters kept by clears of the other counters and status bits, then cleared
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE0), case.lock_cycle(3, 300))
+    case.send(write_packet(top.UNIT_COMMAND + command.REGISTER_DROP_COUNT, [0, 0], tag=0xE1))
+    case.send(write_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, [0x1E], tag=0xE2))
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE3))
+    case.send(write_packet(top.UNIT_COMMAND + command.REGISTER_SLIP_COUNT, [0], tag=0xE4))
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE5))
+    case.send(write_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, [0x01], tag=0xE6))
+    case.send(write_packet(top.UNIT_CAPTURE + top.CAPTURE_SLIP_STATUS, [0], tag=0xE7))
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE8))
+    case.send(read_packet(top.UNIT_CAPTURE + top.CAPTURE_SLIP_STATUS, 2, tag=0xE9))
 
     stop_channels(case, [0], 14, 128 * 16 + 100)
     case.finish(1536)
@@ -970,12 +1222,22 @@ def aiding_case(bits):
     case.power_on(base_configuration(False) + interferer_setup(case, source, 0, first))
     start_channels(case, [0])
 
-    def truth(count):
+    def truth(count, offset=0.0):
         sample = first + count
-        chips = source.chips_at(sample)
+        chips = source.chips_at(sample) + offset
         chip = int(math.floor(chips))
         fraction = int(round((chips - chip) * (1 << 24))) & 0xFFFFFF
         return phase_word(source.phase + source.frequency * sample), channel.code_phase_word(chip % 127, fraction)
+
+    def word_boundary(low, high, offsets):
+        """First count from `low` to `high` and code phase offset in chips whose early chip starts a
+        code word and whose late chip, which is then the prompt chip, lies in the word before."""
+        for count in range(low, high):
+            for offset in offsets:
+                chips = source.chips_at(first + count) + offset
+                if int(math.floor(chips)) % 127 % 32 == 31 and chips % 1.0 >= 0.6:
+                    return count, offset
+        raise ValueError("aiding: no code word boundary for the jump")
 
     # carrier aiding on time, then late (its count has been read)
     carrier_phase, _ = truth(128 * 8 + 60)
@@ -985,23 +1247,36 @@ def aiding_case(bits):
     case.send(carrier_aiding(0, 128 * 10 - 400, frequency_word(source.frequency), 0, tag=0xD3),
               case.lock_cycle(8, 300))
 
-    # code aiding late, then on time
+    # code aiding late, then on time in the next half-block but one with a jump of about 64 chips
+    # onto a code word boundary, which fetches the late chip from another word
     case.send(code_aiding(0, 128 * 11 - 300, int(round((1 << 24) / 3.0)), 0, tag=0xD4), case.lock_cycle(9, 300))
-    _, code_phase = truth(128 * 12 + 50)
-    case.send(code_aiding(0, 128 * 12 + 50, int(round((1 << 24) / 3.0 * (1 - 2e-5))), code_phase, tag=0xD5),
+    count, offset = word_boundary(128 * 13 + 20, 128 * 14, [60.0 + k for k in range(32)])
+    _, code_phase = truth(count, offset)
+    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0 * (1 - 2e-5))), code_phase, tag=0xD5),
               case.lock_cycle(10, 300))
 
     # code load into the running channel is refused and ends the packet; the next packet works
     case.send(code_packet(0, 0, [0xFFFFFFFF, 0], tag=0xD6), case.lock_cycle(11, 300))
     case.send(read_packet(channel_address(0, channel.CODE_LENGTH), 1, tag=0xD7))
-    case.send(code_packet(1, 0, source.code_words(), tag=0xD8))
 
-    # bit aiding in aided mode
+    # bit aiding in aided mode, and the base rate of the first jump read back
     case.send(write_packet(channel_address(0, channel.CONTROL), [0b111], tag=0xD9), case.lock_cycle(12, 300))
     if bits is not None:
         case.send(bit_aiding(0, 128 * 14 + 10, bits, tag=0xDA))
+    case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xDC))
+
+    # the jump back to the true code phase on a word boundary, armed during a first read, so that
+    # its chips are fetched only once the forward slot has ended
+    count, _ = word_boundary(128 * 15 + 20, 128 * 16 + 100, [0.0])
+    _, code_phase = truth(count)
+    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0 * (1 + 1e-5))), code_phase, tag=0xDD),
+              case.lock_cycle(13, 160))
     channel_status_read(case, 0, 13, 0xDB)
-    stop_channels(case, [0], 17, 128 * 19 + 100)
+    case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xDE), case.lock_cycle(17, 300))
+    stop_channels(case, [0], 17, 128 * 21 + 100)
+
+    # code load into the stopped channel once the re-read of its last running half-block has ended
+    case.send(code_packet(0, 0, source.code_words(), tag=0xD8), case.lock_cycle(23, 300))
     case.finish(2304)
     return case, first
 
@@ -1012,7 +1287,7 @@ def case_aiding():
     decisions = []
     reports = probe.block.channels[0].reports
     for report, following in zip(reports, reports[1:]):
-        decision = (report[0] & 0x0FFFFFFF) + 1 + 64 - channel.DECISION_GUARD - 1
+        decision = (report[0] & channel.COUNT_MASK) + 1 + 64 - channel.DECISION_GUARD - 1
         if decision >= 128 * 14 + 10 and len(decisions) < 4:
             decisions.append((following[0] >> 30) & 1)
     bits = 1 << len(decisions)

@@ -191,7 +191,10 @@ module agraffe_isu_tb;
   // written at edge e+2, and the write cycle of the sample follows from
   // that edge as the capture unit defines it for the selected lock edge.
   // Nominal edges (phase steps taken out) give the latency reference.
+  // The I half of repeat_sample is driven twice, which delays that
+  // sample and every later one by one clk_adc period.
   int     adc_sample;
+  int     repeat_sample;
   logic   adc_driving_q;
   int     write_cycle [ADC_WORDS];
   longint last_q_nominal_ps;
@@ -214,6 +217,7 @@ module agraffe_isu_tb;
     adc_data = '0;
     adc_q = 1'b0;
     adc_sample = 0;
+    repeat_sample = -1;
     adc_driving_q = 1'b0;
     wait_for_settings();
     adc_data = adc_words[0][19:10];
@@ -229,7 +233,10 @@ module agraffe_isu_tb;
           finish_run();
         end
       end
-      adc_driving_q = ~adc_driving_q;
+      if (!adc_driving_q && adc_sample == repeat_sample)
+        repeat_sample = -1;
+      else
+        adc_driving_q = ~adc_driving_q;
       #(INPUT_DELAY_NS);
       adc_q = adc_driving_q;
       adc_data = adc_driving_q ? adc_words[adc_sample][9:0] : adc_words[adc_sample][19:10];
@@ -848,6 +855,14 @@ module agraffe_isu_tb;
 
         OP_RELEASE_ADC: begin
           release_adc_reset(argument);
+        end
+
+        OP_REPEAT_I_HALF: begin
+          if (adc_sample >= argument) begin
+            fail($sformatf("repeated I half of sample %0d is already past", argument));
+            finish_run();
+          end
+          repeat_sample = argument;
         end
 
         OP_SEND_TIMED: begin

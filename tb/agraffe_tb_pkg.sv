@@ -34,6 +34,7 @@ package agraffe_tb_pkg;
   localparam int OP_RELEASE_DSP    = 'h0F;
   localparam int OP_RELEASE_ADC    = 'h10;
   localparam int OP_SEND_TIMED     = 'h11;
+  localparam int OP_REPEAT_I_HALF  = 'h12;
   localparam int OP_END            = 'hFF;
 
   // ------------------------------------------------------------------

@@ -15,6 +15,8 @@ Register accesses to a channel act between two first reads, so the channel model
 the cycle of each access before the access is made.
 """
 
+import dataclasses
+
 from . import channel
 from . import command
 from . import excision
@@ -27,6 +29,7 @@ from . import window
 BLOCK_SAMPLES = 256
 HOP_SAMPLES = 128
 FRAME_CYCLES = 512
+WINDOW_LATENCY = 4
 READ_START = 784
 CAPTURE_LATENCY = 3
 CHANNEL_LATENCY = 6
@@ -100,10 +103,26 @@ class Lock:
         self.excision_state = excision.restart(excision_state)
         self.excision_config = excision_config
         self.out_shift = out_shift
+        self.schedule = {}
         self.states = []
         self.counts = []
+        self.inverse = []
+
+    def change(self, block, config, threshold=None):
+        """Excision settings, and a written THRESHOLD, from block `block` on."""
+        if block < len(self.states):
+            raise ValueError(f"block {block} has already been processed")
+        previous = self.schedule.get(block, (None, None))
+        self.schedule[block] = (config, previous[1] if threshold is None else threshold)
 
     def inverse_block(self, block_words):
+        """Next block of the lock, with the excision settings that apply to it."""
+        block = len(self.states)
+        if block in self.schedule:
+            config, threshold = self.schedule[block]
+            self.excision_config = config
+            if threshold is not None:
+                self.excision_state = dataclasses.replace(self.excision_state, threshold=threshold)
         windowed = window.window_block(block_words, self.table)
         positions = fft.fft_block([word_pair(word) for word in windowed], inverse=False)
         bins = spectrum.reorder_block(positions)
@@ -111,16 +130,20 @@ class Lock:
             bins, self.excision_state, self.excision_config)
         self.states.append(self.excision_state)
         self.counts.append(count)
-        return fft.fft_block(cleaned, inverse=True)
+        self.inverse.append(fft.fft_block(cleaned, inverse=True))
+
+    def extend(self, words, blocks):
+        """Process the blocks up to block blocks - 1."""
+        if len(words) < HOP_SAMPLES * (blocks + 1):
+            raise ValueError("not enough samples for the blocks asked for")
+        while len(self.inverse) < blocks:
+            start = HOP_SAMPLES * len(self.inverse)
+            self.inverse_block(words[start:start + BLOCK_SAMPLES])
 
     def run(self, words, blocks):
         """Output pairs (I, Q) of 8 bits for samples 128 to 128 * blocks - 1."""
-        if len(words) < HOP_SAMPLES * (blocks + 1):
-            raise ValueError("not enough samples for the blocks asked for")
-        inverse = []
-        for k in range(blocks):
-            start = HOP_SAMPLES * k
-            inverse.append(self.inverse_block(words[start:start + BLOCK_SAMPLES]))
+        self.extend(words, blocks)
+        inverse = self.inverse[:blocks]
         halves = time_reorder.overlap_add(inverse, [True] * blocks)
         samples = []
         for summed, valid in halves[1:]:
@@ -154,20 +177,34 @@ class Block:
         self.excision_maximum = 0xFFFFFFFF
         self.excision_count = 0
         self.out_shift = output.OUT_SHIFT_RESET
+        self.slip_status = 0
         self.channels = [channel.Channel() for _ in range(self.num_channels)]
         self.lock_state = None
         self.cycle = 0
+        self.margin = 12
         self.command = command.CommandUnit(self, self.num_channels)
         self.take_responses()
 
-    def adc_reset(self):
-        """Level set: the frame stops, the channels see no more first reads."""
+    def adc_reset(self, cycle):
+        """Level set in `cycle`: the frame stops, the channels see no more first reads.
+
+        The excision unit keeps the threshold and the count of the last complete block.
+        """
+        if self.lock_state is not None:
+            self.excision_threshold, self.excision_count = self.excision_registers(cycle, 12)
         self.adc_level = True
         self.locked = False
         self.lock_state = None
 
     def adc_release(self):
         self.adc_level = False
+
+    def capture_slip(self, report=True):
+        """A missed arrival: SLIP_STATUS, the command unit's slip count and a slip report."""
+        count = min((self.slip_status >> 16) + 1, 0xFFFF)
+        self.slip_status = count << 16 | 1
+        self.command.capture_slip(report)
+        self.take_responses()
 
     # responses, in the order in which the model queues them
     def take_responses(self):
@@ -185,7 +222,53 @@ class Block:
         self.restart_cycle = first_write_cycle + READ_START - 1
         self.lock_state = {"base": first_write_cycle, "words": list(words),
                            "chain": list(words[:HOP_SAMPLES]), "next": HOP_SAMPLES,
-                           "restarted": False}
+                           "restarted": False,
+                           "path": Lock(self.excision_state(), self.excision_config(), self.out_shift)}
+
+    # ------------------------------------------------------------------
+    # Excision registers while the frame runs
+    # ------------------------------------------------------------------
+    def fft_input_cycle(self):
+        return CAPTURE_LATENCY + CHANNEL_LATENCY * self.num_channels + WINDOW_LATENCY
+
+    def frame_of(self, cycle):
+        """Frame and frame cycle of an absolute cycle of the present lock."""
+        offset = cycle - self.lock_state["base"] - READ_START
+        return offset // FRAME_CYCLES, offset % FRAME_CYCLES
+
+    def excision_at(self, cycle):
+        """Excision path of the lock with every block whose loop update ends before `cycle`.
+
+        The update of block k holds COUNT from frame k + 2, cycle FFT_INPUT_CYCLE + 1, and
+        THRESHOLD two cycles later.
+        """
+        frame, frame_cycle = self.frame_of(cycle)
+        completed = max(0, frame - 1 if frame_cycle > self.fft_input_cycle() + 3 else frame - 2)
+        path = self.lock_state["path"]
+        self.advance(cycle)
+        path.extend(self.chain_words(), completed)
+        return path, completed
+
+    def excision_registers(self, cycle, margin):
+        """THRESHOLD and COUNT in `cycle`, which is known within `margin` cycles."""
+        values = set()
+        for estimate in (cycle - margin, cycle + margin):
+            path, completed = self.excision_at(estimate)
+            if completed:
+                values.add((path.states[completed - 1].threshold, path.counts[completed - 1]))
+            else:
+                values.add((self.excision_threshold, self.excision_count))
+        if len(values) > 1:
+            raise ValueError(f"excision registers read in cycle {cycle}, too close to a loop update")
+        return values.pop()
+
+    def excision_change(self, threshold=None):
+        """A write of an excision register in the present lock, for the next block and on."""
+        frame, frame_cycle = self.frame_of(self.cycle)
+        start = self.fft_input_cycle()
+        if frame > 0 and not start + 12 <= frame_cycle <= start + 235:
+            raise ValueError(f"excision write in frame cycle {frame_cycle}, while a block passes")
+        self.lock_state["path"].change(max(0, frame - 1), self.excision_config(), threshold)
 
     def first_read_cycle(self, count, stage):
         """Cycle of the first read of sample `count` of the lock at channel `stage`."""
@@ -232,10 +315,11 @@ class Block:
     # ------------------------------------------------------------------
     # Commands
     # ------------------------------------------------------------------
-    def packet(self, cycle, words):
-        """One command packet whose accesses reach the units in `cycle`."""
+    def packet(self, cycle, words, margin=12):
+        """One command packet whose accesses reach the units in `cycle`, within `margin` cycles."""
         self.advance(cycle)
         self.cycle = cycle
+        self.margin = margin
         for index, word in enumerate(words):
             self.command.take(word, index == len(words) - 1)
         self.take_responses()
@@ -255,10 +339,16 @@ class Block:
                 return self.capture_control, False
             if offset == CAPTURE_LOCK_STATUS:
                 return self.lock_status(), False
-            if offset in (CAPTURE_SLIP_STATUS, CAPTURE_ARRIVAL_COUNT):
+            if offset == CAPTURE_SLIP_STATUS:
+                return self.slip_status, False
+            if offset == CAPTURE_ARRIVAL_COUNT:
                 return 0, False
             return 0, True
         if unit == UNIT_EXCISION:
+            if self.lock_state is not None and offset == EXCISION_THRESHOLD:
+                self.excision_threshold = self.excision_registers(self.cycle, self.margin)[0]
+            if self.lock_state is not None and offset == EXCISION_COUNT:
+                self.excision_count = self.excision_registers(self.cycle, self.margin)[1]
             values = {
                 EXCISION_CONTROL: self.excision_control,
                 EXCISION_TARGET: self.excision_target,
@@ -284,7 +374,10 @@ class Block:
             if offset == CAPTURE_CONTROL:
                 self.capture_control = data & 3
                 return False
-            return offset != CAPTURE_SLIP_STATUS and offset != CAPTURE_ARRIVAL_COUNT
+            if offset == CAPTURE_SLIP_STATUS:
+                self.slip_status = 0
+                return False
+            return offset != CAPTURE_ARRIVAL_COUNT
         if unit == UNIT_EXCISION:
             if offset == EXCISION_CONTROL:
                 self.excision_control = data & 0xF71
@@ -300,6 +393,8 @@ class Block:
                 self.excision_maximum = data
             else:
                 return True
+            if self.lock_state is not None:
+                self.excision_change(data if offset == EXCISION_THRESHOLD else None)
             return False
         if unit == UNIT_OUTPUT:
             if offset != OUTPUT_SHIFT or data & 0xF == 0:
@@ -330,9 +425,10 @@ class Block:
     def lock_output(self, blocks):
         """Outputs of the present lock for samples 128 to 128 * blocks - 1.
 
-        The channels must have been advanced past the first reads of every sample used, and the
-        excision settings must not have changed since the lock.
+        The channels must have been advanced past the first reads of every sample used, and
+        OUT_SHIFT must not have changed since the first output.
         """
-        path = Lock(self.excision_state(), self.excision_config(), self.out_shift)
+        path = self.lock_state["path"]
+        path.out_shift = self.out_shift
         outputs = path.run(self.chain_words(), blocks)
         return outputs, path
