@@ -189,10 +189,10 @@ NUM_CHANNELS = 1
 IDENTITY = command.IDENTITY | NUM_CHANNELS
 
 # write cycle of sample 128k + t to its output: capture read start 784, two frames from the
-# forward read of block k to the inverse block, time reorder c0 (FFT input cycle + 33) plus 204
-# and the output stage 2, with sample t of the half-block 4t later on both sides
+# forward read of block k to the inverse block, time reorder c0 (FFT input cycle + FFT latency
+# - 256) plus 204 and the output stage 2, with sample t of the half-block 4t later on both sides
 FFT_INPUT_CYCLE = top.CAPTURE_LATENCY + top.CHANNEL_LATENCY * NUM_CHANNELS + top.WINDOW_LATENCY
-LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + 33 + 204 + 2
+LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + top.FFT_LATENCY - 256 + 204 + 2
 
 # out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
 # synchronizer resolves late

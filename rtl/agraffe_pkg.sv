@@ -14,7 +14,7 @@ package agraffe_pkg;
   localparam int CAPTURE_LATENCY = 3;
   localparam int CHANNEL_LATENCY = 6;
   localparam int WINDOW_LATENCY = 4;
-  localparam int FFT_LATENCY = 289;
+  localparam int FFT_LATENCY = 284;
   localparam int SPECTRUM_READ_LATENCY = 3;
   localparam int EXCISION_LATENCY = 6;
 

@@ -8,7 +8,7 @@ FFT
 The FFT unit (``fft``, instance ``u_fft``) is a 256-point radix-2² single-path delay feedback
 FFT with decimation in frequency. It takes one complex sample in every clk_dsp cycle and has no
 idle cycle while the frame runs. Forward blocks from the window and inverse blocks from excision
-alternate at its input, and each block leaves, 289 cycles after it entered, in bit-reversed order.
+alternate at its input, and each block leaves, 284 cycles after it entered, in bit-reversed order.
 Output position p carries bin (or time sample) bitrev8(p), where bitrev8 reverses the eight bits
 of p.
 
@@ -295,7 +295,7 @@ seq_run with one cycle of delay.
 Latency
 ~~~~~~~
 
-Output position p leaves exactly FFT_LATENCY = 289 cycles after input index p of the same block.
+Output position p leaves exactly FFT_LATENCY = 284 cycles after input index p of the same block.
 The latency of each step is listed in the following table, as the cycle in which position p is
 held by the step's output register, counted from the cycle in which index p is at the input ports.
 
@@ -347,13 +347,9 @@ held by the step's output register, counted from the cycle in which index p is a
    * - output conjugation
      - 1
      - 284
-   * - alignment registers
-     - 5
-     - 289
 
-The alignment registers make up the difference between the pipeline and the latency of the frame
-schedule. Their number is FFT_LATENCY minus 284, so a change of the latency constant changes only
-them.
+The output conjugation register is the output of the unit. A larger latency constant would add
+alignment registers behind it, FFT_LATENCY minus 284 of them; the frame schedule uses none.
 
 Validity
 ~~~~~~~~

@@ -33,6 +33,7 @@ WINDOW_LATENCY = 4
 READ_START = 784
 CAPTURE_LATENCY = 3
 CHANNEL_LATENCY = 6
+FFT_LATENCY = 284
 UNIT_MASK = 0xF000
 
 # command unit, capture, excision, output, channel 0, channel 1
