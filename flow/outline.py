@@ -12,9 +12,9 @@ import sys
 # ------------------------------------------------------------------
 # Taken from the netlist by "outline.py measure"; update them after every
 # synthesis until the outline is frozen.
-CELL_AREA = 998649.4
-FLIP_FLOPS = 10088
-TIED_PINS = 7475
+CELL_AREA = 830788.0
+FLIP_FLOPS = 8350
+TIED_PINS = 6298
 SRAM_TIED_PINS = 1541
 MACRO_AREA = 728915.2
 
