@@ -25,13 +25,13 @@ Setup
 The testbench ``four_state_reset_tb`` runs the top level ``agraffe_isu`` in four states with the kit's
 SRAM models (``FUNCTIONAL`` defined) and cell models. Every register and every SRAM word starts unknown.
 It runs on the RTL and, unchanged, on a synthesized netlist with ``-nospecify``. A netlist has no
-parameters, so the check runs the default of two channels.
+parameters, so the check runs the default of one channel.
 
 clk_dsp (8.138 ns) and clk_adc (16.276 ns, offset 2.917 ns) run from time zero, and clk_shift runs but
 is not selected. test_mode, scan_en and test_trigger are low. The ADC inputs are known from the first
 edge, with I and Q halves alternating and values from a 16-bit LFSR. rsp_ready is high throughout.
 
-The run goes through the steps in the following table.
+The run goes through the steps in the following table, with the cycles seen on the RTL with one channel.
 
 =============== =========================================================================================
 Cycle           Step
@@ -43,11 +43,11 @@ Cycle           Step
 30              dsp_rst_n released
 31 to 36        no-operation packet, then a register write of LOCK_ENABLE into the capture CONTROL register
 824             restart notice after the first lock
-2616            first out_valid, then 256 valid outputs and 1024 more cycles
-4689            dsp_rst_n asserted alone for 24 cycles, while the output runs, then the same packets
-7268            first out_valid after the second lock
-9338            adc_rst_n asserted alone for 24 cycles, after which the capture unit locks by itself
-11932           first out_valid after the third lock, and the run ends in cycle 13976
+2605            first out_valid, then 256 valid outputs and 1024 more cycles
+4650            dsp_rst_n asserted alone for 24 cycles, while the output runs, then the same packets
+7249            first out_valid after the second lock
+9294            adc_rst_n asserted alone for 24 cycles, after which the capture unit locks by itself
+11901           first out_valid after the third lock, and the run ends in cycle 13945
 =============== =========================================================================================
 
 The RTL assertions are switched off until the reset has acted, because they evaluate unknown operands
@@ -80,25 +80,27 @@ The check was run on the inputs in the following table.
 ================================================================= ======= ============================
 Input                                                             Result  Unknown or nonzero samples
 ================================================================= ======= ============================
-RTL with the canceller channel as it stood                        fail    0
-netlist synthesized from the same RTL, 86,886 cells               pass    0
+RTL of commit 84dba67, one channel                                pass    0
+RTL of the first canceller channel, two channels                  fail    0
+netlist synthesized from that RTL, two channels, 86,886 cells     pass    0
 ================================================================= ======= ============================
 
-The RTL run meets every part of the pass rule but fails because an RTL assertion of the canceller
-channel (``jump_fetched`` in channel 1) fails in four cycles from cycle 9320, when the frame stops after
-the adc reset. The netlist has no assertions.
+The run on the first canceller channel met every part of the pass rule but failed because an RTL
+assertion of the channel (``jump_fetched`` in channel 1) failed in four cycles after the frame stopped
+at the adc reset. The reworked channel passes with no assertion failure. The netlist has no assertions,
+and it has not yet been run with one channel.
 
 Faulty inputs
 -------------
 
 Each faulty input is a copy of one RTL file with one change, written by ``make_bad_inputs.py rtl``. Every
-one was rejected, as the following table shows.
+one was rejected on the RTL of one channel, as the following table shows.
 
 ========================== =============================================== ================================
 Fault                      Change                                          Failure seen
 ========================== =============================================== ================================
 stale_overlap              time reorder marks the first half-block valid   128 outputs unknown with
-                           before its overlap partner exists               out_valid high, from cycle 2104
+                           before its overlap partner exists               out_valid high, from cycle 2093
 output_not_zeroed          output stage loads out_i while out_valid is     out_i unknown and nonzero with
                            low                                             out_valid low, from cycle 33
 response_pointer_unreset   response queue read pointer without reset       rsp_last and rsp_data unknown
@@ -286,10 +288,10 @@ so that a failure tells which pins disturbed the chains.
 Results
 -------
 
-The draft was run on a synthesized netlist of the RTL as it stood, whose 12,888 scan cells were stitched
-in netlist order into eight chains of 1,610 and 1,611 cells, for this purpose only. It passed with no
-mismatch in 4,961 compared bits per chain. The layout's own chains have not been run yet, and the run was
-without delays, which is valid only while every cell of a chain sees the clock edge at once.
+The draft was run on a synthesized netlist of the RTL with two channels, whose 12,888 scan cells were
+stitched in netlist order into eight chains of 1,610 and 1,611 cells, for this purpose only. It passed
+with no mismatch in 4,961 compared bits per chain. The layout's own chains have not been run yet, and
+the run was without delays, which is valid only while every cell of a chain sees the clock edge at once.
 
 Faulty inputs
 -------------

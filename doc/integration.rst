@@ -77,7 +77,8 @@ A reset of the dsp domain alone clears all configuration. After it the processor
 1. Send a one-word no-operation packet (0x0000_0000 with cmd_last).
 2. Discard the packet that was in progress on the response stream, if any, when the filler word
    and the reset notice arrive.
-3. Write the configuration again, including the capture control register.
+3. Write the configuration again, including the capture control register, and load the code of
+   every channel again, because the code memory is not trusted after a reset.
 
 Test
 ====

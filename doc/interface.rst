@@ -15,7 +15,7 @@ Ports
 Port list
 ---------
 
-The block ``agraffe_isu`` has one parameter, NUM_CHANNELS (1 or 2, default 2), and the ports in the
+The block ``agraffe_isu`` has one parameter, NUM_CHANNELS (1 or 2, default 1), and the ports in the
 following table. The budget is the delay outside the block at the pin, as an input delay for inputs
 and an output delay for outputs, with a minimum of 0 ns where no minimum is given. The ADC budget
 counts from clk_adc at the pin, because the front end forwards the clock with its data. In shift
@@ -230,14 +230,14 @@ derivation is given in the specification, section Frame and latency.
      - Latency L from the write cycle (cycles)
      - From the clk_adc edge that samples the Q half at the pins (cycles)
      - First out_valid after the write cycle of the lock sample (cycles)
-   * - 2
-     - 2,066
-     - 2,070
-     - 2,578
    * - 1
-     - 2,060
-     - 2,064
-     - 2,572
+     - 2,055
+     - 2,059
+     - 2,567
+   * - 2
+     - 2,061
+     - 2,065
+     - 2,573
 
 The output stops when the frame stops, which happens at a dsp or adc reset, when LOCK_ENABLE is
 cleared, and when the pointer steps by another value than 0 or +1. After a stop the first valid
@@ -286,7 +286,7 @@ Registers are reached by register write and register read packets at 16-bit word
      - canceller channel 0
      - `Channel registers`_
    * - 0x5000 to 0x5FFF
-     - canceller channel 1, present when NUM_CHANNELS is 2
+     - canceller channel 1 when NUM_CHANNELS is 2, otherwise none
      - `Channel registers`_
    * - 0x6000 to 0xFFFF
      - none
@@ -335,35 +335,24 @@ Output stage registers
 Channel registers
 -----------------
 
-Channel n answers the addresses 0x4000 + 0x1000n to 0x4FFF + 0x1000n. Its registers lie at offsets
-0x000 to 0x0FF and its code memory at offsets 0x800 to 0x9FF. The offsets that the channel control and
-aiding packets write are listed in the following table.
+Channel n answers the addresses 0x4000 + 0x1000n to 0x4FFF + 0x1000n, and only channel 0 is present
+with one channel. The channel control, aiding and code load packets write the offsets given in the
+section Command and response packets.
 
-.. list-table::
-   :header-rows: 1
+.. include:: units/canceller_channel.rst
+   :start-after: Registers
+                 ~~~~~~~~~
+   :end-before: Reset and restart
+                ~~~~~~~~~~~~~~~~~
 
-   * - Offset
-     - Written by
-   * - 0x0F0
-     - channel start at a sample count
-   * - 0x0F1
-     - channel start at once
-   * - 0x0F2
-     - channel stop at a sample count
-   * - 0x0F3
-     - channel stop at once
-   * - 0x0F4, 0x0F5, 0x0F6
-     - carrier aiding (sample count, frequency, phase)
-   * - 0x0F8, 0x0F9, 0x0FA
-     - code aiding (sample count, frequency, phase)
-   * - 0x0FC, 0x0FD
-     - bit aiding (sample count, next data bits)
-   * - 0x800 to 0x9FF
-     - code load, one code word per offset
+The sample count, the half-block and the first read in the following rules are defined in the
+specification, section Canceller channel.
 
-The channel takes an aiding group as a whole at the write of its last offset, and it refuses code
-words while it runs. The other channel registers, the formats of the words and the sample at which
-each change takes effect are given in the specification, section Canceller channel.
+.. include:: units/canceller_channel.rst
+   :start-after: Start, stop and aiding
+                 ~~~~~~~~~~~~~~~~~~~~~~
+   :end-before: Report
+                ~~~~~~
 
 Requests that meet
 ==================
@@ -380,20 +369,36 @@ in the following table. Cycle t is the cycle of the request on the register bus.
 
    * - Case
      - Outcome
-   * - Register write and aiding of the same NCO for the same sample
-     - The command unit makes one access at a time in packet order, so the two writes reach the
-       channel in different cycles and in the order sent. An aiding group takes effect at its sample
-       count only if that count has not yet been read on a first read, and is otherwise refused with
-       no effect. The setting that the NCO holds for that sample is given in the specification,
-       section Canceller channel.
-   * - Code load into a running channel
-     - The channel refuses the code word. The packet ends with a refused error response that carries
-       its tag, the refused word and the rest of the packet have no effect, and code words written
-       before it stay written.
+   * - Write to a start register or to the code memory of a busy channel
+     - The channel refuses the word. The packet ends with a refused error response that carries its
+       tag, the refused word and the rest of the packet have no effect, and words written before it
+       stay written. The channel is busy from the write of a start until the re-read of its last
+       running half-block after the stop, so a register write never meets a running NCO, which
+       only aiding changes.
+   * - Write to a channel register
+     - The write is taken at the end of cycle t, after the sample that the channel reads in cycle t.
+       The counts of starts, stops and aiding are compared with the next sample to be read after it.
+   * - Start, stop or aiding whose count is close to the sample being read
+     - The write is refused with no effect when its count has already been read, a start at a count
+       also when the count lies less than 16 samples ahead, and a code aiding also when the count
+       lies in the half-block of the next sample to be read. A start at once takes effect 16 samples
+       after the next sample to be read, and a stop at once at that sample.
+   * - Aiding written while an aiding of the same kind is armed
+     - The count, value and arming words are refused, and the armed aiding stays as it was. A word
+       written in the cycle in which the armed aiding takes effect is accepted.
+   * - Stop written while a start is armed
+     - The stop cancels the start. A stop is armed only while the channel runs.
+   * - Aiding whose count is reached while the channel is stopped
+     - The aiding is discarded, and no response is sent.
+   * - Aiding and the update of a period on the same sample
+     - A carrier aiding gives the aided frequency plus the step of the update. A code aiding after
+       the first sample of the next period, up to the sample of the update, replaces the rate of the
+       update with its own. The specification, section Canceller channel, gives the sample at which
+       each change takes effect.
    * - Read of a command unit register in the cycle of an event that updates it
      - The register is sampled in cycle t, so the read returns the value before the event and the
        next read includes it.
-   * - Read of a capture, excision or output stage register in the cycle of an update
+   * - Read of a capture, excision, output stage or channel register in the cycle of an update
      - The register is sampled in cycle t + 1, so an update at the end of cycle t is included. All
        fields of a register are sampled in the same cycle.
    * - Read of several registers in one packet
@@ -414,13 +419,13 @@ in the following table. Cycle t is the cycle of the request on the register bus.
        running frame.
    * - Write to an excision register while a block passes
      - The write takes effect at the end of cycle t + 1 and applies to the bins that arrive after it.
-       A write requested between frame cycles FFT_INPUT_CYCLE + 1 and FFT_INPUT_CYCLE + 247 applies
-       to the whole next block and to its loop update.
+       A write requested between frame cycles FFT_INPUT_CYCLE + 1 and FFT_INPUT_CYCLE + 247 (14 and
+       260, or 20 and 266 with two channels) applies to the whole next block and to its loop update.
    * - Write to THRESHOLD in the cycle of a loop update
      - A write requested in the cycle in which bin 255 of a block leaves the excision unit, or later,
        stands, and the loop update of that block is cancelled or overwritten. A write requested one
        cycle earlier or before is the value from which the loop steps. Bin 255 of block k leaves in
-       frame k + 2 at cycle 18 with two channels and 12 with one.
+       frame k + 2 at cycle 12 (18 with two channels).
    * - Write to OUT_SHIFT while samples leave
      - The new shift applies from the sample whose out_valid pulse is in cycle t + 4 or later, and
        never to part of a sample.
@@ -443,7 +448,7 @@ The outcome where responses compete for the response queue is given in the follo
        queued only when it fits whole, and packets are never interleaved.
    * - Response ready during a read data response or a channel report
      - It is queued after the last word of the packet in progress.
-   * - Reports of both channels in the same cycle
+   * - Reports of both channels in the same cycle, with two channels
      - Channel 0 is queued first.
    * - Channel report against a full response queue
      - It waits until five words are free. The next report of the same channel replaces it and
@@ -476,9 +481,11 @@ The outcome where a request meets a reset or a relock is given in the following 
    * - Command during a relock
      - The parser, its register accesses and the read and error responses are not affected, and the
        restart notice is queued behind a read data response in progress. Every channel is stopped
-       at the relock and its pending aiding is discarded. Channel starts and aiding sent after the
-       restart notice has been received always apply to the new lock, whose sample count starts at
-       zero with sample 0 of block 0. The configuration registers of the capture, excision and output
+       at the relock, its armed starts, stops and aiding are discarded, and its aiding queue, loop
+       filter and replica amplitude are cleared. Its other registers keep their values, and the NCO
+       registers hold their state at the stop. Channel starts and aiding sent after the restart
+       notice has been received always apply to the new lock, whose sample count starts at zero
+       with sample 0 of block 0. The configuration registers of the capture, excision and output
        stage units keep their values, and LOCK_STATUS and ARRIVAL_COUNT are set by the new lock.
    * - Command word offered in the first cycle after a dsp reset
      - The word is taken, and it is dropped with every word up to and including the first word with

@@ -12,13 +12,13 @@ Agraffe-ISU specification
 Design
 ======
 
-Agraffe-ISU removes narrowband interference and up to two strong spread interferers from one
-wideband GNSS channel. The front end delivers 10-bit interleaved I/Q at 61.44 MHz on clk_adc,
-which is 30.72 Msample/s of complex samples. The block cancels each tracked spread interferer in
-the time domain, suppresses narrowband interference by excision in the frequency domain, and
-sends cleaned 8-bit I/Q to the correlators once every fourth clk_dsp cycle. Cancellation comes
-before excision, because a full-band replica subtracted after excision would put the interferer
-back into the zeroed bins.
+Agraffe-ISU removes narrowband interference and one strong spread interferer (two with
+NUM_CHANNELS = 2) from one wideband GNSS channel. The front end delivers 10-bit interleaved I/Q
+at 61.44 MHz on clk_adc, which is 30.72 Msample/s of complex samples. The block cancels each
+tracked spread interferer in the time domain, suppresses narrowband interference by excision in
+the frequency domain, and sends cleaned 8-bit I/Q to the correlators once every fourth clk_dsp
+cycle. Cancellation comes before excision, because a full-band replica subtracted after excision
+would put the interferer back into the zeroed bins.
 
 The block is one hardened level, ``agraffe_isu``, in IHP SG13G2 with the kit's SRAMs. The chip
 carries two instances from one layout.
@@ -31,12 +31,16 @@ The data flow is shown below.
 
 .. code-block:: text
 
-   ADC -> capture -> sample buffer -> channel 0 -> channel 1 -> window -> FFT (forward)
+   ADC -> capture -> sample buffer -> channel 0 -> window -> FFT (forward)
        -> spectrum reorder -> excision -> FFT (inverse) -> time reorder and overlap-add
        -> output stage -> correlators
 
-The parameter NUM_CHANNELS sets the number of canceller channels (1 or 2). Its value, and the
-reason for it, are given with the synthesis results in the runs table.
+The parameter NUM_CHANNELS sets the number of canceller channels, 1 or 2. The block is built with
+the default of one channel, because the netlist with two channels held 86,886 cells, about 23,000
+of them in each channel, and its outline, scan chains and clock tree grew with it (Layout runs,
+section Runs). With two channels, channel 1 follows channel 0 on the read stream. The figures of
+this document are for one channel unless they say otherwise, and the figures for two channels are
+given beside them where they differ.
 
 Clocks, resets and modes
 ========================
@@ -169,8 +173,8 @@ less 512.
 
    * - Step
      - Frame
-     - Cycle, two channels
      - Cycle, one channel
+     - Cycle, two channels
    * - read address of position j (capture)
      - k
      - j
@@ -193,16 +197,16 @@ less 512.
      - j + 9
    * - output of channel 1
      - k
-     - j + 15
      -
+     - j + 15
    * - forward FFT input after the window, FFT_INPUT_CYCLE
      - k
-     - j + 19
      - j + 13
-   * - forward FFT output position p, FFT_LATENCY = 289
+     - j + 19
+   * - forward FFT output position p, FFT_LATENCY = 284
      - k
-     - 308 + p
-     - 302 + p
+     - 297 + p
+     - 303 + p
    * - arrival check of sample 128(k + 2), early, on time, late
      - k
      - 242, 243, 244
@@ -213,51 +217,51 @@ less 512.
      - 245
    * - spectrum read start R
      - k + 1
-     - 266
      - 260
+     - 266
    * - bin m on the spectrum stream, SPECTRUM_READ_LATENCY = 3
      - k + 1
-     - 269 + m
      - 263 + m
+     - 269 + m
    * - bin m at the inverse FFT input, EXCISION_LATENCY = 6
      - k + 1
-     - 275 + m
      - 269 + m
+     - 275 + m
    * - bin 255 of block k leaves the excision unit
      - k + 2
-     - 18
      - 12
+     - 18
    * - COUNT of block k
      - k + 2
-     - 20
      - 14
+     - 20
    * - THRESHOLD stepped after block k
      - k + 2
-     - 22
      - 16
+     - 22
    * - inverse FFT output position p, cycle c0 of the time reorder at p = 0
      - k + 2
-     - 52 + p
-     - 46 + p
+     - 41 + p
+     - 47 + p
    * - time reorder read address of sample t of half-block k
      - k + 2
-     - 254 + 4t
-     - 248 + 4t
+     - 243 + 4t
+     - 249 + 4t
    * - sample t of half-block k at the output stage input
      - k + 2
-     - 256 + 4t
-     - 250 + 4t
+     - 245 + 4t
+     - 251 + 4t
    * - out_valid with sample t of half-block k
      - k + 2
-     - 258 + 4t
-     - 252 + 4t
+     - 247 + 4t
+     - 253 + 4t
 
-FFT_INPUT_CYCLE is CAPTURE_LATENCY + CHANNEL_LATENCY × NUM_CHANNELS + WINDOW_LATENCY, 19 for two
-channels and 13 for one, and R is FFT_INPUT_CYCLE + 256 − EXCISION_LATENCY − SPECTRUM_READ_LATENCY. The
+FFT_INPUT_CYCLE is CAPTURE_LATENCY + CHANNEL_LATENCY × NUM_CHANNELS + WINDOW_LATENCY, 13 for one
+channel and 19 for two, and R is FFT_INPUT_CYCLE + 256 − EXCISION_LATENCY − SPECTRUM_READ_LATENCY. The
 FFT input is therefore continuous while the frame runs: forward block k in frame cycles FFT_INPUT_CYCLE
 to FFT_INPUT_CYCLE + 255 of frame k, and the inverse block of block k − 1 in the 256 cycles after that.
 The inverse block of block k enters 768 cycles after its forward block, which leaves room for the
-forward pass (289 cycles) and for the bit-reversed order of the spectrum reorder (at least 226 cycles
+forward pass (284 cycles) and for the bit-reversed order of the spectrum reorder (at least 226 cycles
 from the first write to the first read). Half-block k is the first half of block k added to the second
 half of block k − 1, which are the samples 128k to 128k + 127 counted from the lock.
 
@@ -268,7 +272,7 @@ The latency is counted from the write cycle of a sample, as the capture unit def
 selected lock edge, to the cycle in which out_valid is high with that sample. Let n be the write cycle
 of the sample that the lock takes (sample 0 of block 0). The clocks have an exact 1:2 ratio, so sample
 128k + j is written in cycle n + 512k + 4j. The steps of sample 128k + j, with j below 128, are listed
-in the following table for two channels, as cycles after n.
+in the following table for one channel, as cycles after n.
 
 .. list-table::
    :header-rows: 1
@@ -290,47 +294,51 @@ in the following table for two channels, as cycles after n.
      - 784 + 512k + j
      - frame cycle j
    * - forward FFT input, position j
-     - 803 + 512k + j
-     - FFT_INPUT_CYCLE = 19
+     - 797 + 512k + j
+     - FFT_INPUT_CYCLE = 13
    * - forward FFT output position 0 of block k
-     - 1,092 + 512k
-     - frame k, cycle 308
+     - 1,081 + 512k
+     - frame k, cycle 297
    * - inverse FFT input, bin 0 of block k
-     - 1,571 + 512k
-     - frame k + 1, cycle 275
+     - 1,565 + 512k
+     - frame k + 1, cycle 269
    * - inverse FFT output position 0 of block k (c0)
-     - 1,860 + 512k
-     - frame k + 2, cycle 52
+     - 1,849 + 512k
+     - frame k + 2, cycle 41
    * - sample j of half-block k at the output stage input
-     - 2,064 + 512k + 4j
+     - 2,053 + 512k + 4j
      - c0 + 204 + 4j
    * - out_valid with sample 128k + j
-     - 2,066 + 512k + 4j
+     - 2,055 + 512k + 4j
      - output stage, 2 cycles
 
-The terms in k and j are the same at both ends, so every sample has the latency
+With two channels FFT_INPUT_CYCLE is 19, and every step from the forward FFT input on is 6 cycles
+later. The terms in k and j are the same at both ends, so every sample has the latency
 
    L = 784 + FFT_INPUT_CYCLE + 768 + FFT_LATENCY + 204 + 2
 
-which is 2,066 cycles for two channels and 2,060 for one. The read start of 784 cycles and the time
-reorder latency of 204 cycles are set by the capture and time reorder units. The output stage latency
-is 2 cycles. Every other step is a package constant. The lock fixes n once per reset from the selected
-edge sample, and every later step is counted in frame cycles from it, so the latency is the same after
-every reset. The limit of 3,000 cycles leaves 934 cycles. The Q half of a sample is sampled at the pins
-two clk_adc edges before its write, so the latency from that edge is 4 cycles longer.
+which is 2,055 cycles for one channel and 2,061 for two. The top-level testbench measures 2,055
+cycles with no spread in every run. The read start of 784 cycles and the time reorder latency of 204 cycles are set by
+the capture and time reorder units. The output stage latency is 2 cycles. Every other step is a
+package constant. The lock fixes n once per reset from the selected edge sample, and every later
+step is counted in frame cycles from it, so the latency is the same after every reset. The limit of
+3,000 cycles leaves 945 cycles (939 with two channels). The Q half of a sample is sampled at the
+pins two clk_adc edges before its write, so the latency from that edge is 4 cycles longer.
 
 Sample 128k + j, with j below 128, is read twice, at position j of block k and at position j + 128 of
 block k − 1. Both reads reach half-block k, whose output time is set by the time reorder schedule
 above. The first half-block whose overlap partner was produced after the lock is half-block 1, so the
-first valid output after a lock is sample 128, and out_valid is high for it in cycle n + 2,578 with two
-channels (n + 2,572 with one).
+first valid output after a lock is sample 128, and out_valid is high for it in cycle n + 2,567
+(n + 2,573 with two channels).
 
 Memories
 ========
 
-The block holds the eight SRAM instances listed in the following table (seven with one channel). Each
-is a kit macro, instance ``u_macro``, behind a wrapper. The read time is from the clock at the macro
-pin to valid read data at the slow corner.
+The block holds the seven SRAM instances listed in the following table, one of them the code
+memory of its one channel. With two channels an eighth instance of the same kind,
+``g_channel[1].u_channel.u_code_buffer``, holds the code of channel 1. Each SRAM is a kit macro,
+instance ``u_macro``, behind a wrapper. The read time is from the clock at the macro pin to valid
+read data at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -384,14 +392,8 @@ pin to valid read data at the slow corner.
      - write and read, clk_dsp
      -
      - 6.4 to 6.5
-   * - g_channel[1].u_channel.u_code_buffer
-     - RM_IHPSG13_1P_512x32_c2_bm_bist
-     - 416.6 x 191.3
-     - write and read, clk_dsp
-     -
-     - 6.4 to 6.5
 
-The macros take 0.809 mm² with two channels and 0.729 mm² with one. Each blocks Metal1 to Metal4 over
+The macros take 0.729 mm² (0.809 mm² with two channels). Each blocks Metal1 to Metal4 over
 its area. Its signal pins lie on Metal2 along one long edge, spread over the whole length, and its
 supply pins are Metal4 stripes at one end.
 
@@ -457,7 +459,7 @@ toward the logic that uses it.
      - MX
      - capture unit in the inner corner
    * - south arm, east corner
-     - code memory of channel 1
+     - code memory of channel 1, with two channels only
      - MX
      - channel 1
 
@@ -481,9 +483,9 @@ H the height of the bounding box. The keep-outs around the macros come on top of
    * - west arm (0.4 W): delay lines
      - 784.5
      - W ≥ 1,962 um
-   * - south arm (0.6 W): sample buffer and code memory of channel 1
-     - 685.5 + 416.6 = 1,102.1
-     - W ≥ 1,837 um
+   * - south arm (0.6 W): sample buffer
+     - 685.5, or 685.5 + 416.6 = 1,102.1 with the code memory of channel 1
+     - W ≥ 1,143 um, or W ≥ 1,837 um with two channels
    * - west arm (0.65 H): both stacks, each with its channel of 60 um
      - 188.8 + 416.8 = 605.6, in height
      - H ≥ 932 um
@@ -499,7 +501,8 @@ density. The command unit sits below the north pin gap, east of the exit of the 
 The dsp clock controller sits within about 100 um of the centroid of the clk_dsp sinks, which lies in
 the body about 770 um south of the pin gap, so the root of its tree is at the centroid and the wire
 from the clk_dsp pin counts in the insertion delay. The output registers sit at the middle of the east
-edge, between the two channels. The floorplan check in CI bounds the local density in each arm.
+edge, beside the correlator output pins and south of channel 0. The floorplan check in CI bounds the
+local density in each arm.
 
 Pins
 ----
@@ -581,7 +584,7 @@ The figures of the frozen outline are listed in the following table.
    * - standard cells after scan, tree and repair, A_cells
      - from run
    * - macros, A_macro
-     - 0.809 mm² (two channels)
+     - 0.729 mm² (0.809 mm² with two channels)
    * - L-shaped core, A_core
      - from run
    * - bounding box, width x height

@@ -142,7 +142,7 @@ is cleared by a write of any value and stops at 0xFFFF.
      - read
      - 0x4147_01NN
      - 31:16 0x4147, 15:8 0x01, 7:0 NUM_CHANNELS
-     - fixed value
+     - fixed value, 0x4147_0101 with one channel
    * - 0x001
      - status
      - read, write one to clear

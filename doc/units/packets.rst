@@ -87,7 +87,7 @@ the range given for its opcode gets a bad length error.
    * - 0x7
      - code aiding
      - 3
-     - sample count, code NCO frequency, code NCO phase
+     - sample count, code NCO rate, code NCO phase
    * - 0x8
      - bit aiding
      - 2
@@ -115,10 +115,14 @@ Code load
 ~~~~~~~~~
 
 Bits 8:0 of the offset word hold the first word offset in the code memory of the target channel,
-and bits 31:9 must be zero. The code words are written to offsets offset, offset + 1 and so on.
-They are register writes at channel address 0x800 plus the offset, so one packet can load the 320
-words of a code of 10,230 chips. An offset above 511 gets a bad address error. The channel refuses
-a code load while it runs, and the refusal ends the packet with a refused error.
+and bits 31:9 must be zero, or the packet gets a bad address error. The code words are written to
+offsets offset, offset + 1 and so on, as register writes at channel address 0x800 plus the offset.
+A code may use offsets 0 to 447 (0x000 to 0x1BF), which hold 14,336 chips, and one packet can load
+the 320 words of a code of 10,230 chips. Offsets 448 to 511 (0x1C0 to 0x1FF) hold the channel's
+replica store, and the channel refuses every code word there. The channel also refuses code words
+while it is busy, which lasts from the write of a start until the re-read of its last running
+half-block after the stop. A refusal ends the packet with a refused error, and the words written
+before it stay written.
 
 Channel control and aiding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,7 +130,7 @@ Channel control and aiding
 Channel start, channel stop and the three aiding packets are register writes into the channel
 control registers of the target channel. The payload words are written in packet order to the
 offsets given in the following table, within the channel's register range (0x4000 for channel 0,
-0x5000 for channel 1). A start or stop without payload writes zero to its offset.
+0x5000 for channel 1 with two channels). A start or stop without payload writes zero to its offset.
 
 .. list-table::
    :header-rows: 1
@@ -144,15 +148,20 @@ offsets given in the following table, within the channel's register range (0x400
    * - carrier aiding
      - 0x0F4 (sample count), 0x0F5 (frequency), 0x0F6 (phase)
    * - code aiding
-     - 0x0F8 (sample count), 0x0F9 (frequency), 0x0FA (phase)
+     - 0x0F8 (sample count), 0x0F9 (rate), 0x0FA (phase)
    * - bit aiding
      - 0x0FC (sample count), 0x0FD (next data bits)
 
-The channel takes an aiding packet as a whole at the write of its last word, and refuses that write
-if the sample count has already been read, which gives a refused error. The formats of the
-frequency, phase and data bit words, and the sample count at which each change takes effect, are
-those of the channel. A register write packet to the same offsets has the same effect. A target of
-NUM_CHANNELS or above gets a bad address error.
+The channel takes an aiding packet as a whole at the write of its last word. It refuses that word
+when the sample count has already been read, and for a code aiding also when the count lies in the
+half-block of the next sample to be read. It refuses every word of an aiding packet while an aiding
+of the same kind is still armed. A start at a sample count is refused while the channel is busy or
+when the count lies less than 16 samples ahead, a start at once while the channel is busy, and a
+stop at a sample count when the count has already been read. Each refusal gives a refused error.
+The formats of the frequency, rate, phase and data bit words, and the sample at which each change
+takes effect, are those of the channel (specification, section Canceller channel). A register write
+packet to the same offsets has the same effect. A target of NUM_CHANNELS or above gets a bad
+address error.
 
 Order of execution
 ~~~~~~~~~~~~~~~~~~
@@ -189,12 +198,12 @@ The error codes are listed in the following table.
    * - 0x3
      - bad address
      - target channel not present, address or offset word with nonzero upper bits, or a register
-       address with no unit behind it (unit select above 5, channel 1 when NUM_CHANNELS is 1, or
-       an unused offset of the command unit), or a code offset above 511
+       address with no unit behind it (unit select above 4, or above 5 with two channels, or an
+       unused offset of the command unit)
    * - 0x4
      - refused
-     - a unit signalled reg_error for the access (for example a code load into a running channel or
-       late aiding)
+     - a unit signalled reg_error for the access (for example a code word for a busy channel or for
+       offsets 0x1C0 to 0x1FF, or a late aiding)
 
 A register read that fails part way still returns a read data response of the stated count. The
 word that failed and every word after it are zero, and the error response follows the read data
@@ -255,7 +264,7 @@ The response types are listed in the following table.
    * - 0x3
      - channel report
      - 4
-     - report_data of the channel, bits 31:0 first and bits 127:96 last
+     - the period report of the channel, words 0 to 3
    * - 0x4
      - capture slip report
      - 0
@@ -269,12 +278,47 @@ The response types are listed in the following table.
      - 0
      - none
 
-A channel report is sent at the end of each integration period of a running channel. A slip
+A channel report is sent at the end of every code period that a running channel processes. A slip
 report is sent after the capture unit has seen the pointer off its expected cycle. A restart
 notice is sent after every frame lock, after which every channel is stopped. Channel reports that
 are still waiting at a frame lock are dropped and counted, so every channel report after a restart
 notice belongs to the new lock. The slip and dropped report counters of the command unit count the
 events that the stream does not carry one by one.
+
+Channel report
+~~~~~~~~~~~~~~
+
+The four payload words of a channel report are listed in the following table, in the order sent.
+Word w is bits 32w + 31 to 32w of the channel's report_data. Bits not listed are zero, and the sums
+are those of the period as the specification, section Canceller channel, defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0
+     - 30
+     - data bit of the period
+   * - 0
+     - 29
+     - the period changed the bit
+   * - 0
+     - 28
+     - the bit came from bit aiding
+   * - 0
+     - 19:0
+     - sample count of the last sample of the period, modulo 2^20
+   * - 1
+     - 31:0
+     - DLL error sum e'_n (the sum shifted right by 6), sign-extended
+   * - 2
+     - 31:0
+     - prompt sum P'_n of the I half (the sum shifted right by 6), sign-extended
+   * - 3
+     - 31:0
+     - prompt sum P'_n of the Q half (the sum shifted right by 6), sign-extended
 
 Response priority
 ~~~~~~~~~~~~~~~~~
