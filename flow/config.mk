@@ -81,3 +81,52 @@ $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/global_place_post.tcl $(FLOW_SCRIPTS)/clock_controller.tcl \
                                    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# SDC_FILE is gone by the stages after placement, so the hooks that read
+# the constraints again after the tree take them from FLOW_SDC_FILE.
+# layout.sdc is func.sdc without the paths from scan_in.
+export FLOW_SDC_FILE          = $(FLOW_SCRIPTS)/layout.sdc
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_MAX_SKEW           = 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+# Hold into the SRAMs needs 0.1 ns in hand at the fast corner. Sign-off's
+# extraction at maximum RC reads setup about 0.04 ns worse than the flow.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+# Filler cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+
+# ------------------------------------------------------------------
+# Stage inputs that the flow does not track, after placement
+# ------------------------------------------------------------------
+$(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl \
+                              $(FLOW_SCRIPTS)/layout.sdc
+$(LAYOUT_STAGES)/5_1_grt.odb: $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/global_route_post.tcl \
+                              $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl
+$(LAYOUT_STAGES)/5_2_route.odb: $(FLOW_SCRIPTS)/fill.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_SCRIPTS)/final.tcl

@@ -75,3 +75,41 @@ layout-image: layout-place
 layout-check: layout-place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --def $(LAYOUT_RESULTS)/3_place.def --report $(LAYOUT_REPORTS)/floorplan_check.rpt
+
+# ------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------
+# Each stage keeps its database and a DEF copy. The sign-off files are
+# copies of the final DEF and GDS beside the stages.
+LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
+LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
+CHECK_STAGE      ?= 6_final
+
+.PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization
+
+layout-cts: layout-place
+	$(LAYOUT_MAKE) cts
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_def
+
+layout-route: layout-cts
+	$(LAYOUT_MAKE) route
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=5_route RUN_LOG_NAME_STEM=5_route_def
+
+layout-final: layout-route
+	$(LAYOUT_MAKE) finish
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
+
+# ------------------------------------------------------------------
+# Clock tree and utilization figures
+# ------------------------------------------------------------------
+# Insertion delay and skew per domain in every mode at both corners, and
+# utilization of the L-shaped core, of one stage (CHECK_STAGE=4_cts, say).
+layout-clock-tree:
+	test -s $(LAYOUT_RESULTS)/$(CHECK_STAGE).odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree_report.tcl) LAYOUT_STAGE=$(CHECK_STAGE) \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_clock_tree
+
+layout-utilization:
+	python3 scripts/utilization.py $(LAYOUT_RESULTS)/$(CHECK_STAGE).def \
+	    --report $(LAYOUT_REPORTS)/$(CHECK_STAGE)_utilization.rpt

@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# post_cts.tcl: branch delays, constraints again and timing repair
+# ------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_branches.tcl]
+clock_balance_branches $::env(REPORTS_DIR)/4_clock_branches.rpt
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+# The branches moved registers that the port budgets may refer to.
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner [clock_corners] {
+  puts [format "Post-tree timing at %s: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
