@@ -10,8 +10,8 @@ Layout runs
 ======
 
 Every run takes a synthesized netlist of agraffe_isu through floorplan, global placement and
-detailed placement (stage 3_place), with the scan cells swapped in and eight chains stitched. No run
-has been routed yet, so there is no DRC count. Timing is read on the placed design with ideal
+detailed placement (stage 3_place), with the scan cells swapped in and eight chains stitched. The last run
+was routed; no DRC deck has been run on any of them. Timing is read on the placed design with ideal
 clocks, estimated wires, 5% on-chip variation and the specification's uncertainties. Setup is read
 at the slow corner and hold at both corners.
 
@@ -74,6 +74,16 @@ placed design. Utilization is that area over the L-shaped core.
      - not routed
      - 1.913
      - 50.5%
+   * - slimmed_netlist
+     - 84dba67, 53,247 cells
+     - 6_final
+     - +0.17
+     - 0.00
+     - see record
+     - 0 (global route)
+     - not run
+     - 1.714
+     - 51.6%
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
