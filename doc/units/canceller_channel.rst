@@ -267,7 +267,8 @@ Write                         Effect
 ============================= ============================================================================
 start at count (0x0F0)        arms a start at the count, refused while the channel is busy or when
                               the count lies less than 16 samples ahead
-start at once (0x0F1)         arms a start 16 samples after the next sample to be read
+start at once (0x0F1)         arms a start 16 samples after the next sample to be read, refused
+                              while the channel is busy
 stop at count (0x0F2)         cancels an armed start and arms a stop when the channel runs
 stop at once (0x0F3)          the same, at the next sample to be read
 carrier aiding phase (0x0F6)  arms the carrier aiding with the count and frequency written before
@@ -318,7 +319,8 @@ Registers
 The registers are listed in the following table. Offsets are word offsets within the channel's unit. A
 star after the access marks writes that are refused while the channel is busy, and a plus marks writes that
 are refused while the aiding of that register is armed. Unlisted bits read as zero and are ignored on
-writes. Write-only registers read as zero. An access to an unused offset is refused.
+writes. Write-only registers read as zero. A write to a read-only register (0x001, 0x00E) and every access
+to an unused offset are refused.
 
 ============= ====================== ======= ========== ===================================================
 Offset        Name                   Access  Reset      Contents
@@ -339,9 +341,9 @@ Offset        Name                   Access  Reset      Contents
 0x00A         DLL shift              RW      0          4:0
 0x00B         FLL shift              RW      0          4:0
 0x00E         amplitude              R       0          31:16 A_i and 15:0 A_q in force, sign-extended
-0x0F0         start at count         RW      0          writes 31:0 sample count, reads 19:0 the count of
+0x0F0         start at count         RW*     0          writes 31:0 sample count, reads 19:0 the count of
                                                         the last start or stop armed
-0x0F1         start at once          W       0          any value
+0x0F1         start at once          W*      0          any value
 0x0F2         stop at count          RW      0          the same register as 0x0F0
 0x0F3         stop at once           W       0          any value
 0x0F4         carrier aiding count   W+      0          31:0 sample count

@@ -77,7 +77,7 @@ The data flow is shown below.
    fwd / inv -> input select -> conjugation -> stage 1 (128, SRAM) -> stage 2 (64, SRAM, -j)
      -> twiddle W256 -> stage 3 (32) -> stage 4 (16, -j) -> twiddle W64
      -> stage 5 (8) -> stage 6 (4, -j) -> twiddle W16 -> stage 7 (2) -> stage 8 (1, -j)
-     -> conjugation -> alignment -> out
+     -> conjugation -> out
 
 The eight stages form four radix-2² pairs. The first stage of a pair is a plain radix-2 butterfly.
 The second applies the trivial factor -j to the lower operand of half of its butterflies. A

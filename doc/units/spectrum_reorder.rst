@@ -40,7 +40,7 @@ Forward output position p carries bin bitrev8(p), where bitrev8 reverses the eig
 written to address {h, bitrev8(p)}, so each half holds one block in natural order. The half h is bit 0 of
 ``seq_block`` in the cycle of position 0 and is held for the rest of the block. This is correct because
 position 0 of forward block k leaves the FFT in frame k, at frame cycle FFT_INPUT_CYCLE + FFT_LATENCY, which is
-308 for two channels and 302 for one. Outputs with ``fft_inverse`` high are not written.
+297 for one channel and 303 for two. Outputs with ``fft_inverse`` high are not written.
 
 The read of block k starts in frame k+1, when ``seq_frame_cycle`` equals the read start R and ``seq_run`` is
 high. It takes the half that is not selected by ``seq_block`` in that frame and reads bins 0 to 255 in
@@ -61,18 +61,18 @@ The schedule for both channel counts is given in the following table, with EXCIS
 Event                                                  2 channels   1 channel
 ====================================================== ============ ===========
 FFT_INPUT_CYCLE                                        19           13
-forward position 0 of block k, frame k                 308          302
-forward position 255 of block k, frame k+1             51           45
+forward position 0 of block k, frame k                 303          297
+forward position 255 of block k, frame k+1             46           40
 read start R of block k, frame k+1                     266          260
 bin 0 on ``out_*``, frame k+1                          269          263
 bin 255 on ``out_*``, frame k+2                        12           6
-first write of block k+2 to the same half, frame k+2   308          302
+first write of block k+2 to the same half, frame k+2   303          297
 ====================================================== ============ ===========
 
-The last word of block k is written 214 cycles before its read starts, and the read ends about 300 cycles
-before block k+2 writes the same half again. The natural-order read therefore starts 470 cycles after the
-first bit-reversed write of the block (two channels), well beyond the 226 cycles that the bit-reversed order
-needs.
+The last word of block k is written 220 cycles before its read starts, and the read ends 294 cycles before
+block k+2 writes the same half again. The natural-order read therefore starts 475 cycles after the first
+bit-reversed write of the block, for either channel count, well beyond the 226 cycles that the bit-reversed
+order needs.
 
 Reset and restart
 ~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ Timing
 ~~~~~~
 
 The timing is counted from cycle c0, in which position 0 of an inverse block is on ``fft_*``. For block k
-this is frame k+2, cycle FFT_INPUT_CYCLE + FFT_LATENCY + 768 - 1024 (52 for two channels, 46 for one).
+this is frame k+2, cycle FFT_INPUT_CYCLE + FFT_LATENCY + 768 - 1024 (41 for one channel, 47 for two).
 
 Position p is on ``fft_*`` in cycle c0 + p. For a first-half sample the unit registers the read address of
 its partner at the end of that cycle, and the partner reaches the read data register in cycle c0 + p + 3. The
@@ -81,30 +81,31 @@ inverse blocks follow each other exactly one frame apart.
 
 The read data register is ``out_data``, so sample t of the half-block is on ``out_data`` with ``out_valid``
 high in cycle c0 + 204 + 4t. The latency of the unit is 204 cycles from position 0 of the inverse block to
-sample 0 of its half-block. With two channels, sample t of half-block k leaves in frame k+2 at cycle
-256 + 4t for t < 64 and in frame k+3 at cycle 4t - 256 for t ≥ 64. Between its pulses ``out_data`` also holds
-the partner reads and must not be used.
+sample 0 of its half-block. Sample t of half-block k therefore leaves in frame k+2 at cycle 245 + 4t for
+t < 67 and in frame k+3 at cycle 4t - 267 for t ≥ 67. With two channels it leaves at cycle 251 + 4t for
+t < 66 and at cycle 4t - 261 of the next frame for t ≥ 66. Between its pulses ``out_data`` also holds the
+partner reads and must not be used.
 
 Validity
 ~~~~~~~~
 
 A half-block is valid only when the second half in its sum was produced after the lock, that is when it is
 half-block 1 or later. The unit counts the cycles since the last ``seq_restart`` and stops at FRAME_CYCLES +
-13 + FFT_LATENCY = 814, where 13 is FFT_INPUT_CYCLE for one channel. An inverse block whose position 0
-arrives when the count has reached 814 is block 0 or later, and its second half is marked valid. The
+13 + FFT_LATENCY = 809, where 13 is FFT_INPUT_CYCLE for one channel. An inverse block whose position 0
+arrives when the count has reached 809 is block 0 or later, and its second half is marked valid. The
 arrivals of the first inverse blocks after a lock are listed in the following table, as cycles after frame 0
 cycle 0, and the limit lies about midway between blocks -1 and 0 for either channel count.
 
 ====================================== ============ ===========
 Inverse block                          2 channels   1 channel
 ====================================== ============ ===========
-block -1 (spectrum read in frame 0)    564          558
-block 0                                1076         1070
+block -1 (spectrum read in frame 0)    559          553
+block 0                                1071         1065
 ====================================== ============ ===========
 
-The output of half-block k is enabled at c0 + 200 when the second half of block k-1 was marked valid. With
-two channels the first valid sample after a lock is sample 0 of half-block 1, in frame 3 at cycle 256. From
-then on ``out_valid`` pulses exactly once every four cycles.
+The output of half-block k is enabled at c0 + 200 when the second half of block k-1 was marked valid. The
+first valid sample after a lock is sample 0 of half-block 1, in frame 3 at cycle 245 (251 with two channels).
+From then on ``out_valid`` pulses exactly once every four cycles.
 
 Reset and restart
 ~~~~~~~~~~~~~~~~~
