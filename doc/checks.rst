@@ -239,25 +239,32 @@ single_pulse        second pulse register fed with zero           one capture pu
 Scan shift simulation
 =====================
 
-The testbench ``scan_shift_tb`` is a draft that waits for the chains stitched in layout.
+The testbench ``scan_shift_tb`` shifts a known pattern through the eight chains that layout stitches
+after global placement. It runs on the placed netlist, or on the routed netlist, whose chains are the
+same, with the kit's cell and SRAM models and without delays.
 
 Chain description
 -----------------
 
-The stitched netlist comes with a text file of one line per chain, in the order of the chain index. A
-line holds the chain index, the scan input bit, the scan output bit and the length, separated by spaces,
-as in the example below. Lines that start with ``#`` are comments.
+``scan_chains.py`` writes the chain description from the stitching report of the layout run, whose
+columns are chain, domain, flops, length_um and last. It refuses a report with other than eight chains,
+a chain out of order, a chain 0 that is not on clk_adc, another chain that is not on clk_dsp and a chain
+over the specification's limit of 1,200 cells. The description has one line per chain, in the order of the chain index, with
+the chain index, the scan input bit, the scan output bit and the length, as in the example below. Lines
+that start with ``#`` are comments.
 
 ::
 
    # chain scan_in scan_out length
-   0 scan_in[0] scan_out[0] 1649
+   0 scan_in[0] scan_out[0] 77
 
-The length is the number of clk_shift cycles from scan_in to scan_out, which is the number of cells
-clocked on the rising edge of the tree clock. The falling-edge sample of the capture lock
-(``u_capture.u_lock.parity_falling``) is clocked by the inverted tree clock and adds no shift cycle where
-it sits between rising-edge cells, so it is not counted. The testbench refuses a line that it cannot read,
-a chain index out of order and a scan pin used twice.
+The length is the number of clk_shift cycles from scan_in to scan_out. The stitching places the
+falling-edge cells at the head of their chain, so every cell adds one shift cycle and the length is the
+number of cells. The only falling-edge cell, the falling-edge sample of the capture lock
+(``u_capture.u_lock.parity_falling``), leads chain 4. A falling-edge cell between rising-edge cells
+would add no shift cycle, and the run would then fail on that chain. The testbench refuses a line that
+it cannot read, a chain index out of order, a scan pin used twice and a description of other than eight
+chains.
 
 Sequence
 --------
@@ -265,8 +272,9 @@ Sequence
 Both resets are asserted with test_mode and scan_en low, so that the controllers reset, then test_mode
 and scan_en are raised under reset and the resets are released. After 40 functional cycles the chains
 shift at 25 MHz with both functional clocks running. Each chain gets its own 32-bit LFSR sequence at
-scan_in, which changes while clk_shift is low. The run has the four parts in the following table, and
-each part with toggling pins is flushed out before the next begins.
+scan_in. scan_in changes and scan_out is sampled in the middle of the low phase of clk_shift, 10 ns from
+either edge, because a leading falling-edge cell loads scan_in at the falling edge. The run has the four
+parts in the following table, and each part with toggling pins is flushed out before the next begins.
 
 ============================== ====================== ======================================================
 Part                           Shift cycles           Pins toggled every 37 shift cycles
@@ -288,18 +296,45 @@ so that a failure tells which pins disturbed the chains.
 Results
 -------
 
-The draft was run on a synthesized netlist of the RTL with two channels, whose 12,888 scan cells were
-stitched in netlist order into eight chains of 1,610 and 1,611 cells, for this purpose only. It passed
-with no mismatch in 4,961 compared bits per chain. The layout's own chains have not been run yet, and
-the run was without delays, which is valid only while every cell of a chain sees the clock edge at once.
+The placed and the routed netlist of the current layout run both passed with the figures in the
+following table. The run took 4,840 shift cycles and compared 30,398 bits, with no mismatch, in under
+2 s on four threads.
+
+======= ======== ======== ============== ============
+Chain   Domain   Length   Bits compared  Mismatches
+======= ======== ======== ============== ============
+0       clk_adc  77       4,763          0
+1 to 6  clk_dsp  1,178    3,662 each     0
+7       clk_dsp  1,177    3,663          0
+======= ======== ======== ============== ============
+
+The run is without delays, which is valid only while every cell of a chain sees the clock edge at once.
+Shift timing across the trees is left to the timing analysis of shift mode.
 
 Faulty inputs
 -------------
 
-The faults of the following table were synthesized from faulty RTL written by ``make_bad_inputs.py rtl``,
-stitched in the same way and run, or given a wrong chain description. The design holds adc_rst_n off in
-two ways (the test-mode source select and the scan_en gating), so the adc reset fault needs both changes
-to show.
+Each faulty input is a copy of the stitched netlist with a chain broken or a reset let through, written
+by ``make_bad_inputs.py scan``, which finds the cells by tracing each chain from its scan input. Every
+one was rejected on the placed and on the routed netlist, as the following table shows for the placed
+one.
+
+==================== ================================================= ===================================
+Fault                Change                                            Mismatches seen
+==================== ================================================= ===================================
+scan_data_swapped    the middle cells of chains 2 and 5 take each      1,824 in chain 2 and 1,824 in
+                     other's scan data                                 chain 5
+scan_data_cut        a middle cell of chain 3 takes its scan data      1,877 in chain 3
+                     from a tie cell
+scan_cell_bypassed   chain 7 one cell shorter than described           1,810 in chain 7
+adc_reset_in_shift   the clk_adc cells with a reset take adc_rst_n at  509 in chain 0, all while adc_rst_n
+                     their reset pins                                  toggles (DR-8)
+==================== ================================================= ===================================
+
+The draft of the testbench was run earlier on a netlist synthesized with two channels and stitched in
+netlist order, together with faults synthesized from faulty RTL, with the results in the following
+table. The design holds adc_rst_n off in two ways (the test-mode source select and the scan_en gating),
+so the adc reset fault of the RTL needs both changes to show.
 
 =============================================== ====== =============================================================
 Fault                                           Result Mismatches seen
@@ -324,5 +359,6 @@ checks-reset-netlist       the same on the synthesized netlist
 checks-reset-faults        the faulty RTL inputs, each of which must be rejected
 checks-controller          the six controller runs with their timing-check classification
 checks-controller-faults   the faulty controller netlists, each of which must be rejected
-checks-scan                scan shift simulation of the stitched netlist and its chain file
+checks-scan                scan shift simulation of the stitched netlist (SCAN_NETLIST)
+checks-scan-faults         the broken chains, each of which must be rejected
 ========================== =================================================================

@@ -130,8 +130,8 @@ module scan_shift_tb;
       chain_count++;
     end
     $fclose(file);
-    if (chain_count == 0) begin
-      $fatal(1, "CHECK FAIL scan_shift_tb: no chain in %s", path);
+    if (chain_count != CHAIN_PORTS) begin
+      $fatal(1, "CHECK FAIL scan_shift_tb: %0d chains in %s, not %0d", chain_count, path, CHAIN_PORTS);
     end
   endtask
 
@@ -164,8 +164,9 @@ module scan_shift_tb;
   // ------------------------------------------------------------------
   // Shift
   // ------------------------------------------------------------------
-  // scan_in changes and scan_out is sampled while clk_shift is low. After
-  // j rising edges the last cell of a chain of length L holds bit j - L.
+  // scan_in changes and scan_out is sampled in the middle of the low phase,
+  // clear of the falling edge at which a leading falling-edge cell loads.
+  // After j rising edges the last cell of a chain of length L holds bit j - L.
   int shifted = 0;
   int compared [CHAIN_PORTS];
   int mismatches [CHAIN_PORTS];
@@ -179,6 +180,7 @@ module scan_shift_tb;
   int part_mismatches [PARTS] = '{0, 0, 0, 0};
 
   task automatic shift_cycle();
+    #(SHIFT_HALF_PERIOD / 2);
     for (int chain = 0; chain < chain_count; chain++) begin
       logic observed;
       observed = scan_out[chain_out[chain]];
@@ -195,7 +197,7 @@ module scan_shift_tb;
       scan_in[chain_in[chain]] = history[chain][shifted];
     end
     bit_part.push_back(part);
-    #(SHIFT_HALF_PERIOD);
+    #(SHIFT_HALF_PERIOD / 2);
     clk_shift = 1'b1;
     #(SHIFT_HALF_PERIOD);
     clk_shift = 1'b0;
@@ -206,6 +208,7 @@ module scan_shift_tb;
   // Main sequence
   // ------------------------------------------------------------------
   string chains_path;
+  int    total_compared = 0;
 
   initial begin
     if (!$value$plusargs("chains=%s", chains_path)) begin
@@ -265,7 +268,9 @@ module scan_shift_tb;
       if (compared[chain] != shifted - chain_length[chain]) begin
         fail($sformatf("chain %0d: only %0d bits compared", chain, compared[chain]));
       end
+      total_compared += compared[chain];
     end
+    $display("%0d shift cycles, %0d bits compared in all chains", shifted, total_compared);
     for (int index = 0; index < PARTS; index++) begin
       $display("mismatches of bits shifted in during %s: %0d", PART_NAMES[index], part_mismatches[index]);
     end
