@@ -25,7 +25,7 @@ define expect_failure
 endef
 
 .PHONY: checks checks-reset checks-reset-netlist checks-reset-faults \
-        checks-controller checks-controller-faults checks-scan
+        checks-controller checks-controller-faults checks-scan checks-scan-faults
 
 checks: checks-reset checks-controller
 
@@ -145,14 +145,35 @@ checks-controller-faults: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DELA
 # ------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------
-# The stitched netlist and its chain description come from layout.
+# The chain lengths come from the layout's stitching report. SCAN_NETLIST
+# can name the routed netlist, whose chains are the same.
+SCAN_DIR     := $(CHECKS_DIR)/scan
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
-SCAN_CHAINS  ?= $(LAYOUT_RESULTS)/scan_chains.txt
+SCAN_REPORT  ?= $(LAYOUT_REPORTS)/scan_chains.rpt
+SCAN_CHAINS  := $(SCAN_DIR)/chains.txt
 SCAN_TB      := tb/checks/scan_shift_tb.sv
+SCAN_FAULTS  := scan_data_swapped scan_data_cut scan_cell_bypassed adc_reset_in_shift
 
-checks-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
-	mkdir -p $(CHECKS_DIR)/scan
-	$(SIM) -DFUNCTIONAL $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_TB) -nospecify \
-	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(CHECKS_DIR)/scan/shift.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/scan/shift.log; exit 1; }
-	$(call expect_pass,$(CHECKS_DIR)/scan/shift.log)
+$(SCAN_CHAINS): $(SCAN_REPORT) scripts/checks/scan_chains.py
+	python3 scripts/checks/scan_chains.py $< $@
+
+# shift run: $(1) netlist, $(2) log
+define scan_shift
+	timeout 600 $(SIM) -DFUNCTIONAL $(1) $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_TB) -nospecify \
+	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(2) 2>&1
+endef
+
+SCAN_LOG := $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))).log
+
+checks-scan: $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_TB)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_LOG)) || { tail -20 $(SCAN_LOG); exit 1; }
+	$(call expect_pass,$(SCAN_LOG))
+	grep "^chain \|bits compared" $(SCAN_LOG)
+
+checks-scan-faults: $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_TB)
+	python3 scripts/checks/make_bad_inputs.py scan $(SCAN_NETLIST) $(SCAN_DIR)/faults
+	for fault in $(SCAN_FAULTS); do \
+	    $(call scan_shift,$(SCAN_DIR)/faults/$$fault.v,$(SCAN_DIR)/faults/$$fault.log); \
+	    $(call expect_failure,$(SCAN_DIR)/faults/$$fault.log); \
+	    sed -n "s/.*CHECK FAIL scan_shift_tb: /$$fault: /p" $(SCAN_DIR)/faults/$$fault.log; \
+	done
