@@ -10,7 +10,7 @@ LAYOUT_RESULTS := $(LAYOUT_HOME)/results/ihp-sg13g2/agraffe_isu/base
 LAYOUT_REPORTS := $(LAYOUT_HOME)/reports/ihp-sg13g2/agraffe_isu/base
 LAYOUT_LOGS    := $(LAYOUT_HOME)/logs/ihp-sg13g2/agraffe_isu/base
 LAYOUT_IMAGE   ?= $(LAYOUT_HOME)/agraffe_isu.png
-LAYOUT_CORES   ?= 4
+LAYOUT_CORES   ?= 8
 
 # The netlist and constraints come from synthesis, so the flow starts at
 # its database step and never runs its own synthesis.
@@ -113,3 +113,47 @@ layout-clock-tree:
 layout-utilization:
 	python3 scripts/utilization.py $(LAYOUT_RESULTS)/$(CHECK_STAGE).def \
 	    --report $(LAYOUT_REPORTS)/$(CHECK_STAGE)_utilization.rpt
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# GDS, LEF abstract, netlist, SPEF, the constraints of each mode and a
+# Liberty view at each corner, from one stage's database. The finish is
+# the default; an earlier stage (HANDOFF_STAGE=4_cts, say) gives a trial
+# without GDS. Every mode and every corner is written in a session of
+# its own.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_HOME    := $(abspath $(HANDOFF_DIR))
+HANDOFF_STAGE   ?= 6_final
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CORES   := 4
+
+HANDOFF_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_HOME)/logs \
+    LAYOUT_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_HOME)
+
+.PHONY: handoff
+
+handoff:
+	test -s $(LAYOUT_RESULTS)/$(HANDOFF_STAGE).odb
+	rm -rf $(HANDOFF_HOME)
+	mkdir -p $(HANDOFF_HOME)/logs
+	if [ $(HANDOFF_STAGE) = 6_final ]; then \
+	    cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/agraffe_isu.gds; \
+	else \
+	    echo "handoff: no GDS before the finish"; \
+	fi
+	$(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=views
+	grep -q '^    LAYER OVERLAP ;' $(HANDOFF_HOME)/agraffe_isu.lef
+	for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) HANDOFF_MODE=$$mode \
+	        RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
+	    test -s $(HANDOFF_HOME)/agraffe_isu_$$mode.sdc || exit 1; \
+	done
+	grep -v '^set_driving_cell ' $(HANDOFF_HOME)/agraffe_isu_func.sdc > $(HANDOFF_HOME)/logs/timing_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_timing.tcl) HANDOFF_CORNER=$$corner \
+	        HANDOFF_SDC=$(HANDOFF_HOME)/logs/timing_views.sdc RUN_LOG_NAME_STEM=timing_$$corner || exit 1; \
+	    test -s $(HANDOFF_HOME)/agraffe_isu_$$corner.lib || exit 1; \
+	done
+	ls -l $(HANDOFF_HOME)
