@@ -19,5 +19,8 @@ set_false_path -from [get_clocks {clk_dsp clk_adc}] -to $scan_outputs
 
 # Outside shift scan_en holds every scan flop on its functional input, so
 # scan_in reaches only scan data pins that nothing samples. The tester's
-# clk_shift has no common period with the functional clocks.
-set_false_path -from $scan_inputs -to [get_clocks {clk_dsp clk_adc}]
+# clk_shift has no common period with the functional clocks, so the wire
+# to the first cell of each chain is bounded as a crossing: the tester's
+# 16 ns and 4 ns of wire, with no hold check.
+set_max_delay 20.0 -ignore_clock_latency -from $scan_inputs -to [get_clocks {clk_dsp clk_adc}]
+set_false_path -hold -from $scan_inputs -to [get_clocks {clk_dsp clk_adc}]
