@@ -10,7 +10,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/agraffe_isu.toml
 PLACED_DEF     := $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: all ci cases function early signoff docs clean
+.PHONY: all ci cases function early signoff power-sources own-checks docs clean
 
 all: layout-place
 
@@ -25,7 +25,7 @@ cases:
 # Function: bench and mutants on the RTL
 # ------------------------------------------------------------------
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # ------------------------------------------------------------------
 # Constraints and taps on the placed design
@@ -50,8 +50,45 @@ ci: function layout-gate layout-check eqcheck early
 # ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Synthesis, the routed layout, its feed points and the hand-off views are
+# made first. The project's own checks and the command then both run, and
+# the target fails if either fails; the command's verdict is its last line.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: syn layout-final power-sources handoff
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/agraffe_isu || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+# On the routed layout: four-state reset, both clock controller netlists,
+# the scan shift of every chain of the routed netlist, the floorplan and
+# scan targets, insertion delay and skew of the routed trees, and
+# utilization after placement, tree and routing.
+own-checks: checks-reset checks-controller layout-check
+	$(MAKE) --no-print-directory checks-scan SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory layout-clock-tree CHECK_STAGE=6_final
+	for stage in 3_place 4_cts 6_final; do \
+	    $(MAKE) --no-print-directory layout-utilization CHECK_STAGE=$$stage || exit 1; \
+	done
+
+# ------------------------------------------------------------------
+# Feed points of the IR drop analysis
+# ------------------------------------------------------------------
+# They follow the final layout's TopMetal1 straps and the chip's TopMetal2
+# pitch of the integration notes. The committed file must match a fresh one.
+POWER_SOURCES := signoff/agraffe_isu.power.toml
+
+power-sources: layout-final
+	mkdir -p build/signoff
+	python3 scripts/power_sources.py --def build/flow/final.def --pitch 120 --offset 60 120 \
+	    --out build/signoff/power_sources.toml
+	cmp build/signoff/power_sources.toml $(POWER_SOURCES) \
+	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy build/signoff/power_sources.toml"; exit 1; }
 
 clean:
-	rm -rf build/syn build/flow build/signoff build/doc
+	rm -rf build/syn build/flow build/signoff build/doc build/handoff

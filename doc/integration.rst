@@ -95,7 +95,11 @@ Supply
 
 The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 straps cross them and are
 joined to them by vias at every crossing, which are the feed points of the block's static IR drop
-analysis. The block's own drop is held to 3 percent of the supply on each rail, so the chip's
+analysis. The block's TopMetal1 straps run north-south, 3 um wide, one VDD and one VSS strap in
+every 60 um. The analysis assumes the chip's TopMetal2 straps run east-west with one strap of
+each net every 120 um, the first VDD strap 60 um and the first VSS strap 120 um above the die's
+south edge; a chip grid with a coarser pitch must be analysed again with its own crossings. The
+block's own drop is held to 3 percent of the supply on each rail, so the chip's
 grid down to those crossings must stay within the chip's budget less that share, because the two
 drops add. Signals use Metal1 to Metal5 inside the block, and nothing of the block's own lies
 above TopMetal1.

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # agraffe_isu.toml: sign-off configuration of the block
 # ------------------------------------------------------------------
-include = "signoff/agraffe_isu.limits.toml"
+include = ["signoff/agraffe_isu.limits.toml", "signoff/agraffe_isu.power.toml"]
 design  = "design.json"
 
 [files]
