@@ -61,22 +61,23 @@ eqcheck: $(SYN_DIR)/synth.v
 	    grep Verdict run.log; exit $$status
 
 # ------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the synthesized one
 # ------------------------------------------------------------------
-# The stitched chains drive scan_out, which the RTL ties low, so the port
-# leaves the reference and becomes a plain wire in the netlist's copy.
-eqcheck-layout: $(SYN_DIR)/synth.v
+# eqcheck proves the synthesized netlist equal to the RTL, and this job the
+# placed netlist equal to the synthesized one. The stitched chains drive
+# scan_out, which synthesis ties low, so the port becomes a plain wire in
+# a copy of each netlist.
+SCAN_OUT_WIRE := perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m'
+
+eqcheck-layout: eqcheck
 	test -s $(LAYOUT_DB)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in/lib
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(LAYOUT_DB)) $(EQ_LAYOUT_DIR)/placed.v \
 	    > $(EQ_LAYOUT_DIR)/write_netlist.tcl
 	$(ROUTER) -exit $(EQ_LAYOUT_DIR)/write_netlist.tcl > $(EQ_LAYOUT_DIR)/write_netlist.log 2>&1
-	perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' \
-	    $(EQ_LAYOUT_DIR)/placed.v > $(EQ_LAYOUT_DIR)/in/layout.v
-	$(REFERENCE) --remove-port scan_out --findings $(EQ_LAYOUT_DIR)/in/ref.findings \
-	    -o $(EQ_LAYOUT_DIR)/in/ref.v $(RTL) > $(EQ_LAYOUT_DIR)/ref.log 2>&1
-	cp -r $(SYN_DIR)/stages $(EQ_LAYOUT_DIR)/in/
+	$(SCAN_OUT_WIRE) $(EQ_LAYOUT_DIR)/placed.v > $(EQ_LAYOUT_DIR)/in/layout.v
+	$(SCAN_OUT_WIRE) $(SYN_DIR)/synth.v > $(EQ_LAYOUT_DIR)/in/synth.v
 	cp $(LIBERTY) $(EQ_LAYOUT_DIR)/in/lib/
 	cp tools/eqcheck/agraffe_isu_layout.yaml $(EQ_LAYOUT_DIR)/
 	cd $(EQ_LAYOUT_DIR) && eqcheck --config agraffe_isu_layout.yaml > run.log 2>&1; status=$$?; \
