@@ -83,7 +83,7 @@ reference.
 The first valid output after a lock is sample 128 of the lock. The model gives the lock sample from the
 lock rule, and the testbench reads LOCK_STATUS after every lock, so FIRST_ADDRESS (P0) is compared with
 the model. Every valid output is assigned to its sample in this way, and its latency must equal the
-specified 2,060 cycles for one channel (specification, section Frame and latency). A sample whose I half
+specified 2,055 cycles for one channel (specification, section Frame and latency). A sample whose I half
 was driven twice is written two cycles later, so its latency would be two cycles shorter. The cases place
 that step so that no such sample leaves before the next reset. Each run prints the figures in the
 following table.
@@ -270,15 +270,18 @@ sign-off command adds ``+period_ns=8.138``.
        in the word before the early chip. The second jump is armed during a first read, and the
        base rate is read back after each. A code load into the running channel (refused, the next
        packet carried out), bit aiding in aided mode, and a code load into the stopped channel.
+       Then a second start just before a code wrap, 2e-4 cycles per sample off in carrier
+       frequency and with an FLL shift of 0. A code aiding in the half-block of the start, armed
+       before any half-block has running samples, jumps onto chips that are the complements of
+       those of the jump before. The frequency steps of the second and third periods reach the
+       lower and the upper limit, and CARRIER_FREQUENCY is read after each.
      - R2-6
 
 Results
 =======
 
 The results of the full RTL in Verilator are listed in the following table. The ten runs take about
-1.1 s together (excluding the build). The design file list still names the channel multiplier, which
-the revised channel no longer has, so these results, the mutants and the coverage were obtained with
-that file left out of the list.
+1.1 s together (excluding the build).
 
 .. list-table::
    :header-rows: 1
@@ -293,88 +296,84 @@ that file left out of the list.
      - Responses checked
    * - workload
      - pass
-     - 2,060
+     - 2,055
      - 0
      - 2,816
-     - 14,488
+     - 14,483
      - 9 command, 5 reports, 1 restart, 1 reset
    * - excision
      - pass
-     - 2,060
+     - 2,055
      - 0
      - 2,304
-     - 12,440
+     - 12,435
      - 9 command, 1 restart, 1 reset
    * - tracking
      - pass
-     - 2,060
+     - 2,055
      - 0
      - 2,816
-     - 14,488
+     - 14,483
      - 5 command, 6 reports, 1 restart, 1 reset
    * - tone_in_band
      - pass
-     - 2,060
+     - 2,055
      - 0
      - 2,816
-     - 14,488
+     - 14,483
      - 5 command, 6 reports, 1 restart, 1 reset
    * - lock_rising
      - pass
-     - 2,060
+     - 2,055
      - 0
-     - 847
-     - 17,252
+     - 852
+     - 17,247
      - 8 command, 5 restart, 2 reset
    * - lock_falling
      - pass
-     - 2,060
+     - 2,055
      - 0
-     - 846
-     - 17,252
+     - 850
+     - 17,247
      - 8 command, 5 restart, 2 reset
    * - adc_reset
-     - fail (RTL assertion)
-     - 2,060
+     - pass
+     - 2,055
      - 0
-     - 2,089
-     - 18,866
+     - 2,091
+     - 18,861
      - 14 command, 14 reports, 2 slip, 4 restart, 1 reset
    * - dsp_reset
      - pass
-     - 2,060
+     - 2,055
      - 0
-     - 1,485
-     - 20,580
+     - 1,489
+     - 20,575
      - 15 command, 5 restart, 5 reset
    * - errors
      - pass
-     - 2,060
+     - 2,055
      - 0
      - 640
-     - 6,296
+     - 6,291
      - 100 command, 1 restart, 1 reset
    * - aiding
      - pass
-     - 2,060
+     - 2,055
      - 0
-     - 2,816
-     - 14,488
-     - 10 command, 5 reports, 1 restart, 1 reset
+     - 4,352
+     - 20,627
+     - 12 command, 8 reports, 1 restart, 1 reset
 
 The workload gives samples_per_kcycle = 250 against the specification's minimum of 250, and every run
-gives a latency of 2,060 cycles (limit 3,000) with a spread of 0. The adc_reset run stops at the first
-adc reset on the channel assertion count_matches_block. That reset stops the frame during a first read,
-seq_block is held at 0 from the fall of seq_run, and the last three samples of the cap stream still
-reach the channel, so the assertion compares their count with block 0. Every testbench check of the run
-passes with the assertions off, and the figures in its row are from that run. The run stays in the list
-and is entered in the pending list until the assertion holds off while seq_run is low.
+gives a latency of 2,055 cycles (limit 3,000) with a spread of 0. All ten runs pass in the sign-off
+command's bench check with the assertions compiled in.
 
 Mutants
 =======
 
-The mutants check draws 30 mutants over all modules and 20 more in control logic. The runs catch 28 of
-the 30 (one more was proved equivalent) and 18 of the 20, against bars of 26 and 14. The survivors and
+The mutants check draws 30 mutants over all modules and 20 more in control logic. The runs catch 29 of
+the 30 (one more was proved equivalent) and 19 of the 20, against bars of 26 and 14. The survivors and
 the reason that no run catches them are listed in the following table.
 
 .. list-table::
@@ -386,17 +385,37 @@ the reason that no run catches them are listed in the following table.
    * - u_fft.u_delay64.read_select stuck at 1
      - The macro then also reads in every write cycle and gives the written word (write-through). The
        delay line takes a sample from the macro only in the cycle after a read, and the word of a
-       write cycle is overwritten in the read register before it is used, so no output changes.
+       write cycle is overwritten in the read register before it is used, so no output changes. The
+       mutant breaks the rule that a single-port wrapper reads only while write_enable is low
+       (specification, section Cell wrappers). That rule can be checked only at the macro pins, and
+       the sign-off command refuses a testbench that reaches inside the design, a bind included.
    * - u_excision.block_discard is never reset
-     - The spectrum stream is idle from reset until the frame runs, and seq_restart sets
-       block_discard one cycle before the frame starts, so its reset value is never used.
-   * - bit 2 of the lower limit of the frequency step in the loop filter
-     - The FLL step reaches its limit only for a carrier error far beyond what the loop pulls in
-       with the FLL shift of 14 that the runs use.
+     - Equivalent. Its value matters only for a bin on the spectrum stream, and that stream is idle
+       from every reset until the frame runs, because the spectrum reorder is reset with the unit
+       and sends nothing before a lock. seq_restart sets block_discard before the first bin of every
+       lock. Otherwise the unreset value reaches only the discard flags of the pipeline, which then
+       decide out_data while out_valid is low, and the FFT never takes out_data then.
+
+The survivors of this draw and of the draw before it that a run can expose are answered by the second
+start of the aiding run, as listed in the following table. A copy of the RTL with either mutant fails
+the aiding run, and the mutants check now catches the first of them in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Test added
    * - completing inverted in the write request of the code chips
-     - The replica store is then written in every free cycle with the word completed last, at its
-       own address, so its contents stay the same. Code aiding prefetches are only delayed, and in
-       the runs every delayed fetch still comes before its jump sample.
+     - The replica store is then rewritten in every free cycle, so a code aiding prefetch waits for
+       the end of a forward slot that has running samples. The code aiding of the second start lies
+       in the half-block of the start, so no such slot comes before its jump sample. Its chips are
+       the complements of those of the jump before, so the prompt sum of the first period and the
+       outputs differ.
+   * - bit 2 of the lower limit of the frequency step in the loop filter
+     - No longer drawn. The FLL steps of the second start reach both limits, and CARRIER_FREQUENCY
+       read after each step differs by 4 with this bit changed, or with bit 2 of the upper limit
+       cleared.
 
 For the revised channel the aiding run arms its second code aiding during a first read, because the
 prefetch of its chips must wait for the inverse slot. A copy of the RTL in which the prefetch does not
@@ -477,11 +496,10 @@ channels cannot be tested by this testbench.
 Coverage
 ========
 
-Coverage is not measured by the sign-off while the adc_reset run fails. With the one failing assertion
-left out of a copy of the RTL, the ten runs reach 97.6% of the lines (2,139 of 2,192) and 96.5% of the
-branches (1,058 of 1,096), against a bar of 90%. The branches that are not reached include the test
-mode paths, saturation and limits in the channel and its loop filter, and the early and late arrival
-counts.
+The sign-off command's coverage check measures the ten runs on the RTL at 97.8% of the lines and
+96.7% of the branches, against a bar of 90%. The branches that are not reached include the test mode
+paths, the saturation of the mixer, the output and the amplitude in the channel, loop shifts of 16 and
+more, and the early and late arrival counts. Coverage is part of every CI run.
 
 Not covered
 ===========
@@ -494,6 +512,7 @@ The following are not covered by the runs:
 * Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
   replica much larger than the interferer and of the wrong sign gives.
 * Writes to OUT_SHIFT while samples pass, and a THRESHOLD write in the cycle of a loop update.
-* The NCO registers of a channel read back while it runs or after a relock without being written
-  again. The channel section of the specification does not give the value after a relock yet.
+* The NCO registers of a channel read back while it runs, except the carrier frequency in the aiding
+  run, and all of them after a relock without being written again. The channel section of the
+  specification does not give the value after a relock yet.
 * NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.

@@ -332,7 +332,8 @@ def phase_word(cycles):
     return int(round((cycles % 1.0) * (1 << 32))) & 0xFFFFFFFF
 
 
-def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, code=True, hold=64):
+def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, code=True, hold=64,
+                  frequency_error=0.0, fll_shift=14):
     """Packets that set up a stopped channel for `source` at absolute sample `sample`."""
     chips = source.chips_at(sample) + chip_error
     chip = int(math.floor(chips))
@@ -342,7 +343,7 @@ def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, cod
         fraction = 0
     values = [
         source.length,
-        frequency_word(source.frequency),
+        frequency_word(source.frequency + frequency_error),
         phase_word(source.phase + source.frequency * sample + carrier_error),
         int(round((1 << 24) * source.nominal)),
         chip % source.length,
@@ -350,7 +351,7 @@ def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, cod
         hold,
         int(round((1 << 24) * source.nominal / source.length)),
         12,
-        14,
+        fll_shift,
     ]
     packets = [code_packet(target, 0, source.code_words())] if code else []
     return packets + [
@@ -1216,7 +1217,7 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
 def aiding_case(bits):
     source = Spread(seed=21, rate=(1 / 3) * (1 - 2e-5), chip=71.6, frequency=-3.1e-4, phase=0.44,
                     magnitude=200.0, changes=0.5)
-    pairs = adc_samples(4800, [source], 20.0, seed=22)
+    pairs = adc_samples(6300, [source], 20.0, seed=22)
     case = Case("aiding", pairs)
     first = POWER_ON_RELEASE + 2
     case.power_on(base_configuration(False) + interferer_setup(case, source, 0, first))
@@ -1271,18 +1272,56 @@ def aiding_case(bits):
     _, code_phase = truth(count)
     case.send(code_aiding(0, count, int(round((1 << 24) / 3.0 * (1 + 1e-5))), code_phase, tag=0xDD),
               case.lock_cycle(13, 160))
+    jumped = int(math.floor(source.chips_at(first + count)))
     channel_status_read(case, 0, 13, 0xDB)
     case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xDE), case.lock_cycle(17, 300))
     stop_channels(case, [0], 17, 128 * 21 + 100)
 
     # code load into the stopped channel once the re-read of its last running half-block has ended
     case.send(code_packet(0, 0, source.code_words(), tag=0xD8), case.lock_cycle(23, 300))
+
+    # A second start just before a code wrap, with a code aiding to the true code phase in the
+    # half-block of the start. No earlier half-block has running samples, so the chips of the
+    # jump can only have been fetched in the inverse slot of the arming. Its late and early chips
+    # are the complements of those of the jump before, which shows in the prompt sum of the
+    # first period if the jump sample took chips left over from that jump.
+    restart = 128 * 27 + 8
+    start_chips = 126.4
+    left_over = (source.code[jumped % 127], source.code[(jumped + 1) % 127])
+    for count in range(restart + 20, 128 * 28):
+        chips = source.chips_at(first + count)
+        late = int(math.floor(chips))
+        chip_before = start_chips + (count - restart) / 3.0 - 127.0
+        jump_chips = (source.code[late % 127], source.code[(late + 1) % 127])
+        if (chips % 1.0 >= 0.6 and chip_before + 2.0 < late % 127 < 80
+                and jump_chips == (1 - left_over[0], 1 - left_over[1])):
+            break
+    else:
+        raise ValueError("aiding: no jump after the second start with the complementary chips")
+    chip_error = (start_chips - source.chips_at(first + restart)) % 127
+    case.send_all(channel_setup(0, source, first + restart, chip_error=chip_error, code=False,
+                                frequency_error=2e-4, fll_shift=0), case.lock_cycle(24, 300))
+    case.send(start_packet(0, restart, tag=0xE0))
+    _, code_phase = truth(count)
+    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0)), code_phase, tag=0xE1))
+
+    # The carrier is 2e-4 cycles per sample off and the FLL shift is 0, so the step of the second
+    # period takes the frequency to its lower limit and that of the third to its upper limit.
+    start_frequency = frequency_word(source.frequency + 2e-4)
+    limits = [(start_frequency - (1 << 23)) & 0xFFFFFFFF, (start_frequency - 1) & 0xFFFFFFFF]
+    for frame, expected in zip((32, 35), limits):
+        case.send(read_packet(channel_address(0, channel.CARRIER_FREQUENCY), 1, tag=0xE2),
+                  case.lock_cycle(frame, 300))
+        if case.block.responses[-1][1:] != [expected]:
+            raise ValueError(f"aiding: the frequency step before frame {frame} is not at its limit")
+    stop_channels(case, [0], 35, 128 * 37 + 100)
     case.finish(2304)
     return case, first
 
 
 def case_aiding():
-    """Aiding on time and late, and a code load into a running channel (refused)."""
+    """Aiding on time and late, a code load into a running channel (refused), and a second start
+    with a code aiding in its own half-block and frequency steps at both limits."""
     probe, first = aiding_case(None)
     decisions = []
     reports = probe.block.channels[0].reports
