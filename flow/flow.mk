@@ -64,9 +64,13 @@ layout-gate: layout-place
 # ------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------
-layout-image: layout-place
+# IMAGE_STAGE=6_final draws the routed design.
+IMAGE_STAGE ?= 3_place
+
+layout-image:
+	test -s $(LAYOUT_RESULTS)/$(IMAGE_STAGE).def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
-	    RUN_SCRIPT=$(abspath flow/image.tcl) LAYOUT_STAGE=3_place \
+	    RUN_SCRIPT=$(abspath flow/image.tcl) LAYOUT_STAGE=$(IMAGE_STAGE) \
 	    LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) RUN_LOG_NAME_STEM=image
 
 # ------------------------------------------------------------------
