@@ -569,7 +569,9 @@ A_macro the macro area, the rule is
 
    A_box = A_core / 0.86
 
-The figures of the frozen outline are listed in the following table.
+The figures of the frozen outline are listed in the following table. They come from the layout
+of the whole sign-off run recorded in runs/ (the record final_signoff); the areas of the core count
+the rows that the placer can use.
 
 .. list-table::
    :header-rows: 1
@@ -578,25 +580,30 @@ The figures of the frozen outline are listed in the following table.
    * - Figure
      - Value
    * - standard-cell area after synthesis, A_synth
-     - from run
+     - 0.831 mm²
    * - flip-flops, N_ff
-     - from run
+     - 8,350
    * - standard cells after scan, tree and repair, A_cells
-     - from run
+     - 1.023 mm² (rule: 1.037 mm²)
    * - macros, A_macro
      - 0.729 mm² (0.809 mm² with two channels)
    * - L-shaped core, A_core
-     - from run
+     - 3.390 mm²
    * - bounding box, width x height
-     - from run
+     - 2560 x 1580 um (die area 4.045 mm², L-shaped die 3.479 mm²)
    * - notch, width x height
-     - from run
+     - 1024 x 553 um
    * - utilization after placement
-     - from run
+     - 50.6%
    * - utilization after the clock tree
-     - from run
+     - 51.5%
    * - utilization after routing
-     - from run
+     - 51.7%
+
+The outline rule's steps of 10 um in width and 20 um in height move the fill by about 0.45 points,
+and the rule sizes the core from above, so the routed fill lies 0.3 points under 52%. The next
+smaller outline on the steps, 2570 x 1560 um, filled 52.45% and left router shorts at the ADC pins
+(runs/, record outline_trial).
 
 Clock trees
 ===========

@@ -10,10 +10,12 @@ Layout runs
 ======
 
 Every run takes a synthesized netlist of agraffe_isu through floorplan, global placement and
-detailed placement (stage 3_place), with the scan cells swapped in and eight chains stitched. The last run
-was routed; no DRC deck has been run on any of them. Timing is read on the placed design with ideal
-clocks, estimated wires, 5% on-chip variation and the specification's uncertainties. Setup is read
-at the slow corner and hold at both corners.
+detailed placement (stage 3_place), with the scan cells swapped in and eight chains stitched. The
+first four runs stopped there; their timing is read on the placed design with ideal clocks,
+estimated wires, 5% on-chip variation and the specification's uncertainties, setup at the slow
+corner and hold at both corners. The later runs went to GDS (stage 6_final). For the two sign-off
+runs, WNS and hold are the sign-off command's worst slack over the three modes and the three corners,
+with extracted parasitics, and DRC is the kit's deck.
 
 The table below lists the runs in the order in which they were made. WNS and TNS count the paths
 that clk_dsp launches and captures, ports included. clk_adc kept more than 8 ns of slack in every
@@ -84,8 +86,42 @@ placed design. Utilization is that area over the L-shaped core.
      - not run
      - 1.714
      - 51.6%
+   * - first_full_signoff
+     - 5982fe8, 53,247 cells
+     - 6_final
+     - +0.115
+     - 0.00
+     - +0.019
+     - 0 (global route)
+     - 0
+     - 1.747
+     - 51.6%
+   * - outline_trial
+     - 5982fe8, 2570 x 1560 um
+     - 6_final
+     - +0.14
+     - 0.00
+     - not run
+     - 0 (global route)
+     - 13 router markers
+     - 1.762
+     - 52.5%
+   * - final_signoff
+     - 9d29e5a, 53,247 cells
+     - 6_final
+     - +0.178
+     - 0.00
+     - +0.032
+     - 0 (global route)
+     - 0
+     - 1.752
+     - 51.7%
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
 the slow corner. These get their delay cells after the clock tree. Each run has a record of its own
 in this folder.
+
+runs/signoff.csv holds the main figures of the last recorded whole sign-off, written by the
+sign-off command under ``make signoff SIGNOFF_FLAGS=--record``; every later whole sign-off compares
+its figures with it.
