@@ -7,57 +7,68 @@ excises narrowband interference in a 256-point FFT at 122.88 MHz on clk_dsp, and
 8-bit I/Q to the correlators once every fourth clk_dsp cycle at a fixed latency. Seven SRAMs are
 used in the built configuration (one canceller channel, NUM_CHANNELS = 1).
 
-![Placed layout: L outline with the notch at the south-west, SRAMs along the edges](doc/images/agraffe_isu_placed.png)
+![Routed layout: L outline with the notch at the south-west, SRAMs along the edges](doc/images/agraffe_isu_routed.png)
 
-The picture shows the placed design of commit 84dba67 (2560 x 1580 um, notch 1024 x 553 um).
+The picture shows the routed design of commit 9d29e5a (2560 x 1580 um, notch 1024 x 553 um at the
+south-west), with the supply grid hidden.
+
+## Status
+
+**Signed off.** One `make signoff` run from a clean clone of commit 9d29e5a, with an empty build
+folder, rebuilt the netlist, the routed layout and the hand-off views, passed every own check and
+ended `SIGNOFF PASS agraffe_isu: 28 passed` in every mode (func, shift, capture) at the slow,
+typical and fast corners (runs/, record `final_signoff`). The commits after it change the tests,
+the documents, the CI target and the equivalence jobs; no RTL, constraint or layout stage has
+changed since, and the bench, coverage, mutants and netlist simulations were run again on the
+changed tests.
+
+**RTL freeze** is declared at commit ced6332, the last commit that changed rtl/. The whole sign-off,
+the review table and the tests call for no further RTL change. From freeze on, an RTL change needs
+a reason from a report, a review or a failing test. The frozen outline is 2560 x 1580 um (die area
+4,044,800 um² as the sign-off reports it, L-shaped die 3,478,528 um²) with a notch of 1024 x 553 um;
+the routed standard cells and macros fill 51.7% of the L-shaped core (specification: 52%; the next
+smaller outline on the sizing steps filled 52.45% and left router shorts, runs/ record
+`outline_trial`).
+
+Open or not measured:
+
+- The lock check needs the locked limits beside the repository; it passes in the working tree and is
+  not applicable in a clone without them.
+- The mutants check passes (29 of 30 and 19 of 20 on the current bench); two mutants survive and are
+  listed with their reasons in the verification chapter. One of them, a delay-line read in write
+  cycles, changes no port and could be shown only by a check inside the design, which the sign-off
+  command's bench rules do not allow.
+- The router's own log of the final layout ends with 13 shorts between the ADC pins and the notch
+  edge, which the sign-off routing check, run afresh on the final database, does not find.
+- The cell count (53,247) lies above the planned 33,000 and below the 66,000 of the limits.
+- The chip's TopMetal2 pitch for the IR analysis is an assumption of the integration notes.
+- There is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured result, with the run that
-gave it. Bench figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit
-ced6332 and later; layout figures from the placement of commit 84dba67 (runs/, run
-`slimmed_netlist`) and from `make layout-final` on commit 84dba67 with the clock tree and routing stages added (routed).
+Figures come from the whole sign-off of commit 9d29e5a (`final_signoff`) unless the source says
+otherwise; bench figures from the sign-off command on the current tests.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | at least 250 samples per 1,000 cycles | 250 | bench, workload |
 | Latency | at most 3,000 clk_dsp cycles | 2,055 | bench, every run |
 | Latency spread across resets | 0 | 0 | bench, every run |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 96.5% | signoff coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (pass) | signoff mutants |
+| Coverage, lines / branches | 90% / 90% | 97.8% / 96.7% | sign-off coverage, current tests |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | sign-off mutants, current tests |
 | Cells | planned 33,000, ceiling 66,000 | 53,247 (8,350 registers) | synthesis |
-| clk_dsp setup after placement | within 5% of 8.138 ns | +0.61 ns | placement, slow corner |
-| clk_adc setup after placement | within 5% of 16.276 ns | +8.75 ns | placement, slow corner |
-| Utilization of the L core | 52% | 50.6% placed, 51.6% routed | floorplan check, utilization script |
-| Scan chains | 8, at most 1,200 cells | 77 and 1,177 to 1,178 | floorplan and scan check |
-| Insertion delay per domain | at most 2.7 ns | 1.88 ns dsp, 1.05 ns adc, 1.76 ns shift (slow) | routed, own script |
-| Skew per domain | at most 0.6 ns | 0.25 ns dsp, 0.20 ns adc, 0.34 ns shift (slow) | routed, own script |
-| Setup, func, after routing | no negative slack | +0.17 ns (flow's own report) | routed |
-| Setup and hold, three modes, two corners | no negative slack | all positive in sign-off's slack check on the previous placement | pnr trial |
-| Static IR drop | 3% per rail | not measured | open |
-| DRC and LVS | no marker | not run | open |
-
-## Closed and open
-
-Closed: the full RTL of every unit with its bit-exact model, the self-checking testbench (ten runs,
-all passing in sign-off), coverage and mutants in sign-off, the constraints of the three modes, the
-flow through global and detailed placement with scan inserted and stitched, the floorplan and scan
-check, early sign-off of the placed design (lock, sdc, constrained, exceptions), equivalence of the
-synthesized netlist with the RTL, the four-state reset simulation and both clock controller netlist
-simulations.
-
-Open, and not signed off:
-
-- The whole sign-off (`make signoff`) has not run on the routed database of the current commit. A
-  trial on the previous placement passed placement, antenna, routing, electrical, slack and clocks;
-  drc, lvs, grid, power, ir, gatesim, equiv, rtl, structure and crossings were not run.
-- The proof of the placed netlist against the RTL came back undecided (the checker asks for the
-  reset to be named), so CI proves the synthesized netlist instead.
-- The scan shift simulation has not run on the layout's own chains.
-- The size is 53,247 cells against the planned 33,000, under the 66,000 ceiling.
-- RTL freeze has not been declared.
-
-There is one hardened level, so no flat timing across a hierarchy is needed.
+| Setup, func and capture | no negative slack | +0.178 slow, +0.487 typ, +0.671 fast ns | sign-off slack |
+| Hold, func and capture | no negative slack | +0.187 slow, +0.100 typ, +0.032 fast ns | sign-off slack |
+| Setup / hold, shift | no negative slack | +2.066 / +0.057 ns (worst corner) | sign-off slack |
+| Insertion delay per domain | at most 2.7 ns | 1.99 ns dsp, 1.04 ns adc, 1.85 ns shift (slow, latest sink) | own script |
+| Skew per domain | at most 0.6 ns | 0.30 ns dsp, 0.20 ns adc, 0.31 ns shift (slow) | own script |
+| Utilization of the L core | 52% | 50.6% placed, 51.5% after the tree, 51.7% routed | own script |
+| Static IR drop | 3% per rail | 0.060% VDD, 0.067% VSS | sign-off ir |
+| DRC, LVS, antenna | no violation | 0, match, 0 | sign-off drc, lvs, antenna |
+| Scan chains | 8, at most 1,200 cells | 77 and 1,177 to 1,178; 30,398 bits shifted, 0 mismatches | floorplan check, scan shift simulation |
+| Clock controllers | two pulses per trigger, no short pulse | pass, zero delay and timed at slow and fast | controller netlist simulations |
+| Reset | no control output unknown after reset | pass | four-state reset simulation |
+| Power, workload | reported | 101.5 mW at the typical corner | sign-off power |
 
 ## Use
 
@@ -65,10 +76,37 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench and mutants in the sign-off command, synthesis, the layout through placement
-with its gate and the floorplan check, equivalence of the netlist with the RTL, and early sign-off
-of the placed design. `make layout-final` continues to a routed GDS, `make signoff` runs the whole
-sign-off, and `make docs` builds the documents in doc/.
+It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
+placement with its gate and the floorplan check, the proof of the synthesized netlist against the
+RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
+A clean clone with an empty HOME took about five minutes.
+
+    make signoff
+
+rebuilds everything from the committed files: synthesis, the layout to GDS (`make layout-final`,
+about two minutes on eight threads), the feed points of the IR analysis, the hand-off views, the
+own checks (`make own-checks`: four-state reset, both clock controller netlists, scan shift of the
+routed netlist, floorplan and scan check, insertion delay and skew, utilization) and the sign-off
+command. It takes about 40 minutes, most of it in the DRC deck. `SIGNOFF_FLAGS=--record` writes the
+figures that later runs are compared with to runs/signoff.csv. `make docs` builds the documents in
+doc/.
+
+`make handoff` writes the views of the routed block that the chip's top level needs into
+build/handoff/. It reads the finished database and starts no layout stage.
+
+| File | Contents |
+|---|---|
+| agraffe_isu.gds | layout, the flow's final GDS |
+| agraffe_isu.lef | abstract with the pins, obstructions over the L on every used layer and the L outline on OVERLAP |
+| agraffe_isu.v | netlist without filler cells |
+| agraffe_isu.spef | parasitics extracted with the platform's rules |
+| agraffe_isu_func.sdc, \_shift.sdc, \_capture.sdc | constraints of each mode as read on the routed block |
+| agraffe_isu_slow.lib, \_typ.lib, \_fast.lib | timing view of the functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C |
+
+Each timing view is written in a session that holds only its own corner's libraries, from the
+functional constraints without their driving cells. One extraction serves all three corners. The
+written constraints name registers of this layout as reference pins, so they serve flat timing with
+this netlist and SPEF.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
 SG13G2 kit in `$PDK_ROOT`, Verilator and Python 3. The synthesis, layout, simulation and
@@ -81,4 +119,4 @@ equivalence tools, their versions and the steps they run are listed in tools/.
 - doc/integration.rst: clocks, lock calibration, resets, test protocol and supply for the chip
 - doc/design_review.rst: faults found in the plan and their fixes
 - doc/verification.rst and doc/checks.rst: the testbench runs and the own checks
-- runs/: the layout runs and their records
+- runs/: the layout and sign-off runs and their records
