@@ -699,6 +699,7 @@ Reset in test modes
 
 In test modes both domains take their reset from dsp_rst_n, which the tester controls, and adc_rst_n is
 ignored. While scan_en is high every asynchronous reset is held inactive, so a toggle of dsp_rst_n or
-adc_rst_n during shift leaves the chains intact. The stages of the reset synchronizers shift scan data
-and their outputs are forced inactive during shift. In capture mode dsp_rst_n resets both domains as in
+adc_rst_n during shift leaves the chains intact. The stages of the reset synchronizers and the clock
+controllers' own registers are plain flip-flops outside the chains, because they keep releasing or
+running while shifting, and the reset outputs are forced inactive during shift. In capture mode dsp_rst_n resets both domains as in
 functional mode.

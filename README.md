@@ -42,6 +42,10 @@ Open or not measured:
   edge, which the sign-off routing check, run afresh on the final database, does not find.
 - The cell count (53,247) lies above the planned 33,000 and below the 66,000 of the limits.
 - The chip's TopMetal2 pitch for the IR analysis is an assumption of the integration notes.
+- A comment in the reset synchronizer's RTL says that its stages shift scan data; the scan flow
+  keeps them, and the clock controllers' registers, as plain flip-flops outside the chains, as the
+  specification and the floorplan check state. The frozen RTL keeps the comment until a functional
+  change reopens the file.
 - There is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Targets and results
