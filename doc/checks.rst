@@ -81,6 +81,7 @@ The check was run on the inputs in the following table.
 Input                                                             Result  Unknown or nonzero samples
 ================================================================= ======= ============================
 RTL of commit 84dba67, one channel                                pass    0
+RTL frozen at ced6332, in the whole sign-off of commit 9d29e5a     pass    0
 RTL of the first canceller channel, two channels                  fail    0
 netlist synthesized from that RTL, two channels, 86,886 cells     pass    0
 ================================================================= ======= ============================
@@ -190,7 +191,8 @@ allowed, and every other violation fails the run, in particular any violation at
 Results
 -------
 
-The results on the synthesized controller are given in the following table.
+The results on the synthesized controller are given in the following table. The whole sign-off of
+commit 9d29e5a (runs/, record final_signoff) ran all six again with the same pulse figures.
 
 ============ ================ ============= ============== =========== ===========================
 Controller   Run              Pulse checks  Shortest high  Shortest    Timing checks
@@ -296,8 +298,9 @@ so that a failure tells which pins disturbed the chains.
 Results
 -------
 
-The placed and the routed netlist of the current layout run both passed with the figures in the
-following table. The run took 4,840 shift cycles and compared 30,398 bits, with no mismatch, in under
+The placed and the routed netlist of the layout of commit 5982fe8 both passed with the figures in
+the following table, and the routed netlist of the whole sign-off of commit 9d29e5a (runs/, record
+final_signoff) gave the same figures. The run took 4,840 shift cycles and compared 30,398 bits, with no mismatch, in under
 2 s on four threads.
 
 ======= ======== ======== ============== ============
