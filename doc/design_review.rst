@@ -89,8 +89,9 @@ The findings of the first review are listed in the following table.
      - Sizing the outline from the first synthesis ignores scan, tree and repair growth.
      - serious
      - The outline is sized from synthesis area plus 14.5 um² per flip-flop plus 7 percent, and
-       utilization is measured after placement and after the tree.
-     - floorplan check; runs table
+       utilization is measured after placement, after the tree and after routing (50.6, 51.5 and
+       51.7 percent in the final sign-off run).
+     - floorplan check; utilization script; runs table
    * - DR-10
      - Controller registers on the ungated root clock see far less clock delay than the leaves.
      - serious
@@ -216,7 +217,7 @@ The layout runs showed the faults of the plan listed in the following table.
      - The design has about 10,000 flip-flops against the plan's 7,600, so the seven clk_dsp chains
        exceed 1,200 cells.
      - serious
-     - Open. The canceller channel is being reduced, and the chain lengths stay a listed miss
-       until they are under the limit.
+     - The canceller channel was cut from 2,821 to 1,293 flip-flops, which leaves 8,350 in all
+       and chains of 77 and 1,177 to 1,178 cells.
      - floorplan and scan check
 
