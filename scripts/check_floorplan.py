@@ -255,9 +255,14 @@ def component_box(component, master, dbu):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+# The core is the extent of the rows and of any boxes given. Its notch
+# reaches from the core's south-west corner to the nearest rows and boxes of
+# the two arms, so the notch and its margin count as outside.
 class Floorplan:
-    def __init__(self, design):
+    def __init__(self, design, boxes=()):
         die = design["die"]
+        if len(die) == 2:
+            raise CheckError("the die is a rectangle, not an L")
         xs = [x for x, _ in die]
         ys = [y for _, y in die]
         self.box = (min(xs), min(ys), max(xs), max(ys))
@@ -266,16 +271,18 @@ class Floorplan:
             raise CheckError(f"the die is not an L notched at its south-west corner: {die}")
         self.notch_x, self.notch_y = inner[0]
         self.notch = (self.box[0], self.box[1], self.notch_x, self.notch_y)
+
         rows = design["rows"]
         self.row_height = min(r2["y"] - r1["y"] for r1, r2 in zip(sorted(rows, key=lambda r: r["y"]),
                                                                   sorted(rows, key=lambda r: r["y"])[1:])
                               if r2["y"] > r1["y"])
-        self.core = (min(r["x"] for r in rows), min(r["y"] for r in rows),
-                     max(r["x"] + r["width"] for r in rows), max(r["y"] for r in rows) + self.row_height)
-        self.south_arm_x = min(r["x"] for r in rows if r["y"] < self.notch_y)
-        self.west_arm_y = min(r["y"] for r in rows if r["x"] < self.notch_x)
-        notch_core = (self.south_arm_x - self.core[0]) * (self.west_arm_y - self.core[1])
-        self.core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1]) - notch_core
+        extents = [(r["x"], r["y"], r["x"] + r["width"], r["y"] + self.row_height) for r in rows] + list(boxes)
+        self.core = (min(e[0] for e in extents), min(e[1] for e in extents),
+                     max(e[2] for e in extents), max(e[3] for e in extents))
+        self.south_arm_x = min(e[0] for e in extents if e[1] < self.notch_y)
+        self.west_arm_y = min(e[1] for e in extents if e[0] < self.notch_x)
+        self.core_notch_area = (self.south_arm_x - self.core[0]) * (self.west_arm_y - self.core[1])
+        self.core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1]) - self.core_notch_area
 
     def arm(self, x, y):
         if x < self.notch_x and y >= self.notch_y:
@@ -775,6 +782,7 @@ def main():
         design["macro_boxes"] = {name: component_box(c, masters[c["master"]], design["dbu"])
                                  for name, c in design["components"].items()
                                  if masters[c["master"]]["class"] == "BLOCK" and c["x"] is not None}
+        # Rows only, so that a macro off the rows fails its check.
         plan = Floorplan(design)
         check_outline(results, plan, design["dbu"])
         check_keepouts(results, design, plan, masters)
