@@ -85,3 +85,15 @@ edge at x = 1024 um, left by the detailed route that follows the insertion of tw
 The sign-off routing check runs the router's checker afresh on the final database and finds none.
 The previous layout of the same netlist, made with the constraints before the scan_in bound, routed
 with no marker at all.
+
+5 Repeat
+========
+
+A clean clone of commit 50b491d, after the later test, CI, equivalence and script changes, ran
+``make signoff`` (without recording) in 39 min 2 s. The routed DEF was the same byte for byte, every
+figure equalled the recorded one, and the run ended as follows.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS agraffe_isu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

@@ -17,10 +17,10 @@ south-west), with the supply grid hidden.
 **Signed off.** One `make signoff` run from a clean clone of commit 9d29e5a, with an empty build
 folder, rebuilt the netlist, the routed layout and the hand-off views, passed every own check and
 ended `SIGNOFF PASS agraffe_isu: 28 passed` in every mode (func, shift, capture) at the slow,
-typical and fast corners (runs/, record `final_signoff`). The commits after it change the tests,
-the documents, the CI target and the equivalence jobs; no RTL, constraint or layout stage has
-changed since, and the bench, coverage, mutants and netlist simulations were run again on the
-changed tests.
+typical and fast corners (runs/, record `final_signoff`). A second clean run, of commit 50b491d
+after the later test, CI, equivalence and script changes, gave the same routed layout byte for byte
+and ended `SIGNOFF PASS agraffe_isu: 29 passed`, its figures matching the recorded ones. No RTL,
+constraint or layout stage has changed since 9d29e5a.
 
 **RTL freeze** is declared at commit ced6332, the last commit that changed rtl/. The whole sign-off,
 the review table and the tests call for no further RTL change. From freeze on, an RTL change needs
