@@ -651,6 +651,13 @@ limit.
 A short netlist simulation of each controller checks two pulses at the functional period for each
 trigger, and no pulse shorter than half a period at any change of mode.
 
+Timing repair after the tree reads the functional constraints alone at the slow and the fast
+corner, with setup and hold margins of 0.1 ns. Capture mode times the same paths at the same
+periods. Shift mode times the scan paths from clk_shift at 40 ns, which no repair sees; their hold
+rests on the matched clk_shift branches and the chains stitched by location. The sign-off of all
+three modes at three corners judges the result. In the final sign-off run the least hold slack was
+0.032 ns in func and capture and 0.057 ns in shift, both at the fast corner.
+
 Test
 ====
 
