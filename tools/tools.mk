@@ -31,7 +31,7 @@ LAYOUT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
 REFERENCE := gatesyn ref --top agraffe_isu $(if $(NUM_CHANNELS),-G NUM_CHANNELS=$(NUM_CHANNELS)) \
              $(addprefix --lib ,$(LIBERTY))
 
-.PHONY: syn eqcheck eqcheck-layout
+.PHONY: syn eqcheck eqcheck-layout equivalence
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -82,3 +82,8 @@ eqcheck-layout: eqcheck
 	cp tools/eqcheck/agraffe_isu_layout.yaml $(EQ_LAYOUT_DIR)/
 	cd $(EQ_LAYOUT_DIR) && eqcheck --config agraffe_isu_layout.yaml > run.log 2>&1; status=$$?; \
 	    grep Verdict run.log; exit $$status
+
+# ------------------------------------------------------------------
+# Both proofs, under the name that the top-level Makefile uses
+# ------------------------------------------------------------------
+equivalence: eqcheck-layout
