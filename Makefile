@@ -45,7 +45,7 @@ docs:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-ci: function layout-gate layout-check eqcheck-layout early
+ci: function layout-gate layout-check equivalence early
 
 # ------------------------------------------------------------------
 # Whole sign-off
