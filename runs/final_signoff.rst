@@ -89,7 +89,7 @@ with no marker at all.
 5 Repeat
 ========
 
-A clean clone of commit 50b491d, after the later test, CI, equivalence and script changes, ran
+A clean clone of commit b0686ce, after the later test, CI, equivalence and script changes, ran
 ``make signoff`` (without recording) in 39 min 2 s. The routed DEF was the same byte for byte, every
 figure equalled the recorded one, and the run ended as follows.
 

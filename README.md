@@ -17,7 +17,7 @@ south-west), with the supply grid hidden.
 **Signed off.** One `make signoff` run from a clean clone of commit 9d29e5a, with an empty build
 folder, rebuilt the netlist, the routed layout and the hand-off views, passed every own check and
 ended `SIGNOFF PASS agraffe_isu: 28 passed` in every mode (func, shift, capture) at the slow,
-typical and fast corners (runs/, record `final_signoff`). A second clean run, of commit 50b491d
+typical and fast corners (runs/, record `final_signoff`). A second clean run, of commit b0686ce
 after the later test, CI, equivalence and script changes, gave the same routed layout byte for byte
 and ended `SIGNOFF PASS agraffe_isu: 29 passed`, its figures matching the recorded ones. No RTL,
 constraint or layout stage has changed since 9d29e5a.
