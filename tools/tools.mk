@@ -25,8 +25,8 @@ ROUTER := $(shell command -v laypnr)
 EQ_DIR        := $(shell realpath -m build)/syn/eqcheck
 EQ_LAYOUT_DIR := $(shell realpath -m build)/syn/eqcheck_layout
 
-# the placed database, named by the layout flow's make include
-LAYOUT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+# the placed netlist, which the layout flow writes at its placement stage
+LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
 REFERENCE := gatesyn ref --top agraffe_isu $(if $(NUM_CHANNELS),-G NUM_CHANNELS=$(NUM_CHANNELS)) \
              $(addprefix --lib ,$(LIBERTY))
@@ -70,13 +70,10 @@ eqcheck: $(SYN_DIR)/synth.v
 SCAN_OUT_WIRE := perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m'
 
 eqcheck-layout: eqcheck
-	test -s $(LAYOUT_DB)
+	test -s $(LAYOUT_NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in/lib
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(LAYOUT_DB)) $(EQ_LAYOUT_DIR)/placed.v \
-	    > $(EQ_LAYOUT_DIR)/write_netlist.tcl
-	$(ROUTER) -exit $(EQ_LAYOUT_DIR)/write_netlist.tcl > $(EQ_LAYOUT_DIR)/write_netlist.log 2>&1
-	$(SCAN_OUT_WIRE) $(EQ_LAYOUT_DIR)/placed.v > $(EQ_LAYOUT_DIR)/in/layout.v
+	$(SCAN_OUT_WIRE) $(LAYOUT_NETLIST) > $(EQ_LAYOUT_DIR)/in/layout.v
 	$(SCAN_OUT_WIRE) $(SYN_DIR)/synth.v > $(EQ_LAYOUT_DIR)/in/synth.v
 	cp $(LIBERTY) $(EQ_LAYOUT_DIR)/in/lib/
 	cp tools/eqcheck/agraffe_isu_layout.yaml $(EQ_LAYOUT_DIR)/
