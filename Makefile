@@ -85,7 +85,7 @@ POWER_SOURCES := signoff/agraffe_isu.power.toml
 
 power-sources: layout-final
 	mkdir -p build/signoff
-	python3 scripts/power_sources.py --def build/flow/final.def --pitch 120 --offset 60 120 \
+	python3 scripts/power_sources.py --def $(LAYOUT_FINAL_DEF) --pitch 120 --offset 60 120 \
 	    --out build/signoff/power_sources.toml
 	cmp build/signoff/power_sources.toml $(POWER_SOURCES) \
 	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy build/signoff/power_sources.toml"; exit 1; }

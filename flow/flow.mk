@@ -122,31 +122,24 @@ layout-utilization:
 # Hand-off views
 # ------------------------------------------------------------------
 # GDS, LEF abstract, netlist, SPEF, the constraints of each mode and a
-# Liberty view at each corner, from one stage's database. The finish is
-# the default; an earlier stage (HANDOFF_STAGE=4_cts, say) gives a trial
-# without GDS. Every mode and every corner is written in a session of
-# its own.
+# Liberty view at each corner, from the finished database. Every mode and
+# every corner is written in a session of its own.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_HOME    := $(abspath $(HANDOFF_DIR))
-HANDOFF_STAGE   ?= 6_final
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORES   := 4
 
 HANDOFF_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_HOME)/logs \
-    LAYOUT_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_HOME)
+    LAYOUT_STAGE=6_final HANDOFF_DIR=$(HANDOFF_HOME)
 
 .PHONY: handoff
 
 handoff:
-	test -s $(LAYOUT_RESULTS)/$(HANDOFF_STAGE).odb
+	test -s $(LAYOUT_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF_HOME)
 	mkdir -p $(HANDOFF_HOME)/logs
-	if [ $(HANDOFF_STAGE) = 6_final ]; then \
-	    cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/agraffe_isu.gds; \
-	else \
-	    echo "handoff: no GDS before the finish"; \
-	fi
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/agraffe_isu.gds
 	$(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=views
 	grep -q '^    LAYER OVERLAP ;' $(HANDOFF_HOME)/agraffe_isu.lef
 	for mode in $(HANDOFF_MODES); do \

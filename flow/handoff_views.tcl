@@ -16,25 +16,8 @@ write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
-# A stage before routing has no wires to extract, so a trial there takes
-# the placement estimate at the slow corner.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/$design.spef
-} else {
-  foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty $library
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement -spef_file $views/$design.spef
-}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/$design.spef
 
 # ------------------------------------------------------------------
 # Abstract
