@@ -3,11 +3,28 @@
 # ------------------------------------------------------------------
 SHELL := /bin/bash
 
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+# DESIGN=agraffe_isu_2ch builds the two-channel derivative, with its own
+# description, limits and build folder. The released block keeps build/.
+DESIGN ?= agraffe_isu
+
+ifeq ($(DESIGN),agraffe_isu)
+  BUILD_DIR      := build
+  DESIGN_DEFINES :=
+else ifeq ($(DESIGN),agraffe_isu_2ch)
+  BUILD_DIR      := build/agraffe_isu_2ch
+  DESIGN_DEFINES := AGRAFFE_ISU_2CH
+else
+  $(error DESIGN is agraffe_isu or agraffe_isu_2ch, not $(DESIGN))
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-SIGNOFF_CONFIG := signoff/agraffe_isu.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLACED_DEF     := $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: all ci cases function early signoff power-sources own-checks docs clean
@@ -25,13 +42,13 @@ cases:
 # Function: bench and mutants on the RTL
 # ------------------------------------------------------------------
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/function
 
 # ------------------------------------------------------------------
 # Constraints and taps on the placed design
 # ------------------------------------------------------------------
 early: layout-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
 # ------------------------------------------------------------------
 # Documents
@@ -47,13 +64,13 @@ docs:
 # ------------------------------------------------------------------
 # The table is committed and included by the integration notes. It is
 # remade from the abstract that make handoff writes.
-PIN_TABLE := doc/pin_table.rst
+PIN_TABLE := doc/pin_table$(if $(DESIGN_DEFINES),_2ch).rst
 
 .PHONY: pin-table
 
 pin-table:
-	test -s $(HANDOFF_DIR)/agraffe_isu.lef || { echo "pin-table: no $(HANDOFF_DIR)/agraffe_isu.lef, run make handoff"; exit 1; }
-	python3 scripts/pin_table.py $(HANDOFF_DIR)/agraffe_isu.lef --out $(PIN_TABLE)
+	test -s $(HANDOFF_DIR)/$(DESIGN).lef || { echo "pin-table: no $(HANDOFF_DIR)/$(DESIGN).lef, run make handoff"; exit 1; }
+	python3 scripts/pin_table.py $(HANDOFF_DIR)/$(DESIGN).lef --out $(PIN_TABLE)
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -74,7 +91,7 @@ signoff: syn layout-final power-sources handoff
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/agraffe_isu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -96,14 +113,14 @@ own-checks: checks-reset checks-controller layout-check layout-outline
 # ------------------------------------------------------------------
 # They follow the final layout's TopMetal1 straps and the chip's TopMetal2
 # pitch of the integration notes. The committed file must match a fresh one.
-POWER_SOURCES := signoff/agraffe_isu.power.toml
+POWER_SOURCES := signoff/$(DESIGN).power.toml
 
 power-sources: layout-final
-	mkdir -p build/signoff
+	mkdir -p $(BUILD_DIR)/signoff
 	python3 scripts/power_sources.py --def $(LAYOUT_FINAL_DEF) --pitch 120 --offset 60 120 \
-	    --out build/signoff/power_sources.toml
-	cmp build/signoff/power_sources.toml $(POWER_SOURCES) \
-	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy build/signoff/power_sources.toml"; exit 1; }
+	    --out $(BUILD_DIR)/signoff/power_sources.toml
+	cmp $(BUILD_DIR)/signoff/power_sources.toml $(POWER_SOURCES) \
+	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy $(BUILD_DIR)/signoff/power_sources.toml"; exit 1; }
 
 clean:
-	rm -rf build/syn build/flow build/signoff build/doc build/handoff
+	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch

@@ -1,11 +1,15 @@
 # ------------------------------------------------------------------
-# config.mk: layout flow settings of agraffe_isu
+# config.mk: layout flow settings of both top levels
 # ------------------------------------------------------------------
 FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 REPOSITORY   := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
 
-export DESIGN_NAME     = agraffe_isu
-export DESIGN_NICKNAME = agraffe_isu
+# DESIGN=agraffe_isu_2ch lays out the two-channel derivative, whose own
+# settings in flow/agraffe_isu_2ch.mk follow these.
+DESIGN ?= agraffe_isu
+
+export DESIGN_NAME     = $(DESIGN)
+export DESIGN_NICKNAME = $(DESIGN)
 export PLATFORM        = ihp-sg13g2
 
 # ------------------------------------------------------------------
@@ -34,8 +38,8 @@ export LOAD_ADDITIONAL_FILES = 0
 # Floorplan
 # ------------------------------------------------------------------
 # The outline is derived from the synthesis area in outline.py.
-export DIE_AREA  := $(shell python3 $(FLOW_SCRIPTS)/outline.py die)
-export CORE_AREA := $(shell python3 $(FLOW_SCRIPTS)/outline.py core)
+export DIE_AREA  := $(shell python3 $(FLOW_SCRIPTS)/outline.py --design $(DESIGN) die)
+export CORE_AREA := $(shell python3 $(FLOW_SCRIPTS)/outline.py --design $(DESIGN) core)
 
 export MAKE_TRACKS        = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -130,3 +134,8 @@ $(LAYOUT_STAGES)/5_1_grt.odb: $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/global_r
                               $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl
 $(LAYOUT_STAGES)/5_2_route.odb: $(FLOW_SCRIPTS)/fill.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_SCRIPTS)/final.tcl
+
+# ------------------------------------------------------------------
+# Settings of the derivative
+# ------------------------------------------------------------------
+include $(wildcard $(FLOW_SCRIPTS)/$(DESIGN).mk)

@@ -5,18 +5,18 @@
 # the router (ROUTER), the synthesis folder (SYN_DIR), the kit (KIT) and
 # its SRAM macros (MACROS).
 
-LAYOUT_DIR     ?= build/flow
+LAYOUT_DIR     ?= $(BUILD_DIR)/flow
 LAYOUT_HOME    := $(abspath $(LAYOUT_DIR))
-LAYOUT_RESULTS := $(LAYOUT_HOME)/results/ihp-sg13g2/agraffe_isu/base
-LAYOUT_REPORTS := $(LAYOUT_HOME)/reports/ihp-sg13g2/agraffe_isu/base
-LAYOUT_LOGS    := $(LAYOUT_HOME)/logs/ihp-sg13g2/agraffe_isu/base
-LAYOUT_IMAGE   ?= $(LAYOUT_HOME)/agraffe_isu.png
+LAYOUT_RESULTS := $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+LAYOUT_REPORTS := $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
+LAYOUT_LOGS    := $(LAYOUT_HOME)/logs/ihp-sg13g2/$(DESIGN)/base
+LAYOUT_IMAGE   ?= $(LAYOUT_HOME)/$(DESIGN).png
 LAYOUT_CORES   ?= 8
 
 # The netlist and constraints come from synthesis, so the flow starts at
 # its database step and never runs its own synthesis.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN=$(DESIGN) WORK_HOME=$(LAYOUT_HOME) \
     OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -78,7 +78,7 @@ layout-image:
 # Floorplan picture
 # ------------------------------------------------------------------
 # The routed design with its cells coloured by unit, for the README.
-LAYOUT_FLOORPLAN_IMAGE ?= $(LAYOUT_HOME)/agraffe_isu_floorplan.png
+LAYOUT_FLOORPLAN_IMAGE ?= $(LAYOUT_HOME)/$(DESIGN)_floorplan.png
 
 .PHONY: layout-floorplan-image
 
@@ -90,7 +90,7 @@ layout-floorplan-image:
 # Floorplan and scan check
 # ------------------------------------------------------------------
 layout-check: layout-place
-	python3 scripts/check_floorplan.py --config flow/config.mk \
+	python3 scripts/check_floorplan.py --config flow/config.mk $(addprefix --config ,$(wildcard flow/$(DESIGN).mk)) \
 	    --def $(LAYOUT_RESULTS)/3_place.def --report $(LAYOUT_REPORTS)/floorplan_check.rpt
 
 # ------------------------------------------------------------------
@@ -161,7 +161,7 @@ layout-antenna-report:
 # GDS, LEF abstract, netlist, SPEF, the constraints of each mode and a
 # Liberty view at each corner, from the finished database. Every mode and
 # every corner is written in a session of its own.
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_HOME    := $(abspath $(HANDOFF_DIR))
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow typ fast
@@ -176,19 +176,19 @@ handoff:
 	test -s $(LAYOUT_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF_HOME)
 	mkdir -p $(HANDOFF_HOME)/logs
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/agraffe_isu.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/$(DESIGN).gds
 	$(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=views
-	grep -q '^    LAYER OVERLAP ;' $(HANDOFF_HOME)/agraffe_isu.lef
+	grep -q '^    LAYER OVERLAP ;' $(HANDOFF_HOME)/$(DESIGN).lef
 	for mode in $(HANDOFF_MODES); do \
 	    $(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) HANDOFF_MODE=$$mode \
 	        RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
-	    test -s $(HANDOFF_HOME)/agraffe_isu_$$mode.sdc || exit 1; \
+	    test -s $(HANDOFF_HOME)/$(DESIGN)_$$mode.sdc || exit 1; \
 	done
-	grep -v '^set_driving_cell ' $(HANDOFF_HOME)/agraffe_isu_func.sdc > $(HANDOFF_HOME)/logs/timing_views.sdc
+	grep -v '^set_driving_cell ' $(HANDOFF_HOME)/$(DESIGN)_func.sdc > $(HANDOFF_HOME)/logs/timing_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_timing.tcl) HANDOFF_CORNER=$$corner \
 	        HANDOFF_SDC=$(HANDOFF_HOME)/logs/timing_views.sdc RUN_LOG_NAME_STEM=timing_$$corner || exit 1; \
-	    test -s $(HANDOFF_HOME)/agraffe_isu_$$corner.lib || exit 1; \
+	    test -s $(HANDOFF_HOME)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	ls -l $(HANDOFF_HOME)
 
@@ -200,9 +200,9 @@ handoff:
 # constraints that the view was written from, in one session for each
 # side and corner. The LEF abstract is checked against the outline and
 # the pin edges of the specification.
-HANDOFF_CHECK_DIR  ?= build/handoff_check
+HANDOFF_CHECK_DIR  ?= $(BUILD_DIR)/handoff_check
 HANDOFF_CHECK_HOME := $(abspath $(HANDOFF_CHECK_DIR))
-HANDOFF_LEF        ?= $(HANDOFF_HOME)/agraffe_isu.lef
+HANDOFF_LEF        ?= $(HANDOFF_HOME)/$(DESIGN).lef
 
 HANDOFF_CHECK_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_CHECK_HOME)/logs \
     OPENROAD_EXE=$(shell command -v sta) HANDOFF_DIR=$(HANDOFF_HOME) \
@@ -228,6 +228,6 @@ handoff-compare:
 	    --report $(HANDOFF_CHECK_HOME)/timing.rpt || status=1; \
 	openroad -python -no_splash -exit scripts/check_abstract.py --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	    --macro-lefs $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) --lef $(HANDOFF_LEF) \
-	    --def $(LAYOUT_FINAL_DEF) --outline "$(shell python3 flow/outline.py die)" \
+	    --design $(DESIGN) --def $(LAYOUT_FINAL_DEF) --outline "$(shell python3 flow/outline.py --design $(DESIGN) die)" \
 	    --report $(HANDOFF_CHECK_HOME)/abstract.rpt || status=1; \
 	exit $$status

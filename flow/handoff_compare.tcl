@@ -5,7 +5,7 @@ set side   $::env(HANDOFF_SIDE)
 set corner $::env(HANDOFF_CORNER)
 set views  $::env(HANDOFF_DIR)
 set sdc    $::env(HANDOFF_SDC)
-set design agraffe_isu
+set design $::env(DESIGN_NAME)
 set rows   $::env(CHECK_DIR)/${side}_$corner.rows
 
 # input transitions at which both sides are read, in ns

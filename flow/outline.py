@@ -10,13 +10,14 @@ import sys
 # ------------------------------------------------------------------
 # Synthesis figures
 # ------------------------------------------------------------------
-# Taken from the netlist by "outline.py measure"; update them after every
-# synthesis until the outline is frozen.
-CELL_AREA = 830788.0
-FLIP_FLOPS = 8350
-TIED_PINS = 6298
-SRAM_TIED_PINS = 1541
-MACRO_AREA = 728915.2
+# Taken from each top level's netlist by "outline.py measure"; update them
+# after every synthesis until its outline is frozen.
+FIGURES = {
+    "agraffe_isu": {"cell_area": 830788.0, "flip_flops": 8350, "tied_pins": 6298,
+                    "sram_tied_pins": 1541, "macro_area": 728915.2},
+    "agraffe_isu_2ch": {"cell_area": 998288.0, "flip_flops": 9644, "tied_pins": 6852,
+                        "sram_tied_pins": 1652, "macro_area": 808635.0},
+}
 
 # ------------------------------------------------------------------
 # Growth after synthesis and targets
@@ -57,9 +58,9 @@ def core_area(width, height):
     return (width - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN) - notch
 
 
-def derive(cell_area=CELL_AREA, flip_flops=FLIP_FLOPS, tied_pins=TIED_PINS, sram_tied_pins=SRAM_TIED_PINS,
-           macro_area=MACRO_AREA):
-    final = final_area(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area)
+def derive(design="agraffe_isu", figures=None):
+    figures = figures or FIGURES[design]
+    final = final_area(**figures)
     needed = final / UTILIZATION
     # smallest outline on the steps that holds the core, near the aspect
     side = math.sqrt(needed * ASPECT)
@@ -158,7 +159,8 @@ def kit_lefs():
 
 
 def report(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
-    outline = derive(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area)
+    outline = derive(figures={"cell_area": cell_area, "flip_flops": flip_flops, "tied_pins": tied_pins,
+                              "sram_tied_pins": sram_tied_pins, "macro_area": macro_area})
     scan = SCAN_GROWTH * flip_flops
     ties = TIE_AREA * tie_cells(tied_pins, sram_tied_pins)
     repair = REPAIR_GROWTH * (cell_area + scan + ties)
@@ -182,16 +184,22 @@ def report(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
 
 
 def main(argv):
+    design = "agraffe_isu"
+    if len(argv) > 2 and argv[1] == "--design":
+        design = argv[2]
+        argv = argv[:1] + argv[3:]
+    if design not in FIGURES:
+        sys.exit(f"outline.py: no synthesis figures for {design}")
     if len(argv) == 2 and argv[1] == "die":
-        print(polygon(derive(), 0.0))
+        print(polygon(derive(design), 0.0))
     elif len(argv) == 2 and argv[1] == "core":
-        print(polygon(derive(), CORE_MARGIN))
+        print(polygon(derive(design), CORE_MARGIN))
     elif len(argv) == 2 and argv[1] == "report":
-        report(CELL_AREA, FLIP_FLOPS, TIED_PINS, SRAM_TIED_PINS, MACRO_AREA)
+        report(**FIGURES[design])
     elif len(argv) == 3 and argv[1] == "measure":
         report(*measure(argv[2], kit_lefs()))
     else:
-        sys.exit("usage: outline.py die | core | report | measure NETLIST")
+        sys.exit("usage: outline.py [--design NAME] die | core | report | measure NETLIST")
 
 
 if __name__ == "__main__":

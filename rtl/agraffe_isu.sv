@@ -1,11 +1,21 @@
 // ------------------------------------------------------------------
 // agraffe_isu.sv: interference suppressor and canceller top level
 // ------------------------------------------------------------------
+// AGRAFFE_ISU_2CH selects the two-channel derivative, a top level of its
+// own name, so that a chip can hold either block without a name clash.
+`ifdef AGRAFFE_ISU_2CH
+module agraffe_isu_2ch
+  import agraffe_pkg::*;
+#(
+  parameter int NUM_CHANNELS = 2
+) (
+`else
 module agraffe_isu
   import agraffe_pkg::*;
 #(
   parameter int NUM_CHANNELS = 1
 ) (
+`endif
   input  logic        clk_dsp,
   input  logic        clk_adc,
   input  logic        clk_shift,

@@ -43,6 +43,7 @@ def parse_arguments():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lefs", nargs="*", default=[])
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--design", default="agraffe_isu", help="top level, the abstract's macro name")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the macros beside the gap")
     parser.add_argument("--outline", required=True, help="die polygon in um, x y pairs")
     parser.add_argument("--report", required=True)
@@ -111,9 +112,9 @@ def main():
     odb.read_lef(database, args.lef)
     tech = database.getTech()
     dbu = tech.getDbUnitsPerMicron()
-    master = database.findMaster("agraffe_isu")
+    master = database.findMaster(args.design)
     if master is None:
-        sys.exit(f"check_abstract: no macro agraffe_isu in {args.lef}")
+        sys.exit(f"check_abstract: no macro {args.design} in {args.lef}")
 
     def microns(value):
         return value / dbu

@@ -109,7 +109,7 @@ def read_def(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error}")
-    design = {"die": None, "dbu": None, "rows": [], "components": {}, "pins": {},
+    design = {"name": None, "die": None, "dbu": None, "rows": [], "components": {}, "pins": {},
               "blockages": [], "special_layers": set(), "special_shapes": [],
               "nets": {}, "signal_layers": set(), "wire_points": [], "regions": {}, "groups": {}}
     section = None
@@ -125,6 +125,8 @@ def read_def(path):
                 body = []
             elif words[0] == "DIEAREA":
                 design["die"] = points(line)
+            elif words[0] == "DESIGN" and len(words) > 1:
+                design["name"] = words[1]
             elif words[0] == "UNITS":
                 design["dbu"] = int(words[3])
             elif words[0] == "ROW":
@@ -137,7 +139,7 @@ def read_def(path):
         body.append(line)
     if section is not None:
         raise CheckError(f"DEF section {section} has no END")
-    if not design["die"] or not design["dbu"] or not design["rows"] or not design["components"]:
+    if not design["name"] or not design["die"] or not design["dbu"] or not design["rows"] or not design["components"]:
         raise CheckError("DEF lacks its die, units, rows or components")
     return design
 
@@ -322,16 +324,19 @@ class Results:
         return 1 if self.failed else 0
 
 
-def read_config(path):
+def read_config(paths):
+    # A later file's settings override an earlier one's, as make includes them.
     settings = {}
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise CheckError(f"cannot read {path}: {error}")
-    for line in text.splitlines():
-        found = re.match(r"^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error}")
+        for line in text.splitlines():
+            found = re.match(r"^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    path = paths[-1]
     for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "MACRO_CHANNEL",
                  "SCAN_CHAINS", "SCAN_CHAIN_LIMIT", "FASTROUTE_TCL"):
         if name not in settings:
@@ -339,7 +344,7 @@ def read_config(path):
     return settings
 
 
-def check_outline(results, plan, dbu):
+def check_outline(results, plan, dbu, name):
     width = (plan.box[2] - plan.box[0]) / dbu
     height = (plan.box[3] - plan.box[1]) / dbu
     notch_share = ((plan.notch_x - plan.box[0]) / dbu / width, (plan.notch_y - plan.box[1]) / dbu / height)
@@ -347,7 +352,7 @@ def check_outline(results, plan, dbu):
                 abs(notch_share[1] - outline.NOTCH_HEIGHT) < 0.005,
                 f"{width:g} x {height:g} um, notch {notch_share[0]:.1%} of the width and "
                 f"{notch_share[1]:.1%} of the height")
-    derived = outline.derive()
+    derived = outline.derive(name)
     results.add("outline size", abs(width - derived["width"]) < 0.01 and abs(height - derived["height"]) < 0.01,
                 f"die {width:g} x {height:g} um, derivation {derived['width']:g} x {derived['height']:g} um")
 
@@ -774,7 +779,7 @@ def default_lefs():
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="flow settings, repeated for overrides")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append")
     parser.add_argument("--report")
@@ -795,7 +800,7 @@ def main():
                                  if masters[c["master"]]["class"] == "BLOCK" and c["x"] is not None}
         # Rows only, so that a macro off the rows fails its check.
         plan = Floorplan(design)
-        check_outline(results, plan, design["dbu"])
+        check_outline(results, plan, design["dbu"], design["name"])
         check_keepouts(results, design, plan, masters)
         check_utilization(results, design, plan, masters)
         check_density(results, design, plan, masters)
@@ -803,7 +808,7 @@ def main():
         check_pins(results, design, plan)
         check_controllers(results, design, masters, plan)
         check_chains(results, design, masters, settings)
-        check_layers(results, design, settings, os.path.dirname(os.path.abspath(arguments.config)))
+        check_layers(results, design, settings, os.path.dirname(os.path.abspath(arguments.config[0])))
     except (CheckError, KeyError, ValueError, ZeroDivisionError) as error:
         results.add("read", False, f"{type(error).__name__}: {error}")
 

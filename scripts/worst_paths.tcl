@@ -4,6 +4,7 @@
 set timing  $::env(TIMING_DIR)
 set netlist $::env(NETLIST)
 set report  $::env(REPORT)
+set design  [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "agraffe_isu"}]
 
 # ------------------------------------------------------------------
 # Inputs of the sign-off session
@@ -24,7 +25,7 @@ foreach library $inputs(libs) {
   read_liberty $library
 }
 read_verilog $netlist
-link_design agraffe_isu
+link_design $design
 read_spef [lindex $inputs(spef) 0]
 
 # The session wrote its constraints back in fF and kohm, not in the

@@ -60,7 +60,11 @@ module four_state_reset_tb;
   logic [7:0]  scan_out;
 
   // the default channel count, because a netlist has no parameters
+`ifdef AGRAFFE_ISU_2CH
+  agraffe_isu_2ch dut (
+`else
   agraffe_isu dut (
+`endif
     .clk_dsp      (clk_dsp),
     .clk_adc      (clk_adc),
     .clk_shift    (clk_shift),

@@ -42,7 +42,11 @@ module scan_shift_tb;
   logic [7:0]  out_q;
   logic        out_valid;
 
+`ifdef AGRAFFE_ISU_2CH
+  agraffe_isu_2ch dut (
+`else
   agraffe_isu dut (
+`endif
     .clk_dsp      (clk_dsp),
     .clk_adc      (clk_adc),
     .clk_shift    (clk_shift),
