@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 # Included after tools.mk (KIT, MACROS, RTL, SYN_DIR), from the repository root.
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 
 SIM := poppy sim --threads 4
 
@@ -36,7 +36,7 @@ RESET_TB := tb/checks/four_state_reset_tb.sv
 
 $(CHECKS_DIR)/reset/rtl.f: $(RTL) $(RESET_TB)
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) > $@
+	printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) > $@
 
 checks-reset: $(CHECKS_DIR)/reset/rtl.f
 	$(SIM) -f $< --top four_state_reset_tb > $(CHECKS_DIR)/reset/rtl.log 2>&1 \
@@ -45,7 +45,7 @@ checks-reset: $(CHECKS_DIR)/reset/rtl.f
 
 checks-reset-netlist: $(SYN_DIR)/synth.v $(RESET_TB)
 	mkdir -p $(CHECKS_DIR)/reset
-	$(SIM) -DFUNCTIONAL $(SYN_DIR)/synth.v $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) -nospecify \
+	$(SIM) -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) $(SYN_DIR)/synth.v $(SRAM_MODELS) $(CELL_MODELS) $(RESET_TB) -nospecify \
 	    --top four_state_reset_tb > $(CHECKS_DIR)/reset/netlist.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/reset/netlist.log; exit 1; }
 	$(call expect_pass,$(CHECKS_DIR)/reset/netlist.log)
@@ -159,7 +159,7 @@ $(SCAN_CHAINS): $(SCAN_REPORT) scripts/checks/scan_chains.py
 
 # shift run: $(1) netlist, $(2) log
 define scan_shift
-	timeout 600 $(SIM) -DFUNCTIONAL $(1) $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_TB) -nospecify \
+	timeout 600 $(SIM) -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) $(1) $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_TB) -nospecify \
 	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(2) 2>&1
 endef
 

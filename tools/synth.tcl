@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
-# synth.tcl: gate-level synthesis of agraffe_isu
+# synth.tcl: gate-level synthesis of either top level
 # ------------------------------------------------------------------
 # Run from the repository root:
-#   gatesyn tools/synth.tcl [OUTPUT_FOLDER [NUM_CHANNELS]]
-# Without a channel count the top level's default holds.
+#   gatesyn tools/synth.tcl [OUTPUT_FOLDER [TOP [DEFINE ...]]]
+# AGRAFFE_ISU_2CH with the top agraffe_isu_2ch gives the two-channel derivative.
 
 set output [lindex [concat $argv build/syn] 0]
+set top    [lindex [concat [lrange $argv 1 1] agraffe_isu] 0]
 set kit    $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 file mkdir $output
@@ -37,12 +38,12 @@ set sources [concat rtl/agraffe_pkg.sv \
     [lsort [glob rtl/lib/*.sv]] \
     [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/agraffe_pkg.sv]]]
 
-set parameters {}
-if {[llength $argv] > 1} {
-    set parameters [list -parameter NUM_CHANNELS=[lindex $argv 1]]
+set defines {}
+foreach define [lrange $argv 2 end] {
+    lappend defines -define $define
 }
 
-read_rtl -top agraffe_isu {*}$parameters $sources
+read_rtl -top $top {*}$defines $sources
 
 # ------------------------------------------------------------------
 # Registers

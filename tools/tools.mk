@@ -1,10 +1,8 @@
 # ------------------------------------------------------------------
 # tools.mk: synthesis and equivalence command lines
 # ------------------------------------------------------------------
-# Included by the top-level Makefile, which runs from the repository root.
-
-# NUM_CHANNELS, if given, overrides the top level's default for a trial.
-NUM_CHANNELS ?=
+# Included by the top-level Makefile, which runs from the repository root
+# and sets DESIGN, its defines (DESIGN_DEFINES) and its build folder.
 
 KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -16,20 +14,23 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL := rtl/agraffe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
        $(filter-out rtl/agraffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-SYN_DIR := build/syn
+SYN_DIR := $(BUILD_DIR)/syn
 
 # The layout flow runs on the router in place of OpenROAD.
 ROUTER := $(shell command -v laypnr)
 
 # The checker refuses paths through a link, and build is one.
-EQ_DIR        := $(shell realpath -m build)/syn/eqcheck
-EQ_LAYOUT_DIR := $(shell realpath -m build)/syn/eqcheck_layout
+EQ_DIR        := $(shell realpath -m $(SYN_DIR))/eqcheck
+EQ_LAYOUT_DIR := $(shell realpath -m $(SYN_DIR))/eqcheck_layout
 
 # the placed netlist, which the layout flow writes at its placement stage
 LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
-REFERENCE := gatesyn ref --top agraffe_isu $(if $(NUM_CHANNELS),-G NUM_CHANNELS=$(NUM_CHANNELS)) \
+REFERENCE := gatesyn ref --top $(DESIGN) $(addprefix -D ,$(DESIGN_DEFINES)) \
              $(addprefix --lib ,$(LIBERTY))
+
+# each job names the top level of the design
+EQ_JOB = sed -e "s/_top: 'agraffe_isu'/_top: '$(DESIGN)'/" tools/eqcheck/$(1).yaml > $(2)/$(1).yaml
 
 .PHONY: syn eqcheck eqcheck-layout equivalence
 
@@ -41,7 +42,7 @@ syn: $(SYN_DIR)/synth.v
 $(SYN_DIR)/synth.v: tools/synth.tcl $(RTL) $(wildcard constraints/*)
 	rm -rf $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
-	gatesyn tools/synth.tcl $(SYN_DIR) $(NUM_CHANNELS) > $(SYN_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYN_DIR) $(DESIGN) $(DESIGN_DEFINES) > $(SYN_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -F '[FLOW-040]' $(SYN_DIR)/synth.log
 
@@ -56,7 +57,7 @@ eqcheck: $(SYN_DIR)/synth.v
 	cp $(SYN_DIR)/synth.v $(EQ_DIR)/in/
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/
 	cp $(LIBERTY) $(EQ_DIR)/in/lib/
-	cp tools/eqcheck/agraffe_isu.yaml $(EQ_DIR)/
+	$(call EQ_JOB,agraffe_isu,$(EQ_DIR))
 	cd $(EQ_DIR) && eqcheck --config agraffe_isu.yaml > run.log 2>&1; status=$$?; \
 	    grep Verdict run.log; exit $$status
 
@@ -76,7 +77,7 @@ eqcheck-layout: eqcheck
 	$(SCAN_OUT_WIRE) $(LAYOUT_NETLIST) > $(EQ_LAYOUT_DIR)/in/layout.v
 	$(SCAN_OUT_WIRE) $(SYN_DIR)/synth.v > $(EQ_LAYOUT_DIR)/in/synth.v
 	cp $(LIBERTY) $(EQ_LAYOUT_DIR)/in/lib/
-	cp tools/eqcheck/agraffe_isu_layout.yaml $(EQ_LAYOUT_DIR)/
+	$(call EQ_JOB,agraffe_isu_layout,$(EQ_LAYOUT_DIR))
 	cd $(EQ_LAYOUT_DIR) && eqcheck --config agraffe_isu_layout.yaml > run.log 2>&1; status=$$?; \
 	    grep Verdict run.log; exit $$status
 
