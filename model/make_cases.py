@@ -184,15 +184,24 @@ def write_case(folder, script, adc_pairs, outputs):
 PERIOD_PS = 8138
 HALF_PS = PERIOD_PS // 2
 
-# the top level's default, which the testbench cannot override
-NUM_CHANNELS = 1
-IDENTITY = command.IDENTITY | NUM_CHANNELS
+# channel count of each top level, which the testbench cannot override
+DESIGN_CHANNELS = {"agraffe_isu": 1, "agraffe_isu_2ch": 2}
 
-# write cycle of sample 128k + t to its output: capture read start 784, two frames from the
-# forward read of block k to the inverse block, time reorder c0 (FFT input cycle + FFT latency
-# - 256) plus 204 and the output stage 2, with sample t of the half-block 4t later on both sides
-FFT_INPUT_CYCLE = top.CAPTURE_LATENCY + top.CHANNEL_LATENCY * NUM_CHANNELS + top.WINDOW_LATENCY
-LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + top.FFT_LATENCY - 256 + 204 + 2
+
+def use_channels(count):
+    """Identity and latency of the top level with `count` channels, for every case written next."""
+    global NUM_CHANNELS, IDENTITY, FFT_INPUT_CYCLE, LATENCY
+    NUM_CHANNELS = count
+    IDENTITY = command.IDENTITY | count
+
+    # write cycle of sample 128k + t to its output: capture read start 784, two frames from the
+    # forward read of block k to the inverse block, time reorder c0 (FFT input cycle + FFT latency
+    # - 256) plus 204 and the output stage 2, with sample t of the half-block 4t later on both sides
+    FFT_INPUT_CYCLE = top.CAPTURE_LATENCY + top.CHANNEL_LATENCY * count + top.WINDOW_LATENCY
+    LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + top.FFT_LATENCY - 256 + 204 + 2
+
+
+use_channels(1)
 
 # out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
 # synchronizer resolves late
@@ -488,22 +497,25 @@ class Case:
     # ------------------------------------------------------------------
     # Resets and locks
     # ------------------------------------------------------------------
-    def power_on(self, configuration):
-        """No-operation in the first cycle after the dsp reset, configuration, then the adc release."""
+    def power_on(self, configuration, margin=100):
+        """No-operation in the first cycle after the dsp reset, configuration, then the adc release.
+
+        margin covers the error of the estimate of the configuration's cycles.
+        """
         self.script.send(no_operation())
         self.script.release_dsp(ACCEPT_AFTER_RELEASE)
         self.block.take_words(no_operation())
         self.now = 24
         self.send(read_packet(top.UNIT_COMMAND + command.REGISTER_IDENTITY, 1, tag=0x01))
         if self.block.responses[-1][1:] != [IDENTITY]:
-            raise ValueError(f"{self.name}: the model's identity is not that of {NUM_CHANNELS} channel")
+            raise ValueError(f"{self.name}: the model's identity is not that of {NUM_CHANNELS} channels")
         for words in configuration:
             self.send(words)
         self.wait_sent()
 
         # a long configuration moves the release on, with room for the estimate of its cycles
         release = POWER_ON_RELEASE
-        while self.q_cycle(release) < self.now + 100:
+        while self.q_cycle(release) < self.now + margin:
             release += 16
         self.release_adc(release)
 
@@ -809,14 +821,36 @@ def case_lock_falling():
 
 
 def case_dsp_reset():
-    """dsp resets between packets, in mid-packet and in a read response, each with a relock."""
+    """dsp resets between packets, in mid-packet and in a read response, each with a relock.
+
+    With two channels both channels track an interferer of their own at the first, third and
+    fourth reset, and channel 0 alone at the second, whose code load goes to channel 1.
+    """
     total = 9000
     sources = [Tone(0.0859, 140.0), Tone(0.2930, 50.0, 0.5)]
-    pairs = adc_samples(total, sources, 28.0, seed=29)
+    tracked = []
+    if NUM_CHANNELS > 1:
+        tracked = [Spread(seed=43, rate=(1 / 3) * (1 + 2e-5), chip=12.2, frequency=3.3e-4, phase=0.1,
+                          magnitude=150.0, changes=0.4),
+                   Spread(seed=47, rate=(1 / 3) * (1 - 3e-5), chip=77.7, frequency=-2.7e-4, phase=0.9,
+                          magnitude=100.0, changes=0.4)]
+    pairs = adc_samples(total, sources + tracked, 28.0, seed=29)
     case = Case("dsp_reset", pairs)
     configuration = base_configuration(False, [0x331, 4, 0x40000, 0x1000, 0xFFFFFFFF], out_shift=6)
     case.power_on(configuration)
     lock_status_read(case)
+
+    # The setup of two channels with their codes takes most of a frame, so the channels start one
+    # half-block later than usual. The code memories are loaded again after every dsp reset, and
+    # the resets come three frames later, after a report of each channel.
+    count = START_COUNT + top.HOP_SAMPLES
+    frame = 8 if tracked else 5
+
+    def track(targets):
+        for target in targets:
+            case.send_all(interferer_setup(case, tracked[target], target, case.segment["first"], count=count))
+        for target in targets:
+            case.send(start_packet(target, count, tag=0x80 + target))
 
     def relock():
         case.send(read_packet(top.UNIT_COMMAND, 2, tag=0x31))
@@ -828,22 +862,30 @@ def case_dsp_reset():
         lock_status_read(case)
 
     # between packets, with the no-operation packet in the first cycle after the reset
-    case.dsp_reset(case.lock_cycle(5, 300), no_operation())
+    track(range(len(tracked)))
+    case.dsp_reset(case.lock_cycle(frame, 300), no_operation())
     relock()
 
     # in mid-packet: the processor goes on with the code load, which the parser drops
-    case.wait_until(case.lock_cycle(5, 300))
-    interrupted = code_packet(0, 0, [0x5A5A0000 + k for k in range(40)], tag=0x33)
+    track(range(len(tracked) - 1))
+    case.wait_until(case.lock_cycle(frame, 300))
+    interrupted = code_packet(NUM_CHANNELS - 1, 0, [0x5A5A0000 + k for k in range(40)], tag=0x33)
     case.send(interrupted, void=True)
     case.dsp_reset(None, no_operation(), after_words=12, continued=interrupted[-3:])
     relock()
 
     # a read as the first packet after the reset is dropped whole
-    case.dsp_reset(case.lock_cycle(5, 300), read_packet(top.UNIT_COMMAND, 1, tag=0x34))
+    track(range(len(tracked)))
+    case.dsp_reset(case.lock_cycle(frame, 300), read_packet(top.UNIT_COMMAND, 1, tag=0x34))
     relock()
 
     # during a read response held back by rsp_ready: the filler ends it and the notice voids it
-    case.wait_until(case.lock_cycle(5, 300))
+    track(range(len(tracked)))
+    case.wait_until(case.lock_cycle(frame, 300))
+    for target in range(len(tracked)):
+        _, cycles = future_reports(case, target)
+        if any(case.now - 40 < cycle < case.now + 120 for cycle in cycles):
+            raise ValueError("dsp_reset: a channel report comes while the read response is held back")
     case.script.ready(READY_LOW)
     case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 6, tag=0x35), void=True)
     case.script.wait_cycles(60)
@@ -896,41 +938,50 @@ def pattern_checks(first, second):
     write_read(top.UNIT_OUTPUT, [0xA])
     write_read(top.UNIT_OUTPUT, [0xFFFFFFF5])
 
-    # channel settings, with the code length, code chip and hold inside their limits
-    base = channel_address(0, 0)
-    for values, control, length, chip, hold, dll, fll in (
-            (first, 0b101, 0x25A5, 0x1A5A, 0x2A5, 0x15, 0x0A),
-            (second, 0b010, 0x1A5A, 0x0A5A, 0x15A, 0x0A, 0x15)):
-        a, b, c = values
-        packets.append(write_packet(base + channel.CONTROL, [control], tag=0x0A))
-        packets.append(write_packet(base + channel.CODE_LENGTH,
-                                    [length, a, b, low(c, 24), chip, low(a, 24), hold, low(b, 17), dll, fll],
-                                    tag=0x0A))
-        packets.append(read_packet(base + channel.CONTROL, channel.FLL_SHIFT + 1, tag=0x0B))
-        packets.append(read_packet(base + channel.AMPLITUDE, 1, tag=0x0B))
+    def channel_checks(target, first, second):
+        one, two, three = first
 
-    # start and stop counts: a start armed far ahead is cancelled by the stop
-    for start, stop in ((one, second[0]), (second[0], one)):
-        packets.append(write_packet(base + channel.START_AT, [start], tag=0x0A))
+        # channel settings, with the code length, code chip and hold inside their limits
+        base = channel_address(target, 0)
+        for values, control, length, chip, hold, dll, fll in (
+                (first, 0b101, 0x25A5, 0x1A5A, 0x2A5, 0x15, 0x0A),
+                (second, 0b010, 0x1A5A, 0x0A5A, 0x15A, 0x0A, 0x15)):
+            a, b, c = values
+            packets.append(write_packet(base + channel.CONTROL, [control], tag=0x0A))
+            packets.append(write_packet(base + channel.CODE_LENGTH,
+                                        [length, a, b, low(c, 24), chip, low(a, 24), hold, low(b, 17), dll, fll],
+                                        tag=0x0A))
+            packets.append(read_packet(base + channel.CONTROL, channel.FLL_SHIFT + 1, tag=0x0B))
+            packets.append(read_packet(base + channel.AMPLITUDE, 1, tag=0x0B))
+
+        # start and stop counts: a start armed far ahead is cancelled by the stop
+        for start, stop in ((one, second[0]), (second[0], one)):
+            packets.append(write_packet(base + channel.START_AT, [start], tag=0x0A))
+            packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+            write_read(base + channel.STOP_AT, [stop])
+            packets.append(read_packet(base + channel.START_AT, 4, tag=0x0B))
+            packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+        packets.append(write_packet(base + channel.START_NOW, [one], tag=0x0A))
         packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
-        write_read(base + channel.STOP_AT, [stop])
+        packets.append(write_packet(base + channel.STOP_NOW, [two], tag=0x0A))
         packets.append(read_packet(base + channel.START_AT, 4, tag=0x0B))
         packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
-    packets.append(write_packet(base + channel.START_NOW, [one], tag=0x0A))
-    packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
-    packets.append(write_packet(base + channel.STOP_NOW, [two], tag=0x0A))
-    packets.append(read_packet(base + channel.START_AT, 4, tag=0x0B))
-    packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
 
-    # aiding counts and values, then armed far ahead until the lock discards them
-    for address, width, arm in ((base + channel.CARRIER_AID_COUNT, 32, three),
-                                (base + channel.CODE_AID_COUNT, 24, one),
-                                (base + channel.BIT_AID_COUNT, None, two)):
-        pairs = [[one, low(two, width)], [second[0], low(second[1], width)]] if width else [[three], [second[2]]]
-        for values in pairs:
-            write_read(address, values, len(values) + 1)
-        write_read(address + len(pairs[0]), [arm])
-        packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+        # aiding counts and values, then armed far ahead until the lock discards them
+        for address, width, arm in ((base + channel.CARRIER_AID_COUNT, 32, three),
+                                    (base + channel.CODE_AID_COUNT, 24, one),
+                                    (base + channel.BIT_AID_COUNT, None, two)):
+            pairs = [[one, low(two, width)], [second[0], low(second[1], width)]] if width else [[three], [second[2]]]
+            for values in pairs:
+                write_read(address, values, len(values) + 1)
+            write_read(address + len(pairs[0]), [arm])
+            packets.append(read_packet(base + channel.STATUS, 1, tag=0x0B))
+
+    # channel 1 takes the patterns in the other order, and channel 0 is read again after it
+    for target in range(NUM_CHANNELS):
+        channel_checks(target, *((first, second) if target % 2 == 0 else (second, first)))
+    if NUM_CHANNELS > 1:
+        packets.append(read_packet(channel_address(0, channel.CONTROL), channel.FLL_SHIFT + 1, tag=0x0B))
     return packets
 
 
@@ -946,16 +997,18 @@ def case_errors():
     inverted = tuple(value ^ 0xFFFFFFFF for value in PATTERNS)
     # equal limits hold the threshold, so that reads at any time give it
     held = [0x430, 8] + [PATTERNS[2]] * 3
-    case.power_on(pattern_checks(PATTERNS, inverted) + base_configuration(False, held, out_shift=1))
+    # the estimate counts one access for a read, which takes five cycles a word
+    case.power_on(pattern_checks(PATTERNS, inverted) + base_configuration(False, held, out_shift=1),
+                  margin=100 + 400 * (NUM_CHANNELS - 1))
     lock_status_read(case)
 
-    # the aiding values again, with the complements, armed while the channel is stopped and
+    # the aiding values again, with the complements, armed while the channels are stopped and
     # discarded when their counts are read
-    base = channel_address(0, 0)
-    case.send(carrier_aiding(0, 256 + 100, PATTERNS[1], inverted[2], tag=0x0C))
-    case.send(code_aiding(0, 256 + 40, low(inverted[1], 24), inverted[0], tag=0x0C))
-    case.send(bit_aiding(0, 256 + 20, inverted[1], tag=0x0C))
-    case.send(read_packet(base + channel.STATUS, 1, tag=0x0D))
+    for target in range(NUM_CHANNELS):
+        case.send(carrier_aiding(target, 256 + 100 + target, PATTERNS[1], inverted[2], tag=0x0C))
+        case.send(code_aiding(target, 256 + 40 + target, low(inverted[1], 24), inverted[0], tag=0x0C))
+        case.send(bit_aiding(target, 256 + 20 + target, inverted[1], tag=0x0C))
+        case.send(read_packet(channel_address(target, channel.STATUS), 1, tag=0x0D))
 
     case.wait_until(case.lock_cycle(1, 300))
     case.script.ready(READY_LOW)
@@ -982,6 +1035,24 @@ def case_errors():
         write_packet(top.UNIT_EXCISION + top.EXCISION_TARGET, [300], tag=0x2F),
         read_packet(top.UNIT_CAPTURE + 4, 1, tag=0x30),
     ]
+
+    # the last channel answers on every path on which the first absent one fails
+    if NUM_CHANNELS > 1:
+        last = NUM_CHANNELS - 1
+        bad += [
+            stop_packet(last, 500, tag=0x31),
+            read_packet(channel_address(last, channel.STATUS), 1, tag=0x32),
+            write_packet(channel_address(last, channel.DLL_SHIFT), [0x13], tag=0x33),
+            read_packet(channel_address(last, channel.DLL_SHIFT), 2, tag=0x34),
+            bit_aiding(last, 128 * 6, 0x5, tag=0x35),
+            code_packet(last, 0x200, [1, 2], tag=0x36),
+            code_packet(last, 0x1C0, [3], tag=0x37),
+            read_packet(channel_address(last, channel.CODE_MEMORY), 1, tag=0x38),
+            read_packet(channel_address(0, channel.CODE_MEMORY), 1, tag=0x39),
+            read_packet(channel_address(last, 0xFFF), 2, tag=0x3A),
+            bit_aiding(0xF, 128 * 6, 0x5, tag=0x3B),
+            stop_packet(NUM_CHANNELS, 500, tag=0x3C),
+        ]
     for index, words in enumerate(bad):
         case.send(words)
         if index % 6 == 5:
@@ -992,9 +1063,10 @@ def case_errors():
     case.now = case.command_free + 600
 
     # counters and status, then reads under random back-pressure
-    for address, count in ((channel.CARRIER_AID_COUNT, 3), (channel.CODE_AID_COUNT, 3),
-                           (channel.BIT_AID_COUNT, 2), (channel.STATUS, 1)):
-        case.send(read_packet(base + address, count, tag=0x4F))
+    for target in range(NUM_CHANNELS):
+        for address, count in ((channel.CARRIER_AID_COUNT, 3), (channel.CODE_AID_COUNT, 3),
+                               (channel.BIT_AID_COUNT, 2), (channel.STATUS, 1)):
+            case.send(read_packet(channel_address(target, address), count, tag=0x4F))
     case.send(read_packet(top.UNIT_COMMAND, 5, tag=0x50))
     case.send(write_packet(top.UNIT_COMMAND + 1, [0x8, 0, 0, 0], tag=0x51))
     case.send(read_packet(top.UNIT_COMMAND, 5, tag=0x52))
@@ -1045,8 +1117,12 @@ def residual_db(case, sources, first, last):
     return 10 * math.log10(left / power)
 
 
-def tracking_case(name, sources, noise, seed, excision_values, targets, final_count, extra=None):
-    """Channels set up for their sources at the power-on lock, started after the restart."""
+def tracking_case(name, sources, noise, seed, excision_values, targets, final_count, extra=None, tracked=None):
+    """Channels set up for their sources at the power-on lock, started after the restart.
+
+    tracked gives the source of each target, by default the source of the same index.
+    """
+    tracked = tracked or dict(enumerate(sources))
     total = (final_count + 1400) + POWER_ON_RELEASE + 800
     pairs = adc_samples(total, sources, noise, seed)
     first = POWER_ON_RELEASE + 2
@@ -1055,7 +1131,7 @@ def tracking_case(name, sources, noise, seed, excision_values, targets, final_co
         excision_values[2] = threshold_for(pairs, first, 6, excision_values[1] + 2)
     configuration = base_configuration(False, excision_values)
     for target in targets:
-        configuration += channel_setup(target, sources[target], first + START_COUNT,
+        configuration += channel_setup(target, tracked[target], first + START_COUNT,
                                        carrier_error=0.01, chip_error=0.07)
     case.power_on(configuration)
     start_channels(case, targets)
@@ -1086,27 +1162,46 @@ def future_reports(case, target):
     return packets, cycles
 
 
-def hold_reports(case):
-    """rsp_ready low over two reports of channel 0 with the queue filled by reads, so that the
-    first report waits and the second replaces it and counts one dropped report."""
-    packets, cycles = future_reports(case, 0)
-    index = next(k for k, cycle in enumerate(cycles) if cycle > case.now + 900)
-    if cycles[index + 2] < cycles[index + 1] + 400:
+def hold_reports(case, targets=(0,)):
+    """rsp_ready low over two reports of every target with the queue filled by reads, so that the
+    first report of each waits and the next replaces it and counts one dropped report.
+
+    No report may come while the reads fill the queue or close to the cycle where rsp_ready rises.
+    """
+    reports = [future_reports(case, target) for target in targets]
+    packets, cycles = reports[0]
+    for index, cycle in enumerate(cycles):
+        if cycle <= case.now + 900:
+            continue
+        start = cycle - 500
+        end = cycles[index + 1] + 150
+        for _, other in reports[1:]:
+            later = [report for report in other if report > start + 200]
+            end = max(end, later[1] + 150)
+        if not any(start - 20 <= report <= start + 200 or end - 40 <= report <= end + 250
+                   for _, times in reports for report in times):
+            break
+    else:
         raise ValueError(f"{case.name}: reports too close for the back-pressure")
-    case.wait_until(cycles[index] - 500)
+    case.wait_until(start)
     case.script.ready(READY_LOW)
     for tag in range(3):
         case.send(read_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, 4, tag=0xF0 + tag))
-    case.wait_until(cycles[index + 1] + 150)
+    case.wait_until(end)
     case.script.ready(READY_HIGH)
-    case.dropped.append(packets[index])
-    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xF3), cycles[index + 1] + 400)
+    for target, (packets, times) in zip(targets, reports):
+        held = [packet for packet, report in zip(packets, times) if start < report < end]
+        case.dropped.extend(held[:-1])
+        if len(targets) > 1:
+            case.notes.append(f"{len(held)} reports of channel {target} held back, {len(held) - 1} dropped")
+    case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xF3), end + 250)
 
 
 def case_workload():
     """Sustained traffic: two spread interferers, a narrowband tone and noise, excision on.
 
-    With one channel the second interferer is not cancelled and passes to the output.
+    With one channel the second interferer is not cancelled and passes to the output, and with two
+    channels channel 1 tracks it.
     """
     sources = [
         Spread(seed=3, rate=(1 / 3) * (1 + 4e-5), chip=17.4, frequency=2.9e-4, phase=0.15,
@@ -1115,23 +1210,36 @@ def case_workload():
                magnitude=120.0, changes=0.3),
         Tone(0.0703, 70.0, 0.4),
     ]
+    targets = list(range(NUM_CHANNELS))
+
     def extra(case):
         case.script.throughput(8000)
-        hold_reports(case)
+        hold_reports(case, targets)
 
-    case = tracking_case("workload", sources, 18.0, 2, [0x341, 8, None, 0x2000, 0xFFFFFFFF], [0], 2560,
+    case = tracking_case("workload", sources, 18.0, 2, [0x341, 8, None, 0x2000, 0xFFFFFFFF], targets, 2560,
                          extra=extra)
     case.finish(2560)
-    case.notes.append(f"residual of the tracked interferer {residual_db(case, sources[:1], 1500, 2500):.1f} dB, "
-                      f"of both {residual_db(case, sources[:2], 1500, 2500):.1f} dB")
+    if NUM_CHANNELS == 1:
+        case.notes.append(f"residual of the tracked interferer {residual_db(case, sources[:1], 1500, 2500):.1f} dB, "
+                          f"of both {residual_db(case, sources[:2], 1500, 2500):.1f} dB")
+    else:
+        depth = residual_db(case, sources[:2], 1500, 2500)
+        case.notes.append(f"residual of both interferers {depth:.1f} dB")
+        if depth > -6.0:
+            raise ValueError("workload: the channels do not cancel both interferers")
     return case
 
 
 def case_tracking():
-    """One interferer whose data bit changes at most period boundaries, decided without aiding."""
+    """One interferer whose data bit changes at most period boundaries, decided without aiding.
+
+    The last channel tracks it, so that with two channels channel 0 is stopped and passes the
+    stream on unchanged.
+    """
     sources = [Spread(seed=5, rate=(1 / 3) * (1 + 2e-5), chip=44.7, frequency=3.7e-4, phase=0.35,
                       magnitude=220.0, changes=0.6)]
-    case = tracking_case("tracking", sources, 20.0, 6, None, [0], 2560)
+    target = NUM_CHANNELS - 1
+    case = tracking_case("tracking", sources, 20.0, 6, None, [target], 2560, tracked={target: sources[0]})
     case.finish(2560)
     depth = residual_db(case, sources, 1100, 2600)
     case.notes.append(f"residual interferer {depth:.1f} dB, the hold of 64 of 381 samples allows -7.7 dB")
@@ -1170,11 +1278,24 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
                     magnitude=170.0, changes=0.3)
     short = Spread(seed=32, rate=(1 / 12) * (1 - 5e-5), chip=short_chip, frequency=-1.7e-4, phase=0.3,
                    magnitude=120.0, changes=0.5, length=11, nominal=1 / 12)
-    pairs = adc_samples(6600, [source, short, Tone(-0.1211, 50.0)], 20.0, seed=14)
+    sources = [source, short, Tone(-0.1211, 50.0)]
+
+    # with two channels channel 1 tracks a third interferer, takes the short code after the last
+    # relock, and has a bit aiding discarded by the second relock
+    tracked = [source]
+    if NUM_CHANNELS > 1:
+        tracked.append(Spread(seed=37, rate=(1 / 3) * (1 - 2e-5), chip=60.0, frequency=-3.6e-4, phase=0.7,
+                              magnitude=90.0, changes=0.4))
+        sources.append(tracked[1])
+    targets = list(range(len(tracked)))
+    pairs = adc_samples(6600, sources, 20.0, seed=14)
     case = Case("adc_reset", pairs)
     first = POWER_ON_RELEASE + 2
-    case.power_on(base_configuration(False) + interferer_setup(case, source, 0, first))
-    start_channels(case, [0])
+    configuration = base_configuration(False)
+    for target, interferer in enumerate(tracked):
+        configuration += interferer_setup(case, interferer, target, first)
+    case.power_on(configuration)
+    start_channels(case, targets)
     lock_status_read(case, 1)
 
     # pointer values at the assertion: 0 just after a wrap, 170 (eight Gray bits), 1 after a wrap
@@ -1183,18 +1304,23 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
         if turn == 1:
             case.send(carrier_aiding(0, 700, frequency_word(source.frequency), phase_word(0.5), tag=0xC1),
                       case.lock_cycle(0, 300))
+            for target in targets[1:]:
+                case.send(bit_aiding(target, 720, 0x1A, tag=0xC2))
 
             # a repeated I half makes every later arrival late, so the frames slip until the reset
             case.repeat_i_half(assertion - 220)
         case.adc_reset(None, assertion + 6, assert_sample=assertion)
 
-        # the relock has stopped the channel: it is set up again after the restart
-        case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xC0 + turn), case.lock_cycle(0, 1))
-        if turn < 2:
-            case.send_all(interferer_setup(case, source, 0, case.stream_start, code=False))
-        else:
-            case.send_all(interferer_setup(case, short, 0, case.stream_start, hold=16))
-        case.send(start_packet(0, START_COUNT, tag=0xC8 + turn))
+        # the relock has stopped the channels: they are set up again after the restart
+        case.wait_until(case.lock_cycle(0, 1))
+        for target, interferer in enumerate(tracked):
+            case.send(read_packet(channel_address(target, channel.CONTROL), 2, tag=0xC0 + turn))
+            if turn == 2 and target == targets[-1]:
+                case.send_all(interferer_setup(case, short, target, case.stream_start, hold=16))
+            else:
+                case.send_all(interferer_setup(case, interferer, target, case.stream_start, code=False))
+        for target in targets:
+            case.send(start_packet(target, START_COUNT, tag=0xC8 + turn))
         lock_status_read(case, 1)
 
     # slip counters kept by clears of the other counters and status bits, then cleared
@@ -1209,19 +1335,154 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
     case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE8))
     case.send(read_packet(top.UNIT_CAPTURE + top.CAPTURE_SLIP_STATUS, 2, tag=0xE9))
 
-    stop_channels(case, [0], 14, 128 * 16 + 100)
+    stop_channels(case, targets, 14, 128 * 16 + 100)
     case.finish(1536)
     return case
 
 
+def rate_aiding(case, target, source, after, tag):
+    """Code aiding of a running channel between the first sample of a period and the update of
+    the period before, so that the aided rate replaces the rate of the update.
+
+    The period before must have a DLL error sum, which the first period after a start does not
+    have, or the update's rate equals the aided one. The aiding goes to the true code phase and
+    rate a few samples after the period starts, where the jump cannot cross a code wrap. Returns
+    the update's sample count.
+    """
+    probe = copy.deepcopy(case.block)
+    probe.advance(10 ** 9)
+    unit = probe.channels[target]
+    for event, update, _ in unit.trace:
+        earlier = [report for report in unit.reports if report[0] & channel.COUNT_MASK < update]
+        if event != "update" or update < after or not earlier:
+            continue
+        end = earlier[-1][0] & channel.COUNT_MASK
+        if update - end >= 4 and earlier[-1][1] != 0:
+            break
+    else:
+        raise ValueError(f"{case.name}: no update of channel {target} after sample {after}")
+    count = min(end + 8, update - 1)
+    chips = source.chips_at(case.segment["first"] + count)
+    fraction = int(round((chips % 1.0) * (1 << 24))) & 0xFFFFFF
+    phase = channel.code_phase_word(int(math.floor(chips)) % source.length, fraction)
+    case.send(code_aiding(target, count, int(round((1 << 24) * source.rate)), phase, tag=tag),
+              case.lock_cycle(update // top.HOP_SAMPLES - 4, 300))
+    return update
+
+
+def code_nco_read(case, target, update, tag):
+    """Code rate, chip and fraction of the channel once the update of a rate aiding has passed."""
+    case.send(read_packet(channel_address(target, channel.CODE_RATE), 3, tag=tag),
+              case.lock_cycle(update // top.HOP_SAMPLES - 1, 300))
+    if ("override", update, 0) not in case.block.channels[target].trace:
+        raise ValueError(f"{case.name}: the aided rate of channel {target} does not replace the update")
+
+
+def case_channels():
+    """Each channel stopped and started again with another code while the other one runs.
+
+    Channel 0 is stopped inside a first read and takes an 11-chip interferer with a hold of 16,
+    and a code load into the running channel 1 meanwhile is refused. Channel 1 is then stopped at
+    the decision sample of a period and takes the interferer that channel 0 left, with its code,
+    while channel 0 runs. Code aiding between a period start and the update of the period before
+    replaces the update's rate in each channel, and the code NCO is read back after the update.
+    """
+    first_pair = [Spread(seed=51, rate=(1 / 3) * (1 + 2e-5), chip=33.3, frequency=2.1e-4, phase=0.3,
+                         magnitude=140.0, changes=0.4),
+                  Spread(seed=53, rate=(1 / 3) * (1 - 1e-5), chip=95.1, frequency=-4.2e-4, phase=0.55,
+                         magnitude=100.0, changes=0.4)]
+    short = Spread(seed=55, rate=(1 / 12) * (1 + 4e-5), chip=3.4, frequency=1.3e-4, phase=0.8,
+                   magnitude=100.0, changes=0.5, length=11, nominal=1 / 12)
+    pairs = adc_samples(6000, first_pair + [short], 18.0, seed=56)
+    case = Case("channels", pairs)
+    first = POWER_ON_RELEASE + 2
+    configuration = base_configuration(False)
+    for target, source in enumerate(first_pair):
+        configuration += interferer_setup(case, source, target, first)
+    case.power_on(configuration)
+    start_channels(case, [0, 1])
+    lock_status_read(case, 1)
+    update = rate_aiding(case, 1, first_pair[1], 128 * 8, tag=0x70)
+
+    # channel 0 stopped inside a first read, channel 1 runs on
+    case.send(stop_packet(0, 128 * 8 + 50, tag=0x90), case.lock_cycle(5, 300))
+    for frame in (6, 8):
+        channel_status_read(case, 0, frame, 0xA0 + frame)
+        case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xB0 + frame))
+    code_nco_read(case, 1, update, tag=0x71)
+
+    # once its last running half-block has been re-read, channel 0 takes the short code, and the
+    # code load into the running channel 1 is refused
+    case.send(code_packet(1, 0, [0xFFFFFFFF] * 4, tag=0xC0), case.lock_cycle(9, 300))
+    case.send_all(interferer_setup(case, short, 0, first, count=128 * 12 + 8, hold=16))
+    case.send(start_packet(0, 128 * 12 + 8, tag=0xC1))
+    case.send(read_packet(channel_address(1, channel.CODE_LENGTH), 1, tag=0xC2))
+    update = rate_aiding(case, 0, short, 128 * 14, tag=0x72)
+
+    # Channel 1 is stopped at the decision sample of a period while channel 0 runs, which leaves
+    # the decision flag of its code NCO set until the next start.
+    periods = [packet[1] & channel.COUNT_MASK for packet in future_reports(case, 1)[0]]
+    decision = 64 - channel.DECISION_GUARD
+    stop = next(end + decision for end in periods if end + decision > 128 * 15)
+    case.send(stop_packet(1, stop, tag=0x91), case.lock_cycle(13, 300))
+    channel_status_read(case, 1, 13, 0xAD)
+    case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xBD))
+    code_nco_read(case, 0, update, tag=0x73)
+
+    # channel 1 takes over the interferer that channel 0 left, once its last running half-block
+    # has been re-read
+    frame = stop // top.HOP_SAMPLES
+    restart = top.HOP_SAMPLES * (frame + 2) + 24
+    case.send_all(interferer_setup(case, first_pair[0], 1, first, count=restart), case.lock_cycle(frame, 300))
+    case.send(start_packet(1, restart, tag=0xC3))
+    channel_status_read(case, 0, frame + 2, 0xD3)
+    case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE3))
+    update = rate_aiding(case, 1, first_pair[0], restart + 128 * 6, tag=0x74)
+    code_nco_read(case, 1, update, tag=0x75)
+
+    # channel 0 stopped at once, channel 1 at a count
+    frame = update // top.HOP_SAMPLES + 1
+    case.send([header(command.OPCODE_CHANNEL_STOP, 0, 0x92)], case.lock_cycle(frame, 300))
+    case.send(stop_packet(1, top.HOP_SAMPLES * (frame + 2) + 100, tag=0x93))
+    channel_status_read(case, 0, frame + 1, 0xD9)
+    case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE9))
+    case.finish(top.HOP_SAMPLES * (frame + 1))
+    case.notes.append(f"residual of the interferers of both channels with the short code in channel 0 "
+                      f"{residual_db(case, [first_pair[1], short], 1800, 2250):.1f} dB")
+    return case
+
+
 def aiding_case(bits):
+    """The last channel takes the aiding. With two channels channel 0 tracks a second interferer
+    all through, with aiding and status reads of its own."""
+    target = NUM_CHANNELS - 1
     source = Spread(seed=21, rate=(1 / 3) * (1 - 2e-5), chip=71.6, frequency=-3.1e-4, phase=0.44,
                     magnitude=200.0, changes=0.5)
-    pairs = adc_samples(6300, [source], 20.0, seed=22)
+    others = []
+    if target > 0:
+        others.append(Spread(seed=25, rate=(1 / 3) * (1 + 3e-5), chip=30.3, frequency=4.1e-4, phase=0.2,
+                             magnitude=110.0, changes=0.4))
+    pairs = adc_samples(6300, [source] + others, 20.0, seed=22)
     case = Case("aiding", pairs)
     first = POWER_ON_RELEASE + 2
-    case.power_on(base_configuration(False) + interferer_setup(case, source, 0, first))
-    start_channels(case, [0])
+    configuration = base_configuration(False) + interferer_setup(case, source, target, first)
+    for other in others:
+        configuration += interferer_setup(case, other, 0, first)
+    case.power_on(configuration)
+    start_channels(case, sorted({0, target}))
+
+    # channel 0 on its own interferer: carrier and code aiding on time, read back while both run
+    for other in others:
+        sample = first + 128 * 6 + 30
+        case.send(carrier_aiding(0, 128 * 6 + 30, frequency_word(other.frequency - 1e-6),
+                                 phase_word(other.phase + other.frequency * sample), tag=0xC1),
+                  case.lock_cycle(4, 300))
+        sample = first + 128 * 8 + 70
+        chips = other.chips_at(sample)
+        fraction = int(round((chips % 1.0) * (1 << 24))) & 0xFFFFFF
+        case.send(code_aiding(0, 128 * 8 + 70, int(round((1 << 24) * other.rate)),
+                              channel.code_phase_word(int(math.floor(chips)) % other.length, fraction), tag=0xC2),
+                  case.lock_cycle(6, 200))
 
     def truth(count, offset=0.0):
         sample = first + count
@@ -1242,43 +1503,48 @@ def aiding_case(bits):
 
     # carrier aiding on time, then late (its count has been read)
     carrier_phase, _ = truth(128 * 8 + 60)
-    case.send(carrier_aiding(0, 128 * 8 + 60, frequency_word(source.frequency + 2e-6), carrier_phase, tag=0xD1),
+    case.send(carrier_aiding(target, 128 * 8 + 60, frequency_word(source.frequency + 2e-6), carrier_phase, tag=0xD1),
               case.lock_cycle(6, 300))
-    channel_status_read(case, 0, 7, 0xD2)
-    case.send(carrier_aiding(0, 128 * 10 - 400, frequency_word(source.frequency), 0, tag=0xD3),
+    channel_status_read(case, target, 7, 0xD2)
+    if target > 0:
+        case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xC3))
+    case.send(carrier_aiding(target, 128 * 10 - 400, frequency_word(source.frequency), 0, tag=0xD3),
               case.lock_cycle(8, 300))
 
     # code aiding late, then on time in the next half-block but one with a jump of about 64 chips
     # onto a code word boundary, which fetches the late chip from another word
-    case.send(code_aiding(0, 128 * 11 - 300, int(round((1 << 24) / 3.0)), 0, tag=0xD4), case.lock_cycle(9, 300))
+    case.send(code_aiding(target, 128 * 11 - 300, int(round((1 << 24) / 3.0)), 0, tag=0xD4), case.lock_cycle(9, 300))
     count, offset = word_boundary(128 * 13 + 20, 128 * 14, [60.0 + k for k in range(32)])
     _, code_phase = truth(count, offset)
-    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0 * (1 - 2e-5))), code_phase, tag=0xD5),
+    case.send(code_aiding(target, count, int(round((1 << 24) / 3.0 * (1 - 2e-5))), code_phase, tag=0xD5),
               case.lock_cycle(10, 300))
 
     # code load into the running channel is refused and ends the packet; the next packet works
-    case.send(code_packet(0, 0, [0xFFFFFFFF, 0], tag=0xD6), case.lock_cycle(11, 300))
-    case.send(read_packet(channel_address(0, channel.CODE_LENGTH), 1, tag=0xD7))
+    case.send(code_packet(target, 0, [0xFFFFFFFF, 0], tag=0xD6), case.lock_cycle(11, 300))
+    case.send(read_packet(channel_address(target, channel.CODE_LENGTH), 1, tag=0xD7))
 
     # bit aiding in aided mode, and the base rate of the first jump read back
-    case.send(write_packet(channel_address(0, channel.CONTROL), [0b111], tag=0xD9), case.lock_cycle(12, 300))
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b111], tag=0xD9), case.lock_cycle(12, 300))
     if bits is not None:
-        case.send(bit_aiding(0, 128 * 14 + 10, bits, tag=0xDA))
-    case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xDC))
+        case.send(bit_aiding(target, 128 * 14 + 10, bits, tag=0xDA))
+    case.send(read_packet(channel_address(target, channel.CODE_RATE), 1, tag=0xDC))
 
     # the jump back to the true code phase on a word boundary, armed during a first read, so that
     # its chips are fetched only once the forward slot has ended
     count, _ = word_boundary(128 * 15 + 20, 128 * 16 + 100, [0.0])
     _, code_phase = truth(count)
-    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0 * (1 + 1e-5))), code_phase, tag=0xDD),
+    case.send(code_aiding(target, count, int(round((1 << 24) / 3.0 * (1 + 1e-5))), code_phase, tag=0xDD),
               case.lock_cycle(13, 160))
     jumped = int(math.floor(source.chips_at(first + count)))
-    channel_status_read(case, 0, 13, 0xDB)
-    case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xDE), case.lock_cycle(17, 300))
-    stop_channels(case, [0], 17, 128 * 21 + 100)
+    channel_status_read(case, target, 13, 0xDB)
+    if target > 0:
+        case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xC4))
+        case.send(read_packet(channel_address(0, channel.CODE_RATE), 1, tag=0xC5))
+    case.send(read_packet(channel_address(target, channel.CODE_RATE), 1, tag=0xDE), case.lock_cycle(17, 300))
+    stop_channels(case, [target], 17, 128 * 21 + 100)
 
     # code load into the stopped channel once the re-read of its last running half-block has ended
-    case.send(code_packet(0, 0, source.code_words(), tag=0xD8), case.lock_cycle(23, 300))
+    case.send(code_packet(target, 0, source.code_words(), tag=0xD8), case.lock_cycle(23, 300))
 
     # A second start just before a code wrap, with a code aiding to the true code phase in the
     # half-block of the start. No earlier half-block has running samples, so the chips of the
@@ -1299,22 +1565,22 @@ def aiding_case(bits):
     else:
         raise ValueError("aiding: no jump after the second start with the complementary chips")
     chip_error = (start_chips - source.chips_at(first + restart)) % 127
-    case.send_all(channel_setup(0, source, first + restart, chip_error=chip_error, code=False,
+    case.send_all(channel_setup(target, source, first + restart, chip_error=chip_error, code=False,
                                 frequency_error=2e-4, fll_shift=0), case.lock_cycle(24, 300))
-    case.send(start_packet(0, restart, tag=0xE0))
+    case.send(start_packet(target, restart, tag=0xE0))
     _, code_phase = truth(count)
-    case.send(code_aiding(0, count, int(round((1 << 24) / 3.0)), code_phase, tag=0xE1))
+    case.send(code_aiding(target, count, int(round((1 << 24) / 3.0)), code_phase, tag=0xE1))
 
     # The carrier is 2e-4 cycles per sample off and the FLL shift is 0, so the step of the second
     # period takes the frequency to its lower limit and that of the third to its upper limit.
     start_frequency = frequency_word(source.frequency + 2e-4)
     limits = [(start_frequency - (1 << 23)) & 0xFFFFFFFF, (start_frequency - 1) & 0xFFFFFFFF]
     for frame, expected in zip((32, 35), limits):
-        case.send(read_packet(channel_address(0, channel.CARRIER_FREQUENCY), 1, tag=0xE2),
+        case.send(read_packet(channel_address(target, channel.CARRIER_FREQUENCY), 1, tag=0xE2),
                   case.lock_cycle(frame, 300))
         if case.block.responses[-1][1:] != [expected]:
             raise ValueError(f"aiding: the frequency step before frame {frame} is not at its limit")
-    stop_channels(case, [0], 35, 128 * 37 + 100)
+    stop_channels(case, sorted({0, target}), 35, 128 * 37 + 100)
     case.finish(2304)
     return case, first
 
@@ -1324,7 +1590,7 @@ def case_aiding():
     with a code aiding in its own half-block and frequency steps at both limits."""
     probe, first = aiding_case(None)
     decisions = []
-    reports = probe.block.channels[0].reports
+    reports = probe.block.channels[-1].reports
     for report, following in zip(reports, reports[1:]):
         decision = (report[0] & channel.COUNT_MASK) + 1 + 64 - channel.DECISION_GUARD - 1
         if decision >= 128 * 14 + 10 and len(decisions) < 4:
@@ -1350,16 +1616,37 @@ CASES = {
     "aiding": case_aiding,
 }
 
+CASES_2CH = {
+    "workload": case_workload,
+    "excision": case_excision,
+    "tracking": case_tracking,
+    "tone_in_band": case_tone_in_band,
+    "lock_rising": case_lock_rising,
+    "lock_falling": case_lock_falling,
+    "adc_reset": case_adc_reset,
+    "dsp_reset": case_dsp_reset,
+    "errors": case_errors,
+    "aiding": case_aiding,
+    "channels": case_channels,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--design", choices=sorted(DESIGN_CHANNELS), default="agraffe_isu")
+    parser.add_argument("--out", help="folder of the cases, tests/cases for the released block and "
+                                      "tests/cases/DESIGN for a derivative")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
-    names = arguments.names or list(CASES)
+    use_channels(DESIGN_CHANNELS[arguments.design])
+    cases = CASES if NUM_CHANNELS == 1 else CASES_2CH
+    out = arguments.out
+    if out is None:
+        out = "tests/cases" if arguments.design == "agraffe_isu" else os.path.join("tests/cases", arguments.design)
+    names = arguments.names or list(cases)
     for name in names:
-        case = CASES[name]()
-        script_words, samples, outputs = case.write(arguments.out)
+        case = cases[name]()
+        script_words, samples, outputs = case.write(out)
         print(f"{name}: {script_words} script words, {samples} ADC samples, {outputs} outputs, "
               f"about {case.script.header[1]} cycles")
         for note in case.notes:

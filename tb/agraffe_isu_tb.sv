@@ -58,7 +58,11 @@ module agraffe_isu_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef AGRAFFE_ISU_2CH
+  agraffe_isu_2ch dut (
+`else
   agraffe_isu dut (
+`endif
     .clk_dsp      (clk_dsp),
     .clk_adc      (clk_adc),
     .clk_shift    (clk_shift),
@@ -956,7 +960,11 @@ module agraffe_isu_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.138;
+`ifdef AGRAFFE_ISU_2CH
+    case_path = {"tests/cases/agraffe_isu_2ch/", test_name, "/"};
+`else
     case_path = {"tests/cases/", test_name, "/"};
+`endif
     $readmemh({case_path, "script.hex"}, script);
     $readmemh({case_path, "adc.hex"}, adc_words);
     $readmemh({case_path, "output.hex"}, expected_output);
