@@ -9,3 +9,9 @@
 # The eight chains of the released pin list stay. Seven chains share the
 # clk_dsp flops, about 1,370 each, so the limit rises with them.
 export SCAN_CHAIN_LIMIT = 1400
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# Port buffers stand next to their pins, so the chip sees sharp edges.
+export PORT_BUFFERS_AT_PINS = 1

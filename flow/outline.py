@@ -19,6 +19,11 @@ FIGURES = {
                         "sram_tied_pins": 1652, "macro_area": 808635.0},
 }
 
+# The derivative's first routed run at 7% grew its cells by 5.5% and filled
+# 51.65%; its measured growth gives the next outline on the steps, which
+# filled 51.93%.
+REPAIR_GROWTHS = {"agraffe_isu_2ch": 0.055}
+
 # ------------------------------------------------------------------
 # Growth after synthesis and targets
 # ------------------------------------------------------------------
@@ -47,9 +52,9 @@ def tie_cells(tied_pins, sram_tied_pins):
     return math.ceil(tied_pins / TIE_FANOUT) + sram_tied_pins
 
 
-def final_area(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
+def final_area(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area, repair_growth=REPAIR_GROWTH):
     grown = cell_area + SCAN_GROWTH * flip_flops + TIE_AREA * tie_cells(tied_pins, sram_tied_pins)
-    return grown * (1.0 + REPAIR_GROWTH) + macro_area
+    return grown * (1.0 + repair_growth) + macro_area
 
 
 def core_area(width, height):
@@ -60,7 +65,7 @@ def core_area(width, height):
 
 def derive(design="agraffe_isu", figures=None):
     figures = figures or FIGURES[design]
-    final = final_area(**figures)
+    final = final_area(**figures, repair_growth=REPAIR_GROWTHS.get(design, REPAIR_GROWTH))
     needed = final / UTILIZATION
     # smallest outline on the steps that holds the core, near the aspect
     side = math.sqrt(needed * ASPECT)
@@ -158,12 +163,12 @@ def kit_lefs():
         [os.path.join(sram, name) for name in sorted(os.listdir(sram))]
 
 
-def report(cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
-    outline = derive(figures={"cell_area": cell_area, "flip_flops": flip_flops, "tied_pins": tied_pins,
+def report(design, cell_area, flip_flops, tied_pins, sram_tied_pins, macro_area):
+    outline = derive(design, {"cell_area": cell_area, "flip_flops": flip_flops, "tied_pins": tied_pins,
                               "sram_tied_pins": sram_tied_pins, "macro_area": macro_area})
     scan = SCAN_GROWTH * flip_flops
     ties = TIE_AREA * tie_cells(tied_pins, sram_tied_pins)
-    repair = REPAIR_GROWTH * (cell_area + scan + ties)
+    repair = REPAIR_GROWTHS.get(design, REPAIR_GROWTH) * (cell_area + scan + ties)
     rows = [
         ("standard cells after synthesis", cell_area),
         (f"scan growth ({flip_flops} flip-flops)", scan),
@@ -195,9 +200,9 @@ def main(argv):
     elif len(argv) == 2 and argv[1] == "core":
         print(polygon(derive(design), CORE_MARGIN))
     elif len(argv) == 2 and argv[1] == "report":
-        report(**FIGURES[design])
+        report(design, **FIGURES[design])
     elif len(argv) == 3 and argv[1] == "measure":
-        report(*measure(argv[2], kit_lefs()))
+        report(design, *measure(argv[2], kit_lefs()))
     else:
         sys.exit("usage: outline.py [--design NAME] die | core | report | measure NETLIST")
 

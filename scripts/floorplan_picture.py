@@ -32,6 +32,18 @@ UNITS = [
      [r"u_(adc|dsp)_clock_controller[._]", r"u_(adc|dsp|cmd)_reset_sync\.", r"u_sequencer\."]),
 ]
 
+# With a second channel each channel gets its own colour.
+CHANNEL_UNITS = [
+    ("Canceller channel 0", "#f28e2b", [r"g_channel\[0\]\.u_channel\."]),
+    ("Canceller channel 1", "#ff9da7", [r"g_channel\[1\]\.u_channel\."]),
+]
+
+
+def split_channels(units):
+    index = next(i for i, (label, _, _) in enumerate(units) if label == "Canceller channel")
+    return units[:index] + CHANNEL_UNITS + units[index + 1:]
+
+
 MACRO_ROLES = {
     "u_delay128":        "delay line 128",
     "u_delay64":         "delay line 64",
@@ -546,6 +558,9 @@ def main():
     design = read_def(args.def_path)
     if not design["pins"] or not design["nets"]:
         raise PictureError(f"{args.def_path}: no signal pins or no nets")
+    global UNITS
+    if any(re.match(r"g_channel\[1\]\.", component["name"]) for component in design["components"]):
+        UNITS = split_channels(UNITS)
     patterns = [[re.compile(expression) for expression in expressions] for _, _, expressions in UNITS]
     cells, macros = split_components(design, masters, patterns)
     if not args.by_name:
