@@ -154,8 +154,12 @@ SCAN_CHAINS  := $(SCAN_DIR)/chains.txt
 SCAN_TB      := tb/checks/scan_shift_tb.sv
 SCAN_FAULTS  := scan_data_swapped scan_data_cut scan_cell_bypassed adc_reset_in_shift
 
+# the chain limit of the design's flow settings, the last that sets it
+SCAN_CHAIN_LIMIT := $(lastword $(shell sed -n 's/^export SCAN_CHAIN_LIMIT *= *//p' \
+                        flow/config.mk $(wildcard flow/$(DESIGN).mk)))
+
 $(SCAN_CHAINS): $(SCAN_REPORT) scripts/checks/scan_chains.py
-	python3 scripts/checks/scan_chains.py $< $@
+	python3 scripts/checks/scan_chains.py $< $@ --limit $(SCAN_CHAIN_LIMIT)
 
 # shift run: $(1) netlist, $(2) log
 define scan_shift
