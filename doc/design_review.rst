@@ -221,3 +221,59 @@ The layout runs showed the faults of the plan listed in the following table.
        and chains of 77 and 1,177 to 1,178 cells.
      - floorplan and scan check
 
+
+5 Two-channel derivative
+========================
+
+The plan was read again against the two-channel derivative ``agraffe_isu_2ch`` (specification, section
+Two-channel derivative). The faults that the derivative shows in the plan are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2-1
+     - The plan's chain limit of 1,200 cells cannot hold the 9,539 clk_dsp flip-flops of the derivative
+       in seven chains, which need 1,363 cells each.
+     - serious
+     - The limit of the derivative is 1,400 cells, with the same eight chains and scan pins. A load
+       takes 16% longer.
+     - floorplan check; scan shift simulation
+   * - D2-2
+     - The outline rule's 7% growth sizes the derivative from above. The first routed run filled
+       51.65% of the L core.
+     - minor
+     - The measured growth of 5.5% gives an outline of 2730 x 1700 um, which fills 52.02% routed.
+     - layout run records
+   * - D2-3
+     - The plan leaves the port buffers to the placer, which put them next to the logic, up to 1 mm
+       from their pins, with pin slews of up to 1.08 ns.
+     - minor
+     - The derivative moves every port buffer next to its pin. The released block keeps its layout,
+       whose pin slews reach 0.73 ns.
+     - sign-off electrical checks; view comparison
+   * - D2-4
+     - The plan puts channel 1 by its code memory, but only its code interface sits there. A region
+       that forces the channel there cost 0.338 ns of setup slack.
+     - minor
+     - None. The specification states the placement.
+     - floorplan picture
+   * - D2-5
+     - No bench run of either block places a code aiding between the first sample of a period and the
+       update of the period before.
+     - serious
+     - The channels run of the derivative places one in each channel. The released bench keeps the
+       gap, which is listed.
+     - channels run
+   * - D2-6
+     - The views of the derivative miss flat timing by 25 ps (cmd_ready, clock to output, slow corner)
+       and 15.7 ps (adc_rst_n setup), beyond the bound of 15 ps.
+     - serious
+     - Open, no fix. The chip adds 25 ps to the two arcs.
+     - view comparison

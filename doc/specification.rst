@@ -336,7 +336,8 @@ Memories
 
 The block holds the seven SRAM instances listed in the following table, one of them the code
 memory of its one channel. With two channels an eighth instance of the same kind,
-``g_channel[1].u_channel.u_code_buffer``, holds the code of channel 1. Each SRAM is a kit macro,
+``g_channel[1].u_channel.u_code_buffer``, holds the code of channel 1. It is present in the
+two-channel derivative (section Two-channel derivative). Each SRAM is a kit macro,
 instance ``u_macro``, behind a wrapper. The read time is from the clock at the macro pin to valid
 read data at the slow corner.
 
@@ -462,6 +463,8 @@ toward the logic that uses it.
      - code memory of channel 1, with two channels only
      - MX
      - channel 1
+
+The positions in the two-channel derivative are given in section Two-channel derivative.
 
 Two strips that share an arm are stacked with a channel of at least 60 um between them, and the channel
 is open at both ends. The read data registers of each SRAM are placed along its pin edge. A hop of more
@@ -714,3 +717,232 @@ adc_rst_n during shift leaves the chains intact. The stages of the reset synchro
 controllers' own registers are plain flip-flops outside the chains, because they keep releasing or
 running while shifting, and the reset outputs are forced inactive during shift. In capture mode dsp_rst_n resets both domains as in
 functional mode.
+
+Two-channel derivative
+======================
+
+Top level
+---------
+
+The two-channel derivative ``agraffe_isu_2ch`` is the RTL of the released block with NUM_CHANNELS = 2.
+The define AGRAFFE_ISU_2CH selects its module header, which differs only in the name and in the
+default of the parameter, so that a chip can hold both blocks without a name clash. The released
+block ``agraffe_isu`` is unchanged, and its synthesized netlist and routed DEF rebuild byte for
+byte. The derivative has the same 122 signal pins on the same edges and no new scan pin. Its eighth
+SRAM is the code memory of channel 1 (section Memories). The identity register reads 0x4147_0102.
+
+Channel 1 follows channel 0 on the read stream, so every step from the forward FFT input on is 6
+cycles later (section Frame and latency). The latency is 2,061 clk_dsp cycles with no spread, and the
+limit of 3,000 cycles leaves 939 of them. The figures that differ from the released block are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - agraffe_isu
+     - agraffe_isu_2ch
+   * - NUM_CHANNELS
+     - 1
+     - 2
+   * - SRAMs
+     - 7
+     - 8
+   * - identity register
+     - 0x4147_0101
+     - 0x4147_0102
+   * - latency (cycles), margin to the limit of 3,000
+     - 2,055, 945
+     - 2,061, 939
+   * - cells after synthesis
+     - 53,247
+     - 65,732
+   * - flip-flops after synthesis
+     - 8,350
+     - 9,644
+   * - standard-cell area after synthesis
+     - 0.831 mm²
+     - 0.998 mm²
+   * - macros
+     - 0.729 mm²
+     - 0.809 mm²
+   * - bounding box
+     - 2560 x 1580 um
+     - 2730 x 1700 um
+   * - longest scan chain (cells)
+     - 1,178
+     - 1,363
+
+The synthesized netlist of the derivative is proved equivalent to its RTL. Its sign-off
+configuration keeps the clocks, uncertainties, modes, port budgets, IR limit, routing layers and
+bench goals of the released block, and sets a cell count of 88,000, which puts the ceiling of the size
+check at 132,000 cells.
+
+Derivative outline
+------------------
+
+The derivative keeps the L of section Outline, with the notch at 40% of the width and 35% of the
+height, and it is sized by the rule of section Outline sizing. The rule's 7% for the clock tree, hold
+cells and repair sizes it from above. The first routed run at 2720 x 1720 um filled 51.65% of the L
+core, and its routed cells had grown by 5.5% over the netlist after scan and ties. With the measured
+5.5% in place of 7% the rule gives the next smaller outline on its steps, 2730 x 1700 um, which is the
+outline of the derivative. Both outlines are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Rule at 7%
+     - Rule at 5.5%
+   * - standard-cell area after synthesis, A_synth
+     - 0.998 mm²
+     - 0.998 mm²
+   * - flip-flops, N_ff
+     - 9,644
+     - 9,644
+   * - macros, A_macro
+     - 0.809 mm²
+     - 0.809 mm²
+   * - growth for tree, hold cells and repair
+     - 7% (5.5% measured after routing)
+     - 5.5%
+   * - bounding box, width x height
+     - 2720 x 1720 um
+     - 2730 x 1700 um
+   * - notch, width x height
+     - 1088 x 602 um
+     - 1092 x 595 um
+   * - utilization after placement
+     - 50.6%
+     - 51.1%
+   * - utilization after routing
+     - 51.65%
+     - 51.93% with the port buffers where the placer left them, 52.02% with them at the pins
+
+The die area of the derivative is 4.641 mm² over the bounding box and 3.991 mm² over the L. The core
+runs from (10.08, 11.34) to (2719.68, 1689.66) um with its inner corner at (1102.08, 608.58) um, and
+its rows cover 3.895 mm² of the L.
+
+Macro positions
+---------------
+
+The macros of the derivative take the areas and orientations of section Macro placement, with the
+code memory of channel 1 in the south arm's east corner. Their lower-left corners are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 10 10 10
+
+   * - Instance
+     - Area
+     - Orientation
+     - x (um)
+     - y (um)
+   * - u_fft.u_delay128.u_macro
+     - west arm, north edge
+     - R0
+     - 50.40
+     - 1621.62
+   * - u_fft.u_delay64.u_macro
+     - west arm, below delay line 128
+     - R0
+     - 50.40
+     - 1496.88
+   * - u_spectrum_reorder.u_spectrum_buffer.u_macro
+     - west arm, on the notch's north edge
+     - MX
+     - 50.40
+     - 608.58
+   * - u_excision.u_power_buffer.u_macro
+     - west arm, above the spectrum reorder
+     - MX
+     - 50.40
+     - 892.08
+   * - u_time_reorder.u_time_buffer.u_macro
+     - north edge, middle
+     - R0
+     - 1034.88
+     - 1466.64
+   * - g_channel[0].u_channel.u_code_buffer.u_macro
+     - north edge, east corner
+     - R0
+     - 2303.04
+     - 1496.88
+   * - u_capture.u_sample_buffer.u_macro
+     - south arm, next to the notch
+     - MX
+     - 1102.08
+     - 11.34
+   * - g_channel[1].u_channel.u_code_buffer.u_macro
+     - south arm, east corner
+     - MX
+     - 2303.04
+     - 11.34
+
+The pin gap between the delay lines and the time reorder stays about 200 um wide, and the stacks of
+the west arm keep their channels of at least 60 um.
+
+Unit placement
+--------------
+
+Channel 0 fills the north-east of the body below its code memory. Its input datapath (mixer,
+replica, sine table and input registers) sits in the south arm beside the code memory of channel 1
+and the capture unit, because it takes the block read stream from the capture unit. Channel 1 fills
+the middle of the east body. Only its code interface sits by its code memory. The code buffer wrapper
+and the chip fetch registers lie along the pin edge of that memory in the south-east corner, and the
+rest of the channel lies up to about 600 um north of it.
+
+Channel 1 is not fenced. A trial with an inclusive region of 820 x 820 um in the south-east spread its
+1,958 named cells thinly over the region and moved the dsp clock controller. The flow's own timing then
+missed setup by 0.338 ns at the slow corner, on the reset paths from u_dsp_reset_sync to
+u_capture.u_lock and to the clock controller, so the region was not kept.
+
+The command unit sits east of the time reorder buffer, about 1,000 um east of the north pin gap, and
+the output registers sit in the body north of the middle. Every port budget is met in the slack check
+of sign-off. The routed floorplan, with the two channels coloured apart, is drawn by make
+layout-floorplan-image DESIGN=agraffe_isu_2ch.
+
+In the first runs of the derivative the placer left the port buffers next to the logic, up to about
+1 mm from their pins, and the pins saw slews of up to 1.08 ns (rsp_data[0]) and 0.87 ns (cmd_ready).
+The layout of the derivative therefore moves every port buffer except those of the clock pins next to
+its pin before legalization (flow setting PORT_BUFFERS_AT_PINS, 111 buffers). The released block keeps
+its layout, whose pins see slews of up to 0.73 ns (cmd_ready).
+
+Pin edges
+---------
+
+The derivative keeps the pin edges of section Pins. The north pins stay in the pin gap, and the
+correlator output is centred on the east edge. The ADC pins lie on the notch's east side, now at
+x = 1092 um, near the inner corner. The offsets of every pin are given in the integration notes,
+section Two-channel derivative.
+
+Scan chain plan
+---------------
+
+The derivative keeps eight chains and the released scan pins (scan_in[7:0], scan_out[7:0]), because
+more chains would need new scan pins, which the chip would have to route differently for each block.
+Chain 0 holds the clk_adc flip-flops, and chains 1 to 7 share the 9,539 clk_dsp flip-flops in strips
+from west to east, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Length
+   * - 0
+     - clk_adc registers
+     - 77 cells
+   * - 1 to 6
+     - clk_dsp registers
+     - 1,363 cells each
+   * - 7
+     - clk_dsp registers
+     - 1,361 cells
+
+Seven chains of at most 1,200 cells cannot hold 9,539 flip-flops, so the chain limit of the derivative
+is 1,400 cells. A load or unload takes 1,363 clk_shift cycles, which is 54.5 us at the 40 ns period of
+clk_shift against 47.1 us for the released block, 16% longer.

@@ -516,3 +516,183 @@ The following are not covered by the runs:
   run, and all of them after a relock without being written again. The channel section of the
   specification does not give the value after a relock yet.
 * NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.
+
+Two-channel derivative
+======================
+
+Set-up
+------
+
+The same testbench runs the two-channel derivative ``agraffe_isu_2ch`` (specification, section
+Two-channel derivative). With the define AGRAFFE_ISU_2CH it instantiates the derivative and reads its
+test cases from tests/cases/agraffe_isu_2ch/. The case generator writes those cases with
+``python3 model/make_cases.py --design agraffe_isu_2ch`` and leaves the cases of the released block
+unchanged. The checks are those of section Checks. Every run reads the identity register after
+power-on, whose channel count must be 2, and every valid output must have the latency of 2,061 cycles.
+The runs cover NUM_CHANNELS of 2, which the runs of the released block leave out (section Not covered).
+
+Runs of the derivative
+----------------------
+
+The derivative has the eleven runs listed in the following table, the ten runs of the released block
+changed for two channels and the new channels run. The reports are given for channel 0 and channel 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 9 9 22
+
+   * - Run
+     - What it adds for two channels
+     - Outputs checked
+     - Cycles
+     - Responses checked
+   * - workload
+     - Each spread interferer is tracked by a separate channel, and both are left at −7.6 dB. rsp_ready
+       held low drops one report of each channel, and the reports of the two channels interleave.
+     - 2,944
+     - 15,001
+     - 11 command, 5 / 6 reports, 1 restart, 1 reset
+   * - excision
+     - The released run at the timing of two channels.
+     - 2,304
+     - 12,441
+     - 9 command, 1 restart, 1 reset
+   * - tracking
+     - Channel 1 tracks the interferer alone, while channel 0 is stopped and passes the stream through.
+     - 2,944
+     - 15,001
+     - 5 command, 0 / 6 reports, 1 restart, 1 reset
+   * - tone_in_band
+     - The released run at the timing of two channels.
+     - 2,816
+     - 14,489
+     - 5 command, 6 / 0 reports, 1 restart, 1 reset
+   * - lock_rising
+     - The released run at the timing of two channels.
+     - 844
+     - 17,253
+     - 8 command, 5 restart, 2 reset
+   * - lock_falling
+     - The released run at the timing of two channels.
+     - 842
+     - 17,253
+     - 8 command, 5 restart, 2 reset
+   * - adc_reset
+     - Both channels run through the three adc resets. A relock discards a bit aiding of channel 1, and
+       after the last relock channel 1 tracks the 11-chip interferer.
+     - 2,088
+     - 18,867
+     - 17 command, 5 / 14 reports, 2 slip, 4 restart, 1 reset
+   * - dsp_reset
+     - Both channels run at three of the four dsp resets and channel 0 alone at the second, where the
+       interrupted code load is addressed to channel 1. The codes are loaded again after every reset.
+       The resets come in frame 8 instead of 5, so that each channel has reported before each reset.
+     - 3,019
+     - 26,725
+     - 15 command, 5 / 4 reports, 5 restart, 5 reset
+   * - errors
+     - The register patterns are written to both channels, and channel 0 is read again after the writes
+       to channel 1. Aiding is armed and discarded in both. Channel 1 is accepted on every path (stop,
+       reads, writes, bit aiding), while target 2, target 15 and address 0x6000 are rejected. Code
+       loads to channel 1 at offsets 0x200 and 0x1C0 fail. Reads of both code memories are refused, as
+       the specification requires, so the code loads are checked through the outputs and reports of
+       each channel.
+     - 640
+     - 7,321
+     - 152 command, 1 restart, 1 reset
+   * - aiding
+     - Channel 1 takes the whole aiding sequence of the released run. Channel 0 tracks a second
+       interferer with carrier and code aiding of its own and status reads.
+     - 4,352
+     - 20,633
+     - 15 command, 11 / 8 reports, 1 restart, 1 reset
+   * - channels
+     - New. Each channel is stopped and started again with another code while the other runs, and a
+       code load into the running channel 1 is refused. Channel 1 then takes over the former
+       interferer and code of channel 0. In each channel a code aiding is placed between the first
+       sample of a period and the update of the period before, and the code NCO (rate, chip and
+       fraction) is read back after the update.
+     - 3,840
+     - 18,585
+     - 18 command, 18 / 8 reports, 1 restart, 1 reset
+
+Results of the derivative
+-------------------------
+
+All eleven runs pass in the bench check of the sign-off command. The workload gives
+samples_per_kcycle = 250, and every run gives a latency of 2,061 cycles with a spread of 0. The
+eleven simulations take 1.03 s together, the bench check 16 s and the function checks 3 min 17 s. The
+results against the bench goals, which are those of the released block, are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Result
+     - Bar
+   * - throughput (samples per 1,000 cycles)
+     - 250
+     - at least 250
+   * - latency (cycles)
+     - 2,061, spread 0
+     - at most 3,000
+   * - line coverage
+     - 98.1% (2,139 of 2,180)
+     - 90%
+   * - branch coverage
+     - 97.0% (1,064 of 1,097)
+     - 90%
+   * - mutants over all modules
+     - 29 of 30
+     - 26
+   * - mutants in control logic
+     - 19 of 20
+     - 14
+
+The two survivors of the default draw are those of the released block in section Mutants:
+u_fft.u_delay64.read_select stuck at 1, whose write-through is not visible at the ports, and
+u_excision.block_discard never reset, which is equivalent.
+
+Probe with a second draw
+------------------------
+
+A second draw (seed 2) was run on the derivative as a probe only. It caught 24 of its 30 mutants over
+all modules, below the bar of 26, and 19 of its 20 in control logic. Four survivors are of kinds
+already known: the clock mux input in test mode, bit 20 of seq_block, the saturation of the time
+reorder and the saturation of FFT stage 5. The three survivors in the channels, listed in the
+following table, are not answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Survivor
+     - Status
+   * - start term of partial_now in the code NCO of channel 1 stuck at 0
+     - not answered
+   * - writes of the code chip and the code fraction of channel 1 no longer invalidate the code chip
+       prefetch
+     - not answered, looks functionally redundant
+   * - primed of channel 0 set early
+     - not answered
+
+Code aiding before an update
+----------------------------
+
+No run of either block placed a code aiding between the first sample of a period and the update of
+the period before (review document, finding D2-5). In that window the aided rate must replace the rate of the update (rate_aided in
+the loop filter). The mutant there in channel 1 of the default draw survived until the channels run
+got such an aiding in each channel, with a read-back of the code NCO. The runs of the released block
+keep the gap, because its cases are frozen with release 1.0, so a code aiding in that window is not
+covered for the released block.
+
+Model limits
+------------
+
+The model steps both channels on the first-read timing of channel 0, which is up to 6 samples ahead
+of channel 1. The cases therefore touch channel 1 only in the inverse slot or with start and aiding
+counts far ahead. The generator counts a read packet as one access whatever its word count, so the errors run
+needs a larger margin at power-on (500 cycles instead of 100, a parameter of the generator's power-on
+step).

@@ -136,6 +136,50 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 1.752
      - 51.7%
+   * - derivative_layout A
+     - b54bb34, agraffe_isu_2ch, 65,732 cells
+     - 6_final
+     - +0.240
+     - 0.00
+     - +0.041
+     - 0 (global route)
+     - 13 router markers
+     - not kept
+     - 51.65%
+   * - derivative_layout B
+     - 1f957b6 without port buffer move
+     - 6_final
+     - +0.268 (flow)
+     - 0.00
+     - +0.068 (flow)
+     - 0 (global route)
+     - 13 router markers
+     - not kept
+     - 51.93%
+   * - derivative_layout C
+     - 1f957b6
+     - 6_final
+     - +0.176
+     - 0.00
+     - +0.006
+     - 0 (global route)
+     - 13 router markers
+     - 1.990
+     - 52.02%
+   * - derivative_layout D
+     - C with a channel 1 region, not committed
+     - 6_final
+     - −0.338 (flow)
+     - −2.96 (flow)
+     - +0.078 (flow)
+     - not read
+     - 13 router markers
+     - 1.994
+     - 52.30%
+
+The rows named derivative_layout are runs of the two-channel derivative agraffe_isu_2ch (record
+derivative_layout). Their WNS and hold come from the sign-off command's slack check over all modes
+and corners, except where the flow's own figure is marked.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
