@@ -67,10 +67,12 @@ proc clock_domain {inst roots} {
 # Scan flops by domain
 # ------------------------------------------------------------------
 # A flop whose data comes straight from a flop of the other domain is a
-# synchronizer's first stage, and no chain may end on it.
+# synchronizer's first stage, and that flop the crossing's source. No
+# chain may end on either, since scan_out would then read the crossing.
 set flops(adc) {}
 set flops(dsp) {}
 set domain_of [dict create]
+set crossing_sources [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] ne "NULL"} {
     dict set domain_of [$inst getName] [lindex [clock_domain $inst $roots] 0]
@@ -88,8 +90,18 @@ foreach inst [$block getInsts] {
   lassign [source_of [[$inst findITerm D] getNet]] data_source
   set source_domain [expr {[dict exists $domain_of $data_source] ? [dict get $domain_of $data_source] : ""}]
   set first_stage   [expr {$source_domain ni [list "" $domain]}]
+  if {$first_stage} {
+    dict set crossing_sources $data_source 1
+  }
   set box [$inst getBBox]
   lappend flops($domain) [list $inst [$box xCenter] [$box yCenter] $falling $first_stage]
+}
+
+foreach domain {adc dsp} {
+  set flops($domain) [lmap cell $flops($domain) {
+    lassign $cell inst x y falling first_stage
+    list $inst $x $y $falling [expr {$first_stage || [dict exists $crossing_sources [$inst getName]]}]
+  }]
 }
 
 # ------------------------------------------------------------------
@@ -128,7 +140,8 @@ proc serpentine {cells} {
   return [lmap entry $ordered {lindex $entry 3}]
 }
 
-# A chain that would end on a first stage ends on the last other flop.
+# A chain that would end on a first stage or a crossing's source ends on
+# the last other flop.
 proc end_clear {cells} {
   for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
     if {![lindex $cells $index 4]} {
@@ -137,7 +150,7 @@ proc end_clear {cells} {
       return [linsert $cells end $last]
     }
   }
-  error "scan_stitch: a chain holds only first stages"
+  error "scan_stitch: a chain holds only first stages and crossing sources"
 }
 
 # ------------------------------------------------------------------
