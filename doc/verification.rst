@@ -611,7 +611,8 @@ changed for two channels and the new channels run. The reports are given for cha
        code load into the running channel 1 is refused. Channel 1 then takes over the former
        interferer and code of channel 0. In each channel a code aiding is placed between the first
        sample of a period and the update of the period before, and the code NCO (rate, chip and
-       fraction) is read back after the update.
+       fraction) is read back after the update. Channel 1 is also started again in aided mode with a
+       bit aiding due at its start sample.
      - 3,840
      - 18,585
      - 18 command, 18 / 8 reports, 1 restart, 1 reset
@@ -658,25 +659,40 @@ u_excision.block_discard never reset, which is equivalent.
 Probe with a second draw
 ------------------------
 
-A second draw (seed 2) was run on the derivative as a probe only. It caught 24 of its 30 mutants over
-all modules, below the bar of 26, and 19 of its 20 in control logic. Four survivors are of kinds
-already known: the clock mux input in test mode, bit 20 of seq_block, the saturation of the time
-reorder and the saturation of FFT stage 5. The three survivors in the channels, listed in the
-following table, are not answered.
+A second draw (seed 2) was run on the derivative as a probe only. It first caught 24 of its 30
+mutants over all modules, below the bar of 26, and 19 of its 20 in control logic. Four survivors are
+of kinds already known: the clock mux input in test mode, bit 20 of seq_block, the saturation of the
+time reorder and the saturation of FFT stage 5. The three survivors in the channels are listed in the
+following table. After the channels run was extended, the draw catches 25 of 30 and 19 of 20, still
+below the bar of 26 on the four known kinds and the two channel survivors that change no output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Survivor
      - Status
    * - start term of partial_now in the code NCO of channel 1 stuck at 0
-     - not answered
+     - caught by the channels run, which restarts channel 1 in aided mode with a bit aiding due at
+       its start sample. The mutant decides at the start sample, so the status read after the start
+       shows bit 8 set and the third report of channel 1 loses its aiding flag.
    * - writes of the code chip and the code fraction of channel 1 no longer invalidate the code chip
        prefetch
-     - not answered, looks functionally redundant
+     - changes no output, by reading of the RTL (no proof). The prefetched chips depend only on the
+       code memory, the code length and the code phase, whose writes still invalidate or re-arm the
+       prefetch. The extra fetch runs only in gaps at the lowest priority, and its word is replaced
+       before any use. Only the internal jump_ready differs, which feeds an assertion alone.
    * - primed of channel 0 set early
-     - not answered
+     - changes no output. From a start to the first wrap the position is held, so partial and
+       reached stay low and primed is not read. A k-induction proof (depth 3) on a scratch copy of
+       the channel, with its concurrent assertions stripped and its datapath submodules cut to free
+       inputs, showed decide_now and the end of processing unchanged. The proof is not part of the
+       project's checks.
+
+The reading of the second survivor also found a case in which the RTL's own jump_fetched assertion
+could fire with correct chips: a chip written while a code aiding is armed and the channel stopped,
+with the aiding count reached in the first forward slot after the start. It was not simulated, and no
+bench run reaches it.
 
 Code aiding before an update
 ----------------------------

@@ -1378,14 +1378,34 @@ def code_nco_read(case, target, update, tag):
         raise ValueError(f"{case.name}: the aided rate of channel {target} does not replace the update")
 
 
+def start_bits(case, target, source, start, count):
+    """Bit aiding word for the first `count` periods of a channel started at `start`.
+
+    The bits follow the interferer's own changes from a first bit of one, so that a bit taken at
+    the start sample itself shows at once in the status.
+    """
+    ends = [packet[1] & channel.COUNT_MASK for packet in future_reports(case, target)[0]]
+    ends = [end for end in ends if end > start][:count]
+    if len(ends) < count:
+        raise ValueError(f"{case.name}: channel {target} reports fewer than {count} periods after its start")
+    middle = source.length / source.nominal / 2
+    truth = [source.bits[int(source.chips_at(case.segment["first"] + end - middle) // source.length)]
+             for end in ends]
+    word = 1 << count
+    for index, bit in enumerate(truth):
+        word |= (1 ^ bit ^ truth[0]) << index
+    return word
+
+
 def case_channels():
     """Each channel stopped and started again with another code while the other one runs.
 
     Channel 0 is stopped inside a first read and takes an 11-chip interferer with a hold of 16,
     and a code load into the running channel 1 meanwhile is refused. Channel 1 is then stopped at
     the decision sample of a period and takes the interferer that channel 0 left, with its code,
-    while channel 0 runs. Code aiding between a period start and the update of the period before
-    replaces the update's rate in each channel, and the code NCO is read back after the update.
+    while channel 0 runs, in the aided mode with a bit aiding on its start sample. Code aiding
+    between a period start and the update of the period before replaces the update's rate in each
+    channel, and the code NCO is read back after the update.
     """
     first_pair = [Spread(seed=51, rate=(1 / 3) * (1 + 2e-5), chip=33.3, frequency=2.1e-4, phase=0.3,
                          magnitude=140.0, changes=0.4),
@@ -1429,12 +1449,18 @@ def case_channels():
     case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xBD))
     code_nco_read(case, 0, update, tag=0x73)
 
-    # channel 1 takes over the interferer that channel 0 left, once its last running half-block
-    # has been re-read
+    # Channel 1 takes over the interferer that channel 0 left, once its last running half-block
+    # has been re-read. It starts in the aided mode with a bit aiding on the start sample, where
+    # the decision flag left by the stop must not take a bit from the queue: the first bit belongs
+    # to the first period, and the status read after the start still shows bit 0.
     frame = stop // top.HOP_SAMPLES
     restart = top.HOP_SAMPLES * (frame + 2) + 24
     case.send_all(interferer_setup(case, first_pair[0], 1, first, count=restart), case.lock_cycle(frame, 300))
+    case.send(write_packet(channel_address(1, channel.CONTROL), [0b111], tag=0xC4))
     case.send(start_packet(1, restart, tag=0xC3))
+    bits = start_bits(case, 1, first_pair[0], restart, 3)
+    case.send(bit_aiding(1, restart, bits, tag=0xC5))
+    case.notes.append(f"bit aiding word {bits:#x} on the start sample of channel 1")
     channel_status_read(case, 0, frame + 2, 0xD3)
     case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE3))
     update = rate_aiding(case, 1, first_pair[0], restart + 128 * 6, tag=0x74)
