@@ -249,7 +249,7 @@ table.
      - The outline rule's 7% growth sizes the derivative from above. The first routed run filled
        51.65% of the L core.
      - minor
-     - The measured growth of 5.5% gives an outline of 2730 x 1700 um, which fills 52.02% routed.
+     - The measured growth of 5.5% gives an outline of 2730 x 1700 um, which fills 52.17% routed.
      - layout run records
    * - D2-3
      - The plan leaves the port buffers to the placer, which put them next to the logic, up to 1 mm
@@ -277,3 +277,17 @@ table.
      - serious
      - Open, no fix. The chip adds 25 ps to the two arcs.
      - view comparison
+   * - D2-7
+     - The plan keeps synchronizer first stages off the chain ends but not the sources of the
+       crossings. Stitched by location, the derivative's clk_adc chain ended on the Gray write
+       pointer, so scan_out[0] read the pointer beside its synchronizer.
+     - serious
+     - The stitcher keeps every register that feeds a synchronizer's first stage off the chain
+       ends. The released block's chains end on no such register, and its layout is unchanged.
+     - sign-off crossings check
+   * - D2-8
+     - Sign-off reads hold into the SRAM inputs up to 45 ps worse than the flow at the fast corner,
+       more than the flow's margin leaves after routing in the derivative (−0.002 ns).
+     - minor
+     - Hold margin of 0.15 ns in the derivative's timing repair.
+     - sign-off slack check

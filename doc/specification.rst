@@ -819,7 +819,8 @@ outline of the derivative. Both outlines are listed in the following table.
      - 51.1%
    * - utilization after routing
      - 51.65%
-     - 51.93% with the port buffers where the placer left them, 52.02% with them at the pins
+     - 51.93% with the port buffers where the placer left them, 52.17% with them at the pins and
+       the hold margin of 0.15 ns
 
 The die area of the derivative is 4.641 mm² over the bounding box and 3.991 mm² over the L. The core
 runs from (10.08, 11.34) to (2719.68, 1689.66) um with its inner corner at (1102.08, 608.58) um, and
@@ -946,3 +947,11 @@ from west to east, as listed in the following table.
 Seven chains of at most 1,200 cells cannot hold 9,539 flip-flops, so the chain limit of the derivative
 is 1,400 cells. A load or unload takes 1,363 clk_shift cycles, which is 54.5 us at the 40 ns period of
 clk_shift against 47.1 us for the released block, 16% longer.
+
+No chain ends on a synchronizer's first stage or on the source register of a crossing, because
+scan_out would then read the crossing beside its synchronizer. In the derivative the stitching by
+location first ended chain 0 on the Gray write pointer, which the crossings check of sign-off
+rejected, so the stitcher keeps both kinds of register off the chain ends.
+
+Timing repair of the derivative keeps a hold margin of 0.15 ns in place of 0.1 ns, because sign-off
+read hold into the SRAM inputs up to 45 ps worse than the flow's final report at the fast corner.

@@ -166,6 +166,26 @@ placed design. Utilization is that area over the L-shaped core.
      - 13 router markers
      - 1.990
      - 52.02%
+   * - derivative_layout E
+     - 955e592, chains stitched again
+     - 6_final
+     - +0.076
+     - 0.00
+     - −0.002
+     - 0 (global route)
+     - 13 router markers
+     - 1.990
+     - not read
+   * - derivative_layout F
+     - 286347e, hold margin 0.15 ns
+     - 6_final
+     - +0.126
+     - 0.00
+     - +0.045
+     - 0 (global route)
+     - 13 router markers
+     - 1.990
+     - 52.2%
    * - derivative_layout D
      - C with a channel 1 region, not committed
      - 6_final

@@ -104,11 +104,54 @@ final report, sign-off figures from the sign-off command's slack check over all 
      - 13
 
 The 13 router markers of every run are the west edges of the 13 ADC pins, which abut the notch edge,
-as for the released block. Global routing of run C ended with no overflow. Run C is the derivative's
-layout. Its worst hold slack, +0.006 ns at the fast corner, lies at an SRAM input (the capture unit's
-read address into the sample buffer), where the released block keeps +0.032 ns.
+as for the released block. Global routing of run C ended with no overflow. Its worst hold slack,
++0.006 ns at the fast corner, lies at an SRAM input (the capture unit's read address into the sample
+buffer), where the released block keeps +0.032 ns.
 
-4 Not checked
+4 Chains and hold margin
+========================
+
+The first whole sign-off of run C (clean clone of commit d654898, record derivative_signoff) failed
+its crossings check::
+
+    FAIL  crossings    8 of 9 items passed, 91 s
+        fail synchroniser/u_capture.u_write.gray_pointer: u_capture.u_write.gray_pointer[0] reaches
+        scan_out[0], which is no flip-flop
+
+The clk_adc chain ended on the Gray pointer, the source of a crossing, so scan_out[0] read it beside
+its synchronizer. The stitcher already kept synchronizer first stages off the chain ends, and now
+keeps the crossings' sources off them too (commit 955e592). The released block's chains end on no
+such flop, and its routed DEF stays the same byte for byte. Run E, stitched so, passed crossings but
+missed hold at the fast corner by 0.002 ns into the spectrum buffer's write data, where the flow's
+final report gave +0.043 ns. Run F sets the derivative's hold margin to 0.15 ns in place of 0.1
+(commit 286347e), which added 751 hold buffers after the tree and 166 after global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - E
+     - F
+   * - chain 0 ends on
+     - u_capture.u_write.write_address[8]
+     - u_capture.u_write.write_address[8]
+   * - setup / hold, flow (ns)
+     - +0.153 / +0.043
+     - +0.189 / +0.101
+   * - setup / hold, sign-off (ns)
+     - +0.076 / −0.002
+     - +0.126 / +0.045
+   * - crossings
+     - pass
+     - pass
+   * - utilization after placement / routing
+     - 51.09% / not read
+     - 51.09% / 52.17%
+
+Run F is the derivative's layout.
+
+5 Not checked
 =============
 
 Run B was not timed by the sign-off command, and trial D was not routed beyond the flow's own checks.
