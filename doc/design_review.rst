@@ -272,10 +272,10 @@ table.
        gap, which is listed.
      - channels run
    * - D2-6
-     - The views of the derivative miss flat timing by 25 ps (cmd_ready, clock to output, slow corner)
-       and 15.7 ps (adc_rst_n setup), beyond the bound of 15 ps.
+     - The views of the derivative miss flat timing by 28.7 ps (cmd_ready, clock to output, slow
+       corner), beyond the bound of 15 ps.
      - serious
-     - Open, no fix. The chip adds 25 ps to the two arcs.
+     - Open, no fix. The chip adds 30 ps to the cmd_ready arc.
      - view comparison
    * - D2-7
      - The plan keeps synchronizer first stages off the chain ends but not the sources of the

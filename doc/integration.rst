@@ -537,3 +537,199 @@ instances in R0 and MX has been run. The chip's side of the supply figures is a 
 router's own log of the final layout ends with 13 markers at the ADC pins, which mark the pins' west
 edges on the notch edge; no shape enters the notch (record notch_markers). There is no silicon
 result.
+
+Two-channel derivative
+======================
+
+Block and views
+---------------
+
+``agraffe_isu_2ch`` is the two-channel derivative of the block (specification, section Two-channel
+derivative). Its module, cell and view names differ from those of ``agraffe_isu``, so that a chip can
+carry both. It holds eight SRAMs and eight scan chains, and it has the same 122 signal pins on the same
+edges. Clocks, port budgets, resets, frame lock calibration and the test session are those of the
+released block in the sections above, and after every reset the processor loads the code of both
+channels again and starts both. The slack and electrical checks of sign-off pass on the final layout
+of the derivative, with a least setup slack of +0.126 ns and a least hold slack of +0.045 ns. Its
+whole sign-off from a clean clone of commit 286347e ended SIGNOFF PASS, with all 862 DRC rules.
+
+``make handoff DESIGN=agraffe_isu_2ch`` writes the views into build/agraffe_isu_2ch/handoff/, made as
+in section Views. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - File
+     - Contents
+   * - agraffe_isu_2ch.gds
+     - layout
+   * - agraffe_isu_2ch.lef
+     - abstract with pins, obstructions and the L outline
+   * - agraffe_isu_2ch.v
+     - netlist without filler cells
+   * - agraffe_isu_2ch.spef
+     - parasitics
+   * - agraffe_isu_2ch_func.sdc, agraffe_isu_2ch_shift.sdc, agraffe_isu_2ch_capture.sdc
+     - constraints of each mode
+   * - agraffe_isu_2ch_slow.lib, agraffe_isu_2ch_typ.lib, agraffe_isu_2ch_fast.lib
+     - timing view of the functional mode at each corner
+
+The abstract check passes on the derivative's abstract, with its 122 signal pins, the L outline and
+the obstructions.
+
+Outline and notch
+-----------------
+
+The outline is the L polygon (0, 595), (0, 1700), (2730, 1700), (2730, 0), (1092, 0), (1092, 595) in
+um, with the origin at the south-west corner of the bounding box. The abstract declares SIZE 2730 BY
+1700. The die area is 4.641 mm² over the bounding box and 3.991 mm² over the L. The notch of
+1092 x 595 um is outside the block and carries no obstruction. The keep-outs over the L are those of
+section Keep-outs over the L.
+
+Pin positions
+-------------
+
+The pins of the derivative's abstract are listed in the following table, in the form of section Pins.
+The table is made from build/agraffe_isu_2ch/handoff/agraffe_isu_2ch.lef by ``make pin-table
+DESIGN=agraffe_isu_2ch``.
+
+.. include:: pin_table_2ch.rst
+
+The north pins have the offsets of the released block, in the pin gap between the delay lines and the
+time reorder. The correlator output is centred on the east edge, whose middle is at 850 um. The ADC
+pins lie on the notch's east side at x = 1092 um, on Metal3, between 551.46 and 574.98 um, so about
+20 um below the inner corner at y = 595 um.
+
+Port buffers
+------------
+
+Every port buffer of the derivative except those of the clock pins stands next to its pin. In the first
+layouts of the derivative the placer left them up to about 1 mm from their pins, with slews of up to
+1.08 ns at the pins (rsp_data[0]). The released block keeps its layout, whose pins see slews of up to
+0.73 ns (cmd_ready).
+
+Clock insertion
+---------------
+
+The insertion delay of each tree of the derivative, measured by the project's own script on the routed
+layout, is given in the following table. Every tree lies within the 2.7 ns insertion delay and the
+0.6 ns skew of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 10 12 12 12 10
+
+   * - Mode
+     - Corner
+     - Clock
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - func
+     - slow
+     - clk_dsp
+     - 9,565
+     - 1.733
+     - 1.926
+     - 2.049
+     - 0.316
+   * - func
+     - slow
+     - clk_adc
+     - 91
+     - 0.850
+     - 1.046
+     - 1.108
+     - 0.258
+   * - func
+     - fast
+     - clk_dsp
+     - 9,565
+     - 0.756
+     - 0.837
+     - 0.884
+     - 0.128
+   * - shift
+     - slow
+     - clk_shift
+     - 9,634
+     - 1.541
+     - 1.771
+     - 1.849
+     - 0.308
+
+The clk_dsp trunk runs 1,306 um from the pin to the dsp clock controller through four repeaters
+(sg13g2_buf_8), and it counts in the insertion delay. The chip's registers that talk to the clk_dsp
+ports must be clocked in step with the mean clk_dsp insertion of the derivative, which is 0.029 ns
+later at the slow corner than that of the released block.
+
+Scan chains and test time
+-------------------------
+
+The derivative has the eight scan chains listed in the following table. Chain n runs from scan_in[n] to
+scan_out[n].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20
+
+   * - Chain
+     - Registers
+     - Scan cells
+   * - 0
+     - clk_adc
+     - 77
+   * - 1 to 6
+     - clk_dsp
+     - 1,363 each
+   * - 7
+     - clk_dsp
+     - 1,361
+
+A load or unload therefore takes 1,363 clk_shift cycles, 54.5 us at 25 MHz, against 47.1 us for the
+released block. The scan shift simulation of the routed netlist shifted 5,580 cycles and compared
+35,024 bits in all chains with no mismatch. Shift and capture run as in section Test.
+
+View accuracy
+-------------
+
+``make handoff-compare DESIGN=agraffe_isu_2ch`` compares the views of the derivative with flat timing
+as in section Views. It fails the bound of 15 ps on the cmd_ready arcs listed in the following table, as view less flat
+in ps, where a negative figure is on the unsafe side. Every other row lies within 15 ps, and
+adc_rst_n, which missed by 15.7 ps on an earlier layout, lies at −14.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - cmd_ready, clock to output, late, rising
+     - −28.7
+     - −14.4
+     - −5.8
+   * - cmd_ready, clock to output, late, falling
+     - −15.4
+     - within 15
+     - within 15
+
+The cause has not been found. Moving the port buffers to the pins did not remove it (cmd_ready at the
+slow corner went from −25.6 to −25.0 ps, and to −28.7 ps on the final layout). The chip must add
+30 ps to the cmd_ready arc when it times the derivative with its Liberty views. The views of the
+released block differ from flat timing by at most 11.2 ps.
+
+Not verified for the derivative
+-------------------------------
+
+The views of the derivative were compared with flat timing of its routed netlist and SPEF, and its
+abstract was checked for its outline, pin edges and obstructions. The sign-off configuration reads
+none of the views. No chip flow has read the abstract, the Liberty views or the written constraints,
+pin access from a chip router was not tried, and no chip-level DRC, LVS, IR or timing with the ADC and
+AGC macro in the notch or with instances in R0 and MX has been run. The chip's side of the supply
+figures is a hand estimate. The views miss flat timing by more than 15 ps on the cmd_ready arcs of
+section View accuracy, which is an open item. There is no silicon result.

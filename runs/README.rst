@@ -186,6 +186,16 @@ placed design. Utilization is that area over the L-shaped core.
      - 13 router markers
      - 1.990
      - 52.2%
+   * - derivative_signoff
+     - 286347e, agraffe_isu_2ch, 65,724 cells
+     - 6_final
+     - +0.126
+     - 0.00
+     - +0.045
+     - 0 (global route)
+     - 0
+     - 1.990
+     - 52.2%
    * - derivative_layout D
      - C with a channel 1 region, not committed
      - 6_final
@@ -197,8 +207,9 @@ placed design. Utilization is that area over the L-shaped core.
      - 1.994
      - 52.30%
 
-The rows named derivative_layout are runs of the two-channel derivative agraffe_isu_2ch (record
-derivative_layout). Their WNS and hold come from the sign-off command's slack check over all modes
+The rows named derivative_layout and derivative_signoff are runs of the two-channel derivative
+agraffe_isu_2ch (records derivative_layout and derivative_signoff). The latter record also gives the
+released block's whole sign-off of commit d654898, whose netlist and DEF equal those of release 1.0. Their WNS and hold come from the sign-off command's slack check over all modes
 and corners, except where the flow's own figure is marked.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no

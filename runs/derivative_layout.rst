@@ -149,7 +149,8 @@ final report gave +0.043 ns. Run F sets the derivative's hold margin to 0.15 ns 
      - 51.09% / not read
      - 51.09% / 52.17%
 
-Run F is the derivative's layout.
+Run F is the derivative's layout. Its views miss flat timing at cmd_ready by 28.7 ps at the slow
+corner (record derivative_signoff).
 
 5 Not checked
 =============

@@ -5,7 +5,9 @@ wideband GNSS channel, built as one hardened block (`agraffe_isu`) in IHP SG13G2
 interleaved I/Q at 61.44 MHz on clk_adc, cancels a tracked spread interferer in the time domain,
 excises narrowband interference in a 256-point FFT at 122.88 MHz on clk_dsp, and sends cleaned
 8-bit I/Q to the correlators once every fourth clk_dsp cycle at a fixed latency. Seven SRAMs are
-used in the built configuration (one canceller channel, NUM_CHANNELS = 1).
+used in the built configuration (one canceller channel, NUM_CHANNELS = 1). A two-channel derivative,
+`agraffe_isu_2ch` with eight SRAMs, is built from the same RTL beside it (section Two-channel
+derivative).
 
 ![Routed floorplan: standard cells coloured by unit, SRAMs labelled, L outline with the notch at the south-west](doc/images/agraffe_isu_floorplan.png)
 
@@ -26,6 +28,13 @@ goal and the comparison with runs/signoff.csv (runs/, record `release_1_0`). The
 the kit's extra DRC rules out at this size (590 of 862 rules ran); the closure sign-off of commit
 a092b30 ran all 862 on the same layout with no marker and recorded the figures (record
 `closure_signoff`). Its netlist and routed DEF are byte for byte those of the release run.
+
+The released block still rebuilds byte for byte. A clean clone of commit d654898 beside the limits
+ran `make signoff` in 40 min 1 s and ended `SIGNOFF PASS agraffe_isu: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with the synthesized netlist md5 c3799824f041514ec6694e153030d129
+and the routed DEF md5 f6c09b661f4d94570592604777e74868 of release 1.0. A layout of the released block
+at commit f8287ca, after the last change to the shared layout scripts, gave the same hashes (runs/,
+record `derivative_signoff`).
 
 **RTL freeze** is declared at commit ced6332. The whole sign-off, the review table and the tests call
 for no further RTL change. From freeze on, an RTL change needs a reason from a report, a review or a
@@ -89,16 +98,75 @@ otherwise; bench figures from the sign-off command on the same tests. All target
 | Reset | no control output unknown after reset | pass | four-state reset simulation |
 | Power, workload | reported | 101.5 mW at the typical corner | sign-off power |
 
+## Two-channel derivative
+
+![Routed floorplan of the derivative: standard cells coloured by unit, the two channels apart](doc/images/agraffe_isu_2ch_floorplan.png)
+
+`agraffe_isu_2ch` is the released RTL with NUM_CHANNELS = 2, selected by the define AGRAFFE_ISU_2CH
+in the top level's header: its own module, GDS and LEF names, the same 122 pins on the same edges,
+and eight SRAMs, the code memory of channel 1 in the south arm's east corner. Its latency is 2,061
+cycles (6 more for the second channel), and its identity reads 0x4147_0102. It has its own design
+description (designs/agraffe_isu_2ch.json), locked limits and sign-off configuration, flow settings
+(flow/agraffe_isu_2ch.mk), feed points and test cases (tests/cases/agraffe_isu_2ch), and builds into
+build/agraffe_isu_2ch:
+
+    make ci DESIGN=agraffe_isu_2ch
+    make signoff DESIGN=agraffe_isu_2ch
+
+What differs in the layout: the outline is 2730 x 1700 um with a notch of 1092 x 595 um (the rule's
+step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.65%); the eight chains
+and scan pins stay, with up to 1,363 cells a chain (54.5 us a load); the port buffers stand next to
+their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
+
+**Signed off, one own check open.** A clean clone of commit 286347e beside the limits ran
+`make signoff DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--record` in 45 min 29 s and ended `SIGNOFF PASS
+agraffe_isu_2ch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` in all three
+modes at the slow, typical and fast corners, with all 862 DRC rules. Every own check passed. The
+comparison of its views with flat timing failed at cmd_ready (28.7 ps short at the slow corner,
+against a bound of 15 ps), so the make target ended with an error; the item is in signoff/pending.
+Figures from that run (record `derivative_signoff`):
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | bench, 11 runs |
+| Coverage, lines / branches | 90% / 90% | 98.1% / 97.0% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | sign-off mutants |
+| Cells | ceiling 132,000 | 65,724 from synthesis, 63,923 counted | sign-off size |
+| Setup, all modes and corners | no negative slack | +0.126 ns (func slow) | sign-off slack |
+| Hold, all modes and corners | no negative slack | +0.045 ns (shift fast), +0.057 ns (func fast) | sign-off slack |
+| Insertion delay / skew | 2.7 ns / 0.6 ns | 2.05 ns / 0.32 ns dsp, slow | own script |
+| Utilization of the L core | 52% | 51.1% placed, 52.0% after the tree, 52.2% routed | own script |
+| Static IR drop | 1% block share of 3% | 0.053% VDD, 0.059% VSS at the 120 um strap pitch | sign-off ir |
+| DRC, LVS, antenna | no violation | 0 (862 rules), match, 0 | sign-off |
+| Scan chains | 8, at most 1,400 cells | 77 and 1,361 to 1,363; 35,024 bits shifted, 0 mismatches | own checks |
+| Views against flat timing | 15 ps | 28.7 ps at cmd_ready (open) | make handoff-compare |
+| Power, workload | reported | 109.2 mW at the typical corner | sign-off power |
+| Die area | no goal yet | 4,641,000 um² (bounding box) | sign-off |
+
+Open or weak for the derivative:
+
+- The views miss flat timing at the cmd_ready clock-to-output arc by 28.7 ps (slow), cause not found;
+  the integration notes tell the chip to add 30 ps there.
+- Channel 1 is not fenced: its code interface sits at its memory, the rest in the middle of the east
+  body; a region to move it there cost 0.338 ns of setup and was dropped.
+- A second mutant draw, run as a probe, catches 25 of 30 (the bar is 26): four survivors of known kinds
+  and two channel survivors that change no output (verification chapter).
+- The sign-off run was made before the channels run gained an aided restart of channel 1 (commit
+  3f63d9b); the bench, coverage and mutants of the later commits run in CI.
+- The limits have no die area goal for the frozen outline yet.
+- Not run: the kit's stricter antenna deck, any chip flow with the views, silicon.
+
 ## Use
 
 The test command, which `.ci/run` calls:
 
-    make ci
+    make ci && make ci DESIGN=agraffe_isu_2ch
 
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
 placement with its gate and the floorplan check, the proof of the synthesized netlist against the
 RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-A clean clone with an empty HOME took about five minutes.
+The second call does the same for the derivative. A clean clone with an empty HOME took about
+five minutes for the released block alone.
 
     make signoff
 
