@@ -13,9 +13,11 @@ DESIGN ?= agraffe_isu
 ifeq ($(DESIGN),agraffe_isu)
   BUILD_DIR      := build
   DESIGN_DEFINES :=
+  PIN_TABLE      := doc/pin_table.rst
 else ifeq ($(DESIGN),agraffe_isu_2ch)
   BUILD_DIR      := build/agraffe_isu_2ch
   DESIGN_DEFINES := AGRAFFE_ISU_2CH
+  PIN_TABLE      := doc/pin_table_2ch.rst
 else
   $(error DESIGN is agraffe_isu or agraffe_isu_2ch, not $(DESIGN))
 endif
@@ -64,8 +66,6 @@ docs:
 # ------------------------------------------------------------------
 # The table is committed and included by the integration notes. It is
 # remade from the abstract that make handoff writes.
-PIN_TABLE := doc/pin_table$(if $(DESIGN_DEFINES),_2ch).rst
-
 .PHONY: pin-table
 
 pin-table:

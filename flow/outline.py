@@ -21,7 +21,8 @@ FIGURES = {
 
 # The derivative's first routed run at 7% grew its cells by 5.5% and filled
 # 51.65%; its measured growth gives the next outline on the steps, which
-# filled 51.93%.
+# filled 51.93% (52.17% with the port buffers and hold margin of the final
+# layout).
 REPAIR_GROWTHS = {"agraffe_isu_2ch": 0.055}
 
 # ------------------------------------------------------------------

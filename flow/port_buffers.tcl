@@ -18,10 +18,9 @@ proc port_buffer {bterm} {
   set buffers {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-      continue
+    if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
     }
-    lappend buffers $inst
   }
   return [expr {[llength $buffers] == 1 ? [lindex $buffers 0] : "NULL"}]
 }

@@ -1267,6 +1267,18 @@ def interferer_setup(case, source, target, first, count=START_COUNT, code=True, 
                          hold=hold)
 
 
+def power_on_tracking(case, setups):
+    """Power-on lock with each (target, interferer) of `setups` set up in that order, and the
+    channels started after the restart. Returns the first sample of the lock."""
+    first = POWER_ON_RELEASE + 2
+    configuration = base_configuration(False)
+    for target, source in setups:
+        configuration += interferer_setup(case, source, target, first)
+    case.power_on(configuration)
+    start_channels(case, sorted({target for target, _ in setups}))
+    return first
+
+
 def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
     """adc resets with a channel running, just after a pointer wrap and at pointers 170 and 1.
 
@@ -1290,12 +1302,7 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
     targets = list(range(len(tracked)))
     pairs = adc_samples(6600, sources, 20.0, seed=14)
     case = Case("adc_reset", pairs)
-    first = POWER_ON_RELEASE + 2
-    configuration = base_configuration(False)
-    for target, interferer in enumerate(tracked):
-        configuration += interferer_setup(case, interferer, target, first)
-    case.power_on(configuration)
-    start_channels(case, targets)
+    first = power_on_tracking(case, list(enumerate(tracked)))
     lock_status_read(case, 1)
 
     # pointer values at the assertion: 0 just after a wrap, 170 (eight Gray bits), 1 after a wrap
@@ -1415,12 +1422,7 @@ def case_channels():
                    magnitude=100.0, changes=0.5, length=11, nominal=1 / 12)
     pairs = adc_samples(6000, first_pair + [short], 18.0, seed=56)
     case = Case("channels", pairs)
-    first = POWER_ON_RELEASE + 2
-    configuration = base_configuration(False)
-    for target, source in enumerate(first_pair):
-        configuration += interferer_setup(case, source, target, first)
-    case.power_on(configuration)
-    start_channels(case, [0, 1])
+    first = power_on_tracking(case, list(enumerate(first_pair)))
     lock_status_read(case, 1)
     update = rate_aiding(case, 1, first_pair[1], 128 * 8, tag=0x70)
 
@@ -1490,12 +1492,7 @@ def aiding_case(bits):
                              magnitude=110.0, changes=0.4))
     pairs = adc_samples(6300, [source] + others, 20.0, seed=22)
     case = Case("aiding", pairs)
-    first = POWER_ON_RELEASE + 2
-    configuration = base_configuration(False) + interferer_setup(case, source, target, first)
-    for other in others:
-        configuration += interferer_setup(case, other, 0, first)
-    case.power_on(configuration)
-    start_channels(case, sorted({0, target}))
+    first = power_on_tracking(case, [(target, source)] + [(0, other) for other in others])
 
     # channel 0 on its own interferer: carrier and code aiding on time, read back while both run
     for other in others:
