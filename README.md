@@ -165,8 +165,8 @@ The test command, which `.ci/run` calls:
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
 placement with its gate and the floorplan check, the proof of the synthesized netlist against the
 RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-The second call does the same for the derivative. A clean clone of commit 1d1f012 with an empty HOME
-and only PATH set ran `.ci/run` for both blocks in 9 min 44 s.
+The second call does the same for the derivative. A clean clone of commit 9949756 with an empty HOME
+and only PATH set ran `.ci/run` for both blocks in 11 min 20 s.
 
     make signoff
 
