@@ -97,3 +97,9 @@ max    = 3000
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max    = 0
+
+# Frozen outline: bounding box of the L, 2730 x 1700 um at 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4641000
