@@ -16,6 +16,10 @@ export SCAN_CHAIN_LIMIT = 1400
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1
 
+# Where test_mode or scan_en meets functional logic, the held pin gets a
+# buffer of its own, so that the timing views and sign-off read one slew.
+export HELD_PIN_BUFFERS = 1
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
@@ -29,3 +33,4 @@ export HOLD_SLACK_MARGIN = 0.15
 # ------------------------------------------------------------------
 # The settings above act from placement on, so a change redoes the layout.
 $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/agraffe_isu_2ch.mk
+$(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/held_pin_buffers.tcl

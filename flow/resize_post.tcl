@@ -9,5 +9,8 @@ if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
   estimate_parasitics -placement
   repair_design_helper
 }
+if {[info exists ::env(HELD_PIN_BUFFERS)] && $::env(HELD_PIN_BUFFERS)} {
+  source [file dirname [file normalize [info script]]]/held_pin_buffers.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper -setup
