@@ -275,7 +275,7 @@ table.
      - The views of the derivative miss flat timing by 28.7 ps (cmd_ready, clock to output, slow
        corner), beyond the bound of 15 ps.
      - serious
-     - Open, no fix. The chip adds 30 ps to the cmd_ready arc.
+     - Fixed at its cause, finding D2-9.
      - view comparison
    * - D2-7
      - The plan keeps synchronizer first stages off the chain ends but not the sources of the
@@ -291,3 +291,14 @@ table.
      - minor
      - Hold margin of 0.15 ns in the derivative's timing repair.
      - sign-off slack check
+   * - D2-9
+     - test_mode and scan_en, held by case analysis in functional mode, reach 20 functional gates
+       with slow edges (up to 0.74 ns). Sign-off's timer merges a held pin's slew into the gate's
+       output slew and the router's timer, which writes the views, leaves it out, so the views were
+       28.7 ps fast at cmd_ready (scan_en at a nor2 on its path, the dsp clock mux's select on its
+       clock path).
+     - serious
+     - The derivative gives every such held pin a buffer of its own beside the gate. cmd_ready's
+       arcs then lie within 1.5 ps, and the largest difference is 9.4 ps (adc_rst_n). The released
+       block shows the same at 17 gates, within 11.2 ps, and keeps its layout.
+     - view comparison

@@ -697,30 +697,33 @@ View accuracy
 -------------
 
 ``make handoff-compare DESIGN=agraffe_isu_2ch`` compares the views of the derivative with flat timing
-as in section Views. It fails the bound of 15 ps on the cmd_ready arcs listed in the following table, as view less flat
-in ps, where a negative figure is on the unsafe side. Every other row lies within 15 ps, and
-adc_rst_n, which missed by 15.7 ps on an earlier layout, lies at −14.1 ps.
+as in section Views. Every row lies within the bound of 15 ps. The largest differences at the slow
+corner, as view less flat, are listed in the following table, where a negative figure is on the
+unsafe side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 40
 
-   * - Arc
-     - Slow
-     - Typical
-     - Fast
-   * - cmd_ready, clock to output, late, rising
-     - −28.7
-     - −14.4
-     - −5.8
-   * - cmd_ready, clock to output, late, falling
-     - −15.4
-     - within 15
-     - within 15
+   * - Kind
+     - ps
+     - Arc
+   * - setup
+     - −9.4
+     - adc_rst_n, recovery of the adc reset synchronizer
+   * - hold
+     - +9.0
+     - cmd_data[30]
+   * - clock to output, late
+     - +2.7
+     - scan_out[4]; cmd_ready −1.5 rising, +1.3 falling
+   * - clock to output, early
+     - +2.0
+     - scan_out[4]
 
-The cause has not been found. Moving the port buffers to the pins did not remove it (cmd_ready at the
-slow corner went from −25.6 to −25.0 ps, and to −28.7 ps on the final layout). The chip must add
-30 ps to the cmd_ready arc when it times the derivative with its Liberty views. The views of the
+The views are written by a timer that leaves pins held by case analysis out of a gate's output slew,
+while sign-off's timer counts them. The derivative therefore buffers test_mode and scan_en at each
+gate where they meet functional logic, and the views need no margin of their own. The views of the
 released block differ from flat timing by at most 11.2 ps.
 
 Not verified for the derivative
@@ -731,5 +734,4 @@ abstract was checked for its outline, pin edges and obstructions. The sign-off c
 none of the views. No chip flow has read the abstract, the Liberty views or the written constraints,
 pin access from a chip router was not tried, and no chip-level DRC, LVS, IR or timing with the ADC and
 AGC macro in the notch or with instances in R0 and MX has been run. The chip's side of the supply
-figures is a hand estimate. The views miss flat timing by more than 15 ps on the cmd_ready arcs of
-section View accuracy, which is an open item. There is no silicon result.
+figures is a hand estimate. There is no silicon result.

@@ -912,6 +912,13 @@ The layout of the derivative therefore moves every port buffer except those of t
 its pin before legalization (flow setting PORT_BUFFERS_AT_PINS, 111 buffers). The released block keeps
 its layout, whose pins see slews of up to 0.73 ns (cmd_ready).
 
+test_mode and scan_en are held low in functional mode but reach 20 functional gates, among them the
+select pins of both clock muxes and the gates by which scan_en keeps the resets released in shift, one
+of which lies on the path to cmd_ready. Their slow edges there made the Liberty views up to 28.7 ps
+faster than sign-off's flat timing, because the two timers treat a held pin differently. The layout of
+the derivative therefore gives each such pin a buffer of its own beside its gate (flow setting
+HELD_PIN_BUFFERS). The released block keeps its layout.
+
 Pin edges
 ---------
 

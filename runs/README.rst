@@ -253,3 +253,8 @@ release runs rebuilt byte for byte, and each settled one question, as the follow
      - 9dd572c
      - clock-to-output arcs lacked the derates and TopMetal2 was obstructed; after the fixes every
        view lies within 11.2 ps of flat timing and the abstract passes
+   * - views_cmd_ready
+     - 28b462e3 (derivative)
+     - the derivative's views were 28.7 ps fast at cmd_ready because the router's timer leaves pins
+       held by case analysis out of a gate's output slew and sign-off's timer counts them; with the
+       held test control pins buffered, every view lies within 9.4 ps of flat timing
