@@ -33,7 +33,11 @@ clock-to-output row of the slow corner lies within 2.3 ps of the view and every 
 timer. The table lookup is not at fault either: at the clock slew and load of the comparison (0 and
 0.2 ns, 20 fF on the pin's 2.6 fF) the view's 7 x 4 table gives the router's flat figure within
 0.1 ps. Both the rising and the falling arc are launched by the same register,
-u_cmd_reset_sync.u_align_sync.data_out, through the same clock branch.
+u_cmd_reset_sync.u_align_sync.data_out, through the same clock branch. Both timers apply the
+constraints' late derate of 1.05 to every stage, and the view's arcs carry it. Clock reconvergence
+pessimism plays no part in a clock-to-output arrival, which has no capturing clock. The register's
+clock-to-output (279.7 ps), the output buffer (386.1 ps against 386.0 ps, with the and2 before it
+driving 211 fF of wire) and the wire to the pin (0.4 ps) agree between the timers.
 
 The two timers differ at gates where a pin that case analysis holds meets functional logic. In
 functional mode test_mode and scan_en are held at 0. The sign-off timer still computes the slew of
