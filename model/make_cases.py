@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import copy  # noqa: E402
+import functools  # noqa: E402
 import math  # noqa: E402
 import random  # noqa: E402
 
@@ -1480,9 +1481,83 @@ def case_channels():
     return case
 
 
-def aiding_case(bits):
+def aided_restart(case, target, source):
+    """Third start of the aiding run, at once and in the aided mode, after a stop at the decision
+    sample of a period.
+
+    A bit aiding is due at the start sample, and a code aiding lies between the first sample of a
+    period and the update of the period before. The aiding queue is then emptied while it still
+    holds bits, the loops are switched off and on again while the channel runs, start registers
+    and a second carrier aiding are refused, and the channel is stopped at once. Returns the
+    channel's trace events that the steps must have given.
+    """
+    hop = top.HOP_SAMPLES
+    first = case.segment["first"]
+    decision = 64 - channel.DECISION_GUARD
+
+    def decisions():
+        return [(packet[1] & channel.COUNT_MASK) + decision for packet in future_reports(case, target)[0]]
+
+    # stop at the decision sample of a period, which leaves the decision flag of the code NCO set
+    stop = next(count for count in decisions() if count > hop * 37)
+    stop_channels(case, [target], 35, stop)
+
+    # once the last running half-block has been re-read, a start at once (16 samples after the next
+    # first read) in the aided mode, with a bit aiding due at the start sample
+    frame = stop // hop
+    restart = hop * (frame + 2) + channel.START_LEAD
+    case.send_all(interferer_setup(case, source, target, first, count=restart, code=False),
+                  case.lock_cycle(frame, 300))
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b111], tag=0xE3))
+    case.send([header(command.OPCODE_CHANNEL_START, target, 0xE4)])
+    bits = start_bits(case, target, source, restart, 6)
+    case.send(bit_aiding(target, restart, bits, tag=0xE5))
+    case.notes.append(f"bit aiding word {bits:#x} on the sample of the start at once")
+    channel_status_read(case, target, frame + 2, 0xE6)
+
+    # code aiding before the update of the period before, and the code NCO read back after it
+    update = rate_aiding(case, target, source, restart + hop * 6, tag=0xE7)
+    code_nco_read(case, target, update, tag=0xE8)
+
+    # A bit aiding word of 1 empties the queue before the last aided bits are taken, so the
+    # periods after it are decided and their reports lose the aiding flag.
+    frame = update // hop - 1
+    emptied = next(count for count in decisions() if count - 100 > hop * (frame + 2)) - 100
+    case.send(bit_aiding(target, emptied, 1, tag=0xE9))
+
+    # Both loops off while the channel runs, and a carrier aiding whose frequency then stays. The
+    # start registers are refused while the channel runs, and so is the count of a second carrier
+    # aiding while the first is armed.
+    frame += 2
+    aided = hop * (frame + 3) + 40
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b000], tag=0xEA),
+              case.lock_cycle(frame, 300))
+    case.send(write_packet(channel_address(target, channel.CARRIER_PHASE), [0x5A5A5A5A], tag=0xEB))
+    case.send(write_packet(channel_address(target, channel.CODE_CHIP), [5], tag=0xEB))
+    case.send(start_packet(target, aided + 300, tag=0xEB))
+    case.send(carrier_aiding(target, aided, frequency_word(source.frequency + 1e-6),
+                             phase_word(source.phase + source.frequency * (first + aided)), tag=0xEC))
+    case.send(carrier_aiding(target, aided + 10, frequency_word(source.frequency - 3e-6), 0, tag=0xEC))
+    for offset in (2, 5):
+        case.send(read_packet(channel_address(target, channel.CARRIER_FREQUENCY), 1, tag=0xED),
+                  case.lock_cycle(frame + offset, 300))
+
+    # loops on again with other shifts, which are taken while the channel runs
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b110], tag=0xEE))
+    case.send(write_packet(channel_address(target, channel.DLL_SHIFT), [10, 13], tag=0xEE))
+
+    # stop at once, and the NCO registers held after it
+    frame += 9
+    case.send([header(command.OPCODE_CHANNEL_STOP, target, 0xEF)], case.lock_cycle(frame, 300))
+    case.send(read_packet(channel_address(target, channel.CONTROL), channel.FLL_SHIFT + 1, tag=0xEF),
+              case.lock_cycle(frame + 2, 300))
+    return [("start", restart), ("update", update), ("carrier", aided), ("stop", hop * (frame + 2))]
+
+
+def aiding_case(bits, third=False):
     """The last channel takes the aiding. With two channels channel 0 tracks a second interferer
-    all through, with aiding and status reads of its own."""
+    all through, with aiding and status reads of its own. third adds the third start
+    (aided_restart)."""
     target = NUM_CHANNELS - 1
     source = Spread(seed=21, rate=(1 / 3) * (1 - 2e-5), chip=71.6, frequency=-3.1e-4, phase=0.44,
                     magnitude=200.0, changes=0.5)
@@ -1490,7 +1565,7 @@ def aiding_case(bits):
     if target > 0:
         others.append(Spread(seed=25, rate=(1 / 3) * (1 + 3e-5), chip=30.3, frequency=4.1e-4, phase=0.2,
                              magnitude=110.0, changes=0.4))
-    pairs = adc_samples(6300, [source] + others, 20.0, seed=22)
+    pairs = adc_samples(10000 if third else 6300, [source] + others, 20.0, seed=22)
     case = Case("aiding", pairs)
     first = power_on_tracking(case, [(target, source)] + [(0, other) for other in others])
 
@@ -1603,14 +1678,23 @@ def aiding_case(bits):
                   case.lock_cycle(frame, 300))
         if case.block.responses[-1][1:] != [expected]:
             raise ValueError(f"aiding: the frequency step before frame {frame} is not at its limit")
-    stop_channels(case, sorted({0, target}), 35, 128 * 37 + 100)
+    if not third:
+        stop_channels(case, sorted({0, target}), 35, 128 * 37 + 100)
+        case.finish(2304)
+        return case, first
+    events = aided_restart(case, target, source)
     case.finish(2304)
+    trace = [(event, count) for event, count, _ in case.block.channels[target].trace]
+    missing = [event for event in events if event not in trace]
+    if missing:
+        raise ValueError(f"aiding: the third start does not give {missing}")
     return case, first
 
 
-def case_aiding():
+def case_aiding(third=False):
     """Aiding on time and late, a code load into a running channel (refused), and a second start
-    with a code aiding in its own half-block and frequency steps at both limits."""
+    with a code aiding in its own half-block and frequency steps at both limits. third adds the
+    third start (aided_restart)."""
     probe, first = aiding_case(None)
     decisions = []
     reports = probe.block.channels[-1].reports
@@ -1621,7 +1705,7 @@ def case_aiding():
     bits = 1 << len(decisions)
     for index, bit in enumerate(decisions):
         bits |= bit << index
-    case, _ = aiding_case(bits)
+    case, _ = aiding_case(bits, third)
     case.notes.append(f"bit aiding word {bits:#x} from the unaided decisions")
     return case
 
@@ -1636,7 +1720,7 @@ CASES = {
     "tracking": case_tracking,
     "tone_in_band": case_tone_in_band,
     "adc_reset": case_adc_reset,
-    "aiding": case_aiding,
+    "aiding": functools.partial(case_aiding, third=True),
 }
 
 CASES_2CH = {
