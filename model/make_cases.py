@@ -676,6 +676,39 @@ class Case:
         self.command_free = self.now
         self.open_lock(sample)
 
+    def timed_shift(self, sample, shift):
+        """OUT_SHIFT written while samples leave, placed by the write cycle of `sample`.
+
+        The last word is taken two cycles before that write cycle, and the new shift applies from
+        the sample whose out_valid pulse is four or more cycles after the register write. Any delay
+        of two to five cycles from the last word to the write gives the same sample. Returns the
+        first sample with the new shift.
+        """
+        words = write_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, [shift])
+        self.wait_sent()
+        accept = self.write_cycle(sample) - 2
+        if accept - len(words) <= self.now + 2:
+            raise ValueError(f"{self.name}: timed write at sample {sample} is too early")
+
+        def first_sample(write_cycle):
+            first = self.segment["first"] + top.HOP_SAMPLES
+            while self.write_cycle(first) + LATENCY < write_cycle + 4:
+                first += 1
+            return first
+
+        changed = first_sample(accept + 2)
+        if changed != first_sample(accept + 5) or changed == self.segment["first"] + top.HOP_SAMPLES:
+            raise ValueError(f"{self.name}: the shift written at sample {sample} may reach another output")
+        before = self.block.out_shift
+        self.block.packet(accept + 2, words)
+        self.take_responses()
+        self.block.lock_state["path"].shift_from(changed - self.segment["first"] - top.HOP_SAMPLES,
+                                                 before, self.block.out_shift)
+        self.script.send_timed(sample, words)
+        self.now = accept + 6
+        self.command_free = self.now
+        return changed
+
     # ------------------------------------------------------------------
     # End
     # ------------------------------------------------------------------
@@ -735,14 +768,16 @@ def threshold_for(pairs, first, blocks, rank):
 # ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
-def case_excision():
+def case_excision(settings=False):
     """Three tones and noise, the threshold loop stepping towards its target, then held at each limit.
 
     THRESHOLD_MIN is raised above the threshold, THRESHOLD_MAX lowered below it, both are set
     below it with the limits crossed, and THRESHOLD is written, each while blocks pass. THRESHOLD,
     the limits and COUNT are read after the loop update of the first block that each change reaches.
+    settings adds, while blocks pass, excision disabled and enabled again with other shifts and
+    another target, and refused writes of TARGET, COUNT and OUT_SHIFT.
     """
-    total = 6400
+    total = 8400 if settings else 6400
     sources = [Tone(0.0703, 150.0, 0.2), Tone(-0.2188, 60.0, 0.7), Tone(0.3301, 25.0)]
     pairs = adc_samples(total, sources, 30.0, seed=5)
     first = POWER_ON_RELEASE + 2
@@ -780,7 +815,30 @@ def case_excision():
     # a written threshold inside restored limits, from which the loop steps
     write(16, top.EXCISION_THRESHOLD, lambda now: [(now << 1) ^ 0x1234, 0x2000, 0x7FFFFFFF])
     read(17)
-    case.finish(128 * 18)
+    if not settings:
+        case.finish(128 * 18)
+        return case
+
+    # Excision off while the loop goes on, then on again with average and step shifts of 2 and a
+    # target of 12, which steps the threshold down to its minimum. The refused writes would stop the loop (TARGET of 300 keeps 44 in
+    # nine bits) or the output (OUT_SHIFT of 0) if they were taken.
+    write(18, top.EXCISION_CONTROL, lambda now: [0x340])
+    read(19)
+    write(21, top.EXCISION_CONTROL, lambda now: [0x221, 12])
+    for address, value in ((top.UNIT_EXCISION + top.EXCISION_TARGET, 300),
+                           (top.UNIT_EXCISION + top.EXCISION_COUNT, 0),
+                           (top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 0x10)):
+        case.send(write_packet(address, [value], tag=0x7F))
+    for frame in (22, 25):
+        read(frame)
+    case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 2, tag=0x7E))
+
+    # OUT_SHIFT of 4 while samples leave, placed to the cycle
+    case.wait_until(case.lock_cycle(26, 0))
+    changed = case.timed_shift((case.now + 200) // 4, 4)
+    case.notes.append(f"OUT_SHIFT 4 from sample {changed}")
+    case.send(read_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 1, tag=0x7D))
+    case.finish(128 * 28)
     return case
 
 
@@ -1711,7 +1769,7 @@ def case_aiding(third=False):
 
 
 CASES = {
-    "excision": case_excision,
+    "excision": functools.partial(case_excision, settings=True),
     "lock_rising": case_lock_rising,
     "lock_falling": case_lock_falling,
     "dsp_reset": case_dsp_reset,

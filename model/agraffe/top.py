@@ -104,6 +104,7 @@ class Lock:
         self.excision_state = excision.restart(excision_state)
         self.excision_config = excision_config
         self.out_shift = out_shift
+        self.shift_changes = []
         self.schedule = {}
         self.states = []
         self.counts = []
@@ -115,6 +116,12 @@ class Lock:
             raise ValueError(f"block {block} has already been processed")
         previous = self.schedule.get(block, (None, None))
         self.schedule[block] = (config, previous[1] if threshold is None else threshold)
+
+    def shift_from(self, index, before, after):
+        """OUT_SHIFT `after` from output `index` of the lock on, and `before` ahead of it."""
+        if not self.shift_changes:
+            self.out_shift = before
+        self.shift_changes.append((index, after))
 
     def inverse_block(self, block_words):
         """Next block of the lock, with the excision settings that apply to it."""
@@ -151,7 +158,10 @@ class Lock:
             if not valid:
                 raise ValueError("a half-block after the lock is invalid")
             samples.extend(summed)
-        return output.output_samples(samples, self.out_shift)
+        outputs = output.output_samples(samples, self.out_shift)
+        for first, shift in self.shift_changes:
+            outputs[first:] = output.output_samples(samples[first:], shift)
+        return outputs
 
 
 # ------------------------------------------------------------------
@@ -427,9 +437,10 @@ class Block:
         """Outputs of the present lock for samples 128 to 128 * blocks - 1.
 
         The channels must have been advanced past the first reads of every sample used, and
-        OUT_SHIFT must not have changed since the first output.
+        OUT_SHIFT must not have changed since the first output, except by Lock.shift_from.
         """
         path = self.lock_state["path"]
-        path.out_shift = self.out_shift
+        if not path.shift_changes:
+            path.out_shift = self.out_shift
         outputs = path.run(self.chain_words(), blocks)
         return outputs, path
