@@ -879,20 +879,21 @@ def case_lock_falling():
     return lock_case("lock_falling", 512, False, 50)
 
 
-def case_dsp_reset():
+def case_dsp_reset(tracking=False):
     """dsp resets between packets, in mid-packet and in a read response, each with a relock.
 
     With two channels both channels track an interferer of their own at the first, third and
-    fourth reset, and channel 0 alone at the second, whose code load goes to channel 1.
+    fourth reset, and channel 0 alone at the second, whose code load goes to channel 1. tracking
+    does the same with one channel, which then runs at the first, third and fourth reset.
     """
     total = 9000
     sources = [Tone(0.0859, 140.0), Tone(0.2930, 50.0, 0.5)]
     tracked = []
-    if NUM_CHANNELS > 1:
+    if NUM_CHANNELS > 1 or tracking:
         tracked = [Spread(seed=43, rate=(1 / 3) * (1 + 2e-5), chip=12.2, frequency=3.3e-4, phase=0.1,
                           magnitude=150.0, changes=0.4),
                    Spread(seed=47, rate=(1 / 3) * (1 - 3e-5), chip=77.7, frequency=-2.7e-4, phase=0.9,
-                          magnitude=100.0, changes=0.4)]
+                          magnitude=100.0, changes=0.4)][:NUM_CHANNELS]
     pairs = adc_samples(total, sources + tracked, 28.0, seed=29)
     case = Case("dsp_reset", pairs)
     configuration = base_configuration(False, [0x331, 4, 0x40000, 0x1000, 0xFFFFFFFF], out_shift=6)
@@ -1772,7 +1773,7 @@ CASES = {
     "excision": functools.partial(case_excision, settings=True),
     "lock_rising": case_lock_rising,
     "lock_falling": case_lock_falling,
-    "dsp_reset": case_dsp_reset,
+    "dsp_reset": functools.partial(case_dsp_reset, tracking=True),
     "errors": case_errors,
     "workload": case_workload,
     "tracking": case_tracking,
