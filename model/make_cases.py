@@ -814,21 +814,24 @@ def case_excision(settings=False):
 
     # a written threshold inside restored limits, from which the loop steps
     write(16, top.EXCISION_THRESHOLD, lambda now: [(now << 1) ^ 0x1234, 0x2000, 0x7FFFFFFF])
+
+    # Refused writes while the loop holds at its target of 6. Taken, they would lower the
+    # threshold (TARGET of 300 keeps 44 in nine bits) or break the output (OUT_SHIFT of 0).
+    if settings:
+        for address, value in ((top.UNIT_EXCISION + top.EXCISION_TARGET, 300),
+                               (top.UNIT_EXCISION + top.EXCISION_COUNT, 0),
+                               (top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 0x10)):
+            case.send(write_packet(address, [value], tag=0x7F))
     read(17)
     if not settings:
         case.finish(128 * 18)
         return case
 
     # Excision off while the loop goes on, then on again with average and step shifts of 2 and a
-    # target of 12, which steps the threshold down to its minimum. The refused writes would stop the loop (TARGET of 300 keeps 44 in
-    # nine bits) or the output (OUT_SHIFT of 0) if they were taken.
+    # target of 12, which steps the threshold down to its minimum.
     write(18, top.EXCISION_CONTROL, lambda now: [0x340])
     read(19)
     write(21, top.EXCISION_CONTROL, lambda now: [0x221, 12])
-    for address, value in ((top.UNIT_EXCISION + top.EXCISION_TARGET, 300),
-                           (top.UNIT_EXCISION + top.EXCISION_COUNT, 0),
-                           (top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 0x10)):
-        case.send(write_packet(address, [value], tag=0x7F))
     for frame in (22, 25):
         read(frame)
     case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 2, tag=0x7E))
@@ -1571,11 +1574,13 @@ def aided_restart(case, target, source):
     case.send([header(command.OPCODE_CHANNEL_START, target, 0xE4)])
     bits = start_bits(case, target, source, restart, 6)
     case.send(bit_aiding(target, restart, bits, tag=0xE5))
+    case.send(bit_aiding(target, restart + 500, 0b11, tag=0xE5))
     case.notes.append(f"bit aiding word {bits:#x} on the sample of the start at once")
     channel_status_read(case, target, frame + 2, 0xE6)
 
     # code aiding before the update of the period before, and the code NCO read back after it
     update = rate_aiding(case, target, source, restart + hop * 6, tag=0xE7)
+    case.send(code_aiding(target, update + 200, 1 << 22, 0, tag=0xE7))
     code_nco_read(case, target, update, tag=0xE8)
 
     # A bit aiding word of 1 empties the queue before the last aided bits are taken, so the
@@ -1584,26 +1589,34 @@ def aided_restart(case, target, source):
     emptied = next(count for count in decisions() if count - 100 > hop * (frame + 2)) - 100
     case.send(bit_aiding(target, emptied, 1, tag=0xE9))
 
-    # Both loops off while the channel runs, and a carrier aiding whose frequency then stays. The
-    # start registers are refused while the channel runs, and so is the count of a second carrier
-    # aiding while the first is armed.
+    # Both loops off while the channel runs, and a carrier aiding whose frequency then stays. Every
+    # start register is refused while the channel runs, and so is the count of a second aiding of
+    # each kind while the first is armed.
     frame += 2
     aided = hop * (frame + 3) + 40
     case.send(write_packet(channel_address(target, channel.CONTROL), [0b000], tag=0xEA),
               case.lock_cycle(frame, 300))
-    case.send(write_packet(channel_address(target, channel.CARRIER_PHASE), [0x5A5A5A5A], tag=0xEB))
-    case.send(write_packet(channel_address(target, channel.CODE_CHIP), [5], tag=0xEB))
+    refused = {channel.CODE_LENGTH: 11, channel.CARRIER_FREQUENCY: 0x12345678,
+               channel.CARRIER_PHASE: 0x5A5A5A5A, channel.CODE_RATE: 0x155555, channel.CODE_CHIP: 5,
+               channel.CODE_FRACTION: 0x800000, channel.HOLD: 16, channel.RECIPROCAL: 0x1F07C}
+    for offset, value in refused.items():
+        case.send(write_packet(channel_address(target, offset), [value], tag=0xEB))
     case.send(start_packet(target, aided + 300, tag=0xEB))
     case.send(carrier_aiding(target, aided, frequency_word(source.frequency + 1e-6),
                              phase_word(source.phase + source.frequency * (first + aided)), tag=0xEC))
     case.send(carrier_aiding(target, aided + 10, frequency_word(source.frequency - 3e-6), 0, tag=0xEC))
+
     for offset in (2, 5):
         case.send(read_packet(channel_address(target, channel.CARRIER_FREQUENCY), 1, tag=0xED),
                   case.lock_cycle(frame + offset, 300))
 
-    # loops on again with other shifts, which are taken while the channel runs
+    # loops on again with other shifts, which are taken while the channel runs, and bits queued
+    # in the decided mode, which no decision takes
     case.send(write_packet(channel_address(target, channel.CONTROL), [0b110], tag=0xEE))
     case.send(write_packet(channel_address(target, channel.DLL_SHIFT), [10, 13], tag=0xEE))
+    case.send(bit_aiding(target, hop * (frame + 7) + 20, 0b1010110, tag=0xEE))
+    if case.block.responses[-1][0] >> 28 == command.RESPONSE_ERROR:
+        raise ValueError("aiding: the bit aiding in the decided mode is refused")
 
     # stop at once, and the NCO registers held after it
     frame += 9
