@@ -1589,12 +1589,12 @@ def aided_restart(case, target, source):
     emptied = next(count for count in decisions() if count - 100 > hop * (frame + 2)) - 100
     case.send(bit_aiding(target, emptied, 1, tag=0xE9))
 
-    # Both loops off while the channel runs, and a carrier aiding whose frequency then stays. Every
-    # start register is refused while the channel runs, and so is the count of a second aiding of
-    # each kind while the first is armed.
+    # Both loops off while the channel runs, in the aided mode, so that the emptied queue shows,
+    # and a carrier aiding whose frequency then stays. Every start register is refused while the
+    # channel runs, and so is the count of a second aiding of each kind while the first is armed.
     frame += 2
     aided = hop * (frame + 3) + 40
-    case.send(write_packet(channel_address(target, channel.CONTROL), [0b000], tag=0xEA),
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b001], tag=0xEA),
               case.lock_cycle(frame, 300))
     refused = {channel.CODE_LENGTH: 11, channel.CARRIER_FREQUENCY: 0x12345678,
                channel.CARRIER_PHASE: 0x5A5A5A5A, channel.CODE_RATE: 0x155555, channel.CODE_CHIP: 5,
