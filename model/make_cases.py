@@ -46,6 +46,7 @@ OP_RELEASE_DSP = 0x0F
 OP_RELEASE_ADC = 0x10
 OP_SEND_TIMED = 0x11
 OP_REPEAT_I_HALF = 0x12
+OP_FRAME_STOP = 0x13
 OP_END = 0xFF
 
 READY_LOW = 0
@@ -127,6 +128,9 @@ class Script:
     def repeat_i_half(self, sample):
         self.step(OP_REPEAT_I_HALF, sample)
 
+    def frame_stop(self, quiet):
+        self.step(OP_FRAME_STOP, quiet)
+
     def dsp_reset(self, cycles, after_words, accept_cycle, words=()):
         if cycles < 4 or len(words) > 255:
             raise ValueError("a dsp reset holds for four cycles or more")
@@ -207,6 +211,12 @@ use_channels(1)
 # out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
 # synchronizer resolves late
 ADC_STOP_CYCLES = 9
+
+# A write that clears LOCK_ENABLE stops the frame at the end of the cycle after the register
+# write, so the last pulse of out_valid is three cycles after that write, and out_valid is low
+# from the fourth. Both are counted from the last word, which the write follows by two cycles.
+FRAME_STOP_LAST = 5
+FRAME_STOP_QUIET = 6
 
 # the aligned reset releases at the second edge after dsp_rst_n rises, and the filler word is
 # offered in the third cycle after the reset ends
@@ -676,6 +686,22 @@ class Case:
         self.command_free = self.now
         self.open_lock(sample)
 
+    def frame_stop(self, sample):
+        """LOCK_ENABLE cleared by a write placed by the write cycle of `sample`, as in timed_lock."""
+        words = write_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, [capture_control(self.falling) & ~1])
+        self.wait_sent()
+        accept = self.write_cycle(sample) - 2
+        if accept - len(words) <= self.now + 2:
+            raise ValueError(f"{self.name}: frame stop at sample {sample} is too early")
+        self.close_lock(accept + FRAME_STOP_LAST + 3)
+        self.block.frame_stop(accept + 4)
+        self.block.packet(accept + 2, words)
+        self.take_responses()
+        self.script.send_timed(sample, words)
+        self.script.frame_stop(FRAME_STOP_QUIET)
+        self.now = accept + 6
+        self.command_free = self.now
+
     def timed_shift(self, sample, shift):
         """OUT_SHIFT written while samples leave, placed by the write cycle of `sample`.
 
@@ -845,8 +871,11 @@ def case_excision(settings=False):
     return case
 
 
-def lock_case(name, phase, falling, step_ps):
-    """Relocks with the synchronizer's extra cycle forced both ways by a phase step of 2 x step_ps."""
+def lock_case(name, phase, falling, step_ps, unlock=False):
+    """Relocks with the synchronizer's extra cycle forced both ways by a phase step of 2 x step_ps.
+
+    unlock adds a frame stop by a write that clears LOCK_ENABLE, and a sixth lock.
+    """
     total = 8200
     sources = [Tone(0.1016, 120.0), Tone(-0.0391, 70.0, 0.3)]
     pairs = adc_samples(total, sources, 25.0, seed=17 + phase)
@@ -870,16 +899,23 @@ def lock_case(name, phase, falling, step_ps):
     sample = (case.now + 200) // 4
     case.timed_lock(sample, capture_control(falling))
     lock_status_read(case)
+
+    # the frame stopped while samples leave, and locked again by the next control write
+    if unlock:
+        case.wait_until(case.lock_cycle(4, 256 + 64))
+        case.frame_stop((case.now + 100) // 4)
+        case.timed_lock((case.now + 200) // 4, capture_control(falling))
+        lock_status_read(case)
     case.finish(256)
     return case
 
 
-def case_lock_rising():
-    return lock_case("lock_rising", 0, True, 50)
+def case_lock_rising(unlock=False):
+    return lock_case("lock_rising", 0, True, 50, unlock)
 
 
-def case_lock_falling():
-    return lock_case("lock_falling", 512, False, 50)
+def case_lock_falling(unlock=False):
+    return lock_case("lock_falling", 512, False, 50, unlock)
 
 
 def case_dsp_reset(tracking=False):
@@ -1784,8 +1820,8 @@ def case_aiding(third=False):
 
 CASES = {
     "excision": functools.partial(case_excision, settings=True),
-    "lock_rising": case_lock_rising,
-    "lock_falling": case_lock_falling,
+    "lock_rising": functools.partial(case_lock_rising, unlock=True),
+    "lock_falling": functools.partial(case_lock_falling, unlock=True),
     "dsp_reset": functools.partial(case_dsp_reset, tracking=True),
     "errors": case_errors,
     "workload": case_workload,

@@ -483,7 +483,7 @@ module agraffe_isu_tb;
     logic [15:0] expected;
 
     if (out_valid && dsp_cycle >= quiet_from && dsp_cycle <= quiet_until)
-      fail("out_valid high after a reset and before the next lock");
+      fail("out_valid high after a reset or a frame stop and before the next lock");
     if (!out_valid) begin
       if (out_i != 0 || out_q != 0)
         fail($sformatf("out_i/out_q are %02h/%02h while out_valid is low", out_i, out_q));
@@ -872,6 +872,14 @@ module agraffe_isu_tb;
         OP_SEND_TIMED: begin
           send_timed(int'(script[pc]), pc + 1, argument);
           pc += 1 + argument;
+        end
+
+        // A write that clears LOCK_ENABLE has just been taken. The output may stop, and must be
+        // low from the given number of cycles on until the next lock.
+        OP_FRAME_STOP: begin
+          stop_allowed = 1'b1;
+          quiet_from = dsp_cycle + argument;
+          quiet_until = quiet_from + QUIET_AFTER_RELEASE;
         end
 
         OP_DSP_RESET: begin

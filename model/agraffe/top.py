@@ -197,13 +197,17 @@ class Block:
         self.take_responses()
 
     def adc_reset(self, cycle):
-        """Level set in `cycle`: the frame stops, the channels see no more first reads.
+        """Level set in `cycle`: the frame stops, the channels see no more first reads."""
+        self.frame_stop(cycle)
+        self.adc_level = True
+
+    def frame_stop(self, cycle):
+        """Frame stopped from `cycle` on, by an adc reset or a write that clears LOCK_ENABLE.
 
         The excision unit keeps the threshold and the count of the last complete block.
         """
         if self.lock_state is not None:
             self.excision_threshold, self.excision_count = self.excision_registers(cycle, 12)
-        self.adc_level = True
         self.locked = False
         self.lock_state = None
 
