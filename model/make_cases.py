@@ -1654,12 +1654,20 @@ def aided_restart(case, target, source):
     if case.block.responses[-1][0] >> 28 == command.RESPONSE_ERROR:
         raise ValueError("aiding: the bit aiding in the decided mode is refused")
 
+    # A code aiding to the last chip ten samples after a period starts ends that period at once,
+    # and a period shorter than the hold gives no report.
+    ends = [packet[1] & channel.COUNT_MASK for packet in future_reports(case, target)[0]]
+    short = next(end + 1 for end in ends if end + 1 >= hop * (frame + 8)) + 10
+    case.send(code_aiding(target, short, int(round((1 << 24) * source.rate)),
+                          channel.code_phase_word(source.length - 1, 0xE00000), tag=0xEE))
+
     # stop at once, and the NCO registers held after it
     frame += 9
     case.send([header(command.OPCODE_CHANNEL_STOP, target, 0xEF)], case.lock_cycle(frame, 300))
     case.send(read_packet(channel_address(target, channel.CONTROL), channel.FLL_SHIFT + 1, tag=0xEF),
               case.lock_cycle(frame + 2, 300))
-    return [("start", restart), ("update", update), ("carrier", aided), ("stop", hop * (frame + 2))]
+    return [("start", restart), ("update", update), ("carrier", aided), ("code", short),
+            ("stop", hop * (frame + 2))]
 
 
 def aiding_case(bits, third=False):
