@@ -1596,12 +1596,18 @@ def aided_restart(case, target, source):
     def decisions():
         return [(packet[1] & channel.COUNT_MASK) + decision for packet in future_reports(case, target)[0]]
 
-    # stop at the decision sample of a period, which leaves the decision flag of the code NCO set
-    stop = next(count for count in decisions() if count > hop * 37)
+    # Stop at the decision sample of a period, which leaves the decision flag of the code NCO set,
+    # in the aided mode with bits queued from 100 samples before it. The first of them is a one,
+    # and the stop keeps them all.
+    stop = next(count for count in decisions() if count - 100 > hop * 37)
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b111], tag=0xE2),
+              case.lock_cycle(35, 300))
+    case.send(bit_aiding(target, stop - 100, 0b11011, tag=0xE2))
     stop_channels(case, [target], 35, stop)
 
-    # once the last running half-block has been re-read, a start at once (16 samples after the next
-    # first read) in the aided mode, with a bit aiding due at the start sample
+    # Once the last running half-block has been re-read, a start at once (16 samples after the next
+    # first read) in the aided mode, with a bit aiding due at the start sample. The status is read
+    # before the first decision, and its bit is still 0.
     frame = stop // hop
     restart = hop * (frame + 2) + channel.START_LEAD
     case.send_all(interferer_setup(case, source, target, first, count=restart, code=False),
@@ -1612,7 +1618,9 @@ def aided_restart(case, target, source):
     case.send(bit_aiding(target, restart, bits, tag=0xE5))
     case.send(bit_aiding(target, restart + 500, 0b11, tag=0xE5))
     case.notes.append(f"bit aiding word {bits:#x} on the sample of the start at once")
-    channel_status_read(case, target, frame + 2, 0xE6)
+    channel_status_read(case, target, frame + 1, 0xE6)
+    if case.block.responses[-1][2] & 0x103 != 0x003:
+        raise ValueError("aiding: the status read after the third start is not before its first decision")
 
     # code aiding before the update of the period before, and the code NCO read back after it
     update = rate_aiding(case, target, source, restart + hop * 6, tag=0xE7)
