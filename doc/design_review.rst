@@ -268,9 +268,9 @@ table.
      - No bench run of either block places a code aiding between the first sample of a period and the
        update of the period before.
      - serious
-     - The channels run of the derivative places one in each channel. The released bench keeps the
-       gap, which is listed.
-     - channels run
+     - The channels run of the derivative places one in each channel, and the third start of the
+       released block's aiding run places one in its channel.
+     - channels run; aiding run
    * - D2-6
      - The views of the derivative miss flat timing by 28.7 ps (cmd_ready, clock to output, slow
        corner), beyond the bound of 15 ps.

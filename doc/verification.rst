@@ -41,8 +41,8 @@ The parts of the testbench are listed in the following table.
    * - output monitor
      - out_valid spacing, zero outputs while out_valid is low, comparison with the model and latency
    * - script
-     - waits, packets, resets, expected responses, lock announcements, stall and throughput
-       measurements
+     - waits, packets, resets, frame stops, expected responses, lock announcements, stall and
+       throughput measurements
    * - watchdog
      - ends a run that exceeds the cycle count of its test case
 
@@ -117,12 +117,14 @@ as the last line only when every check has passed.
      - Check
    * - out_i, out_q, out_valid
      - out_i and out_q are zero in every cycle with out_valid low. While the output is valid,
-       out_valid is high in exactly one cycle of four, and it stops only after a reset. Every valid
+       out_valid is high in exactly one cycle of four, and it stops only after a reset or a frame
+       stop. Every valid
        output equals the model bit for bit, and its latency is the specified one. After a lock the
        output must reach the number of samples that leave before the next reset.
-   * - out_valid in reset
-     - Low from the cycle after dsp_rst_n is asserted, and from the ninth clk_dsp edge after adc_rst_n
-       is asserted, until the next lock.
+   * - out_valid in reset and after a frame stop
+     - Low from the cycle after dsp_rst_n is asserted, from the ninth clk_dsp edge after adc_rst_n
+       is asserted, and from the fourth cycle after a register write that clears LOCK_ENABLE, until
+       the next lock.
    * - cmd_ready, rsp_valid
      - Low while the command unit is in reset, from the second clk_dsp edge after dsp_rst_n falls to the
        second edge after it rises. A word that stands at cmd_data through the reset is taken in the
@@ -137,8 +139,8 @@ as the last line only when every check has passed.
        every packet must equal the model's next packet word for word. A packet of no known kind, a
        packet that the model does not give and a model packet that never arrives all fail.
    * - command stream
-     - In a stall step, cmd_ready must stay low while responses cannot leave. A timed control write
-       must be taken in its planned cycle.
+     - In a stall step, cmd_ready must stay low while responses cannot leave. A timed write must be
+       taken in its planned cycle.
 
 Test cases and model
 ====================
@@ -171,7 +173,7 @@ table.
        the next block on
    * - inverse FFT, overlap-add, output stage
      - half-block k from the first half of block k and the second half of block k − 1, from half-block 1
-       of each lock
+       of each lock, and OUT_SHIFT from the sample that a timed write gives
    * - command unit
      - packet parser, registers of every unit behind one register bus, the response order, and the
        slips and dropped reports that the generator places
@@ -185,6 +187,13 @@ to the whole next block, and reads of THRESHOLD and COUNT are refused by the gen
 of a loop update. A run that locks after a dsp reset uses a timed control write. Its last word is taken
 two cycles before the write cycle of the chosen sample, which gives that lock whether the register
 write follows the word by one, two, three or four cycles.
+
+Two more writes are timed in the same way, and the register write follows the last word by two
+cycles. A write of OUT_SHIFT while samples leave takes effect from the sample whose out_valid pulse is
+the first one four or more cycles after the register write, which is the same sample for a register
+write two to five cycles after the last word. After a write that clears LOCK_ENABLE the last pulse of
+out_valid comes three cycles after the register write, and out_valid stays low from the fourth cycle
+until the next lock. The outputs of the lock up to that pulse are all required.
 
 A slip is made by driving the I half of one sample twice. That sample and every later one are written
 one clk_adc period late, so every later arrival is two cycles late and each frame slips until the next
@@ -217,7 +226,11 @@ sign-off command adds ``+period_ns=8.138``.
      - Three tones, excision enabled with a target of 6 bins, the threshold loop stepping from a
        written start value. THRESHOLD_MIN is then raised above the threshold, THRESHOLD_MAX lowered
        below it, both set below it with the limits crossed, and THRESHOLD written, each while blocks
-       pass. THRESHOLD, both limits and COUNT are read after each change and compared with the model.
+       pass. TARGET (300), COUNT and OUT_SHIFT (0) are refused while the loop holds at its target.
+       Excision is then disabled while the loop goes on and enabled again with average and step
+       shifts of 2 and a target of 12, which steps the threshold down to THRESHOLD_MIN and raises
+       COUNT from 6 to 8. THRESHOLD, both limits and COUNT are read after each change and compared
+       with the model. Last, a timed write sets OUT_SHIFT from 5 to 4 while samples leave.
      - DR-5 (first block), DR-7, DR-13
    * - tracking
      - One interferer whose data bit changes at 60% of period boundaries, decided by the channel
@@ -233,7 +246,8 @@ sign-off command adds ``+period_ns=8.138``.
      - Write edge at the rising edge of clk_dsp with the falling edge selected. Three adc resets with
        the phase stepped by 100 ps across the rising edge, so that the synchronizer takes the change
        at one edge or the next, then a dsp reset, the no-operation packet and a control write.
-       LOCK_STATUS after each of the five locks, latency and spread across them.
+       A timed write then clears LOCK_ENABLE while samples leave, and a timed control write locks
+       the frame again. LOCK_STATUS after each of the six locks, latency and spread across them.
      - DR-3, R2-1
    * - lock_falling
      - The same with the write edge at the falling edge of clk_dsp and the rising edge selected.
@@ -253,7 +267,9 @@ sign-off command adds ``+period_ns=8.138``.
        reset, in a code load after 12 words (the processor goes on with the packet), with a read as
        the first packet after the reset (dropped), and during a read response held back by rsp_ready
        (cut, completed by the filler word and voided). Each is followed by a relock and the first
-       valid outputs against the model.
+       valid outputs against the model. Channel 0 is set up with its code after every relock and
+       runs at the first, third and fourth reset, and the code load cut by the second reset goes to
+       it. The resets come in frame 8, after a report of the channel.
      - DR-5, DR-6, R2-3, R2-4, R2-5
    * - errors
      - Before the lock every register of every unit that can be read back is written with two
@@ -274,14 +290,195 @@ sign-off command adds ``+period_ns=8.138``.
        frequency and with an FLL shift of 0. A code aiding in the half-block of the start, armed
        before any half-block has running samples, jumps onto chips that are the complements of
        those of the jump before. The frequency steps of the second and third periods reach the
-       lower and the upper limit, and CARRIER_FREQUENCY is read after each.
-     - R2-6
+       lower and the upper limit, and CARRIER_FREQUENCY is read after each. The third start follows
+       a stop at the decision sample of a period in the aided mode, with bits queued. It is a start
+       at once in the aided mode with a bit aiding due at the start sample, and the status is read
+       before its first decision. A code aiding between the first sample of a period and the update
+       of the period before replaces the update's rate, and the code rate, chip and fraction are
+       read after the update. A bit aiding word of 1 then empties the queue while it holds bits,
+       both loops are switched off and on again while the channel runs, and the DLL and FLL shifts
+       change. Every start register and a second aiding of each kind are refused, bits are queued in
+       the decided mode, and a code aiding ten samples after a period start ends that period under
+       the hold, with no report. The channel is stopped at once, and its registers are read after
+       the stop.
+     - R2-6, D2-5
+
+Register loads and events
+=========================
+
+A clock gate on a register group that is not loaded every cycle must not drop or add a load without a
+run failing. Every register that the processor writes, every command and response, the channel and
+excision events while data flows and both resets are therefore listed in the following table, with
+the runs in which their effect shows at a port. A read-back alone counts only for status registers and
+counters, whose read-back is their function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - Runs
+     - Effect seen at
+   * - capture CONTROL, LOCK_ENABLE set
+     - every run
+     - lock sample, latency, LOCK_STATUS
+   * - capture CONTROL, LOCK_ENABLE cleared while samples leave
+     - lock_rising, lock_falling
+     - output stop, next lock
+   * - capture CONTROL, EDGE_SELECT
+     - lock_rising (falling edge), every other run (rising edge)
+     - lock sample, latency, LOCK_STATUS
+   * - capture SLIP_STATUS clear
+     - adc_reset
+     - read-back of SLIP and SLIP_COUNT
+   * - capture ARRIVAL_COUNT clear
+     - errors, before the lock
+     - none, both counts stay zero (section Not covered)
+   * - excision CONTROL (ENABLE, AVG_SHIFT, STEP_SHIFT)
+     - workload, excision, tone_in_band, dsp_reset (after every reset) and errors, and changed
+       while blocks pass in excision
+     - outputs, THRESHOLD, COUNT
+   * - excision TARGET
+     - workload, excision (6, then 12), tone_in_band and dsp_reset, and refused in excision and
+       errors
+     - loop direction in THRESHOLD, COUNT and the outputs
+   * - excision THRESHOLD, THRESHOLD_MIN, THRESHOLD_MAX
+     - excision, while blocks pass
+     - THRESHOLD, COUNT, outputs
+   * - OUT_SHIFT
+     - excision (5, then 4 while samples leave), dsp_reset (after every reset) and errors (1), and
+       a zero refused in excision
+     - outputs
+   * - channel CONTROL, aided mode
+     - aiding (on and off in each start, bits queued in the decided mode)
+     - report bits and aiding flags, status
+   * - channel CONTROL, DLL and FLL enables
+     - every start, and off and on while the channel runs in aiding
+     - outputs, reports, CARRIER_FREQUENCY
+   * - channel start registers (code length, carrier frequency and phase, code rate, chip and
+       fraction, hold, reciprocal)
+     - every start in tracking, workload, tone_in_band, adc_reset (the last with 11 chips and a
+       hold of 16), dsp_reset and aiding (three starts), and refused while running in aiding
+     - outputs, reports
+   * - DLL_SHIFT, FLL_SHIFT
+     - every start (12, 14), aiding (FLL shift 0 in the second start, 10 and 13 while the third
+       runs)
+     - outputs, reports, CARRIER_FREQUENCY
+   * - code memory
+     - every start with a new code, refused while running in aiding, and cut by a dsp reset in
+       dsp_reset
+     - outputs, reports
+   * - start and stop at a count
+     - every run with a channel, and a start cancelled by a stop in errors
+     - outputs, reports, status
+   * - start and stop at once
+     - aiding (third start)
+     - outputs, reports, status
+   * - carrier aiding (count, frequency, phase)
+     - aiding (on time, late, with the FLL off, a second one refused while armed), adc_reset
+       (discarded by a relock)
+     - outputs, reports, CARRIER_FREQUENCY
+   * - code aiding (count, rate, phase)
+     - aiding (late, jumps onto word boundaries, in the half-block of a start, before an update, a
+       period under the hold, a second one refused while armed)
+     - outputs, reports, CODE_RATE, CODE_CHIP, CODE_FRACTION
+   * - bit aiding (count, bits)
+     - aiding (aided mode, at a start sample, a word of 1, the decided mode, a second one refused
+       while armed), adc_reset (discarded by a relock)
+     - report bits and aiding flags, status
+   * - command unit status and counters
+     - adc_reset (slips and clears), workload (dropped report), errors (errors and clears)
+     - read-back, which is their function
+   * - no-operation, register write and read, code load
+     - every run
+     - responses, outputs
+   * - unknown opcodes, length and address errors
+     - errors
+     - error responses
+   * - read data, error (all four codes), channel report, slip report, restart notice, reset notice
+       and filler
+     - every run (read data, restart, reset), errors (every error code), adc_reset (slips),
+       workload (dropped report), dsp_reset (filler after a cut packet)
+     - response stream
+   * - channel started, stopped and started again while data flows
+     - tracking, workload, tone_in_band, adc_reset and dsp_reset (after every relock), aiding
+       (three starts in one lock)
+     - outputs, reports
+   * - threshold loop moving, with the change seen at the outputs
+     - excision, workload, tone_in_band
+     - COUNT, THRESHOLD, outputs
+   * - adc reset in the middle of a run
+     - adc_reset (three, with channel 0 running), lock_rising and lock_falling (three each)
+     - outputs, notices, LOCK_STATUS
+   * - dsp reset in the middle of a run
+     - dsp_reset (four, three of them with channel 0 running), lock_rising and lock_falling (one
+       each)
+     - all ports
+
+The tests in the following table were added to the released runs before the bench was locked. Each
+was checked against copies of the RTL with a load dropped or widened, simulated outside the sign-off
+command. Every copy fails the run named, and the note in parentheses says how all ten runs before
+these tests judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Test
+     - Run
+     - Copy of the RTL that fails
+   * - code aiding between the first sample of a period and the update of the period before, code
+       NCO read after the update
+     - aiding
+     - rate_aided left out of the rate write (passed before)
+   * - stop at the decision sample with bits queued, start at once in the aided mode with a bit
+       aiding at the start sample, status read before the first decision
+     - aiding
+     - start term of partial_now stuck at 0 (passed before), first_active left out of decide_now
+       (passed before)
+   * - queue emptied by a bit aiding word of 1
+     - aiding
+     - a word of 1 ignored (passed before)
+   * - loops off and on while the channel runs, DLL and FLL shifts changed
+     - aiding
+     - FLL enable never cleared (failed only at a read-back before), DLL shift taken only while
+       stopped (passed before)
+   * - bits queued in the decided mode
+     - aiding
+     - aided mode never cleared (failed only at a read-back before)
+   * - every start register refused while the channel runs
+     - aiding
+     - channel settings, base rate or carrier phase loaded by a refused write (each passed before)
+   * - a second aiding of each kind refused while the first is armed
+     - aiding
+     - aiding registers loaded while armed (passed before)
+   * - period ended under the hold by a code aiding
+     - aiding
+     - event flag of the code NCO stuck at 1 (passed before)
+   * - excision off and on again with other shifts and target while blocks pass
+     - excision
+     - ENABLE never cleared (failed only at a read-back before), no downward step with a step shift
+       of 2
+   * - TARGET, COUNT and OUT_SHIFT refused while the loop holds at its target
+     - excision
+     - excision settings loaded by a refused write (failed only at a read-back before), OUT_SHIFT
+       loaded by a refused zero (passed before)
+   * - OUT_SHIFT changed while samples leave
+     - excision
+     - no copy, but the case with the change one sample late fails
+   * - LOCK_ENABLE cleared while samples leave, and a relock
+     - lock_rising, lock_falling
+     - LOCK_ENABLE never cleared (passed before)
+   * - dsp resets with channel 0 running
+     - dsp_reset
+     - no copy
 
 Results
 =======
 
-The results of the full RTL in Verilator are listed in the following table. The ten runs take about
-1.1 s together (excluding the build).
+The results of the full RTL in Verilator are listed in the following table, from the bench check of
+the sign-off run whose figures are given below. The ten runs take 0.66 s of simulation together
+(excluding the build), of which the aiding run takes the most, with 33,427 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +502,9 @@ The results of the full RTL in Verilator are listed in the following table. The 
      - pass
      - 2,055
      - 0
-     - 2,304
-     - 12,435
-     - 9 command, 1 restart, 1 reset
+     - 3,584
+     - 17,555
+     - 17 command, 1 restart, 1 reset
    * - tracking
      - pass
      - 2,055
@@ -326,16 +523,16 @@ The results of the full RTL in Verilator are listed in the following table. The 
      - pass
      - 2,055
      - 0
-     - 852
-     - 17,247
-     - 8 command, 5 restart, 2 reset
+     - 1,027
+     - 20,715
+     - 9 command, 6 restart, 2 reset
    * - lock_falling
      - pass
      - 2,055
      - 0
-     - 850
-     - 17,247
-     - 8 command, 5 restart, 2 reset
+     - 1,025
+     - 20,715
+     - 9 command, 6 restart, 2 reset
    * - adc_reset
      - pass
      - 2,055
@@ -347,9 +544,9 @@ The results of the full RTL in Verilator are listed in the following table. The 
      - pass
      - 2,055
      - 0
-     - 1,489
-     - 20,575
-     - 15 command, 5 restart, 5 reset
+     - 3,025
+     - 26,719
+     - 15 command, 4 reports, 5 restart, 5 reset
    * - errors
      - pass
      - 2,055
@@ -361,9 +558,44 @@ The results of the full RTL in Verilator are listed in the following table. The 
      - pass
      - 2,055
      - 0
-     - 4,352
-     - 20,627
-     - 12 command, 8 reports, 1 restart, 1 reset
+     - 7,552
+     - 33,427
+     - 29 command, 15 reports, 1 restart, 1 reset
+
+The figures against the bars of the sign-off configuration are listed in the following table. They
+come from one sign-off run of the bench, coverage and mutants checks with the default draw, in the run
+folder build/rel_final2, made by ``signoff run signoff/agraffe_isu.toml --only
+bench,coverage,mutants -j 4 --out build/rel_final2``. The bench check took 12 s, the coverage check
+18 s and the mutants check 133 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Result
+     - Bar
+   * - runs passed in the bench check
+     - 10 of 10
+     - all
+   * - throughput (samples per 1,000 cycles)
+     - 250
+     - at least 250
+   * - latency (cycles)
+     - 2,055, spread 0
+     - at most 3,000
+   * - line coverage
+     - 98.1% (2,139 of 2,180)
+     - 90%
+   * - branch coverage
+     - 97.1% (1,065 of 1,097)
+     - 90%
+   * - mutants over all modules
+     - 29 of 30
+     - 26
+   * - mutants in control logic
+     - 19 of 20
+     - 14
 
 The workload gives samples_per_kcycle = 250 against the specification's minimum of 250, and every run
 gives a latency of 2,055 cycles (limit 3,000) with a spread of 0. All ten runs pass in the sign-off
@@ -372,9 +604,10 @@ command's bench check with the assertions compiled in.
 Mutants
 =======
 
-The mutants check draws 30 mutants over all modules and 20 more in control logic. The runs catch 29 of
-the 30 (one more was proved equivalent) and 19 of the 20, against bars of 26 and 14. The survivors and
-the reason that no run catches them are listed in the following table.
+The mutants check draws 30 mutants over all modules and 20 more in control logic. In the sign-off run
+of section Results the runs catch 29 of the 30 (one more was proved equivalent) and 19 of the 20,
+against bars of 26 and 14, as before the tests of section Register loads and events were added. The
+survivors and the reason that no run catches them are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -490,16 +723,56 @@ The other survivors of that draw cannot be caught by the runs for the reasons in
      - The register holds only between forward slots, which are 256 cycles apart, so the inversion
        cancels, and the chain is refreshed after every restore before the history is used.
 
+A draw with seed 2 of the present RTL was run as a probe only (run folder build/rel_probe3). Before the
+last two tests of the aiding run it caught 25 of its 30 mutants over all modules and 18 of its 20 in
+control logic, and its survivors in the channel are answered as listed in the following table. It now
+catches 25 of 30 and all 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Test added
+   * - event flag of the code NCO stuck at 1
+     - A code aiding to the last chip ten samples after a period starts ends that period under the
+       hold, which must give no report. The mutant gives one.
+   * - first_active stuck at 1 in decide_now
+     - The stop at the decision sample comes with bits queued in the aided mode, and the status is
+       read after the start at once but before the first decision. The mutant decides while the
+       channel is stopped and shows the queued bit in the status.
+
+The five survivors over all modules that are left are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - test clock input of the clock mux inverted
+     - It acts only in shift mode, and every run holds clk_shift low with test_mode low.
+   * - wrap_now stuck at 1 in the primed logic of channel 0
+     - Changes no output, by reading of the RTL (no proof). From a start to the first wrap the code
+       position is held at the hold, so partial and reached stay low and primed is not read.
+   * - saturated overlap-add sum in time reorder, and the saturation of FFT stage 5
+     - No run saturates these sums, as for the earlier draw above.
+   * - bit 20 of seq_block after seq_restart
+     - Read by the channel assertion alone, as for the earlier draw above.
+
 With one channel the arbiter has a single report source, so its choice between the reports of two
 channels cannot be tested by this testbench.
 
 Coverage
 ========
 
-The sign-off command's coverage check measures the ten runs on the RTL at 97.8% of the lines and
-96.7% of the branches, against a bar of 90%. The branches that are not reached include the test mode
-paths, the saturation of the mixer, the output and the amplitude in the channel, loop shifts of 16 and
-more, and the early and late arrival counts. Coverage is part of every CI run.
+The sign-off command's coverage check measures the ten runs on the RTL at 98.1% of the lines (2,139 of
+2,180) and 97.1% of the branches (1,065 of 1,097), against a bar of 90%, in the sign-off run of section
+Results. The tests of section Register loads and events reach four more branches: the FLL disabled at
+a period end, an emptied aiding queue, a start at once and a refused write to COUNT. The branches that
+are not reached include the test mode paths, the saturation of the mixer, the output and the
+amplitude in the channel, loop shifts of 16 and more, and the early and late arrival counts. Coverage
+is part of every CI run.
 
 Not covered
 ===========
@@ -511,10 +784,13 @@ The following are not covered by the runs:
 * Merged restart notices and merged slip reports, which need a full response queue at the event.
 * Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
   replica much larger than the interferer and of the wrong sign gives.
-* Writes to OUT_SHIFT while samples pass, and a THRESHOLD write in the cycle of a loop update.
-* The NCO registers of a channel read back while it runs, except the carrier frequency in the aiding
-  run, and all of them after a relock without being written again. The channel section of the
-  specification does not give the value after a relock yet.
+* A THRESHOLD write in the cycle of a loop update.
+* A clear of ARRIVAL_COUNT with counts in it, because no lock sees an early or late arrival.
+* LOCK_STATUS read between a frame stop and the next lock, because the model keeps LOCKED set there.
+* The carrier phase of a running channel read back (the aiding run reads the carrier frequency, code
+  rate, chip and fraction while the channel runs and every NCO register after a stop), and the NCO
+  registers after a relock without being written again. The channel section of the specification does
+  not give the value after a relock yet.
 * NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.
 
 Two-channel derivative
@@ -700,9 +976,8 @@ Code aiding before an update
 No run of either block placed a code aiding between the first sample of a period and the update of
 the period before (review document, finding D2-5). In that window the aided rate must replace the rate of the update (rate_aided in
 the loop filter). The mutant there in channel 1 of the default draw survived until the channels run
-got such an aiding in each channel, with a read-back of the code NCO. The runs of the released block
-keep the gap, because its cases are frozen with release 1.0, so a code aiding in that window is not
-covered for the released block.
+got such an aiding in each channel, with a read-back of the code NCO. The aiding run of the released
+block has such an aiding in its third start (section Runs).
 
 Model limits
 ------------
