@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import copy  # noqa: E402
+import functools  # noqa: E402
 import math  # noqa: E402
 import random  # noqa: E402
 
@@ -45,6 +46,7 @@ OP_RELEASE_DSP = 0x0F
 OP_RELEASE_ADC = 0x10
 OP_SEND_TIMED = 0x11
 OP_REPEAT_I_HALF = 0x12
+OP_FRAME_STOP = 0x13
 OP_END = 0xFF
 
 READY_LOW = 0
@@ -126,6 +128,9 @@ class Script:
     def repeat_i_half(self, sample):
         self.step(OP_REPEAT_I_HALF, sample)
 
+    def frame_stop(self, quiet):
+        self.step(OP_FRAME_STOP, quiet)
+
     def dsp_reset(self, cycles, after_words, accept_cycle, words=()):
         if cycles < 4 or len(words) > 255:
             raise ValueError("a dsp reset holds for four cycles or more")
@@ -206,6 +211,12 @@ use_channels(1)
 # out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
 # synchronizer resolves late
 ADC_STOP_CYCLES = 9
+
+# A write that clears LOCK_ENABLE stops the frame at the end of the cycle after the register
+# write, so the last pulse of out_valid is three cycles after that write, and out_valid is low
+# from the fourth. Both are counted from the last word, which the write follows by two cycles.
+FRAME_STOP_LAST = 5
+FRAME_STOP_QUIET = 6
 
 # the aligned reset releases at the second edge after dsp_rst_n rises, and the filler word is
 # offered in the third cycle after the reset ends
@@ -675,6 +686,55 @@ class Case:
         self.command_free = self.now
         self.open_lock(sample)
 
+    def frame_stop(self, sample):
+        """LOCK_ENABLE cleared by a write placed by the write cycle of `sample`, as in timed_lock."""
+        words = write_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, [capture_control(self.falling) & ~1])
+        self.wait_sent()
+        accept = self.write_cycle(sample) - 2
+        if accept - len(words) <= self.now + 2:
+            raise ValueError(f"{self.name}: frame stop at sample {sample} is too early")
+        self.close_lock(accept + FRAME_STOP_LAST + 3)
+        self.block.frame_stop(accept + 4)
+        self.block.packet(accept + 2, words)
+        self.take_responses()
+        self.script.send_timed(sample, words)
+        self.script.frame_stop(FRAME_STOP_QUIET)
+        self.now = accept + 6
+        self.command_free = self.now
+
+    def timed_shift(self, sample, shift):
+        """OUT_SHIFT written while samples leave, placed by the write cycle of `sample`.
+
+        The last word is taken two cycles before that write cycle, and the new shift applies from
+        the sample whose out_valid pulse is four or more cycles after the register write. Any delay
+        of two to five cycles from the last word to the write gives the same sample. Returns the
+        first sample with the new shift.
+        """
+        words = write_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, [shift])
+        self.wait_sent()
+        accept = self.write_cycle(sample) - 2
+        if accept - len(words) <= self.now + 2:
+            raise ValueError(f"{self.name}: timed write at sample {sample} is too early")
+
+        def first_sample(write_cycle):
+            first = self.segment["first"] + top.HOP_SAMPLES
+            while self.write_cycle(first) + LATENCY < write_cycle + 4:
+                first += 1
+            return first
+
+        changed = first_sample(accept + 2)
+        if changed != first_sample(accept + 5) or changed == self.segment["first"] + top.HOP_SAMPLES:
+            raise ValueError(f"{self.name}: the shift written at sample {sample} may reach another output")
+        before = self.block.out_shift
+        self.block.packet(accept + 2, words)
+        self.take_responses()
+        self.block.lock_state["path"].shift_from(changed - self.segment["first"] - top.HOP_SAMPLES,
+                                                 before, self.block.out_shift)
+        self.script.send_timed(sample, words)
+        self.now = accept + 6
+        self.command_free = self.now
+        return changed
+
     # ------------------------------------------------------------------
     # End
     # ------------------------------------------------------------------
@@ -734,14 +794,16 @@ def threshold_for(pairs, first, blocks, rank):
 # ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
-def case_excision():
+def case_excision(settings=False):
     """Three tones and noise, the threshold loop stepping towards its target, then held at each limit.
 
     THRESHOLD_MIN is raised above the threshold, THRESHOLD_MAX lowered below it, both are set
     below it with the limits crossed, and THRESHOLD is written, each while blocks pass. THRESHOLD,
     the limits and COUNT are read after the loop update of the first block that each change reaches.
+    settings adds, while blocks pass, excision disabled and enabled again with other shifts and
+    another target, and refused writes of TARGET, COUNT and OUT_SHIFT.
     """
-    total = 6400
+    total = 8400 if settings else 6400
     sources = [Tone(0.0703, 150.0, 0.2), Tone(-0.2188, 60.0, 0.7), Tone(0.3301, 25.0)]
     pairs = adc_samples(total, sources, 30.0, seed=5)
     first = POWER_ON_RELEASE + 2
@@ -778,13 +840,42 @@ def case_excision():
 
     # a written threshold inside restored limits, from which the loop steps
     write(16, top.EXCISION_THRESHOLD, lambda now: [(now << 1) ^ 0x1234, 0x2000, 0x7FFFFFFF])
+
+    # Refused writes while the loop holds at its target of 6. Taken, they would lower the
+    # threshold (TARGET of 300 keeps 44 in nine bits) or break the output (OUT_SHIFT of 0).
+    if settings:
+        for address, value in ((top.UNIT_EXCISION + top.EXCISION_TARGET, 300),
+                               (top.UNIT_EXCISION + top.EXCISION_COUNT, 0),
+                               (top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 0x10)):
+            case.send(write_packet(address, [value], tag=0x7F))
     read(17)
-    case.finish(128 * 18)
+    if not settings:
+        case.finish(128 * 18)
+        return case
+
+    # Excision off while the loop goes on, then on again with average and step shifts of 2 and a
+    # target of 12, which steps the threshold down to its minimum.
+    write(18, top.EXCISION_CONTROL, lambda now: [0x340])
+    read(19)
+    write(21, top.EXCISION_CONTROL, lambda now: [0x221, 12])
+    for frame in (22, 25):
+        read(frame)
+    case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 2, tag=0x7E))
+
+    # OUT_SHIFT of 4 while samples leave, placed to the cycle
+    case.wait_until(case.lock_cycle(26, 0))
+    changed = case.timed_shift((case.now + 200) // 4, 4)
+    case.notes.append(f"OUT_SHIFT 4 from sample {changed}")
+    case.send(read_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 1, tag=0x7D))
+    case.finish(128 * 28)
     return case
 
 
-def lock_case(name, phase, falling, step_ps):
-    """Relocks with the synchronizer's extra cycle forced both ways by a phase step of 2 x step_ps."""
+def lock_case(name, phase, falling, step_ps, unlock=False):
+    """Relocks with the synchronizer's extra cycle forced both ways by a phase step of 2 x step_ps.
+
+    unlock adds a frame stop by a write that clears LOCK_ENABLE, and a sixth lock.
+    """
     total = 8200
     sources = [Tone(0.1016, 120.0), Tone(-0.0391, 70.0, 0.3)]
     pairs = adc_samples(total, sources, 25.0, seed=17 + phase)
@@ -808,32 +899,40 @@ def lock_case(name, phase, falling, step_ps):
     sample = (case.now + 200) // 4
     case.timed_lock(sample, capture_control(falling))
     lock_status_read(case)
+
+    # the frame stopped while samples leave, and locked again by the next control write
+    if unlock:
+        case.wait_until(case.lock_cycle(4, 256 + 64))
+        case.frame_stop((case.now + 100) // 4)
+        case.timed_lock((case.now + 200) // 4, capture_control(falling))
+        lock_status_read(case)
     case.finish(256)
     return case
 
 
-def case_lock_rising():
-    return lock_case("lock_rising", 0, True, 50)
+def case_lock_rising(unlock=False):
+    return lock_case("lock_rising", 0, True, 50, unlock)
 
 
-def case_lock_falling():
-    return lock_case("lock_falling", 512, False, 50)
+def case_lock_falling(unlock=False):
+    return lock_case("lock_falling", 512, False, 50, unlock)
 
 
-def case_dsp_reset():
+def case_dsp_reset(tracking=False):
     """dsp resets between packets, in mid-packet and in a read response, each with a relock.
 
     With two channels both channels track an interferer of their own at the first, third and
-    fourth reset, and channel 0 alone at the second, whose code load goes to channel 1.
+    fourth reset, and channel 0 alone at the second, whose code load goes to channel 1. tracking
+    does the same with one channel, which then runs at the first, third and fourth reset.
     """
     total = 9000
     sources = [Tone(0.0859, 140.0), Tone(0.2930, 50.0, 0.5)]
     tracked = []
-    if NUM_CHANNELS > 1:
+    if NUM_CHANNELS > 1 or tracking:
         tracked = [Spread(seed=43, rate=(1 / 3) * (1 + 2e-5), chip=12.2, frequency=3.3e-4, phase=0.1,
                           magnitude=150.0, changes=0.4),
                    Spread(seed=47, rate=(1 / 3) * (1 - 3e-5), chip=77.7, frequency=-2.7e-4, phase=0.9,
-                          magnitude=100.0, changes=0.4)]
+                          magnitude=100.0, changes=0.4)][:NUM_CHANNELS]
     pairs = adc_samples(total, sources + tracked, 28.0, seed=29)
     case = Case("dsp_reset", pairs)
     configuration = base_configuration(False, [0x331, 4, 0x40000, 0x1000, 0xFFFFFFFF], out_shift=6)
@@ -1480,9 +1579,109 @@ def case_channels():
     return case
 
 
-def aiding_case(bits):
+def aided_restart(case, target, source):
+    """Third start of the aiding run, at once and in the aided mode, after a stop at the decision
+    sample of a period.
+
+    A bit aiding is due at the start sample, and a code aiding lies between the first sample of a
+    period and the update of the period before. The aiding queue is then emptied while it still
+    holds bits, the loops are switched off and on again while the channel runs, start registers
+    and a second carrier aiding are refused, and the channel is stopped at once. Returns the
+    channel's trace events that the steps must have given.
+    """
+    hop = top.HOP_SAMPLES
+    first = case.segment["first"]
+    decision = 64 - channel.DECISION_GUARD
+
+    def decisions():
+        return [(packet[1] & channel.COUNT_MASK) + decision for packet in future_reports(case, target)[0]]
+
+    # Stop at the decision sample of a period, which leaves the decision flag of the code NCO set,
+    # in the aided mode with bits queued from 100 samples before it. The first of them is a one,
+    # and the stop keeps them all.
+    stop = next(count for count in decisions() if count - 100 > hop * 37)
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b111], tag=0xE2),
+              case.lock_cycle(35, 300))
+    case.send(bit_aiding(target, stop - 100, 0b11011, tag=0xE2))
+    stop_channels(case, [target], 35, stop)
+
+    # Once the last running half-block has been re-read, a start at once (16 samples after the next
+    # first read) in the aided mode, with a bit aiding due at the start sample. The status is read
+    # before the first decision, and its bit is still 0.
+    frame = stop // hop
+    restart = hop * (frame + 2) + channel.START_LEAD
+    case.send_all(interferer_setup(case, source, target, first, count=restart, code=False),
+                  case.lock_cycle(frame, 300))
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b111], tag=0xE3))
+    case.send([header(command.OPCODE_CHANNEL_START, target, 0xE4)])
+    bits = start_bits(case, target, source, restart, 6)
+    case.send(bit_aiding(target, restart, bits, tag=0xE5))
+    case.send(bit_aiding(target, restart + 500, 0b11, tag=0xE5))
+    case.notes.append(f"bit aiding word {bits:#x} on the sample of the start at once")
+    channel_status_read(case, target, frame + 1, 0xE6)
+    if case.block.responses[-1][2] & 0x103 != 0x003:
+        raise ValueError("aiding: the status read after the third start is not before its first decision")
+
+    # code aiding before the update of the period before, and the code NCO read back after it
+    update = rate_aiding(case, target, source, restart + hop * 6, tag=0xE7)
+    case.send(code_aiding(target, update + 200, 1 << 22, 0, tag=0xE7))
+    code_nco_read(case, target, update, tag=0xE8)
+
+    # A bit aiding word of 1 empties the queue before the last aided bits are taken, so the
+    # periods after it are decided and their reports lose the aiding flag.
+    frame = update // hop - 1
+    emptied = next(count for count in decisions() if count - 100 > hop * (frame + 2)) - 100
+    case.send(bit_aiding(target, emptied, 1, tag=0xE9))
+
+    # Both loops off while the channel runs, in the aided mode, so that the emptied queue shows,
+    # and a carrier aiding whose frequency then stays. Every start register is refused while the
+    # channel runs, and so is the count of a second aiding of each kind while the first is armed.
+    frame += 2
+    aided = hop * (frame + 3) + 40
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b001], tag=0xEA),
+              case.lock_cycle(frame, 300))
+    refused = {channel.CODE_LENGTH: 11, channel.CARRIER_FREQUENCY: 0x12345678,
+               channel.CARRIER_PHASE: 0x5A5A5A5A, channel.CODE_RATE: 0x155555, channel.CODE_CHIP: 5,
+               channel.CODE_FRACTION: 0x800000, channel.HOLD: 16, channel.RECIPROCAL: 0x1F07C}
+    for offset, value in refused.items():
+        case.send(write_packet(channel_address(target, offset), [value], tag=0xEB))
+    case.send(start_packet(target, aided + 300, tag=0xEB))
+    case.send(carrier_aiding(target, aided, frequency_word(source.frequency + 1e-6),
+                             phase_word(source.phase + source.frequency * (first + aided)), tag=0xEC))
+    case.send(carrier_aiding(target, aided + 10, frequency_word(source.frequency - 3e-6), 0, tag=0xEC))
+
+    for offset in (2, 5):
+        case.send(read_packet(channel_address(target, channel.CARRIER_FREQUENCY), 1, tag=0xED),
+                  case.lock_cycle(frame + offset, 300))
+
+    # loops on again with other shifts, which are taken while the channel runs, and bits queued
+    # in the decided mode, which no decision takes
+    case.send(write_packet(channel_address(target, channel.CONTROL), [0b110], tag=0xEE))
+    case.send(write_packet(channel_address(target, channel.DLL_SHIFT), [10, 13], tag=0xEE))
+    case.send(bit_aiding(target, hop * (frame + 7) + 20, 0b1010110, tag=0xEE))
+    if case.block.responses[-1][0] >> 28 == command.RESPONSE_ERROR:
+        raise ValueError("aiding: the bit aiding in the decided mode is refused")
+
+    # A code aiding to the last chip ten samples after a period starts ends that period at once,
+    # and a period shorter than the hold gives no report.
+    ends = [packet[1] & channel.COUNT_MASK for packet in future_reports(case, target)[0]]
+    short = next(end + 1 for end in ends if end + 1 >= hop * (frame + 8)) + 10
+    case.send(code_aiding(target, short, int(round((1 << 24) * source.rate)),
+                          channel.code_phase_word(source.length - 1, 0xE00000), tag=0xEE))
+
+    # stop at once, and the NCO registers held after it
+    frame += 9
+    case.send([header(command.OPCODE_CHANNEL_STOP, target, 0xEF)], case.lock_cycle(frame, 300))
+    case.send(read_packet(channel_address(target, channel.CONTROL), channel.FLL_SHIFT + 1, tag=0xEF),
+              case.lock_cycle(frame + 2, 300))
+    return [("start", restart), ("update", update), ("carrier", aided), ("code", short),
+            ("stop", hop * (frame + 2))]
+
+
+def aiding_case(bits, third=False):
     """The last channel takes the aiding. With two channels channel 0 tracks a second interferer
-    all through, with aiding and status reads of its own."""
+    all through, with aiding and status reads of its own. third adds the third start
+    (aided_restart)."""
     target = NUM_CHANNELS - 1
     source = Spread(seed=21, rate=(1 / 3) * (1 - 2e-5), chip=71.6, frequency=-3.1e-4, phase=0.44,
                     magnitude=200.0, changes=0.5)
@@ -1490,7 +1689,7 @@ def aiding_case(bits):
     if target > 0:
         others.append(Spread(seed=25, rate=(1 / 3) * (1 + 3e-5), chip=30.3, frequency=4.1e-4, phase=0.2,
                              magnitude=110.0, changes=0.4))
-    pairs = adc_samples(6300, [source] + others, 20.0, seed=22)
+    pairs = adc_samples(10000 if third else 6300, [source] + others, 20.0, seed=22)
     case = Case("aiding", pairs)
     first = power_on_tracking(case, [(target, source)] + [(0, other) for other in others])
 
@@ -1603,14 +1802,23 @@ def aiding_case(bits):
                   case.lock_cycle(frame, 300))
         if case.block.responses[-1][1:] != [expected]:
             raise ValueError(f"aiding: the frequency step before frame {frame} is not at its limit")
-    stop_channels(case, sorted({0, target}), 35, 128 * 37 + 100)
+    if not third:
+        stop_channels(case, sorted({0, target}), 35, 128 * 37 + 100)
+        case.finish(2304)
+        return case, first
+    events = aided_restart(case, target, source)
     case.finish(2304)
+    trace = [(event, count) for event, count, _ in case.block.channels[target].trace]
+    missing = [event for event in events if event not in trace]
+    if missing:
+        raise ValueError(f"aiding: the third start does not give {missing}")
     return case, first
 
 
-def case_aiding():
+def case_aiding(third=False):
     """Aiding on time and late, a code load into a running channel (refused), and a second start
-    with a code aiding in its own half-block and frequency steps at both limits."""
+    with a code aiding in its own half-block and frequency steps at both limits. third adds the
+    third start (aided_restart)."""
     probe, first = aiding_case(None)
     decisions = []
     reports = probe.block.channels[-1].reports
@@ -1621,22 +1829,22 @@ def case_aiding():
     bits = 1 << len(decisions)
     for index, bit in enumerate(decisions):
         bits |= bit << index
-    case, _ = aiding_case(bits)
+    case, _ = aiding_case(bits, third)
     case.notes.append(f"bit aiding word {bits:#x} from the unaided decisions")
     return case
 
 
 CASES = {
-    "excision": case_excision,
-    "lock_rising": case_lock_rising,
-    "lock_falling": case_lock_falling,
-    "dsp_reset": case_dsp_reset,
+    "excision": functools.partial(case_excision, settings=True),
+    "lock_rising": functools.partial(case_lock_rising, unlock=True),
+    "lock_falling": functools.partial(case_lock_falling, unlock=True),
+    "dsp_reset": functools.partial(case_dsp_reset, tracking=True),
     "errors": case_errors,
     "workload": case_workload,
     "tracking": case_tracking,
     "tone_in_band": case_tone_in_band,
     "adc_reset": case_adc_reset,
-    "aiding": case_aiding,
+    "aiding": functools.partial(case_aiding, third=True),
 }
 
 CASES_2CH = {
