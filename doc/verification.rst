@@ -793,6 +793,12 @@ The following are not covered by the runs:
   not give the value after a relock yet.
 * NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.
 
+The interface document times a register write from its request on the register bus. The cases place
+that request two cycles after the last word of its packet, a delay taken from the command unit's RTL
+and not from a document. The timed OUT_SHIFT change of the excision run gives the same outputs for any
+delay from two to five cycles, while the frame stops of the lock runs hold out_valid low from four
+cycles after the request and would fail on a longer delay.
+
 Two-channel derivative
 ======================
 
