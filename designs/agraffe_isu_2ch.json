@@ -105,7 +105,8 @@
       "+test=dsp_reset",
       "+test=errors",
       "+test=aiding",
-      "+test=channels"
+      "+test=channels",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -1480,6 +1480,37 @@ def case_channels():
     return case
 
 
+def case_saturation():
+    """Both channels on one interferer at 12 samples per chip with the largest reciprocal.
+
+    The period of 1,524 samples and a reciprocal of 2^17 - 1 in place of round(2^24 / 1,524) scale
+    the amplitude up by 11.9. The carrier phase is written 1/8 cycle off, so both halves of the
+    amplitude saturate at 2,047, and in the period after the first one both replicas are subtracted
+    in full. The channel output then exceeds 5,000, which saturates the window, the last
+    stage of the inverse FFT and the overlap-add sum. OUT_SHIFT is 8, so the output shows bits 8 to
+    15 of the overlap-add sums.
+    """
+    source = Spread(seed=61, rate=(1 / 12) * (1 + 1e-5), chip=120.6, frequency=1.7e-4, phase=0.125,
+                    magnitude=300.0, changes=0.0, nominal=1 / 12)
+    pairs = adc_samples(7000, [source], 20.0, seed=62)
+    case = Case("saturation", pairs)
+    first = POWER_ON_RELEASE + 2
+    configuration = base_configuration(False, out_shift=8)
+    for target in range(NUM_CHANNELS):
+        configuration += channel_setup(target, source, first + START_COUNT, carrier_error=0.125, chip_error=0.07)
+        configuration.append(write_packet(channel_address(target, channel.RECIPROCAL), [0x1FFFF]))
+        configuration.append(write_packet(channel_address(target, channel.CONTROL), [0b010]))
+    case.power_on(configuration)
+    start_channels(case, range(NUM_CHANNELS))
+    lock_status_read(case, 1)
+    for frame, target in ((14, 0), (14, 1), (26, 0), (26, 1)):
+        case.send(read_packet(channel_address(target, channel.AMPLITUDE), 1, tag=0xA0 + target),
+                  case.lock_cycle(frame, 300) if target == 0 else None)
+    stop_channels(case, range(NUM_CHANNELS), 38, 128 * 40 + 100)
+    case.finish(128 * 39)
+    return case
+
+
 def aiding_case(bits):
     """The last channel takes the aiding. With two channels channel 0 tracks a second interferer
     all through, with aiding and status reads of its own."""
@@ -1651,6 +1682,7 @@ CASES_2CH = {
     "errors": case_errors,
     "aiding": case_aiding,
     "channels": case_channels,
+    "saturation": case_saturation,
 }
 
 
