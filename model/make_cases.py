@@ -45,6 +45,7 @@ OP_RELEASE_DSP = 0x0F
 OP_RELEASE_ADC = 0x10
 OP_SEND_TIMED = 0x11
 OP_REPEAT_I_HALF = 0x12
+OP_TEST_SESSION = 0x13
 OP_END = 0xFF
 
 READY_LOW = 0
@@ -149,6 +150,15 @@ class Script:
     def wait_responses(self, limit):
         self.step(OP_WAIT_RESPONSES, limit)
 
+    def test_session(self, triggers, commands, responses):
+        words = [len(commands)]
+        for packet in commands:
+            words += [len(packet)] + list(packet)
+        words.append(len(responses))
+        for packet in responses:
+            words += [len(packet)] + list(packet)
+        self.step(OP_TEST_SESSION, triggers, *words)
+
     def end(self, limit):
         self.step(OP_END, limit)
 
@@ -220,6 +230,10 @@ ACCESS_CYCLES = 5
 
 # a missed arrival raises slip in this frame cycle
 SLIP_CYCLE = 245
+
+# capture triggers of a test session, ten cycles apart, and the session's cycles besides them
+SESSION_TRIGGERS = 16
+SESSION_CYCLES = 60
 
 
 # ------------------------------------------------------------------
@@ -396,6 +410,7 @@ class Case:
         self.closed = None
         self.delays = []
         self.dropped = []
+        self.session_cycles = 0
         self.take_responses(before_reset=True)
 
     # ------------------------------------------------------------------
@@ -505,7 +520,7 @@ class Case:
         self.script.send(no_operation())
         self.script.release_dsp(ACCEPT_AFTER_RELEASE)
         self.block.take_words(no_operation())
-        self.now = 24
+        self.now = 24 + self.session_cycles
         self.send(read_packet(top.UNIT_COMMAND + command.REGISTER_IDENTITY, 1, tag=0x01))
         if self.block.responses[-1][1:] != [IDENTITY]:
             raise ValueError(f"{self.name}: the model's identity is not that of {NUM_CHANNELS} channels")
@@ -518,6 +533,24 @@ class Case:
         while self.q_cycle(release) < self.now + margin:
             release += 16
         self.release_adc(release)
+
+    def test_session(self):
+        """Capture mode under the power-on reset: a no-operation packet and reads of the identity
+        and of LOCK_STATUS, whose ADC_RESET is clear because adc_rst_n is ignored in test modes.
+
+        The session ends under dsp_rst_n with test_mode low, so the power-on that follows starts
+        from a reset of both domains.
+        """
+        commands = [no_operation(),
+                    read_packet(top.UNIT_COMMAND + command.REGISTER_IDENTITY, 1, tag=0x02),
+                    read_packet(top.UNIT_CAPTURE + top.CAPTURE_LOCK_STATUS, 1, tag=0x03)]
+        probe = top.Block(NUM_CHANNELS)
+        probe.take_words(commands[0])
+        probe.packet(0, commands[1])
+        probe.adc_release()
+        probe.packet(0, commands[2])
+        self.script.test_session(SESSION_TRIGGERS, commands, probe.responses)
+        self.session_cycles = SESSION_CYCLES + 10 * SESSION_TRIGGERS
 
     def release_adc(self, sample):
         """Release before the I half of `sample`: the stream starts two samples later."""
@@ -837,6 +870,8 @@ def case_dsp_reset():
     pairs = adc_samples(total, sources + tracked, 28.0, seed=29)
     case = Case("dsp_reset", pairs)
     configuration = base_configuration(False, [0x331, 4, 0x40000, 0x1000, 0xFFFFFFFF], out_shift=6)
+    if NUM_CHANNELS > 1:
+        case.test_session()
     case.power_on(configuration)
     lock_status_read(case)
 

@@ -88,11 +88,8 @@ module agraffe_isu_tb;
     .scan_out     (scan_out)
   );
 
-  // functional runs only
+  // clk_shift stays low, and test_mode, test_trigger and scan_en move only in a test session
   assign clk_shift = 1'b0;
-  assign test_mode = 1'b0;
-  assign test_trigger = 1'b0;
-  assign scan_en = 1'b0;
   assign scan_in = '0;
 
   // ------------------------------------------------------------------
@@ -283,6 +280,9 @@ module agraffe_isu_tb;
   int   last_accept_cycle;
   logic await_first_accept;
 
+  // A test session drives the command port itself.
+  logic test_session;
+
   initial begin
     cmd_valid = 1'b0;
     cmd_data = '0;
@@ -293,6 +293,10 @@ module agraffe_isu_tb;
     wait_for_settings();
     forever begin
       @(negedge clk_dsp);
+      if (test_session) begin
+        @(posedge clk_dsp);
+        continue;
+      end
       if (cmd_valid && cmd_ready) begin
         if (await_first_accept) begin
           first_accept_cycle = dsp_cycle;
@@ -568,7 +572,7 @@ module agraffe_isu_tb;
   // Port checks, once per cycle at the falling edge
   // ------------------------------------------------------------------
   always @(negedge clk_dsp) begin
-    if ($time > 0 && reset_seen) begin
+    if ($time > 0 && reset_seen && !test_session) begin
       in_dsp_reset = !command_reset_n;
 
       // no port takes or gives a word while the logic behind it is in reset
@@ -791,6 +795,159 @@ module agraffe_isu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test session
+  // ------------------------------------------------------------------
+  // The session starts under the power-on reset. test_mode rises while
+  // dsp_rst_n is asserted, and after the release the functional clocks
+  // pass for five cycles before the gate closes. Every rising edge of
+  // test_trigger, launched 1 ns after clk_dsp edge e, then gives block
+  // edges e+4 and e+5 (clocking section). Ports may change only after
+  // those edges. A word offered with valid and ready high before a block
+  // edge is taken at it, so the responses taken must be the model's in
+  // order, each exactly once. A shift interval with clk_shift held low
+  // must give no edge at all. The session ends under dsp_rst_n again,
+  // with test_mode low, and adc_rst_n is held asserted throughout.
+  logic [31:0] session_commands [$];
+  logic        session_command_last [$];
+  logic [31:0] session_responses [$];
+  logic        session_response_last [$];
+
+  function automatic logic [36:0] session_ports();
+    return {cmd_ready, rsp_valid, rsp_last, rsp_data, out_valid, out_i != 8'd0 || out_q != 8'd0};
+  endfunction
+
+  task automatic offer_session_word();
+    if (session_commands.size() > 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = session_commands[0];
+      cmd_last = session_command_last[0];
+    end else begin
+      cmd_valid = 1'b0;
+      cmd_data = '0;
+      cmd_last = 1'b0;
+    end
+  endtask
+
+  task automatic run_test_session(input int triggers, input int start, output int next);
+    int          pc;
+    int          count;
+    int          length;
+    int          taken;
+    logic [36:0] ports;
+    logic        take_command;
+    int          last_trigger;
+
+    pc = start;
+    count = int'(script[pc++]);
+    for (int packet = 0; packet < count; packet++) begin
+      length = int'(script[pc++]);
+      for (int k = 0; k < length; k++) begin
+        session_commands.push_back(script[pc++]);
+        session_command_last.push_back(k == length - 1);
+      end
+    end
+    count = int'(script[pc++]);
+    for (int packet = 0; packet < count; packet++) begin
+      length = int'(script[pc++]);
+      for (int k = 0; k < length; k++) begin
+        session_responses.push_back(script[pc++]);
+        session_response_last.push_back(k == length - 1);
+      end
+    end
+    next = pc;
+
+    test_session = 1'b1;
+    rsp_ready_mode = READY_LOW;
+    after_rise();
+    test_mode = 1'b1;
+    repeat (4)
+      @(posedge clk_dsp);
+    after_rise();
+    dsp_rst_n = 1'b1;
+
+    // five free cycles, then the gate stays closed
+    repeat (12)
+      @(negedge clk_dsp);
+    ports = session_ports();
+    if (!cmd_ready || !rsp_valid || !rsp_last || rsp_data != session_responses[0])
+      fail($sformatf("test mode: cmd_ready %b and response %b/%b/%08h after the release, not the filler word",
+                     cmd_ready, rsp_valid, rsp_last, rsp_data));
+    if (out_valid || out_i != 0 || out_q != 0)
+      fail("test mode: output valid or not zero after the release");
+
+    // responses enabled, then shift with clk_shift low: no edge may come
+    rsp_ready_mode = READY_HIGH;
+    for (int k = 0; k < 16; k++) begin
+      if (k == 4) begin
+        after_rise();
+        scan_en = 1'b1;
+      end
+      if (k == 12) begin
+        after_rise();
+        scan_en = 1'b0;
+      end
+      @(negedge clk_dsp);
+      if (session_ports() != ports)
+        fail($sformatf("test mode: ports changed with the clock stopped (scan_en %b)", scan_en));
+    end
+
+    // triggers, ten cycles apart, high for five
+    taken = 0;
+    after_rise();
+    offer_session_word();
+    for (int trigger = 0; trigger < triggers; trigger++) begin
+      test_trigger = 1'b1;
+      for (int cycle = 0; cycle < 10; cycle++) begin
+        @(negedge clk_dsp);
+        if (cycle != 4 && cycle != 5 && session_ports() != ports)
+          fail($sformatf("test mode: ports changed in cycle %0d after trigger %0d, outside its two pulses",
+                         cycle, trigger));
+        ports = session_ports();
+        take_command = 1'b0;
+        if (cycle == 3 || cycle == 4) begin
+          if (rsp_valid && rsp_ready) begin
+            if (taken >= session_responses.size())
+              fail($sformatf("test mode: response word %08h beyond the model's %0d words",
+                             rsp_data, session_responses.size()));
+            else if (rsp_data != session_responses[taken] || rsp_last != session_response_last[taken])
+              fail($sformatf("test mode: response word %0d is %08h/%b, the model has %08h/%b", taken,
+                             rsp_data, rsp_last, session_responses[taken], session_response_last[taken]));
+            taken++;
+            last_trigger = trigger;
+          end
+          take_command = cmd_valid && cmd_ready;
+        end
+        @(posedge clk_dsp);
+        #(INPUT_DELAY_NS);
+        if (take_command) begin
+          void'(session_commands.pop_front());
+          void'(session_command_last.pop_front());
+          offer_session_word();
+        end
+        if (cycle == 4)
+          test_trigger = 1'b0;
+      end
+    end
+    if (taken != session_responses.size() || session_commands.size() > 0)
+      fail($sformatf("test mode: %0d of %0d response words and %0d command words left after %0d triggers",
+                     session_responses.size() - taken, session_responses.size(), session_commands.size(),
+                     triggers));
+    $display("test session: %0d response words taken, the last after trigger %0d of %0d",
+             taken, last_trigger + 1, triggers);
+
+    // back to functional mode under the reset
+    #(real'(period_ps) / 3000.0);
+    dsp_rst_n = 1'b0;
+    repeat (8)
+      @(posedge clk_dsp);
+    #(INPUT_DELAY_NS);
+    test_mode = 1'b0;
+    repeat (8)
+      @(posedge clk_dsp);
+    test_session = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Script
   // ------------------------------------------------------------------
   task automatic run_script();
@@ -908,6 +1065,10 @@ module agraffe_isu_tb;
           wait_responses(argument);
         end
 
+        OP_TEST_SESSION: begin
+          run_test_session(argument, pc, pc);
+        end
+
         OP_END: begin
           end_of_run(argument);
           return;
@@ -955,6 +1116,10 @@ module agraffe_isu_tb;
     throughput_open = 1'b0;
     throughput_done = 1'b0;
     period_ps = 0;
+    test_mode = 1'b0;
+    test_trigger = 1'b0;
+    scan_en = 1'b0;
+    test_session = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -35,6 +35,7 @@ package agraffe_tb_pkg;
   localparam int OP_RELEASE_ADC    = 'h10;
   localparam int OP_SEND_TIMED     = 'h11;
   localparam int OP_REPEAT_I_HALF  = 'h12;
+  localparam int OP_TEST_SESSION   = 'h13;
   localparam int OP_END            = 'hFF;
 
   // ------------------------------------------------------------------
