@@ -1455,7 +1455,7 @@ def case_channels():
                          magnitude=100.0, changes=0.4)]
     short = Spread(seed=55, rate=(1 / 12) * (1 + 4e-5), chip=3.4, frequency=1.3e-4, phase=0.8,
                    magnitude=100.0, changes=0.5, length=11, nominal=1 / 12)
-    pairs = adc_samples(6000, first_pair + [short], 18.0, seed=56)
+    pairs = adc_samples(6400, first_pair + [short], 18.0, seed=56)
     case = Case("channels", pairs)
     first = power_on_tracking(case, list(enumerate(first_pair)))
     lock_status_read(case, 1)
@@ -1503,8 +1503,19 @@ def case_channels():
     update = rate_aiding(case, 1, first_pair[0], restart + 128 * 6, tag=0x74)
     code_nco_read(case, 1, update, tag=0x75)
 
+    # A code aiding ten samples into the next period of channel 1 jumps to 1.5 chips before the
+    # code wrap, so that period ends before its position reaches the hold and gives no report.
+    end = min(packet[1] & channel.COUNT_MASK for packet in future_reports(case, 1)[0]
+              if packet[1] & channel.COUNT_MASK > update)
+    short_start = end + 11
+    case.send(code_aiding(1, short_start, int(round((1 << 24) * first_pair[0].rate)),
+                          channel.code_phase_word(first_pair[0].length - 2, 1 << 23), tag=0x76),
+              case.lock_cycle(short_start // top.HOP_SAMPLES - 4, 300))
+    channel_status_read(case, 1, short_start // top.HOP_SAMPLES - 3, 0xEA)
+    case.notes.append(f"code aiding of channel 1 at sample {short_start} ends a period before the hold")
+
     # channel 0 stopped at once, channel 1 at a count
-    frame = update // top.HOP_SAMPLES + 1
+    frame = short_start // top.HOP_SAMPLES + 3
     case.send([header(command.OPCODE_CHANNEL_STOP, 0, 0x92)], case.lock_cycle(frame, 300))
     case.send(stop_packet(1, top.HOP_SAMPLES * (frame + 2) + 100, tag=0x93))
     channel_status_read(case, 0, frame + 1, 0xD9)
