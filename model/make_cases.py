@@ -1447,7 +1447,9 @@ def case_channels():
     the decision sample of a period and takes the interferer that channel 0 left, with its code,
     while channel 0 runs, in the aided mode with a bit aiding on its start sample. Code aiding
     between a period start and the update of the period before replaces the update's rate in each
-    channel, and the code NCO is read back after the update.
+    channel, and the code NCO is read back after the update. A code aiding then ends a period of
+    channel 1 before its hold. At the end channel 0 is started again at once in the aided mode,
+    with a bit aiding on its start sample, and channel 1 is stopped at once.
     """
     first_pair = [Spread(seed=51, rate=(1 / 3) * (1 + 2e-5), chip=33.3, frequency=2.1e-4, phase=0.3,
                          magnitude=140.0, changes=0.4),
@@ -1455,7 +1457,7 @@ def case_channels():
                          magnitude=100.0, changes=0.4)]
     short = Spread(seed=55, rate=(1 / 12) * (1 + 4e-5), chip=3.4, frequency=1.3e-4, phase=0.8,
                    magnitude=100.0, changes=0.5, length=11, nominal=1 / 12)
-    pairs = adc_samples(6400, first_pair + [short], 18.0, seed=56)
+    pairs = adc_samples(8000, first_pair + [short], 18.0, seed=56)
     case = Case("channels", pairs)
     first = power_on_tracking(case, list(enumerate(first_pair)))
     lock_status_read(case, 1)
@@ -1514,13 +1516,28 @@ def case_channels():
     channel_status_read(case, 1, short_start // top.HOP_SAMPLES - 3, 0xEA)
     case.notes.append(f"code aiding of channel 1 at sample {short_start} ends a period before the hold")
 
-    # channel 0 stopped at once, channel 1 at a count
+    # channel 0 stopped at once
     frame = short_start // top.HOP_SAMPLES + 3
     case.send([header(command.OPCODE_CHANNEL_STOP, 0, 0x92)], case.lock_cycle(frame, 300))
-    case.send(stop_packet(1, top.HOP_SAMPLES * (frame + 2) + 100, tag=0x93))
     channel_status_read(case, 0, frame + 1, 0xD9)
-    case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE9))
-    case.finish(top.HOP_SAMPLES * (frame + 1))
+
+    # Channel 0 starts again at once on the short code, in the aided mode with a bit aiding on
+    # its start sample, 16 samples after the next sample to be read, and channel 1 stops at once.
+    frame += 2
+    restart = top.HOP_SAMPLES * (frame + 2) + channel.START_LEAD
+    case.send_all(interferer_setup(case, short, 0, first, count=restart, code=False, hold=16),
+                  case.lock_cycle(frame, 300))
+    case.send(write_packet(channel_address(0, channel.CONTROL), [0b111], tag=0xC6))
+    case.send([header(command.OPCODE_CHANNEL_START, 0, 0xC7)])
+    bits = start_bits(case, 0, short, restart, 4)
+    case.send(bit_aiding(0, restart, bits, tag=0xC8))
+    case.notes.append(f"bit aiding word {bits:#x} on the start sample of channel 0")
+    case.send([header(command.OPCODE_CHANNEL_STOP, 1, 0x93)])
+    case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xEB))
+    case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE9), case.lock_cycle(frame + 2, 300))
+    stop_channels(case, [0], frame + 6, top.HOP_SAMPLES * (frame + 8) + 100)
+    channel_status_read(case, 0, frame + 9, 0xDA)
+    case.finish(top.HOP_SAMPLES * (frame + 8))
     case.notes.append(f"residual of the interferers of both channels with the short code in channel 0 "
                       f"{residual_db(case, [first_pair[1], short], 1800, 2250):.1f} dB")
     return case
