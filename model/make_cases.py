@@ -1449,7 +1449,7 @@ def case_channels():
     between a period start and the update of the period before replaces the update's rate in each
     channel, and the code NCO is read back after the update. A code aiding then ends a period of
     channel 1 before its hold. At the end channel 0 is started again at once in the aided mode,
-    with a bit aiding on its start sample, and channel 1 is stopped at once.
+    with a bit aiding on its start sample, and channel 1 is stopped and started again at once.
     """
     first_pair = [Spread(seed=51, rate=(1 / 3) * (1 + 2e-5), chip=33.3, frequency=2.1e-4, phase=0.3,
                          magnitude=140.0, changes=0.4),
@@ -1535,9 +1535,15 @@ def case_channels():
     case.send([header(command.OPCODE_CHANNEL_STOP, 1, 0x93)])
     case.send(read_packet(channel_address(0, channel.CONTROL), 2, tag=0xEB))
     case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xE9), case.lock_cycle(frame + 2, 300))
-    stop_channels(case, [0], frame + 6, top.HOP_SAMPLES * (frame + 8) + 100)
-    channel_status_read(case, 0, frame + 9, 0xDA)
-    case.finish(top.HOP_SAMPLES * (frame + 8))
+
+    # channel 1 starts again at once on its interferer, in the decided mode
+    case.send_all(interferer_setup(case, first_pair[0], 1, first, count=top.HOP_SAMPLES * (frame + 5) + channel.START_LEAD,
+                                   code=False), case.lock_cycle(frame + 3, 300))
+    case.send([header(command.OPCODE_CHANNEL_START, 1, 0xC9)])
+    stop_channels(case, [0, 1], frame + 9, top.HOP_SAMPLES * (frame + 11) + 100)
+    channel_status_read(case, 0, frame + 12, 0xDA)
+    case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xEC))
+    case.finish(top.HOP_SAMPLES * (frame + 11))
     case.notes.append(f"residual of the interferers of both channels with the short code in channel 0 "
                       f"{residual_db(case, [first_pair[1], short], 1800, 2250):.1f} dB")
     return case
