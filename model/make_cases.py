@@ -46,6 +46,7 @@ OP_RELEASE_ADC = 0x10
 OP_SEND_TIMED = 0x11
 OP_REPEAT_I_HALF = 0x12
 OP_TEST_SESSION = 0x13
+OP_PHASE_STEP = 0x14
 OP_END = 0xFF
 
 READY_LOW = 0
@@ -149,6 +150,9 @@ class Script:
 
     def wait_responses(self, limit):
         self.step(OP_WAIT_RESPONSES, limit)
+
+    def phase_step(self, step_ps):
+        self.step(OP_PHASE_STEP, 0, step_ps)
 
     def test_session(self, triggers, commands, responses):
         words = [len(commands)]
@@ -428,6 +432,19 @@ class Case:
     def q_cycle(self, sample):
         return 4 * sample + 3 + (self.phase_ps + self.shift) // PERIOD_PS + self.delay(sample)
 
+    def arrival(self, frame, falling):
+        """Arrival check of frame `frame` of the present lock with the given edge selected, at the
+        phase as it stands: -1 early, 0 on time, 1 late."""
+        sample = self.segment["first"] + top.HOP_SAMPLES * (frame + 2)
+        offset = self.phase_ps + self.shift + (HALF_PS if falling else 0)
+        actual = 4 * sample + 7 + offset // PERIOD_PS + self.delay(sample)
+        return actual - (self.segment["base"] + top.FRAME_CYCLES * (frame + 2))
+
+    def phase_step(self, step_ps):
+        """Phase of clk_adc stepped while the frame runs, from the next low phase on."""
+        self.script.phase_step(step_ps)
+        self.shift += step_ps
+
     def wait_until(self, cycle):
         """Wait steps until at least `cycle`, counted from the ADC stream."""
         sample = max(1, (cycle - 3) // 4 + 1)
@@ -435,6 +452,372 @@ class Case:
             sample += 1
         self.script.wait_sample(sample)
         self.now = max(self.now, self.q_cycle(sample - 1) + 1)
+
+    def wait_sample(self, sample):
+        self.step(OP_WAIT_SAMPLE, sample)
+
+    def wait_cycles(self, cycles):
+        self.step(OP_WAIT_CYCLES, cycles)
+
+    def send(self, words):
+        self.step(OP_SEND, len(words), *words)
+
+    def send_timed(self, sample, words):
+        self.step(OP_SEND_TIMED, len(words), sample, *words)
+
+    def wait_sent(self, limit=4000):
+        self.step(OP_WAIT_SENT, limit)
+
+    @staticmethod
+    def expect_step(stream, words):
+        return [(OP_EXPECT << 24) | stream, len(words)] + [word & 0xFFFFFFFF for word in words]
+
+    def expect(self, stream, words):
+        self.steps.append(self.expect_step(stream, words))
+
+    def ready(self, mode):
+        self.step(OP_READY, mode)
+
+    def release_dsp(self, accept_cycle):
+        self.step(OP_RELEASE_DSP, accept_cycle)
+
+    def release_adc(self, sample):
+        self.step(OP_RELEASE_ADC, sample)
+
+    def repeat_i_half(self, sample):
+        self.step(OP_REPEAT_I_HALF, sample)
+
+    def dsp_reset(self, cycles, after_words, accept_cycle, words=()):
+        if cycles < 4 or len(words) > 255:
+            raise ValueError("a dsp reset holds for four cycles or more")
+        self.step(OP_DSP_RESET, cycles, (after_words << 16) | (accept_cycle << 8) | len(words), *words)
+
+    def adc_reset(self, release_sample, step_ps=0):
+        self.step(OP_ADC_RESET, release_sample, step_ps)
+
+    @staticmethod
+    def lock_step(first_sample, offset, count, minimum):
+        return [(OP_LOCK << 24) | first_sample, offset, count, minimum]
+
+    def expect_stall(self, cycles):
+        self.step(OP_EXPECT_STALL, cycles)
+
+    def throughput(self, window):
+        if window % 4:
+            raise ValueError("the window is a whole number of four-cycle periods")
+        self.step(OP_THROUGHPUT, window)
+
+    def wait_responses(self, limit):
+        self.step(OP_WAIT_RESPONSES, limit)
+
+    def phase_step(self, step_ps):
+        self.step(OP_PHASE_STEP, 0, step_ps)
+
+    def test_session(self, triggers, commands, responses):
+        words = [len(commands)]
+        for packet in commands:
+            words += [len(packet)] + list(packet)
+        words.append(len(responses))
+        for packet in responses:
+            words += [len(packet)] + list(packet)
+        self.step(OP_TEST_SESSION, triggers, *words)
+
+    def end(self, limit):
+        self.step(OP_END, limit)
+
+    def words(self, adc_samples, outputs):
+        body = [word for step in self.steps for word in step]
+        header = [SCRIPT_MAGIC, HEADER_WORDS + len(body), adc_samples, outputs] + self.header
+        return header + body
+
+
+# ------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write(GENERATED)
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(folder, script, adc_pairs, outputs):
+    """adc_pairs: (I, Q) of 10 bits each; outputs: (I, Q) of 8 bits each."""
+    os.makedirs(folder, exist_ok=True)
+    adc_words = [((i & 0x3FF) << 10) | (q & 0x3FF) for i, q in adc_pairs]
+    output_words = [((i & 0xFF) << 8) | (q & 0xFF) for i, q in outputs]
+    write_hex(os.path.join(folder, "script.hex"), script.words(len(adc_words), len(output_words)), 8)
+    write_hex(os.path.join(folder, "adc.hex"), adc_words, 5)
+    write_hex(os.path.join(folder, "output.hex"), output_words, 4)
+
+
+# ------------------------------------------------------------------
+# Timing of the sign-off runs
+# ------------------------------------------------------------------
+PERIOD_PS = 8138
+HALF_PS = PERIOD_PS // 2
+
+# channel count of each top level, which the testbench cannot override
+DESIGN_CHANNELS = {"agraffe_isu": 1, "agraffe_isu_2ch": 2}
+
+
+def use_channels(count):
+    """Identity and latency of the top level with `count` channels, for every case written next."""
+    global NUM_CHANNELS, IDENTITY, FFT_INPUT_CYCLE, LATENCY
+    NUM_CHANNELS = count
+    IDENTITY = command.IDENTITY | count
+
+    # write cycle of sample 128k + t to its output: capture read start 784, two frames from the
+    # forward read of block k to the inverse block, time reorder c0 (FFT input cycle + FFT latency
+    # - 256) plus 204 and the output stage 2, with sample t of the half-block 4t later on both sides
+    FFT_INPUT_CYCLE = top.CAPTURE_LATENCY + top.CHANNEL_LATENCY * count + top.WINDOW_LATENCY
+    LATENCY = top.READ_START + 2 * top.FRAME_CYCLES + FFT_INPUT_CYCLE + top.FFT_LATENCY - 256 + 204 + 2
+
+
+use_channels(1)
+
+# out_valid is low from the eighth clk_dsp edge after adc_rst_n falls, or the ninth when a
+# synchronizer resolves late
+ADC_STOP_CYCLES = 9
+
+# the aligned reset releases at the second edge after dsp_rst_n rises, and the filler word is
+# offered in the third cycle after the reset ends
+ACCEPT_AFTER_RELEASE = 2
+FILLER_DELAY = 2
+
+# first lock after power-on: the adc reset is released just before this sample's I half
+POWER_ON_RELEASE = 160
+
+# cycles that a register access takes in the parser, per payload word
+ACCESS_CYCLES = 5
+
+# a missed arrival raises slip in this frame cycle
+SLIP_CYCLE = 245
+
+# capture triggers of a test session, ten cycles apart, and the session's cycles besides them
+SESSION_TRIGGERS = 16
+SESSION_CYCLES = 60
+
+
+# ------------------------------------------------------------------
+# Packets
+# ------------------------------------------------------------------
+def header(opcode, target=0, tag=0, length=0):
+    return command.command_header(opcode, target, tag, length)
+
+
+def no_operation():
+    return [header(command.OPCODE_NO_OPERATION)]
+
+
+def write_packet(address, values, tag=0):
+    return [header(command.OPCODE_REGISTER_WRITE, 0, tag, 1 + len(values)), address] + list(values)
+
+
+def read_packet(address, count=1, tag=0):
+    return [header(command.OPCODE_REGISTER_READ, 0, tag, 1), (count << 16) | address]
+
+
+def code_packet(target, offset, words, tag=0):
+    return [header(command.OPCODE_CODE_LOAD, target, tag, 1 + len(words)), offset] + list(words)
+
+
+def start_packet(target, count, tag=0):
+    return [header(command.OPCODE_CHANNEL_START, target, tag, 1), count]
+
+
+def stop_packet(target, count, tag=0):
+    return [header(command.OPCODE_CHANNEL_STOP, target, tag, 1), count]
+
+
+def carrier_aiding(target, count, frequency, phase, tag=0):
+    return [header(command.OPCODE_CARRIER_AIDING, target, tag, 3), count, frequency, phase]
+
+
+def code_aiding(target, count, rate, phase, tag=0):
+    return [header(command.OPCODE_CODE_AIDING, target, tag, 3), count, rate, phase]
+
+
+def bit_aiding(target, count, bits, tag=0):
+    return [header(command.OPCODE_BIT_AIDING, target, tag, 2), count, bits]
+
+
+def channel_address(target, offset):
+    return top.UNIT_CHANNEL + 0x1000 * target + offset
+
+
+# ------------------------------------------------------------------
+# Signals
+# ------------------------------------------------------------------
+class Spread:
+    """BPSK interferer with a 127-chip code and one data bit per code period.
+
+    rate is the true chip rate in chips per sample, and nominal the rate that the channel is given.
+    """
+
+    def __init__(self, seed, rate, chip, frequency, phase, magnitude, changes, length=127, nominal=1 / 3):
+        generator = random.Random(seed)
+        self.length = length
+        self.nominal = nominal
+        self.code = [generator.getrandbits(1) for _ in range(length)]
+        self.rate = rate
+        self.chip = chip
+        self.frequency = frequency
+        self.phase = phase
+        self.magnitude = magnitude
+        self.bits = [0]
+        for _ in range(400):
+            self.bits.append(self.bits[-1] ^ int(generator.random() < changes))
+
+    def chips_at(self, sample):
+        return self.chip + self.rate * sample
+
+    def value(self, sample):
+        position = self.chips_at(sample)
+        chip = self.code[int(math.floor(position)) % self.length]
+        bit = self.bits[int(math.floor(position / self.length)) % len(self.bits)]
+        sign = -1.0 if chip ^ bit else 1.0
+        angle = 2 * math.pi * (self.phase + self.frequency * sample)
+        return complex(sign * self.magnitude * math.cos(angle), sign * self.magnitude * math.sin(angle))
+
+    def code_words(self):
+        words = [0] * ((self.length + 31) // 32)
+        for index, bit in enumerate(self.code):
+            words[index >> 5] |= bit << (index & 31)
+        return words
+
+
+class Tone:
+    def __init__(self, frequency, magnitude, phase=0.0):
+        self.frequency = frequency
+        self.magnitude = magnitude
+        self.phase = phase
+
+    def value(self, sample):
+        angle = 2 * math.pi * (self.phase + self.frequency * sample)
+        return complex(self.magnitude * math.cos(angle), self.magnitude * math.sin(angle))
+
+
+def adc_samples(total, sources, noise, seed):
+    """10-bit I and Q of the sum of the sources and Gaussian noise."""
+    generator = random.Random(seed)
+    pairs = []
+    for sample in range(total):
+        value = sum((source.value(sample) for source in sources), 0j)
+        i = round(value.real + generator.gauss(0, noise))
+        q = round(value.imag + generator.gauss(0, noise))
+        pairs.append((max(-512, min(511, i)), max(-512, min(511, q))))
+    return pairs
+
+
+def frequency_word(cycles):
+    return int(round(cycles * (1 << 32))) & 0xFFFFFFFF
+
+
+def phase_word(cycles):
+    return int(round((cycles % 1.0) * (1 << 32))) & 0xFFFFFFFF
+
+
+def channel_setup(target, source, sample, carrier_error=0.0, chip_error=0.0, code=True, hold=64,
+                  frequency_error=0.0, fll_shift=14):
+    """Packets that set up a stopped channel for `source` at absolute sample `sample`."""
+    chips = source.chips_at(sample) + chip_error
+    chip = int(math.floor(chips))
+    fraction = int(round((chips - chip) * (1 << 24)))
+    if fraction >> 24:
+        chip += 1
+        fraction = 0
+    values = [
+        source.length,
+        frequency_word(source.frequency + frequency_error),
+        phase_word(source.phase + source.frequency * sample + carrier_error),
+        int(round((1 << 24) * source.nominal)),
+        chip % source.length,
+        fraction,
+        hold,
+        int(round((1 << 24) * source.nominal / source.length)),
+        12,
+        fll_shift,
+    ]
+    packets = [code_packet(target, 0, source.code_words())] if code else []
+    return packets + [
+        write_packet(channel_address(target, channel.CODE_LENGTH), values),
+        write_packet(channel_address(target, channel.CONTROL), [0b110]),
+    ]
+
+
+# ------------------------------------------------------------------
+# One testbench run and its model
+# ------------------------------------------------------------------
+class Case:
+    """Script, ADC input and expected outputs of one run, built step by step with the model."""
+
+    def __init__(self, name, pairs, phase=256, falling=False, initial_step=0):
+        self.name = name
+        self.pairs = pairs
+        self.words = [capture.sample_word(i, q) for i, q in pairs]
+        self.phase_ps = phase * PERIOD_PS // 1024
+        self.falling = falling
+        self.shift = initial_step
+        self.script = Script(phase, 0, falling, LATENCY, initial_step, ADC_STOP_CYCLES)
+        self.block = top.Block(NUM_CHANNELS)
+        self.outputs = []
+        self.stream_start = None
+        self.segment = None
+        self.consumed = 0
+        self.now = 8
+        self.command_free = 0
+        self.last_cycle = 0
+        self.notes = []
+        self.segment_paths = []
+        self.closed = None
+        self.delays = []
+        self.dropped = []
+        self.session_cycles = 0
+        self.take_responses(before_reset=True)
+
+    # ------------------------------------------------------------------
+    # Cycles of the ADC stream
+    # ------------------------------------------------------------------
+    def delay(self, sample):
+        """Cycles by which repeated I halves have delayed a sample."""
+        return 2 * sum(1 for first in self.delays if sample >= first)
+
+    def write_cycle(self, sample):
+        """Write cycle of a sample at the nominal phase, for the selected edge."""
+        offset = self.phase_ps + (HALF_PS if self.falling else 0)
+        return 4 * sample + 7 + offset // PERIOD_PS + self.delay(sample)
+
+    def q_cycle(self, sample):
+        return 4 * sample + 3 + (self.phase_ps + self.shift) // PERIOD_PS + self.delay(sample)
+
+    def arrival(self, frame, falling):
+        """Arrival check of frame `frame` of the present lock with the given edge selected, at the
+        phase as it stands: -1 early, 0 on time, 1 late."""
+        sample = self.segment["first"] + top.HOP_SAMPLES * (frame + 2)
+        offset = self.phase_ps + self.shift + (HALF_PS if falling else 0)
+        actual = 4 * sample + 7 + offset // PERIOD_PS + self.delay(sample)
+        return actual - (self.segment["base"] + top.FRAME_CYCLES * (frame + 2))
+
+    def phase_step(self, step_ps):
+        """Phase of clk_adc stepped while the frame runs, from the next low phase on."""
+        self.script.phase_step(step_ps)
+        self.shift += step_ps
+
+    def wait_until(self, cycle):
+        """Wait steps until at least `cycle`, counted from the ADC stream."""
+        sample = max(1, (cycle - 3) // 4 + 1)
+        while self.q_cycle(sample - 1) < cycle:
+            sample += 1
+        self.script.wait_sample(sample)
+        self.now = max(self.now, self.q_cycle(sample - 1) + 1)
+
+    def wait_exact(self, cycle):
+        """Wait steps that end at the falling edge in `cycle`, so that a reset step follows at the
+        next rising edge."""
+        self.wait_until(cycle - 16)
+        self.script.wait_cycles(cycle - self.now)
+        self.now = cycle
 
     def wait_sample(self, sample):
         self.script.wait_sample(sample)
@@ -841,8 +1224,54 @@ def lock_case(name, phase, falling, step_ps):
     sample = (case.now + 200) // 4
     case.timed_lock(sample, capture_control(falling))
     lock_status_read(case)
+    if NUM_CHANNELS > 1:
+        arrivals_on_other_edge(case, falling, step_ps)
     case.finish(256)
     return case
+
+
+def arrivals_on_other_edge(case, falling, step_ps):
+    """EDGE_SELECT switched to the edge next to the change while the frame runs, and the phase
+    stepped across it, so that arrivals come one cycle early or late.
+
+    The write edge of the last lock lies 50 ps before the edge that the run does not select.
+    With the rising edge selected the arrivals are then early, and with the falling edge on time
+    until the step of 100 ps makes them late. ARRIVAL_COUNT is read, cleared and read again, and
+    the edge selection is restored.
+    """
+    other = not falling
+
+    def checks(frames, edge):
+        kinds = []
+        for frame in frames:
+            kind = case.arrival(frame, edge)
+            if kind not in (-1, 0, 1):
+                raise ValueError(f"{case.name}: arrival of frame {frame} is {kind} cycles off")
+            if kind:
+                case.block.capture_arrival(kind > 0)
+            kinds.append(kind)
+        return kinds
+
+    # every step is sent in frame cycle 300, after the arrival check of its frame
+    case.send(write_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, [capture_control(other)], tag=0x40),
+              case.lock_cycle(1, 300))
+    kinds = checks(range(2, 5), other)
+    case.wait_until(case.lock_cycle(4, 300))
+    case.phase_step(2 * step_ps)
+    kinds += checks(range(5, 8), other)
+    lock_status_read(case, 7)
+    kinds += checks([8], other)
+    case.send(write_packet(top.UNIT_CAPTURE + top.CAPTURE_ARRIVAL_COUNT, [0x5A5A], tag=0x41), case.lock_cycle(8, 300))
+    kinds += checks(range(9, 11), other)
+    lock_status_read(case, 10)
+    kinds += checks([11], other)
+    case.send(write_packet(top.UNIT_CAPTURE + top.CAPTURE_CONTROL, [capture_control(falling)], tag=0x42),
+              case.lock_cycle(11, 300))
+    kinds += checks(range(12, 14), falling)
+    lock_status_read(case, 13)
+    if not any(kinds):
+        raise ValueError(f"{case.name}: no arrival is early or late")
+    case.notes.append(f"arrival of frames 2 to 13 after the last lock: {kinds}")
 
 
 def case_lock_rising():

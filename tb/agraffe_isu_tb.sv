@@ -137,6 +137,7 @@ module agraffe_isu_tb;
   longint adc_rise_ps;
   longint adc_shift_ps;
   int     adc_step_request_ps;
+  logic   adc_step_running;
 
   initial begin
     clk_dsp = 1'b0;
@@ -153,8 +154,9 @@ module agraffe_isu_tb;
   always @(posedge clk_dsp)
     dsp_cycle = dsp_cycle + 1;
 
-  // A phase step is taken only while the adc domain is in reset. It
-  // lengthens or shortens one low phase of clk_adc.
+  // A phase step is taken while the adc domain is in reset, or at once
+  // when the script steps the phase of a running lock. It lengthens or
+  // shortens one low phase of clk_adc.
   initial begin
     longint now_ps;
     longint next_rise_ps;
@@ -171,7 +173,7 @@ module agraffe_isu_tb;
       now_ps = now_ps + period_ps;
       clk_adc = 1'b0;
       next_rise_ps = now_ps + period_ps;
-      if (adc_step_request_ps != 0 && !adc_rst_n) begin
+      if (adc_step_request_ps != 0 && (!adc_rst_n || adc_step_running)) begin
         next_rise_ps = next_rise_ps + adc_step_request_ps;
         adc_shift_ps = adc_shift_ps + adc_step_request_ps;
         adc_step_request_ps = 0;
@@ -1065,6 +1067,14 @@ module agraffe_isu_tb;
           wait_responses(argument);
         end
 
+        OP_PHASE_STEP: begin
+          adc_step_running = 1'b1;
+          adc_step_request_ps = int'(signed'(script[pc]));
+          pc += 1;
+          wait (adc_step_request_ps == 0);
+          adc_step_running = 1'b0;
+        end
+
         OP_TEST_SESSION: begin
           run_test_session(argument, pc, pc);
         end
@@ -1099,6 +1109,7 @@ module agraffe_isu_tb;
     quiet_from = 32'h7fffffff;
     quiet_until = 32'h7fffffff;
     adc_step_request_ps = 0;
+    adc_step_running = 1'b0;
     after_reset_state = AWAIT_FILLER;
     reset_notice_stream = -1;
     filler_word = '0;

@@ -36,6 +36,7 @@ package agraffe_tb_pkg;
   localparam int OP_SEND_TIMED     = 'h11;
   localparam int OP_REPEAT_I_HALF  = 'h12;
   localparam int OP_TEST_SESSION   = 'h13;
+  localparam int OP_PHASE_STEP     = 'h14;
   localparam int OP_END            = 'hFF;
 
   // ------------------------------------------------------------------

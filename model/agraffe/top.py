@@ -179,6 +179,7 @@ class Block:
         self.excision_count = 0
         self.out_shift = output.OUT_SHIFT_RESET
         self.slip_status = 0
+        self.arrival_count = 0
         self.channels = [channel.Channel() for _ in range(self.num_channels)]
         self.lock_state = None
         self.cycle = 0
@@ -207,6 +208,12 @@ class Block:
         self.command.capture_slip(report)
         self.take_responses()
 
+    def capture_arrival(self, late):
+        """An arrival one cycle early or late: EARLY_COUNT or LATE_COUNT, saturating at 255."""
+        shift = 8 if late else 0
+        if (self.arrival_count >> shift) & 0xFF != 0xFF:
+            self.arrival_count += 1 << shift
+
     # responses, in the order in which the model queues them
     def take_responses(self):
         self.responses.extend(self.command.responses)
@@ -218,6 +225,7 @@ class Block:
     def lock(self, first_write_cycle, first_address, falling_edge, write_in_second_half, words):
         """Frame lock at the sample written in first_write_cycle, with the lock's capture words."""
         self.locked = True
+        self.arrival_count = 0
         self.lock_fields = (1 | int(falling_edge) << 6 | (first_address & 0x1FF) << 16
                             | edge_samples(first_address, falling_edge, write_in_second_half))
         self.restart_cycle = first_write_cycle + READ_START - 1
@@ -343,7 +351,7 @@ class Block:
             if offset == CAPTURE_SLIP_STATUS:
                 return self.slip_status, False
             if offset == CAPTURE_ARRIVAL_COUNT:
-                return 0, False
+                return self.arrival_count, False
             return 0, True
         if unit == UNIT_EXCISION:
             if self.lock_state is not None and offset == EXCISION_THRESHOLD:
@@ -378,7 +386,10 @@ class Block:
             if offset == CAPTURE_SLIP_STATUS:
                 self.slip_status = 0
                 return False
-            return offset != CAPTURE_ARRIVAL_COUNT
+            if offset == CAPTURE_ARRIVAL_COUNT:
+                self.arrival_count = 0
+                return False
+            return True
         if unit == UNIT_EXCISION:
             if offset == EXCISION_CONTROL:
                 self.excision_control = data & 0xF71
