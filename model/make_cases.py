@@ -1878,7 +1878,8 @@ def case_channels():
     between a period start and the update of the period before replaces the update's rate in each
     channel, and the code NCO is read back after the update. A code aiding then ends a period of
     channel 1 before its hold. At the end channel 0 is started again at once in the aided mode,
-    with a bit aiding on its start sample, and channel 1 is stopped and started again at once.
+    with a bit aiding on its start sample, a code load into it is refused, and channel 1 is stopped
+    and started again at once.
     """
     first_pair = [Spread(seed=51, rate=(1 / 3) * (1 + 2e-5), chip=33.3, frequency=2.1e-4, phase=0.3,
                          magnitude=140.0, changes=0.4),
@@ -1969,6 +1970,10 @@ def case_channels():
     case.send_all(interferer_setup(case, first_pair[0], 1, first, count=top.HOP_SAMPLES * (frame + 5) + channel.START_LEAD,
                                    code=False), case.lock_cycle(frame + 3, 300))
     case.send([header(command.OPCODE_CHANNEL_START, 1, 0xC9)])
+
+    # a code load into the running channel 0 is refused, and the read after it is carried out
+    case.send(code_packet(0, 0, [0x0F0F0F0F] * 2, tag=0xCA), case.lock_cycle(frame + 4, 300))
+    case.send(read_packet(channel_address(0, channel.CODE_LENGTH), 1, tag=0xCB))
     stop_channels(case, [0, 1], frame + 9, top.HOP_SAMPLES * (frame + 11) + 100)
     channel_status_read(case, 0, frame + 12, 0xDA)
     case.send(read_packet(channel_address(1, channel.CONTROL), 2, tag=0xEC))
