@@ -531,11 +531,53 @@ unchanged. The checks are those of section Checks. Every run reads the identity 
 power-on, whose channel count must be 2, and every valid output must have the latency of 2,061 cycles.
 The runs cover NUM_CHANNELS of 2, which the runs of the released block leave out (section Not covered).
 
+Two script steps serve only the derivative's cases, and the released cases do not use them. A test
+session moves test_mode, test_trigger and scan_en, which stay low in every other step. A phase step
+moves the phase of clk_adc while the frame runs, where the released runs step it only while the adc
+domain is in reset. Both steps leave the latency reference at the nominal phase.
+
+Test session
+------------
+
+The dsp_reset run begins with a test session in capture mode, before its power-on. test_mode rises
+while both resets are asserted, and dsp_rst_n is then released with adc_rst_n held low. The session
+checks the behaviour listed in the following table against the clocking section of the unit chapters,
+and the response words against a model of the block after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Step
+     - Check
+   * - release of dsp_rst_n in test mode
+     - The functional clock passes for five cycles before the gate closes, which takes the command
+       port out of reset. Twelve cycles after the release cmd_ready is high, the filler word is
+       offered with rsp_last while rsp_ready is low, and out_valid, out_i and out_q are zero.
+   * - 4 cycles with rsp_ready high, 8 cycles with scan_en high and clk_shift low, 4 cycles after
+     - No port changes. A word offered with valid and ready high is not taken, because no edge
+       reaches the dsp tree.
+   * - 16 triggers, 10 cycles apart and high for 5
+     - Ports change only after the two block edges of each trigger, edges e+4 and e+5 for a trigger
+       launched after edge e. Every response word that is offered with rsp_ready high before one
+       of those edges must be the next word of the model and is taken exactly once: the filler word,
+       the reset notice, the identity (0x4147_0102) and LOCK_STATUS. The command words (a
+       no-operation packet and the two reads) advance at the same edges.
+   * - LOCK_STATUS read in the session
+     - ADC_RESET is clear although adc_rst_n is asserted, because in test modes the adc domain takes
+       its reset from dsp_rst_n.
+   * - end of the session
+     - dsp_rst_n is asserted, test_mode falls 8 cycles later, and the power-on of the run follows
+       from a reset of both domains.
+
+In the run all six response words arrive by the tenth trigger. The session takes about 220 cycles.
+
 Runs of the derivative
 ----------------------
 
-The derivative has the eleven runs listed in the following table, the ten runs of the released block
-changed for two channels and the new channels run. The reports are given for channel 0 and channel 1.
+The derivative has the twelve runs listed in the following table, the ten runs of the released block
+changed for two channels, the channels run and the saturation run. The reports are given for channel 0
+and channel 1. The figures come from the bench check of the sign-off run build/default_final3.
 
 .. list-table::
    :header-rows: 1
@@ -568,15 +610,19 @@ changed for two channels and the new channels run. The reports are given for cha
      - 14,489
      - 5 command, 6 / 0 reports, 1 restart, 1 reset
    * - lock_rising
-     - The released run at the timing of two channels.
-     - 844
-     - 17,253
-     - 8 command, 5 restart, 2 reset
+     - The released run at the timing of two channels. After the last lock EDGE_SELECT is switched
+       to the rising edge while the frame runs, with the write edge 50 ps before it, so three
+       arrivals are early. A phase step of 100 ps then puts them on time. ARRIVAL_COUNT is read,
+       cleared and read again, and the falling edge is selected again.
+     - 2,124
+     - 22,373
+     - 11 command, 5 restart, 2 reset
    * - lock_falling
-     - The released run at the timing of two channels.
-     - 842
-     - 17,253
-     - 8 command, 5 restart, 2 reset
+     - The same with the falling edge switched in, where the arrivals are on time until the phase
+       step makes seven of them late.
+     - 2,122
+     - 22,373
+     - 11 command, 5 restart, 2 reset
    * - adc_reset
      - Both channels run through the three adc resets. A relock discards a bit aiding of channel 1, and
        after the last relock channel 1 tracks the 11-chip interferer.
@@ -584,9 +630,10 @@ changed for two channels and the new channels run. The reports are given for cha
      - 18,867
      - 17 command, 5 / 14 reports, 2 slip, 4 restart, 1 reset
    * - dsp_reset
-     - Both channels run at three of the four dsp resets and channel 0 alone at the second, where the
-       interrupted code load is addressed to channel 1. The codes are loaded again after every reset.
-       The resets come in frame 8 instead of 5, so that each channel has reported before each reset.
+     - The test session of section Test session before the power-on. Both channels run at three of
+       the four dsp resets and channel 0 alone at the second, where the interrupted code load is
+       addressed to channel 1. The codes are loaded again after every reset. The resets come in
+       frame 8 instead of 5, so that each channel has reported before each reset.
      - 3,019
      - 26,725
      - 15 command, 5 / 4 reports, 5 restart, 5 reset
@@ -607,24 +654,118 @@ changed for two channels and the new channels run. The reports are given for cha
      - 20,633
      - 15 command, 11 / 8 reports, 1 restart, 1 reset
    * - channels
-     - New. Each channel is stopped and started again with another code while the other runs, and a
+     - Each channel is stopped and started again with another code while the other runs, and a
        code load into the running channel 1 is refused. Channel 1 then takes over the former
-       interferer and code of channel 0. In each channel a code aiding is placed between the first
-       sample of a period and the update of the period before, and the code NCO (rate, chip and
-       fraction) is read back after the update. Channel 1 is also started again in aided mode with a
-       bit aiding due at its start sample.
-     - 3,840
-     - 18,585
-     - 18 command, 18 / 8 reports, 1 restart, 1 reset
+       interferer and code of channel 0, in aided mode with a bit aiding due at its start sample. In
+       each channel a code aiding is placed between the first sample of a period and the update of
+       the period before, and the code NCO (rate, chip and fraction) is read back after the update.
+       A code aiding 10 samples into a period of channel 1 jumps to 1.5 chips before the code wrap,
+       so the period ends before its hold and gives no report. At the end channel 0 is started
+       again at once in aided mode with a bit aiding on its start sample, channel 1 is stopped at
+       once and started again at once, a code load into the running channel 0 is refused, and both
+       channels run one more period.
+     - 5,888
+     - 26,777
+     - 24 command, 30 / 11 reports, 1 restart, 1 reset
+   * - saturation
+     - New. Both channels track one interferer with a 127-chip code at 12 samples per chip, with the
+       reciprocal at its largest value (2^17 − 1, 11.9 times the period's) and the carrier phase
+       written 1/8 cycle off, so both halves of each amplitude saturate at 2,047. In the second
+       period both replicas are subtracted in full and the channel output exceeds 5,000, which
+       saturates the window, the last stage of the inverse FFT and the overlap-add sum. OUT_SHIFT
+       is 8, so the output shows bits 8 to 15 of the overlap-add sums. The FLL is off.
+     - 4,992
+     - 23,193
+     - 7 command, 2 / 2 reports, 1 restart, 1 reset
+
+The twelve runs simulate 1.83 ms of block time and take 0.98 s of simulation together in that run.
+
+Loads of the derivative's registers
+-----------------------------------
+
+Clock gates on register groups that are not loaded in every cycle must leave every load in place. A
+gate that drops or adds a load changes a register, so each register below is written in a run whose
+ports show its value, not only its read-back. The items and the runs that cover them are listed in
+the following table. Channel settings are the code length, carrier frequency and phase, code rate,
+chip and fraction, hold, reciprocal and the DLL and FLL shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Channel 0
+     - Channel 1
+   * - channel settings and control, written before a start and seen in reports and outputs
+     - workload, tone_in_band, adc_reset, aiding, channels, saturation
+     - workload, tracking, adc_reset, aiding, channels, saturation
+   * - hold of 16 (short code) and reciprocal far from the period's
+     - channels (hold), saturation (reciprocal)
+     - adc_reset (hold), saturation (reciprocal)
+   * - FLL cleared in control while the DLL runs
+     - saturation
+     - saturation
+   * - aided bit mode with a bit aiding that decides the bits of the reports
+     - channels
+     - aiding, channels
+   * - code memory loaded and used, load into the running channel refused
+     - every tracking run, refusal in channels
+     - every tracking run, refusal in aiding and channels
+   * - carrier aiding on time, late (refused), discarded by a relock
+     - aiding (on time), adc_reset (discarded)
+     - aiding (on time and late)
+   * - code aiding on time, late (refused), before an update, ending a period early
+     - aiding (on time), channels (before an update)
+     - aiding (jumps, late), channels (before an update, period ended early)
+   * - bit aiding taken, discarded by a relock
+     - channels (taken)
+     - aiding, channels (taken), adc_reset (discarded)
+   * - start at a count, start at once
+     - every tracking run, channels
+     - every tracking run, channels
+   * - stop at a count, stop at once, stop that cancels an armed start
+     - channels, errors (cancel)
+     - channels, errors (cancel)
+   * - stopped, started again and restarted while data flows
+     - channels, tracking (stopped, stream passed through)
+     - channels, aiding (second start)
+
+The units outside the channels and the streams are covered as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Runs
+   * - capture CONTROL: LOCK_ENABLE, timed lock, EDGE_SELECT at the lock and while the frame runs
+     - every run, lock_rising, lock_falling, dsp_reset
+   * - SLIP_STATUS and ARRIVAL_COUNT counted and cleared
+     - adc_reset (slips), lock_rising (early), lock_falling (late)
+   * - excision CONTROL, TARGET, THRESHOLD and both limits while blocks pass, threshold loop moving
+     - excision, with the loop also running in workload and tone_in_band
+   * - OUT_SHIFT of 1, 5, 6 and 8, seen at out_i and out_q
+     - errors, excision, dsp_reset, saturation
+   * - command unit STATUS and counters, cleared by writes
+     - adc_reset, errors (read-back only, which is their function)
+   * - every command: no-operation, register write and read, code load, start and stop with a count
+       and at once, carrier, code and bit aiding, unknown opcodes and every error
+     - every run, channels (at once), errors (errors)
+   * - every response: read data, error, reports of both channels, dropped report, slip, restart
+       notice, filler and reset notice, cut response
+     - every run, workload (dropped), adc_reset (slip), dsp_reset (cut)
+   * - adc reset and dsp reset in the middle of a run, with relocks
+     - adc_reset, dsp_reset, lock_rising, lock_falling
+   * - capture mode with two pulses per trigger, shift entry with clk_shift low
+     - dsp_reset (test session)
 
 Results of the derivative
 -------------------------
 
-All eleven runs pass in the bench check of the sign-off command. The workload gives
-samples_per_kcycle = 250, and every run gives a latency of 2,061 cycles with a spread of 0. The
-eleven simulations take 1.03 s together, the bench check 16 s and the function checks 3 min 17 s. The
-results against the bench goals, which are those of the released block, are listed in the following
-table.
+All twelve runs pass in the bench check of the sign-off run build/default_final3, and the bench check
+of the released block passes with the changed testbench. The workload gives samples_per_kcycle = 250,
+and every run gives a latency of 2,061 cycles with a spread of 0. The results against the bench goals,
+which are those of the released block, are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -640,31 +781,57 @@ table.
      - 2,061, spread 0
      - at most 3,000
    * - line coverage
-     - 98.1% (2,139 of 2,180)
+     - 98.9% (2,157 of 2,180)
      - 90%
    * - branch coverage
-     - 97.0% (1,064 of 1,097)
+     - 97.9% (1,074 of 1,097)
      - 90%
-   * - mutants over all modules
+   * - mutants over all modules, default draw
      - 29 of 30
      - 26
-   * - mutants in control logic
+   * - mutants in control logic, default draw
      - 19 of 20
      - 14
 
-The two survivors of the default draw are those of the released block in section Mutants:
-u_fft.u_delay64.read_select stuck at 1, whose write-through is not visible at the ports, and
-u_excision.block_discard never reset, which is equivalent.
+The gate-level simulation of the changed runs was not run for this chapter. The test session holds
+clk_shift low while scan_en is high, so the scan cells of the netlist take no edge there.
 
-Probe with a second draw
-------------------------
+Mutant draws
+------------
 
-A second draw (seed 2) was run on the derivative as a probe only. It first caught 24 of its 30
-mutants over all modules, below the bar of 26, and 19 of its 20 in control logic. Four survivors are
-of kinds already known: the clock mux input in test mode, bit 20 of seq_block, the saturation of the
-time reorder and the saturation of FFT stage 5. The three survivors in the channels are listed in the
-following table. After the channels run was extended, the draw catches 25 of 30 and 19 of 20, still
-below the bar of 26 on the four known kinds and the two channel survivors that change no output.
+Three draws were run on the derivative: the default draw and, as probes, the draws of seed 2 and seed
+3. The figures before and after the tests of this section are listed in the following table, with the
+sign-off runs that gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Draw
+     - Before, all modules
+     - Before, control logic
+     - After, all modules
+     - After, control logic
+   * - default
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+   * - seed 2
+     - 25 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - seed 3
+     - 24 of 30
+     - 17 of 20
+     - 25 of 30
+     - 19 of 20
+
+The figures before come from build/default_before, build/seed2_before and build/seed3_before, and the
+figures after from build/default_final3, build/seed2_final3 and build/seed3_final3. The draw of seed 3
+stays below the bar of 26 on survivors that no run can catch. Each survivor and its status is listed
+in the following table. A status by reading rests on the RTL as read, not on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -672,24 +839,69 @@ below the bar of 26 on the four known kinds and the two channel survivors that c
 
    * - Survivor
      - Status
-   * - start term of partial_now in the code NCO of channel 1 stuck at 0
-     - caught by the channels run, which restarts channel 1 in aided mode with a bit aiding due at
-       its start sample. The mutant decides at the start sample, so the status read after the start
-       shows bit 8 set and the third report of channel 1 loses its aiding flag.
-   * - writes of the code chip and the code fraction of channel 1 no longer invalidate the code chip
-       prefetch
-     - changes no output, by reading of the RTL (no proof). The prefetched chips depend only on the
-       code memory, the code length and the code phase, whose writes still invalidate or re-arm the
-       prefetch. The extra fetch runs only in gaps at the lowest priority, and its word is replaced
-       before any use. Only the internal jump_ready differs, which feeds an assertion alone.
-   * - primed of channel 0 set early
-     - changes no output. From a start to the first wrap the position is held, so partial and
-       reached stay low and primed is not read. A k-induction proof (depth 3) on a scratch copy of
-       the channel, with its concurrent assertions stripped and its datapath submodules cut to free
-       inputs, showed decide_now and the end of processing unchanged. The proof is not part of the
-       project's checks.
+   * - default: u_fft.u_delay64.read_select stuck at 1
+     - Changes no port, by reading (section Mutants).
+   * - default: u_excision.block_discard never reset
+     - Changes no port, by reading (section Mutants).
+   * - seed 2: clk_shift inverted at the clock mux of the dsp controller
+     - Caught by dsp_reset. With test_mode high the select rises with scan_en, and the inverted
+       clk_shift gives the dsp tree an edge, which takes the waiting filler word.
+   * - seed 2: bit 0 of the negative limit of the Q overlap-add sum in time reorder
+     - Caught by saturation, where out_q shows the limit as 0x80.
+   * - seed 2: primed of channel 0 set on every sample
+     - Changes no port, by proof in the earlier probe (k-induction, depth 3, on a copy of the channel
+       with its datapath cut), which was not repeated. From a start to the first wrap the position is
+       held, so partial and reached stay low and primed is not read.
+   * - seed 2: bit 20 of seq_block inverted after seq_restart
+     - Changes no port, by reading. The data path uses bits 1:0 of seq_block (capture) and bit 0
+       (spectrum reorder), which the carry from bit 20 never reaches. The other bits feed the
+       channel's sample count assertion alone.
+   * - seed 2: saturation of the Q sum of FFT stage 5
+     - Open, not reached (see below).
+   * - seed 2, control: writes of code chip and fraction of channel 1 no longer invalidate the prefetch
+     - Changes no port, by reading (earlier probe). The prefetched chips depend only on the code
+       memory, the code length and the code phase, whose writes still invalidate or re-arm the
+       prefetch.
+   * - seed 3: bit 2 of the store word counter of channel 0 set while no sample passes
+     - Changes no port, by reading. The counter restarts at every half-block start, and it is used
+       only in a first read, whose 256 samples come on consecutive cycles. A store write left pending
+       at the end of a first read would use it, but nothing can delay the last store words: the code
+       reads that compete with them would belong to samples after the end of the slot, and bus
+       writes to the code memory are refused while the channel is busy.
+   * - seed 3: u_capture.u_lock.arrival_early never reset
+     - Changes no port, by reading. Without its reset the register is loaded with zero at the first
+       clk_dsp edge of the reset, because seq_run is low, while EARLY_COUNT is still held in reset.
+       A dsp reset in the cycle of an early pulse was tried in lock_rising and showed no difference.
+   * - seed 3: scan_en gate of the power buffer read enable, scan_en gate of the sample buffer write
+       enable
+     - Open, no run can show them. They act only at clock edges while scan_en is high, which in
+       shift means a running clk_shift. The final netlist then shifts its chains, so the run could
+       not pass at gate level, and after a test session a reset and a lock rewrite every word before
+       it is read.
+   * - seed 3: dsp controller trigger edge detection stuck (~trigger_previous at 0)
+     - Caught by dsp_reset. The test session gets no pulse, so the filler word is still offered at
+       the next pulse and the reset notice never comes.
+   * - seed 3: saturation of the I difference of FFT stage 4
+     - Open, not reached (see below).
+   * - seed 3, control: event flag of the code NCO of channel 1 stuck at 1
+     - Caught by channels. The period that ends before its hold gives a report.
+   * - seed 3, control: select_test of the adc controller stuck at 1
+     - Open, no run can show it. It changes the adc tree only with scan_en high in functional mode
+       while clk_adc runs, where the final netlist shifts its chains.
+   * - seed 3, control: take_lock inverted in the lock event of the capture lock
+     - Caught by lock_rising and lock_falling. The lock event then clears the arrival counts in every
+       cycle, so ARRIVAL_COUNT reads zero.
 
-The reading of the second survivor also found a case in which the RTL's own jump_fetched assertion
+The saturation of the inner FFT stages was not reached. The inverse FFT takes the spectrum of the
+windowed block, so its partial sums after stage s are averages over every 2^s-th windowed sample. A
+bound on them for every channel output within the channel's range, a magnitude of at most 6,514 (twice
+the largest replica of 2,895 plus the ADC), was computed from the FFT model without its rounding. It
+gives at most 32,577 for the I difference of stage 4 and 28,747 for the Q sum of stage 5, below the
+limit of 32,767. The bound leaves out the rounding of the forward stages, the saturation of their
+rotations and the zeroing of bins by excision, so it is an estimate and not a proof. The saturation
+run reaches the last stage and the overlap-add sum, and those two mutants stay open.
+
+The reading of the invalidate survivor also found a case in which the RTL's own jump_fetched assertion
 could fire with correct chips: a chip written while a code aiding is armed and the channel stopped,
 with the aiding count reached in the first forward slot after the start. It was not simulated, and no
 bench run reaches it.
@@ -712,3 +924,18 @@ of channel 1. The cases therefore touch channel 1 only in the inverse slot or wi
 counts far ahead. The generator counts a read packet as one access whatever its word count, so the errors run
 needs a larger margin at power-on (500 cycles instead of 100, a parameter of the generator's power-on
 step).
+
+The model counts early and late arrivals from the write cycle of each sample at the actual phase of
+clk_adc against the write cycle of the lock, one cycle either way. The lock runs keep every write edge
+50 ps from the selected sampling edge, so no synchronizer outcome is left open.
+
+Not covered in the derivative
+-----------------------------
+
+The following are not covered by the derivative's runs:
+
+* Saturation of FFT stages 1 to 7, for the reason in section Mutant draws.
+* Shift mode with clk_shift running, and scan_en high in functional mode.
+* Merged restart notices and merged slip reports, writes to OUT_SHIFT while samples pass, and a
+  THRESHOLD write in the cycle of a loop update, as for the released block.
+* The DLL disabled while a channel runs.

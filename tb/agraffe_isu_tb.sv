@@ -895,6 +895,7 @@ module agraffe_isu_tb;
 
     // triggers, ten cycles apart, high for five
     taken = 0;
+    last_trigger = -1;
     after_rise();
     offer_session_word();
     for (int trigger = 0; trigger < triggers; trigger++) begin
