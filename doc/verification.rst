@@ -869,9 +869,11 @@ in the following table. A status by reading rests on the RTL as read, not on a p
        reads that compete with them would belong to samples after the end of the slot, and bus
        writes to the code memory are refused while the channel is busy.
    * - seed 3: u_capture.u_lock.arrival_early never reset
-     - Changes no port, by reading. Without its reset the register is loaded with zero at the first
-       clk_dsp edge of the reset, because seq_run is low, while EARLY_COUNT is still held in reset.
-       A dsp reset in the cycle of an early pulse was tried in lock_rising and showed no difference.
+     - Changes no port in functional mode, by reading. Without its reset the register is loaded with
+       zero at the first clk_dsp edge of the reset, because arrived_early is reset, while EARLY_COUNT
+       is still held in reset. The synchronized reset always spans such an edge, unless scan_en cuts
+       it short, which happens only in the test modes. A dsp reset in the cycle of an early pulse
+       was tried in lock_rising and showed no difference.
    * - seed 3: scan_en gate of the power buffer read enable, scan_en gate of the sample buffer write
        enable
      - Open, no run can show them. They act only at clock edges while scan_en is high, which in
