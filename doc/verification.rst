@@ -577,7 +577,7 @@ Runs of the derivative
 
 The derivative has the twelve runs listed in the following table, the ten runs of the released block
 changed for two channels, the channels run and the saturation run. The reports are given for channel 0
-and channel 1. The figures come from the bench check of the sign-off run build/default_final3.
+and channel 1. The figures come from the bench check of the sign-off run build/default_last.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +678,7 @@ and channel 1. The figures come from the bench check of the sign-off run build/d
      - 23,193
      - 7 command, 2 / 2 reports, 1 restart, 1 reset
 
-The twelve runs simulate 1.83 ms of block time and take 0.98 s of simulation together in that run.
+The twelve runs simulate 1.83 ms of block time and take 0.99 s of simulation together in that run.
 
 Loads of the derivative's registers
 -----------------------------------
@@ -762,7 +762,7 @@ The units outside the channels and the streams are covered as listed in the foll
 Results of the derivative
 -------------------------
 
-All twelve runs pass in the bench check of the sign-off run build/default_final3, and the bench check
+All twelve runs pass in the bench check of the sign-off run build/default_last, and the bench check
 of the released block passes with the changed testbench. The workload gives samples_per_kcycle = 250,
 and every run gives a latency of 2,061 cycles with a spread of 0. The results against the bench goals,
 which are those of the released block, are listed in the following table.
@@ -829,7 +829,7 @@ sign-off runs that gave them.
      - 19 of 20
 
 The figures before come from build/default_before, build/seed2_before and build/seed3_before, and the
-figures after from build/default_final3, build/seed2_final3 and build/seed3_final3. The draw of seed 3
+figures after from build/default_last, build/seed2_final3 and build/seed3_final3. The draw of seed 3
 stays below the bar of 26 on survivors that no run can catch. Each survivor and its status is listed
 in the following table. A status by reading rests on the RTL as read, not on a proof.
 
