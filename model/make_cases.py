@@ -1322,8 +1322,7 @@ def lock_case(name, phase, falling, step_ps, unlock=False):
         case.frame_stop((case.now + 100) // 4)
         case.timed_lock((case.now + 200) // 4, capture_control(falling))
         lock_status_read(case)
-    if NUM_CHANNELS > 1:
-        arrivals_on_other_edge(case, falling, step_ps)
+    arrivals_on_other_edge(case, falling, step_ps)
     case.finish(256)
     return case
 
@@ -1398,8 +1397,7 @@ def case_dsp_reset(tracking=False):
     pairs = adc_samples(total, sources + tracked, 28.0, seed=29)
     case = Case("dsp_reset", pairs)
     configuration = base_configuration(False, [0x331, 4, 0x40000, 0x1000, 0xFFFFFFFF], out_shift=6)
-    if NUM_CHANNELS > 1:
-        case.test_session()
+    case.test_session()
     case.power_on(configuration)
     lock_status_read(case)
 
