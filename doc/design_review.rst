@@ -302,3 +302,12 @@ table.
        arcs then lie within 1.5 ps, and the largest difference is 9.4 ps (adc_rst_n). The released
        block shows the same at 17 gates, within 11.2 ps, and keeps its layout.
      - view comparison
+   * - D2-10
+     - The interface document gave out_valid low from cycle t + 4 after a write in cycle t that
+       clears LOCK_ENABLE. The time reorder's read pipeline is cleared only from cycle t + 3 and the
+       output stage adds two registers, so a pulse can come in cycle t + 5. The released block's
+       frame stop lay at a phase with its last pulse in t + 3; the derivative's lies at t + 5, and
+       its lock runs failed the quiet check there.
+     - minor
+     - Documents and model corrected to low from cycle t + 6; the RTL is unchanged.
+     - lock_rising and lock_falling of both blocks

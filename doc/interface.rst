@@ -412,7 +412,7 @@ in the following table. Cycle t is the cycle of the request on the register bus.
    * - Write to CONTROL of the capture unit during a lock
      - The new value is used from cycle t + 1. A write that sets LOCK_ENABLE locks on the first sample
        whose write cycle is t − 2 or later. A write that clears it stops the frame at the end of
-       cycle t + 1, and out_valid is low from cycle t + 4 until the next lock. A lock whose restart
+       cycle t + 1, and out_valid is low from cycle t + 6 until the next lock. A lock whose restart
        pulse has not yet come, including one taken in cycle t, is then dropped, so no restart notice
        is sent and LOCK_STATUS holds the fields of that lock.
    * - Change of EDGE_SELECT while the frame runs

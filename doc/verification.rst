@@ -123,7 +123,7 @@ as the last line only when every check has passed.
        output must reach the number of samples that leave before the next reset.
    * - out_valid in reset and after a frame stop
      - Low from the cycle after dsp_rst_n is asserted, from the ninth clk_dsp edge after adc_rst_n
-       is asserted, and from the fourth cycle after a register write that clears LOCK_ENABLE, until
+       is asserted, and from the sixth cycle after a register write that clears LOCK_ENABLE, until
        the next lock.
    * - cmd_ready, rsp_valid
      - Low while the command unit is in reset, from the second clk_dsp edge after dsp_rst_n falls to the
@@ -192,8 +192,9 @@ Two more writes are timed in the same way, and the register write follows the la
 cycles. A write of OUT_SHIFT while samples leave takes effect from the sample whose out_valid pulse is
 the first one four or more cycles after the register write, which is the same sample for a register
 write two to five cycles after the last word. After a write that clears LOCK_ENABLE the last pulse of
-out_valid comes three cycles after the register write, and out_valid stays low from the fourth cycle
-until the next lock. The outputs of the lock up to that pulse are all required.
+out_valid can come five cycles after the register write, and out_valid stays low from the sixth cycle
+until the next lock. In the released block's lock runs the last pulse comes three cycles after the
+write, in the derivative's five. The outputs of the lock up to that pulse are all required.
 
 A slip is made by driving the I half of one sample twice. That sample and every later one are written
 one clk_adc period late, so every later arrival is two cycles late and each frame slips until the next
@@ -248,9 +249,15 @@ sign-off command adds ``+period_ns=8.138``.
        at one edge or the next, then a dsp reset, the no-operation packet and a control write.
        A timed write then clears LOCK_ENABLE while samples leave, and a timed control write locks
        the frame again. LOCK_STATUS after each of the six locks, latency and spread across them.
+       After the last lock EDGE_SELECT is switched to the rising edge while the frame runs, with
+       the write edge 50 ps before it, so three arrivals are early. A phase step of 100 ps then puts
+       them on time. ARRIVAL_COUNT is read, cleared and read again, and the falling edge is selected
+       again.
      - DR-3, R2-1
    * - lock_falling
-     - The same with the write edge at the falling edge of clk_dsp and the rising edge selected.
+     - The same with the write edge at the falling edge of clk_dsp and the rising edge selected,
+       where the arrivals after the last lock are on time until the phase step makes seven of them
+       late.
      - DR-3, R2-1
    * - adc_reset
      - adc resets alone with channel 0 running, at write pointer 0 just after a wrap, at pointer 170
@@ -263,7 +270,8 @@ sign-off command adds ``+period_ns=8.138``.
        samples of every re-read in use where the window shows it.
      - DR-4, R2-2
    * - dsp_reset
-     - dsp resets alone between packets with a no-operation packet in the first cycle after the
+     - The test session of section Test session, in capture mode before the power-on. Then dsp
+       resets alone between packets with a no-operation packet in the first cycle after the
        reset, in a code load after 12 words (the processor goes on with the packet), with a read as
        the first packet after the reset (dropped), and during a read response held back by rsp_ready
        (cut, completed by the filler word and voided). Each is followed by a relock and the first
@@ -326,14 +334,15 @@ counters, whose read-back is their function.
      - lock_rising, lock_falling
      - output stop, next lock
    * - capture CONTROL, EDGE_SELECT
-     - lock_rising (falling edge), every other run (rising edge)
-     - lock sample, latency, LOCK_STATUS
+     - lock_rising (falling edge), every other run (rising edge), and switched while the frame runs
+       in lock_rising and lock_falling
+     - lock sample, latency, LOCK_STATUS, ARRIVAL_COUNT
    * - capture SLIP_STATUS clear
      - adc_reset
      - read-back of SLIP and SLIP_COUNT
    * - capture ARRIVAL_COUNT clear
-     - errors, before the lock
-     - none, both counts stay zero (section Not covered)
+     - errors (before the lock), lock_rising (early count), lock_falling (late count)
+     - read-back of the counts before and after the clear
    * - excision CONTROL (ENABLE, AVG_SHIFT, STEP_SHIFT)
      - workload, excision, tone_in_band, dsp_reset (after every reset) and errors, and changed
        while blocks pass in excision
@@ -477,7 +486,7 @@ Results
 =======
 
 The results of the full RTL in Verilator are listed in the following table, from the bench check of
-the sign-off run whose figures are given below. The ten runs take 0.66 s of simulation together
+the sign-off run whose figures are given below. The ten runs take 1.5 s of simulation together
 (excluding the build), of which the aiding run takes the most, with 33,427 cycles.
 
 .. list-table::
@@ -523,16 +532,16 @@ the sign-off run whose figures are given below. The ten runs take 0.66 s of simu
      - pass
      - 2,055
      - 0
-     - 1,027
-     - 20,715
-     - 9 command, 6 restart, 2 reset
+     - 2,307
+     - 25,835
+     - 12 command, 6 restart, 2 reset
    * - lock_falling
      - pass
      - 2,055
      - 0
-     - 1,025
-     - 20,715
-     - 9 command, 6 restart, 2 reset
+     - 2,305
+     - 25,835
+     - 12 command, 6 restart, 2 reset
    * - adc_reset
      - pass
      - 2,055
@@ -563,10 +572,10 @@ the sign-off run whose figures are given below. The ten runs take 0.66 s of simu
      - 29 command, 15 reports, 1 restart, 1 reset
 
 The figures against the bars of the sign-off configuration are listed in the following table. They
-come from one sign-off run of the bench, coverage and mutants checks with the default draw, in the run
-folder build/rel_final2, made by ``signoff run signoff/agraffe_isu.toml --only
-bench,coverage,mutants -j 4 --out build/rel_final2``. The bench check took 12 s, the coverage check
-18 s and the mutants check 133 s.
+come from one sign-off run of the lock, design, bench, coverage and mutants checks with the default
+draw at commit bfa2365, in the run folder build/signoff/function, made by ``make function``. The bench
+check took 21 s, the coverage check 30 s and the mutants check 173 s, with a second run of the same
+kind beside it.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +594,10 @@ bench,coverage,mutants -j 4 --out build/rel_final2``. The bench check took 12 s,
      - 2,055, spread 0
      - at most 3,000
    * - line coverage
-     - 98.1% (2,139 of 2,180)
+     - 98.6% (2,149 of 2,180)
      - 90%
    * - branch coverage
-     - 97.1% (1,065 of 1,097)
+     - 97.5% (1,070 of 1,097)
      - 90%
    * - mutants over all modules
      - 29 of 30
@@ -606,7 +615,8 @@ Mutants
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic. In the sign-off run
 of section Results the runs catch 29 of the 30 (one more was proved equivalent) and 19 of the 20,
-against bars of 26 and 14, as before the tests of section Register loads and events were added. The
+against bars of 26 and 14, as before the tests of section Register loads and events and the arrivals
+and test session of the lock and dsp_reset runs were added. The
 survivors and the reason that no run catches them are listed in the following table.
 
 .. list-table::
@@ -766,12 +776,13 @@ channels cannot be tested by this testbench.
 Coverage
 ========
 
-The sign-off command's coverage check measures the ten runs on the RTL at 98.1% of the lines (2,139 of
-2,180) and 97.1% of the branches (1,065 of 1,097), against a bar of 90%, in the sign-off run of section
+The sign-off command's coverage check measures the ten runs on the RTL at 98.6% of the lines (2,149 of
+2,180) and 97.5% of the branches (1,070 of 1,097), against a bar of 90%, in the sign-off run of section
 Results. The tests of section Register loads and events reach four more branches: the FLL disabled at
-a period end, an emptied aiding queue, a start at once and a refused write to COUNT. The branches that
-are not reached include the test mode paths, the saturation of the mixer, the output and the
-amplitude in the channel, loop shifts of 16 and more, and the early and late arrival counts. Coverage
+a period end, an emptied aiding queue, a start at once and a refused write to COUNT. The arrivals on
+the other edge in the lock runs reach the early and late arrival counts. The branches that are not
+reached include the saturation of the mixer, the output and the amplitude in the channel, loop shifts
+of 16 and more, and a slip count at its limit. Coverage
 is part of every CI run.
 
 Not covered
@@ -779,25 +790,26 @@ Not covered
 
 The following are not covered by the runs:
 
-* Early and late arrivals. The phase changes only while the adc domain is in reset, so no lock sees a
-  drift, and the slips of the adc_reset run are two cycles late.
+* A drift of clk_adc that makes arrivals early or late and then slips. The lock runs step the phase
+  once while the frame runs, by 100 ps, and the slips of the adc_reset run are two cycles late.
 * Merged restart notices and merged slip reports, which need a full response queue at the event.
 * Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
   replica much larger than the interferer and of the wrong sign gives.
 * A THRESHOLD write in the cycle of a loop update.
-* A clear of ARRIVAL_COUNT with counts in it, because no lock sees an early or late arrival.
 * LOCK_STATUS read between a frame stop and the next lock, because the model keeps LOCKED set there.
 * The carrier phase of a running channel read back (the aiding run reads the carrier frequency, code
   rate, chip and fraction while the channel runs and every NCO register after a stop), and the NCO
   registers after a relock without being written again. The channel section of the specification does
   not give the value after a relock yet.
-* NUM_CHANNELS of 2, because the testbench does not override parameters, and the test modes.
+* NUM_CHANNELS of 2, because the testbench does not override parameters (the derivative's runs cover
+  it), and shift mode with clk_shift running. The test session of the dsp_reset run covers capture
+  mode.
 
 The interface document times a register write from its request on the register bus. The cases place
 that request two cycles after the last word of its packet, a delay taken from the command unit's RTL
 and not from a document. The timed OUT_SHIFT change of the excision run gives the same outputs for any
-delay from two to five cycles, while the frame stops of the lock runs hold out_valid low from four
-cycles after the request and would fail on a longer delay.
+delay from two to five cycles, while the frame stops of the lock runs hold out_valid low from six
+cycles after the request and may fail on a longer delay.
 
 Two-channel derivative
 ======================
@@ -813,15 +825,16 @@ unchanged. The checks are those of section Checks. Every run reads the identity 
 power-on, whose channel count must be 2, and every valid output must have the latency of 2,061 cycles.
 The runs cover NUM_CHANNELS of 2, which the runs of the released block leave out (section Not covered).
 
-Two script steps serve only the derivative's cases, and the released cases do not use them. A test
-session moves test_mode, test_trigger and scan_en, which stay low in every other step. A phase step
-moves the phase of clk_adc while the frame runs, where the released runs step it only while the adc
-domain is in reset. Both steps leave the latency reference at the nominal phase.
+Two script steps were written for the derivative's cases and are now used by the released cases as
+well, in the dsp_reset and lock runs. A test session moves test_mode, test_trigger and scan_en, which
+stay low in every other step. A phase step moves the phase of clk_adc while the frame runs, where the
+other steps move it only while the adc domain is in reset. Both steps leave the latency reference at
+the nominal phase.
 
 Test session
 ------------
 
-The dsp_reset run begins with a test session in capture mode, before its power-on. test_mode rises
+The dsp_reset run of either block begins with a test session in capture mode, before its power-on. test_mode rises
 while both resets are asserted, and dsp_rst_n is then released with adc_rst_n held low. The session
 checks the behaviour listed in the following table against the clocking section of the unit chapters,
 and the response words against a model of the block after a reset.
@@ -843,8 +856,9 @@ and the response words against a model of the block after a reset.
      - Ports change only after the two block edges of each trigger, edges e+4 and e+5 for a trigger
        launched after edge e. Every response word that is offered with rsp_ready high before one
        of those edges must be the next word of the model and is taken exactly once: the filler word,
-       the reset notice, the identity (0x4147_0102) and LOCK_STATUS. The command words (a
-       no-operation packet and the two reads) advance at the same edges.
+       the reset notice, the identity (0x4147_0101, or 0x4147_0102 in the derivative) and
+       LOCK_STATUS. The command words (a no-operation packet and the two reads) advance at the same
+       edges.
    * - LOCK_STATUS read in the session
      - ADC_RESET is clear although adc_rst_n is asserted, because in test modes the adc domain takes
        its reset from dsp_rst_n.
@@ -859,7 +873,9 @@ Runs of the derivative
 
 The derivative has the twelve runs listed in the following table, the ten runs of the released block
 changed for two channels, the channels run and the saturation run. The reports are given for channel 0
-and channel 1. The figures come from the bench check of the sign-off run build/default_last.
+and channel 1. The figures come from the bench check of the sign-off run
+build/agraffe_isu_2ch/signoff/bench_new, made by ``signoff run signoff/agraffe_isu_2ch.toml --only
+bench -j 4 --out build/agraffe_isu_2ch/signoff/bench_new`` on the cases of this chapter.
 
 .. list-table::
    :header-rows: 1
@@ -877,10 +893,14 @@ and channel 1. The figures come from the bench check of the sign-off run build/d
      - 15,001
      - 11 command, 5 / 6 reports, 1 restart, 1 reset
    * - excision
-     - The released run at the timing of two channels.
-     - 2,304
-     - 12,441
-     - 9 command, 1 restart, 1 reset
+     - The released run at the timing of two channels, with excision off and on again while blocks
+       pass and the writes refused while the loop holds. The timed OUT_SHIFT change is left out: at
+       the derivative's latency an out_valid pulse lies inside the window of two to five cycles
+       from the last word to the register write at every sample, so the outcome would rest on the
+       exact delay.
+     - 3,584
+     - 17,561
+     - 17 command, 1 restart, 1 reset
    * - tracking
      - Channel 1 tracks the interferer alone, while channel 0 is stopped and passes the stream through.
      - 2,944
@@ -895,16 +915,17 @@ and channel 1. The figures come from the bench check of the sign-off run build/d
      - The released run at the timing of two channels. After the last lock EDGE_SELECT is switched
        to the rising edge while the frame runs, with the write edge 50 ps before it, so three
        arrivals are early. A phase step of 100 ps then puts them on time. ARRIVAL_COUNT is read,
-       cleared and read again, and the falling edge is selected again.
-     - 2,124
-     - 22,373
-     - 11 command, 5 restart, 2 reset
+       cleared and read again, and the falling edge is selected again. Before that, as in the
+       released run, a timed write clears LOCK_ENABLE while samples leave, and a sixth lock follows.
+     - 2,298
+     - 25,841
+     - 12 command, 6 restart, 2 reset
    * - lock_falling
      - The same with the falling edge switched in, where the arrivals are on time until the phase
        step makes seven of them late.
-     - 2,122
-     - 22,373
-     - 11 command, 5 restart, 2 reset
+     - 2,296
+     - 25,841
+     - 12 command, 6 restart, 2 reset
    * - adc_reset
      - Both channels run through the three adc resets. A relock discards a bit aiding of channel 1, and
        after the last relock channel 1 tracks the 11-chip interferer.
@@ -1020,11 +1041,13 @@ The units outside the channels and the streams are covered as listed in the foll
 
    * - Item
      - Runs
-   * - capture CONTROL: LOCK_ENABLE, timed lock, EDGE_SELECT at the lock and while the frame runs
+   * - capture CONTROL: LOCK_ENABLE set and cleared while samples leave, timed lock, EDGE_SELECT at
+       the lock and while the frame runs
      - every run, lock_rising, lock_falling, dsp_reset
    * - SLIP_STATUS and ARRIVAL_COUNT counted and cleared
      - adc_reset (slips), lock_rising (early), lock_falling (late)
-   * - excision CONTROL, TARGET, THRESHOLD and both limits while blocks pass, threshold loop moving
+   * - excision CONTROL, TARGET, THRESHOLD and both limits while blocks pass, threshold loop moving,
+       excision off and on again, refused writes while the loop holds
      - excision, with the loop also running in workload and tone_in_band
    * - OUT_SHIFT of 1, 5, 6 and 8, seen at out_i and out_q
      - errors, excision, dsp_reset, saturation
@@ -1044,8 +1067,10 @@ The units outside the channels and the streams are covered as listed in the foll
 Results of the derivative
 -------------------------
 
-All twelve runs pass in the bench check of the sign-off run build/default_last, and the bench check
-of the released block passes with the changed testbench. The workload gives samples_per_kcycle = 250,
+All twelve runs pass in the bench check of the sign-off run build/agraffe_isu_2ch/signoff/bench_new,
+and the bench check of the released block passes with the changed testbench. Coverage and the
+default draw of mutants come from the run build/agraffe_isu_2ch/signoff/cm_new (``--only
+coverage,mutants``) on the same cases. The workload gives samples_per_kcycle = 250,
 and every run gives a latency of 2,061 cycles with a spread of 0. The results against the bench goals,
 which are those of the released block, are listed in the following table.
 
@@ -1063,10 +1088,10 @@ which are those of the released block, are listed in the following table.
      - 2,061, spread 0
      - at most 3,000
    * - line coverage
-     - 98.9% (2,157 of 2,180)
+     - 99.0% (2,159 of 2,180)
      - 90%
    * - branch coverage
-     - 97.9% (1,074 of 1,097)
+     - 98.0% (1,075 of 1,097)
      - 90%
    * - mutants over all modules, default draw
      - 29 of 30
@@ -1075,8 +1100,12 @@ which are those of the released block, are listed in the following table.
      - 19 of 20
      - 14
 
-The gate-level simulation of the changed runs was not run for this chapter. The test session holds
-clk_shift low while scan_en is high, so the scan cells of the netlist take no edge there.
+The sign-off command's gate-level check passes all twelve runs of these cases on the synthesized and
+on the final netlist, each from three random starts and from all ones (run folder
+build/agraffe_isu_2ch/signoff/gatesim, ``--only gatesim``, 24 of 24 items, 187 s). The released
+block's check passes its ten runs in the same way (build/signoff/gatesim, 20 of 20 items, 130 s),
+the test session of its dsp_reset run included. The test session holds clk_shift low while scan_en
+is high, so the scan cells of the netlists take no edge there.
 
 Mutant draws
 ------------

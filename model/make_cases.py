@@ -226,11 +226,13 @@ use_channels(1)
 # synchronizer resolves late
 ADC_STOP_CYCLES = 9
 
-# A write that clears LOCK_ENABLE stops the frame at the end of the cycle after the register
-# write, so the last pulse of out_valid is three cycles after that write, and out_valid is low
-# from the fourth. Both are counted from the last word, which the write follows by two cycles.
-FRAME_STOP_LAST = 5
-FRAME_STOP_QUIET = 6
+# A write that clears LOCK_ENABLE in cycle t stops the frame at the end of cycle t + 1. The frame
+# sequencer's run flag falls one cycle later, which clears the time reorder's read pipeline from
+# cycle t + 3, and the output stage adds two registers, so the last pulse of out_valid can come in
+# cycle t + 5 and out_valid is low from t + 6. Both are counted from the last word, which the
+# write follows by two cycles.
+FRAME_STOP_LAST = 7
+FRAME_STOP_QUIET = 8
 
 # the aligned reset releases at the second edge after dsp_rst_n rises, and the filler word is
 # offered in the third cycle after the reset ends
@@ -1278,10 +1280,13 @@ def case_excision(settings=False):
         read(frame)
     case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 2, tag=0x7E))
 
-    # OUT_SHIFT of 4 while samples leave, placed to the cycle
-    case.wait_until(case.lock_cycle(26, 0))
-    changed = case.timed_shift((case.now + 200) // 4, 4)
-    case.notes.append(f"OUT_SHIFT 4 from sample {changed}")
+    # OUT_SHIFT of 4 while samples leave, placed to the cycle. With two channels the latency puts
+    # an out_valid pulse inside the window of two to five cycles from the last word to the register
+    # write at every sample, so the derivative's run leaves this step out.
+    if NUM_CHANNELS == 1:
+        case.wait_until(case.lock_cycle(26, 0))
+        changed = case.timed_shift((case.now + 200) // 4, 4)
+        case.notes.append(f"OUT_SHIFT 4 from sample {changed}")
     case.send(read_packet(top.UNIT_OUTPUT + top.OUTPUT_SHIFT, 1, tag=0x7D))
     case.finish(128 * 28)
     return case
@@ -2381,11 +2386,11 @@ CASES = {
 
 CASES_2CH = {
     "workload": case_workload,
-    "excision": case_excision,
+    "excision": functools.partial(case_excision, settings=True),
     "tracking": case_tracking,
     "tone_in_band": case_tone_in_band,
-    "lock_rising": case_lock_rising,
-    "lock_falling": case_lock_falling,
+    "lock_rising": functools.partial(case_lock_rising, unlock=True),
+    "lock_falling": functools.partial(case_lock_falling, unlock=True),
     "adc_reset": case_adc_reset,
     "dsp_reset": case_dsp_reset,
     "errors": case_errors,
