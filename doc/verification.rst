@@ -1139,8 +1139,10 @@ sign-off runs that gave them.
      - 25 of 30
      - 19 of 20
 
-The figures before come from build/default_before, build/seed2_before and build/seed3_before, and the
-figures after from build/default_last, build/seed2_final3 and build/seed3_final3. The draw of seed 3
+The figures before come from build/default_before, build/seed2_before and build/seed3_before. The
+figures after come from build/agraffe_isu_2ch/signoff/cm_new (default draw) and from
+build/agraffe_isu_2ch/signoff/seed2 and seed3, made by ``signoff run signoff/agraffe_isu_2ch.toml
+--only mutants --seed N -j 3`` on the cases of this chapter, in 264 s and 307 s. The draw of seed 3
 stays below the bar of 26 on survivors that no run can catch. Each survivor and its status is listed
 in the following table. A status by reading rests on the RTL as read, not on a proof.
 
