@@ -118,13 +118,20 @@ step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.6
 and scan pins stay, with up to 1,363 cells a chain (54.5 us a load); the port buffers stand next to
 their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
 
-**Signed off, one own check open.** A clean clone of commit 286347e beside the limits ran
-`make signoff DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--record` in 45 min 29 s and ended `SIGNOFF PASS
-agraffe_isu_2ch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` in all three
-modes at the slow, typical and fast corners, with all 862 DRC rules. Every own check passed. The
-comparison of its views with flat timing failed at cmd_ready (28.7 ps short at the slow corner,
-against a bound of 15 ps), so the make target ended with an error; the item is in signoff/pending.
-Figures from that run (record `derivative_signoff`):
+**Release 1.1 in preparation.** A clean clone of commit 286347e beside the limits signed the
+derivative off (`SIGNOFF PASS agraffe_isu_2ch: 29 passed`, record `derivative_signoff`) with one own
+check open: its views were 28.7 ps fast at cmd_ready against flat timing at the slow corner, beyond
+the bound of 15 ps. The cause was found and fixed in the layout: pins held by case analysis in the
+functional mode (test_mode and scan_en at 20 gates) enter the output slew of their gate in the
+sign-off timer but not in the router's, which writes the views. The layout now gives each such pin a
+buffer of its own; the comparison then passes with a largest difference of 9.4 ps (adc_rst_n), and
+cmd_ready's arcs lie within 1.5 ps (runs/, record `views_cmd_ready`; review finding D2-9). A whole
+sign-off of that layout in the working tree, before the bench changes of this release, ended
+`SIGNOFF PASS agraffe_isu_2ch: 30 passed` with the die area goal of the limits, setup +0.192 ns and
+hold +0.050 ns. The bench of both blocks gained tests for every register load and event (verification
+chapter), and the release runs of both blocks are recorded in runs/ (record `release_1_1`).
+
+Figures of the signed-off run of commit 286347e, before the fix (record `derivative_signoff`):
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -139,21 +146,19 @@ Figures from that run (record `derivative_signoff`):
 | Static IR drop | 1% block share of 3% | 0.053% VDD, 0.059% VSS at the 120 um strap pitch | sign-off ir |
 | DRC, LVS, antenna | no violation | 0 (862 rules), match, 0 | sign-off |
 | Scan chains | 8, at most 1,400 cells | 77 and 1,361 to 1,363; 35,024 bits shifted, 0 mismatches | own checks |
-| Views against flat timing | 15 ps | 28.7 ps at cmd_ready (open) | make handoff-compare |
+| Views against flat timing | 15 ps | 28.7 ps at cmd_ready (fixed since, 9.4 ps) | make handoff-compare |
 | Power, workload | reported | 109.2 mW at the typical corner | sign-off power |
-| Die area | no goal yet | 4,641,000 um² (bounding box) | sign-off |
+| Die area | at most 4,641,000 um² (goal added since) | 4,641,000 um² (bounding box) | sign-off |
 
 Open or weak for the derivative:
 
-- The views miss flat timing at the cmd_ready clock-to-output arc by 28.7 ps (slow), cause not found;
-  the integration notes tell the chip to add 30 ps there.
 - Channel 1 is not fenced: its code interface sits at its memory, the rest in the middle of the east
   body; a region to move it there cost 0.338 ns of setup and was dropped.
-- A second mutant draw, run as a probe, catches 25 of 30 (the bar is 26): four survivors of known kinds
-  and two channel survivors that change no output (verification chapter).
-- The sign-off run was made before the channels run gained an aided restart of channel 1 (commit
-  3f63d9b); the bench, coverage and mutants of the later commits run in CI.
-- The limits have no die area goal for the frozen outline yet.
+- Two probe draws of mutants catch 27 and 25 of 30 (the bar of 26 holds for the default draw, which
+  catches 29). The survivors that no run catches are listed with their status in the verification
+  chapter: five change no port by reading or by proof, two FFT saturations are not reached, and
+  three gates act only with scan_en high.
+- The buffers on held pins were not tried in the released block, whose views lie within 11.2 ps.
 - Not run: the kit's stricter antenna deck, any chip flow with the views, silicon.
 
 ## Use
