@@ -206,11 +206,24 @@ placed design. Utilization is that area over the L-shaped core.
      - 13 router markers
      - 1.994
      - 52.30%
+   * - release_1_1
+     - 89937a3, agraffe_isu_2ch, 65,724 cells, held pin buffers
+     - 6_final
+     - +0.192
+     - 0.00
+     - +0.050
+     - 0 (global route)
+     - 0
+     - 1.990
+     - 52.1%
 
-The rows named derivative_layout and derivative_signoff are runs of the two-channel derivative
-agraffe_isu_2ch (records derivative_layout and derivative_signoff). The latter record also gives the
-released block's whole sign-off of commit d654898, whose netlist and DEF equal those of release 1.0. Their WNS and hold come from the sign-off command's slack check over all modes
-and corners, except where the flow's own figure is marked.
+The rows named derivative_layout, derivative_signoff and release_1_1 are runs of the two-channel
+derivative agraffe_isu_2ch (records of the same names). The record derivative_signoff also gives the
+released block's whole sign-off of commit d654898, whose netlist and DEF equal those of release 1.0.
+The layout of release_1_1 is the one with held pin buffers of the analysis record views_cmd_ready
+(commit 56ba6db), made again byte for byte, and its record also gives the released block's run of the
+same commit. Their WNS and hold come from the sign-off command's slack check over all modes and
+corners, except where the flow's own figure is marked.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
@@ -254,7 +267,7 @@ release runs rebuilt byte for byte, and each settled one question, as the follow
      - clock-to-output arcs lacked the derates and TopMetal2 was obstructed; after the fixes every
        view lies within 11.2 ps of flat timing and the abstract passes
    * - views_cmd_ready
-     - 28b462e3 (derivative)
+     - 286347e, then 56ba6db (derivative)
      - the derivative's views were 28.7 ps fast at cmd_ready because the router's timer leaves pins
        held by case analysis out of a gate's output slew and sign-off's timer counts them; with the
        held test control pins buffered, every view lies within 9.4 ps of flat timing

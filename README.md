@@ -18,8 +18,13 @@ nearest named cell on their nets.
 
 ## Status
 
-**Release 1.0, signed off.** Release 1.0 is commit 3a611b7. A clean clone of it, placed beside the
-locked limits so that the lock check applies and with an empty build folder, ran `make signoff
+Two releases are signed off: release 1.0 of the block `agraffe_isu` (commit 3a611b7) and release
+1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section Two-channel
+derivative). The figures in this file come from the release runs named with them; the README itself
+was last brought up to date at the commit that adds the record `release_1_1`.
+
+**Release 1.0 (agraffe_isu, commit 3a611b7), signed off.** A clean clone of commit 3a611b7, placed
+beside the locked limits so that the lock check applies and with an empty build folder, ran `make signoff
 SIGNOFF_FLAGS=--release` in 19 min 9 s. It rebuilt the netlist, the routed layout and the hand-off
 views, passed every own check and the comparison of the views with flat timing, and ended
 `SIGNOFF PASS agraffe_isu: 30 passed; not applicable: frozen, rebuilt, levels, faults` in every
@@ -29,12 +34,13 @@ the kit's extra DRC rules out at this size (590 of 862 rules ran); the closure s
 a092b30 ran all 862 on the same layout with no marker and recorded the figures (record
 `closure_signoff`). Its netlist and routed DEF are byte for byte those of the release run.
 
-The released block still rebuilds byte for byte. A clean clone of commit d654898 beside the limits
-ran `make signoff` in 40 min 1 s and ended `SIGNOFF PASS agraffe_isu: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with the synthesized netlist md5 c3799824f041514ec6694e153030d129
-and the routed DEF md5 f6c09b661f4d94570592604777e74868 of release 1.0. A layout of the released block
-at commit f8287ca, after the last change to the shared layout scripts, gave the same hashes (runs/,
-record `derivative_signoff`).
+The released block still rebuilds byte for byte. Beside the release run of 1.1, a clean clone of
+commit 89937a3 beside the limits ran `make signoff` for it in 42 min 0 s, with all 862 DRC rules, and
+ended `SIGNOFF PASS agraffe_isu: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
+the synthesized netlist md5 c3799824f041514ec6694e153030d129 and the routed DEF md5
+f6c09b661f4d94570592604777e74868 of release 1.0 (runs/, record `release_1_1`). Its layout figures
+equal those of release 1.0; the bench figures moved only through the cases added since, which lifted
+coverage to 98.6% of the lines and 97.5% of the branches.
 
 **RTL freeze** is declared at commit ced6332. The whole sign-off, the review table and the tests call
 for no further RTL change. From freeze on, an RTL change needs a reason from a report, a review or a
@@ -55,7 +61,9 @@ Open or not measured:
 - The mutants check passes (29 of 30 and 19 of 20 on the current bench); two mutants survive and are
   listed with their reasons in the verification chapter. One of them, a delay-line read in write
   cycles, changes no port and could be shown only by a check inside the design, which the sign-off
-  command's bench rules do not allow.
+  command's bench rules do not allow. A probe draw with seed 2 catches 25 of 30 (below the bar of 26,
+  which binds the default draw only) and all 20 in control logic; its survivors are listed there
+  too.
 - The router's own log of the final layout ends with 13 shorts at the ADC pins. They mark the pins'
   west edges, which abut the notch edge; no shape enters the notch and the sign-off routing check
   finds none (record `notch_markers`). The own outline check of every routed shape passes.
@@ -74,15 +82,16 @@ Open or not measured:
 ## Targets and results
 
 Figures come from the release run of commit 3a611b7 (`release_1_0`) unless the source says
-otherwise; bench figures from the sign-off command on the same tests. All targets below are met.
+otherwise; coverage and mutants come from the run of the released block at commit 89937a3
+(`release_1_1`), on the present tests. All targets below are met.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | at least 250 samples per 1,000 cycles | 250 | bench, workload |
 | Latency | at most 3,000 clk_dsp cycles | 2,055 | bench, every run |
 | Latency spread across resets | 0 | 0 | bench, every run |
-| Coverage, lines / branches | 90% / 90% | 97.8% / 96.7% | sign-off coverage, current tests |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | sign-off mutants, current tests |
+| Coverage, lines / branches | 90% / 90% | 98.6% / 97.5% | sign-off coverage, `release_1_1` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | sign-off mutants, `release_1_1` |
 | Cells | planned 33,000, corrected estimate 53,247 at NUM_CHANNELS = 1 (trial synthesis), ceiling 66,000 | 53,247 (8,350 registers) from synthesis, 51,530 without buffers and ties | synthesis, sign-off size |
 | Die area | at most 4,044,800 um² (bounding box of the frozen outline) | 4,044,800 um² | sign-off goals |
 | Setup, func and capture | no negative slack | +0.178 slow, +0.487 typ, +0.671 fast ns | sign-off slack |
@@ -102,6 +111,9 @@ otherwise; bench figures from the sign-off command on the same tests. All target
 
 ![Routed floorplan of the derivative: standard cells coloured by unit, the two channels apart](doc/images/agraffe_isu_2ch_floorplan.png)
 
+The picture shows the routed layout of release 1.1 (DEF md5 9c5e02da8107d729824269001d7a783f), made
+by `make layout-floorplan-image DESIGN=agraffe_isu_2ch`.
+
 `agraffe_isu_2ch` is the released RTL with NUM_CHANNELS = 2, selected by the define AGRAFFE_ISU_2CH
 in the top level's header: its own module, GDS and LEF names, the same 122 pins on the same edges,
 and eight SRAMs, the code memory of channel 1 in the south arm's east corner. Its latency is 2,061
@@ -118,46 +130,58 @@ step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.6
 and scan pins stay, with up to 1,363 cells a chain (54.5 us a load); the port buffers stand next to
 their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
 
-**Release 1.1 in preparation.** A clean clone of commit 286347e beside the limits signed the
-derivative off (`SIGNOFF PASS agraffe_isu_2ch: 29 passed`, record `derivative_signoff`) with one own
-check open: its views were 28.7 ps fast at cmd_ready against flat timing at the slow corner, beyond
-the bound of 15 ps. The cause was found and fixed in the layout: pins held by case analysis in the
-functional mode (test_mode and scan_en at 20 gates) enter the output slew of their gate in the
-sign-off timer but not in the router's, which writes the views. The layout now gives each such pin a
-buffer of its own; the comparison then passes with a largest difference of 9.4 ps (adc_rst_n), and
-cmd_ready's arcs lie within 1.5 ps (runs/, record `views_cmd_ready`; review finding D2-9). A whole
-sign-off of that layout in the working tree, before the bench changes of this release, ended
-`SIGNOFF PASS agraffe_isu_2ch: 30 passed` with the die area goal of the limits, setup +0.192 ns and
-hold +0.050 ns. The bench of both blocks gained tests for every register load and event (verification
-chapter), and the release runs of both blocks are recorded in runs/ (record `release_1_1`).
+**Release 1.1 (agraffe_isu_2ch, commit 89937a3), signed off.** A clean clone of commit 89937a3
+beside the limits, with an empty build folder and no pending row, ran `make signoff
+DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--release` in 22 min 46 s. It rebuilt the netlist (md5
+e4678a1c4fc4a492ef163f41425ca48e), the routed layout (DEF md5 9c5e02da8107d729824269001d7a783f) and
+the hand-off views, passed every own check and the comparison of the views with flat timing, and
+ended `SIGNOFF PASS agraffe_isu_2ch: 30 passed; not applicable: frozen, rebuilt, levels, faults` in
+all three modes at the slow, typical and fast corners, with the lock check, the die area goal and
+the comparison with runs/signoff.csv (runs/, record `release_1_1`). The release bars leave the kit's
+extra DRC rules out at this size (590 of 862 ran).
 
-Figures of the signed-off run of commit 286347e, before the fix (record `derivative_signoff`):
+Since the sign-off of commit 286347e (record `derivative_signoff`), whose views were 28.7 ps fast at
+cmd_ready against flat timing at the slow corner, the cause was found and fixed in the layout: pins
+held by case analysis in the functional mode (test_mode and scan_en at 20 gates) enter the output
+slew of their gate in the sign-off timer but not in the router's, which writes the views. The
+layout gives each such pin a buffer of its own, and the views now lie within 9.4 ps of flat timing,
+cmd_ready within 1.5 ps (runs/, record `views_cmd_ready`; review finding D2-9). The bench of both
+blocks gained tests for every register load and event (verification chapter). Figures of the
+release run:
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | bench, 11 runs |
-| Coverage, lines / branches | 90% / 90% | 98.1% / 97.0% | sign-off coverage |
+| Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | bench, 12 runs |
+| Coverage, lines / branches | 90% / 90% | 99.0% / 98.0% | sign-off coverage |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | sign-off mutants |
 | Cells | ceiling 132,000 | 65,724 from synthesis, 63,923 counted | sign-off size |
-| Setup, all modes and corners | no negative slack | +0.126 ns (func slow) | sign-off slack |
-| Hold, all modes and corners | no negative slack | +0.045 ns (shift fast), +0.057 ns (func fast) | sign-off slack |
-| Insertion delay / skew | 2.7 ns / 0.6 ns | 2.05 ns / 0.32 ns dsp, slow | own script |
-| Utilization of the L core | 52% | 51.1% placed, 52.0% after the tree, 52.2% routed | own script |
-| Static IR drop | 1% block share of 3% | 0.053% VDD, 0.059% VSS at the 120 um strap pitch | sign-off ir |
-| DRC, LVS, antenna | no violation | 0 (862 rules), match, 0 | sign-off |
+| Die area | at most 4,641,000 um² | 4,641,000 um² | sign-off goals |
+| Setup, func and capture | no negative slack | +0.192 slow, +0.545 typ, +0.710 fast ns | sign-off slack |
+| Hold, func and capture | no negative slack | +0.308 slow, +0.191 typ, +0.080 fast ns | sign-off slack |
+| Setup / hold, shift | no negative slack | +1.677 / +0.050 ns (worst corner) | sign-off slack |
+| Insertion delay / skew | 2.7 ns / 0.6 ns | 2.05 / 0.29 ns dsp, 1.32 / 0.24 ns adc, 1.92 / 0.37 ns shift (slow) | own script |
+| Utilization of the L core | 52% | 51.1% placed, 52.0% after the tree, 52.1% routed | own script |
+| Static IR drop | 1% block share of 3% | 0.051% VDD, 0.052% VSS at the 120 um strap pitch | sign-off ir |
+| DRC, LVS, antenna | no violation | 0 (590 rules), match, 0 | sign-off |
 | Scan chains | 8, at most 1,400 cells | 77 and 1,361 to 1,363; 35,024 bits shifted, 0 mismatches | own checks |
-| Views against flat timing | 15 ps | 28.7 ps at cmd_ready (fixed since, 9.4 ps) | make handoff-compare |
-| Power, workload | reported | 109.2 mW at the typical corner | sign-off power |
-| Die area | at most 4,641,000 um² (goal added since) | 4,641,000 um² (bounding box) | sign-off |
+| Views against flat timing | 15 ps | 9.4 ps (adc_rst_n, setup, slow) | make handoff-compare |
+| Power, workload | reported | 108.8 mW at the typical corner | sign-off power |
+
+With all 862 rules the same routed DEF passed too: a DRC-only run of the sign-off command (`signoff
+run signoff/agraffe_isu_2ch.toml --only drc`, in the working tree at commit 89937a3, on a GDS streamed
+by the same flow) found no marker in 38 min; that run leaves the density rules out, which the
+release run checked.
 
 Open or weak for the derivative:
 
 - Channel 1 is not fenced: its code interface sits at its memory, the rest in the middle of the east
   body; a region to move it there cost 0.338 ns of setup and was dropped.
-- Two probe draws of mutants catch 27 and 25 of 30 (the bar of 26 holds for the default draw, which
+- Two probe draws of mutants catch 27 and 25 of 30 (the bar of 26 binds the default draw, which
   catches 29). The survivors that no run catches are listed with their status in the verification
   chapter: five change no port by reading or by proof, two FFT saturations are not reached, and
   three gates act only with scan_en high.
+- The derivative's excision run leaves out the timed OUT_SHIFT change of the released run, because
+  at its latency the outcome would rest on the exact delay of the register write.
 - The buffers on held pins were not tried in the released block, whose views lie within 11.2 ps.
 - Not run: the kit's stricter antenna deck, any chip flow with the views, silicon.
 
@@ -170,8 +194,8 @@ The test command, which `.ci/run` calls:
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
 placement with its gate and the floorplan check, the proof of the synthesized netlist against the
 RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-The second call does the same for the derivative. A clean clone of commit 9949756 with an empty HOME
-and only PATH set ran `.ci/run` for both blocks in 11 min 20 s.
+The second call does the same for the derivative. A clean clone of commit 89937a3 with an empty HOME
+and only PATH set ran `.ci/run` for both blocks in 11 min 8 s, and passed.
 
     make signoff
 
