@@ -1652,6 +1652,10 @@ START_COUNT = 2 * top.HOP_SAMPLES + channel.START_LEAD
 # code phase of the short-code interferer of the adc reset run
 SHORT_CHIP = 1.0
 
+# counts of the code aiding discarded by the second relock of the adc reset run and of the next one
+DISCARDED_CODE_AIDING = 740
+NEW_CODE_AIDING = 5 * top.HOP_SAMPLES + 40
+
 
 def start_channels(case, targets, count=START_COUNT):
     """Start packets just after the restart of the present lock, in the slot before block 0."""
@@ -1828,9 +1832,18 @@ def case_tone_in_band():
     return case
 
 
-def interferer_setup(case, source, target, first, count=START_COUNT, code=True, hold=64):
+def interferer_setup(case, source, target, first, count=START_COUNT, code=True, hold=64, fll_shift=14):
     return channel_setup(target, source, first + count, carrier_error=0.01, chip_error=0.07, code=code,
-                         hold=hold)
+                         hold=hold, fll_shift=fll_shift)
+
+
+def true_code_aiding(case, target, source, count, tag):
+    """Code aiding of a channel to the code phase and rate of its interferer at `count` of the
+    present lock."""
+    chips = source.chips_at(case.segment["first"] + count)
+    fraction = int(round((chips % 1.0) * (1 << 24))) & 0xFFFFFF
+    phase = channel.code_phase_word(int(math.floor(chips)) % source.length, fraction)
+    return code_aiding(target, count, int(round((1 << 24) * source.rate)), phase, tag=tag)
 
 
 def power_on_tracking(case, setups):
@@ -1848,9 +1861,10 @@ def power_on_tracking(case, setups):
 def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
     """adc resets with a channel running, just after a pointer wrap and at pointers 170 and 1.
 
-    After the last relock the channel takes a second interferer with an 11-chip code at 12 samples
-    per chip (periods of 132 samples) and a hold of 16. The late chip at the start of a re-read
-    then lasts for up to six samples, where the window already shows it.
+    A code aiding armed before the second reset is discarded by the relock, and a new one is taken
+    after it. After the last relock the channel takes a second interferer with an 11-chip code at
+    12 samples per chip (periods of 132 samples), a hold of 16 and an FLL shift of 16. The late chip
+    at the start of a re-read then lasts for up to six samples, where the window already shows it.
     """
     source = Spread(seed=13, rate=(1 / 3) * (1 + 3e-5), chip=chip, frequency=2.4e-4, phase=0.05,
                     magnitude=170.0, changes=0.3)
@@ -1879,6 +1893,8 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
                       case.lock_cycle(0, 300))
             for target in targets[1:]:
                 case.send(bit_aiding(target, 720, 0x1A, tag=0xC2))
+            for target, interferer in enumerate(tracked):
+                case.send(true_code_aiding(case, target, interferer, DISCARDED_CODE_AIDING, tag=0xC3))
 
             # a repeated I half makes every later arrival late, so the frames slip until the reset
             case.repeat_i_half(assertion - 220)
@@ -1886,15 +1902,25 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
 
         # the relock has stopped the channels: they are set up again after the restart
         case.wait_until(case.lock_cycle(0, 1))
+        # after the last relock the frequency step takes no shift (FLL shift 16)
         for target, interferer in enumerate(tracked):
             case.send(read_packet(channel_address(target, channel.CONTROL), 2, tag=0xC0 + turn))
+            fll_shift = 16 if turn == 2 else 14
             if turn == 2 and target == targets[-1]:
-                case.send_all(interferer_setup(case, short, target, case.stream_start, hold=16))
+                case.send_all(interferer_setup(case, short, target, case.stream_start, hold=16,
+                                               fll_shift=fll_shift))
             else:
-                case.send_all(interferer_setup(case, interferer, target, case.stream_start, code=False))
+                case.send_all(interferer_setup(case, interferer, target, case.stream_start, code=False,
+                                               fll_shift=fll_shift))
         for target in targets:
             case.send(start_packet(target, START_COUNT, tag=0xC8 + turn))
         lock_status_read(case, 1)
+
+        # the code aiding discarded by this relock leaves the aiding free for a new one
+        if turn == 1:
+            for target, interferer in enumerate(tracked):
+                case.send(true_code_aiding(case, target, interferer, NEW_CODE_AIDING, tag=0xCC),
+                          case.lock_cycle(1, 300) if target == 0 else None)
 
     # slip counters kept by clears of the other counters and status bits, then cleared
     case.send(read_packet(top.UNIT_COMMAND + command.REGISTER_STATUS, 4, tag=0xE0), case.lock_cycle(3, 300))
@@ -1910,6 +1936,9 @@ def case_adc_reset(chip=12.9, short_chip=SHORT_CHIP):
 
     stop_channels(case, targets, 14, 128 * 16 + 100)
     case.finish(1536)
+    for unit in case.block.channels:
+        if ("code", DISCARDED_CODE_AIDING, 0) in unit.trace or ("code", NEW_CODE_AIDING, 0) not in unit.trace:
+            raise ValueError("adc_reset: the code aiding after the second relock does not take effect alone")
     return case
 
 
