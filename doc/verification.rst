@@ -265,8 +265,10 @@ sign-off command adds ``+period_ns=8.138``.
        notice, LOCK_STATUS, the channel read back stopped, an aiding sent before the reset discarded,
        and the latency of the new lock. Before the second reset one I half is driven twice, which
        gives two slips, and the slip counters are read, kept by clears of the other counters and
-       status bits, and cleared. After the last relock the channel tracks the 11-chip interferer at
-       12 samples per chip with a hold of 16, whose slow chips keep the late chip of the first
+       status bits, and cleared. A carrier and a code aiding armed before the second reset are
+       discarded by its relock, and a new code aiding to the interferer's code phase is taken after
+       it. After the last relock the channel tracks the 11-chip interferer at 12 samples per chip
+       with a hold of 16 and an FLL shift of 16. Its slow chips keep the late chip of the first
        samples of every re-read in use where the window shows it.
      - DR-4, R2-2
    * - dsp_reset
@@ -371,7 +373,7 @@ counters, whose read-back is their function.
      - outputs, reports
    * - DLL_SHIFT, FLL_SHIFT
      - every start (12, 14), aiding (FLL shift 0 in the second start, 10 and 13 while the third
-       runs)
+       runs), adc_reset (FLL shift 16 after the last relock)
      - outputs, reports, CARRIER_FREQUENCY
    * - code memory
      - every start with a new code, refused while running in aiding, and cut by a dsp reset in
@@ -389,7 +391,8 @@ counters, whose read-back is their function.
      - outputs, reports, CARRIER_FREQUENCY
    * - code aiding (count, rate, phase)
      - aiding (late, jumps onto word boundaries, in the half-block of a start, before an update, a
-       period under the hold, a second one refused while armed)
+       period under the hold, a second one refused while armed), adc_reset (discarded by a relock,
+       a new one taken after it)
      - outputs, reports, CODE_RATE, CODE_CHIP, CODE_FRACTION
    * - bit aiding (count, bits)
      - aiding (aided mode, at a start sample, a word of 1, the decided mode, a second one refused
@@ -770,6 +773,80 @@ The five survivors over all modules that are left are listed in the following ta
    * - bit 20 of seq_block after seq_restart
      - Read by the channel assertion alone, as for the earlier draw above.
 
+A draw with seed 3 was run as a second probe, with ``signoff run signoff/agraffe_isu.toml --only
+mutants --seed 3 -j 4``, which takes about 220 s. Its figures before and after the tests of the
+adc_reset run added for it are listed in the following table, with the run folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Run folder
+   * - seed 3, before
+     - 25 of 30
+     - 15 of 20
+     - build/signoff/seed3_before
+   * - seed 3, after
+     - 25 of 30
+     - 17 of 20
+     - build/signoff/seed3
+   * - default, after
+     - 29 of 30
+     - 19 of 20
+     - build/signoff/mut
+   * - derivative default, after
+     - 29 of 30
+     - 19 of 20
+     - build/agraffe_isu_2ch/signoff/mut
+
+The draw of seed 3 over all modules stays below the bar of 26, on survivors that no run can catch.
+Its survivors in control logic and their status are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Status
+   * - code_armed of channel 0 not cleared at seq_restart
+     - Caught by adc_reset. A code aiding armed before the second reset then survives the relock,
+       so the status read after the relock shows it armed and the new code aiding is refused.
+   * - count == 0 inverted in the pending_valid logic of the loop filter of channel 0
+     - Caught by adc_reset. The flag of a pending update is read only at the first sample of a
+       half-block. A period ends at a first read, the first reads of a half-block fill 128 consecutive
+       cycles, and the next half-block starts 512 cycles after this one. The frequency step
+       therefore ends at least 300 cycles before the flag is read, and a flag set early in that step
+       never shows. With an FLL shift of 16 the frequency step ends in the cycle it begins, at a
+       count of zero, and the mutant never sets the flag. After the last relock of adc_reset no
+       update is then taken, and the outputs differ from the first half-block that would have had
+       one.
+   * - reached of channel 0 set instead of cleared at seq_restart
+     - Changes no port, by proof. reached is read only at the first sample of a period, where
+       end_process takes primed and reached. seq_restart clears primed, and primed is set again only
+       at a running sample that is not a start sample, so the channel must first take a start
+       sample, which clears reached. A k-induction proof of depth 4 on the period state registers of
+       the channel (primed, reached, the aiding queue and both delay counters), taken from the RTL
+       with all of their inputs free, shows end_process unchanged. Its invariant is that reached
+       agrees wherever primed is set. The elaborated channel has no other reader of reached.
+   * - write_enable stuck at 0 in the read select of u_fft.u_delay64
+     - Changes no port, by reading. The read select is then stuck at 1, which is the survivor of the
+       default draw listed above.
+   * - select_test of the adc controller stuck at 1
+     - Open, no run can show it. The mux select then follows scan_en alone, which differs only
+       with scan_en high in functional mode or in the first two clk_adc cycles after test_mode
+       rises. The runs hold scan_en low in functional mode, and the test session raises it long
+       after test_mode. With scan_en high in functional mode the final netlist shifts its chains,
+       so such a run could not pass at gate level. The derivative lists it in the same way.
+
+The five survivors over all modules are those of the derivative's seed 3 draw, and their status is
+given in section Mutant draws of the derivative: bit 2 of the store word counter of channel 0
+(word of the code chips), u_capture.u_lock.arrival_early never reset, the scan_en gates of the
+power buffer read enable and of the sample buffer write enable, and the saturation of the I
+difference of FFT stage 4.
+
 With one channel the arbiter has a single report source, so its choice between the reports of two
 channels cannot be tested by this testbench.
 
@@ -781,8 +858,11 @@ The sign-off command's coverage check measures the ten runs on the RTL at 98.6% 
 Results. The tests of section Register loads and events reach four more branches: the FLL disabled at
 a period end, an emptied aiding queue, a start at once and a refused write to COUNT. The arrivals on
 the other edge in the lock runs reach the early and late arrival counts. The branches that are not
-reached include the saturation of the mixer, the output and the amplitude in the channel, loop shifts
-of 16 and more, and a slip count at its limit. Coverage
+reached include the saturation of the mixer, the output and the amplitude in the channel, FLL shifts
+above 16, DLL shifts of 15 and more, and a slip count at its limit. With the tests of the seed 3
+probe (section Mutants) the coverage check gives 98.7% of the lines (2,152 of 2,180) and 97.7% of
+the branches (1,072 of 1,097), in run folder build/signoff/coverage. The FLL shift of 16 reaches the
+other arm of the frequency step's shift distance. Coverage
 is part of every CI run.
 
 Not covered
@@ -927,8 +1007,10 @@ bench -j 4 --out build/agraffe_isu_2ch/signoff/bench_new`` on the cases of this 
      - 25,841
      - 12 command, 6 restart, 2 reset
    * - adc_reset
-     - Both channels run through the three adc resets. A relock discards a bit aiding of channel 1, and
-       after the last relock channel 1 tracks the 11-chip interferer.
+     - Both channels run through the three adc resets. The second relock discards a bit aiding of
+       channel 1 and a code aiding of each channel, and each channel takes a new code aiding after
+       it. After the last relock both channels have an FLL shift of 16, and channel 1 tracks the
+       11-chip interferer.
      - 2,088
      - 18,867
      - 17 command, 5 / 14 reports, 2 slip, 4 restart, 1 reset
@@ -1008,6 +1090,9 @@ chip and fraction, hold, reciprocal and the DLL and FLL shifts.
    * - FLL cleared in control while the DLL runs
      - saturation
      - saturation
+   * - FLL shift of 16, where the frequency step has no shift cycle
+     - adc_reset (after the last relock)
+     - adc_reset (after the last relock)
    * - aided bit mode with a bit aiding that decides the bits of the reports
      - channels
      - aiding, channels
@@ -1017,9 +1102,10 @@ chip and fraction, hold, reciprocal and the DLL and FLL shifts.
    * - carrier aiding on time, late (refused), discarded by a relock
      - aiding (on time), adc_reset (discarded)
      - aiding (on time and late)
-   * - code aiding on time, late (refused), before an update, ending a period early
-     - aiding (on time), channels (before an update)
-     - aiding (jumps, late), channels (before an update, period ended early)
+   * - code aiding on time, late (refused), before an update, ending a period early, discarded by a
+       relock
+     - aiding (on time), channels (before an update), adc_reset (discarded)
+     - aiding (jumps, late), channels (before an update, period ended early), adc_reset (discarded)
    * - bit aiding taken, discarded by a relock
      - channels (taken)
      - aiding, channels (taken), adc_reset (discarded)
