@@ -576,9 +576,9 @@ the sign-off run whose figures are given below. The ten runs take 1.5 s of simul
 
 The figures against the bars of the sign-off configuration are listed in the following table. They
 come from one sign-off run of the lock, design, bench, coverage and mutants checks with the default
-draw at commit bfa2365, in the run folder build/signoff/function, made by ``make function``. The bench
-check took 21 s, the coverage check 30 s and the mutants check 173 s, with a second run of the same
-kind beside it.
+draw on the cases of this chapter, in the run folder build/signoff/function, made by ``make
+function``. The bench check took 17 s, the coverage check 17 s and the mutants check 159 s, with
+other runs beside it.
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +597,10 @@ kind beside it.
      - 2,055, spread 0
      - at most 3,000
    * - line coverage
-     - 98.6% (2,149 of 2,180)
+     - 98.7% (2,152 of 2,180)
      - 90%
    * - branch coverage
-     - 97.5% (1,070 of 1,097)
+     - 97.7% (1,072 of 1,097)
      - 90%
    * - mutants over all modules
      - 29 of 30
@@ -738,8 +738,10 @@ The other survivors of that draw cannot be caught by the runs for the reasons in
 
 A draw with seed 2 of the present RTL was run as a probe only (run folder build/rel_probe3). Before the
 last two tests of the aiding run it caught 25 of its 30 mutants over all modules and 18 of its 20 in
-control logic, and its survivors in the channel are answered as listed in the following table. It now
-catches 25 of 30 and all 20.
+control logic, and its survivors in the channel are answered as listed in the following table. After
+them it caught 25 of 30 and all 20. On the cases of this chapter it catches 26 of 30 and all 20 (run
+folder build/signoff/seed2, ``--only mutants --seed 2``, 145 s), because the test session of the
+dsp_reset run catches the inverted test clock input of the clock mux.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +757,7 @@ catches 25 of 30 and all 20.
        read after the start at once but before the first decision. The mutant decides while the
        channel is stopped and shows the queued bit in the status.
 
-The five survivors over all modules that are left are listed in the following table.
+The four survivors over all modules that are left are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +765,6 @@ The five survivors over all modules that are left are listed in the following ta
 
    * - Survivor
      - Reason
-   * - test clock input of the clock mux inverted
-     - It acts only in shift mode, and every run holds clk_shift low with test_mode low.
    * - wrap_now stuck at 1 in the primed logic of channel 0
      - Changes no output, by reading of the RTL (no proof). From a start to the first wrap the code
        position is held at the hold, so partial and reached stay low and primed is not read.
@@ -796,11 +796,11 @@ adc_reset run added for it are listed in the following table, with the run folde
    * - default, after
      - 29 of 30
      - 19 of 20
-     - build/signoff/mut
+     - build/signoff/function
    * - derivative default, after
      - 29 of 30
      - 19 of 20
-     - build/agraffe_isu_2ch/signoff/mut
+     - build/agraffe_isu_2ch/signoff/function
 
 The draw of seed 3 over all modules stays below the bar of 26, on survivors that no run can catch.
 Its survivors in control logic and their status are listed in the following table.
@@ -830,7 +830,9 @@ Its survivors in control logic and their status are listed in the following tabl
        sample, which clears reached. A k-induction proof of depth 4 on the period state registers of
        the channel (primed, reached, the aiding queue and both delay counters), taken from the RTL
        with all of their inputs free, shows end_process unchanged. Its invariant is that reached
-       agrees wherever primed is set. The elaborated channel has no other reader of reached.
+       agrees wherever primed is set. The elaborated channel has no other reader of reached. The
+       proof was run once in a scratch folder and is not kept in the repository, so no target
+       repeats it.
    * - write_enable stuck at 0 in the read select of u_fft.u_delay64
      - Changes no port, by reading. The read select is then stuck at 1, which is the survivor of the
        default draw listed above.
@@ -853,17 +855,15 @@ channels cannot be tested by this testbench.
 Coverage
 ========
 
-The sign-off command's coverage check measures the ten runs on the RTL at 98.6% of the lines (2,149 of
-2,180) and 97.5% of the branches (1,070 of 1,097), against a bar of 90%, in the sign-off run of section
-Results. The tests of section Register loads and events reach four more branches: the FLL disabled at
+The sign-off command's coverage check measures the ten runs on the RTL at 98.7% of the lines (2,152 of
+2,180) and 97.7% of the branches (1,072 of 1,097), against a bar of 90%, in the sign-off run of section
+Results. The release run of 1.1 measured 98.6% and 97.5%, before the tests of the seed 3 probe. The tests of section Register loads and events reach four more branches: the FLL disabled at
 a period end, an emptied aiding queue, a start at once and a refused write to COUNT. The arrivals on
 the other edge in the lock runs reach the early and late arrival counts. The branches that are not
 reached include the saturation of the mixer, the output and the amplitude in the channel, FLL shifts
-above 16, DLL shifts of 15 and more, and a slip count at its limit. With the tests of the seed 3
-probe (section Mutants) the coverage check gives 98.7% of the lines (2,152 of 2,180) and 97.7% of
-the branches (1,072 of 1,097), in run folder build/signoff/coverage. The FLL shift of 16 reaches the
-other arm of the frequency step's shift distance. Coverage
-is part of every CI run.
+above 16, DLL shifts of 15 and more, and a slip count at its limit. The FLL shift of 16 of the seed 3
+probe's tests (section Mutants) reaches the other arm of the frequency step's shift distance.
+Coverage is part of every CI run.
 
 Not covered
 ===========
@@ -954,8 +954,8 @@ Runs of the derivative
 The derivative has the twelve runs listed in the following table, the ten runs of the released block
 changed for two channels, the channels run and the saturation run. The reports are given for channel 0
 and channel 1. The figures come from the bench check of the sign-off run
-build/agraffe_isu_2ch/signoff/bench_new, made by ``signoff run signoff/agraffe_isu_2ch.toml --only
-bench -j 4 --out build/agraffe_isu_2ch/signoff/bench_new`` on the cases of this chapter.
+build/agraffe_isu_2ch/signoff/function, made by ``make function DESIGN=agraffe_isu_2ch`` on the cases
+of this chapter.
 
 .. list-table::
    :header-rows: 1
@@ -1153,10 +1153,9 @@ The units outside the channels and the streams are covered as listed in the foll
 Results of the derivative
 -------------------------
 
-All twelve runs pass in the bench check of the sign-off run build/agraffe_isu_2ch/signoff/bench_new,
+All twelve runs pass in the bench check of the sign-off run build/agraffe_isu_2ch/signoff/function,
 and the bench check of the released block passes with the changed testbench. Coverage and the
-default draw of mutants come from the run build/agraffe_isu_2ch/signoff/cm_new (``--only
-coverage,mutants``) on the same cases. The workload gives samples_per_kcycle = 250,
+default draw of mutants come from the same run. The workload gives samples_per_kcycle = 250,
 and every run gives a latency of 2,061 cycles with a spread of 0. The results against the bench goals,
 which are those of the released block, are listed in the following table.
 
@@ -1174,10 +1173,10 @@ which are those of the released block, are listed in the following table.
      - 2,061, spread 0
      - at most 3,000
    * - line coverage
-     - 99.0% (2,159 of 2,180)
+     - 99.1% (2,160 of 2,180)
      - 90%
    * - branch coverage
-     - 98.0% (1,075 of 1,097)
+     - 98.1% (1,076 of 1,097)
      - 90%
    * - mutants over all modules, default draw
      - 29 of 30
@@ -1188,8 +1187,8 @@ which are those of the released block, are listed in the following table.
 
 The sign-off command's gate-level check passes all twelve runs of these cases on the synthesized and
 on the final netlist, each from three random starts and from all ones (run folder
-build/agraffe_isu_2ch/signoff/gatesim, ``--only gatesim``, 24 of 24 items, 187 s). The released
-block's check passes its ten runs in the same way (build/signoff/gatesim, 20 of 20 items, 130 s),
+build/agraffe_isu_2ch/signoff/gatesim, ``--only gatesim``, 24 of 24 items, 194 s). The released
+block's check passes its ten runs in the same way (build/signoff/gatesim, 20 of 20 items, 140 s),
 the test session of its dsp_reset run included. The test session holds clk_shift low while scan_en
 is high, so the scan cells of the netlists take no edge there.
 
@@ -1226,9 +1225,9 @@ sign-off runs that gave them.
      - 19 of 20
 
 The figures before come from build/default_before, build/seed2_before and build/seed3_before. The
-figures after come from build/agraffe_isu_2ch/signoff/cm_new (default draw) and from
+figures after come from build/agraffe_isu_2ch/signoff/function (default draw) and from
 build/agraffe_isu_2ch/signoff/seed2 and seed3, made by ``signoff run signoff/agraffe_isu_2ch.toml
---only mutants --seed N -j 3`` on the cases of this chapter, in 264 s and 307 s. The draw of seed 3
+--only mutants --seed N -j 4`` on the cases of this chapter, in 192 s and 200 s. The draw of seed 3
 stays below the bar of 26 on survivors that no run can catch. Each survivor and its status is listed
 in the following table. A status by reading rests on the RTL as read, not on a proof.
 

@@ -61,9 +61,9 @@ Open or not measured:
 - The mutants check passes (29 of 30 and 19 of 20 on the current bench); two mutants survive and are
   listed with their reasons in the verification chapter. One of them, a delay-line read in write
   cycles, changes no port and could be shown only by a check inside the design, which the sign-off
-  command's bench rules do not allow. A probe draw with seed 2 catches 25 of 30 (below the bar of 26,
-  which binds the default draw only) and all 20 in control logic; its survivors are listed there
-  too.
+  command's bench rules do not allow. Two probe draws catch 26 of 30 and all 20 (seed 2) and 25 of 30 and
+  17 of 20 (seed 3, below the bar of 26, which binds the default draw only); their survivors are
+  listed there too, with the tests added for them after the release run of 1.1.
 - The router's own log of the final layout ends with 13 shorts at the ADC pins. They mark the pins'
   west edges, which abut the notch edge; no shape enters the notch and the sign-off routing check
   finds none (record `notch_markers`). The own outline check of every routed shape passes.
