@@ -20,8 +20,8 @@ nearest named cell on their nets.
 
 Two releases are signed off: release 1.0 of the block `agraffe_isu` (commit 3a611b7) and release
 1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section Two-channel
-derivative). The figures in this file come from the release runs named with them; the README itself
-was last brought up to date at the commit that adds the record `release_1_1`.
+derivative). The figures in this file come from the release runs named with them. Tests added after
+the release run of 1.1, and their figures, are given in the verification chapter.
 
 **Release 1.0 (agraffe_isu, commit 3a611b7), signed off.** A clean clone of commit 3a611b7, placed
 beside the locked limits so that the lock check applies and with an empty build folder, ran `make signoff
@@ -194,8 +194,9 @@ The test command, which `.ci/run` calls:
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
 placement with its gate and the floorplan check, the proof of the synthesized netlist against the
 RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-The second call does the same for the derivative. A clean clone of commit 89937a3 with an empty HOME
-and only PATH set ran `.ci/run` for both blocks in 11 min 8 s, and passed.
+The second call does the same for the derivative. A clean clone of commit 3a1e376 with an empty HOME
+and only PATH set ran `.ci/run` for both blocks in 9 min 6 s, and passed (the release commit 89937a3
+passed in 11 min 8 s).
 
     make signoff
 
