@@ -54,7 +54,8 @@ The frozen outline is 2560 x 1580 um (die area
 the routed standard cells and macros fill 51.7% of the L-shaped core (specification: 52%; the next
 smaller outline on the sizing steps filled 52.45%, further from 52%, runs/ record `outline_trial`).
 
-Open or not measured:
+Open or not measured (bench misses of both blocks also stand in signoff/pending, under keys of the
+project's own, since no configured check fails on them):
 
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
   a clone placed beside them, and is not applicable in a clone without them.
