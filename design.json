@@ -4,6 +4,7 @@
     "rtl/agraffe_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
+    "rtl/lib/register_clock_gate.sv",
     "rtl/lib/sram_1p_512x32.sv",
     "rtl/lib/sram_1p_64x64.sv",
     "rtl/lib/sram_2p_256x32.sv",
