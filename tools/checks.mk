@@ -181,3 +181,22 @@ checks-scan-faults: $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_TB)
 	    $(call expect_failure,$(SCAN_DIR)/faults/$$fault.log); \
 	    sed -n "s/.*CHECK FAIL scan_shift_tb: /$$fault: /p" $(SCAN_DIR)/faults/$$fault.log; \
 	done
+
+# ------------------------------------------------------------------
+# Workload dump of the RTL
+# ------------------------------------------------------------------
+# The bench's workload run with every variable and array dumped, for the
+# load duty of the register groups and SRAM ports (make load-duty).
+DUTY_DIR   := $(BUILD_DIR)/duty
+DUTY_VCD   := $(DUTY_DIR)/workload.vcd
+BENCH      := tb/agraffe_tb_pkg.sv tb/agraffe_isu_tb.sv
+DUTY_CASES := $(wildcard tests/cases/workload/* tests/cases/agraffe_isu_2ch/workload/*)
+
+$(DUTY_VCD): $(RTL) $(BENCH) $(DUTY_CASES)
+	mkdir -p $(@D)
+	$(SIM) -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) --timescale 1ns/1ps \
+	    $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH) --top agraffe_isu_tb \
+	    +test=workload +period_ns=8.138 +vcd_arrays -vcd $@.part > $(DUTY_DIR)/workload.log 2>&1 \
+	    || { tail -20 $(DUTY_DIR)/workload.log; exit 1; }
+	grep -q "^BENCH PASS" $(DUTY_DIR)/workload.log || { tail -20 $(DUTY_DIR)/workload.log; exit 1; }
+	mv $@.part $@
