@@ -73,6 +73,49 @@ pin-table:
 	python3 scripts/pin_table.py $(HANDOFF_DIR)/$(DESIGN).lef --out $(PIN_TABLE)
 
 # ------------------------------------------------------------------
+# Power by unit and group, load duty of the register groups
+# ------------------------------------------------------------------
+# POWER_DIR is the output folder of a sign-off run that made the power
+# check. The duty comes from the workload dump of the RTL, and the netlist
+# names its registers. With a duty table, the breakdown adds the saving
+# that a clock gate of each register group should give.
+POWER_DIR    ?= build/signoff/$(DESIGN)
+DUTY_NETLIST ?= $(SYN_DIR)/synth.v
+DUTY_TABLE   := $(DUTY_DIR)/duty.tsv
+POWER_FAULTS := $(BUILD_DIR)/checks/power_faults
+
+.PHONY: load-duty power-breakdown power-breakdown-faults
+
+load-duty: $(DUTY_VCD) $(DUTY_NETLIST)
+	python3 scripts/load_duty.py $(DUTY_VCD) --netlist $(DUTY_NETLIST) --out $(DUTY_TABLE)
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_DIR) $(if $(wildcard $(DUTY_TABLE)),--duty $(DUTY_TABLE))
+
+# Each faulty copy of the power table must be refused: a line cut short, a
+# register left out, a cell that no netlist holds and a doubled power.
+power-breakdown-faults:
+	rm -rf $(POWER_FAULTS)
+	for fault in cut_line dropped_row unknown_cell doubled_power; do \
+	    mkdir -p $(POWER_FAULTS)/$$fault/power; \
+	    ln -s $(abspath $(POWER_DIR))/report.json $(abspath $(POWER_DIR))/layout $(POWER_FAULTS)/$$fault/; \
+	    ln -s $(abspath $(POWER_DIR))/power/clocks.log $(abspath $(POWER_DIR))/power/power.tcl $(POWER_FAULTS)/$$fault/power/; \
+	done
+	table=$(POWER_DIR)/power/instances.tsv; \
+	head -c $$(( $$(stat -c %s $$table) / 2 )) $$table > $(POWER_FAULTS)/cut_line/power/instances.tsv; \
+	grep -v '^u_output\.out_valid\$$' $$table > $(POWER_FAULTS)/dropped_row/power/instances.tsv; \
+	{ cat $$table; printf 'spare_1\tsg13g2_buf_1\t0\t0\t0\t0\n'; } > $(POWER_FAULTS)/unknown_cell/power/instances.tsv; \
+	awk -F'\t' -v OFS='\t' -v OFMT=%.17g -v CONVFMT=%.17g '$$1 ~ /^u_output\.out_valid\$$/ { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' $$table \
+	    > $(POWER_FAULTS)/doubled_power/power/instances.tsv
+	for fault in cut_line dropped_row unknown_cell doubled_power; do \
+	    if python3 scripts/power_breakdown.py $(POWER_FAULTS)/$$fault > $(POWER_FAULTS)/$$fault.log 2>&1; then \
+	        echo "$$fault: the faulty table was not refused"; exit 1; \
+	    fi; \
+	    grep -q '^power_breakdown: ' $(POWER_FAULTS)/$$fault.log || { tail -5 $(POWER_FAULTS)/$$fault.log; exit 1; }; \
+	    sed -n "s/^power_breakdown: /$$fault: /p" $(POWER_FAULTS)/$$fault.log; \
+	done
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 ci: function layout-gate layout-check equivalence early
