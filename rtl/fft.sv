@@ -266,6 +266,8 @@ module fft
     .DELAY (32)
   ) u_line3 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[3]),
     .delay_output (delay_output[3])
   );
@@ -293,6 +295,8 @@ module fft
     .DELAY (16)
   ) u_line4 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[4]),
     .delay_output (delay_output[4])
   );
@@ -342,6 +346,8 @@ module fft
     .DELAY (8)
   ) u_line5 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[5]),
     .delay_output (delay_output[5])
   );
@@ -369,6 +375,8 @@ module fft
     .DELAY (4)
   ) u_line6 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[6]),
     .delay_output (delay_output[6])
   );
@@ -418,6 +426,8 @@ module fft
     .DELAY (2)
   ) u_line7 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[7]),
     .delay_output (delay_output[7])
   );
@@ -445,6 +455,8 @@ module fft
     .DELAY (1)
   ) u_line8 (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay_input  (delay_input[8]),
     .delay_output (delay_output[8])
   );

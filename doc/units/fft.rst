@@ -41,7 +41,7 @@ words are {I[15:0], Q[15:0]} in two's complement. The unit has no registers on t
    * - scan_en
      - in
      - 1
-     - shift mode, holds both SRAMs disabled
+     - shift mode, holds both SRAMs disabled and opens the clock gates of the delay lines
    * - seq_run
      - in
      - 1
@@ -291,6 +291,66 @@ address is the position of that cycle divided by 2, plus 2, modulo D/2. A word i
 before its address is written again. No sample is taken from the macro after a write, so the
 unit does not depend on the macro's read data during writes. The enable of both macros follows
 seq_run with one cycle of delay.
+
+Delay lines in registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay lines of stages 3 to 7 are register files of D words of 32 bits (fft_delay_registers,
+instances u_line3 to u_line7). A write pointer counts modulo D in every cycle and is cleared by the
+unit's reset. In each cycle the word at the pointer is sent to the stage, and at the clock edge it
+is overwritten with the stage's new delay line input, so the output is the input of exactly D
+cycles before. Each word has its own clock gate, enabled while the pointer equals the word's
+index, so a word is clocked once in every D cycles. The read multiplexer uses the same one-hot
+select. The gates are open while scan_en is high. The delay line of stage 8 is a single register
+that loads in every cycle. The lines are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Words
+     - Pointer bits
+     - Clock gates
+     - Load of each word
+   * - u_line3
+     - 32
+     - 5
+     - 32
+     - 1 cycle in 32
+   * - u_line4
+     - 16
+     - 4
+     - 16
+     - 1 cycle in 16
+   * - u_line5
+     - 8
+     - 3
+     - 8
+     - 1 cycle in 8
+   * - u_line6
+     - 4
+     - 2
+     - 4
+     - 1 cycle in 4
+   * - u_line7
+     - 2
+     - 1
+     - 2
+     - 1 cycle in 2
+   * - u_line8
+     - 1
+     - none
+     - none
+     - every cycle
+
+The pointer is kept apart from the stage position, because the position jumps when a block arrives
+out of step (section Validity) and the delay must stay D cycles across such a jump.
+
+The words have no reset. Until the pointer has passed every word after a reset, the output is a
+word written before the reset. Such an output never reaches a valid sample, because a stage marks
+an output valid only when every input of its group was valid, and every valid input of a stage
+arrives at least one cycle after the reset, so the word that a valid output reads was written
+after the reset.
 
 Latency
 ~~~~~~~
