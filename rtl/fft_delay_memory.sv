@@ -50,7 +50,7 @@ module fft_delay_memory #(
       memory_address <= '0;
     end else begin
       memory_enable <= run;
-      memory_write_enable <= in_index[0];
+      memory_write_enable <= run && in_index[0];
       memory_address <= 6'(in_index[0] ? write_address : read_address);
     end
   end

@@ -289,8 +289,12 @@ A write request is held in every cycle that follows an odd position at the stage
 request in every other cycle. The read request for w(n) is formed D - 4 cycles after w(n), so its
 address is the position of that cycle divided by 2, plus 2, modulo D/2. A word is read 5 cycles
 before its address is written again. No sample is taken from the macro after a write, so the
-unit does not depend on the macro's read data during writes. The enable of both macros follows
-seq_run with one cycle of delay.
+unit does not depend on the macro's read data during writes.
+
+The macro enable follows seq_run with one cycle of delay, and the write enable is raised only in a
+write cycle while that enable is high. While seq_run is high the port is therefore busy in every
+cycle, and while it is low neither enable is raised. The wrapper forms the read enable as the
+inverse of the write enable, and the macro ignores it while the macro enable is low.
 
 Delay lines in registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
