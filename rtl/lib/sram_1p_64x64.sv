@@ -13,15 +13,17 @@ module sram_1p_64x64 (
 
   // memory held off during shift
   logic select;
+  logic write_select;
   logic read_select;
 
   assign select = enable & ~scan_en;
-  assign read_select = ~write_enable;
+  assign write_select = select & write_enable;
+  assign read_select = select & ~write_enable;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (select),
-    .A_WEN       (write_enable),
+    .A_WEN       (write_select),
     .A_REN       (read_select),
     .A_ADDR      (address),
     .A_DIN       (write_data),
