@@ -4,6 +4,7 @@
 module canceller_carrier_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step,
   input  logic        aid,
   input  logic [15:0] aid_phase,
@@ -33,8 +34,17 @@ module canceller_carrier_nco (
   // ------------------------------------------------------------------
   // Accumulator
   // ------------------------------------------------------------------
+  logic nco_clock;
+
+  register_clock_gate u_nco_gate (
+    .clk         (clk),
+    .enable      (write_phase | write_frequency | step),
+    .test_enable (scan_en),
+    .gated_clock (nco_clock)
+  );
+
   // register writes come only while the channel is stopped
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge nco_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       frequency <= '0;
@@ -45,7 +55,7 @@ module canceller_carrier_nco (
     else if (write_frequency) begin
       frequency <= write_data;
     end
-    else if (step) begin
+    else begin
       phase <= phase_now + frequency_now;
       frequency <= frequency_now;
     end

@@ -46,14 +46,26 @@ module canceller_channel
   assign half_start = first_read & (in_index[6:0] == 7'd0);
   assign position = next_unread + 20'(first_read);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // This gate and the period gate also open under reset, because their
+  // reset values are not zero and a simulator that starts with the reset
+  // already low sees no reset edge.
+  logic unread_clock;
+
+  register_clock_gate u_unread_gate (
+    .clk         (clk),
+    .enable      (seq_restart | first_read | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (unread_clock)
+  );
+
+  always_ff @(posedge unread_clock or negedge rst_n) begin
     if (!rst_n) begin
       next_unread <= 20'd128;
     end
     else if (seq_restart) begin
       next_unread <= 20'd128;
     end
-    else if (first_read) begin
+    else begin
       next_unread <= next_unread + 20'd1;
     end
   end
@@ -114,6 +126,7 @@ module canceller_channel
   ) u_registers (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .seq_restart       (seq_restart),
     .reg_write         (reg_write),
     .reg_read          (reg_read),
@@ -255,6 +268,7 @@ module canceller_channel
   canceller_carrier_nco u_carrier_nco (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .step             (active_sample),
     .aid              (carrier_now),
     .aid_phase        (carrier_phase),
@@ -272,6 +286,7 @@ module canceller_channel
   canceller_code_nco u_code_nco (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .length         (length),
     .hold           (hold),
     .step           (active_sample),
@@ -317,7 +332,17 @@ module canceller_channel
   assign queue_now = bits_now ? ((bit_word > 16'd1) ? bit_word : 16'd1) : queue_base;
   assign take = decide_now & aided_mode & (queue_now > 16'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic period_clock;
+
+  register_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (seq_restart | first_active | start_hit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (period_clock)
+  );
+
+  // the last branch is a start on the sample of a stop
+  always_ff @(posedge period_clock or negedge rst_n) begin
     if (!rst_n) begin
       primed <= 1'b0;
       reached <= 1'b0;
@@ -342,7 +367,7 @@ module canceller_channel
       end
       queue <= take ? (queue_now >> 1) : queue_now;
     end
-    else if (start_hit) begin
+    else begin
       queue <= 16'd1;
     end
   end
@@ -503,28 +528,42 @@ module canceller_channel
   assign update_2 = first_2 & ~first_3 & accumulate_2 & pending_valid;
   assign update_3 = first_3 & ~first_4 & accumulate_3 & pending_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic amplitude_clock;
+
+  register_clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (seq_restart | start_hit | update_3),
+    .test_enable (scan_en),
+    .gated_clock (amplitude_clock)
+  );
+
+  always_ff @(posedge amplitude_clock or negedge rst_n) begin
     if (!rst_n) begin
       amplitude_i <= '0;
       amplitude_q <= '0;
       amplitude_valid <= 1'b0;
-      amplitude_bit <= 1'b0;
     end
     else if (seq_restart || start_hit) begin
       amplitude_i <= '0;
       amplitude_q <= '0;
       amplitude_valid <= 1'b0;
-      amplitude_bit <= 1'b0;
     end
     else begin
-      if (update_3) begin
-        amplitude_i <= pending_amplitude_i;
-        amplitude_q <= pending_amplitude_q;
-        amplitude_valid <= 1'b1;
-      end
-      if (update_2) begin
-        amplitude_bit <= report_bit;
-      end
+      amplitude_i <= pending_amplitude_i;
+      amplitude_q <= pending_amplitude_q;
+      amplitude_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_bit <= 1'b0;
+    end
+    else if (seq_restart || start_hit) begin
+      amplitude_bit <= 1'b0;
+    end
+    else if (update_2) begin
+      amplitude_bit <= report_bit;
     end
   end
 
@@ -547,6 +586,7 @@ module canceller_channel
   canceller_code_chips u_code_chips (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .length            (length),
     .sample            (active_sample),
     .chip_now          (chip_now),
@@ -705,6 +745,7 @@ module canceller_channel
 
   canceller_despreader u_despreader (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (accumulate_5),
     .restart     (restart_5),
     .mixed_i     (mixed_i),
@@ -723,6 +764,7 @@ module canceller_channel
   canceller_loop_filter u_loop_filter (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .clear               (seq_restart | start_hit),
     .latch               (latch),
     .first_read          (first_read),
@@ -790,20 +832,34 @@ module canceller_channel
     end
   endfunction
 
-  // out_index counts the positions of the slot, whose samples always come
-  // in order from position 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end
+    else begin
+      out_valid <= valid_5;
+    end
+  end
+
+  logic output_clock;
+
+  register_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_5),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  // out_index counts the positions of the slot, whose samples always come
+  // in order from position 0
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
       out_index <= '0;
       out_data <= '0;
     end
     else begin
-      out_valid <= valid_5;
-      if (valid_5) begin
-        out_index <= out_valid ? out_index + 8'd1 : 8'd0;
-        out_data <= {saturate(difference_i), saturate(difference_q)};
-      end
+      out_index <= out_valid ? out_index + 8'd1 : 8'd0;
+      out_data <= {saturate(difference_i), saturate(difference_q)};
     end
   end
 

@@ -4,6 +4,7 @@
 module canceller_code_chips (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [13:0] length,
   input  logic        sample,
   input  logic [13:0] chip_now,
@@ -200,12 +201,20 @@ module canceller_code_chips (
   end
 
   logic [19:0] builder;
+  logic        write_data_clock;
 
-  always_ff @(posedge clk) begin
+  register_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (code_write | completing),
+    .test_enable (scan_en),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     if (code_write) begin
       memory_write_data <= code_data;
     end
-    else if (completing) begin
+    else begin
       memory_write_data <= {2'd0, (slot_now == 2'd2) ? entry : 10'd0,
                             (slot_now == 2'd2) ? builder[19:10] : entry, builder[9:0]};
     end
@@ -254,11 +263,21 @@ module canceller_code_chips (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_3 && first_3 && slot_now == 2'd0) begin
+  // entries of the first two slots wait here for the third
+  logic builder_clock;
+
+  register_clock_gate u_builder_gate (
+    .clk         (clk),
+    .enable      (valid_3 & first_3 & ((slot_now == 2'd0) | (slot_now == 2'd1))),
+    .test_enable (scan_en),
+    .gated_clock (builder_clock)
+  );
+
+  always_ff @(posedge builder_clock) begin
+    if (slot_now == 2'd0) begin
       builder[9:0] <= entry;
     end
-    if (valid_3 && first_3 && slot_now == 2'd1) begin
+    else begin
       builder[19:10] <= entry;
     end
   end
@@ -317,10 +336,17 @@ module canceller_code_chips (
     early_bit_3 <= early_bit_2;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_2) begin
-      read_word <= memory_read_data;
-    end
+  logic read_word_clock;
+
+  register_clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (read_2),
+    .test_enable (scan_en),
+    .gated_clock (read_word_clock)
+  );
+
+  always_ff @(posedge read_word_clock) begin
+    read_word <= memory_read_data;
   end
 
   // ------------------------------------------------------------------

@@ -4,6 +4,7 @@
 module canceller_code_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [13:0] length,
   input  logic [9:0]  hold,
   input  logic        step,
@@ -77,9 +78,26 @@ module canceller_code_nco (
   // ------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------
+  logic phase_clock;
+  logic rate_clock;
+
+  register_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (write_chip | write_fraction | step),
+    .test_enable (scan_en),
+    .gated_clock (phase_clock)
+  );
+
+  register_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (step | rate_write),
+    .test_enable (scan_en),
+    .gated_clock (rate_clock)
+  );
+
   // the late index moves on when the carry and the half-chip bit of the
   // fraction disagree in parity, because the rate is below one chip
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       chip <= '0;
       fraction <= '0;
@@ -91,14 +109,14 @@ module canceller_code_nco (
     else if (write_fraction) begin
       fraction <= write_data[23:0];
     end
-    else if (step) begin
+    else begin
       chip <= chip_next;
       fraction <= fraction_sum[23:0];
       advance <= fraction_sum[24] ^ fraction_sum[23] ^ fraction_now[23];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rate_clock or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
       position <= '0;
@@ -115,7 +133,7 @@ module canceller_code_nco (
       partial <= ~wrap_next & (position_guard == {1'b0, hold});
       held <= wrap_next | (position_plus < {1'b0, hold});
     end
-    else if (rate_write) begin
+    else begin
       rate <= rate_value;
     end
   end

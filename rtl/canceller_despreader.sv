@@ -3,6 +3,7 @@
 // ------------------------------------------------------------------
 module canceller_despreader (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               restart,
   input  logic signed [12:0] mixed_i,
@@ -45,12 +46,19 @@ module canceller_despreader (
   // ------------------------------------------------------------------
   // Accumulators, restarted by the first sample of every period
   // ------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      prompt_i <= (restart ? 30'sd0 : prompt_i) + 30'(turn(mixed_i, prompt_chip));
-      prompt_q <= (restart ? 30'sd0 : prompt_q) + 30'(turn(mixed_q, prompt_chip));
-      error <= (restart ? 31'sd0 : error) + 31'(error_term);
-    end
+  logic sum_clock;
+
+  register_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    prompt_i <= (restart ? 30'sd0 : prompt_i) + 30'(turn(mixed_i, prompt_chip));
+    prompt_q <= (restart ? 30'sd0 : prompt_q) + 30'(turn(mixed_q, prompt_chip));
+    error <= (restart ? 31'sd0 : error) + 31'(error_term);
   end
 
 endmodule

@@ -4,6 +4,7 @@
 module canceller_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               latch,
   input  logic               first_read,
@@ -111,9 +112,29 @@ module canceller_loop_filter (
     end
   end
 
+  logic report_take;
+  logic report_clock;
+
+  assign report_take = period_end & ~clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
+    end
+    else begin
+      report_valid <= report_take;
+    end
+  end
+
+  register_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_take),
+    .test_enable (scan_en),
+    .gated_clock (report_clock)
+  );
+
+  always_ff @(posedge report_clock or negedge rst_n) begin
+    if (!rst_n) begin
       report_count <= '0;
       report_bit <= 1'b0;
       report_flip <= 1'b0;
@@ -123,16 +144,13 @@ module canceller_loop_filter (
       report_prompt_q <= '0;
     end
     else begin
-      report_valid <= period_end & ~clear;
-      if (period_end && !clear) begin
-        report_count <= next_unread - 20'd2 - 20'(reads_since);
-        report_bit <= bit_value;
-        report_flip <= period_flip;
-        report_aided <= period_aided;
-        report_error <= error[30:6];
-        report_prompt_i <= prompt_i[29:6];
-        report_prompt_q <= prompt_q[29:6];
-      end
+      report_count <= next_unread - 20'd2 - 20'(reads_since);
+      report_bit <= bit_value;
+      report_flip <= period_flip;
+      report_aided <= period_aided;
+      report_error <= error[30:6];
+      report_prompt_i <= prompt_i[29:6];
+      report_prompt_q <= prompt_q[29:6];
     end
   end
 
@@ -348,7 +366,23 @@ module canceller_loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the engine registers hold while the engine is idle or waits
+  logic engine_step;
+  logic engine_clock;
+
+  assign engine_step = period_end
+                     | (engine == ENGINE_AMPLITUDE_I) | (engine == ENGINE_AMPLITUDE_Q)
+                     | (engine == ENGINE_CROSS) | (engine == ENGINE_FREQUENCY)
+                     | (engine == ENGINE_DLL);
+
+  register_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_step),
+    .test_enable (scan_en),
+    .gated_clock (engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
     if (period_end) begin
       accumulator <= '0;
       count <= '0;
@@ -410,16 +444,35 @@ module canceller_loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine == ENGINE_AMPLITUDE_I && count == 5'd16) begin
-      pending_amplitude_i <= amplitude_of(amplitude_sum);
-    end
-    if (engine == ENGINE_AMPLITUDE_Q && count == 5'd16) begin
-      pending_amplitude_q <= amplitude_of(amplitude_sum);
-    end
-    if (engine == ENGINE_FREQUENCY && count == 5'd0) begin
-      pending_frequency <= period_fll_enable ? accumulator[23:0] : 24'd0;
-    end
+  // ------------------------------------------------------------------
+  // Period results
+  // ------------------------------------------------------------------
+  logic result_take;
+  logic result_clock;
+
+  assign result_take = ((engine == ENGINE_AMPLITUDE_I) & (count == 5'd16))
+                     | ((engine == ENGINE_AMPLITUDE_Q) & (count == 5'd16))
+                     | ((engine == ENGINE_FREQUENCY) & (count == 5'd0));
+
+  register_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    case (engine)
+      ENGINE_AMPLITUDE_I: begin
+        pending_amplitude_i <= amplitude_of(amplitude_sum);
+      end
+      ENGINE_AMPLITUDE_Q: begin
+        pending_amplitude_q <= amplitude_of(amplitude_sum);
+      end
+      default: begin
+        pending_frequency <= period_fll_enable ? accumulator[23:0] : 24'd0;
+      end
+    endcase
   end
 
   assign rate_write = (engine == ENGINE_WAIT) & ~first_read & ~rate_aided;

@@ -8,6 +8,7 @@ module canceller_registers
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        seq_restart,
   input  logic        reg_write,
   input  logic        reg_read,
@@ -224,7 +225,20 @@ module canceller_registers
   // ------------------------------------------------------------------
   // Settings
   // ------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Settings, the event count and the aiding values load only on writes.
+  // The gate also opens under reset, because the length and hold reset to
+  // values other than zero and a simulator that starts with the reset
+  // already low sees no reset edge.
+  logic write_clock;
+
+  register_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (written | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       aided_mode <= 1'b0;
       dll_enable <= 1'b0;
@@ -235,7 +249,7 @@ module canceller_registers
       dll_shift <= '0;
       fll_shift <= '0;
     end
-    else if (written) begin
+    else begin
       case (offset)
         OFFSET_CONTROL: begin
           aided_mode <= reg_wdata[0];
@@ -264,14 +278,26 @@ module canceller_registers
   end
 
   // a code aiding that takes effect becomes the base of the code rate
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rate_written;
+  logic rate_clock;
+
+  assign rate_written = written & hit(offset, OFFSET_CODE_RATE);
+
+  register_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_written | code_applied),
+    .test_enable (scan_en),
+    .gated_clock (rate_clock)
+  );
+
+  always_ff @(posedge rate_clock or negedge rst_n) begin
     if (!rst_n) begin
       rate_base <= '0;
     end
-    else if (written && offset == OFFSET_CODE_RATE) begin
+    else if (rate_written) begin
       rate_base <= reg_wdata[23:0];
     end
-    else if (code_applied) begin
+    else begin
       rate_base <= code_rate;
     end
   end
@@ -302,7 +328,7 @@ module canceller_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       event_count <= '0;
     end
@@ -311,7 +337,7 @@ module canceller_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier_count <= '0;
       carrier_frequency <= '0;
@@ -322,7 +348,7 @@ module canceller_registers
       bit_count <= '0;
       bit_word <= '0;
     end
-    else if (written) begin
+    else begin
       case (offset)
         OFFSET_CARRIER_COUNT: begin
           carrier_count <= reg_wdata[19:0];
