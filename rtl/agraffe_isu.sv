@@ -340,6 +340,7 @@ module agraffe_isu
   output_stage u_output (
     .clk         (dsp_clock),
     .rst_n       (dsp_reset_n),
+    .scan_en     (scan_en),
     .in_valid    (time_valid),
     .in_data     (time_data),
     .out_i       (out_i),

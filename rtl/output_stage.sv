@@ -6,6 +6,7 @@ module output_stage
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic [7:0]  out_i,
@@ -25,6 +26,8 @@ module output_stage
   // Shift register on the register bus
   // ------------------------------------------------------------------
   logic        selected;
+  logic        request_take;
+  logic        request_clock;
   logic        request_write;
   logic        request_read;
   logic [11:0] request_offset;
@@ -34,22 +37,34 @@ module output_stage
   logic [3:0]  out_shift;
 
   assign selected = (reg_address[15:12] == UNIT_OUTPUT);
+  assign request_take = (reg_write || reg_read) && selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       request_read <= 1'b0;
+    end else begin
+      request_write <= reg_write && selected;
+      request_read <= reg_read && selected;
+    end
+  end
+
+  register_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_take),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       request_offset <= '0;
       request_shift <= '0;
       request_zero <= 1'b0;
     end else begin
-      request_write <= reg_write && selected;
-      request_read <= reg_read && selected;
-      if ((reg_write || reg_read) && selected) begin
-        request_offset <= reg_address[11:0];
-        request_shift <= reg_wdata[3:0];
-        request_zero <= (reg_wdata[3:0] == 4'd0);
-      end
+      request_offset <= reg_address[11:0];
+      request_shift <= reg_wdata[3:0];
+      request_zero <= (reg_wdata[3:0] == 4'd0);
     end
   end
 
