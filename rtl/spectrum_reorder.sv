@@ -56,11 +56,18 @@ module spectrum_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward_sample) begin
-      write_address <= {write_half, bit_reverse(fft_index)};
-      write_data <= fft_data;
-    end
+  logic write_clock;
+
+  register_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (forward_sample),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= {write_half, bit_reverse(fft_index)};
+    write_data <= fft_data;
   end
 
   // ------------------------------------------------------------------

@@ -198,11 +198,18 @@ module time_reorder
       write_enable <= path_valid[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (path_valid[3]) begin
-      write_address <= {second_half ? store_quarter : sum_quarter, bit_reverse7(path_index[3][7:1])};
-      write_data <= second_half ? path_data[3] : {limited_i, limited_q};
-    end
+  logic write_clock;
+
+  register_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (path_valid[3]),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= {second_half ? store_quarter : sum_quarter, bit_reverse7(path_index[3][7:1])};
+    write_data <= second_half ? path_data[3] : {limited_i, limited_q};
   end
 
   sram_2p_512x32 u_time_buffer (
