@@ -35,7 +35,7 @@ Port             Dir   Width  Function
 ================ ===== ====== ===========================================================================
 clk              in    1      clk_dsp
 rst_n            in    1      synchronized dsp reset, active low
-scan_en          in    1      holds the code memory disabled during shift
+scan_en          in    1      holds the code memory disabled and the clock gates open during shift
 seq_run          in    1      used only by a check of the sample count
 seq_restart      in    1      frame lock, one-cycle pulse
 seq_frame_cycle  in    9      not used by the channel
@@ -373,6 +373,38 @@ reset.
 At every frame lock (``seq_restart``) the channel stops at once, discards armed starts, stops and aiding,
 empties the aiding queue, clears the loop filter and the replica amplitude and sets the count of the next
 first read to 128. The other registers keep their values. Every channel must be started again after a lock.
+
+Clock gates
+~~~~~~~~~~~
+
+Register groups that load in few cycles are clocked through a clock gate (``register_clock_gate``) whose
+enable is the load condition of the group, so every register holds the same value in every cycle as with a
+free-running clock. The gates are listed in the following table. Cycle n is the pipeline cycle of the
+sample, and a running first read is a first read of the channel while it runs.
+
+================================== ==== =============================================== ============================================
+Gate                               Bits Registers                                       Enable
+================================== ==== =============================================== ============================================
+``u_unread_gate``                  20   count of the next first read                    lock, first read, reset
+``u_period_gate``                  18   period state and aiding queue                   lock, running first read, start, reset
+``u_amplitude_gate``               25   replica amplitude and its valid flag            lock, start, update at cycle 3
+``u_output_gate``                  40   ``out_data``, ``out_index``                     sample at cycle 5
+``u_registers.u_write_gate``       240  settings, event count, aiding counts and values accepted register write, reset
+``u_registers.u_rate_gate``        24   base code rate                                  write of the code rate, code aiding taken
+``u_carrier_nco.u_nco_gate``       64   carrier phase and frequency                     phase or frequency write, running first read
+``u_code_nco.u_phase_gate``        39   chip index, fraction and late index move        chip or fraction write, running first read
+``u_code_nco.u_rate_gate``         38   code rate, period position and flags            running first read, rate update
+``u_despreader.u_sum_gate``        91   prompt and error sums                           accumulated sample at cycle 5
+``u_loop_filter.u_report_gate``    96   report words                                    period end
+``u_loop_filter.u_engine_gate``    35   engine accumulator, count and step flags        period end, engine running
+``u_loop_filter.u_result_gate``    48   pending amplitudes and frequency step           last step of each result
+``u_code_chips.u_write_data_gate`` 32   code memory write data                          code write, store word complete
+``u_code_chips.u_builder_gate``    20   store entries of the first two slots            first read in slot 0 or 1
+``u_code_chips.u_read_word_gate``  32   code memory word register                       read data of a memory read
+================================== ==== =============================================== ============================================
+
+The gates whose groups reset to values other than zero also open while ``rst_n`` is low, so that a simulation
+that starts with the reset already asserted loads those values.
 
 Limits
 ~~~~~~

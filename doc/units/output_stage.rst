@@ -19,6 +19,7 @@ Port          Dir   Width  Function
 ============= ===== ====== =====================================================
 clk           in    1      clk_dsp
 rst_n         in    1      synchronized reset, active low
+scan_en       in    1      shift mode, opens the clock gate
 in_valid      in    1      time sample valid
 in_data       in    32     time sample {I, Q}
 out_i         out   8      output I, zero while out_valid is low
@@ -66,6 +67,9 @@ A request in cycle t gives ``reg_rdata`` and ``reg_error`` in cycle t + 2. A wri
 the end of cycle t + 1 and applies to samples with ``in_valid`` high in cycle t + 2 or later. A read in cycle
 t + 1 returns the new value. A write of zero in bits 3:0 is refused with ``reg_error`` and changes nothing, and
 so is every access to another offset. Bits 31:4 of a write are ignored.
+
+The request registers (offset, shift and the zero flag, 17 bits) load only in the request cycle of an access
+to the unit. They are clocked through a clock gate (``u_request_gate``) with that condition as its enable.
 
 Reset
 ~~~~~

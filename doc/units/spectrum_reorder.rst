@@ -20,7 +20,7 @@ Port              Dir   Width  Function
 ================= ===== ====== ==========================================================
 clk               in    1      clk_dsp
 rst_n             in    1      synchronized reset, active low
-scan_en           in    1      shift mode, disables the SRAM
+scan_en           in    1      shift mode, disables the SRAM and opens the clock gate
 seq_run           in    1      frame running
 seq_frame_cycle   in    9      frame cycle
 seq_block         in    24     block number, bit 0 selects the write half
@@ -40,7 +40,9 @@ Forward output position p carries bin bitrev8(p), where bitrev8 reverses the eig
 written to address {h, bitrev8(p)}, so each half holds one block in natural order. The half h is bit 0 of
 ``seq_block`` in the cycle of position 0 and is held for the rest of the block. This is correct because
 position 0 of forward block k leaves the FFT in frame k, at frame cycle FFT_INPUT_CYCLE + FFT_LATENCY, which is
-297 for one channel and 303 for two. Outputs with ``fft_inverse`` high are not written.
+297 for one channel and 303 for two. Outputs with ``fft_inverse`` high are not written. The write address and
+data registers (41 bits) load only with a forward output and are clocked through a clock gate
+(``u_write_gate``) whose enable is that condition.
 
 The read of block k starts in frame k+1, when ``seq_frame_cycle`` equals the read start R and ``seq_run`` is
 high. It takes the half that is not selected by ``seq_block`` in that frame and reads bins 0 to 255 in

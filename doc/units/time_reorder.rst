@@ -22,7 +22,7 @@ Port          Dir   Width  Function
 ============= ===== ====== ==========================================================
 clk           in    1      clk_dsp
 rst_n         in    1      synchronized reset, active low
-scan_en       in    1      shift mode, disables the SRAM
+scan_en       in    1      shift mode, disables the SRAM and opens the clock gate
 seq_run       in    1      frame running
 seq_restart   in    1      restart pulse after every lock
 fft_valid     in    1      FFT output valid
@@ -64,7 +64,8 @@ its partner at the end of that cycle, and the partner reaches the read data regi
 FFT sample passes three registers to meet it, the saturated sum is loaded into the write register at the end
 of cycle c0 + p + 3, and the macro writes it at the edge that ends cycle c0 + p + 4. Second-half samples take
 the same path without the addition. The add-and-write path is therefore three registers deep after the FFT
-output register.
+output register. The write address and data registers (41 bits) load only with an inverse sample and are
+clocked through a clock gate (``u_write_gate``) whose enable is the valid flag of the last path stage.
 
 Sample t of the half-block is read with its address registered at the end of cycle c0 + S + 4t, where S is the
 read start, and the macro samples that address one edge later. The read must come after the write of the sum,
