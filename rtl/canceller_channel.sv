@@ -58,6 +58,8 @@ module canceller_channel
     .gated_clock (unread_clock)
   );
 
+  // Past the restart only a first read opens the gate, so position is the
+  // count plus one. Taking it shares the adder of the count compares.
   always_ff @(posedge unread_clock or negedge rst_n) begin
     if (!rst_n) begin
       next_unread <= 20'd128;
@@ -66,7 +68,7 @@ module canceller_channel
       next_unread <= 20'd128;
     end
     else begin
-      next_unread <= next_unread + 20'd1;
+      next_unread <= position;
     end
   end
 

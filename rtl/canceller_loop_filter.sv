@@ -427,7 +427,8 @@ module canceller_loop_filter (
             count <= count - 5'd1;
           end
         end
-        ENGINE_DLL: begin
+        // ENGINE_DLL, the last state that the gate passes
+        default: begin
           if (count == 5'd0) begin
             accumulator <= limit(accumulator + 28'($signed({1'b0, rate_base})), 28'sd0,
                                  28'sd16777215);
@@ -437,8 +438,6 @@ module canceller_loop_filter (
                                 : accumulator >>> 1;
             count <= count - 5'd1;
           end
-        end
-        default: begin
         end
       endcase
     end
@@ -469,6 +468,7 @@ module canceller_loop_filter (
       ENGINE_AMPLITUDE_Q: begin
         pending_amplitude_q <= amplitude_of(amplitude_sum);
       end
+      // ENGINE_FREQUENCY
       default: begin
         pending_frequency <= period_fll_enable ? accumulator[23:0] : 24'd0;
       end
