@@ -361,6 +361,7 @@ module agraffe_isu
   ) u_command (
     .clk           (dsp_clock),
     .rst_n         (command_reset_n),
+    .scan_en       (scan_en),
     .cmd_data      (cmd_data),
     .cmd_last      (cmd_last),
     .cmd_valid     (cmd_valid),

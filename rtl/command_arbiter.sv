@@ -6,6 +6,7 @@ module command_arbiter #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [4:0]                  queue_count,
   output logic                        queue_space,
@@ -51,6 +52,7 @@ module command_arbiter #(
   logic [NUM_CHANNELS-1:0] report_pending;
   logic [127:0]            report_buffer;
   logic [1:0]              report_word;
+  logic                    report_clock;
 
   logic                    room_one;
   logic                    room_two;
@@ -201,10 +203,15 @@ module command_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report_granted) begin
-      report_buffer <= report_data[128*report_channel +: 128];
-    end
+  register_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_granted),
+    .test_enable (scan_en),
+    .gated_clock (report_clock)
+  );
+
+  always_ff @(posedge report_clock) begin
+    report_buffer <= report_data[128*report_channel +: 128];
   end
 
   // ------------------------------------------------------------------

@@ -4,6 +4,7 @@
 module command_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] cmd_data,
   input  logic        cmd_last,
@@ -67,11 +68,28 @@ module command_input (
   // ------------------------------------------------------------------
   // Two entries
   // ------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= cmd_data;
-      entry_last[write_pointer] <= cmd_last;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic [31:0] data;
+    logic        last;
+    logic        entry_write;
+    logic        entry_clock;
+
+    assign entry_write = push && write_pointer == 1'(entry);
+
+    register_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= cmd_data;
+      last <= cmd_last;
     end
+
+    assign entry_data[entry] = data;
+    assign entry_last[entry] = last;
   end
 
   assign word_data = entry_data[read_pointer];

@@ -8,6 +8,7 @@ module command_parser
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] word_data,
   input  logic        word_last,
@@ -95,6 +96,7 @@ module command_parser
   logic [31:0] response_data;
   logic        response_error;
   logic        response_valid;
+  logic        response_clock;
 
   // ------------------------------------------------------------------
   // Header decode
@@ -245,11 +247,16 @@ module command_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_delay[1]) begin
-      response_data <= reg_rdata;
-      response_error <= reg_error;
-    end
+  register_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_delay[1]),
+    .test_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data <= reg_rdata;
+    response_error <= reg_error;
   end
 
   assign response_valid = response_delay[2];
@@ -281,29 +288,154 @@ module command_parser
   assign error_word = {RESPONSE_ERROR, target, tag, error_code, 12'd0};
 
   // ------------------------------------------------------------------
+  // Loads of the header, address and bus registers
+  // ------------------------------------------------------------------
+  logic header_load;
+  logic address_load;
+  logic write_issue;
+  logic read_issue;
+  logic header_clock;
+  logic address_clock;
+  logic bus_address_clock;
+  logic bus_data_clock;
+
+  always_comb begin
+    header_load = 1'b0;
+    address_load = 1'b0;
+    write_issue = 1'b0;
+    read_issue = 1'b0;
+    case (state)
+      STATE_HEADER: begin
+        header_load = word_valid;
+        address_load = word_valid;
+        write_issue = word_valid && header_error == ERROR_NONE && header_length == 12'd0 &&
+                      header_channel;
+      end
+      STATE_PAYLOAD: begin
+        address_load = word_valid && payload_error == ERROR_NONE;
+        write_issue = word_valid && payload_error == ERROR_NONE && !payload_first;
+      end
+      STATE_READ_ISSUE: begin
+        read_issue = address_present(address) && queue_space;
+      end
+      STATE_READ_WAIT: begin
+        address_load = response_valid;
+      end
+      default: ;
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // Header fields
+  // ------------------------------------------------------------------
+  register_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clock (header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      opcode <= OPCODE_NO_OPERATION;
+      target <= 4'h0;
+      tag <= 8'h00;
+      length <= 9'd0;
+    end
+    else begin
+      opcode <= header_opcode;
+      target <= header_target;
+      tag <= word_data[23:16];
+      length <= header_length[8:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Packet address
+  // ------------------------------------------------------------------
+  register_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 16'h0000;
+    end
+    else if (state == STATE_HEADER) begin
+      address <= header_address;
+    end
+    else if (state == STATE_PAYLOAD && payload_first && opcode == OPCODE_CODE_LOAD) begin
+      address <= {UNIT_CHANNEL0[3:1], target[0], 3'b100, word_data[8:0]};
+    end
+    else if (state == STATE_PAYLOAD && payload_first) begin
+      address <= word_data[15:0];
+    end
+    else begin
+      address <= address + 16'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register bus address and write data
+  // ------------------------------------------------------------------
+  register_clock_gate u_bus_address_gate (
+    .clk         (clk),
+    .enable      (write_issue || read_issue),
+    .test_enable (scan_en),
+    .gated_clock (bus_address_clock)
+  );
+
+  always_ff @(posedge bus_address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_address <= 16'h0000;
+    end
+    else if (state == STATE_HEADER) begin
+      reg_address <= header_address;
+    end
+    else begin
+      reg_address <= address;
+    end
+  end
+
+  register_clock_gate u_bus_data_gate (
+    .clk         (clk),
+    .enable      (write_issue),
+    .test_enable (scan_en),
+    .gated_clock (bus_data_clock)
+  );
+
+  always_ff @(posedge bus_data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_wdata <= 32'd0;
+    end
+    else if (state == STATE_HEADER) begin
+      reg_wdata <= 32'd0;
+    end
+    else begin
+      reg_wdata <= word_data;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Parser state
   // ------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_DROP;
-      opcode <= OPCODE_NO_OPERATION;
-      target <= 4'h0;
-      tag <= 8'h00;
-      length <= 9'd0;
       position <= 9'd0;
-      address <= 16'h0000;
       remaining <= 10'd0;
       word_was_last <= 1'b0;
       error_code <= ERROR_NONE;
       drop_after_error <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      reg_address <= 16'h0000;
-      reg_wdata <= 32'd0;
     end
     else begin
-      reg_write <= 1'b0;
-      reg_read <= 1'b0;
+      reg_write <= write_issue;
+      reg_read <= read_issue;
       case (state)
 
         // drop to the end of the packet
@@ -316,12 +448,7 @@ module command_parser
         // header word
         STATE_HEADER: begin
           if (word_valid) begin
-            opcode <= header_opcode;
-            target <= header_target;
-            tag <= word_data[23:16];
-            length <= header_length[8:0];
             position <= 9'd1;
-            address <= header_address;
             if (header_error != ERROR_NONE) begin
               error_code <= header_error;
               drop_after_error <= !word_last;
@@ -331,9 +458,6 @@ module command_parser
               state <= STATE_PAYLOAD;
             end
             else if (header_channel) begin
-              reg_write <= 1'b1;
-              reg_address <= header_address;
-              reg_wdata <= 32'd0;
               word_was_last <= 1'b1;
               state <= STATE_WRITE_WAIT;
             end
@@ -350,25 +474,12 @@ module command_parser
               state <= STATE_ERROR;
             end
             else if (payload_first) begin
-              case (opcode)
-                OPCODE_REGISTER_READ: begin
-                  address <= word_data[15:0];
-                  remaining <= payload_count[9:0];
-                  state <= STATE_READ_REQUEST;
-                end
-                OPCODE_REGISTER_WRITE: begin
-                  address <= word_data[15:0];
-                end
-                default: begin
-                  address <= {UNIT_CHANNEL0[3:1], target[0], 3'b100, word_data[8:0]};
-                end
-              endcase
+              if (opcode == OPCODE_REGISTER_READ) begin
+                remaining <= payload_count[9:0];
+                state <= STATE_READ_REQUEST;
+              end
             end
             else begin
-              reg_write <= 1'b1;
-              reg_address <= address;
-              reg_wdata <= word_data;
-              address <= address + 16'd1;
               word_was_last <= word_last;
               state <= STATE_WRITE_WAIT;
             end
@@ -407,15 +518,12 @@ module command_parser
             state <= STATE_READ_FILL;
           end
           else if (queue_space) begin
-            reg_read <= 1'b1;
-            reg_address <= address;
             state <= STATE_READ_WAIT;
           end
         end
 
         STATE_READ_WAIT: begin
           if (response_valid) begin
-            address <= address + 16'd1;
             remaining <= remaining - 10'd1;
             if (response_error) begin
               error_code <= ERROR_REFUSED;

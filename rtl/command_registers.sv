@@ -8,6 +8,7 @@ module command_registers
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_write,
   input  logic        reg_read,
@@ -87,6 +88,7 @@ module command_registers
   command_counter u_slip_counter (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (slip_clear),
     .increment ({2'b00, capture_slip}),
     .count     (slip_count)
@@ -95,6 +97,7 @@ module command_registers
   command_counter u_drop_counter (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (drop_clear),
     .increment (report_drops),
     .count     (drop_count)
@@ -103,6 +106,7 @@ module command_registers
   command_counter u_error_counter (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (error_clear),
     .increment ({2'b00, error_sent}),
     .count     (error_count)

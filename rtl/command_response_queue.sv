@@ -4,6 +4,7 @@
 module command_response_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [31:0] write_data,
@@ -23,17 +24,35 @@ module command_response_queue (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic        move;
+  logic        output_clock;
 
   // ------------------------------------------------------------------
   // Queue
   // ------------------------------------------------------------------
   assign move = (count != '0) & (!rsp_valid | rsp_ready);
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_data[write_pointer] <= write_data;
-      entry_last[write_pointer] <= write_last;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [31:0] data;
+    logic        last;
+    logic        entry_write;
+    logic        entry_clock;
+
+    assign entry_write = write_valid && write_pointer == 4'(entry);
+
+    register_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= write_data;
+      last <= write_last;
     end
+
+    assign entry_data[entry] = data;
+    assign entry_last[entry] = last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,16 +83,30 @@ module command_response_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      rsp_data <= '0;
-      rsp_last <= 1'b0;
     end
     else if (move) begin
       rsp_valid <= 1'b1;
-      rsp_data <= entry_data[read_pointer];
-      rsp_last <= entry_last[read_pointer];
     end
     else if (rsp_ready) begin
       rsp_valid <= 1'b0;
+    end
+  end
+
+  register_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_data <= '0;
+      rsp_last <= 1'b0;
+    end
+    else begin
+      rsp_data <= entry_data[read_pointer];
+      rsp_last <= entry_last[read_pointer];
     end
   end
 

@@ -6,6 +6,7 @@ module command_unit #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [31:0]                 cmd_data,
   input  logic                        cmd_last,
@@ -57,6 +58,7 @@ module command_unit #(
   command_input u_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .cmd_data   (cmd_data),
     .cmd_last   (cmd_last),
     .cmd_valid  (cmd_valid),
@@ -72,6 +74,7 @@ module command_unit #(
   ) u_parser (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .word_data       (word_data),
     .word_last       (word_last),
     .word_valid      (word_valid),
@@ -102,6 +105,7 @@ module command_unit #(
   ) u_registers (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .reg_write    (reg_write),
     .reg_read     (reg_read),
     .reg_address  (reg_address),
@@ -121,6 +125,7 @@ module command_unit #(
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .queue_count     (queue_count),
     .queue_space     (queue_space),
     .write_valid     (write_valid),
@@ -145,6 +150,7 @@ module command_unit #(
   command_response_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_data  (write_data),
     .write_last  (write_last),
