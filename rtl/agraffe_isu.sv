@@ -145,6 +145,7 @@ module agraffe_isu
   frame_sequencer u_sequencer (
     .clk             (dsp_clock),
     .rst_n           (dsp_reset_n),
+    .scan_en         (scan_en),
     .frame_sync      (frame_sync),
     .frame_run       (frame_run),
     .seq_run         (seq_run),

@@ -39,6 +39,7 @@ module capture (
   capture_write u_write (
     .clk_adc        (clk_adc),
     .adc_rst_n      (adc_rst_n),
+    .scan_en        (scan_en),
     .adc_data       (adc_data),
     .adc_q          (adc_q),
     .write_enable   (write_enable),
@@ -112,6 +113,7 @@ module capture (
   capture_read u_read (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .seq_run         (seq_run),
     .seq_frame_cycle (seq_frame_cycle),
     .seq_block       (seq_block),
@@ -131,6 +133,7 @@ module capture (
   capture_registers u_registers (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reg_write     (reg_write),
     .reg_read      (reg_read),
     .reg_address   (reg_address),

@@ -4,6 +4,7 @@
 module capture_read (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        seq_run,
   input  logic [8:0]  seq_frame_cycle,
   input  logic [23:0] seq_block,
@@ -23,28 +24,43 @@ module capture_read (
   logic [7:0] read_index;
   logic [1:0] next_block;
   logic       frame_end;
+  logic       read_step;
+  logic       address_clock;
 
   assign next_block = seq_block[1:0] + 2'd1;
   assign frame_end = seq_run && seq_frame_cycle == 9'd511;
+  assign read_step = seq_run && read_enable && read_index != 8'd255;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
+    end else if (frame_start || frame_end) begin
+      read_enable <= 1'b1;
+    end else if (!read_step) begin
+      read_enable <= 1'b0;
+    end
+  end
+
+  register_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (frame_start || frame_end || read_step),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
       read_address <= '0;
       read_index <= '0;
     end else if (frame_start) begin
-      read_enable <= 1'b1;
       read_address <= first_address;
       read_index <= '0;
     end else if (frame_end) begin
-      read_enable <= 1'b1;
       read_address <= first_address + {next_block, 7'd0};
       read_index <= '0;
-    end else if (seq_run && read_enable && read_index != 8'd255) begin
+    end else begin
       read_address <= read_address + 9'd1;
       read_index <= read_index + 8'd1;
-    end else begin
-      read_enable <= 1'b0;
     end
   end
 

@@ -6,6 +6,7 @@ module capture_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [15:0] reg_address,
@@ -72,21 +73,37 @@ module capture_registers
   // ------------------------------------------------------------------
   logic        slip_sticky;
   logic [15:0] slip_count;
+  logic        slip_count_load;
+  logic        slip_count_clock;
   logic [7:0]  early_count;
   logic [7:0]  late_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_sticky <= 1'b0;
-      slip_count <= '0;
     end else if (clear_slip) begin
       slip_sticky <= 1'b0;
-      slip_count <= '0;
     end else if (slip) begin
       slip_sticky <= 1'b1;
-      if (slip_count != 16'hffff) begin
-        slip_count <= slip_count + 16'd1;
-      end
+    end
+  end
+
+  assign slip_count_load = clear_slip || (slip && slip_count != 16'hffff);
+
+  register_clock_gate u_slip_count_gate (
+    .clk         (clk),
+    .enable      (slip_count_load),
+    .test_enable (scan_en),
+    .gated_clock (slip_count_clock)
+  );
+
+  always_ff @(posedge slip_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_count <= '0;
+    end else if (clear_slip) begin
+      slip_count <= '0;
+    end else begin
+      slip_count <= slip_count + 16'd1;
     end
   end
 

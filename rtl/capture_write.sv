@@ -4,6 +4,7 @@
 module capture_write (
   input  logic        clk_adc,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  adc_data,
   input  logic        adc_q,
   output logic        write_enable,
@@ -38,6 +39,7 @@ module capture_write (
   logic [9:0] held_i;
   logic       held_valid;
   logic       pair_ready;
+  logic       write_data_clock;
 
   assign pair_ready = sample_q & held_valid;
 
@@ -45,9 +47,17 @@ module capture_write (
     if (!sample_q) begin
       held_i <= sample_data;
     end
-    if (pair_ready) begin
-      write_data <= {{6{held_i[9]}}, held_i, {6{sample_data[9]}}, sample_data};
-    end
+  end
+
+  register_clock_gate u_write_data_gate (
+    .clk         (clk_adc),
+    .enable      (pair_ready),
+    .test_enable (scan_en),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data <= {{6{held_i[9]}}, held_i, {6{sample_data[9]}}, sample_data};
   end
 
   always_ff @(posedge clk_adc or negedge adc_rst_n) begin

@@ -6,6 +6,7 @@ module frame_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_sync,
   input  logic        frame_run,
   output logic        seq_run,
@@ -15,6 +16,8 @@ module frame_sequencer
 );
 
   logic frame_end;
+  logic block_load;
+  logic block_clock;
 
   assign frame_end = seq_frame_cycle == 9'(FRAME_CYCLES - 1);
 
@@ -31,20 +34,36 @@ module frame_sequencer
     if (!rst_n) begin
       seq_run <= 1'b0;
       seq_frame_cycle <= '0;
-      seq_block <= '0;
     end else if (seq_restart) begin
       seq_run <= 1'b1;
       seq_frame_cycle <= '0;
-      seq_block <= '0;
     end else if (!frame_run) begin
       seq_run <= 1'b0;
       seq_frame_cycle <= '0;
-      seq_block <= '0;
     end else if (seq_run) begin
       seq_frame_cycle <= seq_frame_cycle + 9'd1;
-      if (frame_end) begin
-        seq_block <= seq_block + 24'd1;
-      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Block counter
+  // ------------------------------------------------------------------
+  assign block_load = seq_restart || !frame_run || (seq_run && frame_end);
+
+  register_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (scan_en),
+    .gated_clock (block_clock)
+  );
+
+  always_ff @(posedge block_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_block <= '0;
+    end else if (seq_restart || !frame_run) begin
+      seq_block <= '0;
+    end else begin
+      seq_block <= seq_block + 24'd1;
     end
   end
 
