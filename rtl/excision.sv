@@ -39,6 +39,7 @@ module excision (
   excision_registers u_registers (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_address     (reg_address),
@@ -291,6 +292,7 @@ module excision (
   excision_threshold u_threshold (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bin_valid       (out_valid),
     .bin_first       (output_first),
     .bin_above       (output_above),

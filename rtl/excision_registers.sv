@@ -6,6 +6,7 @@ module excision_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [15:0] reg_address,
@@ -39,6 +40,7 @@ module excision_registers
   logic        request_read;
   logic [11:0] request_offset;
   logic [31:0] request_wdata;
+  logic        request_clock;
 
   assign selected = (reg_address[15:12] == UNIT_EXCISION);
 
@@ -46,15 +48,26 @@ module excision_registers
     if (!rst_n) begin
       request_write <= 1'b0;
       request_read <= 1'b0;
-      request_offset <= '0;
-      request_wdata <= '0;
     end else begin
       request_write <= reg_write && selected;
       request_read <= reg_read && selected;
-      if ((reg_write || reg_read) && selected) begin
-        request_offset <= reg_address[11:0];
-        request_wdata <= reg_wdata;
-      end
+    end
+  end
+
+  register_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((reg_write || reg_read) && selected),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      request_offset <= '0;
+      request_wdata <= '0;
+    end else begin
+      request_offset <= reg_address[11:0];
+      request_wdata <= reg_wdata;
     end
   end
 
@@ -64,6 +77,10 @@ module excision_registers
   logic known_offset;
   logic refused;
   logic accepted_write;
+  logic minimum_write;
+  logic maximum_write;
+  logic minimum_clock;
+  logic maximum_clock;
 
   assign known_offset = (request_offset <= COUNT_OFFSET);
 
@@ -78,6 +95,8 @@ module excision_registers
   assign accepted_write = request_write && !refused;
   assign threshold_write = accepted_write && (request_offset == THRESHOLD_OFFSET);
   assign threshold_wdata = request_wdata;
+  assign minimum_write = accepted_write && (request_offset == MINIMUM_OFFSET);
+  assign maximum_write = accepted_write && (request_offset == MAXIMUM_OFFSET);
 
   // ------------------------------------------------------------------
   // Configuration registers
@@ -88,8 +107,6 @@ module excision_registers
       avg_shift <= 3'd3;
       step_shift <= 4'd4;
       target <= 9'd8;
-      threshold_min <= 32'h0000_1000;
-      threshold_max <= 32'hFFFF_FFFF;
     end else if (accepted_write) begin
       case (request_offset)
         CONTROL_OFFSET: begin
@@ -98,11 +115,37 @@ module excision_registers
           step_shift <= request_wdata[11:8];
         end
         TARGET_OFFSET: target <= request_wdata[8:0];
-        MINIMUM_OFFSET: threshold_min <= request_wdata;
-        MAXIMUM_OFFSET: threshold_max <= request_wdata;
         default: ;
       endcase
     end
+  end
+
+  register_clock_gate u_minimum_gate (
+    .clk         (clk),
+    .enable      (minimum_write),
+    .test_enable (scan_en),
+    .gated_clock (minimum_clock)
+  );
+
+  always_ff @(posedge minimum_clock or negedge rst_n) begin
+    if (!rst_n)
+      threshold_min <= 32'h0000_1000;
+    else
+      threshold_min <= request_wdata;
+  end
+
+  register_clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (maximum_write),
+    .test_enable (scan_en),
+    .gated_clock (maximum_clock)
+  );
+
+  always_ff @(posedge maximum_clock or negedge rst_n) begin
+    if (!rst_n)
+      threshold_max <= 32'hFFFF_FFFF;
+    else
+      threshold_max <= request_wdata;
   end
 
   // ------------------------------------------------------------------

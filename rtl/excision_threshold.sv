@@ -4,6 +4,7 @@
 module excision_threshold (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bin_valid,
   input  logic        bin_first,
   input  logic        bin_above,
@@ -48,18 +49,17 @@ module excision_threshold (
   logic [31:0] step;
   logic        sum_valid;
   logic [32:0] sum;
+  logic        block_end_clock;
+  logic        sum_clock;
 
   // a threshold write cancels an update in flight, so the written value stands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      excision_count <= '0;
       step_valid <= 1'b0;
       raise <= 1'b0;
       lower <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      if (block_end)
-        excision_count <= running_count;
       step_valid <= block_end && !block_first && !threshold_write;
       raise <= running_count > target;
       lower <= running_count < target;
@@ -67,17 +67,39 @@ module excision_threshold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_end)
-      step <= threshold >> step_shift;
-    if (step_valid) begin
-      if (raise)
-        sum <= {1'b0, threshold} + {1'b0, step};
-      else if (lower)
-        sum <= {1'b0, threshold} - {1'b0, step};
-      else
-        sum <= {1'b0, threshold};
-    end
+  // count and step of the block just ended
+  register_clock_gate u_block_end_gate (
+    .clk         (clk),
+    .enable      (block_end),
+    .test_enable (scan_en),
+    .gated_clock (block_end_clock)
+  );
+
+  always_ff @(posedge block_end_clock or negedge rst_n) begin
+    if (!rst_n)
+      excision_count <= '0;
+    else
+      excision_count <= running_count;
+  end
+
+  always_ff @(posedge block_end_clock) begin
+    step <= threshold >> step_shift;
+  end
+
+  register_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (raise)
+      sum <= {1'b0, threshold} + {1'b0, step};
+    else if (lower)
+      sum <= {1'b0, threshold} - {1'b0, step};
+    else
+      sum <= {1'b0, threshold};
   end
 
   // ------------------------------------------------------------------
@@ -87,6 +109,7 @@ module excision_threshold (
   logic        below_minimum;
   logic        limits_crossed;
   logic [31:0] clamped;
+  logic        threshold_clock;
 
   // the minimum wins when the limits are crossed
   assign above_maximum = sum > {1'b0, threshold_max};
@@ -102,12 +125,19 @@ module excision_threshold (
       clamped = sum[31:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  register_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_write || sum_valid),
+    .test_enable (scan_en),
+    .gated_clock (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock or negedge rst_n) begin
     if (!rst_n)
       threshold <= 32'hFFFF_FFFF;
     else if (threshold_write)
       threshold <= threshold_wdata;
-    else if (sum_valid)
+    else
       threshold <= clamped;
   end
 
