@@ -145,6 +145,7 @@ module agraffe_isu
   frame_sequencer u_sequencer (
     .clk             (dsp_clock),
     .rst_n           (dsp_reset_n),
+    .scan_en         (scan_en),
     .frame_sync      (frame_sync),
     .frame_run       (frame_run),
     .seq_run         (seq_run),
@@ -362,6 +363,7 @@ module agraffe_isu
   ) u_command (
     .clk           (dsp_clock),
     .rst_n         (command_reset_n),
+    .scan_en       (scan_en),
     .cmd_data      (cmd_data),
     .cmd_last      (cmd_last),
     .cmd_valid     (cmd_valid),
