@@ -181,3 +181,49 @@ checks-scan-faults: $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_TB)
 	    $(call expect_failure,$(SCAN_DIR)/faults/$$fault.log); \
 	    sed -n "s/.*CHECK FAIL scan_shift_tb: /$$fault: /p" $(SCAN_DIR)/faults/$$fault.log; \
 	done
+
+# ------------------------------------------------------------------
+# Proof of the reached survivor
+# ------------------------------------------------------------------
+# The checker takes a netlist against an RTL reference, so the mutant is
+# synthesized and its netlist is proved against the mutant's own RTL
+# first. The channel RTL is then proved equal to that netlist from reset.
+# Only exit code 0 of both proofs is a pass, and the faulty mutant passes
+# only when the second proof finds a difference (exit code 1).
+PROOF_DIR         := $(shell realpath -m build)/proof
+CHANNEL_SOURCES   := rtl/agraffe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+                     $(filter-out rtl/canceller_channel.sv,$(sort $(wildcard rtl/canceller_*.sv)))
+CHANNEL_LIBERTY   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+CHANNEL_REFERENCE := gatesyn ref --top canceller_channel --ignore-assertions $(addprefix --lib ,$(CHANNEL_LIBERTY))
+
+.PHONY: proof-reached proof-reached-fault
+
+# mutant $(1) in folder $(2): both references, the mutant's netlist and its own proof
+define reached_mutant
+	rm -rf $(2)
+	mkdir -p $(2)/in/lib
+	python3 scripts/proofs/channel_mutant.py $(1) rtl/canceller_channel.sv $(2)/mutant/canceller_channel.sv
+	$(CHANNEL_REFERENCE) --findings $(2)/in/channel.findings -o $(2)/in/channel.v \
+	    $(CHANNEL_SOURCES) rtl/canceller_channel.sv > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	$(CHANNEL_REFERENCE) --findings $(2)/in/mutant.findings -o $(2)/in/mutant.v \
+	    $(CHANNEL_SOURCES) $(2)/mutant/canceller_channel.sv >> $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	gatesyn --top canceller_channel $(addprefix --lib ,$(CHANNEL_LIBERTY)) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --same-polarity --ignore-assertions --threads 4 -o $(2)/in/mutant_net.v \
+	    $(CHANNEL_SOURCES) $(2)/mutant/canceller_channel.sv > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	cp $(CHANNEL_LIBERTY) $(2)/in/lib/
+	cp tools/eqcheck/reached_proof.yaml $(2)/channel.yaml
+	sed -e "s#in/channel\.v#in/mutant.v#g" -e "s#'channel\.#'mutant.#g" tools/eqcheck/reached_proof.yaml > $(2)/mutant.yaml
+	cd $(2) && eqcheck --config mutant.yaml > mutant.run.log 2>&1; status=$$?; grep Verdict mutant.run.log; exit $$status
+endef
+
+proof-reached:
+	$(call reached_mutant,survivor,$(PROOF_DIR)/reached)
+	cd $(PROOF_DIR)/reached && eqcheck --config channel.yaml > channel.run.log 2>&1; status=$$?; \
+	    grep Verdict channel.run.log; exit $$status
+
+proof-reached-fault:
+	$(call reached_mutant,fault,$(PROOF_DIR)/reached_fault)
+	cd $(PROOF_DIR)/reached_fault && eqcheck --config channel.yaml > channel.run.log 2>&1; status=$$?; \
+	    grep Verdict channel.run.log; \
+	    test $$status -eq 1 || { echo "proof-reached-fault: the faulty mutant was not refuted (exit $$status)"; exit 1; }
