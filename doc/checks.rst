@@ -11,7 +11,8 @@ Project checks
 
 The checks below cover what the sign-off command does not measure: the four-state reset simulation of
 the whole block, the netlist simulations of the two clock controllers, the scan shift simulation and
-the routed shapes against the L outline. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
+the routed shapes against the L outline, and a proof that one surviving mutant of the canceller
+channel changes no port. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
 on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
 and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
 ends early is a failure.
@@ -364,6 +365,56 @@ The check failed on it, naming that wire and its DEF line (runs/, record ``notch
 also failed on a pin moved into the notch, an unknown routing word, a diagonal wire and a DEF without
 shapes.
 
+Proof of the reached survivor
+=============================
+
+Setup
+-----
+
+The mutant analysis of the sign-off command draws a mutant that no run of the bench catches: reached
+of the canceller channel set instead of cleared at seq_restart (Agraffe-ISU verification, section
+Mutants). The proof shows that it changes no port of the channel. ``scripts/proofs/channel_mutant.py``
+writes the mutant into the build folder from the channel RTL. It finds the clear of reached by its
+text, inside the branch whose condition is seq_restart alone, and fails unless it finds exactly one,
+so the edit follows the register into any block or clock.
+
+The equivalence checker compares a netlist with an RTL reference, so the mutant is synthesized and
+its netlist is first proved equal to the mutant RTL. The channel RTL is then proved equal to the same
+netlist, and the two proofs together give the channel RTL equal to the mutant RTL. Both take the whole
+canceller_channel module (CHANNEL 0) under the conditions in the following table.
+
+==================== ===========================================================================
+Item                 Condition
+==================== ===========================================================================
+start                both designs from the same two cycles with rst_n low
+inputs               every other input free in every cycle, scan_en included; the RTL assertions
+                     are left out, so they bind no input
+compared             every output and every pin of the code buffer macro, in every cycle
+registers            matched by behaviour, not by name, so reached may differ
+unknown values       a table read past the end of the reciprocal or amplitude tables of the loop
+                     filter may take any value, as in the proof of the block's netlist
+==================== ===========================================================================
+
+A proof passes only when the checker exits with code 0, which it gives only for a certificate that
+its own proof checker has accepted. No answer within the budget of 900 s (exit code 2) is a failure.
+
+Results
+-------
+
+Both targets were run on the inputs in the following table.
+
+======================================== =============================================== ========
+Input                                    Result                                          Run time
+======================================== =============================================== ========
+survivor, RTL of commit c031257          both proofs pass                                22 s
+fault, RTL of commit c031257             refuted, report_data[100] differs in frame 444  51 s
+======================================== =============================================== ========
+
+The fault sets reached instead of clearing it at the period wrap, so a period shorter than the hold
+ends with a report that the RTL does not give. A first choice of fault, primed kept at seq_restart,
+changes no port either: the start sample that must follow a restart masks the wrap and partial flags
+of the code NCO and clears primed. The checker proved it equal to the channel in a run by hand.
+
 Running the checks
 ==================
 
@@ -380,4 +431,6 @@ checks-controller-faults   the faulty controller netlists, each of which must be
 checks-scan                scan shift simulation of the stitched netlist (SCAN_NETLIST)
 checks-scan-faults         the broken chains, each of which must be rejected
 layout-outline             routed shapes of the final DEF inside the L outline
+proof-reached              proof that the reached survivor changes no port of the channel
+proof-reached-fault        the same proof on a faulty mutant, which must be refuted
 ========================== =================================================================

@@ -827,12 +827,12 @@ Its survivors in control logic and their status are listed in the following tabl
      - Changes no port, by proof. reached is read only at the first sample of a period, where
        end_process takes primed and reached. seq_restart clears primed, and primed is set again only
        at a running sample that is not a start sample, so the channel must first take a start
-       sample, which clears reached. A k-induction proof of depth 4 on the period state registers of
-       the channel (primed, reached, the aiding queue and both delay counters), taken from the RTL
-       with all of their inputs free, shows end_process unchanged. Its invariant is that reached
-       agrees wherever primed is set. The elaborated channel has no other reader of reached. The
-       proof was run once in a scratch folder and is not kept in the repository, so no target
-       repeats it.
+       sample, which clears reached. ``make proof-reached`` repeats the proof on the whole
+       canceller_channel module: from the same reset and with every other input free, the channel
+       RTL and the mutant agree at every output and every pin of the code buffer macro. The target
+       ``proof-reached-fault`` runs it on reached set instead of cleared at the period wrap, which
+       must be refuted. Setup and results are given in Project checks, section Proof of the reached
+       survivor.
    * - write_enable stuck at 0 in the read select of u_fft.u_delay64
      - Changes no port, by reading. The read select is then stuck at 1, which is the survivor of the
        default draw listed above.
