@@ -102,7 +102,7 @@ LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
 LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
 CHECK_STAGE      ?= 6_final
 
-.PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization layout-outline
+.PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization layout-outline layout-ports
 
 layout-cts: layout-place
 	$(LAYOUT_MAKE) cts
@@ -130,6 +130,17 @@ layout-clock-tree:
 layout-utilization:
 	python3 scripts/utilization.py $(LAYOUT_RESULTS)/$(CHECK_STAGE).def \
 	    --report $(LAYOUT_REPORTS)/$(CHECK_STAGE)_utilization.rpt
+
+# ------------------------------------------------------------------
+# Port slews and register distances
+# ------------------------------------------------------------------
+# Slew at each output pin and at the registers behind each input, port
+# slack, and how far the registers that launch or capture a port lie
+# from its pin, at one stage.
+layout-ports:
+	test -s $(LAYOUT_RESULTS)/$(CHECK_STAGE).odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/port_report.tcl) LAYOUT_STAGE=$(CHECK_STAGE) \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_ports
 
 # ------------------------------------------------------------------
 # Routed shapes inside the outline
