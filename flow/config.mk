@@ -62,11 +62,19 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/boundary_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_post.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
 export TIE_FANOUT             = 8
+
+# Port buffers stand next to their pins, so the chip sees sharp edges.
+export PORT_BUFFERS_AT_PINS = 1
+
+# Where test_mode or scan_en meets functional logic, the held pin gets a
+# buffer of its own, so that the timing views and sign-off read one slew.
+export HELD_PIN_BUFFERS = 1
 
 # ------------------------------------------------------------------
 # Routing
@@ -82,9 +90,11 @@ LAYOUT_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/tracks.tcl \
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
-$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/global_place_post.tcl $(FLOW_SCRIPTS)/clock_controller.tcl \
-                                   $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
-$(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
+$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/global_place_post.tcl \
+                                   $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+                                   $(FLOW_SCRIPTS)/tie_share.tcl
+$(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \
+                                        $(FLOW_SCRIPTS)/held_pin_buffers.tcl
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
@@ -101,9 +111,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
-# Hold into the SRAMs needs 0.1 ns in hand at the fast corner. Sign-off's
-# extraction at maximum RC reads setup about 0.04 ns worse than the flow.
-export HOLD_SLACK_MARGIN  = 0.1
+# Sign-off reads hold into the SRAM inputs up to 45 ps worse than the
+# flow's final report at the fast corner, so repair keeps 0.15 ns in hand.
+# Its extraction at maximum RC reads setup about 0.04 ns worse than the
+# flow.
+export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.1
 
 # ------------------------------------------------------------------

@@ -3,6 +3,17 @@
 # ------------------------------------------------------------------
 set flow_scripts [file dirname [file normalize [info script]]]
 
+# Boundary fences off, their cells stay where global placement put them
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {[string match *_boundary [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 source $flow_scripts/clock_controller.tcl
 source $flow_scripts/scan_stitch.tcl
 source $flow_scripts/tie_share.tcl
