@@ -145,6 +145,7 @@ module agraffe_isu
   frame_sequencer u_sequencer (
     .clk             (dsp_clock),
     .rst_n           (dsp_reset_n),
+    .scan_en         (scan_en),
     .frame_sync      (frame_sync),
     .frame_run       (frame_run),
     .seq_run         (seq_run),
@@ -340,6 +341,7 @@ module agraffe_isu
   output_stage u_output (
     .clk         (dsp_clock),
     .rst_n       (dsp_reset_n),
+    .scan_en     (scan_en),
     .in_valid    (time_valid),
     .in_data     (time_data),
     .out_i       (out_i),
@@ -361,6 +363,7 @@ module agraffe_isu
   ) u_command (
     .clk           (dsp_clock),
     .rst_n         (command_reset_n),
+    .scan_en       (scan_en),
     .cmd_data      (cmd_data),
     .cmd_last      (cmd_last),
     .cmd_valid     (cmd_valid),
