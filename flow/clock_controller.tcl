@@ -10,7 +10,7 @@ if {$root eq "NULL"} {
 }
 
 # ------------------------------------------------------------------
-# Sinks behind buffers and inverters
+# Sinks behind buffers, inverters and register clock gates
 # ------------------------------------------------------------------
 set pending [list [[$root findITerm X] getNet]]
 set seen    [dict create]
@@ -30,7 +30,7 @@ while {[llength $pending] > 0} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv)_} $master] || ($master eq "sg13g2_slgcp_1" && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK])} {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT"} {
           lappend pending [$output getNet]

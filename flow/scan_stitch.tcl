@@ -33,7 +33,8 @@ proc single_input {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
 }
 
-# the cell behind buffers and inverters, with the number of inversions
+# the cell behind buffers, inverters and register clock gates, with the
+# number of inversions; a gate is followed through its clock input
 proc source_of {net} {
   set inversions 0
   while {$net ne "NULL"} {
@@ -43,6 +44,9 @@ proc source_of {net} {
     }
     set inst  [$output getInst]
     set input [single_input $inst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set input [$inst findITerm CLK]
+    }
     if {$input eq ""} {
       return [list [$inst getName] $inversions]
     }
