@@ -65,6 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/boundary_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/clock_gates.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
 export TIE_FANOUT             = 8
@@ -95,6 +96,7 @@ $(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW
                                    $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \
                                         $(FLOW_SCRIPTS)/held_pin_buffers.tcl
+$(LAYOUT_STAGES)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/clock_gates.tcl
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

@@ -224,6 +224,25 @@ foreach load $shift_loads {
 }
 
 # ------------------------------------------------------------------
+# Register clock gates
+# ------------------------------------------------------------------
+# The tree builder leaves the net behind a clock gate as it is, and
+# balances the tree above it against the delay behind the gate. After
+# placement each gate was copied until every copy drives one cluster of
+# registers (clock_gates.tcl), which needs no tree of its own.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads > $::env(CTS_CLUSTER_SIZE)} {
+      error "cts: [$inst getName] drives $loads registers, over the cluster size of $::env(CTS_CLUSTER_SIZE)"
+    }
+    incr gates
+  }
+}
+puts "Clock tree: $gates register clock gates, each driving its registers directly"
+
+# ------------------------------------------------------------------
 # Tree builder arguments
 # ------------------------------------------------------------------
 # Trees are built only below the controllers' muxes. The trunks and the
