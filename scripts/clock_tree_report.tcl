@@ -50,6 +50,18 @@ if {[info exists ::env(CLOCK_MODE)]} {
   # A first timing update prints its messages before the pins are read.
   worst_slack -max
 
+  # Register clock pins behind the register clock gates and their copies
+  set gated [dict create]
+  foreach gate [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+      foreach pin [get_fanout -from $output -endpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+          dict set gated [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+
   # Every register and SRAM clock pin, the controllers' own included.
   # Each rises on its active edge, so the arrival of a rise at the pin is
   # read, from the rising or the falling edge of each clock.
@@ -84,16 +96,19 @@ if {[info exists ::env(CLOCK_MODE)]} {
   set file [open $rows.$mode.$corner w]
   puts $file [list parasitics $parasitics]
   puts $file [list unclocked $unclocked]
+  puts $file [list gated [dict size $gated]]
   dict for {clock arrivals} $times {
     set sorted [lsort -real -index 0 $arrivals]
     set total 0.0
+    set behind_gates 0
     foreach arrival $arrivals {
       set total [expr {$total + [lindex $arrival 0]}]
+      incr behind_gates [dict exists $gated [lindex $arrival 1]]
     }
     lassign [lindex $sorted 0] earliest first_pin
     lassign [lindex $sorted end] latest last_pin
-    puts $file [list clock $clock [llength $arrivals] $earliest [expr {$total / [llength $arrivals]}] \
-      $latest $first_pin $last_pin]
+    puts $file [list clock $clock [llength $arrivals] $behind_gates $earliest \
+      [expr {$total / [llength $arrivals]}] $latest $first_pin $last_pin]
   }
   close $file
   exit
@@ -121,11 +136,13 @@ unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
 # Verdict
 # ------------------------------------------------------------------
 # Insertion is the latest arrival from the clock pin, derates included,
-# and skew the spread of the latest arrivals over the domain's pins.
+# and skew the spread of the latest arrivals over the domain's pins. Every
+# register behind a register clock gate must be reached through its gate
+# by one of the clocks, and is counted among that clock's sinks.
 set file [open $report w]
 puts $file "Clock tree of $stage: insertion limit $insertion_limit ns, skew limit $skew_limit ns"
-puts $file [format "%-8s %-6s %-10s %6s %8s %8s %8s %8s  %-6s %s" \
-  mode corner clock sinks first_ns mean_ns last_ns skew_ns result "earliest / latest pin"]
+puts $file [format "%-8s %-6s %-10s %6s %6s %8s %8s %8s %8s  %-6s %s" \
+  mode corner clock sinks gated first_ns mean_ns last_ns skew_ns result "earliest / latest pin"]
 set failures 0
 foreach mode $modes {
   foreach corner $corners {
@@ -134,6 +151,8 @@ foreach mode $modes {
     }
     set input [open $rows.$mode.$corner]
     set clocks 0
+    set gated_pins 0
+    set gated_sinks 0
     foreach line [split [read $input] \n] {
       switch [lindex $line 0] {
         parasitics {
@@ -145,21 +164,30 @@ foreach mode $modes {
             incr failures
           }
         }
+        gated {
+          set gated_pins [lindex $line 1]
+        }
         clock {
-          lassign $line - clock sinks earliest mean latest first_pin last_pin
+          lassign $line - clock sinks behind_gates earliest mean latest first_pin last_pin
           set skew   [expr {$latest - $earliest}]
           set result PASS
           if {$latest > $insertion_limit || $skew > $skew_limit} {
             set result FAIL
             incr failures
           }
-          puts $file [format "%-8s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f  %-6s %s / %s" \
-            $mode $corner $clock $sinks $earliest $mean $latest $skew $result $first_pin $last_pin]
+          puts $file [format "%-8s %-6s %-10s %6d %6d %8.3f %8.3f %8.3f %8.3f  %-6s %s / %s" \
+            $mode $corner $clock $sinks $behind_gates $earliest $mean $latest $skew $result $first_pin $last_pin]
+          incr gated_sinks $behind_gates
           incr clocks
         }
       }
     }
     close $input
+    if {$gated_sinks < $gated_pins} {
+      puts $file [format "%-8s %-6s %d of %d registers behind clock gates reached by no clock  FAIL" \
+        $mode $corner [expr {$gated_pins - $gated_sinks}] $gated_pins]
+      incr failures
+    }
     if {$clocks == 0} {
       error "clock_tree_report: the $mode session at $corner found no clock at any register"
     }
