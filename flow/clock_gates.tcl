@@ -10,11 +10,11 @@
 # enable, at its own centroid. The clock controllers' own gates are
 # another cell and stay as they are.
 #
-# The tree builder balances a gated branch only where the gate drives its
-# registers directly. Gates that drove up to 240 registers got trees of
-# their own, and their registers came 0.4 to 0.7 ns after the others at
-# the slow corner (1.06 ns of skew). The 60 um keeps the weak gate's edge
-# at the registers under about 0.35 ns there.
+# Gates that drove up to 240 registers got trees of their own, which the
+# tree above could not balance: their registers came 0.4 to 0.7 ns after
+# the others at the slow corner (1.06 ns of skew). Behind a copy that
+# drives one cluster the tree is one leaf buffer deep, and the tree above
+# balances it (cts.tcl).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set gate_cell     sg13g2_slgcp_1

@@ -227,20 +227,23 @@ foreach load $shift_loads {
 # Register clock gates
 # ------------------------------------------------------------------
 # The tree builder leaves the net behind a clock gate as it is, and
-# balances the tree above it against the delay behind the gate. After
-# placement each gate was copied until every copy drives one cluster of
-# registers (clock_gates.tcl), which needs no tree of its own.
-set gates 0
+# balances the tree above it against the delay that stands behind the
+# gate. After placement each gate was copied until every copy drives one
+# cluster of registers (clock_gates.tcl). Each cluster gets its leaf
+# buffers first, on its own, so that the trees below the muxes count them.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-    if {$loads > $::env(CTS_CLUSTER_SIZE)} {
-      error "cts: [$inst getName] drives $loads registers, over the cluster size of $::env(CTS_CLUSTER_SIZE)"
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
+      error "cts: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] registers, over the cluster size"
     }
-    incr gates
+    lappend gated_nets $net
   }
 }
-puts "Clock tree: $gates register clock gates, each driving its registers directly"
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+puts "Clock tree: leaves behind [llength $gated_nets] register clock gates"
 
 # ------------------------------------------------------------------
 # Tree builder arguments
