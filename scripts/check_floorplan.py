@@ -26,6 +26,7 @@ MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
 DELAY_LINE = "u_fft.u_delay128.u_macro"
 TIME_REORDER = "u_time_reorder.u_time_buffer.u_macro"
 CONTROLLERS = {"u_adc_clock_controller": "clk_adc", "u_dsp_clock_controller": "clk_dsp"}
+CLOCK_GATE = "sg13g2_slgcp_1"       # register clock gate, test enable on SCE
 PLAIN_FLOPS = ("u_dsp_clock_controller.", "u_adc_clock_controller.", "u_dsp_reset_sync.",
                "u_adc_reset_sync.", "u_cmd_reset_sync.")
 NORTH_PORTS = re.compile(r"^(cmd_|rsp_|test_|scan_|dsp_rst_n$|clk_dsp$|clk_shift$)")
@@ -579,12 +580,16 @@ class Netlist:
         return self.single_input(inst) is not None and not re.search(r"tie", self.components[inst]["master"])
 
     def source(self, net):
-        # cell behind buffers and inverters, with the count of inversions
+        # cell behind buffers, inverters and register clock gates, with the
+        # count of inversions; a gate is followed through its clock pin
         inversions = 0
         for _ in range(1000):
             if net not in self.driver:
                 return None, inversions
             inst, _pin = self.driver[net]
+            if inst != "PIN" and self.components[inst]["master"] == CLOCK_GATE:
+                net = self.net_of.get((inst, "CLK"))
+                continue
             if inst == "PIN" or not self.is_buffer(inst):
                 return inst, inversions
             inversions += "inv" in self.components[inst]["master"]
