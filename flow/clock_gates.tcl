@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # clock_gates.tcl: register clock gates at their registers, cloned
 # ------------------------------------------------------------------
-# The placer puts each register clock gate by its enable logic, up to
+# Global placement puts each register clock gate by its enable logic, up to
 # 400 um from the registers that it clocks, and some groups spread over
 # 900 um. Each gate goes to the centroid of its registers. A group is
 # split in two, again and again, while it holds more registers than the
@@ -154,5 +154,7 @@ foreach gate $gates {
 close $report
 puts "Clock gates: [llength $gates] gates at their registers' centroids, $copies copies for spread groups"
 
-detailed_placement
-check_placement -verbose
+# Copies join the supplies by the grid's rules. Repair after this step
+# buffers the enable and scan_en nets that the copies widen, and
+# legalization places them.
+global_connect

@@ -65,7 +65,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/boundary_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_post.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/clock_gates.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
 export TIE_FANOUT             = 8
@@ -92,11 +91,10 @@ $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/t
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/global_place_post.tcl \
-                                   $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
-                                   $(FLOW_SCRIPTS)/tie_share.tcl
+                                   $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl \
+                                   $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \
                                         $(FLOW_SCRIPTS)/held_pin_buffers.tcl
-$(LAYOUT_STAGES)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/clock_gates.tcl
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

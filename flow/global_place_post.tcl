@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# global_place_post.tcl: clock root, scan chains and ties after placement
+# global_place_post.tcl: clock gates, clock root, scan chains and ties
 # ------------------------------------------------------------------
 set flow_scripts [file dirname [file normalize [info script]]]
 
@@ -14,6 +14,7 @@ foreach region [$block getRegions] {
   }
 }
 
+source $flow_scripts/clock_gates.tcl
 source $flow_scripts/clock_controller.tcl
 source $flow_scripts/scan_stitch.tcl
 source $flow_scripts/tie_share.tcl
