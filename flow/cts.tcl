@@ -231,6 +231,9 @@ foreach load $shift_loads {
 # gate. After placement each gate was copied until every copy drives one
 # cluster of registers (clock_gates.tcl). Each cluster gets its leaf
 # buffers first, on its own, so that the trees below the muxes count them.
+# The leaf buffers behind the gates are small ones. The weak gate drove the
+# builder's own choice slowly, and the trees above then delayed every other
+# register by about 0.4 ns to match.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -241,7 +244,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets $net
   }
 }
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 puts "Clock tree: leaves behind [llength $gated_nets] register clock gates"
 
