@@ -276,6 +276,11 @@ def main():
           ["Group", "Clock", "Bits", "Cycles", "Changed", "Duty", "Measured by"],
           [[group, clock, count, cycles, changed, f"{100 * duty:.1f}%", source]
            for group, clock, count, cycles, changed, duty, source in rows])
+    table("Register clock gates: share of their clock's cycles with the enable high",
+          ["Gate", "Registers", "Cycles", "Open", "Duty"],
+          [[register_name(gate).rsplit(".", 1)[0], len(gated[gate]), gate_cycles[gate], gate_open[gate],
+            f"{100 * gate_open[gate] / gate_cycles[gate]:.1f}%" if gate_cycles[gate] else "-"]
+           for gate in sorted(gated, key=register_name)])
     table("SRAM ports: share of clock cycles with each enable, and of enabled cycles",
           ["Port", "Cycles", "Enable", "Read", "Write", "Enable alone", "Read repeated"],
           [[port.name, port.cycles] + [f"{100 * count / port.cycles:.1f}%" if port.cycles else "-"
