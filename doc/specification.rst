@@ -139,6 +139,245 @@ the first half-block whose overlap partner was produced after the lock.
 In test modes both domains take their reset from dsp_rst_n. While scan_en is high every
 asynchronous reset is held inactive.
 
+Clock gating
+------------
+
+Register groups that load in at most half of the cycles are clocked through a clock gate of their
+own. A group is gated when it holds at least 16 bits and its load condition is false in at least
+half of the workload's cycles. The gate is the kit's latch-based integrated clock gate with a test
+enable (sg13g2_slgcp_1), always instantiated through the wrapper ``register_clock_gate``. Its enable
+is the group's load condition as the RTL had it before gating, the OR of every condition under which
+the group changes, so gating adds no state and no stall, and the latency and the throughput are
+unchanged. The registers behind a gate load on every edge of the gated clock.
+
+The test enable of every gate is scan_en, so every gate is open while the chains shift. In capture the
+gates follow their functional enables, so gating is exercised at speed. The gates' latches are not
+scan cells and are on no chain.
+
+Three enables also hold the gate open while the dsp reset is asserted: the sample count and the
+period state of each channel, and the channel's written registers. Their reset values are not zero,
+and the simulator sees no falling reset edge when dsp_rst_n is low from time zero, so the reset
+values are loaded at the clock edges of the reset instead.
+
+The register delay lines of FFT stages 3 to 7 are register files with a write pointer, whose words
+each load once in DELAY cycles (FFT unit, section Delay lines). Each 32-bit word has a gate of its
+own, enabled when the pointer selects it. The delay line of stage 8 (one word) and the SRAM delay
+lines are not gated.
+
+The gates are listed in the following table. Registers are counted in the synthesized netlist, and
+the duty is the share of the clock's cycles with the enable high in the bench's workload run
+(14,481 clk_dsp cycles, 7,240 clk_adc cycles), measured by ``make load-duty``. With two channels,
+channel 1 has the same sixteen gates as channel 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 8 22 12
+
+   * - Gate
+     - Group
+     - Registers
+     - Enable
+     - Duty
+   * - g_channel[n].u_channel.u_unread_gate
+     - next_unread
+     - 20
+     - restart, first read or reset
+     - 22.9%
+   * - g_channel[n].u_channel.u_period_gate
+     - primed, reached, aiding queue
+     - 18
+     - restart, first active read, start or reset
+     - 19.0%
+   * - g_channel[n].u_channel.u_amplitude_gate
+     - replica amplitude
+     - 25
+     - restart, start or amplitude update
+     - 0.1%
+   * - g_channel[n].u_channel.u_output_gate
+     - out_data, out_index
+     - 40
+     - sample valid in cycle 5
+     - 45.8%
+   * - g_channel[n].u_channel.u_registers.u_write_gate
+     - settings, event count, aiding values
+     - 240
+     - register write or reset
+     - 0.2%
+   * - g_channel[n].u_channel.u_registers.u_rate_gate
+     - code rate base
+     - 24
+     - rate write or code aiding applied
+     - 0.0%
+   * - g_channel[n].u_channel.u_carrier_nco.u_nco_gate
+     - carrier phase and frequency
+     - 64
+     - phase or frequency write, NCO step
+     - 19.0%
+   * - g_channel[n].u_channel.u_code_nco.u_phase_gate
+     - chip index and fraction
+     - 39
+     - chip or fraction write, NCO step
+     - 19.0%
+   * - g_channel[n].u_channel.u_code_nco.u_rate_gate
+     - code rate, position, period flags
+     - 38
+     - NCO step or rate write
+     - 19.0%
+   * - g_channel[n].u_channel.u_despreader.u_sum_gate
+     - prompt and error sums
+     - 91
+     - accumulate in cycle 5
+     - 18.9%
+   * - g_channel[n].u_channel.u_loop_filter.u_engine_gate
+     - accumulator, count, operands
+     - 35
+     - period end or an active loop filter step
+     - 2.7%
+   * - g_channel[n].u_channel.u_loop_filter.u_report_gate
+     - period report
+     - 96
+     - period end without clear
+     - 0.0%
+   * - g_channel[n].u_channel.u_loop_filter.u_result_gate
+     - pending amplitude and frequency
+     - 48
+     - end of an amplitude pass or of the frequency step
+     - 0.1%
+   * - g_channel[n].u_channel.u_code_chips.u_write_data_gate
+     - code memory write data
+     - 32
+     - code write or store word complete
+     - 6.5%
+   * - g_channel[n].u_channel.u_code_chips.u_builder_gate
+     - replica store builder
+     - 20
+     - first read in store slots 0 and 1
+     - 15.4%
+   * - g_channel[n].u_channel.u_code_chips.u_read_word_gate
+     - code memory read word
+     - 32
+     - memory read in cycle 2
+     - 6.9%
+   * - u_capture.u_write.u_write_data_gate (clk_adc)
+     - sample pair
+     - 32
+     - pair ready
+     - 47.8%
+   * - u_capture.u_read.u_address_gate
+     - read address
+     - 17
+     - frame start, frame end or read step
+     - 45.9%
+   * - u_capture.u_registers.u_slip_count_gate
+     - slip count
+     - 16
+     - slip count load
+     - 0.0%
+   * - u_sequencer.u_block_gate
+     - block number
+     - 2
+     - restart, frame stop or frame end
+     - 4.7%
+   * - u_fft.u_line3 to u_line7, one gate a word (62 gates)
+     - delay line word
+     - 32 each
+     - write pointer at the word
+     - 3.1% (line 3), 6.2%, 12.5%, 25.0%, 50.0% (line 7)
+   * - u_spectrum_reorder.u_write_gate
+     - SRAM write address and data
+     - 41
+     - forward sample
+     - 44.2%
+   * - u_time_reorder.u_write_gate
+     - SRAM write address and data
+     - 41
+     - inverse sample in stage 3
+     - 42.0%
+   * - u_output.u_request_gate
+     - register request
+     - 17
+     - register access of the unit
+     - 0.0%
+   * - u_excision.u_registers.u_request_gate
+     - register request
+     - 44
+     - register access of the unit
+     - 0.0%
+   * - u_excision.u_registers.u_minimum_gate, u_maximum_gate
+     - threshold limits
+     - 32 each
+     - limit write
+     - 0.0%
+   * - u_excision.u_threshold.u_block_end_gate
+     - block count and power sum
+     - 41
+     - block end
+     - 0.2%
+   * - u_excision.u_threshold.u_sum_gate
+     - count sum
+     - 33
+     - step valid
+     - 0.2%
+   * - u_excision.u_threshold.u_threshold_gate
+     - threshold
+     - 32
+     - threshold write or sum valid
+     - 0.2%
+   * - u_command.u_input.g_entry[0..1].u_entry_gate
+     - input word entry
+     - 33 each
+     - entry write
+     - 0.2%
+   * - u_command.u_parser.u_header_gate
+     - packet header
+     - 25
+     - header load
+     - 0.1%
+   * - u_command.u_parser.u_address_gate
+     - packet address
+     - 16
+     - address load
+     - 0.5%
+   * - u_command.u_parser.u_bus_address_gate
+     - register bus address
+     - 16
+     - write or read issue
+     - 0.3%
+   * - u_command.u_parser.u_bus_data_gate
+     - register bus write data
+     - 32
+     - write issue
+     - 0.2%
+   * - u_command.u_parser.u_response_gate
+     - response word
+     - 33
+     - response in cycle 1
+     - 0.3%
+   * - u_command.u_arbiter.u_report_gate
+     - pending report
+     - 128
+     - report granted
+     - 0.0%
+   * - u_command.u_queue.g_entry[0..15].u_entry_gate
+     - response queue entry
+     - 33 each
+     - entry write
+     - 0.0% to 0.1%
+   * - u_command.u_queue.u_output_gate
+     - queue output word
+     - 33
+     - move
+     - 0.4%
+   * - u_command.u_registers.u_*_counter.u_count_gate (3 gates)
+     - drop, error and slip counters
+     - 16 each
+     - count load
+     - 0.0%
+
+The block number of the sequencer is 24 bits in the RTL, and synthesis keeps two of its registers,
+which the gate still clocks. The clock trees are built through the gates (section Clock trees), and
+the gates' enable checks are timed in func and capture at every corner.
+
 Units
 =====
 
