@@ -62,6 +62,20 @@ docs:
 	done
 
 # ------------------------------------------------------------------
+# Proof of the reached survivor
+# ------------------------------------------------------------------
+# The fault target passes only when the proof of the faulty mutant is
+# refuted (exit code 1), not when it cannot run (exit code 2).
+.PHONY: proof-reached proof-reached-fault
+
+proof-reached:
+	python3 scripts/proofs/reached_proof.py survivor build/proof/reached
+
+proof-reached-fault:
+	python3 scripts/proofs/reached_proof.py fault build/proof/reached_fault; status=$$?; \
+	    test $$status -eq 1 || { echo "proof-reached-fault: the faulty mutant was not refuted (exit $$status)"; exit 1; }
+
+# ------------------------------------------------------------------
 # Pin table of the hand-off abstract
 # ------------------------------------------------------------------
 # The table is committed and included by the integration notes. It is

@@ -378,42 +378,61 @@ writes the mutant into the build folder from the channel RTL. It finds the clear
 text, inside the branch whose condition is seq_restart alone, and fails unless it finds exactly one,
 so the edit follows the register into any block or clock.
 
-The equivalence checker compares a netlist with an RTL reference, so the mutant is synthesized and
-its netlist is first proved equal to the mutant RTL. The channel RTL is then proved equal to the same
-netlist, and the two proofs together give the channel RTL equal to the mutant RTL. Both take the whole
-canceller_channel module (CHANNEL 0) under the conditions in the following table.
+The proof is an induction over the clock cycles of the whole canceller_channel module (CHANNEL 0).
+``scripts/proofs/reached_proof.py`` reads the channel RTL and the mutant in Yosys, cuts every register
+into its present and its next value, and proves one step of both designs together by SAT. The step
+starts from any state in which the two agree on every register but reached, and agree on reached too
+wherever primed is set. For every input, the outputs and the pins of the code buffer macro must then
+agree, and the next state must keep the same rule. Two copies that start from the same state, as after
+the same reset, therefore agree at every port in every cycle. The model of the step rests on the items
+in the following table.
 
 ==================== ===========================================================================
-Item                 Condition
+Item                 Model
 ==================== ===========================================================================
-start                both designs from the same two cycles with rst_n low
-inputs               every other input free in every cycle, scan_en included; the RTL assertions
-                     are left out, so they bind no input
-compared             every output and every pin of the code buffer macro, in every cycle
-registers            matched by behaviour, not by name, so reached may differ
-unknown values       a table read past the end of the reciprocal or amplitude tables of the loop
-                     filter may take any value, as in the proof of the block's netlist
+clock gates          each kit clock gate is an enable (GATE or SCE) of the registers it clocks,
+                     which is what its latch passes to the next rising edge of clk; the script
+                     fails if a gate drives anything else
+code buffer macro    a box whose pins are compared, with read data that is one free value for
+                     both designs, because its pins agreed in every earlier cycle
+asynchronous reset   acts in the cycle in which rst_n is low
+inputs               every input free in every cycle, rst_n and scan_en included; the RTL
+                     assertions are left out, so they bind no input
+unknown values       a table read past its end (reciprocal and amplitude of the loop filter) is
+                     zero in both designs
 ==================== ===========================================================================
 
-A proof passes only when the checker exits with code 0, which it gives only for a certificate that
-its own proof checker has accepted. No answer within the budget of 900 s (exit code 2) is a failure.
+The script exits with code 0 for a proof, 1 when a step breaks the rule, and 2 when it cannot run (an
+edit point missing or found twice, a gate that drives more than registers, a tool error). Only 0
+passes ``proof-reached``, and only 1 passes ``proof-reached-fault``.
 
 Results
 -------
 
 Both targets were run on the inputs in the following table.
 
-======================================== =============================================== ========
-Input                                    Result                                          Run time
-======================================== =============================================== ========
-survivor, RTL of commit c031257          both proofs pass                                22 s
-fault, RTL of commit c031257             refuted, report_data[100] differs in frame 444  51 s
-======================================== =============================================== ========
+============================================== ================================================ ========
+Input                                          Result                                           Run time
+============================================== ================================================ ========
+survivor, RTL of commit e326726 (clock gates)  proved, 191 checks                               1.6 s
+fault, RTL of commit e326726                   refuted at reached where primed is set           1.4 s
+survivor, RTL of commit c031257 (no gates)     proved, 191 checks                               1.3 s
+fault, RTL of commit c031257                   refuted at reached where primed is set           1.3 s
+============================================== ================================================ ========
 
-The fault sets reached instead of clearing it at the period wrap, so a period shorter than the hold
-ends with a report that the RTL does not give. A first choice of fault, primed kept at seq_restart,
-changes no port either: the start sample that must follow a restart masks the wrap and partial flags
-of the code NCO and clears primed. The checker proved it equal to the channel in a run by hand.
+The fault sets reached instead of clearing it at the period wrap, which also sets primed, so the next
+period can end with a report that the RTL does not give. A first choice of fault, primed kept at
+seq_restart, changes no port either: the start sample that must follow a restart masks the wrap and
+partial flags of the code NCO and clears primed. The equivalence checker proved that one equal to the
+channel in a run by hand on the RTL of commit c031257.
+
+The equivalence checker also proved the survivor on the RTL of commit c031257, from the same reset
+against a synthesized netlist of the mutant, in 17 to 22 s, and refuted the fault with a difference at
+report_data in frame 444 of its trace. On the channel with clock gates it ended without an answer
+after about 740 s in six runs, so the open tools stand in for it. Induction and property-directed
+reachability on two whole copies of the channel did not finish in 25 min, because the solver must prove
+the two copies of every multiplier equal. With the registers cut, Yosys merges both copies into one but
+for the logic of reached, and the step is proved in about a second.
 
 Running the checks
 ==================

@@ -828,8 +828,9 @@ Its survivors in control logic and their status are listed in the following tabl
        end_process takes primed and reached. seq_restart clears primed, and primed is set again only
        at a running sample that is not a start sample, so the channel must first take a start
        sample, which clears reached. ``make proof-reached`` repeats the proof on the whole
-       canceller_channel module: from the same reset and with every other input free, the channel
-       RTL and the mutant agree at every output and every pin of the code buffer macro. The target
+       canceller_channel module, by induction over the clock cycles with every input free and the
+       clock gates taken as enables: from the same state, as after the same reset, the channel RTL
+       and the mutant agree at every output and every pin of the code buffer macro. The target
        ``proof-reached-fault`` runs it on reached set instead of cleared at the period wrap, which
        must be refuted. Setup and results are given in Project checks, section Proof of the reached
        survivor.
