@@ -11,6 +11,12 @@
 export SCAN_CHAIN_LIMIT = 1400
 
 # ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# Each channel is placed toward its own code memory.
+export CHANNEL_REGIONS = 1
+
+# ------------------------------------------------------------------
 # Stage inputs that the flow does not track
 # ------------------------------------------------------------------
 # The settings above act from placement on, so a change redoes the layout.
