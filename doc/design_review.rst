@@ -311,3 +311,76 @@ table.
      - minor
      - Documents and model corrected to low from cycle t + 6; the RTL is unchanged.
      - lock_rising and lock_falling of both blocks
+
+
+6 Power recovery
+================
+
+The power of both blocks was broken down by unit and group (runs/, record ``power_breakdown``), and
+the plan was read again for release 1.2, which gates the idle register groups. The faults found are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D3-1
+     - Every register is clocked on every cycle. Registers take 53.9 of the 101.5 mW of release 1.0
+       and the clock tree 18.3 mW, while the command unit, the configuration and aiding registers
+       and the channel's loops load in under 20% of the cycles.
+     - serious
+     - Clock gates on every group of 16 bits or more whose load condition is false in at least half
+       of the cycles, with the group's own load condition as enable.
+     - sign-off power check, load duty
+   * - D3-2
+     - The shift-register delay lines of FFT stages 3 to 8 are the largest single group (15.7 mW):
+       every word loads and most bits toggle on every cycle, and their load condition is always true.
+     - serious
+     - Stages 3 to 7 are register files with a write pointer and one clock gate a word.
+     - bench, equivalence proof
+   * - D3-3
+     - The single-port SRAM wrappers drove the read enable as the inverted write enable and the
+       write enable unmasked, so both pins were active in cycles without an access.
+     - minor
+     - Both enables carry the chip enable. The code memory's power fell from 0.61 to 0.10 mW.
+     - load duty, sign-off power check
+   * - D3-4
+     - The tree builder leaves the nets behind a clock gate unbuilt unless they are named, and the
+       placer puts a gate where its enable logic is, up to 400 um from its registers. The first
+       gated layout had 1.25 ns of skew at clk_dsp (slow corner).
+     - serious
+     - Gates are moved to the centroid of their registers after global placement and copied where a
+       group is spread, and each gated net gets a tree of its own ahead of the main trees. Skew is
+       0.35 ns.
+     - clock tree report
+   * - D3-5
+     - A gated group whose reset value is not zero loaded it only at a clock edge in the simulator,
+       which sees no falling reset edge when dsp_rst_n is low from time zero. The errors run failed.
+     - minor
+     - The three such gates are also open while the dsp reset is asserted.
+     - errors run
+   * - D3-6
+     - The released block's command and output registers lay 400 to 950 um from their pins, so
+       cmd_ready had a slew of 0.73 ns at the slow corner.
+     - minor
+     - The interface registers are fenced at their pins during global placement, and the port
+       buffers stand at the pins, as in the derivative. cmd_ready's slew is 0.15 ns.
+     - port report
+   * - D3-7
+     - The released block kept the held test-control pins on functional gates (finding D2-9), and its
+       views lay within 11.2 ps of flat timing.
+     - minor
+     - Held-pin buffers in the released block too. Its views lie within 9.9 ps.
+     - view comparison
+   * - D3-8
+     - With scan_en high in func, the period gate of a channel opens on every cycle and its aiding
+       queue is cleared in each cycle that is not an active sample. The ungated RTL cleared it only
+       at a start. This is no mode of the block.
+     - minor
+     - None. scan_en is held low in func and capture, and only the chains' contents matter in shift.
+     - not covered

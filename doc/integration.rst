@@ -78,10 +78,9 @@ Insertion delays
 ----------------
 
 The insertion delay of each tree, from the clock pin to the sinks with the controller included, is
-given in the following table as the earliest, mean and latest arrival. The figures come from the own
-checks of record final_signoff. The fast clk_adc row was not quoted in the record and is taken from
-the clock tree report of the same layout (6_final_clock_tree.rpt). Capture mode gives the same
-figures as func.
+given in the following table as the earliest, mean and latest arrival, for the layout of release 1.2
+(clock tree report of the final layout, ``make layout-clock-tree``). The registers behind the block's
+clock gates count as sinks. Capture mode gives the same figures as func.
 
 .. list-table::
    :header-rows: 1
@@ -98,56 +97,61 @@ figures as func.
    * - func
      - slow
      - clk_dsp
-     - 8,270
-     - 1.689
-     - 1.897
-     - 1.993
-     - 0.304
+     - 8,285
+     - 2.047
+     - 2.307
+     - 2.401
+     - 0.354
    * - func
      - slow
      - clk_adc
      - 91
-     - 0.843
-     - 1.032
-     - 1.043
-     - 0.201
+     - 0.947
+     - 1.093
+     - 1.137
+     - 0.190
    * - func
      - fast
      - clk_dsp
-     - 8,270
-     - 0.739
-     - 0.827
-     - 0.864
-     - 0.124
+     - 8,285
+     - 0.889
+     - 0.995
+     - 1.032
+     - 0.142
    * - func
      - fast
      - clk_adc
      - 91
-     - 0.362
-     - 0.444
-     - 0.450
-     - 0.088
+     - 0.409
+     - 0.475
+     - 0.493
+     - 0.084
    * - shift
      - slow
      - clk_shift
-     - 8,339
-     - 1.535
-     - 1.750
-     - 1.846
-     - 0.312
+     - 8,354
+     - 1.890
+     - 2.150
+     - 2.256
+     - 0.365
    * - shift
      - fast
      - clk_shift
-     - 8,339
-     - 0.651
-     - 0.765
-     - 0.801
-     - 0.150
+     - 8,354
+     - 0.823
+     - 0.929
+     - 0.971
+     - 0.148
 
 The Liberty views carry the insertion of clk_dsp and clk_adc as minimum and maximum clock tree path
 tables against the input transition at the pin. They hold no arc of clk_shift, because they are
 written from the functional constraints. Shift timing at the top level uses the netlist, the SPEF and
 the shift constraints.
+
+The block gates the clocks of its idle register groups inside its own trees (specification, section
+Clock gating). Nothing changes at the pins: the gates' test enable is scan_en, so the chip must hold
+scan_en low in func and capture as before, and every gate is open while the chains shift. The views
+carry the gated registers' clock latency like that of the others.
 
 Views
 =====

@@ -613,6 +613,63 @@ The workload gives samples_per_kcycle = 250 against the specification's minimum 
 gives a latency of 2,055 cycles (limit 3,000) with a spread of 0. All ten runs pass in the sign-off
 command's bench check with the assertions compiled in.
 
+Clock-gated RTL
+---------------
+
+Release 1.2 clocks the idle register groups through clock gates and turns the register delay lines of
+the FFT into register files (specification, section Clock gating). The bench, its cases and its runs
+are unchanged, and every run of both blocks passes on the gated RTL with latencies of 2,055 and 2,061
+cycles and no spread. The mutants checks of ``make function`` on both blocks give the figures in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Block
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - agraffe_isu
+     - 98.7%
+     - 97.8%
+     - 29 of 30
+     - 18 of 20
+   * - agraffe_isu_2ch
+     - 99.1%
+     - 98.2%
+     - 29 of 30
+     - 18 of 20
+
+The survivors of both draws are listed in the following table. The read select of the FFT delay
+memory and the unreset block_discard are the survivors of the table above and keep their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - out_valid stuck at 1 as the condition of running_count in the excision threshold loop
+       (agraffe_isu)
+     - Changes no port, by reading. The count then also takes the cycles without a bin, but
+       output_above is registered from bin_above, which holds stage_valid and no discard, so it is
+       low in every such cycle and adds nothing. A stale index of zero clears the count, which
+       matters only between bin 255 and the cycle after it, where block_end stores the count and
+       raise and lower take it, and in that cycle the mutant's own update lands only after both.
+   * - count == 16 stuck at 1 in the amplitude I term of result_take in the loop filter of channel
+       0, a clock gate enable (agraffe_isu_2ch)
+     - Open. pending_amplitude_i then follows the rounded running sum through the amplitude pass
+       and ends with the same value at count 16. The channel reads it at an amplitude update, and no
+       run has an update in the 17 cycles of a pass, so no run can show the difference. It was not
+       shown that no input places an update there. The same mutant in the one-channel draw was set
+       aside by the mutants check.
+
+Three gated groups also hold their gate open during the dsp reset (specification, section Clock
+gating). Without that term the errors run failed, because next_unread kept the simulator's start value
+of zero in place of its reset value of 128.
+
 Mutants
 =======
 
