@@ -325,3 +325,79 @@ capture write port counts clk_adc cycles.
     dropped_row: 1 netlist cells have no power, u_output.out_valid$_DFF_PP0_ first
     unknown_cell: spare_1 (sg13g2_buf_1): in no unit and not in the netlist
     doubled_power: sequential: 53.961 mW here, 53.954 mW in the sign-off
+
+9 Groups chosen for gating
+==========================
+
+Release 1.2 gates every candidate of section 6 whose load condition in the RTL is false in at least
+half of the cycles. The following table lists the choice for each candidate with its estimated
+saving of release 1.0 from section 6 (mW). The gates themselves are listed in the specification,
+section Clock gating.
+
+===========================  ==========  ============================================================
+Group                        Saving 1.0  Choice
+===========================  ==========  ============================================================
+response queue                    3.700  gated, one gate an entry and one on the output word
+channel loop filter               1.268  gated, engine, results and report apart
+channel aiding registers          1.190  gated with the channel's written registers
+excision registers                1.127  gated, request and both limits
+command parser                    1.034  gated, header, address, bus and response apart
+channel registers                 0.966  gated, written registers and code rate base
+report arbiter                    0.856  gated
+command registers                 0.813  counters gated; the read registers load every cycle
+excision threshold loop           0.756  gated, block end, sum and threshold
+capture registers                 0.493  slip count gated
+channel code chips                0.486  gated, write data, builder and read word
+command input                     0.482  gated, one gate an entry
+channel despreader                0.464  gated
+channel code NCO                  0.423  gated, phase and rate apart
+capture read                      0.417  read address gated
+output registers                  0.369  request gated; the rounding registers load every cycle
+channel carrier NCO               0.341  gated
+channel period control            0.266  gated, with the sample count
+channel sample pipeline           0.895  output word gated; the rest loads every cycle
+channel mixer and replica         0.377  amplitude gated; the products load every cycle
+excision averaging                1.379  not gated: its registers load every cycle
+excision data pipeline            1.067  not gated: its registers load every cycle
+window                            0.946  not gated: its registers load every cycle
+===========================  ==========  ============================================================
+
+The groups that are not gated change in about 46% of the cycles because the data on the read stream
+is constant between blocks, not because they hold. The FFT delay lines of stages 3 to 7 have no load
+condition either. They were reworked into register files whose words load once in DELAY cycles, each
+with its own gate (specification, section Clock gating), which cuts their loads from every cycle to
+3.1% to 50% of the cycles. An estimate on each line alone put their power at 3.6 mW in place of
+18.7 mW. The spectrum reorder's write registers (41 bits, enable duty 44.2%) and the time reorder's
+(41 bits, 42.0%) were gated, since their write enables, unlike their groups as a whole, are low in more
+than half of the cycles.
+
+10 Release 1.2 against release 1.0
+==================================
+
+The following table gives the power by group of release 1.0 and of the gated layout of agraffe_isu at
+commit 7c6ccee (sign-off power check of the candidate's build, ``make power-breakdown
+POWER_DIR=build/signoff/state1``), in mW. The derivative's gated layout with its channels placed
+toward their code memories gave 85.59 mW (release 1.1: 108.80 mW).
+
+=================================================  =========  =========  ========
+Group                                              1.0 (mW)   1.2 (mW)   Change
+=================================================  =========  =========  ========
+sequential                                            53.948     34.354   -19.594
+clock tree                                            18.349     17.351    -0.998
+logic                                                 12.507     13.736    +1.229
+SRAM g_channel[0].u_channel.u_code_buffer.u_macro      0.612      0.096    -0.516
+SRAM u_capture.u_sample_buffer.u_macro                 1.576      1.576     0.000
+SRAM u_excision.u_power_buffer.u_macro                 1.324      1.323    -0.001
+SRAM u_fft.u_delay128.u_macro                          4.712      4.376    -0.336
+SRAM u_fft.u_delay64.u_macro                           4.703      4.377    -0.326
+SRAM u_spectrum_reorder.u_spectrum_buffer.u_macro      1.983      1.984    +0.001
+SRAM u_time_reorder.u_time_buffer.u_macro              1.748      1.747    -0.001
+leakage                                                0.014      0.016    +0.002
+-------------------------------------------------  ---------  ---------  --------
+Total                                                101.477     80.936   -20.541
+=================================================  =========  =========  ========
+
+The registers give almost all of the saving. The clock tree saves only 1.0 mW, because the tree now
+also drives 119 gates and their own leaf buffers, and the logic grows by the read multiplexers of the
+FFT register files. The SRAMs' enables narrowed in release 1.2 (the single-port wrappers' read and
+write enables) save 1.2 mW.
