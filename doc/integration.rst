@@ -554,8 +554,8 @@ carry both. It holds eight SRAMs and eight scan chains, and it has the same 122 
 edges. Clocks, port budgets, resets, frame lock calibration and the test session are those of the
 released block in the sections above, and after every reset the processor loads the code of both
 channels again and starts both. The slack and electrical checks of sign-off pass on the final layout
-of the derivative, with a least setup slack of +0.126 ns and a least hold slack of +0.045 ns. Its
-whole sign-off from a clean clone of commit 286347e ended SIGNOFF PASS, with all 862 DRC rules.
+of the derivative. In release 1.2 its least setup slack is +0.234 ns and its least hold slack
++0.063 ns.
 
 ``make handoff DESIGN=agraffe_isu_2ch`` writes the views into build/agraffe_isu_2ch/handoff/, made as
 in section Views. They are listed in the following table.
@@ -610,14 +610,15 @@ Port buffers
 
 Every port buffer of the derivative except those of the clock pins stands next to its pin. In the first
 layouts of the derivative the placer left them up to about 1 mm from their pins, with slews of up to
-1.08 ns at the pins (rsp_data[0]). The released block keeps its layout, whose pins see slews of up to
-0.73 ns (cmd_ready).
+1.08 ns at the pins (rsp_data[0]). Since release 1.2 the released block has its port buffers at the
+pins too, and cmd_ready's slew fell from 0.73 to 0.15 ns.
 
 Clock insertion
 ---------------
 
-The insertion delay of each tree of the derivative, measured by the project's own script on the routed
-layout, is given in the following table. Every tree lies within the 2.7 ns insertion delay and the
+The insertion delay of each tree of the derivative in release 1.2, measured by the project's own
+script on the routed layout with the registers behind the clock gates counted, is given in the
+following table. Every tree lies within the 2.7 ns insertion delay and the
 0.6 ns skew of the specification.
 
 .. list-table::
@@ -635,40 +636,40 @@ layout, is given in the following table. Every tree lies within the 2.7 ns inser
    * - func
      - slow
      - clk_dsp
-     - 9,565
-     - 1.733
-     - 1.926
-     - 2.049
-     - 0.316
+     - 9,580
+     - 1.813
+     - 2.066
+     - 2.140
+     - 0.326
    * - func
      - slow
      - clk_adc
      - 91
-     - 0.850
-     - 1.046
-     - 1.108
-     - 0.258
+     - 1.094
+     - 1.285
+     - 1.331
+     - 0.237
    * - func
      - fast
      - clk_dsp
-     - 9,565
-     - 0.756
-     - 0.837
-     - 0.884
+     - 9,580
+     - 0.790
+     - 0.890
+     - 0.919
      - 0.128
    * - shift
      - slow
      - clk_shift
-     - 9,634
-     - 1.541
-     - 1.771
-     - 1.849
-     - 0.308
+     - 9,649
+     - 1.684
+     - 1.936
+     - 2.029
+     - 0.344
 
 The clk_dsp trunk runs 1,306 um from the pin to the dsp clock controller through four repeaters
 (sg13g2_buf_8), and it counts in the insertion delay. The chip's registers that talk to the clk_dsp
-ports must be clocked in step with the mean clk_dsp insertion of the derivative, which is 0.029 ns
-later at the slow corner than that of the released block.
+ports must be clocked in step with the mean clk_dsp insertion of the derivative, which is 0.241 ns
+earlier at the slow corner than that of the released block in release 1.2.
 
 Scan chains and test time
 -------------------------

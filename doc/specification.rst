@@ -739,13 +739,15 @@ Logic placement
 
 The capture unit sits in the inner corner of the L, next to the sample buffer and the ADC pins. The FFT
 spills from the west arm into the body, because the arm alone would hold its cells at about 72%
-density. The command unit is not fenced. The placer puts it east of the time reorder buffer, about
-650 um east of the north pin gap, between the units whose registers it writes, so the command and
-response ports cross that distance within their port budgets. The dsp clock controller sits within about 100 um of the centroid of the clk_dsp sinks, which lies in
+density. The registers that launch or capture the command and response ports, and the output
+registers, are held by fences at their pins during global placement, together with the gates between
+them and the pins. The fences are taken off after global placement, so that port buffers and repair
+buffers may join them. The registers then lie within about 190 um of their pins (400 to 950 um in
+release 1.0), and the output pins see slews of at most 0.17 ns at the slow corner (0.73 ns at
+cmd_ready in release 1.0). The port buffers stand next to their pins, and every held test-control pin
+on a functional gate has a buffer of its own, as in the derivative. The dsp clock controller sits within about 100 um of the centroid of the clk_dsp sinks, which lies in
 the body about 770 um south of the pin gap, so the root of its tree is at the centroid and the wire
-from the clk_dsp pin counts in the insertion delay. The output registers are not fenced either. They
-sit in the body about 730 um west of the correlator output pins, next to the time reorder logic that
-feeds them, and the outputs reach the pins within their port budget. Channel 0 fills the east end of
+from the clk_dsp pin counts in the insertion delay. Channel 0 fills the east end of
 the body. The routed floorplan with the cells coloured by unit is drawn by make
 layout-floorplan-image. The floorplan check in CI bounds the
 local density in each arm.
@@ -1135,21 +1137,22 @@ the middle of the east body. Only its code interface sits by its code memory. Th
 and the chip fetch registers lie along the pin edge of that memory in the south-east corner, and the
 rest of the channel lies up to about 600 um north of it.
 
-Channel 1 is not fenced. A trial with an inclusive region of 820 x 820 um in the south-east spread its
-1,958 named cells thinly over the region and moved the dsp clock controller. The flow's own timing then
-missed setup by 0.338 ns at the slow corner, on the reset paths from u_dsp_reset_sync to
-u_capture.u_lock and to the clock controller, so the region was not kept.
+In release 1.1 channel 1 was not fenced, and a trial with an inclusive region of 820 x 820 um in the
+south-east alone missed setup by 0.338 ns in the flow. Since release 1.2 each channel's named cells
+have an inclusive region during global placement, channel 0 from the middle of the east body up to its
+code memory and channel 1 from the middle down to its own, 920 x 637 um each from x = 1,800 um to the
+core's east edge (flow setting CHANNEL_REGIONS). Against the same layout without them, setup rose from
++0.146 to +0.234 ns and the workload power fell from 85.98 to 85.59 mW, so the regions were kept.
 
-The command unit sits east of the time reorder buffer, about 1,000 um east of the north pin gap, and
-the output registers sit in the body north of the middle. Every port budget is met in the slack check
-of sign-off. The routed floorplan, with the two channels coloured apart, is drawn by make
+The interface registers are fenced at their pins during global placement, as in the released block.
+Every port budget is met in the slack check of sign-off. The routed floorplan, with the two channels coloured apart, is drawn by make
 layout-floorplan-image DESIGN=agraffe_isu_2ch.
 
 In the first runs of the derivative the placer left the port buffers next to the logic, up to about
 1 mm from their pins, and the pins saw slews of up to 1.08 ns (rsp_data[0]) and 0.87 ns (cmd_ready).
 The layout of the derivative therefore moves every port buffer except those of the clock pins next to
-its pin before legalization (flow setting PORT_BUFFERS_AT_PINS, 111 buffers). The released block keeps
-its layout, whose pins see slews of up to 0.73 ns (cmd_ready).
+its pin before legalization (flow setting PORT_BUFFERS_AT_PINS, 111 buffers). Since release 1.2 the
+released block does the same.
 
 test_mode and scan_en are held low in functional mode but reach 20 functional gates, among them the
 select pins of both clock muxes and the gates by which scan_en keeps the resets released in shift, one

@@ -277,3 +277,30 @@ timer and the Verilog export rather than the database that the sign-off read, an
 slacks. The setup slacks at the SRAM inputs and the counts of endpoints in section 5 are read from
 the endpoint lists that the same sign-off sessions wrote beside their reports. The library setup
 times of section 5 are the first entries of the slow library's tables, not a timed path.
+
+7 Clock gate enables of release 1.2
+===================================
+
+Release 1.2 adds the enable checks of its register clock gates. scripts/worst_paths.tcl reports the
+worst setup and hold path into a gate's enable with the capture clock expanded up to the gate, so
+that the gate's earlier clock arrival shows, and fails where gates stand but no path reaches them.
+It was run on the sessions of the candidate's sign-off of agraffe_isu (working tree, commit
+7c6ccee, output folder build/signoff/rec1), in func and capture at the three corners. Capture gave
+the same paths and slacks as func. The following table gives the worst path of each check in ns.
+
+=====  ===============  ==============================================  ==============================================  ======
+Check  Corner           From                                            Gate                                            Slack
+=====  ===============  ==============================================  ==============================================  ======
+setup  slow_1p08V_125C  u_command.u_parser.reg_address[0]               g_channel[0].u_channel.u_code_nco.u_phase_gate  +1.013
+setup  typ_1p20V_25C    cmd_valid (port)                                u_command.u_input.g_entry[0].u_entry_gate copy  +2.764
+setup  fast_1p32V_m40C  cmd_valid (port)                                u_command.u_input.g_entry[0].u_entry_gate copy  +3.138
+hold   slow_1p08V_125C  rsp_ready (port)                                u_command.u_queue.u_output_gate                 +0.619
+hold   typ_1p20V_25C    rsp_ready (port)                                u_command.u_queue.u_output_gate                 +0.357
+hold   fast_1p32V_m40C  rsp_ready (port)                                u_command.u_queue.u_output_gate                 +0.206
+=====  ===============  ==============================================  ==============================================  ======
+
+A gate sees the clock before the registers behind it, by the delay of the gate and its own leaf
+buffers: at the slow corner the code NCO's phase gate takes it at 1.85 ns after the edge, against a
+mean register arrival of 2.31 ns, so its enable has about 0.46 ns less time than a register path. The worst enable setup (+1.01 ns) lies well above the worst register setup of
+the same run (+0.242 ns, the Gray pointer into its synchronizer). The worst enable hold is rsp_ready
+into the queue's output gate, whose input delay gives it +0.21 ns at the fast corner.
