@@ -27,7 +27,7 @@ adc_data         in    10     clk_adc  ADC value, two's complement
 adc_q            in    1      clk_adc  high marks the Q half
 clk              in    1               clk_dsp
 rst_n            in    1               synchronized dsp reset, active low
-scan_en          in    1               holds the sample buffer disabled during shift
+scan_en          in    1               holds the sample buffer disabled and opens the clock gates during shift
 seq_run          in    1      clk_dsp  frame running
 seq_frame_cycle  in    9      clk_dsp  frame cycle
 seq_block        in    24     clk_dsp  block number since the lock
@@ -182,6 +182,24 @@ seq_block         24    block number since the lock, held at 0 while ``seq_run``
 ================= ===== ===================================================================
 
 ``seq_block`` increments when ``seq_frame_cycle`` wraps from 511 to 0.
+
+Clock gates
+~~~~~~~~~~~
+
+The register groups of the capture unit and the frame sequencer that stand still for at least half of
+the cycles are clocked through the clock gates in the following table. Each gate is enabled in exactly
+the cycles in which its group loads, and scan_en opens it during shift. The write pointer loads in every
+second clk_adc cycle and in every cycle of an adc reset, which is more than half of the cycles, so it
+stays on the free clock.
+
+======================================= ======= ======================================== ============================================
+Gate                                    Clock   Registers                                Enable
+======================================= ======= ======================================== ============================================
+u_capture.u_write.u_write_data_gate     clk_adc write data of the sample buffer, 32 bits an I/Q pair is complete
+u_capture.u_read.u_address_gate         clk_dsp read address and index, 17 bits          lock, frame end, or a read with more to come
+u_capture.u_registers.u_slip_count_gate clk_dsp SLIP_COUNT, 16 bits                      a clearing write, or a slip below saturation
+u_sequencer.u_block_gate                clk_dsp ``seq_block``, 24 bits                   restart, no lock, or the last frame cycle
+======================================= ======= ======================================== ============================================
 
 Registers
 ~~~~~~~~~

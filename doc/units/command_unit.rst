@@ -47,6 +47,10 @@ The ports of the unit are listed in the following table. Every port is clocked b
      - in
      - 1
      - clock-aligned reset, active low
+   * - scan_en
+     - in
+     - 1
+     - shift mode, opens every clock gate of the unit
    * - cmd_data, cmd_last, cmd_valid
      - in
      - 32, 1, 1
@@ -210,6 +214,51 @@ The response sources and their needs are listed in the following table, in order
      - channel report, channel 0 first
      - 5
      - five words are free, and the channel's report_valid is low
+
+Clock gates
+~~~~~~~~~~~
+
+The register groups that load only on commands, responses and events are clocked through clock
+gates, listed in the following table. Each gate is enabled in exactly the cycles in which its group
+loads, so the function is that of free-running registers with load enables. scan_en opens every
+gate during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - u_input.g_entry[k].u_entry_gate
+     - input buffer entry k, 33 bits
+     - a command word is taken into entry k
+   * - u_parser.u_header_gate
+     - opcode, target, tag and length, 25 bits
+     - a header word is taken
+   * - u_parser.u_address_gate
+     - packet address, 16 bits
+     - a header word, a payload word without error, or the response of a read
+   * - u_parser.u_bus_address_gate
+     - reg_address, 16 bits
+     - a register write or read is issued
+   * - u_parser.u_bus_data_gate
+     - reg_wdata, 32 bits
+     - a register write is issued
+   * - u_parser.u_response_gate
+     - register bus response, 33 bits
+     - reg_rdata and reg_error are due
+   * - u_registers.u_*_counter.u_count_gate
+     - each counter, 16 bits
+     - a clearing write or an event
+   * - u_arbiter.u_report_gate
+     - report buffer, 128 bits
+     - a channel report is granted
+   * - u_queue.g_entry[k].u_entry_gate
+     - response queue entry k, 33 bits
+     - a response word is written into entry k
+   * - u_queue.u_output_gate
+     - rsp_data and rsp_last, 33 bits
+     - a word moves from the queue to the output register
 
 Reset
 ~~~~~

@@ -21,7 +21,7 @@ Port              Dir   Width  Function
 ================= ===== ====== ==========================================================
 clk               in    1      clk_dsp
 rst_n             in    1      synchronized reset, active low
-scan_en           in    1      shift mode, disables the SRAM
+scan_en           in    1      shift mode, disables the SRAM and opens the clock gates
 seq_restart       in    1      restart pulse after every lock
 in_valid          in    1      spectrum stream valid
 in_data           in    32     bin word {I, Q}
@@ -144,6 +144,24 @@ own cycles. A write that is requested between frame cycles FFT_INPUT_CYCLE + 1 a
 THRESHOLD whose request arrives in the cycle in which bin 255 leaves the unit, or later, replaces the loop
 update of that block, and the written value stands. A write requested one cycle earlier is the value from which
 the loop steps.
+
+Clock gates
+~~~~~~~~~~~
+
+The register groups that load only on register accesses or once per block are clocked through the clock
+gates in the following table. Each gate is enabled in exactly the cycles in which its group loads, and
+scan_en opens it during shift. The averaging pipeline moves in every cycle and is not gated.
+
+================================ ========================================= =================================
+Gate                             Registers                                 Enable
+================================ ========================================= =================================
+u_registers.u_request_gate       request offset and write data, 44 bits    access to the unit
+u_registers.u_minimum_gate       THRESHOLD_MIN, 32 bits                    accepted write of THRESHOLD_MIN
+u_registers.u_maximum_gate       THRESHOLD_MAX, 32 bits                    accepted write of THRESHOLD_MAX
+u_threshold.u_block_end_gate     COUNT and the loop step, 41 bits          end of a block
+u_threshold.u_sum_gate           loop sum, 33 bits                         loop step valid
+u_threshold.u_threshold_gate     THRESHOLD, 32 bits                        write of THRESHOLD or loop sum valid
+================================ ========================================= =================================
 
 Reset and restart
 ~~~~~~~~~~~~~~~~~
