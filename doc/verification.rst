@@ -640,7 +640,7 @@ following table.
      - 99.1%
      - 98.2%
      - 29 of 30
-     - 18 of 20
+     - 18 of 20 (19 of 20 in the release run)
 
 The survivors of both draws are listed in the following table. The read select of the FFT delay
 memory and the unreset block_discard are the survivors of the table above and keep their reasons.
@@ -663,8 +663,17 @@ memory and the unreset block_discard are the survivors of the table above and ke
      - Open. pending_amplitude_i then follows the rounded running sum through the amplitude pass
        and ends with the same value at count 16. The channel reads it at an amplitude update, and no
        run has an update in the 17 cycles of a pass, so no run can show the difference. It was not
-       shown that no input places an update there. The same mutant in the one-channel draw was set
-       aside by the mutants check.
+       shown that no input places an update there. In the release runs of both blocks the mutants
+       check set it aside by rule and drew another (control draw of the derivative 19 of 20); in
+       the working tree's run of the derivative with four jobs it was left a survivor.
+
+The probe draw of seed 3 (``signoff run ... --only mutants --seed 3``), run by hand on the gated RTL,
+catches 26 of 30 and 19 of 20 in agraffe_isu and 27 of 30 and 20 of 20 in the derivative, where the RTL
+of release 1.1 gave 25 of 30. Its survivors over all modules are bit 2 of the code chips' word index
+stuck at 1 on a valid sample, the unreset out_index of the capture read side, the sign of the stage 4
+difference in the FFT's saturation (section Not covered), and, in agraffe_isu alone, the address
+compare of ERROR_COUNT's clear inverted. They were not analysed further for this release. The draw of
+seed 2 was not repeated.
 
 Three gated groups also hold their gate open during the dsp reset (specification, section Clock
 gating). Without that term the errors run failed, because next_unread kept the simulator's start value

@@ -216,9 +216,31 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 1.990
      - 52.1%
+   * - release_1_2
+     - 9ad7097, agraffe_isu, 51,754 cells, 119 clock gates
+     - 6_final
+     - +0.242
+     - 0.00
+     - +0.054
+     - not read
+     - 0
+     - 1.823
+     - 53.8%
+   * - release_1_2 D
+     - 9ad7097, agraffe_isu_2ch, 63,268 cells, 135 clock gates, channel regions
+     - 6_final
+     - +0.234
+     - 0.00
+     - +0.063
+     - not read
+     - 0
+     - 2.105
+     - 54.0%
 
-The rows named derivative_layout, derivative_signoff and release_1_1 are runs of the two-channel
-derivative agraffe_isu_2ch (records of the same names). The record derivative_signoff also gives the
+The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
+two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
+The record power_breakdown gives the power of releases 1.0 and 1.1 by unit and group and the load
+duty of their register groups, from which release 1.2 chose its clock gates. The record derivative_signoff also gives the
 released block's whole sign-off of commit d654898, whose netlist and DEF equal those of release 1.0.
 The layout of release_1_1 is the one with held pin buffers of the analysis record views_cmd_ready
 (commit 56ba6db), made again byte for byte, and its record also gives the released block's run of the
