@@ -354,9 +354,9 @@ listed in the following table.
        placer puts a gate where its enable logic is, up to 400 um from its registers. The first
        gated layout had 1.25 ns of skew at clk_dsp (slow corner).
      - serious
-     - Gates are moved to the centroid of their registers after global placement and copied where a
-       group is spread, and each gated net gets a tree of its own ahead of the main trees. Skew is
-       0.35 ns.
+     - Gates are moved to the centroid of their registers after global placement and copied until
+       each copy drives at most 8 registers within 60 um, and the leaf buffers behind the copies are
+       built ahead of the main trees, which balance them. Skew is 0.35 ns.
      - clock tree report
    * - D3-5
      - A gated group whose reset value is not zero loaded it only at a clock edge in the simulator,

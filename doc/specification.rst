@@ -862,6 +862,14 @@ fanout of 8 at most to the leaves. The dsp controller sits within about 100 um o
 clk_dsp sinks, and the adc controller at the inner corner, near the sample
 buffer and the ADC pins. The wire from the clock pin to the controller counts in the insertion delay.
 
+The trees are built through the register clock gates (section Clock gating). After global placement
+each gate is moved to the centroid of the registers that it clocks, and a group is split in two, again
+and again, while it holds more than 8 registers or reaches farther than 60 um from its centroid. Each
+further part gets a copy of the gate on the same clock, enable and test enable, at its own centroid,
+so the 119 gates of the block stand as 944 cells (1,103 in the derivative). Behind each copy the tree
+is one leaf buffer deep, and the tree above balances the gated branches with the others. The gates'
+enable checks are timed in func and capture at every corner.
+
 The limits of each tree are listed in the following table. They hold in every mode at both corners,
 and the project's own script measures them.
 
