@@ -18,7 +18,7 @@ nearest named cell on their nets.
 
 ## Status
 
-Three releases are signed off or under sign-off: release 1.0 of the block `agraffe_isu` (commit
+Three releases are signed off: release 1.0 of the block `agraffe_isu` (commit
 3a611b7), release 1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section
 Two-channel derivative) and release 1.2 of both blocks, which recovers power by clock gating. The
 figures in this file come from the runs named with them.
@@ -44,16 +44,23 @@ each taken from the power breakdown of the released layouts (runs/, record `powe
   whose words load once in DELAY cycles, each word behind its own gate.
 - The single-port SRAM wrappers enable read and write only with the chip enable.
 - The trees are built through the gates, which stand at the centroid of their registers and are
-  copied where a group is spread. The released block's interface registers are fenced at their pins
+  copied so that each copy drives at most eight registers within 60 um (944 gate cells in all). The released block's interface registers are fenced at their pins
   and its held test-control pins buffered, as in the derivative, so cmd_ready's slew fell from 0.73
   to 0.15 ns and the views lie within 9.9 ps of flat timing (11.2 ps at release 1.0). The derivative's
   channels are placed toward their own code memories, which gained 0.09 ns of setup.
 
-The candidate of both blocks passed every check of the sign-off command but DRC, LVS, coverage and
-mutants in runs of their own in the working tree, and those four in separate runs (the power, slack
-and clock figures of the tables below come from these runs). The release runs from clean clones
-follow, and their record will be `release_1_2`. Nothing about the chip's use of the pins changes
-(integration notes, section Insertion delays).
+**Release 1.2 (commit 9ad7097), signed off.** Two clean clones of commit 9ad7097, placed beside the
+locked limits so that the lock check applies and with empty build folders, ran at once `make signoff
+SIGNOFF_FLAGS=--release` (17 min 31 s) and `make signoff DESIGN=agraffe_isu_2ch
+SIGNOFF_FLAGS=--release` (21 min 29 s). Each rebuilt the netlist, the routed layout and the hand-off
+views, passed every own check and the comparison of the views with flat timing, and ended
+`SIGNOFF PASS agraffe_isu: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
+`SIGNOFF PASS agraffe_isu_2ch: 30 passed; not applicable: frozen, rebuilt, levels, faults`, in every
+mode at the slow, typical and fast corners, with the lock check, the die area goals and the
+comparison with runs/signoff.csv (runs/, record `release_1_2`, with the md5 of each netlist, DEF and
+GDS). The release bars ran 590 of the kit's 862 DRC rules; afterwards each clone ran the
+sign-off command's DRC alone with all 862 rules on the GDS that its release run signed, and both passed
+with no marker (29 min 28 s and 37 min 37 s; density was checked by the release runs).
 
 **RTL freeze.** The RTL was frozen at commit ced6332. It was opened for release 1.2 only, with the
 power breakdown as the reason for each change, and is frozen again at the commit of the release 1.2
@@ -75,11 +82,11 @@ records `release_1_0` and `closure_signoff`). Release 1.1 was signed off likewis
 
 Open or not measured:
 
-- The release runs of 1.2 are still to come; until then release 1.2 is not signed off.
-- Mutants: each block's default draw catches 29 of 30 and 18 of 20 on the gated RTL. The derivative's
-  survivor in the loop filter's result gate enable is open; the other survivors change no port by
-  reading (verification chapter, section Clock-gated RTL). Earlier probe draws of seeds 2 and 3 were
-  not repeated on the gated RTL.
+- Mutants: the default draws of the release runs catch 29 of 30 and 18 of 20 (agraffe_isu) and 29 of
+  30 and 19 of 20 (the derivative). A gate-enable mutant in the loop filter's result gate was set
+  aside by rule there, but survived a run with four jobs, and is listed as open; the other survivors
+  change no port by reading (verification chapter, section Clock-gated RTL). The probe draw of seed 3
+  catches 26 and 27 of 30 on the gated RTL (25 on the RTL of release 1.1); seed 2 was not repeated.
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
   queue (review finding D3-8).
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
@@ -95,8 +102,9 @@ Open or not measured:
 
 ## Targets and results
 
-The figures of release 1.2 of `agraffe_isu` come from the candidate runs in the working tree named in
-section Status; the power before is that of release 1.0 (record `release_1_0`).
+The figures of release 1.2 of `agraffe_isu` come from its release run (record `release_1_2`); the own
+checks' figures (insertion, skew, utilization, scan, views, slews) from the same layout in the working
+tree. The figures of release 1.0 come from record `release_1_0`.
 
 | Target | Limit | Release 1.2 | Release 1.0 | Source |
 |---|---|---|---|---|
@@ -142,14 +150,14 @@ step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.6
 and scan pins stay, with up to 1,363 cells a chain (54.5 us a load); the port buffers stand next to
 their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
 
-**Release 1.2 of the derivative.** The figures come from the candidate runs in the working tree named in
-section Status; the power before is that of release 1.1 (record `release_1_1`).
+**Release 1.2 of the derivative.** The figures come from its release run (record `release_1_2`) and
+the own checks of the same layout; those of release 1.1 from record `release_1_1`.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
 | Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | 250, 2,061, 0 | bench, 12 runs |
 | Coverage, lines / branches | 90% / 90% | 99.1% / 98.2% | 99.0% / 98.0% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 19 | sign-off mutants |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 19 | sign-off mutants |
 | Cells | ceiling 132,000 | 63,268 from synthesis | 65,724 | synthesis |
 | Die area | at most 4,641,000 um² | 4,641,000 um² | 4,641,000 um² | sign-off goals |
 | Setup, func and capture | no negative slack | +0.234 slow, +0.521 typ, +0.693 fast ns | +0.192 slow | sign-off slack |
@@ -163,8 +171,7 @@ section Status; the power before is that of release 1.1 (record `release_1_1`).
 | Slew at cmd_ready, slow | reported | 0.158 ns | not measured | port report |
 | Power, workload | at most 92.5 mW | 85.6 mW | 108.8 mW | sign-off power |
 
-The derivative's own earlier findings are in the review table (section Two-channel derivative). Its
-probe draws of seeds 2 and 3 were not repeated on the gated RTL.
+The derivative's own earlier findings are in the review table (section Two-channel derivative).
 
 ## Use
 
@@ -175,9 +182,8 @@ The test command, which `.ci/run` calls:
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
 placement with its gate and the floorplan check, the proof of the synthesized netlist against the
 RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-The second call does the same for the derivative. A clean clone of commit 3a1e376 with an empty HOME
-and only PATH set ran `.ci/run` for both blocks in 9 min 6 s, and passed (the release commit 89937a3
-passed in 11 min 8 s).
+The second call does the same for the derivative. A clean clone of the release 1.2 commit 9ad7097
+with an empty HOME and only PATH set ran `.ci/run` for both blocks in 11 min 51 s, and passed.
 
     make signoff
 
