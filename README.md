@@ -63,8 +63,8 @@ sign-off command's DRC alone with all 862 rules on the GDS that its release run 
 with no marker (29 min 28 s and 37 min 37 s; density was checked by the release runs).
 
 **RTL freeze.** The RTL was frozen at commit ced6332. It was opened for release 1.2 only, with the
-power breakdown as the reason for each change, and is frozen again at the commit of the release 1.2
-runs.
+power breakdown as the reason for each change, and is frozen again from the release commit 9ad7097
+on.
 
 **Releases 1.0 and 1.1 stay buildable.** A clean clone of commit 3a611b7 rebuilt with `make syn
 layout-final` the synthesized netlist (md5 c3799824f041514ec6694e153030d129) and routed DEF (md5
