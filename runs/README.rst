@@ -216,6 +216,26 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 1.990
      - 52.1%
+   * - gated_first_tree
+     - gated RTL, agraffe_isu, gates where placement left them, not committed
+     - 6_final
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - gated_no_regions D
+     - gated RTL, agraffe_isu_2ch, no channel regions
+     - 6_final
+     - +0.146
+     - 0.00
+     - +0.041
+     - not read
+     - not run
+     - 2.108
+     - not read
    * - release_1_2
      - 9ad7097, agraffe_isu, 51,754 cells, 119 clock gates
      - 6_final
@@ -239,7 +259,12 @@ placed design. Utilization is that area over the L-shaped core.
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
-The record power_breakdown gives the power of releases 1.0 and 1.1 by unit and group and the load
+Run gated_first_tree is the first layout of the gated RTL. The tree builder built no tree behind
+the gates, which stood up to 400 um from their registers, and the own clock tree check failed with
+1.25 ns of skew and 2.87 ns of insertion at clk_dsp (slow corner); review finding D3-4 gives the fix.
+Run gated_no_regions D is the derivative's gated layout without channel regions, against which
+release_1_2 D kept them (specification, section Two-channel derivative); its figures come from the
+sign-off command's checks other than DRC, LVS, coverage and mutants, in the working tree. The record power_breakdown gives the power of releases 1.0 and 1.1 by unit and group and the load
 duty of their register groups, from which release 1.2 chose its clock gates. The record derivative_signoff also gives the
 released block's whole sign-off of commit d654898, whose netlist and DEF equal those of release 1.0.
 The layout of release_1_1 is the one with held pin buffers of the analysis record views_cmd_ready
