@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 set flow_scripts [file dirname [file normalize [info script]]]
 
-# Boundary fences off, their cells stay where global placement put them
+# Placement regions off (interface fences and channel regions), their
+# cells stay where global placement put them
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   if {[string match *_boundary [$region getName]] || [string match channel_*_region [$region getName]]} {
