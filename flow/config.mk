@@ -69,6 +69,11 @@ export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
 export TIE_FANOUT             = 8
 
+# Spare cell clusters stand on a grid, and more are added near registers
+# beyond the reach of every site. Their ties are kept out of tie sharing.
+export SPARE_PITCH = 220
+export SPARE_REACH = 150
+
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1
 
@@ -91,7 +96,7 @@ $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/t
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/channel_regions.tcl $(FLOW_SCRIPTS)/global_place_post.tcl \
-                                   $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl \
+                                   $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
                                    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \
                                         $(FLOW_SCRIPTS)/held_pin_buffers.tcl

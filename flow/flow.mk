@@ -154,6 +154,17 @@ layout-outline:
 	    --report $(LAYOUT_REPORTS)/outline_shapes.rpt
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# Clusters, spare cell count and area, and the largest distance from a
+# register to the nearest spare flop, on the final DEF.
+.PHONY: layout-spares
+
+layout-spares:
+	test -s $(LAYOUT_FINAL_DEF)
+	python3 scripts/spare_report.py $(LAYOUT_FINAL_DEF) --report $(LAYOUT_REPORTS)/spare_cells.rpt
+
+# ------------------------------------------------------------------
 # Antenna diodes
 # ------------------------------------------------------------------
 # Nets that end at an SRAM input, the diodes and the nets that carry

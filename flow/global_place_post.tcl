@@ -17,5 +17,6 @@ foreach region [$block getRegions] {
 
 source $flow_scripts/clock_gates.tcl
 source $flow_scripts/clock_controller.tcl
+source $flow_scripts/spare_cells.tcl
 source $flow_scripts/scan_stitch.tcl
 source $flow_scripts/tie_share.tcl

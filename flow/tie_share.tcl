@@ -21,7 +21,7 @@ foreach {master output} $tie_outputs {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $tie_outputs $master]} {
+  if {![dict exists $tie_outputs $master] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
