@@ -16,6 +16,7 @@ class ExcisionConfig:
     target: int = 8
     threshold_min: int = 0x0000_1000
     threshold_max: int = 0xFFFF_FFFF
+    hold: int = 0
 
 
 @dataclass(frozen=True)
@@ -63,7 +64,8 @@ def excise_block(bins, state, config):
     bins holds (I, Q) pairs of 16-bit integers. Returns the output bins, the
     new state and the number of bins above the threshold (the excision count
     register). A first block writes the bin powers without averaging, counts
-    and zeroes nothing and leaves the threshold unchanged.
+    and zeroes nothing and leaves the threshold unchanged. With HOLD set the
+    block is counted as usual and its loop step is dropped.
     """
     if len(bins) != BLOCK_SAMPLES:
         raise ValueError("a block has 256 bins")
@@ -89,7 +91,7 @@ def excise_block(bins, state, config):
             out_bins.append((i, q))
 
     threshold = state.threshold
-    if not state.first:
+    if not state.first and not config.hold:
         threshold = threshold_step(threshold, count, config)
     new_state = ExcisionState(threshold=threshold, first=False, powers=tuple(powers))
     return out_bins, new_state, count

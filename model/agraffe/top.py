@@ -286,7 +286,11 @@ class Block:
         return values.pop()
 
     def excision_change(self, threshold=None):
-        """A write of an excision register in the present lock, for the next block and on."""
+        """A write of an excision register in the present lock, for the next block and on.
+
+        The loop update of block k samples HOLD in frame k + 2, cycle FFT_INPUT_CYCLE + 1, so a
+        CONTROL write in the window below holds or releases the update of the next block and on.
+        """
         frame, frame_cycle = self.frame_of(self.cycle)
         start = self.fft_input_cycle()
         if frame > 0 and not start + 12 <= frame_cycle <= start + 235:
@@ -406,7 +410,7 @@ class Block:
             return True
         if unit == UNIT_EXCISION:
             if offset == EXCISION_CONTROL:
-                self.excision_control = data & 0xF71
+                self.excision_control = data & 0xF73
             elif offset == EXCISION_TARGET:
                 if data > 256:
                     return True
@@ -436,6 +440,7 @@ class Block:
     def excision_config(self):
         return excision.ExcisionConfig(
             enable=self.excision_control & 1,
+            hold=(self.excision_control >> 1) & 1,
             avg_shift=(self.excision_control >> 4) & 7,
             step_shift=(self.excision_control >> 8) & 0xF,
             target=self.excision_target,
