@@ -933,6 +933,68 @@ def case_excision(settings=False):
     return case
 
 
+# frames of the hold run in which HOLD is set, THRESHOLD is written and HOLD is cleared
+HOLD_FRAME = 5
+HOLD_WRITE_FRAME = 8
+RELEASE_FRAME = 11
+
+
+def case_excision_hold():
+    """The threshold loop held by HOLD over six loop updates, with a THRESHOLD write while held.
+
+    The loop steps down from 0x40000, which one bin exceeds, towards a target of 6 that it does not
+    reach in the run, so every block steps unless it is held. HOLD is set in frame 5 and cleared in
+    frame 11, which drops the updates of blocks 4 to 9. In frame 8 THRESHOLD is written at 1.5 times
+    its held value, and both limits are moved without reaching it. The loop steps down from the
+    written value once HOLD is cleared. THRESHOLD to COUNT are read in every frame after the loop
+    update of that frame, and CONTROL after each of its writes.
+    """
+    sources = [Tone(0.0703, 150.0, 0.2), Tone(-0.2188, 60.0, 0.7), Tone(0.3301, 25.0)]
+    pairs = adc_samples(6400, sources, 30.0, seed=5)
+    case = Case("excision_hold", pairs)
+    control = 0x331
+    target = 6
+    case.power_on(base_configuration(False, [control, target, 0x40000, 0x2000, 0x7FFFFFFF], out_shift=5))
+    lock_status_read(case)
+
+    def control_write(frame, value):
+        case.wait_until(case.lock_cycle(frame, 100))
+        case.send(write_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, [value], tag=0xA0 + frame))
+        landing = case.block.cycle - case.lock_cycle(frame, 0)
+        case.notes.append(f"CONTROL {value:#x} written in frame {frame}, cycle {landing}")
+        case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 1, tag=0xB0 + frame))
+
+    # Reads in frame cycle 40 come before the writes of their frame, because the model gives a
+    # written THRESHOLD only from the loop update of the next block on.
+    written = None
+    for frame in range(3, 15):
+        case.send(read_packet(top.UNIT_EXCISION + top.EXCISION_THRESHOLD, 4, tag=0x90 + frame),
+                  case.lock_cycle(frame, 40))
+        if frame in (HOLD_FRAME, RELEASE_FRAME):
+            control_write(frame, control | (2 if frame == HOLD_FRAME else 0))
+        if frame == HOLD_WRITE_FRAME:
+            case.wait_until(case.lock_cycle(frame, 100))
+            case.block.advance(case.now)
+            _, completed = case.block.excision_at(case.now)
+            held = case.block.lock_state["path"].states[completed - 1].threshold
+            written = held + (held >> 1)
+            case.send(write_packet(top.UNIT_EXCISION + top.EXCISION_THRESHOLD, [written, 0x3000, 0x6FFFFFFF],
+                                   tag=0xA0 + frame))
+    case.finish(128 * 14)
+
+    # every block must step unless it is held
+    path = case.segment_paths[-1]
+    thresholds = [state.threshold for state in path.states]
+    held_blocks = range(HOLD_FRAME - 1, RELEASE_FRAME - 1)
+    for block in range(1, 13):
+        before = written if block == HOLD_WRITE_FRAME - 1 else thresholds[block - 1]
+        if path.counts[block] == target or (thresholds[block] == before) != (block in held_blocks):
+            raise ValueError(f"excision_hold: block {block} does not step, or steps while held")
+    case.notes.append(f"THRESHOLD {thresholds[HOLD_FRAME - 2]:#x} held, {written:#x} written, "
+                      f"{thresholds[RELEASE_FRAME - 1]:#x} after the first update released")
+    return case
+
+
 def lock_case(name, phase, falling, step_ps, unlock=False):
     """Relocks with the synchronizer's extra cycle forced both ways by a phase step of 2 x step_ps.
 
@@ -2052,6 +2114,7 @@ CASES = {
     "tone_in_band": case_tone_in_band,
     "adc_reset": case_adc_reset,
     "aiding": functools.partial(case_aiding, third=True),
+    "excision_hold": case_excision_hold,
 }
 
 CASES_2CH = {
@@ -2067,6 +2130,7 @@ CASES_2CH = {
     "aiding": case_aiding,
     "channels": case_channels,
     "saturation": case_saturation,
+    "excision_hold": case_excision_hold,
 }
 
 
