@@ -323,6 +323,12 @@ Excision registers
    :end-before: Reset and restart
                 ~~~~~~~~~~~~~~~~~
 
+Firmware freezes the threshold while the receiver retunes by setting HOLD before the retune and clearing
+it once the bin averages have settled to the new band. COUNT goes on showing how many bins exceed the held
+threshold, and the loop resumes from the held value, or from a THRESHOLD written in the meantime. Before
+release 1.3.1 the threshold could be frozen only by reading THRESHOLD and writing THRESHOLD_MIN and
+THRESHOLD_MAX to that value, and the loop could step between the read and the writes.
+
 Output stage registers
 ----------------------
 
@@ -427,6 +433,13 @@ in the following table. Cycle t is the cycle of the request on the register bus.
        stands, and the loop update of that block is cancelled or overwritten. A write requested one
        cycle earlier or before is the value from which the loop steps. Bin 255 of block k leaves in
        frame k + 2 at cycle 12 (18 with two channels).
+   * - Write to CONTROL that sets or clears HOLD at the end of a block
+     - A write that sets HOLD and is requested in the cycle in which bin 255 of block k leaves the
+       excision unit, or earlier, drops the loop update of block k, and THRESHOLD keeps its value.
+       One requested a cycle later or after leaves the update of block k in place, and the first
+       update dropped is that of block k + 1. A write that clears HOLD, requested in the same cycle
+       or earlier, lets the update of block k through. Requested later, it leaves that update
+       dropped, and the loop resumes with block k + 1. From release 1.3.1 on.
    * - Write to OUT_SHIFT while samples leave
      - The new shift applies from the sample whose out_valid pulse is in cycle t + 4 or later, and
        never to part of a sample.

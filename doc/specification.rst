@@ -133,7 +133,7 @@ parser then drops words up to and including the next cmd_last, and the response 
 filler word with rsp_last followed by a reset notice.
 
 After either reset SRAM contents are never trusted. The first block after a lock writes each bin's
-power without averaging, with zeroing and the threshold loop held, and out_valid stays low until
+power without averaging, with no zeroing and no loop update, and out_valid stays low until
 the first half-block whose overlap partner was produced after the lock.
 
 In test modes both domains take their reset from dsp_rst_n. While scan_en is high every
@@ -471,6 +471,10 @@ less 512.
      - 12
      - 18
    * - COUNT of block k
+     - k + 2
+     - 14
+     - 20
+   * - HOLD sampled for the loop update of block k
      - k + 2
      - 14
      - 20

@@ -56,7 +56,8 @@ leaves as zero in I and Q when ENABLE is set. Bins above the threshold are count
 so that the loop settles while excision is disabled and the count shows what enabling would remove.
 
 At the end of every block other than the first block after a lock, the loop compares the count n with
-TARGET and updates the threshold T with the step d = T >> STEP_SHIFT as follows.
+TARGET and updates the threshold T with the step d = T >> STEP_SHIFT as follows. The update is dropped
+while HOLD is set (section Registers).
 
 * If n > TARGET, T becomes T + d.
 * If n < TARGET, T becomes T - d.
@@ -96,7 +97,8 @@ The spectrum of block k arrives in frame k+1 at frame cycle FFT_INPUT_CYCLE + 25
 bin m, and the unit sends it on at frame cycle FFT_INPUT_CYCLE + 256 + m, which is the inverse slot of the FFT.
 The end of the block is handled in the three cycles after bin 255 leaves the unit. The count register, the
 step and the direction are loaded at the end of the first of them, the sum at the end of the second and the
-limited threshold at the end of the third.
+limited threshold at the end of the third. HOLD is sampled in the second cycle, and when it is set the
+threshold is not loaded in the third.
 
 The schedule for both channel counts is given in the following table.
 
@@ -120,6 +122,7 @@ offset from 0x2000.
 Offset   Name           Access Reset        Bits   Meaning
 ======== ============== ====== ============ ====== ===============================================================
 0x000    CONTROL        rw     0x0000_0430  0      ENABLE, zero the bins above the threshold
+                                            1      HOLD, drop the loop updates
                                             6:4    AVG_SHIFT, shift of the power average, 0 to 7
                                             11:8   STEP_SHIFT, shift of the threshold step, 0 to 15
 0x001    TARGET         rw     8            8:0    target count of bins above the threshold, 0 to 256
@@ -133,6 +136,13 @@ Unused bits read as zero and are ignored on writes. The reset values leave excis
 at its top, so no bin is zeroed until the processor enables the unit. The loop runs from the first blocks after
 reset and brings the threshold down towards the target while the unit is disabled.
 
+HOLD is present from release 1.3.1 on. Releases 1.0 to 1.3 read bit 1 of CONTROL as 0 and ignore writes to it.
+While HOLD is set, the loop update of every block is dropped and THRESHOLD keeps its value. COUNT is still
+loaded after every complete block. Writes of THRESHOLD, THRESHOLD_MIN and THRESHOLD_MAX take effect and read
+back as at other times. A written THRESHOLD stands until HOLD is cleared, and the limits act only in an
+update, so a limit written while HOLD is set does not move the held threshold. Once HOLD is cleared, the next
+update steps from the threshold then present. HOLD reads back at bit 1 of CONTROL.
+
 A request in cycle t gives ``reg_rdata`` and ``reg_error`` in cycle t + 2. A write takes effect at the end of
 cycle t + 1, so a read requested in cycle t + 1 returns the new value. The following accesses are refused with
 ``reg_error`` and change nothing: a write to COUNT, a write to TARGET of a value above 256, and every access to
@@ -144,6 +154,12 @@ own cycles. A write that is requested between frame cycles FFT_INPUT_CYCLE + 1 a
 THRESHOLD whose request arrives in the cycle in which bin 255 leaves the unit, or later, replaces the loop
 update of that block, and the written value stands. A write requested one cycle earlier is the value from which
 the loop steps.
+
+HOLD is written together with ENABLE, AVG_SHIFT and STEP_SHIFT by a CONTROL write, at the end of cycle t + 1.
+The update of a block is dropped when HOLD is set in the cycle after its count is loaded, which for block k is
+frame k+2, cycle FFT_INPUT_CYCLE + 1 (14, or 20 for two channels). A CONTROL write requested in the cycle in
+which bin 255 of the block leaves the unit, or earlier, therefore decides the update of that block, and a
+write requested later decides the update of the next block.
 
 Clock gates
 ~~~~~~~~~~~
