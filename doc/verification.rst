@@ -148,8 +148,8 @@ Test cases and model
 Each run reads three files of its own test case: the script, the ADC input (10-bit I and Q per sample)
 and the expected outputs (8-bit I and Q per valid sample). Each file states in its first line that it is
 generated. They are written by the case generator of the model, which is run from the project's root
-as ``python3 model/make_cases.py`` and takes about 4 s for all ten cases. The cases must be written again
-whenever a unit model changes. The ADC input is made from spread interferers with 127-chip codes at
+as ``python3 model/make_cases.py`` and takes about 4 s for all eleven cases. The cases must be written
+again whenever a unit model changes. The ADC input is made from spread interferers with 127-chip codes at
 about three samples per chip (381 samples per code period), one interferer with an 11-chip code at
 12 samples per chip (132 samples per period), tones and Gaussian noise.
 
@@ -184,9 +184,11 @@ payload word takes five cycles. Channel starts, stops, aiding and channel regist
 the inverse slot of a frame (frame cycles 256 to 511), where the channel's next first read is a multiple
 of 128 samples. Excision writes while the frame runs are sent near frame cycle 100, which applies them
 to the whole next block, and reads of THRESHOLD and COUNT are refused by the generator within 12 cycles
-of a loop update. A run that locks after a dsp reset uses a timed control write. Its last word is taken
-two cycles before the write cycle of the chosen sample, which gives that lock whether the register
-write follows the word by one, two, three or four cycles.
+of a loop update. The model gives a written THRESHOLD only from the loop update of the next block on,
+so a case reads THRESHOLD back in a later frame than the one in which it was written. A run that locks
+after a dsp reset uses a timed control write. Its last word is taken two cycles before the write cycle
+of the chosen sample, which gives that lock whether the register write follows the word by one, two,
+three or four cycles.
 
 Two more writes are timed in the same way, and the register write follows the last word by two
 cycles. A write of OUT_SHIFT while samples leave takes effect from the sample whose out_valid pulse is
@@ -312,6 +314,18 @@ sign-off command adds ``+period_ns=8.138``.
        the hold, with no report. The channel is stopped at once, and its registers are read after
        the stop.
      - R2-6, D2-5
+   * - excision_hold
+     - Run from release 1.3.1 on. The threshold loop steps down from 0x40000 towards a target of 6
+       that it does not reach, with excision enabled. HOLD is set in frame 5 of the lock and cleared
+       in frame 11, so the updates of blocks 4 to 9 are dropped, and THRESHOLD is written at 1.5
+       times its held value in frame 8, with both limits moved. THRESHOLD, both limits and COUNT
+       are read in every frame from 3 to 14 at frame cycle 40, after the loop update of the frame,
+       and CONTROL after each of its writes. The writes are requested at frame cycle 105, 93 cycles
+       after bin 255 of a block leaves the excision unit (87 with two channels). The held and the
+       written threshold show at THRESHOLD and at the outputs, and the loop steps again from the
+       written value once HOLD is cleared. The generator refuses the case if a held block would not
+       have stepped.
+     - HOLD
 
 Register loads and events
 =========================
@@ -349,6 +363,9 @@ counters, whose read-back is their function.
      - workload, excision, tone_in_band, dsp_reset (after every reset) and errors, and changed
        while blocks pass in excision
      - outputs, THRESHOLD, COUNT
+   * - excision CONTROL, HOLD
+     - excision_hold, from release 1.3.1 on
+     - THRESHOLD, outputs
    * - excision TARGET
      - workload, excision (6, then 12), tone_in_band and dsp_reset, and refused in excision and
        errors
@@ -612,6 +629,44 @@ other runs beside it.
 The workload gives samples_per_kcycle = 250 against the specification's minimum of 250, and every run
 gives a latency of 2,055 cycles (limit 3,000) with a spread of 0. All ten runs pass in the sign-off
 command's bench check with the assertions compiled in.
+
+HOLD run
+--------
+
+The excision_hold run is not in the run list of either block, because the RTL of release 1.2 has no
+HOLD. It was run in the sign-off command's bench check from a copy of the design description with the
+run added, beside the excision run. On that RTL it fails as expected, and the excision run passes. The
+first failures are listed in the following table, for the released block. The derivative fails at the
+same responses, and its outputs six cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Cycle
+     - Response or output
+     - RTL of release 1.2 against the model
+   * - 4,117
+     - CONTROL read after HOLD is set, frame 5
+     - 0x331 against 0x333, bit 1 reads 0
+   * - 4,577 to 5,601
+     - THRESHOLD read in frames 6 to 8
+     - 0x25840, 0x20D38, 0x1CB91 against 0x2AE00, the loop steps on
+   * - 6,113 to 7,137
+     - THRESHOLD read in frames 9 to 11, after the write of 0x40500
+     - 0x38460, 0x313D4, 0x2B15A against 0x40500
+   * - 7,649
+     - THRESHOLD read in frame 12, after HOLD is cleared
+     - 0x25B2F against 0x38460
+   * - 7,830 on
+     - outputs from sample 1,442 of the lock (half-block 10)
+     - other bins zeroed, the run stops after 20 failures
+
+The CONTROL read after HOLD is cleared matches, and so does COUNT up to frame 11. A copy of the RTL with
+HOLD built by the rule of the excision unit document, simulated outside the sign-off command, passes the
+eleven runs of the released block and the thirteen of the derivative. Two copies with a fault added to
+it fail excision_hold: one that ignores a THRESHOLD write while HOLD is set (THRESHOLD in frame 9), and
+one that does not load COUNT while HOLD is set (COUNT in frames 6 to 8).
 
 Clock-gated RTL
 ---------------
@@ -942,7 +997,8 @@ The following are not covered by the runs:
 * Merged restart notices and merged slip reports, which need a full response queue at the event.
 * Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
   replica much larger than the interferer and of the wrong sign gives.
-* A THRESHOLD write in the cycle of a loop update.
+* A THRESHOLD write in the cycle of a loop update, and a CONTROL write that sets or clears HOLD there.
+* A limit written while HOLD is set that the held threshold lies outside of.
 * LOCK_STATUS read between a frame stop and the next lock, because the model keeps LOCKED set there.
 * The carrier phase of a running channel read back (the aiding run reads the carrier frequency, code
   rate, chip and fraction while the channel runs and every NCO register after a stop), and the NCO
@@ -1131,6 +1187,10 @@ of this chapter.
      - 7 command, 2 / 2 reports, 1 restart, 1 reset
 
 The twelve runs simulate 1.83 ms of block time and take 0.99 s of simulation together in that run.
+
+The generator also writes the case excision_hold for the derivative (section HOLD run). Its run list
+already holds the twelve runs that the sign-off command allows for one bench, so the case cannot join it
+as a thirteenth run. Once the RTL has HOLD, it must replace a run or be merged into one.
 
 Loads of the derivative's registers
 -----------------------------------
