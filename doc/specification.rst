@@ -918,6 +918,135 @@ rests on the matched clk_shift branches and the chains stitched by location. The
 three modes at three corners judges the result. In the final sign-off run the least hold slack was
 0.032 ns in func and capture and 0.057 ns in shift, both at the fast corner.
 
+Spare cells
+===========
+
+From release 1.3 the block carries spare cells in its base layers, so that a late change of the
+function can be made in the metal layers alone. The spares stand in clusters, and each cluster holds
+the cells listed in the following table. The mix follows the changes that a block of this kind most
+often needs: a new control bit with its load enable and read-back, a term added to an enable or a
+select, an inverted signal, and a buffer or delay to close timing on a long new net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Chosen for
+   * - sg13g2_sdfrbp_1
+     - 2
+     - new state, such as a control bit, with reset and scan
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - enables and selects, either polarity
+   * - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - a term added to an enable without an inversion
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - and-or terms of read-back and next-state logic
+   * - sg13g2_xor2_1
+     - 1
+     - a comparison or a changed polarity
+   * - sg13g2_inv_1
+     - 2
+     - an inverted signal
+   * - sg13g2_mux2_1
+     - 2
+     - the load enable of a new flip-flop, or a new select
+   * - sg13g2_buf_2, sg13g2_buf_4
+     - 1 each
+     - a long new net, or a load split off a net at its fanout limit
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - hold on a new short path
+   * - sg13g2_antennanp
+     - 2
+     - an antenna violation on a changed net
+   * - sg13g2_tielo
+     - 5
+     - the tie-off of the cluster's inputs
+
+Clusters
+--------
+
+Clusters are created after global placement and placed on a square grid of 220 um over the core.
+Each grid site is a box of 32 x 20 um that rows must cover, so a site that falls on a macro, a halo,
+the notch or the clock controller's fence moves to the nearest free box within a third of the pitch,
+or is dropped. Registers between the macros can then lie far from every site. While a register lies
+more than 150 um from the nearest site, a site is added at the free box nearest to the farthest such
+register (a box of 20 x 32 um in the strips beside the macros), as long as the clk_dsp chains stay
+within their limit. Detailed placement then legalizes the clusters with the rest of the logic. The
+cluster nearest the clk_adc registers is clocked by clk_adc, the others by clk_dsp.
+
+The clusters of each block are listed in the following table, from the release 1.3 layouts.
+The distance is measured from each register's centre to the nearest spare flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Clusters
+     - Spare cells
+     - Spare area
+     - Largest distance
+     - Utilization of the L
+   * - agraffe_isu
+     - 71
+     - 1,775
+     - 24,992 um2 (0.74%)
+     - 232 um
+     - 54.5%
+   * - agraffe_isu_2ch
+     - 98
+     - 2,450
+     - 34,495 um2 (0.89%)
+     - 233 um
+     - 55.1%
+
+In agraffe_isu the spare flip-flops fill the clk_dsp chains to their limit of 1,200 cells, which ends
+the added sites. In the derivative every register that a cluster box can reach is within 150 um, and
+the chains hold up to 1,393 cells. In both blocks the farthest
+registers are output registers of the spectrum reorder unit in the channel between its SRAM and the
+excision unit's SRAM, which no cluster box fits. The utilization includes the spares, and the
+project's spare cell report gives all figures of the table.
+
+Tie-off
+-------
+
+Every input of a spare gate and the D input of each spare flip-flop is tied low by a tie cell of the
+cluster, with at most 8 pins a tie cell, so the fanout limit holds. The outputs of the spare gates are
+left open. The spare gates and the tie cells are kept from timing repair and from tie sharing, so
+they keep their names, sizes and tie-offs. A change disconnects a spare input from its tie net and
+connects it to the new signal.
+
+Spare flip-flops
+----------------
+
+A spare flip-flop is a scan cell on a chain, clocked and reset in the base, so that using it changes
+neither a clock tree nor a chain. Its clock pin is on the ungated root of its domain before the tree
+is built, so the tree builder hangs it on a nearby leaf. Its reset is the net that most registers of
+its domain share, and its scan enable is scan_en. With D held low it shifts and captures like any
+other cell of the chain, and in functional mode it holds 0 after reset. A change that uses it
+reconnects D and, where the new register must not be reset, RESET_B.
+
+Antenna repair on a changed net
+-------------------------------
+
+A change adds no cell, so a new antenna violation is not repaired by a new diode. The changed nets
+are checked for antennas after routing. A violation is fixed by taking the long part of the net up to
+a higher metal near the gate (a jumper), or by taking one of the two spare diodes of the nearest
+cluster off its tie net and connecting it to the changed net.
+
+Metal-only change
+-----------------
+
+A change to release 1.3 starts from the release's routed database, rebuilt from the release commit.
+It maps the change onto spare cells and onto pins of existing cells by changing connections only,
+routes the changed nets, and writes the GDS. No cell is added, removed, moved, resized or swapped, so
+the base layers, the filler cells, the clock trees, the pins and the outline stay as they were. The
+layout has no metal fill, because the density rules pass without it, so no fill is redone.
+
 Test
 ====
 
@@ -1187,7 +1316,8 @@ Scan chain plan
 The derivative keeps eight chains and the released scan pins (scan_in[7:0], scan_out[7:0]), because
 more chains would need new scan pins, which the chip would have to route differently for each block.
 Chain 0 holds the clk_adc flip-flops, and chains 1 to 7 share the 9,539 clk_dsp flip-flops in strips
-from west to east, as listed in the following table.
+from west to east. From release 1.3 the chains also hold the spare flip-flops (section Spare cells),
+2 on chain 0 and 194 on chains 1 to 7, as listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1197,17 +1327,17 @@ from west to east, as listed in the following table.
      - Length
    * - 0
      - clk_adc registers
-     - 77 cells
+     - 79 cells
    * - 1 to 6
      - clk_dsp registers
-     - 1,363 cells each
+     - 1,393 cells each
    * - 7
      - clk_dsp registers
-     - 1,361 cells
+     - 1,390 cells
 
 Seven chains of at most 1,200 cells cannot hold 9,539 flip-flops, so the chain limit of the derivative
-is 1,400 cells. A load or unload takes 1,363 clk_shift cycles, which is 54.5 us at the 40 ns period of
-clk_shift against 47.1 us for the released block, 16% longer.
+is 1,400 cells. A load or unload takes 1,393 clk_shift cycles, which is 55.7 us at the 40 ns period of
+clk_shift against 48.0 us for agraffe_isu, 16% longer.
 
 No chain ends on a synchronizer's first stage or on the source register of a crossing, because
 scan_out would then read the crossing beside its synchronizer. In the derivative the stitching by

@@ -17,6 +17,7 @@ FIELDS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 PORT_BUFFER = re.compile(r"^(input|output|port_buffer)\d+$")
 PHYSICAL = re.compile(r"^(FILLER_|ANTENNA_|TAP_|PHY_|WELLTAP_|DECAP_)")
 SRAM = re.compile(r"^RM_IHPSG13_")
+SPARE = re.compile(r"^spare_c\d+_")
 
 # every total is compared with the sign-off figure at this precision (mW)
 DIGITS = 3
@@ -208,6 +209,7 @@ def attribute_units(cells, directions, clock_cells):
     data = {name: pins for name, pins in cells.items()
             if name not in clock_cells and not PORT_BUFFER.match(name)}
     labels = {name: unit_of(name) for name in data if unit_of(name)}
+    labels.update({name: "spare cells" for name in data if SPARE.match(name)})
     while True:
         before = len(labels)
         spread(labels, data, lambda name: [driver[net] for net in inputs[name] if net in driver])
@@ -354,7 +356,8 @@ def breakdown(arguments):
     columns = ["sequential", "clock tree", "logic", "SRAM", "leakage"]
     order = sorted((unit for unit in unit_power if unit.startswith(("u_", "g_channel"))),
                    key=lambda unit: -sum(unit_power[unit].values()))
-    order += [unit for unit in ("clock tree", "port buffers", "fill and antenna", "other") if unit in unit_power]
+    order += [unit for unit in ("spare cells", "clock tree", "port buffers", "fill and antenna", "other")
+              if unit in unit_power]
     total_w = sum(sum(counter.values()) for counter in unit_power.values())
     check_total("units", total_w, power_mw)
     table(f"Power by unit (mW), {figures['name']}",
