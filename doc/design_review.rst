@@ -384,3 +384,69 @@ listed in the following table.
      - minor
      - None. scan_en is held low in func and capture, and only the chains' contents matter in shift.
      - not covered
+
+
+7 Spare cells and the metal-only change
+=======================================
+
+Release 1.3 adds spare cells to the base layers, and release 1.3.1 makes the excision unit's HOLD bit
+on them in the metal layers alone. The faults found while building both are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D4-1
+     - Releases 1.0 to 1.2 hold no spare cell, so any change of the function needs new base masks.
+     - serious
+     - Clusters of 26 spare cells (two scan flip-flops, gates, muxes, buffers, a delay cell, two
+       diodes and their ties) on a 220 um grid, with more beside far registers.
+     - spare cell report, release 1.3
+   * - D4-2
+     - On the grid alone the farthest register lay 305 um from a spare flop, in the strips beside the
+       SRAMs of the west arm, where no 32 um box fits.
+     - minor
+     - Sites are added at the free box nearest the farthest register, wide or tall, while the
+       clk_dsp chains stay within their limit. The farthest register then lies 232 um away.
+     - spare cell report
+   * - D4-3
+     - The first added sites repeated the same free box while its register stayed beyond the reach,
+       and filled the derivative's chains to 1,400 cells with 124 clusters.
+     - minor
+     - A register that its nearest free box leaves beyond the reach gets no further site, and no
+       site may overlap another. The derivative has 98 clusters.
+     - spare cell report, scan chain report
+   * - D4-4
+     - The spare flip-flops' scan enable was the scan_en port net, which then drove 143 pins. The
+       port is held by case analysis, so repair left it, and the floorplan check failed.
+     - serious
+     - Scan enable and reset come from the branch of a nearby flop that has room for both spare
+       flops of a cluster.
+     - floorplan check, electrical
+   * - D4-5
+     - The HOLD load select of agraffe_isu, taken at the keep polarity, would have driven 9 pins,
+       over the fanout limit of 8.
+     - minor
+     - The select is the load polarity net, which has room, with the mux inputs swapped.
+     - change script's fanout check
+   * - D4-6
+     - Synthesis decoded the CONTROL load differently in the two blocks, so a structural search
+       written for one block failed on the other.
+     - minor
+     - The change names the select and the offset decode from each block's release 1.3 netlist and
+       checks that each lies in the fan-in of the enable register; the equivalence proofs judge the
+       result.
+     - equiv and rtl checks of release 1.3.1
+   * - D4-7
+     - The sign-off command's frozen check holds the layers that its layers key lists. Listing the
+       signal metals that the change may use fails the check on every rerouted net.
+     - minor
+     - The key lists TopVia1 and TopMetal1, which hold the supply grid and which the change may not
+       use. Metal1 to Metal5 and Via1 to Via4 may change.
+     - frozen check

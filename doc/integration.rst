@@ -417,8 +417,9 @@ Scan chains
 -----------
 
 The block has the eight scan chains listed in the following table, as the scan chain report of the
-layout of record final_signoff (scan_chains.rpt) gives them. Chain n runs from scan_in[n] to scan_out[n]. The clock
+layout of record release_1_3 (scan_chains.rpt) gives them. Chain n runs from scan_in[n] to scan_out[n]. The clock
 controllers' registers and the reset synchronizers' stages are plain flip-flops outside the chains.
+From release 1.3 the chains also hold the spare flip-flops (specification, section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -429,17 +430,13 @@ controllers' registers and the reset synchronizers' stages are plain flip-flops 
      - Scan cells
    * - 0
      - clk_adc
-     - 77
-   * - 1 to 6
+     - 79
+   * - 1 to 7
      - clk_dsp
-     - 1,178 each
-   * - 7
-     - clk_dsp
-     - 1,177
+     - 1,200 each
 
-A load or unload therefore takes 1,178 clk_shift cycles, 47.1 us at 25 MHz. The scan shift simulation
-of the routed netlist in record final_signoff shifted 4,840 cycles and compared 30,398 bits in all
-chains with no mismatch.
+A load or unload therefore takes 1,200 clk_shift cycles, 48.0 us at 25 MHz. The scan shift simulation
+of the routed netlist in record release_1_3 compared 30,945 bits in all chains with no mismatch.
 
 Session
 -------
@@ -686,17 +683,17 @@ scan_out[n].
      - Scan cells
    * - 0
      - clk_adc
-     - 77
+     - 79
    * - 1 to 6
      - clk_dsp
-     - 1,363 each
+     - 1,393 each
    * - 7
      - clk_dsp
-     - 1,361
+     - 1,390
 
-A load or unload therefore takes 1,363 clk_shift cycles, 54.5 us at 25 MHz, against 47.1 us for the
-released block. The scan shift simulation of the routed netlist shifted 5,580 cycles and compared
-35,024 bits in all chains with no mismatch. Shift and capture run as in section Test.
+A load or unload therefore takes 1,393 clk_shift cycles, 55.7 us at 25 MHz, against 48.0 us for
+agraffe_isu. The scan shift simulation of the routed netlist in record release_1_3 compared 35,773
+bits in all chains with no mismatch. Shift and capture run as in section Test.
 
 View accuracy
 -------------

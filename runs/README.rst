@@ -256,6 +256,56 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 2.105
      - 54.0%
+   * - spare_grid_only
+     - 9ad7097 RTL, agraffe_isu, 54 spare clusters on the grid alone
+     - 6_final
+     - +0.233
+     - 0.00
+     - +0.056
+     - not read
+     - not run
+     - 1.840
+     - 54.3%
+   * - spare_repeated_sites D
+     - 9ad7097 RTL, agraffe_isu_2ch, 124 spare clusters
+     - 3_place
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - spare_port_enable
+     - 9ad7097 RTL, agraffe_isu, 71 clusters, spare scan enables on the scan_en port net
+     - 3_place
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - release_1_3
+     - 5ae1a8a, agraffe_isu, 51,754 cells, 71 spare clusters
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.024
+     - not read
+     - 0
+     - 1.849
+     - 54.5%
+   * - release_1_3 D
+     - 5ae1a8a, agraffe_isu_2ch, 63,268 cells, 98 spare clusters
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.072
+     - not read
+     - 0
+     - 2.147
+     - 55.1%
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -271,6 +321,14 @@ The layout of release_1_1 is the one with held pin buffers of the analysis recor
 (commit 56ba6db), made again byte for byte, and its record also gives the released block's run of the
 same commit. Their WNS and hold come from the sign-off command's slack check over all modes and
 corners, except where the flow's own figure is marked.
+
+Run spare_grid_only placed the spare clusters on the 220 um grid alone, and its farthest register lay
+305 um from a spare flop (review finding D4-2); its figures come from the sign-off command's checks
+other than DRC, coverage and mutants. Run spare_repeated_sites D added sites for far registers but
+repeated the same free box, so its 124 clusters filled the chains to 1,400 cells (D4-3). Run
+spare_port_enable hung the spare flops' scan enables on the scan_en port net, which then drove 143
+pins, and the floorplan check failed (D4-4). Both were judged at placement and not routed. Record
+release_1_3 holds both blocks of release 1.3.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at

@@ -30,6 +30,7 @@ UNITS = [
     ("Output stage",       "#9c755f", [r"u_output\."]),
     ("Clocking and sequencer", "#d4166a",
      [r"u_(adc|dsp)_clock_controller[._]", r"u_(adc|dsp|cmd)_reset_sync\.", r"u_sequencer\."]),
+    ("Spare cells",        "#000000", [r"spare_c\d+_"]),
 ]
 
 # With a second channel each channel gets its own colour.

@@ -11,17 +11,43 @@ derivative).
 
 ![Routed floorplan: standard cells coloured by unit, SRAMs labelled, L outline with the notch at the south-west](doc/images/agraffe_isu_floorplan.png)
 
-The picture shows the routed design of release 1.2 (2560 x 1580 um, notch 1024 x 553 um at the
+The picture shows the routed design of release 1.3 (2560 x 1580 um, notch 1024 x 553 um at the
 south-west) with the wiring and the supply grid hidden and the standard cells coloured by top-level
-unit (`make layout-floorplan-image`). Logic cells without a unit in their name take the unit of the
-nearest named cell on their nets.
+unit (`make layout-floorplan-image`). The black spots are the 71 spare cell clusters. Logic cells
+without a unit in their name take the unit of the nearest named cell on their nets.
 
 ## Status
 
-Three releases are signed off: release 1.0 of the block `agraffe_isu` (commit
+Four releases are signed off: release 1.0 of the block `agraffe_isu` (commit
 3a611b7), release 1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section
-Two-channel derivative) and release 1.2 of both blocks, which recovers power by clock gating. The
-figures in this file come from the runs named with them.
+Two-channel derivative), release 1.2 of both blocks, which recovers power by clock gating, and
+release 1.3 of both blocks, which adds spare cells. The figures in this file come from the runs
+named with them.
+
+**Release 1.3 (commit 5ae1a8a), signed off.** Release 1.3 has the RTL, function, pins, outlines and
+die areas of release 1.2, and carries spare cells in its base layers, so that a late change can be
+made in the metal layers alone (specification, section Spare cells). Each cluster holds two scan
+flip-flops on the chains, clocked from a nearby clk_dsp leaf (clk_adc near capture), nand2, nor2,
+and2, or2, a21oi, o21ai, xor2, two inverters, two mux2, two buffers, a delay cell and two spare
+diodes, all tied low; `make layout-spares` reports them.
+
+| Figure | agraffe_isu | agraffe_isu_2ch | Limit |
+|---|---|---|---|
+| Spare clusters / cells | 71 / 1,775 | 98 / 2,450 | reported |
+| Spare area | 24,992 um² (0.74% of the L) | 34,495 um² (0.89%) | reported |
+| Largest distance register to spare flop | 232 um | 233 um | reported |
+| Utilization of the L core, routed | 54.5% | 55.1% | reported |
+| Longest scan chain | 1,200 | 1,393 | 1,200 / 1,400 |
+| Power, workload (spares' share) | 81.34 mW (0.79 mW) | 87.46 mW (1.07 mW) | 86.0 / 92.5 mW |
+| clk_dsp insertion / skew, slow | 2.18 / 0.32 ns | 2.36 / 0.40 ns | 2.7 / 0.6 ns |
+| Setup / hold, worst of all modes and corners | +0.248 / +0.024 ns | +0.248 / +0.072 ns | not negative |
+
+Two clean clones of commit 5ae1a8a, placed beside the locked limits, ran at once `make signoff
+SIGNOFF_FLAGS=--release` (20 min 10 s) and `make signoff DESIGN=agraffe_isu_2ch
+SIGNOFF_FLAGS=--release` (25 min 48 s), and ended `SIGNOFF PASS agraffe_isu: 30 passed` and
+`SIGNOFF PASS agraffe_isu_2ch: 30 passed`, in all modes at the slow, typical and fast corners
+(runs/, record `release_1_3`, with the md5 of each netlist, DEF and GDS). Afterwards each clone ran the sign-off command's DRC alone with all 862 rules on the signed GDS,
+and both passed with no marker (39 min 0 s and 48 min 36 s).
 
 **Release 1.2 (both blocks).** Release 1.0 and 1.1 clocked every register on every cycle. Release 1.2
 has the same function, pins, outlines, latency and throughput, and takes 20% less power at the
