@@ -40,6 +40,13 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*)
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
+# Up to routing the stages are those of release 1.3 (flow/eco.mk).
+LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
+LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
+
+include flow/eco.mk
+
+ifeq ($(ECO_BASE_COMMIT),)
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
@@ -50,6 +57,9 @@ layout-place: layout-floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_netlist
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_timing
+else
+layout-floorplan layout-place: eco-base
+endif
 
 # ------------------------------------------------------------------
 # Gate
@@ -98,12 +108,11 @@ layout-check: layout-place
 # ------------------------------------------------------------------
 # Each stage keeps its database and a DEF copy. The sign-off files are
 # copies of the final DEF and GDS beside the stages.
-LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
-LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
 CHECK_STAGE      ?= 6_final
 
 .PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization layout-outline layout-ports
 
+ifeq ($(ECO_BASE_COMMIT),)
 layout-cts: layout-place
 	$(LAYOUT_MAKE) cts
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_def
@@ -116,6 +125,10 @@ layout-final: layout-route
 	$(LAYOUT_MAKE) finish
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
+else
+layout-cts layout-route: eco-base
+layout-final: layout-eco
+endif
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures
