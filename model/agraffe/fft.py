@@ -54,24 +54,38 @@ def twiddle_exponent(position, group):
     return n3 * (k1 + 2 * k2) * (BLOCK_SAMPLES // group)
 
 
-def rotate(sample, exponent):
+def rotate(sample, exponent, saturations=None, key=None):
     """Complex product with W^k, rounded (p + 2^13) >> 14 and saturated."""
     a, b = sample
     c, s = twiddle(exponent)
     real = a * c + b * s
     imag = b * c - a * s
     half = 1 << 13
-    return saturate16((real + half) >> 14), saturate16((imag + half) >> 14)
+    values = [(real + half) >> 14, (imag + half) >> 14]
+    if saturations is not None:
+        count_limited(saturations, key, ("i", "q"), values)
+    return saturate16(values[0]), saturate16(values[1])
+
+
+def count_limited(saturations, key, paths, values):
+    """Add one to saturations[key + (path,)] for every value outside 16 bits."""
+    for path, value in zip(paths, values):
+        if not -32768 <= value <= 32767:
+            saturations[key + (path,)] += 1
 
 
 # ------------------------------------------------------------------
 # Butterfly
 # ------------------------------------------------------------------
-def butterfly(upper, lower, rotate_lower, inverse):
+BUTTERFLY_PATHS = ("sum_i", "sum_q", "difference_i", "difference_q")
+
+
+def butterfly(upper, lower, rotate_lower, inverse, saturations=None, key=None):
     """Sum and difference of upper and lower (lower times -j if rotate_lower).
 
     Forward blocks halve each result, rounding halves to even; inverse
-    blocks keep the full sum. Both saturate to 16 bits.
+    blocks keep the full sum. Both saturate to 16 bits. saturations, a
+    Counter, counts the results that saturate by key and path.
     """
     ui, uq = upper
     li, lq = lower
@@ -84,6 +98,8 @@ def butterfly(upper, lower, rotate_lower, inverse):
     values = [sum_i, sum_q, difference_i, difference_q]
     if not inverse:
         values = [(v + ((v >> 1) & 1)) >> 1 for v in values]
+    if saturations is not None:
+        count_limited(saturations, key, BUTTERFLY_PATHS, values)
     values = [saturate16(v) for v in values]
     return (values[0], values[1]), (values[2], values[3])
 
@@ -95,12 +111,14 @@ def conjugate(sample):
 # ------------------------------------------------------------------
 # Block transform
 # ------------------------------------------------------------------
-def fft_block(samples, inverse):
+def fft_block(samples, inverse, saturations=None):
     """Transform 256 (I, Q) pairs given in input order.
 
     Returns the 256 outputs in output order: position p carries bin bitrev(p).
     A forward block gives DFT / 256, an inverse block the inverse DFT without
-    division (conjugated at both ends).
+    division (conjugated at both ends). saturations, a Counter, counts the
+    saturated results of the stages by (inverse, stage, path) and of the
+    twiddle multipliers by (inverse, "twiddle N", part).
     """
     if len(samples) != BLOCK_SAMPLES:
         raise ValueError("a block has 256 samples")
@@ -120,13 +138,15 @@ def fft_block(samples, inverse):
                 continue
             lower_position = position + delay
             rotate_lower = second_of_pair and bool(lower_position & (2 * delay))
-            upper, lower = butterfly(data[position], data[lower_position], rotate_lower, inverse)
+            upper, lower = butterfly(data[position], data[lower_position], rotate_lower, inverse,
+                                     saturations, (inverse, stage + 1))
             result[position] = upper
             result[lower_position] = lower
         data = result
         if second_of_pair and stage < STAGES - 1:
             group = 4 * delay
-            data = [rotate(sample, twiddle_exponent(position, group))
+            data = [rotate(sample, twiddle_exponent(position, group), saturations,
+                           (inverse, f"twiddle {stage // 2 + 1}"))
                     for position, sample in enumerate(data)]
 
     if inverse:

@@ -15,6 +15,7 @@ Register accesses to a channel act between two first reads, so the channel model
 the cycle of each access before the access is made.
 """
 
+import collections
 import dataclasses
 
 from . import channel
@@ -109,6 +110,7 @@ class Lock:
         self.states = []
         self.counts = []
         self.inverse = []
+        self.saturations = []
 
     def change(self, block, config, threshold=None):
         """Excision settings, and a written THRESHOLD, from block `block` on."""
@@ -131,14 +133,17 @@ class Lock:
             self.excision_config = config
             if threshold is not None:
                 self.excision_state = dataclasses.replace(self.excision_state, threshold=threshold)
+        saturations = collections.Counter()
         windowed = window.window_block(block_words, self.table)
-        positions = fft.fft_block([word_pair(word) for word in windowed], inverse=False)
+        positions = fft.fft_block([word_pair(word) for word in windowed], inverse=False,
+                                  saturations=saturations)
         bins = spectrum.reorder_block(positions)
         cleaned, self.excision_state, count = excision.excise_block(
             bins, self.excision_state, self.excision_config)
         self.states.append(self.excision_state)
         self.counts.append(count)
-        self.inverse.append(fft.fft_block(cleaned, inverse=True))
+        self.inverse.append(fft.fft_block(cleaned, inverse=True, saturations=saturations))
+        self.saturations.append(saturations)
 
     def extend(self, words, blocks):
         """Process the blocks up to block blocks - 1."""
