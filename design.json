@@ -105,7 +105,8 @@
       "+test=adc_reset",
       "+test=dsp_reset",
       "+test=errors",
-      "+test=aiding"
+      "+test=aiding",
+      "+test=fft_saturation"
     ],
     "timescale": "1ns/1ps",
     "defines": [
