@@ -75,6 +75,16 @@ proof-reached-fault:
 	python3 scripts/proofs/reached_proof.py fault build/proof/reached_fault; status=$$?; \
 	    test $$status -eq 1 || { echo "proof-reached-fault: the faulty mutant was not refuted (exit $$status)"; exit 1; }
 
+# The same for the result gate mutant of the loop filter, with scan_en low.
+.PHONY: proof-result-gate proof-result-gate-fault
+
+proof-result-gate:
+	python3 scripts/proofs/result_gate_proof.py survivor build/proof/result_gate
+
+proof-result-gate-fault:
+	python3 scripts/proofs/result_gate_proof.py fault build/proof/result_gate_fault; status=$$?; \
+	    test $$status -eq 1 || { echo "proof-result-gate-fault: the faulty mutant was not refuted (exit $$status)"; exit 1; }
+
 # ------------------------------------------------------------------
 # Pin table of the hand-off abstract
 # ------------------------------------------------------------------

@@ -11,8 +11,8 @@ Project checks
 
 The checks below cover what the sign-off command does not measure: the four-state reset simulation of
 the whole block, the netlist simulations of the two clock controllers, the scan shift simulation and
-the routed shapes against the L outline, and a proof that one surviving mutant of the canceller
-channel changes no port. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
+the routed shapes against the L outline, and proofs that two surviving mutants of the canceller
+channel change no port. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
 on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
 and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
 ends early is a failure.
@@ -434,6 +434,37 @@ reachability on two whole copies of the channel did not finish in 25 min, becaus
 the two copies of every multiplier equal. With the registers cut, Yosys merges both copies into one but
 for the logic of reached, and the step is proved in about a second.
 
+Proof of the result gate survivor
+=================================
+
+The control draw of the sign-off command holds a mutant of the loop filter that no run catches:
+count == 16 stuck at 1 in the amplitude I term of result_take, the enable of the result gate (Agraffe-ISU
+verification, section Clock-gated RTL). pending_amplitude_i then loads the running sum in every cycle
+of the amplitude I pass and ends the pass with the right value. It is read only by an amplitude update,
+which needs pending_valid, and by the cross product of the FLL, which comes after both passes. The
+period end that starts a pass clears pending_valid, and only the end of the frequency step sets it
+again, so no update can fall inside a pass.
+
+``scripts/proofs/result_gate_proof.py`` writes the mutant into the build folder from the loop filter
+RTL, reads the channel with it and without it in Yosys, and proves one step of both as for the reached
+survivor, with the same model of clock gates, macro, reset and unknown values. The step starts from any
+state in which the two agree on every register but pending_amplitude_i, which may differ only while
+pending_valid is clear and the engine is idle or in the amplitude I pass, and in which the engine is
+never in that pass with pending_valid set. scan_en is held low, and every other input is free. The
+results are listed in the following table.
+
+============================================= ================================================ ========
+Input                                         Result                                           Run time
+============================================= ================================================ ========
+survivor, RTL of commit 42f9772               proved, 192 checks                               1.7 s
+fault, count == 15 in place of count == 16    refuted at pending_amplitude_i after the pass    1.8 s
+survivor with scan_en free                    refuted at the amplitude register                1.7 s
+============================================= ================================================ ========
+
+With scan_en high the gate of the amplitude register is open, and the register takes the pending value
+in every cycle, so the mutant shows only when the test enable of a clock gate rises. The sign-off
+command sets such a mutant aside by rule, and no functional run can show it.
+
 Running the checks
 ==================
 
@@ -452,4 +483,6 @@ checks-scan-faults         the broken chains, each of which must be rejected
 layout-outline             routed shapes of the final DEF inside the L outline
 proof-reached              proof that the reached survivor changes no port of the channel
 proof-reached-fault        the same proof on a faulty mutant, which must be refuted
+proof-result-gate          proof that the result gate survivor changes no port with scan_en low
+proof-result-gate-fault    the same proof on a faulty mutant, which must be refuted
 ========================== =================================================================
