@@ -148,7 +148,7 @@ Test cases and model
 Each run reads three files of its own test case: the script, the ADC input (10-bit I and Q per sample)
 and the expected outputs (8-bit I and Q per valid sample). Each file states in its first line that it is
 generated. They are written by the case generator of the model, which is run from the project's root
-as ``python3 model/make_cases.py`` and takes about 4 s for all ten cases. The cases must be written again
+as ``python3 model/make_cases.py`` and takes about 5 s for all eleven cases. The cases must be written again
 whenever a unit model changes. The ADC input is made from spread interferers with 127-chip codes at
 about three samples per chip (381 samples per code period), one interferer with an 11-chip code at
 12 samples per chip (132 samples per period), tones and Gaussian noise.
@@ -312,6 +312,14 @@ sign-off command adds ``+period_ns=8.138``.
        the hold, with no report. The channel is stopped at once, and its registers are read after
        the stop.
      - R2-6, D2-5
+   * - fft_saturation
+     - Channel 0 runs at one chip per sample with the largest reciprocal, so an interferer of 220
+       saturates both halves of its amplitude in the first period. In the second period six blocks
+       of 256 samples take their replica signs from the code and full-scale ADC halves, found by a
+       search of the signs (section FFT saturation). Excision zeroes every bin above 3,000 in
+       magnitude with an average shift of 0, and the bins that are left drive every sum and
+       difference, I and Q, of inverse FFT stages 4 to 7 past 16 bits. OUT_SHIFT is 8.
+     - FFT saturation
 
 Register loads and events
 =========================
@@ -573,6 +581,16 @@ the sign-off run whose figures are given below. The ten runs take 1.5 s of simul
      - 7,552
      - 33,427
      - 29 command, 15 reports, 1 restart, 1 reset
+   * - fft_saturation
+     - pass
+     - 2,055
+     - 0
+     - 4,224
+     - 20,115
+     - 4 command, 1 report, 1 restart, 1 reset
+
+The fft_saturation run was added after that run, and its row comes from the run of section FFT
+saturation. The ten runs before it keep the figures below.
 
 The figures against the bars of the sign-off configuration are listed in the following table. They
 come from one sign-off run of the lock, design, bench, coverage and mutants checks with the default
@@ -660,20 +678,25 @@ memory and the unreset block_discard are the survivors of the table above and ke
        raise and lower take it, and in that cycle the mutant's own update lands only after both.
    * - count == 16 stuck at 1 in the amplitude I term of result_take in the loop filter of channel
        0, a clock gate enable (agraffe_isu_2ch)
-     - Open. pending_amplitude_i then follows the rounded running sum through the amplitude pass
-       and ends with the same value at count 16. The channel reads it at an amplitude update, and no
-       run has an update in the 17 cycles of a pass, so no run can show the difference. It was not
-       shown that no input places an update there. In the release runs of both blocks the mutants
-       check set it aside by rule and drew another (control draw of the derivative 19 of 20); in
-       the working tree's run of the derivative with four jobs it was left a survivor.
+     - Changes no port in functional mode, by proof (Project checks, section Proof of the result
+       gate survivor, ``make proof-result-gate``). pending_amplitude_i then follows the rounded
+       running sum through the amplitude I pass and ends with the same value at count 16. It is
+       read only by an amplitude update, which needs pending_valid, and by the FLL cross product
+       after both passes. The period end that starts a pass clears pending_valid, and only the end
+       of the frequency step sets it, so no update can fall inside a pass and no case can show the
+       mutant. With scan_en high the open gate of the amplitude register takes the pending value in
+       every cycle, which is the test-enable case that the mutants check sets aside by rule. It did
+       so in the release runs of both blocks (control draw of the derivative 19 of 20), and left it
+       a survivor in the working tree's runs of the derivative with four jobs.
 
 The probe draw of seed 3 (``signoff run ... --only mutants --seed 3``), run by hand on the gated RTL,
 catches 26 of 30 and 19 of 20 in agraffe_isu and 27 of 30 and 20 of 20 in the derivative, where the RTL
 of release 1.1 gave 25 of 30. Its survivors over all modules are bit 2 of the code chips' word index
 stuck at 1 on a valid sample, the unreset out_index of the capture read side, the sign of the stage 4
-difference in the FFT's saturation (section Not covered), and, in agraffe_isu alone, the address
-compare of ERROR_COUNT's clear inverted. They were not analysed further for this release. The draw of
-seed 2 was not repeated.
+difference in the FFT's saturation, and, in agraffe_isu alone, the address compare of ERROR_COUNT's
+clear inverted. They were not analysed further for this release, and the draw of seed 2 was not
+repeated. The fft_saturation run added since catches the stage 4 mutant in both blocks (section FFT
+saturation).
 
 Three gated groups also hold their gate open during the dsp reset (specification, section Clock
 gating). Without that term the errors run failed, because next_unread kept the simulator's start value
@@ -919,6 +942,148 @@ difference of FFT stage 4.
 With one channel the arbiter has a single report source, so its choice between the reports of two
 channels cannot be tested by this testbench.
 
+FFT saturation
+==============
+
+Reach of each stage
+-------------------
+
+A forward stage result saturates only for a − b = 32767 − (−32768) (FFT unit, section Butterfly),
+and an inverse result after stage s is a sum over the 2^s bins of one residue class. A channel output
+of the released block stays within 3,399 in each half and 3,613 in magnitude (the ADC and a replica of
+at most 2,889), and the window has w[n] + w[n + 128] = 1. Every forward result and every twiddle
+product is an average of windowed samples with factors of unit magnitude, so it never exceeds the
+average of a sample pair n, n + 128, which is at most 8 x 3,613 = 28,904. No forward stage of
+agraffe_isu can therefore saturate. A stage 1 inverse result holds the two bins of one pair, or one
+of them when excision zeroes the other, which is again an average of samples. Stage 1 of agraffe_isu
+cannot saturate for any input.
+
+For stages 2 to 7 of the inverse FFT, the float model of the FFT bounds every result over all windowed
+inputs within the channel's range, with the I and Q halves of each sample free. Without excision every
+bound lies below 31,000. A search over the bins that excision zeroes raises it to about 40,600 at
+stage 2, 53,000 at stage 3 and 70,000 at stage 4, so only excision can drive these stages past 16
+bits. A replica gives
+one sign per sample, which the bounds do not take into account.
+
+Run
+---
+
+The fft_saturation run uses excision with an average shift of 0 and a threshold held at 4,500,000 (a
+bin magnitude of 3,000), so each block zeroes exactly the bins above that threshold. Channel 0 runs
+with a 2,048-chip code at one chip per sample, its carrier at 33/256 cycles per sample, so every block
+starts at the same carrier index, and the largest reciprocal. The interferer of the first period
+saturates both halves of the amplitude at 2,047, and the DLL and FLL are off. In the second period
+six even-numbered blocks take the signs of their replica from the code and their ADC halves at ±511.
+
+The signs come from a search (``model/saturation_search.py``, with numpy) that flips one chip, one
+ADC half or one whole sample at a time in a float copy of the window, FFT and excision, and keeps the
+flip that brings the chosen results closest to 33,300. Its result is committed as
+``model/agraffe/saturation_blocks.py``, and the case generator needs only Python. The generator checks
+that the channel output of each block is the searched one, and that every target saturates in its
+block in the bit-exact model. The saturated results of the run, which are the same in both blocks,
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Inverse stage
+     - Sum I
+     - Sum Q
+     - Difference I
+     - Difference Q
+   * - 4
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 5
+     - 2
+     - 2
+     - 1
+     - 1
+   * - 6
+     - 5
+     - 2
+     - 4
+     - 3
+   * - 7
+     - 3
+     - 11
+     - 6
+     - 8
+   * - 8
+     - 102
+     - 88
+     - 97
+     - 110
+
+OUT_SHIFT is 8, so the output shows bits 8 to 15 of the overlap-add sums. In the model, the saturated
+value given the wrong sign or the result wrapped, at any one of the 16 results of stages 4 to 7,
+changes 4 to 21 outputs of the run. The run takes 20,115 cycles (20,121 in the derivative) and 0.25 s
+of simulation.
+
+Mutants caught
+--------------
+
+Copies of the RTL outside the repository, with one saturation of stages 4 to 7 broken in one of two
+ways, were simulated with the testbench of each block. In the first the saturated value takes the
+wrong sign (0x0000 for an overflow and 0xFFFF for an underflow, the form of the drawn mutants), and in
+the second the result wraps. All 32 copies fail the fft_saturation run in agraffe_isu and in the
+derivative. The sign copy of the stage 4 I difference and both copies of the stage 5 Q sum pass the
+ten runs of agraffe_isu before it. The mutants checks of the sign-off command give the figures in the following
+table, on the cases of this chapter with the fft_saturation run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Block and draw
+     - All modules
+     - Control logic
+     - FFT saturation mutant
+   * - agraffe_isu, default
+     - 29 of 30
+     - 18 of 20
+     - none drawn
+   * - agraffe_isu, seed 3
+     - 27 of 30
+     - 19 of 20
+     - stage 4 I difference, caught by fft_saturation
+   * - agraffe_isu_2ch, default
+     - 29 of 30
+     - 18 of 20
+     - none drawn
+   * - agraffe_isu_2ch, seed 2
+     - 29 of 30
+     - 19 of 20
+     - stage 5 Q sum, caught by fft_saturation
+   * - agraffe_isu_2ch, seed 3
+     - 28 of 30
+     - 20 of 20
+     - stage 4 I difference, caught by fft_saturation
+
+The run folders are build/signoff/function_1ch and function_2ch for the default draws (``--only
+lock,design,bench,coverage,mutants -j 4``), and build/signoff/seed3_1ch, seed2_2ch and seed3_2ch for
+``--only mutants --seed N -j 4``. The derivative runs fft_saturation as an
+extra bench run, because the sign-off command takes at most twelve runs for a bench and the
+derivative's design description holds twelve. Such a run counts for coverage and mutants but not at a
+release, where the derivative's draws of seeds 2 and 3 give 28 and 27 of 30. The control survivors of
+the default draws are block_discard and the read select of the FFT delay memory, listed in section
+Mutants, and the result gate mutant of section Clock-gated RTL, which the mutants check set aside in
+agraffe_isu and left a survivor in the derivative.
+
+Not reached
+-----------
+
+Stage 1 of agraffe_isu cannot saturate, and neither can any forward stage of it. Stages 2 and 3 of
+agraffe_isu were not reached: the search gave at most 14,754 at stage 2 and 24,457 at stage 3 for a
+single target, with the same threshold and carrier. In the derivative the saturation run reaches the
+I and Q differences of forward stage 1 and inverse stages 6 to 8, and the fft_saturation run inverse
+stages 4 to 7. Two replicas give two signs per sample, but a search on all four targets of a stage
+gave at most 26,903 at stage 2 and 20,463 at stage 3. The sums of stage 1, stages 2 and 3, and the
+forward stages from 2 on were not reached in the derivative, and were not shown to be out of reach.
+
 Coverage
 ========
 
@@ -942,6 +1107,8 @@ The following are not covered by the runs:
 * Merged restart notices and merged slip reports, which need a full response queue at the event.
 * Saturation of the overlap-add sum. It needs a channel output above 2,048 in magnitude, which only a
   replica much larger than the interferer and of the wrong sign gives.
+* Saturation of FFT stages 1 to 3. Stage 1 and the forward stages cannot saturate in this block, and
+  stages 2 and 3 were not reached (section FFT saturation).
 * A THRESHOLD write in the cycle of a loop update.
 * LOCK_STATUS read between a frame stop and the next lock, because the model keeps LOCKED set there.
 * The carrier phase of a running channel read back (the aiding run reads the carrier frequency, code
@@ -1018,8 +1185,9 @@ In the run all six response words arrive by the tenth trigger. The session takes
 Runs of the derivative
 ----------------------
 
-The derivative has the twelve runs listed in the following table, the ten runs of the released block
-changed for two channels, the channels run and the saturation run. The reports are given for channel 0
+The derivative has the thirteen runs listed in the following table, the eleven runs of the released
+block changed for two channels, the channels run and the saturation run. The fft_saturation run is an
+extra bench run (section FFT saturation), and its figures come from the run of that section. The reports are given for channel 0
 and channel 1. The figures come from the bench check of the sign-off run
 build/agraffe_isu_2ch/signoff/function, made by ``make function DESIGN=agraffe_isu_2ch`` on the cases
 of this chapter.
@@ -1129,6 +1297,12 @@ of this chapter.
      - 4,992
      - 23,193
      - 7 command, 2 / 2 reports, 1 restart, 1 reset
+   * - fft_saturation
+     - The run of the released block with channel 1 stopped, which passes the searched blocks on
+       unchanged.
+     - 4,224
+     - 20,121
+     - 4 command, 1 / 0 reports, 1 restart, 1 reset
 
 The twelve runs simulate 1.83 ms of block time and take 0.99 s of simulation together in that run.
 
@@ -1322,7 +1496,7 @@ in the following table. A status by reading rests on the RTL as read, not on a p
        (spectrum reorder), which the carry from bit 20 never reaches. The other bits feed the
        channel's sample count assertion alone.
    * - seed 2: saturation of the Q sum of FFT stage 5
-     - Open, not reached (see below).
+     - Caught by fft_saturation, added since (section FFT saturation).
    * - seed 2, control: writes of code chip and fraction of channel 1 no longer invalidate the prefetch
      - Changes no port, by reading (earlier probe). The prefetched chips depend only on the code
        memory, the code length and the code phase, whose writes still invalidate or re-arm the
@@ -1349,7 +1523,7 @@ in the following table. A status by reading rests on the RTL as read, not on a p
      - Caught by dsp_reset. The test session gets no pulse, so the filler word is still offered at
        the next pulse and the reset notice never comes.
    * - seed 3: saturation of the I difference of FFT stage 4
-     - Open, not reached (see below).
+     - Caught by fft_saturation, added since (section FFT saturation).
    * - seed 3, control: event flag of the code NCO of channel 1 stuck at 1
      - Caught by channels. The period that ends before its hold gives a report.
    * - seed 3, control: select_test of the adc controller stuck at 1
@@ -1359,14 +1533,11 @@ in the following table. A status by reading rests on the RTL as read, not on a p
      - Caught by lock_rising and lock_falling. The lock event then clears the arrival counts in every
        cycle, so ARRIVAL_COUNT reads zero.
 
-The saturation of the inner FFT stages was not reached. The inverse FFT takes the spectrum of the
-windowed block, so its partial sums after stage s are averages over every 2^s-th windowed sample. A
-bound on them for every channel output within the channel's range, a magnitude of at most 6,514 (twice
-the largest replica of 2,895 plus the ADC), was computed from the FFT model without its rounding. It
-gives at most 32,577 for the I difference of stage 4 and 28,747 for the Q sum of stage 5, below the
-limit of 32,767. The bound leaves out the rounding of the forward stages, the saturation of their
-rotations and the zeroing of bins by excision, so it is an estimate and not a proof. The saturation
-run reaches the last stage and the overlap-add sum, and those two mutants stay open.
+The saturation of the inner FFT stages was not reached by these runs. A bound on the inverse stages
+for every channel output within the channel's range, computed from the FFT model without its rounding,
+gives at most 32,577 for the I difference of stage 4 and 28,747 for the Q sum of stage 5. The bound
+leaves out the zeroing of bins by excision, and the fft_saturation run, added since, uses exactly that
+zeroing to saturate stages 4 to 7 and catches both mutants (section FFT saturation).
 
 The reading of the invalidate survivor also found a case in which the RTL's own jump_fetched assertion
 could fire with correct chips: a chip written while a code aiding is armed and the channel stopped,
@@ -1400,7 +1571,7 @@ Not covered in the derivative
 
 The following are not covered by the derivative's runs:
 
-* Saturation of FFT stages 1 to 7, for the reason in section Mutant draws.
+* Saturation of the sums of FFT stage 1 and of stages 2 and 3 (section FFT saturation).
 * Shift mode with clk_shift running, and scan_en high in functional mode.
 * Merged restart notices and merged slip reports, writes to OUT_SHIFT while samples pass, and a
   THRESHOLD write in the cycle of a loop update, as for the released block.
