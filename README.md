@@ -84,9 +84,14 @@ Open or not measured:
 
 - Mutants: the default draws of the release runs catch 29 of 30 and 18 of 20 (agraffe_isu) and 29 of
   30 and 19 of 20 (the derivative). A gate-enable mutant in the loop filter's result gate was set
-  aside by rule there, but survived a run with four jobs, and is listed as open; the other survivors
-  change no port by reading (verification chapter, section Clock-gated RTL). The probe draw of seed 3
-  catches 26 and 27 of 30 on the gated RTL (25 on the RTL of release 1.1); seed 2 was not repeated.
+  aside by rule there, but survived a run with four jobs. It is proved to change no port with scan_en
+  low (`make proof-result-gate`), so no run can catch it; the other survivors change no port by
+  reading (verification chapter, section Clock-gated RTL). The probe draw of seed 3 catches 26 and 27
+  of 30 on the gated RTL (25 on the RTL of release 1.1). The fft_saturation run, added after release
+  1.2, saturates inverse FFT stages 4 to 7 in every path and raises the seed 3 draws to 27 and 28 of
+  30 and the derivative's seed 2 draw to 29 of 30. FFT stages 1 to 3 are not saturated by any run, and
+  the derivative's fft_saturation is an extra bench run that does not count at a release
+  (verification chapter, section FFT saturation).
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
   queue (review finding D3-8).
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
