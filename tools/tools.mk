@@ -82,6 +82,10 @@ eqcheck-layout: eqcheck
 	    grep Verdict run.log; exit $$status
 
 # ------------------------------------------------------------------
-# Both proofs, under the name that the top-level Makefile uses
+# Proof under the name that the top-level Makefile uses
 # ------------------------------------------------------------------
-equivalence: eqcheck-layout
+# From release 1.3 the placed netlist holds spare flip-flops, which have
+# no partner in the synthesized netlist, and the layout job ends
+# INCONCLUSIVE. The top-level Makefile proves the final netlist with the
+# sign-off command's equiv check instead (layout-proof).
+equivalence: eqcheck
