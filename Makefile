@@ -142,7 +142,18 @@ power-breakdown-faults:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-ci: function layout-gate layout-check equivalence early
+ci: function layout-gate layout-check equivalence layout-proof early
+
+# ------------------------------------------------------------------
+# Proof of the final netlist
+# ------------------------------------------------------------------
+# The final netlist, spare cells and the change included, is proved equal
+# to the synthesized one by the sign-off command's equiv check, and its
+# layout against release 1.3 by the frozen check.
+.PHONY: layout-proof
+
+layout-proof: syn layout-final
+	signoff run $(SIGNOFF_CONFIG) --only equiv,frozen --out $(BUILD_DIR)/signoff/layout_proof
 
 # ------------------------------------------------------------------
 # Whole sign-off

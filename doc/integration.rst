@@ -526,6 +526,36 @@ The block keeps its 1% share at every pitch up to 960 um and, with 0.2 mV to spa
 from the north and east edges. It does not limit the chip's pitch, and the chip's own drop does. A
 grid other than the required one must be analysed again with its own crossings.
 
+Release 1.3.1
+=============
+
+Release 1.3.1 of both blocks adds the HOLD bit of the excision unit (CONTROL bit 1) as a metal-only
+change of release 1.3. Its cells, their places, the clock trees, the supply grid, the pins and the
+outline are those of release 1.3, and only signal wiring and vias differ. The mask layers that
+differ between the GDS files of the two releases are listed in the following table, from the
+project's layer comparison (``make layout-layer-compare``) of the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Release 1.3.1 against 1.3
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - differ (new and rerouted nets of the change)
+   * - TopVia1, TopMetal1
+     - unchanged (supply grid)
+   * - Activ, GatPoly, Cont, implants, wells and every other base layer
+     - unchanged
+
+A chip that has taped out release 1.3 therefore needs new masks for Metal1 to Metal5 and Via1 to
+Via4 only. The LEF abstract of release 1.3.1 equals that of release 1.3, so the pins, their shapes and
+the obstructions do not change, and the block drops into the same place. The timing views and the
+netlist are new and replace those of release 1.3. Firmware uses HOLD to freeze the threshold while the
+receiver retunes, as the interface document describes in its excision section: set HOLD before the
+retune, and clear it once the bin averages have settled. A firmware that never writes bit 1 of
+CONTROL sees the block of release 1.3.
+
 Not verified at the block level
 ===============================
 
