@@ -201,3 +201,43 @@ $(DUTY_VCD): $(RTL) $(BENCH) $(DUTY_CASES)
 	grep -q "^BENCH PASS" $(DUTY_DIR)/workload.log || { tail -20 $(DUTY_DIR)/workload.log; exit 1; }
 	mv $@.part $@
 
+
+# ------------------------------------------------------------------
+# Extra bench runs at gate level
+# ------------------------------------------------------------------
+# The sign-off command runs a configuration's extra bench runs for coverage
+# and mutants only, so the derivative's extra runs are simulated here on the
+# synthesized and the final netlist, and on the RTL. The release 1.3 netlist,
+# which has no HOLD bit, must fail excision_hold.
+EXTRA_DIR   := $(CHECKS_DIR)/extra
+EXTRA_RUNS  := $(patsubst +test=%,%,$(shell python3 -c "import tomllib; \
+    print(' '.join(a for b in tomllib.load(open('signoff/$(DESIGN).toml', 'rb')).get('extra_bench', []) \
+    for a in b['plusargs']))"))
+BENCH_FILES := tb/agraffe_tb_pkg.sv tb/agraffe_isu_tb.sv
+BENCH_ARGS  := -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) --top agraffe_isu_tb +period_ns=8.138
+
+.PHONY: checks-extra
+
+checks-extra: $(SYN_DIR)/synth.v
+	test -n "$(EXTRA_RUNS)"
+	test -s $(LAYOUT_RESULTS)/6_final.v
+	mkdir -p $(EXTRA_DIR)
+	for run in $(EXTRA_RUNS); do \
+	    $(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(RTL) $(SRAM_MODELS) $(CELL_MODELS) +test=$$run \
+	        > $(EXTRA_DIR)/rtl_$$run.log 2>&1; \
+	    $(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(SYN_DIR)/synth.v $(SRAM_MODELS) $(CELL_MODELS) -nospecify \
+	        +test=$$run > $(EXTRA_DIR)/synth_$$run.log 2>&1; \
+	    $(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(LAYOUT_RESULTS)/6_final.v $(SRAM_MODELS) $(CELL_MODELS) -nospecify \
+	        +test=$$run > $(EXTRA_DIR)/final_$$run.log 2>&1; \
+	    for netlist in rtl synth final; do \
+	        tail -1 $(EXTRA_DIR)/$${netlist}_$$run.log | grep -qx "BENCH PASS" && \
+	            ! grep -q "BENCH FAIL" $(EXTRA_DIR)/$${netlist}_$$run.log \
+	            || { echo "$$netlist $$run failed"; grep -m3 "BENCH FAIL" $(EXTRA_DIR)/$${netlist}_$$run.log; exit 1; }; \
+	        echo "$$netlist $$run: $$(grep '^test ' $(EXTRA_DIR)/$${netlist}_$$run.log)"; \
+	    done; \
+	done
+	$(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(ECO_BASE_RESULTS)/6_final.v $(SRAM_MODELS) $(CELL_MODELS) -nospecify \
+	    +test=excision_hold > $(EXTRA_DIR)/release_1_3_excision_hold.log 2>&1; \
+	    grep -q "BENCH FAIL" $(EXTRA_DIR)/release_1_3_excision_hold.log \
+	    || { echo "the release 1.3 netlist was not refused by excision_hold"; exit 1; }
+	grep -m1 "BENCH FAIL" $(EXTRA_DIR)/release_1_3_excision_hold.log
