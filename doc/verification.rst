@@ -320,7 +320,7 @@ sign-off command adds ``+period_ns=8.138``.
        in frame 11, so the updates of blocks 4 to 9 are dropped, and THRESHOLD is written at 1.5
        times its held value in frame 8, with both limits moved. THRESHOLD, both limits and COUNT
        are read in every frame from 3 to 14 at frame cycle 40, after the loop update of the frame,
-       and CONTROL after each of its writes. The writes are requested at frame cycle 105, 93 cycles
+       and CONTROL at its reset value, before the configuration, and after each of its writes. The writes are requested at frame cycle 105, 93 cycles
        after bin 255 of a block leaves the excision unit (87 with two channels). The held and the
        written threshold show at THRESHOLD and at the outputs, and the loop steps again from the
        written value once HOLD is cleared. The generator refuses the case if a held block would not

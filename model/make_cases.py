@@ -950,14 +950,17 @@ def case_excision_hold():
     frame 11, which drops the updates of blocks 4 to 9. In frame 8 THRESHOLD is written at 1.5 times
     its held value, and both limits are moved without reaching it. The loop steps down from the
     written value once HOLD is cleared. THRESHOLD to COUNT are read in every frame after the loop
-    update of that frame, and CONTROL after each of its writes.
+    update of that frame, and CONTROL at its reset value and after each of its writes.
     """
     sources = [Tone(0.0703, 150.0, 0.2), Tone(-0.2188, 60.0, 0.7), Tone(0.3301, 25.0)]
     pairs = adc_samples(6400, sources, 30.0, seed=5)
     case = Case("excision_hold", pairs)
     control = 0x331
     target = 6
-    case.power_on(base_configuration(False, [control, target, 0x40000, 0x2000, 0x7FFFFFFF], out_shift=5))
+    # CONTROL is read at its reset value first, which shows HOLD clear before any write
+    reset_read = [read_packet(top.UNIT_EXCISION + top.EXCISION_CONTROL, 1, tag=0x02)]
+    case.power_on(reset_read + base_configuration(False, [control, target, 0x40000, 0x2000, 0x7FFFFFFF],
+                                                  out_shift=5))
     lock_status_read(case)
 
     def control_write(frame, value):
