@@ -21,8 +21,9 @@ ECO_START_DEF    := $(ECO_BASE_HOME)/final.def
 # Base
 # ------------------------------------------------------------------
 # The release commit is taken from the repository's history, built with
-# its own makefiles, and its stages are copied beside this release's
-# build, so that the checks of placement and tree read them unchanged.
+# its own makefiles, and its stages up to routing are copied beside this
+# release's build, so that the checks of placement and tree read them
+# unchanged. The finished stage is the change's own and is never copied.
 eco-base:
 	if [ "$$(cat $(ECO_BASE_SOURCE)/.commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
 	    rm -rf $(ECO_BASE_SOURCE) && mkdir -p $(ECO_BASE_SOURCE) && \
@@ -32,9 +33,11 @@ eco-base:
 	$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) syn layout-final DESIGN=$(DESIGN)
 	echo "$(ECO_BASE_DEF_MD5_$(DESIGN))  $(ECO_START_DEF)" | md5sum --check
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
-	cp -a $(ECO_BASE_RESULTS)/. $(LAYOUT_RESULTS)/
-	cp -a $(ECO_BASE_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/. $(LAYOUT_REPORTS)/
-	cp -a $(ECO_BASE_HOME)/logs/ihp-sg13g2/$(DESIGN)/base/. $(LAYOUT_LOGS)/
+	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f ! -name '6_*' -exec cp -a {} $(LAYOUT_RESULTS)/ \;
+	find $(ECO_BASE_HOME)/reports/ihp-sg13g2/$(DESIGN)/base -maxdepth 1 -type f ! -name '6_*' \
+	    -exec cp -a {} $(LAYOUT_REPORTS)/ \;
+	find $(ECO_BASE_HOME)/logs/ihp-sg13g2/$(DESIGN)/base -maxdepth 1 -type f ! -name '6_*' \
+	    -exec cp -a {} $(LAYOUT_LOGS)/ \;
 
 # ------------------------------------------------------------------
 # Change
