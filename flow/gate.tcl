@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------
+# Spare cells are made after global placement and join the supplies at
+# the flow's next global connection, so the database's own connection
+# rules are applied here first. A pin that they leave open is a fault.
+global_connect
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
