@@ -450,3 +450,24 @@ table.
      - The key lists TopVia1 and TopMetal1, which hold the supply grid and which the change may not
        use. Metal1 to Metal5 and Via1 to Via4 may change.
      - frozen check
+   * - D4-8
+     - The import of release 1.3 also ran ahead of the own checks and copied release 1.3's final
+       netlist and database over those of the change, so the scan simulation and the tree report
+       would have read release 1.3.
+     - serious
+     - The import copies the stages up to routing only; the final stage is the change's alone.
+     - scan shift simulation of release 1.3.1
+   * - D4-9
+     - The spare cells are made after global placement and join the supplies only at the flow's
+       next global connection, so the placement gate counted their 3,550 supply pins as open and
+       stopped the CI of the release 1.3.1 commit 98f6d28.
+     - minor
+     - The gate applies the database's global connection rules before it counts open supply pins.
+       The layout is unchanged.
+     - placement gate, CI
+   * - D4-10
+     - A HOLD register that resets to 1 passed every run of both blocks, because every case writes
+       CONTROL before the loop's first update.
+     - minor
+     - excision_hold reads CONTROL at its reset value before the configuration.
+     - excision_hold, hand-made HOLD mutants

@@ -306,6 +306,36 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 2.147
      - 55.1%
+   * - frozen_signal_layers
+     - HOLD change on release 1.3, agraffe_isu, frozen layers Metal1 to Metal5 and Via1 to Via4
+     - 6_final
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1.849
+     - 54.5%
+   * - release_1_3_1
+     - 98f6d28, agraffe_isu, release 1.3 with HOLD on 5 spare cells
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.024
+     - not read
+     - 0
+     - 1.849
+     - 54.5%
+   * - release_1_3_1 D
+     - 98f6d28, agraffe_isu_2ch, release 1.3 with HOLD on 5 spare cells
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.072
+     - not read
+     - 0
+     - 2.147
+     - 55.1%
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -328,7 +358,10 @@ other than DRC, coverage and mutants. Run spare_repeated_sites D added sites for
 repeated the same free box, so its 124 clusters filled the chains to 1,400 cells (D4-3). Run
 spare_port_enable hung the spare flops' scan enables on the scan_en port net, which then drove 143
 pins, and the floorplan check failed (D4-4). Both were judged at placement and not routed. Record
-release_1_3 holds both blocks of release 1.3.
+release_1_3 holds both blocks of release 1.3. Run frozen_signal_layers is the first frozen check of
+the change, which held the signal metals and their vias and failed on every rerouted net, so the
+check holds TopVia1 and TopMetal1 instead (D4-7). Record release_1_3_1 holds both blocks of the
+metal-only change; its cells and places are those of release 1.3.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at

@@ -131,8 +131,8 @@ Figure                                    agraffe_isu           agraffe_isu_2ch
 ========================================  ====================  ====================
 spare clusters / cells                    71 / 1,775            98 / 2,450
 spare area                                24,992 um2 (0.74%)    34,495 um2 (0.89%)
-largest register distance to a spare flop 232 um                233 um
-mean register distance to a spare flop    73 um                 65 um
+largest distance to a spare flop          232 um                233 um
+mean distance to a spare flop             73 um                 65 um
 utilization placed / tree / routed        52.4 / 54.3 / 54.5%   53.0 / 54.9 / 55.1%
 clk_dsp insertion / skew, func slow       2.18 / 0.32 ns        2.36 / 0.40 ns
 clk_adc insertion / skew, func slow       1.43 / 0.26 ns        1.32 / 0.24 ns

@@ -18,11 +18,46 @@ without a unit in their name take the unit of the nearest named cell on their ne
 
 ## Status
 
-Four releases are signed off: release 1.0 of the block `agraffe_isu` (commit
+Five releases are signed off: release 1.0 of the block `agraffe_isu` (commit
 3a611b7), release 1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section
-Two-channel derivative), release 1.2 of both blocks, which recovers power by clock gating, and
-release 1.3 of both blocks, which adds spare cells. The figures in this file come from the runs
-named with them.
+Two-channel derivative), release 1.2 of both blocks, which recovers power by clock gating,
+release 1.3 of both blocks, which adds spare cells, and release 1.3.1 of both blocks, which adds the
+excision unit's HOLD bit as a metal-only change of release 1.3. The figures in this file come from the
+runs named with them.
+
+**Release 1.3.1 (commit 98f6d28), signed off.** Release 1.3.1 adds bit 1 of the excision unit's
+CONTROL register, HOLD, which freezes the threshold loop while firmware retunes the receiver
+(interface document, excision registers). It is a metal-only change of release 1.3: `make
+layout-final` rebuilds release 1.3 from commit 5ae1a8a (`git archive` into build/release_1_3), checks
+its routed DEF against the release md5, and makes HOLD on five spare cells of one cluster (flop,
+mux2, and2, o21ai, inverter) by connections alone, then reroutes the 15 touched nets
+(flow/eco.mk, flow/eco_hold.tcl). No buffer or spare diode was needed: the worst path through the
+change has +3.88 ns of setup at the slow corner and +0.25 ns of hold at the fast corner.
+
+| Figure | agraffe_isu | agraffe_isu_2ch | Limit |
+|---|---|---|---|
+| Frozen check: cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0 (base layers, clock tree, pins, outline kept) |
+| Nets rerouted | 15 | 15 | reported |
+| Mask layers that differ from release 1.3 | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 | metal layers only |
+| LEF abstract against release 1.3 | equal | equal | unchanged |
+| Power, workload | 81.34 mW | 87.46 mW | 86.0 / 92.5 mW |
+| Setup / hold, worst of all modes and corners | +0.248 / +0.024 ns | +0.248 / +0.072 ns | not negative |
+| clk_dsp insertion / skew, slow | 2.18 / 0.32 ns | 2.36 / 0.40 ns | 2.7 / 0.6 ns |
+| excision_hold at gate level | passes (bench run, gatesim) | passes (own runs, `make checks-extra`) | passes |
+
+Two clean clones of commit 98f6d28, placed beside the locked limits, ran at once `make signoff
+SIGNOFF_FLAGS=--release` (25 min 33 s) and `make signoff DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--release`
+(31 min 33 s). Each rebuilt release 1.3 (DEF md5 checked), made the change, the hand-off views and the own
+checks, and ended `SIGNOFF PASS agraffe_isu: 31 passed` and `SIGNOFF PASS agraffe_isu_2ch: 31 passed`, with the frozen check against the release 1.3 DEF, in all modes at the
+slow, typical and fast corners (runs/, record `release_1_3_1`). Afterwards each clone ran the
+sign-off command's DRC alone with all 862 rules on the signed GDS, and both passed with no marker
+(38 min 29 s and 48 min 10 s).
+
+The RTL is frozen again at commit 98f6d28. The derivative's twelve bench runs are all those of
+release 1.2, the most that the sign-off bench takes, so its excision_hold and fft_saturation runs are
+extra bench runs, which the sign-off command counts for coverage and mutants but not at a release;
+`make checks-extra DESIGN=agraffe_isu_2ch` simulates both on the RTL and both netlists, and this item
+stays open in signoff/pending (row extra-runs-2ch, a limit of the sign-off command).
 
 **Release 1.3 (commit 5ae1a8a), signed off.** Release 1.3 has the RTL, function, pins, outlines and
 die areas of release 1.2, and carries spare cells in its base layers, so that a late change can be
@@ -88,9 +123,18 @@ GDS). The release bars ran 590 of the kit's 862 DRC rules; afterwards each clone
 sign-off command's DRC alone with all 862 rules on the GDS that its release run signed, and both passed
 with no marker (29 min 28 s and 37 min 37 s; density was checked by the release runs).
 
-**RTL freeze.** The RTL was frozen at commit ced6332. It was opened for release 1.2 only, with the
-power breakdown as the reason for each change, and is frozen again from the release commit 9ad7097
-on.
+**RTL freeze.** The RTL was frozen at commit ced6332. It was opened for release 1.2, with the power
+breakdown as the reason for each change, and frozen again at 9ad7097, kept frozen for release 1.3,
+and opened for release 1.3.1 only for the HOLD bit, the change request's reason. It is frozen again
+from the release commit 98f6d28 on.
+
+**Earlier releases stay buildable.** Release 1.3 of each block is rebuilt byte for byte from commit
+5ae1a8a by every build of release 1.3.1 (`make eco-base`, which checks the DEF md5 9cabe055... and
+7b69994d... of record `release_1_3`), and a clean clone of 5ae1a8a builds it with `make syn
+layout-final` as below.A clean clone of commit 9ad7097 rebuilt with `make syn layout-final` (and
+`DESIGN=agraffe_isu_2ch`) the synthesized netlists and routed DEFs of release 1.2 byte for byte
+(md5 1b66a249..., 4dd4bbfb..., cc1e209b..., d8842fb3..., record `release_1_2`), each in about three
+minutes on eight threads.
 
 **Releases 1.0 and 1.1 stay buildable.** A clean clone of commit 3a611b7 rebuilt with `make syn
 layout-final` the synthesized netlist (md5 c3799824f041514ec6694e153030d129) and routed DEF (md5
@@ -108,23 +152,32 @@ records `release_1_0` and `closure_signoff`). Release 1.1 was signed off likewis
 
 Open or not measured:
 
-- Mutants: the default draws of the release runs catch 29 of 30 and 18 of 20 (agraffe_isu) and 29 of
-  30 and 19 of 20 (the derivative). A gate-enable mutant in the loop filter's result gate was set
-  aside by rule there, but survived a run with four jobs. It is proved to change no port with scan_en
-  low (`make proof-result-gate`), so no run can catch it; the other survivors change no port by
-  reading (verification chapter, section Clock-gated RTL). The probe draw of seed 3 catches 26 and 27
-  of 30 on the gated RTL (25 on the RTL of release 1.1). The fft_saturation run, added after release
-  1.2, saturates inverse FFT stages 4 to 7 in every path and raises the seed 3 draws to 27 and 28 of
-  30 and the derivative's seed 2 draw to 29 of 30. FFT stages 1 to 3 are not saturated by any run, and
-  the derivative's fft_saturation is an extra bench run that does not count at a release
+- Mutants: the default draws of the release 1.3.1 runs catch 29 of 30 and 18 of 20 (agraffe_isu)
+  and 29 of 30 and 19 of 20 (the derivative), as in release 1.3. No drawn mutant lies in the HOLD logic. Five HOLD
+  mutants made by hand are each caught by excision_hold on both blocks; the first of them, a HOLD
+  that resets to 1, passed every run until the case read CONTROL at its reset value (record
+  `release_1_3_1`). A gate-enable mutant in the loop filter's result gate is proved to change no port
+  with scan_en low (`make proof-result-gate`), so no run can catch it; the derivative's draws leave it
+  a survivor. The other survivors change no port by reading (verification chapter, section
+  Clock-gated RTL). The fft_saturation run saturates inverse FFT stages 4 to 7 in every path and
+  catches the two listed FFT survivors in directed runs; FFT stages 1 to 3 are saturated by no run
   (verification chapter, section FFT saturation).
+- The derivative's fft_saturation and excision_hold runs are extra bench runs that do not count at a
+  release, because the sign-off bench takes at most twelve runs (signoff/pending, row
+  extra-runs-2ch); `make checks-extra DESIGN=agraffe_isu_2ch` runs them on the RTL and both netlists.
+- The equivalence checker leaves netlists with spare flip-flops inconclusive (the spares have no
+  partner), so the CI proves the final netlist with the sign-off command's equiv check (`make
+  layout-proof`, tools/README.rst). The CI was not run on the release 1.3 commit 5ae1a8a, whose
+  placed-netlist proof would meet the same spare flops.
+- The frozen check's layers key names the layers that must not change, so it lists TopVia1 and
+  TopMetal1 and leaves Metal1 to Metal5 and their vias free to the change (review finding D4-7).
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
   queue (review finding D3-8).
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
   a clone placed beside them.
 - The router's own log of the final layout may end with shorts at the ADC pins, which abut the notch
   edge; the sign-off routing check finds none (record `notch_markers`).
-- The cell count (51,754 from synthesis) lies above the planned 33,000 and below the ceiling of
+- The cell count (51,941 from synthesis) lies above the planned 33,000 and below the ceiling of
   66,000.
 - The chip's TopMetal2 straps are a requirement of the integration notes, not a measured chip grid.
 - Not run: the kit's stricter antenna deck, any use of the views in a chip flow, pin access from a
@@ -133,37 +186,40 @@ Open or not measured:
 
 ## Targets and results
 
-The figures of release 1.2 of `agraffe_isu` come from its release run (record `release_1_2`); the own
-checks' figures (insertion, skew, utilization, scan, views, slews) from the same layout in the working
-tree. The figures of release 1.0 come from record `release_1_0`.
+The figures of each release of `agraffe_isu` come from its release run (records `release_1_3_1`,
+`release_1_3` and `release_1_2`); the own checks' figures (insertion, skew, utilization, scan, views)
+from the same layouts in the release clones.
 
-| Target | Limit | Release 1.2 | Release 1.0 | Source |
-|---|---|---|---|---|
-| Throughput | at least 250 samples per 1,000 cycles | 250 | 250 | bench, workload |
-| Latency | at most 3,000 clk_dsp cycles | 2,055 | 2,055 | bench, every run |
-| Latency spread across resets | 0 | 0 | 0 | bench, every run |
-| Coverage, lines / branches | 90% / 90% | 98.7% / 97.8% | 98.6% / 97.5% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 19 | sign-off mutants |
-| Cells | ceiling 66,000 | 51,754 from synthesis | 53,247 | synthesis, sign-off size |
-| Die area | at most 4,044,800 um² | 4,044,800 um² | 4,044,800 um² | sign-off goals |
-| Setup, func and capture | no negative slack | +0.242 slow, +0.530 typ, +0.699 fast ns | +0.178 slow | sign-off slack |
-| Hold, func and capture | no negative slack | +0.284 slow, +0.155 typ, +0.054 fast ns | +0.032 fast | sign-off slack |
-| Setup / hold, shift | no negative slack | +2.020 / +0.092 ns (worst corner) | +2.066 / +0.057 ns | sign-off slack |
-| Insertion delay per domain | at most 2.7 ns | 2.40 dsp, 1.14 adc, 2.26 shift (slow, latest sink) | 1.99, 1.04, 1.85 | own script |
-| Skew per domain | at most 0.6 ns | 0.35 dsp, 0.19 adc, 0.37 shift (slow) | 0.30, 0.20, 0.31 | own script |
-| Utilization of the L core | 52% | 51.6% placed, 53.6% after the tree, 53.8% routed | 51.7% routed | own script |
-| Static IR drop | 3% per rail, 1% the block's share | 0.055% | 0.067% | sign-off ir |
-| Scan chains | 8, at most 1,200 cells | 77 and 1,180; 30,447 bits shifted, 0 mismatches | 1,178 | scan shift simulation |
-| Views against flat timing | 15 ps | 9.9 ps (adc_rst_n, setup, typ) | 11.2 ps | make handoff-compare |
-| Slew at cmd_ready, slow | reported | 0.149 ns | 0.727 ns | port report |
-| Power, workload | at most 86.0 mW | 80.9 mW | 101.5 mW | sign-off power |
+| Target | Limit | Release 1.3.1 | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|---|
+| Throughput | at least 250 samples per 1,000 cycles | 250 | 250 | 250 | bench, workload |
+| Latency | at most 3,000 clk_dsp cycles | 2,055 | 2,055 | 2,055 | bench, every run |
+| Latency spread across resets | 0 | 0 | 0 | 0 | bench, every run |
+| Bench runs | at most 12 | 12 (excision_hold, fft_saturation added) | 10 | 10 | sign-off bench |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.9% | 98.7% / 97.8% | 98.7% / 97.8% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 18 | 29 / 18 | sign-off mutants |
+| Cells | ceiling 66,000 | 51,941 from synthesis | 51,754 | 51,754 | synthesis, sign-off size |
+| Die area | at most 4,044,800 um² | 4,044,800 um² | 4,044,800 um² | 4,044,800 um² | sign-off goals |
+| Setup, func and capture | no negative slack | +0.248 slow, +0.535 typ, +0.705 fast ns | the same | +0.242, +0.530, +0.699 ns | sign-off slack |
+| Hold, func and capture | no negative slack | +0.268 slow, +0.172 typ, +0.068 fast ns | the same | +0.284, +0.155, +0.054 ns | sign-off slack |
+| Setup / hold, shift | no negative slack | +1.917 / +0.024 ns (worst corner) | the same | +2.020 / +0.092 ns | sign-off slack |
+| Insertion delay per domain | at most 2.7 ns | 2.18 dsp, 1.43 adc, 2.07 shift (slow, latest sink) | the same | 2.40, 1.14, 2.26 | own script |
+| Skew per domain | at most 0.6 ns | 0.32 dsp, 0.26 adc, 0.34 shift (slow) | the same | 0.35, 0.19, 0.37 | own script |
+| Utilization of the L core | 52% | 52.4% placed, 54.3% after the tree, 54.5% routed | the same | 51.6%, 53.6%, 53.8% | own script |
+| Spare cells | reported | 71 clusters, 1,775 cells, farthest register 232 um | the same | none | spare cell report |
+| Frozen against release 1.3 | no cell added, removed, resized or moved | 0, 0, 0, 0; 15 nets rerouted | not applicable | not applicable | sign-off frozen |
+| Static IR drop | 3% per rail, 1% the block's share | 0.051% | 0.051% | 0.055% | sign-off ir |
+| Scan chains | 8, at most 1,200 cells | 79 and 1,200; 30,945 bits shifted, 0 mismatches | the same | 77 and 1,180 | scan shift simulation |
+| Views against flat timing | 15 ps | 9.5 ps (adc_rst_n, setup, typ) | 9.5 ps | 9.9 ps | make handoff-compare |
+| Power, workload | at most 86.0 mW | 81.34 mW | 81.34 mW | 80.94 mW | sign-off power |
 
 ## Two-channel derivative
 
 ![Routed floorplan of the derivative: standard cells coloured by unit, the two channels apart](doc/images/agraffe_isu_2ch_floorplan.png)
 
-The picture shows the routed layout of release 1.2, made by `make layout-floorplan-image
-DESIGN=agraffe_isu_2ch`. Each channel is placed toward its own code memory.
+The picture shows the routed layout of release 1.3, made by `make layout-floorplan-image
+DESIGN=agraffe_isu_2ch`. Each channel is placed toward its own code memory, and the black spots are
+the 98 spare cell clusters.
 
 `agraffe_isu_2ch` is the released RTL with NUM_CHANNELS = 2, selected by the define AGRAFFE_ISU_2CH
 in the top level's header: its own module, GDS and LEF names, the same 122 pins on the same edges,
@@ -178,29 +234,31 @@ build/agraffe_isu_2ch:
 
 What differs in the layout: the outline is 2730 x 1700 um with a notch of 1092 x 595 um (the rule's
 step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.65%); the eight chains
-and scan pins stay, with up to 1,363 cells a chain (54.5 us a load); the port buffers stand next to
+and scan pins stay, with up to 1,393 cells a chain from release 1.3 (55.7 us a load); the port buffers stand next to
 their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
 
-**Release 1.2 of the derivative.** The figures come from its release run (record `release_1_2`) and
-the own checks of the same layout; those of release 1.1 from record `release_1_1`.
+**Releases of the derivative.** The figures come from the release runs (records `release_1_3_1`,
+`release_1_3` and `release_1_2`) and the own checks of the same layouts.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | 250, 2,061, 0 | bench, 12 runs |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 98.2% | 99.0% / 98.0% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 19 | sign-off mutants |
-| Cells | ceiling 132,000 | 63,268 from synthesis | 65,724 | synthesis |
-| Die area | at most 4,641,000 um² | 4,641,000 um² | 4,641,000 um² | sign-off goals |
-| Setup, func and capture | no negative slack | +0.234 slow, +0.521 typ, +0.693 fast ns | +0.192 slow | sign-off slack |
-| Hold, func and capture | no negative slack | +0.266 slow, +0.157 typ, +0.066 fast ns | +0.080 fast | sign-off slack |
-| Setup / hold, shift | no negative slack | +1.493 / +0.063 ns (worst corner) | +1.677 / +0.050 ns | sign-off slack |
-| Insertion delay / skew | 2.7 ns / 0.6 ns | 2.14 / 0.33 ns dsp, 1.33 / 0.24 ns adc, 2.03 / 0.34 ns shift (slow) | 2.05 / 0.29 dsp | own script |
-| Utilization of the L core | 52% | 52.0% placed, 54.0% after the tree, 54.0% routed | 52.1% routed | own script |
-| Static IR drop | 1% block share of 3% | 0.059% | 0.052% | sign-off ir |
-| Scan chains | 8, at most 1,400 cells | longest 1,365; 35,073 bits shifted, 0 mismatches | 1,363 | own checks |
-| Views against flat timing | 15 ps | 11.1 ps (adc_rst_n, setup, typ) | 9.4 ps | make handoff-compare |
-| Slew at cmd_ready, slow | reported | 0.158 ns | not measured | port report |
-| Power, workload | at most 92.5 mW | 85.6 mW | 108.8 mW | sign-off power |
+| Target | Limit | Release 1.3.1 | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|---|
+| Throughput, latency, spread | 250, at most 3,000, 0 | 250, 2,061, 0 | the same | the same | bench, 12 runs |
+| Extra bench runs | reported | fft_saturation, excision_hold (RTL and both netlists by `make checks-extra`) | none | none | own simulations |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 98.2% | 99.1% / 98.2% | 99.1% / 98.2% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 18 | 29 / 19 | sign-off mutants |
+| Cells | ceiling 132,000 | 63,028 from synthesis | 63,268 | 63,268 | synthesis |
+| Die area | at most 4,641,000 um² | 4,641,000 um² | the same | the same | sign-off goals |
+| Setup, func and capture | no negative slack | +0.248 slow, +0.534 typ, +0.702 fast ns | the same | +0.234, +0.521, +0.693 ns | sign-off slack |
+| Hold, func and capture | no negative slack | +0.266 slow, +0.146 typ, +0.079 fast ns | the same | +0.266, +0.157, +0.066 ns | sign-off slack |
+| Setup / hold, shift | no negative slack | +1.496 / +0.072 ns (worst corner) | the same | +1.493 / +0.063 ns | sign-off slack |
+| Insertion delay / skew | 2.7 ns / 0.6 ns | 2.36 / 0.40 ns dsp, 1.32 / 0.24 ns adc, 2.21 / 0.40 ns shift (slow) | the same | 2.14 / 0.33 dsp | own script |
+| Utilization of the L core | 52% | 53.0% placed, 54.9% after the tree, 55.1% routed | the same | 52.0%, 54.0%, 54.0% | own script |
+| Spare cells | reported | 98 clusters, 2,450 cells, farthest register 233 um | the same | none | spare cell report |
+| Frozen against release 1.3 | no cell added, removed, resized or moved | 0, 0, 0, 0; 15 nets rerouted | not applicable | not applicable | sign-off frozen |
+| Static IR drop | 1% block share of 3% | 0.074% | 0.074% | 0.059% | sign-off ir |
+| Scan chains | 8, at most 1,400 cells | 79, 1,393 and 1,390; 35,773 bits shifted, 0 mismatches | the same | longest 1,365 | own checks |
+| Views against flat timing | 15 ps | 10.2 ps (adc_rst_n, setup, typ) | 10.2 ps | 11.1 ps | make handoff-compare |
+| Power, workload | at most 92.5 mW | 87.46 mW | 87.46 mW | 85.59 mW | sign-off power |
 
 The derivative's own earlier findings are in the review table (section Two-channel derivative).
 
@@ -210,19 +268,24 @@ The test command, which `.ci/run` calls:
 
     make ci && make ci DESIGN=agraffe_isu_2ch
 
-It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout through
-placement with its gate and the floorplan check, the proof of the synthesized netlist against the
-RTL and of the placed netlist against the synthesized one, and early sign-off of the placed design.
-The second call does the same for the derivative. A clean clone of the release 1.2 commit 9ad7097
-with an empty HOME and only PATH set ran `.ci/run` for both blocks in 11 min 51 s, and passed.
+It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout (from
+release 1.3.1: release 1.3 rebuilt from its commit, checked against its DEF md5 and changed in metal)
+with the placement gate and the floorplan check, the proof of the synthesized netlist against the
+RTL, the sign-off command's equiv and frozen checks of the final netlist (`make layout-proof`), and
+early sign-off of the placed design. The second call does the same for the derivative.A clean clone of commit 2cf5d60
+with an empty HOME and only PATH set ran `.ci/run` for both blocks in 24 min 8 s, and passed. The CI of
+the release commit 98f6d28 had stopped at the placement gate, which counted the spare cells' supply
+pins as open before the flow's global connection joins them (review finding D4-9); 2cf5d60 mends the
+gate and changes no layout.
 
     make signoff
 
-rebuilds everything from the committed files: synthesis, the layout to GDS (`make layout-final`,
-about two minutes on eight threads), the feed points of the IR analysis, the hand-off views, the
+rebuilds everything from the committed files: synthesis, the layout to GDS (`make layout-final`:
+release 1.3 from commit 5ae1a8a in build/release_1_3 and the metal-only change, about five minutes
+on eight threads), the feed points of the IR analysis, the hand-off views, the
 own checks (`make own-checks`: four-state reset, both clock controller netlists, scan shift of the
 routed netlist, floorplan and scan check, routed shapes inside the L, insertion delay and skew,
-utilization) and the sign-off command. It takes about 40 minutes, most of it in the DRC deck. `SIGNOFF_FLAGS=--record` writes the
+utilization, spare cells, mask layers against release 1.3) and the sign-off command. It takes about 40 minutes, most of it in the DRC deck. `SIGNOFF_FLAGS=--record` writes the
 figures that later runs are compared with to runs/signoff.csv. `make docs` builds the documents in
 doc/.
 
