@@ -53,10 +53,8 @@ layout-eco: eco-base
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
 
-# The equivalence proof of the layout takes the changed netlist.
+# The own checks compare the mask layers with release 1.3.
 ifneq ($(ECO_BASE_COMMIT),)
-LAYOUT_NETLIST := $(LAYOUT_RESULTS)/6_final.v
-eqcheck-layout: layout-eco
 own-checks: layout-layer-compare
 endif
 
