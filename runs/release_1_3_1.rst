@@ -24,6 +24,13 @@ folder, and both runs were started at once:
 * ``make signoff DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--release`` for the derivative, in
   31 min 33 s.
 
+Two earlier pairs of release runs were stopped before their verdicts. The first, of commit c44c0e7,
+was stopped to add the CONTROL read at reset to excision_hold (review finding D4-10). The second, of
+commit 491dd18, was stopped when its log showed the import of release 1.3 running a second time
+ahead of the own checks, which copied release 1.3's final netlist over the change's (D4-8). The
+derivative's run of 98f6d28 was started once more from a new empty build folder, because its first
+start found files in its sign-off folder that a stopped run had left.
+
 Each run rebuilt release 1.3 and checked its DEF md5, made the change, the final netlist, SPEF and
 GDS, the hand-off views, the own checks (the layer comparison among them), the comparison of the
 views with flat timing and the sign-off command with the frozen check. After its run, each clone ran
