@@ -21,9 +21,13 @@ ECO_START_DEF    := $(ECO_BASE_HOME)/final.def
 # Base
 # ------------------------------------------------------------------
 # The release commit is taken from the repository's history, built with
-# its own makefiles, and its stages up to routing are copied beside this
+# its own makefiles, and its stages up to routing are linked beside this
 # release's build, so that the checks of placement and tree read them
-# unchanged. The finished stage is the change's own and is never copied.
+# unchanged. Stage databases are symbolic links, which keeps one copy of
+# each on the disk; nothing in this release writes them, and the whole flow
+# (ECO_BASE_COMMIT=) removes the links before its first stage. The netlist
+# and constraints of the first stage are copied. The finished stage is the
+# change's own and is never linked.
 eco-base:
 	if [ "$$(cat $(ECO_BASE_SOURCE)/.commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
 	    rm -rf $(ECO_BASE_SOURCE) && mkdir -p $(ECO_BASE_SOURCE) && \
@@ -33,7 +37,9 @@ eco-base:
 	$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) syn layout-final DESIGN=$(DESIGN)
 	echo "$(ECO_BASE_DEF_MD5_$(DESIGN))  $(ECO_START_DEF)" | md5sum --check
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
-	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f ! -name '6_*' -exec cp -a {} $(LAYOUT_RESULTS)/ \;
+	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f -name '1_2_yosys.*' -exec cp -a {} $(LAYOUT_RESULTS)/ \;
+	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f ! -name '6_*' ! -name '1_2_yosys.*' \
+	    -exec ln -sfn {} $(LAYOUT_RESULTS)/ \;
 	find $(ECO_BASE_HOME)/reports/ihp-sg13g2/$(DESIGN)/base -maxdepth 1 -type f ! -name '6_*' \
 	    -exec cp -a {} $(LAYOUT_REPORTS)/ \;
 	find $(ECO_BASE_HOME)/logs/ihp-sg13g2/$(DESIGN)/base -maxdepth 1 -type f ! -name '6_*' \

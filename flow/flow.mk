@@ -48,6 +48,7 @@ include flow/eco.mk
 
 ifeq ($(ECO_BASE_COMMIT),)
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	find $(LAYOUT_RESULTS) -maxdepth 1 -type l -delete
 	$(LAYOUT_MAKE) floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
 

@@ -266,13 +266,14 @@ The derivative's own earlier findings are in the review table (section Two-chann
 
 The test command, which `.ci/run` calls:
 
-    make ci && make ci DESIGN=agraffe_isu_2ch
+    make ci && make clean && make ci DESIGN=agraffe_isu_2ch
 
 It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout (from
 release 1.3.1: release 1.3 rebuilt from its commit, checked against its DEF md5 and changed in metal)
 with the placement gate and the floorplan check, the proof of the synthesized netlist against the
 RTL, the sign-off command's equiv and frozen checks of the final netlist (`make layout-proof`), and
-early sign-off of the placed design. The second call does the same for the derivative.A clean clone of commit 1e6392f
+early sign-off of the placed design. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
+time, and the last call does the same for the derivative. A clean clone of commit 1e6392f
 with an empty HOME and only PATH set ran `.ci/run` for both blocks in 20 min 3 s, and passed (2cf5d60
 passed likewise in 24 min 8 s). The CI of
 the release commit 98f6d28 had stopped at the placement gate, which counted the spare cells' supply
