@@ -164,11 +164,13 @@ Open or not measured:
   (verification chapter, section FFT saturation).
 - The derivative's fft_saturation and excision_hold runs are extra bench runs that do not count at a
   release, because the sign-off bench takes at most twelve runs (signoff/pending, row
-  extra-runs-2ch); `make checks-extra DESIGN=agraffe_isu_2ch` runs them on the RTL and both netlists.
+  extra-runs-2ch; tried again on 834c18a, a thirteenth run still fails); `make checks-extra
+  DESIGN=agraffe_isu_2ch` runs them on the RTL and both netlists.
 - The equivalence checker leaves netlists with spare flip-flops inconclusive (the spares have no
   partner), so the CI proves the final netlist with the sign-off command's equiv check (`make
-  layout-proof`, tools/README.rst). The CI was not run on the release 1.3 commit 5ae1a8a, whose
-  placed-netlist proof would meet the same spare flops.
+  layout-proof`; Flow tools, section Equivalence). Tried again on 834c18a, the keys that let spare
+  registers go want a reset on every register, which the datapaths lack. The CI was not run on the
+  release 1.3 commit 5ae1a8a, whose placed-netlist proof would meet the same spare flops.
 - The frozen check's layers key names the layers that must not change, so it lists TopVia1 and
   TopMetal1 and leaves Metal1 to Metal5 and their vias free to the change (review finding D4-7).
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
