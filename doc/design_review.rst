@@ -471,3 +471,12 @@ table.
      - minor
      - excision_hold reads CONTROL at its reset value before the configuration.
      - excision_hold, hand-made HOLD mutants
+   * - D4-11
+     - The CI of 834c18a ran out of disk space in the derivative's rebuild of release 1.3. The
+       change's build copied every stage database of release 1.3 beside its own, and the first
+       block's two layouts stayed on the disk; the same CI held 10 GB at its end.
+     - minor
+     - The stage databases of release 1.3 are linked, not copied (the whole flow removes the links
+       before its first stage), and the test command removes the first block's build before the
+       derivative's. A CI of 141d57b held at most 4.2 GB and passed.
+     - CI
