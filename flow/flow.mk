@@ -192,6 +192,25 @@ layout-antenna-report:
 	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_antenna_diodes
 
 # ------------------------------------------------------------------
+# Stricter antenna deck
+# ------------------------------------------------------------------
+# The kit's antenna rules with diffusion counted layer by layer, on the
+# final GDS (one core, about 25 minutes for agraffe_isu), and a drawn fault
+# that the kit's deck lets pass and the stricter deck must find.
+ANTENNA_STRICT_DIR := $(BUILD_DIR)/antenna_strict
+
+.PHONY: layout-antenna-strict layout-antenna-strict-faults
+
+layout-antenna-strict:
+	test -s $(LAYOUT_FINAL_GDS)
+	python3 scripts/antenna_strict.py check --gds $(LAYOUT_FINAL_GDS) --top $(DESIGN) \
+	    --work $(ANTENNA_STRICT_DIR) --report $(ANTENNA_STRICT_DIR)/antenna_strict.rpt
+
+layout-antenna-strict-faults:
+	python3 scripts/antenna_strict.py faults --work $(ANTENNA_STRICT_DIR)/faults \
+	    --report $(ANTENNA_STRICT_DIR)/faults.rpt
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 # GDS, LEF abstract, netlist, SPEF, the constraints of each mode and a
