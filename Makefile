@@ -202,4 +202,4 @@ power-sources: layout-final
 	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy $(BUILD_DIR)/signoff/power_sources.toml"; exit 1; }
 
 clean:
-	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/release_1_3
+	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/release_1_3 build/antenna_strict

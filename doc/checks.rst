@@ -11,8 +11,8 @@ Project checks
 
 The checks below cover what the sign-off command does not measure: the four-state reset simulation of
 the whole block, the netlist simulations of the two clock controllers, the scan shift simulation and
-the routed shapes against the L outline, and proofs that two surviving mutants of the canceller
-channel change no port. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
+the routed shapes against the L outline, proofs that two surviving mutants of the canceller
+channel change no port, and the kit's antenna rules with diffusion counted layer by layer. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
 on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
 and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
 ends early is a failure.
@@ -465,24 +465,55 @@ With scan_en high the gate of the amplitude register is open, and the register t
 in every cycle, so the mutant shows only when the test enable of a clock gate rises. The sign-off
 command sets such a mutant aside by rule, and no functional run can show it.
 
+Stricter antenna deck
+=====================
+
+The kit's antenna deck decides once, with every layer joined, whether a gate's net reaches diffusion,
+and then judges each cumulative ratio against the limit with a diode (20,000). A gate whose first metals reach their driver only through a higher metal is then let
+off for those layers, although nothing protects it while they are etched.
+``scripts/antenna_strict.py`` writes a stricter copy of the kit's deck into the build folder at run
+time: a layer's ratio counts in full unless the gate's net already reaches more than 0.16 um2 of
+diffusion at that layer, and every cumulative ratio is judged against the limit without a diode (200).
+Each change to the deck must apply exactly once, or the script stops. KLayout runs the copy on the
+final GDS on one core. A run passes when the report holds every rule's category and no violation; a
+failed or timed-out run, or a report without those categories, fails.
+
+Both final GDS files come from builds whose DEF has the md5 of release 1.3.1, so they are the
+released layouts. The faulty input is drawn by the script: a gate of 0.13 x 1.0 um whose poly contact
+sits under a 12 x 12 um first-metal plate, joined to a 2 x 2 um diffusion only through Via1 and a
+Metal2 strap. The target passes only when the kit's deck finds nothing there and the stricter deck
+finds the first metal's ratio. The results are listed in the following table; the two runs on the
+drawn fault took 5 s together.
+
+=============================================== ===================================================== ========
+Input                                           Result                                                Run time
+=============================================== ===================================================== ========
+agraffe_isu, final GDS of commit 8b61339        pass, 31 categories, no violation                     1026 s
+agraffe_isu_2ch, final GDS of commit 8b61339    pass, 31 categories, no violation                     1282 s
+drawn fault, kit's deck                         no violation                                          \-
+drawn fault, stricter deck                      Ant.b_Metal1 to Ant.b_TopMetal2, one each             \-
+=============================================== ===================================================== ========
+
 Running the checks
 ==================
 
 The checks run from the repository root with the make targets in the following table.
 
-========================== =================================================================
-Target                     Run
-========================== =================================================================
-checks-reset               four-state reset simulation on the RTL
-checks-reset-netlist       the same on the synthesized netlist
-checks-reset-faults        the faulty RTL inputs, each of which must be rejected
-checks-controller          the six controller runs with their timing-check classification
-checks-controller-faults   the faulty controller netlists, each of which must be rejected
-checks-scan                scan shift simulation of the stitched netlist (SCAN_NETLIST)
-checks-scan-faults         the broken chains, each of which must be rejected
-layout-outline             routed shapes of the final DEF inside the L outline
-proof-reached              proof that the reached survivor changes no port of the channel
-proof-reached-fault        the same proof on a faulty mutant, which must be refuted
-proof-result-gate          proof that the result gate survivor changes no port with scan_en low
-proof-result-gate-fault    the same proof on a faulty mutant, which must be refuted
-========================== =================================================================
+============================ =======================================================================================
+Target                       Run
+============================ =======================================================================================
+checks-reset                 four-state reset simulation on the RTL
+checks-reset-netlist         the same on the synthesized netlist
+checks-reset-faults          the faulty RTL inputs, each of which must be rejected
+checks-controller            the six controller runs with their timing-check classification
+checks-controller-faults     the faulty controller netlists, each of which must be rejected
+checks-scan                  scan shift simulation of the stitched netlist (SCAN_NETLIST)
+checks-scan-faults           the broken chains, each of which must be rejected
+layout-outline               routed shapes of the final DEF inside the L outline
+proof-reached                proof that the reached survivor changes no port of the channel
+proof-reached-fault          the same proof on a faulty mutant, which must be refuted
+proof-result-gate            proof that the result gate survivor changes no port with scan_en low
+proof-result-gate-fault      the same proof on a faulty mutant, which must be refuted
+layout-antenna-strict        stricter antenna deck on the final GDS
+layout-antenna-strict-faults the drawn antenna fault, which the kit's deck must pass and the stricter deck must find
+============================ =======================================================================================

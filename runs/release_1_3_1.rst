@@ -234,9 +234,28 @@ and 19 of 20 (derivative), with survivors that release 1.3 had too (an SRAM wrap
 of the delay64 line, block_discard never reset, and in agraffe_isu the excision count's bin_valid
 condition). No drawn mutant lies in the HOLD logic.
 
-7 Not checked
+7 Stricter antenna deck
+=======================
+
+After the release, ``make layout-antenna-strict`` ran the kit's antenna rules with diffusion counted
+layer by layer on the final GDS of builds of commit 8b61339, whose DEFs have the md5 of release 1.3.1
+(20d744c6e1e47d7664e76ecf14c19374 and 673a53da15c069fa35034917eb577945). The runs took 1026 s and
+1282 s on one core. Their reports::
+
+    Stricter antenna deck on /work/main/build/flow/final.gds (top agraffe_isu)
+    categories reported: 31
+    PASS no violation in any category
+
+    Stricter antenna deck on /work/main/build/agraffe_isu_2ch/flow/final.gds (top agraffe_isu_2ch)
+    categories reported: 31
+    PASS no violation in any category
+
+``make layout-antenna-strict-faults`` passed: the kit's deck found no violation on the drawn fault
+and the stricter deck found Ant.b_Metal1 to Ant.b_TopMetal2 (project checks, section Stricter
+antenna deck).
+
+8 Not checked
 =============
 
-The kit's stricter antenna deck was not run. The own proof of the final netlist by the equivalence
-checker ends inconclusive on spare flip-flops (tools/README.rst); the sign-off command's equiv check
-proves it.
+The own proof of the final netlist by the equivalence checker ends inconclusive on spare flip-flops
+(Flow tools, section Equivalence); the sign-off command's equiv check proves it.

@@ -44,6 +44,7 @@ change has +3.88 ns of setup at the slow corner and +0.25 ns of hold at the fast
 | Setup / hold, worst of all modes and corners | +0.248 / +0.024 ns | +0.248 / +0.072 ns | not negative |
 | clk_dsp insertion / skew, slow | 2.18 / 0.32 ns | 2.36 / 0.40 ns | 2.7 / 0.6 ns |
 | excision_hold at gate level | passes (bench run, gatesim) | passes (own runs, `make checks-extra`) | passes |
+| Stricter antenna deck, after the release (`make layout-antenna-strict`) | no violation (17 min 6 s) | no violation (21 min 22 s) | none |
 
 Two clean clones of commit 98f6d28, placed beside the locked limits, ran at once `make signoff
 SIGNOFF_FLAGS=--release` (25 min 33 s) and `make signoff DESIGN=agraffe_isu_2ch SIGNOFF_FLAGS=--release`
@@ -182,7 +183,11 @@ Open or not measured:
 - The cell count (51,941 from synthesis) lies above the planned 33,000 and below the ceiling of
   66,000.
 - The chip's TopMetal2 straps are a requirement of the integration notes, not a measured chip grid.
-- Not run: the kit's stricter antenna deck, any use of the views in a chip flow, pin access from a
+- The kit's antenna rules with diffusion counted layer by layer (`make layout-antenna-strict`, with
+  `make layout-antenna-strict-faults` for a drawn fault that only they find) ran after the release on
+  builds of commit 8b61339 whose DEFs have the release 1.3.1 md5, and found no violation in either
+  block (project checks, section Stricter antenna deck). They are not part of `make signoff`.
+- Not run: any use of the views in a chip flow, pin access from a
   chip router, and chip-level DRC, LVS, IR or timing with the ADC macro in the notch. There is no
   silicon result.
 
