@@ -483,7 +483,8 @@ released layouts. The faulty input is drawn by the script: a gate of 0.13 x 1.0 
 sits under a 12 x 12 um first-metal plate, joined to a 2 x 2 um diffusion only through Via1 and a
 Metal2 strap. The target passes only when the kit's deck finds nothing there and the stricter deck
 finds the first metal's ratio. The results are listed in the following table; the two runs on the
-drawn fault took 5 s together.
+drawn fault took 5 s together. Run as a layout through ``antenna_strict.py check``, the drawn fault
+fails with seven violations (exit 1).
 
 =============================================== ===================================================== ========
 Input                                           Result                                                Run time

@@ -95,7 +95,9 @@ def read_report(report):
         root = ET.parse(report).getroot()
     except (OSError, ET.ParseError) as error:
         return None, f"report {report} unreadable: {error}"
-    names = [category.findtext("name") for category in root.iter("category")]
+    categories = root.find("categories")
+    names = [category.findtext("name") for category in
+             (categories.iter("category") if categories is not None else []) if category.findtext("name")]
     missing = [name for name in EXPECTED if name not in names]
     if missing:
         return None, f"report {report} lacks categories {', '.join(missing)}"
