@@ -284,8 +284,9 @@ time, and the last call does the same for the derivative. A clean clone of commi
 with an empty HOME and only PATH set ran `.ci/run` for both blocks in 21 min 22 s, and passed; its
 build folder, measured every 15 s, held at most 3.4 GB during the first block and 4.2 GB during the
 derivative, and /tmp stayed at 30 MB (141d57b passed likewise in 26 min 28 s, beside other runs).
-The final DEFs had the md5 of release 1.3.1. Later commits change only the stricter antenna
-script and documents. The CI of 834c18a had run out of disk
+Both final DEFs of the 141d57b run, and the derivative's of the 194a154 run, had the md5 of
+release 1.3.1 (the clean removes the first block's build before it can be read). Later commits change
+only the stricter antenna script and documents. The CI of 834c18a had run out of disk
 space in the derivative's rebuild of release 1.3, with both layouts of the first block still on the
 disk (about 4.6 GB; the same CI held 10 GB at its end here). Since 141d57b the change's build links
 the stage databases of release 1.3 instead of copying them, and the test command cleans between the
