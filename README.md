@@ -328,7 +328,8 @@ notes give the pin table, the keep-outs, the clocks, port budgets, resets, test 
 chip's supply straps.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
-SG13G2 kit in `$PDK_ROOT`, Verilator and Python 3. The synthesis, layout, simulation and
+SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3 and KLayout (its Python module for the layer
+comparison, and the program for the stricter antenna deck). The synthesis, layout, simulation and
 equivalence tools, their versions and the steps they run are listed in tools/.
 
 ## Documents
