@@ -375,8 +375,9 @@ its figures with it.
 2 Analysis runs
 ===============
 
-The runs below read or varied the routed layout of the final sign-off, whose DEF the closure and
-release runs rebuilt byte for byte, and each settled one question, as the following table shows.
+The runs below read or varied a signed-off layout, whose DEF the closure and release runs rebuilt
+byte for byte, or the flow and checks around it, and each settled one question, as the following
+table shows.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +410,16 @@ release runs rebuilt byte for byte, and each settled one question, as the follow
      - the derivative's views were 28.7 ps fast at cmd_ready because the router's timer leaves pins
        held by case analysis out of a gate's output slew and sign-off's timer counts them; with the
        held test control pins buffered, every view lies within 9.4 ps of flat timing
+   * - ci_disk
+     - 834c18a, 141d57b, 194a154
+     - the CI of 834c18a ran out of disk space with both blocks' builds on the disk (10 GB here at
+       its end); with release 1.3's stage databases linked and a clean between the blocks, the CI
+       held at most 4.2 GB and passed
+   * - antenna_strict
+     - 8b61339 (release 1.3.1 DEFs)
+     - the kit's antenna rules with diffusion counted layer by layer find no violation in either
+       block; a drawn fault that the kit's deck passes is found
+   * - tool_rows_retry
+     - 834c18a
+     - both 'tool:' rows tried again: a thirteenth bench run still fails, and the equivalence
+       checker's spare keys need a reset on every register; both rows stay
