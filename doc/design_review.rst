@@ -470,7 +470,7 @@ table.
        CONTROL before the loop's first update.
      - minor
      - excision_hold reads CONTROL at its reset value before the configuration.
-     - excision_hold, hand-made HOLD mutants
+     - excision_hold, directed HOLD mutants in scratch copies of the RTL
    * - D4-11
      - The CI of 834c18a ran out of disk space in the derivative's rebuild of release 1.3. The
        change's build copied every stage database of release 1.3 beside its own, and the first

@@ -224,7 +224,7 @@ In the derivative's release clone after its run, all six runs passed (``BENCH PA
 
 The netlist runs start from X with the kit's cell models and no delays.
 
-Five HOLD mutants made by hand in scratch copies of the RTL (HOLD reset to 1, not read back, ignored by
+Five directed HOLD mutants in scratch copies of the RTL (HOLD reset to 1, not read back, ignored by
 the loop, stuck at 1, loaded from bit 0) each fail excision_hold on both blocks. The first, a HOLD that
 resets to 1, passed every run of both blocks until the case read CONTROL at its reset value, because
 every case writes CONTROL before the loop's first update.

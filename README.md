@@ -155,7 +155,7 @@ Open or not measured:
 
 - Mutants: the default draws of the release 1.3.1 runs catch 29 of 30 and 18 of 20 (agraffe_isu)
   and 29 of 30 and 19 of 20 (the derivative), as in release 1.3. No drawn mutant lies in the HOLD logic. Five HOLD
-  mutants made by hand are each caught by excision_hold on both blocks; the first of them, a HOLD
+  mutants written into scratch copies of the RTL are each caught by excision_hold on both blocks; the first of them, a HOLD
   that resets to 1, passed every run until the case read CONTROL at its reset value (record
   `release_1_3_1`). A gate-enable mutant in the loop filter's result gate is proved to change no port
   with scan_en low (`make proof-result-gate`), so no run can catch it; the derivative's draws leave it
