@@ -195,7 +195,7 @@ layout-antenna-report:
 # Stricter antenna deck
 # ------------------------------------------------------------------
 # The kit's antenna rules with diffusion counted layer by layer, on the
-# final GDS (one core, about 25 minutes for agraffe_isu), and a drawn fault
+# final GDS (one core, 17 minutes for agraffe_isu and 21 for the derivative), and a drawn fault
 # that the kit's deck lets pass and the stricter deck must find.
 ANTENNA_STRICT_DIR := $(BUILD_DIR)/antenna_strict
 

@@ -29,32 +29,39 @@ import xml.etree.ElementTree as ET
 DECK_FOLDER = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 TIME_OUT = 3 * 3600
 
-# Each change to the kit's deck: pattern, replacement, and the number of
-# places where it must apply. A kit deck that no longer matches stops the
+# Each change to the kit's deck: pattern and replacement, each of which
+# must apply exactly once. A kit deck that no longer matches stops the
 # script instead of running a deck that is no stricter.
 CHANGES = [
     # the diode flag is never set, so every ratio meets the limit without a diode
-    (r"put\('has_diode', area\(d\) > 0\.16 \? 1 : 0\)", "put('has_diode', 0)", 1),
+    (r"put\('has_diode', area\(d\) > 0\.16 \? 1 : 0\)", "put('has_diode', 0)"),
     # each layer's ratio sees the diffusion joined so far ...
-    (r"\{ var => eval\(layer\.to_s\) \}", "{ 'd' => diode, var => eval(layer.to_s) }", 1),
+    (r"\{ var => eval\(layer\.to_s\) \}", "{ 'd' => diode, var => eval(layer.to_s) }"),
     # ... and counts nothing once that diffusion is larger than 0.16 um2
-    (r"area\(#\{var\}\) / area\)", "area(d) > 0.16 ? 0 : area(#{var}) / area)", 1),
-    # the copy finds the deck's JSON rules in the kit's folder
-    (r"^(\s*)script_dir = File\.expand_path\(File\.dirname\(__FILE__\)\)$", None, 1),
+    (r"area\(#\{var\}\) / area\)", "area(d) > 0.16 ? 0 : area(#{var}) / area)"),
 ]
+
+# The copy finds the deck's JSON rules in the kit's folder.
+SCRIPT_DIR = r"^(\s*)script_dir = File\.expand_path\(File\.dirname\(__FILE__\)\)$"
 
 # Categories that the deck must report, empty or not, for a run to count.
 EXPECTED = ["Ant.a", "Ant.c"] + [f"Ant.b_{m}" for m in
             ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")]
 
 
+def stop(message):
+    """A deck that can't be found or made: the run can't be judged (exit 2)."""
+    print(f"antenna_strict: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def kit_deck():
     root = os.environ.get("PDK_ROOT")
     if not root:
-        raise SystemExit("antenna_strict: PDK_ROOT is not set")
+        stop("PDK_ROOT is not set")
     path = os.path.join(root, DECK_FOLDER, "antenna.drc")
     if not os.path.isfile(path):
-        raise SystemExit(f"antenna_strict: no kit deck at {path}")
+        stop(f"no kit deck at {path}")
     return path
 
 
@@ -62,13 +69,11 @@ def write_strict_deck(work):
     source = kit_deck()
     with open(source) as file:
         text = file.read()
-    for pattern, replacement, count in CHANGES:
-        if replacement is None:
-            folder = os.path.dirname(source)
-            replacement = lambda match, folder=folder: f"{match.group(1)}script_dir = '{folder}'"
+    changes = CHANGES + [(SCRIPT_DIR, r"\1script_dir = '" + os.path.dirname(source) + "'")]
+    for pattern, replacement in changes:
         text, made = re.subn(pattern, replacement, text, flags=re.MULTILINE)
-        if made != count:
-            raise SystemExit(f"antenna_strict: '{pattern}' applied {made} times in {source}, not {count}")
+        if made != 1:
+            stop(f"'{pattern}' applied {made} times in {source}, not once")
     path = os.path.join(work, "antenna_strict.drc")
     with open(path, "w") as file:
         file.write(text)
@@ -121,8 +126,6 @@ def write_report(path, lines):
 # Layout check
 # ------------------------------------------------------------------
 def check(args):
-    args.work = os.path.abspath(args.work)
-    os.makedirs(args.work, exist_ok=True)
     deck = write_strict_deck(args.work)
     lyrdb = os.path.join(args.work, f"{args.top}_antenna_strict.lyrdb")
     counts, error = run_deck(deck, os.path.abspath(args.gds), args.top, lyrdb,
@@ -183,8 +186,6 @@ def draw_fault(path, top):
 
 
 def faults(args):
-    args.work = os.path.abspath(args.work)
-    os.makedirs(args.work, exist_ok=True)
     top = "antenna_fault"
     gds = os.path.join(args.work, f"{top}.gds")
     draw_fault(gds, top)
@@ -226,6 +227,9 @@ def main():
     two.add_argument("--work", required=True)
     two.add_argument("--report", required=True)
     args = parser.parse_args()
+    # the decks write their reports relative to their own folder, so every path is absolute
+    args.work = os.path.abspath(args.work)
+    os.makedirs(args.work, exist_ok=True)
     return check(args) if args.command == "check" else faults(args)
 
 
