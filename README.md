@@ -279,18 +279,13 @@ It runs the bench, coverage and mutants in the sign-off command, synthesis, the 
 release 1.3.1: release 1.3 rebuilt from its commit, checked against its DEF md5 and changed in metal)
 with the placement gate and the floorplan check, the proof of the synthesized netlist against the
 RTL, the sign-off command's equiv and frozen checks of the final netlist (`make layout-proof`), and
-early sign-off of the placed design. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
-time, and the last call does the same for the derivative. A clean clone of commit 194a154
-with an empty HOME and only PATH set ran `.ci/run` for both blocks in 21 min 22 s, and passed; its
-build folder, measured every 15 s, held at most 3.4 GB during the first block and 4.2 GB during the
-derivative, and /tmp stayed at 30 MB (141d57b passed likewise in 26 min 28 s, beside other runs).
-Both final DEFs of the 141d57b run, and the derivative's of the 194a154 run, had the md5 of
-release 1.3.1 (the clean removes the first block's build before it can be read). Later commits change
-only the stricter antenna script and documents. The CI of 834c18a had run out of disk
-space in the derivative's rebuild of release 1.3, with both layouts of the first block still on the
-disk (about 4.6 GB; the same CI held 10 GB at its end here). Since 141d57b the change's build links
-the stage databases of release 1.3 instead of copying them, and the test command cleans between the
-blocks (review finding D4-11). Earlier, 1e6392f passed in 20 min 3 s. The CI of the release commit
+early sign-off of the placed design. `make clean` then removes the first block's build, so that the
+disk holds one block's layouts at a time, and the last call does the same for the derivative. A
+clean clone of commit 194a154 with an empty HOME and only PATH set ran `.ci/run` for both blocks in
+21 min 22 s, and passed, with at most 3.4 GB and 4.2 GB of build on the disk; later commits change
+only the stricter antenna script and documents. The CI of 834c18a had run out of disk space with
+both blocks' builds on the disk, until the change's build linked the stage databases of release 1.3
+instead of copying them (record `ci_disk`, review finding D4-11). The CI of the release commit
 98f6d28 had stopped at the placement gate, which counted the spare cells' supply pins as open before
 the flow's global connection joins them (review finding D4-9); 2cf5d60 mends the gate and changes
 no layout.
