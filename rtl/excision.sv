@@ -26,7 +26,6 @@ module excision (
   // Registers and threshold loop
   // ------------------------------------------------------------------
   logic        enable;
-  logic        hold;
   logic [2:0]  avg_shift;
   logic [3:0]  step_shift;
   logic [8:0]  target;
@@ -50,7 +49,6 @@ module excision (
     .threshold       (threshold),
     .excision_count  (excision_count),
     .enable          (enable),
-    .hold            (hold),
     .avg_shift       (avg_shift),
     .step_shift      (step_shift),
     .target          (target),
@@ -305,7 +303,6 @@ module excision (
     .threshold_max   (threshold_max),
     .threshold_write (threshold_write),
     .threshold_wdata (threshold_wdata),
-    .hold            (hold),
     .threshold       (threshold),
     .excision_count  (excision_count)
   );

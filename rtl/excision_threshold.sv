@@ -15,7 +15,6 @@ module excision_threshold (
   input  logic [31:0] threshold_max,
   input  logic        threshold_write,
   input  logic [31:0] threshold_wdata,
-  input  logic        hold,
   output logic [31:0] threshold,
   output logic [8:0]  excision_count
 );
@@ -53,8 +52,7 @@ module excision_threshold (
   logic        block_end_clock;
   logic        sum_clock;
 
-  // a threshold write cancels an update in flight, so the written value
-  // stands, and HOLD drops the update of the block just ended
+  // a threshold write cancels an update in flight, so the written value stands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -65,7 +63,7 @@ module excision_threshold (
       step_valid <= block_end && !block_first && !threshold_write;
       raise <= running_count > target;
       lower <= running_count < target;
-      sum_valid <= step_valid && !threshold_write && !hold;
+      sum_valid <= step_valid && !threshold_write;
     end
   end
 

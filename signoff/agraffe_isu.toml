@@ -100,14 +100,3 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func", "capture"]
 reason = "outside shift scan_out shows the last register of its chain, and the tester samples it only while shifting"
-
-# ------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------
-# The layout is the routed layout of release 1.3 with the HOLD bit made on
-# spare cells. Only signal wiring may change, on Metal1 to Metal5 and their
-# vias; the listed layers hold the supply grid and must not change.
-[frozen]
-start  = "build/release_1_3/build/flow/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]

@@ -100,27 +100,3 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func", "capture"]
 reason = "outside shift scan_out shows the last register of its chain, and the tester samples it only while shifting"
-
-# ------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------
-# The layout is the routed layout of release 1.3 with the HOLD bit made on
-# spare cells. Only signal wiring may change, on Metal1 to Metal5 and their
-# vias; the listed layers hold the supply grid and must not change.
-[frozen]
-start  = "build/agraffe_isu_2ch/release_1_3/build/agraffe_isu_2ch/flow/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-
-# ------------------------------------------------------------------
-# Runs beyond the twelve of the bench
-# ------------------------------------------------------------------
-# The bench takes at most twelve runs, and the derivative's twelve are all in
-# its design description, so later runs of the same testbench stand here. They
-# count for coverage and mutants, but not at a release.
-[[extra_bench]]
-top       = "agraffe_isu_tb"
-files     = ["tb/agraffe_tb_pkg.sv", "tb/agraffe_isu_tb.sv"]
-defines   = ["FUNCTIONAL", "AGRAFFE_ISU_2CH"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=fft_saturation", "+test=excision_hold"]

@@ -206,12 +206,12 @@ $(DUTY_VCD): $(RTL) $(BENCH) $(DUTY_CASES)
 # Extra bench runs at gate level
 # ------------------------------------------------------------------
 # The sign-off command runs a configuration's extra bench runs for coverage
-# and mutants only, so the derivative's extra runs are simulated here on the
-# synthesized and the final netlist, and on the RTL. The release 1.3 netlist,
-# which has no HOLD bit, must fail excision_hold.
+# and mutants only, so they are simulated here on the synthesized and the
+# final netlist, and on the RTL (the patched copy for a change). The base's
+# final netlist, which has no HOLD bit, must fail excision_hold.
 EXTRA_DIR   := $(CHECKS_DIR)/extra
 EXTRA_RUNS  := $(patsubst +test=%,%,$(shell python3 -c "import tomllib; \
-    print(' '.join(a for b in tomllib.load(open('signoff/$(DESIGN).toml', 'rb')).get('extra_bench', []) \
+    print(' '.join(a for b in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')).get('extra_bench', []) \
     for a in b['plusargs']))"))
 BENCH_FILES := tb/agraffe_tb_pkg.sv tb/agraffe_isu_tb.sv
 BENCH_ARGS  := -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) --top agraffe_isu_tb +period_ns=8.138
@@ -219,7 +219,7 @@ BENCH_ARGS  := -DFUNCTIONAL $(addprefix -D,$(DESIGN_DEFINES)) --top agraffe_isu_
 .PHONY: checks-extra
 
 checks-extra: $(SYN_DIR)/synth.v
-	test -n "$(EXTRA_RUNS)"
+	test -n "$(EXTRA_RUNS)" || { echo "$(SIGNOFF_CONFIG) has no extra bench runs"; exit 1; }
 	test -s $(LAYOUT_RESULTS)/6_final.v
 	mkdir -p $(EXTRA_DIR)
 	for run in $(EXTRA_RUNS); do \
@@ -236,8 +236,10 @@ checks-extra: $(SYN_DIR)/synth.v
 	        echo "$$netlist $$run: $$(grep '^test ' $(EXTRA_DIR)/$${netlist}_$$run.log)"; \
 	    done; \
 	done
+ifneq ($(ECO),)
 	$(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(ECO_BASE_RESULTS)/6_final.v $(SRAM_MODELS) $(CELL_MODELS) -nospecify \
-	    +test=excision_hold > $(EXTRA_DIR)/release_1_3_excision_hold.log 2>&1; \
-	    grep -q "BENCH FAIL" $(EXTRA_DIR)/release_1_3_excision_hold.log \
-	    || { echo "the release 1.3 netlist was not refused by excision_hold"; exit 1; }
-	grep -m1 "BENCH FAIL" $(EXTRA_DIR)/release_1_3_excision_hold.log
+	    +test=excision_hold > $(EXTRA_DIR)/base_excision_hold.log 2>&1; \
+	    grep -q "BENCH FAIL" $(EXTRA_DIR)/base_excision_hold.log \
+	    || { echo "the base's final netlist was not refused by excision_hold"; exit 1; }
+	grep -m1 "BENCH FAIL" $(EXTRA_DIR)/base_excision_hold.log
+endif
