@@ -480,3 +480,14 @@ table.
        before its first stage), and the test command removes the first block's build before the
        derivative's. A CI of 141d57b held at most 4.2 GB and passed.
      - CI
+   * - D4-12
+     - Release 1.3.1 changed rtl/ itself and rebuilt release 1.3 only by ``git archive`` of its
+       commit, so a checkout or a hand-off tarball without history built neither release. The
+       blocks' own configurations carried the frozen table and signed off the change, and no
+       configuration signed off the base.
+     - serious
+     - rtl/ and the base's scripts are those of release 1.3 again, and make builds the base from the
+       checkout alone. The HOLD change is a patch in eco/ that make applies to a copy of rtl/, and
+       its layout is the change script run on the base's routed database. Each block has a base
+       configuration and a change configuration with its own limits, frozen table and goals.
+     - make signoff (four configurations), CI

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco_hold.tcl: HOLD bit of the excision unit on spare cells
+# hold.tcl: HOLD bit of the excision unit on spare cells
 # ------------------------------------------------------------------
 set block_name $::env(DESIGN_NAME)
 set report_file $::env(REPORTS_DIR)/eco_hold.rpt

@@ -1,40 +1,49 @@
 # ------------------------------------------------------------------
-# eco.mk: metal-only change on the release 1.3 layout
+# eco.mk: metal-only change on the block's routed base
 # ------------------------------------------------------------------
-# Included by flow.mk. The layout of this release is the routed layout of
-# release 1.3, rebuilt from that commit in a folder of its own and checked
-# against its hash, with the change made on spare cells by eco_hold.tcl.
-# ECO_BASE_COMMIT= on make's command line builds the whole flow instead.
-ECO_BASE_COMMIT ?= 5ae1a8a51e196d21fa037a00c95420dc03fc633f
+# Included by flow.mk when ECO names a change of eco/ (ECO=hold). The
+# change's RTL is a copy of rtl/ with eco/$(ECO).patch applied, and its
+# layout is the base's routed database with eco/$(ECO).tcl run on it.
+ECO_PATCH  := eco/$(ECO).patch
+ECO_SCRIPT := eco/$(ECO).tcl
 
-ECO_BASE_DEF_MD5_agraffe_isu     := 9cabe0557818da212668f9f11ed9dd0f
-ECO_BASE_DEF_MD5_agraffe_isu_2ch := 7b69994d5bf9b7b8c9e872f424181c9a
-
-ECO_BASE_SOURCE  := $(abspath $(BUILD_DIR))/release_1_3
-ECO_BASE_HOME    := $(ECO_BASE_SOURCE)/$(BUILD_DIR)/flow
+ECO_BASE_HOME    := $(abspath $(BASE_BUILD_DIR))/flow
 ECO_BASE_RESULTS := $(ECO_BASE_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 ECO_START_DEF    := $(ECO_BASE_HOME)/final.def
 
-.PHONY: eco-base layout-eco
+# routed DEF of release 1.3, on which the change script was written
+ECO_BASE_DEF_MD5_agraffe_isu     := 9cabe0557818da212668f9f11ed9dd0f
+ECO_BASE_DEF_MD5_agraffe_isu_2ch := 7b69994d5bf9b7b8c9e872f424181c9a
+
+.PHONY: eco-source eco-base layout-eco
+
+# ------------------------------------------------------------------
+# Patched RTL
+# ------------------------------------------------------------------
+# The copy has the same relative paths as rtl/, and synthesis runs from
+# its folder. A hunk that does not apply exactly fails the build.
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(ECO_PATCH) $(BASE_RTL)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/rtl
+	ln -s $(abspath constraints) $(ECO_SOURCE)/constraints
+	patch -d $(ECO_SOURCE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+$(RTL): $(ECO_SOURCE)/patched ;
 
 # ------------------------------------------------------------------
 # Base
 # ------------------------------------------------------------------
-# The release commit is taken from the repository's history, built with
-# its own makefiles, and its stages up to routing are linked beside this
-# release's build, so that the checks of placement and tree read them
-# unchanged. Stage databases are symbolic links, which keeps one copy of
-# each on the disk; nothing in this release writes them, and the whole flow
-# (ECO_BASE_COMMIT=) removes the links before its first stage. The netlist
-# and constraints of the first stage are copied. The finished stage is the
-# change's own and is never linked.
+# The base is built in its own folder and checked against the release
+# 1.3 hash. Its stages up to routing are linked beside the change's build,
+# so that the checks of placement and tree read them unchanged; nothing
+# in the change writes them. The netlist and constraints of the first
+# stage are copied. The finished stage is the change's own.
 eco-base:
-	if [ "$$(cat $(ECO_BASE_SOURCE)/.commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
-	    rm -rf $(ECO_BASE_SOURCE) && mkdir -p $(ECO_BASE_SOURCE) && \
-	    git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_SOURCE) && \
-	    echo $(ECO_BASE_COMMIT) > $(ECO_BASE_SOURCE)/.commit || exit 1; \
-	fi
-	$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) syn layout-final DESIGN=$(DESIGN)
+	$(MAKE) --no-print-directory syn layout-final DESIGN=$(DESIGN) ECO=
 	echo "$(ECO_BASE_DEF_MD5_$(DESIGN))  $(ECO_START_DEF)" | md5sum --check
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f -name '1_2_yosys.*' -exec cp -a {} $(LAYOUT_RESULTS)/ \;
@@ -52,24 +61,22 @@ eco-base:
 # flow's last steps write the final netlist, DEF, SPEF and GDS. The layout
 # has no metal fill, so there is none to redo.
 layout-eco: eco-base
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) ECO_START=$(ECO_BASE_RESULTS)/6_final.odb \
-	    RUN_LOG_NAME_STEM=6_eco_hold
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) ECO_START=$(ECO_BASE_RESULTS)/6_final.odb \
+	    RUN_LOG_NAME_STEM=6_eco_$(ECO)
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
 	$(LAYOUT_MAKE) do-6_report do-gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
 
-# The own checks compare the mask layers with release 1.3.
-ifneq ($(ECO_BASE_COMMIT),)
-own-checks: layout-layer-compare
-endif
-
 # ------------------------------------------------------------------
-# Comparisons with release 1.3
+# Comparisons with the base
 # ------------------------------------------------------------------
 # The mask layers whose shapes differ between the two GDS files, and the
 # LEF abstract of each hand-off, which the change must leave as it was.
+# The base's views are made when its build has none.
 .PHONY: layout-layer-compare handoff-lef-compare
+
+own-checks: layout-layer-compare handoff-lef-compare
 
 layout-layer-compare:
 	test -s $(LAYOUT_FINAL_GDS)
@@ -78,6 +85,7 @@ layout-layer-compare:
 
 handoff-lef-compare:
 	test -s $(HANDOFF_HOME)/$(DESIGN).lef
-	$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) handoff DESIGN=$(DESIGN)
-	diff $(ECO_BASE_SOURCE)/$(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_HOME)/$(DESIGN).lef \
-	    > $(HANDOFF_HOME)/lef_against_1_3.diff && echo "LEF abstract equal to release 1.3"
+	test -s $(BASE_BUILD_DIR)/handoff/$(DESIGN).lef \
+	    || $(MAKE) --no-print-directory handoff DESIGN=$(DESIGN) ECO=
+	diff $(BASE_BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_HOME)/$(DESIGN).lef \
+	    > $(HANDOFF_HOME)/lef_against_base.diff && echo "LEF abstract equal to the base"

@@ -40,15 +40,10 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*)
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
-# Up to routing the stages are those of release 1.3 (flow/eco.mk).
-LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
-LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
-
-include flow/eco.mk
-
-ifeq ($(ECO_BASE_COMMIT),)
+# A change of eco/ (ECO=hold) takes its stages up to routing from the
+# base's build and makes its final stage by its script (flow/eco.mk).
+ifeq ($(ECO),)
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	find $(LAYOUT_RESULTS) -maxdepth 1 -type l -delete
 	$(LAYOUT_MAKE) floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -109,11 +104,13 @@ layout-check: layout-place
 # ------------------------------------------------------------------
 # Each stage keeps its database and a DEF copy. The sign-off files are
 # copies of the final DEF and GDS beside the stages.
+LAYOUT_FINAL_DEF := $(LAYOUT_HOME)/final.def
+LAYOUT_FINAL_GDS := $(LAYOUT_HOME)/final.gds
 CHECK_STAGE      ?= 6_final
 
 .PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization layout-outline layout-ports
 
-ifeq ($(ECO_BASE_COMMIT),)
+ifeq ($(ECO),)
 layout-cts: layout-place
 	$(LAYOUT_MAKE) cts
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_def
@@ -129,6 +126,10 @@ layout-final: layout-route
 else
 layout-cts layout-route: eco-base
 layout-final: layout-eco
+endif
+
+ifneq ($(ECO),)
+include flow/eco.mk
 endif
 
 # ------------------------------------------------------------------

@@ -100,3 +100,16 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func", "capture"]
 reason = "outside shift scan_out shows the last register of its chain, and the tester samples it only while shifting"
+
+# ------------------------------------------------------------------
+# Runs beyond the twelve of the bench
+# ------------------------------------------------------------------
+# The bench takes at most twelve runs, and the derivative's twelve are all in
+# its design description, so a later run of the same testbench stands here.
+# It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "agraffe_isu_tb"
+files     = ["tb/agraffe_tb_pkg.sv", "tb/agraffe_isu_tb.sv"]
+defines   = ["FUNCTIONAL", "AGRAFFE_ISU_2CH"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=fft_saturation"]

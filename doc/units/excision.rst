@@ -136,7 +136,8 @@ Unused bits read as zero and are ignored on writes. The reset values leave excis
 at its top, so no bin is zeroed until the processor enables the unit. The loop runs from the first blocks after
 reset and brings the threshold down towards the target while the unit is disabled.
 
-HOLD is present from release 1.3.1 on. Releases 1.0 to 1.3 read bit 1 of CONTROL as 0 and ignore writes to it.
+HOLD is present from release 1.3.1 on, where it is made as a metal-only change of release 1.3 (specification,
+section Metal-only change). Releases 1.0 to 1.3 read bit 1 of CONTROL as 0 and ignore writes to it.
 While HOLD is set, the loop update of every block is dropped and THRESHOLD keeps its value. COUNT is still
 loaded after every complete block. Writes of THRESHOLD, THRESHOLD_MIN and THRESHOLD_MAX take effect and read
 back as at other times. A written THRESHOLD stands until HOLD is cleared, and the limits act only in an
