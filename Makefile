@@ -167,7 +167,7 @@ ci: function layout-gate layout-check equivalence layout-proof early
 
 ci-eco: eco-bench layout-proof
 
-eco-bench:
+eco-bench: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/bench
 
 # ------------------------------------------------------------------
