@@ -38,12 +38,15 @@ $(RTL): $(ECO_SOURCE)/patched ;
 # Base
 # ------------------------------------------------------------------
 # The base is built in its own folder and checked against the release
-# 1.3 hash. Its stages up to routing are linked beside the change's build,
-# so that the checks of placement and tree read them unchanged; nothing
-# in the change writes them. The netlist and constraints of the first
-# stage are copied. The finished stage is the change's own.
+# 1.3 hash. It is built only when its folder holds no routed DEF, because
+# the flow's last stage writes its GDS again with new header dates, which
+# would replace a signed base GDS; the hash check refuses a stale base.
+# Its stages up to routing are linked beside the change's build, so that
+# the checks of placement and tree read them unchanged; nothing in the
+# change writes them. The netlist and constraints of the first stage are
+# copied. The finished stage is the change's own.
 eco-base:
-	$(MAKE) --no-print-directory syn layout-final DESIGN=$(DESIGN) ECO=
+	test -s $(ECO_START_DEF) || $(MAKE) --no-print-directory syn layout-final DESIGN=$(DESIGN) ECO=
 	echo "$(ECO_BASE_DEF_MD5_$(DESIGN))  $(ECO_START_DEF)" | md5sum --check
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	find $(ECO_BASE_RESULTS) -maxdepth 1 -type f -name '1_2_yosys.*' -exec cp -a {} $(LAYOUT_RESULTS)/ \;
