@@ -45,8 +45,14 @@ agraffe_isu_2ch  GDS                  b2ca2b57d75fc39705439a241e4b45c3
 
 The netlists equal those of release 1.2, since the RTL is unchanged. The DEFs equal those of the
 candidate builds in the working tree, whose figures runs/signoff.csv holds. The routed database of
-each block is the start of release 1.3.1, which rebuilds it from this commit and checks the DEF
-against the md5 above.
+each block is the start of release 1.3.1, which checks the DEF against the md5 above.
+
+From commit acded17 release 1.3 is the base in the tree. ``make syn layout-final`` (with
+``DESIGN=agraffe_isu_2ch`` for the derivative) builds it from the checkout alone into build/ and
+build/agraffe_isu_2ch, and ``make signoff-config`` signs it off with signoff/agraffe_isu.toml and
+signoff/agraffe_isu_2ch.toml, whose bench runs add fft_saturation to those above. Record
+eco_configurations gives those runs and the hashes, which equal the table above except for the GDS
+dates. The verdicts below are those of commit 5ae1a8a.
 
 3 Verdicts
 ==========

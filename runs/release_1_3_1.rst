@@ -13,9 +13,18 @@ Release 1.3.1 is commit 98f6d28. It adds the HOLD bit of the excision unit (CONT
 specification and interface document, excision registers) to both blocks as a metal-only change of
 release 1.3. The RTL gains the bit, and the layout is the routed layout of release 1.3, rebuilt from
 commit 5ae1a8a and checked against its DEF md5, with the change made on spare cells by connections
-alone (flow/eco.mk, flow/eco_hold.tcl). The build reaches the release 1.3 layout by ``git archive
-5ae1a8a`` into build/release_1_3 (build/agraffe_isu_2ch/release_1_3 for the derivative) and ``make syn
-layout-final`` there, and copies its stages beside its own build.
+alone (flow/eco.mk, flow/eco_hold.tcl). At commit 98f6d28 the build reached the release 1.3 layout by
+``git archive 5ae1a8a`` into build/release_1_3 (build/agraffe_isu_2ch/release_1_3 for the derivative)
+and ``make syn layout-final`` there, and copied its stages beside its own build.
+
+From commit acded17 the change is built from eco/ on the base in the same tree: ``make syn
+layout-final ECO=hold`` (with ``DESIGN=agraffe_isu_2ch`` for the derivative) applies eco/hold.patch to
+a copy of rtl/, synthesizes it into build/hold/syn, builds the base in build/flow, checks its DEF
+against the release 1.3 md5 and runs eco/hold.tcl (formerly flow/eco_hold.tcl) on its routed database
+into build/hold/flow. ``make signoff-config ECO=hold`` signs it off with signoff/agraffe_isu_hold.toml
+(signoff/agraffe_isu_2ch_hold.toml). Record eco_configurations gives those runs, whose netlists and
+DEFs equal the hashes of section 4. The verdicts and figures below are those of commit 98f6d28, kept
+as history.
 
 Two clean clones of commit 98f6d28 were placed beside the locked limits, each with an empty build
 folder, and both runs were started at once:
@@ -240,13 +249,14 @@ condition). No drawn mutant lies in the HOLD logic.
 After the release, ``make layout-antenna-strict`` ran the kit's antenna rules with diffusion counted
 layer by layer on the final GDS of builds of commit 8b61339, whose DEFs have the md5 of release 1.3.1
 (20d744c6e1e47d7664e76ecf14c19374 and 673a53da15c069fa35034917eb577945). The runs took 1026 s and
-1282 s on one core. Their reports::
+1282 s on one core. Their reports follow, with the GDS paths written relative to the checkout; at
+that commit the change was built in build/flow, where the base is built from commit acded17 on::
 
-    Stricter antenna deck on /work/main/build/flow/final.gds (top agraffe_isu)
+    Stricter antenna deck on build/flow/final.gds (top agraffe_isu)
     categories reported: 31
     PASS no violation in any category
 
-    Stricter antenna deck on /work/main/build/agraffe_isu_2ch/flow/final.gds (top agraffe_isu_2ch)
+    Stricter antenna deck on build/agraffe_isu_2ch/flow/final.gds (top agraffe_isu_2ch)
     categories reported: 31
     PASS no violation in any category
 
