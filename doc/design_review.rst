@@ -486,8 +486,8 @@ table.
        blocks' own configurations carried the frozen table and signed off the change, and no
        configuration signed off the base.
      - serious
-     - rtl/ and the base's scripts are those of release 1.3 again, and make builds the base from the
-       checkout alone. The HOLD change is a patch in eco/ that make applies to a copy of rtl/, and
+     - rtl/ equals the RTL of release 1.3 again, the scripts build the same netlists and routed
+       DEFs, and make builds the base from the checkout alone. The HOLD change is a patch in eco/ that make applies to a copy of rtl/, and
        its layout is the change script run on the base's routed database. Each block has a base
        configuration and a change configuration with its own limits, frozen table and goals.
      - make signoff (four configurations), CI

@@ -1041,9 +1041,9 @@ cluster off its tie net and connecting it to the changed net.
 Metal-only change
 -----------------
 
-A change to release 1.3 starts from the release's routed database. The RTL and scripts of release
-1.3 stay in the tree as the base, so that the base is built from the checkout alone, and the change's
-RTL is a patch that is applied to a copy of the RTL. The change maps onto spare cells and onto pins of
+A change to release 1.3 starts from the release's routed database. Release 1.3 stays in the tree as
+the base, whose RTL and layout are built from the checkout alone, and the change's RTL is a patch
+that is applied to a copy of the RTL. The change maps onto spare cells and onto pins of
 existing cells by changing connections only, routes the changed nets, and writes the GDS. Release
 1.3.1, which adds HOLD to the excision unit, is made this way. No cell is added, removed, moved,
 resized or swapped, so the base layers, the filler cells, the clock trees, the pins and the outline

@@ -651,7 +651,7 @@ command's bench check with the assertions compiled in.
 HOLD run
 --------
 
-From release 1.3.1 excision_hold is a run of the change's design descriptions in eco/, which the
+From commit acded17 excision_hold is a run of the change's design descriptions in eco/, which the
 sign-off configurations agraffe_isu_hold and agraffe_isu_2ch_hold read. The base configurations of
 release 1.3 leave it out, because the base's RTL fails it by design. Before, it was run in the sign-off command's bench check from a copy of
 the design description with the run added, beside the excision run. On the RTL of release 1.2 it

@@ -11,8 +11,8 @@ Metal-only changes
 
 The change hold adds bit 1 of the excision unit's CONTROL register, HOLD, which drops the threshold
 loop's update of each block while it is set (interface document, excision registers). It makes
-release 1.3.1 of both blocks from release 1.3, whose RTL, scripts and layout stay in the tree as the
-base. The layout change uses five spare cells of one cluster and the signal metals only.
+release 1.3.1 of both blocks from release 1.3, which stays in the tree as the base. rtl/ equals the
+RTL of release 1.3, and the scripts build the same netlists and routed DEFs as release 1.3. The layout change uses five spare cells of one cluster and the signal metals only.
 
 The change consists of the files listed in the following table.
 
@@ -33,15 +33,16 @@ and goals on the cells and nets that it may touch.
 2 Build
 =======
 
-``make ECO=hold`` (with ``DESIGN=agraffe_isu_2ch`` for the derivative) builds the change in
-build/hold (build/agraffe_isu_2ch/hold). The steps are as follows:
+``make syn layout-final ECO=hold`` (with ``DESIGN=agraffe_isu_2ch`` for the derivative) builds the
+change in build/hold (build/agraffe_isu_2ch/hold). The steps are as follows:
 
 1. rtl/ is copied to build/hold/source/rtl and the patch is applied with no fuzz, so a patch that no
    longer applies exactly fails the build.
 2. The patched copy is synthesized from its own folder, so its netlist is the one that the equiv
    check compares with the change's final netlist.
-3. The base is built in its own folder (build/flow), and its routed DEF is checked against the md5 of
-   release 1.3. Its stages up to routing are linked beside the change's build.
+3. The base is built in build/flow (build/agraffe_isu_2ch/flow) when no routed DEF is there, and its
+   routed DEF is checked against the md5 of release 1.3. Its stages up to routing are linked beside
+   the change's build.
 4. hold.tcl rewires the spare cells on the base's final database, and the flow's last steps write
    the final netlist, DEF, SPEF and GDS.
 

@@ -336,6 +336,46 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 2.147
      - 55.1%
+   * - eco_configurations base
+     - 137c5c3, agraffe_isu, release 1.3 built as the base in the tree
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.024
+     - not read
+     - 0
+     - 1.849
+     - 54.5%
+   * - eco_configurations base D
+     - 137c5c3, agraffe_isu_2ch, release 1.3 built as the base in the tree
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.072
+     - not read
+     - 0
+     - 2.147
+     - 55.1%
+   * - eco_configurations hold
+     - 137c5c3, agraffe_isu, release 1.3.1 built from eco/ on the base
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.024
+     - not read
+     - 0
+     - 1.849
+     - 54.5%
+   * - eco_configurations hold D
+     - 137c5c3, agraffe_isu_2ch, release 1.3.1 built from eco/ on the base
+     - 6_final
+     - +0.248
+     - 0.00
+     - +0.072
+     - not read
+     - 0
+     - 2.147
+     - 55.1%
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -361,7 +401,9 @@ pins, and the floorplan check failed (D4-4). Both were judged at placement and n
 release_1_3 holds both blocks of release 1.3. Run frozen_signal_layers is the first frozen check of
 the change, which held the signal metals and their vias and failed on every rerouted net, so the
 check holds TopVia1 and TopMetal1 instead (D4-7). Record release_1_3_1 holds both blocks of the
-metal-only change; its cells and places are those of release 1.3.
+metal-only change; its cells and places are those of release 1.3. Record eco_configurations holds
+the four configurations that sign off release 1.3 as the base in the tree and release 1.3.1 as the
+change of eco/, with the same netlists and DEFs as those two releases.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at

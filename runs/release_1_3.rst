@@ -50,7 +50,8 @@ each block is the start of release 1.3.1, which checks the DEF against the md5 a
 From commit acded17 release 1.3 is the base in the tree. ``make syn layout-final`` (with
 ``DESIGN=agraffe_isu_2ch`` for the derivative) builds it from the checkout alone into build/ and
 build/agraffe_isu_2ch, and ``make signoff-config`` signs it off with signoff/agraffe_isu.toml and
-signoff/agraffe_isu_2ch.toml, whose bench runs add fft_saturation to those above. Record
+signoff/agraffe_isu_2ch.toml, which add fft_saturation to the bench runs of release 1.3, as an extra
+bench run for the derivative. Record
 eco_configurations gives those runs and the hashes, which equal the table above except for the GDS
 dates. The verdicts below are those of commit 5ae1a8a.
 

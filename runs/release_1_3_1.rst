@@ -11,13 +11,13 @@ Release 1.3.1
 
 Release 1.3.1 is commit 98f6d28. It adds the HOLD bit of the excision unit (CONTROL bit 1,
 specification and interface document, excision registers) to both blocks as a metal-only change of
-release 1.3. The RTL gains the bit, and the layout is the routed layout of release 1.3, rebuilt from
-commit 5ae1a8a and checked against its DEF md5, with the change made on spare cells by connections
-alone (flow/eco.mk, flow/eco_hold.tcl). At commit 98f6d28 the build reached the release 1.3 layout by
+release 1.3. At that commit the RTL gained the bit in rtl/, and the layout was the routed layout of
+release 1.3, rebuilt from commit 5ae1a8a and checked against its DEF md5, with the change made on
+spare cells by connections alone (flow/eco.mk, flow/eco_hold.tcl of that commit). The build reached the release 1.3 layout by
 ``git archive 5ae1a8a`` into build/release_1_3 (build/agraffe_isu_2ch/release_1_3 for the derivative)
 and ``make syn layout-final`` there, and copied its stages beside its own build.
 
-From commit acded17 the change is built from eco/ on the base in the same tree: ``make syn
+From commit acded17 the change is built from eco/ on the base in the same tree. ``make syn
 layout-final ECO=hold`` (with ``DESIGN=agraffe_isu_2ch`` for the derivative) applies eco/hold.patch to
 a copy of rtl/, synthesizes it into build/hold/syn, builds the base in build/flow, checks its DEF
 against the release 1.3 md5 and runs eco/hold.tcl (formerly flow/eco_hold.tcl) on its routed database
