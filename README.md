@@ -25,14 +25,58 @@ release 1.3 of both blocks, which adds spare cells, and release 1.3.1 of both bl
 excision unit's HOLD bit as a metal-only change of release 1.3. The figures in this file come from the
 runs named with them.
 
+**Base and change (commit 137c5c3, signed off).** The tree holds release 1.3 of both blocks as the
+base. rtl/ equals the RTL of release 1.3, the scripts build the same netlists and routed DEFs, and
+make builds them from the checkout alone. Release 1.3.1 is the change in eco/. It consists of the RTL
+patch eco/hold.patch, which make applies to a copy of rtl/ in the change's build folder, and the
+change script eco/hold.tcl, which runs on the base's routed database (eco/README.rst). Each release has its own sign-off configuration, as the
+following table shows.
+
+| Configuration | Signs off | Build folder | Build and sign-off |
+|---|---|---|---|
+| signoff/agraffe_isu.toml | release 1.3 of agraffe_isu | build | `make syn layout-final`, `make signoff-config` |
+| signoff/agraffe_isu_hold.toml | release 1.3.1 of agraffe_isu | build/hold | `make syn layout-final ECO=hold`, `make signoff-config ECO=hold` |
+| signoff/agraffe_isu_2ch.toml | release 1.3 of agraffe_isu_2ch | build/agraffe_isu_2ch | the same with `DESIGN=agraffe_isu_2ch` |
+| signoff/agraffe_isu_2ch_hold.toml | release 1.3.1 of agraffe_isu_2ch | build/agraffe_isu_2ch/hold | the same with `DESIGN=agraffe_isu_2ch ECO=hold` |
+
+`make signoff` signs off all four, each block's base before its change (`make -j2 signoff` runs the
+two blocks side by side). A change configuration has the same limits as its block, the frozen table
+against the base's routed DEF built in the same tree (base layers, clock tree, pins, pin order and
+outline kept, TopVia1 and TopMetal1 held), a design description with the patched RTL, which the equiv
+check (through the patched RTL's synthesized netlist) and the rtl check compare with the final
+netlist, and goals of no cell added, removed, resized or moved and at most 15 rerouted nets.
+
+A clean clone of commit 137c5c3, placed beside the locked limits with an empty build folder, ran
+`make -j2 signoff SIGNOFF_FLAGS=--release` (runs/, record `eco_configurations`). The figures below come
+from that run. Setup and hold are the worst of all modes at the slow, typical and fast corners.
+
+| Configuration | Verdict | Time | Bench runs at the release | Setup / hold | Power | Frozen: cells added, removed, resized, moved; nets rerouted |
+|---|---|---|---|---|---|---|
+| agraffe_isu | SIGNOFF PASS, 30 passed | 24 min 9 s | 11: those of release 1.3 and fft_saturation | +0.248 / +0.024 ns | 81.34 mW | not applicable |
+| agraffe_isu_hold | SIGNOFF PASS, 31 passed | 26 min 25 s | 12: the base's and excision_hold | +0.248 / +0.024 ns | 81.34 mW | 0, 0, 0, 0; 15 |
+| agraffe_isu_2ch | SIGNOFF PASS, 30 passed | 28 min 34 s | 12 of release 1.2 (fft_saturation extra) | +0.248 / +0.072 ns | 87.46 mW | not applicable |
+| agraffe_isu_2ch_hold | SIGNOFF PASS, 31 passed | 24 min 15 s | 12: excision_hold in place of lock_falling (lock_falling and fft_saturation extra) | +0.248 / +0.072 ns | 87.46 mW | 0, 0, 0, 0; 15 |
+
+The derivative's change was stopped in that run by the kernel's out-of-memory killer, because
+the 862-rule DRC runs of both bases had been started beside the change runs; `make signoff-config
+DESIGN=agraffe_isu_2ch ECO=hold SIGNOFF_FLAGS=--release` then signed it off in the same clone.
+
+The synthesized netlists and routed DEFs of the bases equal those of record `release_1_3`, and those
+of the changes equal those of record `release_1_3_1`. Every GDS md5 differs from those
+records, because the GDS writer stores the time of writing in its headers. With the dates set to
+zero the four GDS files equal those of rebuilds of 5ae1a8a and 98f6d28. The DRC with all 862 rules
+was therefore run again on each signed GDS, and all four passed with no marker (39 min 51 s,
+38 min 46 s, 50 min 48 s and 48 min 14 s).
+
 **Release 1.3.1 (commit 98f6d28), signed off.** Release 1.3.1 adds bit 1 of the excision unit's
 CONTROL register, HOLD, which freezes the threshold loop while firmware retunes the receiver
-(interface document, excision registers). It is a metal-only change of release 1.3: `make
-layout-final` rebuilds release 1.3 from commit 5ae1a8a (`git archive` into build/release_1_3), checks
-its routed DEF against the release md5, and makes HOLD on five spare cells of one cluster (flop,
-mux2, and2, o21ai, inverter) by connections alone, then reroutes the 15 touched nets
-(flow/eco.mk, flow/eco_hold.tcl). No buffer or spare diode was needed: the worst path through the
-change has +3.88 ns of setup at the slow corner and +0.25 ns of hold at the fast corner.
+(interface document, excision registers). It is a metal-only change of release 1.3, which makes
+HOLD on five spare cells of one cluster (flop, mux2, and2, o21ai, inverter) by connections alone and
+then reroutes the 15 touched nets. At the release commit the build reached release 1.3 by `git
+archive 5ae1a8a` and changed rtl/ itself; from acded17 on it is built from eco/ on the base in the
+same tree, with the same netlist and DEF (section Base and change above). No buffer or spare diode was
+needed: the worst path through the change has +3.88 ns of setup at the slow corner and +0.25 ns of
+hold at the fast corner.
 
 | Figure | agraffe_isu | agraffe_isu_2ch | Limit |
 |---|---|---|---|
@@ -54,11 +98,14 @@ slow, typical and fast corners (runs/, record `release_1_3_1`). Afterwards each 
 sign-off command's DRC alone with all 862 rules on the signed GDS, and both passed with no marker
 (38 min 29 s and 48 min 10 s).
 
-The RTL is frozen again at commit 98f6d28. The derivative's twelve bench runs are all those of
-release 1.2, the most that the sign-off bench takes, so its excision_hold and fft_saturation runs are
-extra bench runs, which the sign-off command counts for coverage and mutants but not at a release;
-`make checks-extra DESIGN=agraffe_isu_2ch` simulates both on the RTL and both netlists, and this item
-stays open in signoff/pending (row extra-runs-2ch, a limit of the sign-off command).
+The RTL of release 1.3.1 was frozen at commit 98f6d28 and is now the patched copy that eco/hold.patch
+makes. At that commit the derivative's twelve bench runs were all those of release 1.2, the most that
+the sign-off bench takes, so its excision_hold and fft_saturation runs were extra bench runs, which
+the sign-off command counts for coverage and mutants but not at a release. From acded17 the
+derivative's change configuration runs excision_hold in place of lock_falling, the run that the
+change can least reach, and lock_falling and fft_saturation are its extra runs; `make checks-extra
+DESIGN=agraffe_isu_2ch ECO=hold` simulates them on the patched RTL and both netlists of the change,
+and the item stays open in signoff/pending (row extra-runs-2ch, a limit of the sign-off command).
 
 **Release 1.3 (commit 5ae1a8a), signed off.** Release 1.3 has the RTL, function, pins, outlines and
 die areas of release 1.2, and carries spare cells in its base layers, so that a late change can be
@@ -129,10 +176,10 @@ breakdown as the reason for each change, and frozen again at 9ad7097, kept froze
 and opened for release 1.3.1 only for the HOLD bit, the change request's reason. It is frozen again
 from the release commit 98f6d28 on.
 
-**Earlier releases stay buildable.** Release 1.3 of each block is rebuilt byte for byte from commit
-5ae1a8a by every build of release 1.3.1 (`make eco-base`, which checks the DEF md5 9cabe055... and
-7b69994d... of record `release_1_3`), and a clean clone of 5ae1a8a builds it with `make syn
-layout-final` as below.A clean clone of commit 9ad7097 rebuilt with `make syn layout-final` (and
+**Earlier releases stay buildable.** Release 1.3 of each block is the base in the tree, which `make
+syn layout-final` builds from the checkout alone, and every build of the change checks its DEF
+against the md5 9cabe055... and 7b69994d... of record `release_1_3`. A clean clone of 5ae1a8a builds
+it too, with `make syn layout-final` as below. A clean clone of commit 9ad7097 rebuilt with `make syn layout-final` (and
 `DESIGN=agraffe_isu_2ch`) the synthesized netlists and routed DEFs of release 1.2 byte for byte
 (md5 1b66a249..., 4dd4bbfb..., cc1e209b..., d8842fb3..., record `release_1_2`), each in about three
 minutes on eight threads.
@@ -153,8 +200,10 @@ records `release_1_0` and `closure_signoff`). Release 1.1 was signed off likewis
 
 Open or not measured:
 
-- Mutants: the default draws of the release 1.3.1 runs catch 29 of 30 and 18 of 20 (agraffe_isu)
-  and 29 of 30 and 19 of 20 (the derivative), as in release 1.3. No drawn mutant lies in the HOLD logic. Five HOLD
+- Mutants: the default draws of the release 1.3.1 runs catch 29 of 30 and 18 of 20 (agraffe_isu,
+  as in release 1.3) and 29 of 30 and 19 of 20 (the derivative, one control mutant more than in
+  release 1.3). The runs of 137c5c3 give the same for the changes, and 29 of 30 and 18 of 20 for both
+  bases (record `eco_configurations`). No drawn mutant lies in the HOLD logic. Five HOLD
   mutants written into scratch copies of the RTL are each caught by excision_hold on both blocks; the first of them, a HOLD
   that resets to 1, passed every run until the case read CONTROL at its reset value (record
   `release_1_3_1`). A gate-enable mutant in the loop filter's result gate is proved to change no port
@@ -163,19 +212,31 @@ Open or not measured:
   Clock-gated RTL). The fft_saturation run saturates inverse FFT stages 4 to 7 in every path and
   catches the two listed FFT survivors in directed runs; FFT stages 1 to 3 are saturated by no run
   (verification chapter, section FFT saturation).
-- The derivative's fft_saturation and excision_hold runs are extra bench runs that do not count at a
-  release, because the sign-off bench takes at most twelve runs (signoff/pending, row
-  extra-runs-2ch; tried again on 834c18a, a thirteenth run still fails); `make checks-extra
-  DESIGN=agraffe_isu_2ch` runs them on the RTL and both netlists.
+- The sign-off bench takes at most twelve runs, so the derivative's base runs fft_saturation, and its
+  change lock_falling and fft_saturation, as extra bench runs that do not count at a release
+  (signoff/pending, row extra-runs-2ch; tried again on 834c18a and on the change's configuration at
+  5211db2, a thirteenth run still fails); `make checks-extra DESIGN=agraffe_isu_2ch` (with `ECO=hold`
+  for the change) runs them on the RTL and both netlists.
 - The equivalence checker leaves netlists with spare flip-flops inconclusive (the spares have no
   partner), so the CI proves the final netlist with the sign-off command's equiv check (`make
   layout-proof`; Flow tools, section Equivalence). Tried again on 834c18a, the keys that let spare
-  registers go want a reset on every register, which the datapaths lack. The CI was not run on the
-  release 1.3 commit 5ae1a8a, whose placed-netlist proof would meet the same spare flops.
+  registers go want a reset on every register, which the datapaths lack. The CI proves each base's
+  final netlist with the equiv check and each change's with the equiv and frozen checks. The CI
+  was not run on the release 1.3 commit 5ae1a8a itself.
 - The frozen check's layers key names the layers that must not change, so it lists TopVia1 and
   TopMetal1 and leaves Metal1 to Metal5 and their vias free to the change (review finding D4-7).
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
   queue (review finding D3-8).
+- A GDS md5 changes at every build, because the GDS writer stores the time of writing in the
+  headers. Builds are compared by the md5 of the netlist and DEF and by the content md5 of
+  `scripts/gds_content_md5.py`, and a DRC record stands only for the GDS file that it checked.
+- No configuration sets the kit's density rules (`[decks] density`), and every DRC run of 137c5c3
+  notes that density was not checked. The records of releases 1.2 to 1.3.1 say that their release
+  runs checked density, which the runs of 137c5c3 do not bear out. A scratch run of the density
+  rules on the signed base GDS of agraffe_isu, stopped after its density deck, finds every minimum
+  density broken without fill: Activ 28.6% (35%), Metal1 to Metal5 9.6% to 22.2% (35%), TopMetal1
+  8.5% and TopMetal2 0% (25%). The block has no fill, and fill is open. Activ fill lies in the base
+  layers, which a metal-only change cannot touch (record `eco_configurations`).
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
   a clone placed beside them.
 - The router's own log of the final layout may end with shorts at the ADC pins, which abut the notch
@@ -232,12 +293,14 @@ the 98 spare cell clusters.
 in the top level's header: its own module, GDS and LEF names, the same 122 pins on the same edges,
 and eight SRAMs, the code memory of channel 1 in the south arm's east corner. Its latency is 2,061
 cycles (6 more for the second channel), and its identity reads 0x4147_0102. It has its own design
-description (designs/agraffe_isu_2ch.json), locked limits and sign-off configuration, flow settings
-(flow/agraffe_isu_2ch.mk), feed points and test cases (tests/cases/agraffe_isu_2ch), and builds into
-build/agraffe_isu_2ch:
+description (designs/agraffe_isu_2ch.json), locked limits and sign-off configurations of its base
+and change (signoff/agraffe_isu_2ch.toml, signoff/agraffe_isu_2ch_hold.toml), flow settings
+(flow/agraffe_isu_2ch.mk), feed points and test cases (tests/cases/agraffe_isu_2ch). It builds into
+build/agraffe_isu_2ch, and its change into build/agraffe_isu_2ch/hold:
 
     make ci DESIGN=agraffe_isu_2ch
-    make signoff DESIGN=agraffe_isu_2ch
+    make signoff-config DESIGN=agraffe_isu_2ch
+    make signoff-config DESIGN=agraffe_isu_2ch ECO=hold
 
 What differs in the layout: the outline is 2730 x 1700 um with a notch of 1092 x 595 um (the rule's
 step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.65%); the eight chains
@@ -275,31 +338,34 @@ The test command, which `.ci/run` calls:
 
     make ci && make clean && make ci DESIGN=agraffe_isu_2ch
 
-It runs the bench, coverage and mutants in the sign-off command, synthesis, the layout (from
-release 1.3.1: release 1.3 rebuilt from its commit, checked against its DEF md5 and changed in metal)
-with the placement gate and the floorplan check, the proof of the synthesized netlist against the
-RTL, the sign-off command's equiv and frozen checks of the final netlist (`make layout-proof`), and
-early sign-off of the placed design. `make clean` then removes the first block's build, so that the
-disk holds one block's layouts at a time, and the last call does the same for the derivative. A
-clean clone of commit 194a154 with an empty HOME and only PATH set ran `.ci/run` for both blocks in
-21 min 22 s, and passed, with at most 3.4 GB and 4.2 GB of build on the disk; later commits change
-only the stricter antenna script and documents. The CI of 834c18a had run out of disk space with
-both blocks' builds on the disk, until the change's build linked the stage databases of release 1.3
-instead of copying them (record `ci_disk`, review finding D4-11). The CI of the release commit
-98f6d28 had stopped at the placement gate, which counted the spare cells' supply pins as open before
-the flow's global connection joins them (review finding D4-9); 2cf5d60 mends the gate and changes
-no layout.
+It runs, for the base of each block, the bench, coverage and mutants in the sign-off command,
+synthesis, the layout with the placement gate and the floorplan check, the proof of the synthesized
+netlist against the RTL, the sign-off command's equiv check of the final netlist (`make
+layout-proof`) and early sign-off of the placed design. For the change it then applies the patch to a
+copy of the RTL (a patch that no longer applies fails), runs the change's bench on the patched RTL
+with excision_hold among its runs, and proves the change's final netlist against the patched RTL's
+netlist and its layout against the base with the equiv and frozen checks (`make ci-eco ECO=hold`).
+`make clean` then removes the first block's build, so that the disk holds one block's layouts at a
+time, and the last call does the same for the derivative. A clean clone of commit 137c5c3 with an empty HOME and only PATH set ran
+`.ci/run` in 25 min 36 s and passed, with at most 3.6 GB and 4.5 GB of build on the disk, while two
+DRC runs shared the machine (record `eco_configurations`). Later commits change only documents. The CI of 834c18a had run out of disk
+space with both blocks' builds on the disk, until the change's build linked the base's stage
+databases instead of copying them (record `ci_disk`, review finding D4-11). The CI of the release
+commit 98f6d28 had stopped at the placement gate, which counted the spare cells' supply pins as open
+before the flow's global connection joins them (review finding D4-9). 2cf5d60 mends the gate and
+changes no layout.
 
     make signoff
 
-rebuilds everything from the committed files: synthesis, the layout to GDS (`make layout-final`:
-release 1.3 from commit 5ae1a8a in build/release_1_3 and the metal-only change, about five minutes
-on eight threads), the feed points of the IR analysis, the hand-off views, the
-own checks (`make own-checks`: four-state reset, both clock controller netlists, scan shift of the
-routed netlist, floorplan and scan check, routed shapes inside the L, insertion delay and skew,
-utilization, spare cells, mask layers against release 1.3) and the sign-off command. It takes about 40 minutes, most of it in the DRC deck. `SIGNOFF_FLAGS=--record` writes the
-figures that later runs are compared with to runs/signoff.csv. `make docs` builds the documents in
-doc/.
+rebuilds everything from the committed files and signs off the four configurations, each block's
+base before its change. `make -j2 signoff` runs the blocks side by side, and `make signoff-config`
+with DESIGN and ECO runs one configuration. For each it makes synthesis, the layout to GDS (`make
+layout-final`, which for a change runs the change script on the base's layout), the feed points of the IR analysis, the
+hand-off views, the own checks (`make own-checks`: four-state reset, both clock controller netlists,
+scan shift of the routed netlist, floorplan and scan check, routed shapes inside the L, insertion
+delay and skew, utilization, spare cells, and for a change the mask layers and the LEF abstract
+against the base) and the sign-off command. `SIGNOFF_FLAGS=--record` writes the figures that later
+runs are compared with to runs/signoff.csv. `make docs` builds the documents in doc/.
 
 `make handoff` writes the views of the routed block that the chip's top level needs into
 build/handoff/. It reads the finished database and starts no layout stage.
