@@ -1047,8 +1047,8 @@ that is applied to a copy of the RTL. The change maps onto spare cells and onto 
 existing cells by changing connections only, routes the changed nets, and writes the GDS. Release
 1.3.1, which adds HOLD to the excision unit, is made this way. No cell is added, removed, moved,
 resized or swapped, so the base layers, the filler cells, the clock trees, the pins and the outline
-stay as they were. The layout has no metal fill, because the density rules pass without it, so no
-fill is redone.
+stay as they were. The layout has no fill, so a change redoes none. Without fill the kit's minimum
+density rules fail on the block (runs/, record eco_configurations), and fill is still open.
 
 Test
 ====
