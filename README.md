@@ -348,7 +348,8 @@ netlist and its layout against the base with the equiv and frozen checks (`make 
 `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
 time, and the last call does the same for the derivative. A clean clone of commit 137c5c3 with an empty HOME and only PATH set ran
 `.ci/run` in 25 min 36 s and passed, with at most 3.6 GB and 4.5 GB of build on the disk, while two
-DRC runs shared the machine (record `eco_configurations`). Later commits change only documents. The CI of 834c18a had run out of disk
+DRC runs shared the machine (record `eco_configurations`). Later commits change only documents and
+add one own row to signoff/pending. The CI of 834c18a had run out of disk
 space with both blocks' builds on the disk, until the change's build linked the base's stage
 databases instead of copying them (record `ci_disk`, review finding D4-11). The CI of the release
 commit 98f6d28 had stopped at the placement gate, which counted the spare cells' supply pins as open
