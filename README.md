@@ -29,8 +29,8 @@ runs named with them.
 base. rtl/ equals the RTL of release 1.3, the scripts build the same netlists and routed DEFs, and
 make builds them from the checkout alone. Release 1.3.1 is the change in eco/. It consists of the RTL
 patch eco/hold.patch, which make applies to a copy of rtl/ in the change's build folder, and the
-change script eco/hold.tcl, which runs on the base's routed database (eco/README.rst). Each release has its own sign-off configuration, as the
-following table shows.
+change script eco/hold.tcl, which runs on the base's routed database (eco/README.rst). Each release
+has its own sign-off configuration, as the following table shows.
 
 | Configuration | Signs off | Build folder | Build and sign-off |
 |---|---|---|---|
@@ -179,7 +179,8 @@ from the release commit 98f6d28 on.
 **Earlier releases stay buildable.** Release 1.3 of each block is the base in the tree, which `make
 syn layout-final` builds from the checkout alone, and every build of the change checks its DEF
 against the md5 9cabe055... and 7b69994d... of record `release_1_3`. A clean clone of 5ae1a8a builds
-it too, with `make syn layout-final` as below. A clean clone of commit 9ad7097 rebuilt with `make syn layout-final` (and
+it too, with `make syn layout-final` as below. A clean clone of commit 9ad7097 rebuilt with `make syn
+layout-final` (and
 `DESIGN=agraffe_isu_2ch`) the synthesized netlists and routed DEFs of release 1.2 byte for byte
 (md5 1b66a249..., 4dd4bbfb..., cc1e209b..., d8842fb3..., record `release_1_2`), each in about three
 minutes on eight threads.
