@@ -207,8 +207,7 @@ $(DUTY_VCD): $(RTL) $(BENCH) $(DUTY_CASES)
 # ------------------------------------------------------------------
 # The sign-off command runs a configuration's extra bench runs for coverage
 # and mutants only, so they are simulated here on the synthesized and the
-# final netlist, and on the RTL (the patched copy for a change). The base's
-# final netlist, which has no HOLD bit, must fail excision_hold.
+# final netlist, and on the RTL.
 EXTRA_DIR   := $(CHECKS_DIR)/extra
 EXTRA_RUNS  := $(patsubst +test=%,%,$(shell python3 -c "import tomllib; \
     print(' '.join(a for b in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')).get('extra_bench', []) \
@@ -236,10 +235,3 @@ checks-extra: $(SYN_DIR)/synth.v
 	        echo "$$netlist $$run: $$(grep '^test ' $(EXTRA_DIR)/$${netlist}_$$run.log)"; \
 	    done; \
 	done
-ifneq ($(ECO),)
-	$(SIM) $(BENCH_ARGS) $(BENCH_FILES) $(ECO_BASE_RESULTS)/6_final.v $(SRAM_MODELS) $(CELL_MODELS) -nospecify \
-	    +test=excision_hold > $(EXTRA_DIR)/base_excision_hold.log 2>&1; \
-	    grep -q "BENCH FAIL" $(EXTRA_DIR)/base_excision_hold.log \
-	    || { echo "the base's final netlist was not refused by excision_hold"; exit 1; }
-	grep -m1 "BENCH FAIL" $(EXTRA_DIR)/base_excision_hold.log
-endif

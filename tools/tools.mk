@@ -10,11 +10,9 @@ MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# package first, then the wrappers, then the units; a change of eco/
-# (ECO) uses the patched copy in ECO_SOURCE under the same names
-BASE_RTL := rtl/agraffe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
-            $(filter-out rtl/agraffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL      := $(if $(ECO),$(addprefix $(ECO_SOURCE)/,$(BASE_RTL)),$(BASE_RTL))
+# package first, then the wrappers, then the units
+RTL := rtl/agraffe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+       $(filter-out rtl/agraffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SYN_DIR := $(BUILD_DIR)/syn
 
@@ -41,14 +39,10 @@ EQ_JOB = sed -e "s/_top: 'agraffe_isu'/_top: '$(DESIGN)'/" tools/eqcheck/$(1).ya
 # ------------------------------------------------------------------
 syn: $(SYN_DIR)/synth.v
 
-# synth.tcl reads rtl/ and constraints/ from the folder that it runs in,
-# which is the patched copy's for a change
-SYN_RUN := $(if $(ECO),cd $(ECO_SOURCE) && gatesyn $(abspath tools/synth.tcl) $(abspath $(SYN_DIR)),gatesyn tools/synth.tcl $(SYN_DIR))
-
 $(SYN_DIR)/synth.v: tools/synth.tcl $(RTL) $(wildcard constraints/*)
 	rm -rf $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
-	$(SYN_RUN) $(DESIGN) $(DESIGN_DEFINES) > $(abspath $(SYN_DIR))/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYN_DIR) $(DESIGN) $(DESIGN_DEFINES) > $(SYN_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -F '[FLOW-040]' $(SYN_DIR)/synth.log
 
