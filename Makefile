@@ -8,34 +8,21 @@ SHELL := /bin/bash
 # ------------------------------------------------------------------
 # DESIGN=agraffe_isu_2ch builds the two-channel derivative, with its own
 # description, limits and build folder. The released block keeps build/.
-# ECO=hold builds the metal-only change of eco/ on the block's routed
-# base, in a folder below the base's, with a configuration of its own.
 DESIGN ?= agraffe_isu
-ECO    ?=
 
 ifeq ($(DESIGN),agraffe_isu)
-  BASE_BUILD_DIR := build
+  BUILD_DIR      := build
   DESIGN_DEFINES :=
   PIN_TABLE      := doc/pin_table.rst
 else ifeq ($(DESIGN),agraffe_isu_2ch)
-  BASE_BUILD_DIR := build/agraffe_isu_2ch
+  BUILD_DIR      := build/agraffe_isu_2ch
   DESIGN_DEFINES := AGRAFFE_ISU_2CH
   PIN_TABLE      := doc/pin_table_2ch.rst
 else
   $(error DESIGN is agraffe_isu or agraffe_isu_2ch, not $(DESIGN))
 endif
 
-ifeq ($(ECO),)
-  BUILD_DIR   := $(BASE_BUILD_DIR)
-  CONFIG_NAME := $(DESIGN)
-else ifneq ($(wildcard eco/$(ECO).patch),)
-  BUILD_DIR   := $(BASE_BUILD_DIR)/$(ECO)
-  CONFIG_NAME := $(DESIGN)_$(ECO)
-  ECO_SOURCE  := $(BUILD_DIR)/source
-else
-  $(error ECO names a change of eco/ (hold), not $(ECO))
-endif
-
+CONFIG_NAME    := $(DESIGN)
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 
 include tools/tools.mk
@@ -157,36 +144,23 @@ power-breakdown-faults:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-# The base of the block, then its change: the patch applied to a copy of
-# the RTL, the bench on the patched RTL, and the change's final netlist
-# and layout proved.
 ci: function layout-gate layout-check equivalence layout-proof early
-	$(MAKE) --no-print-directory ci-eco ECO=hold
-
-.PHONY: ci-eco eco-bench
-
-ci-eco: eco-bench layout-proof
-
-eco-bench: eco-source
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/bench
 
 # ------------------------------------------------------------------
 # Proof of the final netlist
 # ------------------------------------------------------------------
 # The final netlist, spare cells included, is proved equal to the
-# synthesized one by the sign-off command's equiv check. A change's
-# layout is also held to its base by the frozen check.
+# synthesized one by the sign-off command's equiv check.
 .PHONY: layout-proof
 
 layout-proof: syn layout-final
-	signoff run $(SIGNOFF_CONFIG) --only equiv$(if $(ECO),$(comma)frozen) --out $(BUILD_DIR)/signoff/layout_proof
+	signoff run $(SIGNOFF_CONFIG) --only equiv --out $(BUILD_DIR)/signoff/layout_proof
 
 # ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
-# make signoff signs off the base of each block and then its change, four
-# configurations in all; with -j2 the two blocks run side by side. make
-# signoff-config signs off the one that DESIGN and ECO name.
+# make signoff signs off both blocks, and with -j2 runs them side by side.
+# make signoff-config signs off the one that DESIGN names.
 # For each, synthesis, the routed layout, its feed points and the hand-off
 # views are made first. The project's own checks, the comparison of the
 # views with flat timing and the command then all run, and the target
@@ -194,17 +168,13 @@ layout-proof: syn layout-final
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_BLOCKS := agraffe_isu agraffe_isu_2ch
-comma          := ,
 
 .PHONY: signoff-config $(addprefix signoff-,$(SIGNOFF_BLOCKS))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_BLOCKS))
 
 $(addprefix signoff-,$(SIGNOFF_BLOCKS)):
-	status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=$(@:signoff-%=%) ECO= || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=$(@:signoff-%=%) ECO=hold || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=$(@:signoff-%=%)
 
 signoff-config: syn layout-final power-sources handoff
 	status=0; \
@@ -243,4 +213,4 @@ power-sources: layout-final
 	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy $(BUILD_DIR)/signoff/power_sources.toml"; exit 1; }
 
 clean:
-	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/antenna_strict build/hold
+	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/antenna_strict

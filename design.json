@@ -106,6 +106,7 @@
       "+test=dsp_reset",
       "+test=errors",
       "+test=aiding",
+      "+test=excision_hold",
       "+test=fft_saturation"
     ],
     "timescale": "1ns/1ps",

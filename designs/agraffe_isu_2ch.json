@@ -101,13 +101,13 @@
       "+test=tracking",
       "+test=tone_in_band",
       "+test=lock_rising",
-      "+test=lock_falling",
       "+test=adc_reset",
       "+test=dsp_reset",
       "+test=errors",
       "+test=aiding",
       "+test=channels",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=excision_hold"
     ],
     "timescale": "1ns/1ps",
     "defines": [

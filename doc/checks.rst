@@ -479,9 +479,8 @@ final GDS on one core. A run passes when the report holds every rule's category 
 failed or timed-out run, or a report without those categories, fails.
 
 Both final GDS files come from builds whose DEF has the md5 of release 1.3.1, so they are the
-released layouts. They were built at commit 8b61339, before the change moved to eco/; from acded17 on
-the target reads the GDS of the configuration that DESIGN and ECO select, and ``make
-layout-antenna-strict ECO=hold`` reads the change's. The faulty input is drawn by the script: a gate of 0.13 x 1.0 um whose poly contact
+released layouts. They were built at commit 8b61339. The target reads the final GDS of the block that DESIGN
+selects. The faulty input is drawn by the script: a gate of 0.13 x 1.0 um whose poly contact
 sits under a 12 x 12 um first-metal plate, joined to a 2 x 2 um diffusion only through Via1 and a
 Metal2 strap. The target passes only when the kit's deck finds nothing there and the stricter deck
 finds the first metal's ratio. The results are listed in the following table; the two runs on the

@@ -556,10 +556,10 @@ receiver retunes, as the interface document describes in its excision section: s
 retune, and clear it once the bin averages have settled. A firmware that never writes bit 1 of
 CONTROL sees the block of release 1.3.
 
-Both releases are built from one checkout. ``make handoff`` writes the views of release 1.3 into
-build/handoff, and ``make handoff ECO=hold`` those of release 1.3.1 into build/hold/handoff (with
-``DESIGN=agraffe_isu_2ch``, below build/agraffe_isu_2ch for the derivative), each after the layout
-that it reads has been built.
+Both releases are built from commit bbb60cb. There ``make handoff`` writes the views of release 1.3
+into build/handoff, and ``make handoff ECO=hold`` those of release 1.3.1 into build/hold/handoff
+(with ``DESIGN=agraffe_isu_2ch``, below build/agraffe_isu_2ch for the derivative). From release 1.4
+HOLD is in the RTL, and ``make handoff`` writes the views of release 1.4.
 
 Not verified at the block level
 ===============================

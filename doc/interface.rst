@@ -327,7 +327,9 @@ Firmware freezes the threshold while the receiver retunes by setting HOLD before
 it once the bin averages have settled to the new band. COUNT goes on showing how many bins exceed the held
 threshold, and the loop resumes from the held value, or from a THRESHOLD written in the meantime. Before
 release 1.3.1 the threshold could be frozen only by reading THRESHOLD and writing THRESHOLD_MIN and
-THRESHOLD_MAX to that value, and the loop could step between the read and the writes.
+THRESHOLD_MAX to that value, and the loop could step between the read and the writes. HOLD was made as
+a metal-only change on spare cells in release 1.3.1 and is part of the RTL from release 1.4, with
+the same address, bit and timing.
 
 Output stage registers
 ----------------------

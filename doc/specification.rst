@@ -1041,14 +1041,16 @@ cluster off its tie net and connecting it to the changed net.
 Metal-only change
 -----------------
 
-A change to release 1.3 starts from the release's routed database. Release 1.3 stays in the tree as
-the base, whose RTL and layout are built from the checkout alone, and the change's RTL is a patch
-that is applied to a copy of the RTL. The change maps onto spare cells and onto pins of
-existing cells by changing connections only, routes the changed nets, and writes the GDS. Release
-1.3.1, which adds HOLD to the excision unit, is made this way. No cell is added, removed, moved,
-resized or swapped, so the base layers, the filler cells, the clock trees, the pins and the outline
-stay as they were. The layout has no fill, so a change redoes none. Without fill the kit's minimum
-density rules fail on the block (runs/, record eco_configurations), and fill is still open.
+A change to a release starts from the release's routed database. The change maps onto spare cells
+and onto pins of existing cells by changing connections only, routes the changed nets, and writes the
+GDS. No cell is added, removed, moved, resized or swapped, so the base layers, the filler cells, the
+clock trees, the pins and the outline stay as they were. From release 1.4 the metal layers hold fill, so a change must also make the
+metal fill again around the rerouted nets. No change has yet been made on a filled layout.
+
+Release 1.3.1 added HOLD to the excision unit this way, on five spare cells of one cluster of
+release 1.3, with 15 rerouted nets (runs/, record release_1_3_1). From release 1.4 HOLD is part of
+the RTL, and release 1.4 is a full build of both blocks. Releases 1.3 and 1.3.1 are built from
+commit bbb60cb, whose tree holds release 1.3 as the base and the HOLD change as a patch.
 
 Test
 ====

@@ -651,9 +651,8 @@ command's bench check with the assertions compiled in.
 HOLD run
 --------
 
-From commit acded17 excision_hold is a run of the change's design descriptions in eco/, which the
-sign-off configurations agraffe_isu_hold and agraffe_isu_2ch_hold read. The base configurations of
-release 1.3 leave it out, because the base's RTL fails it by design. Before, it was run in the sign-off command's bench check from a copy of
+From release 1.4 excision_hold is a run of both blocks' design descriptions, since HOLD is in the
+RTL. In release 1.3.1 it was a run of the change's configurations. Before, it was run in the sign-off command's bench check from a copy of
 the design description with the run added, beside the excision run. On the RTL of release 1.2 it
 fails as expected, and the excision run passes. The
 first failures are listed in the following table, for the released block. The derivative fails at the
@@ -1365,14 +1364,14 @@ of this chapter.
 
 The twelve runs simulate 1.83 ms of block time and take 0.99 s of simulation together in that run.
 
-The generator also writes the case excision_hold for the derivative (section HOLD run). The base's
-run list already holds the twelve runs that the sign-off command allows for one bench, so in the
-change's configuration (agraffe_isu_2ch_hold) excision_hold takes the place of lock_falling.
+The generator also writes the case excision_hold for the derivative (section HOLD run). The derivative's
+run list held the twelve runs that the sign-off command allows for one bench, so from release 1.4, as
+in the change's configuration of release 1.3.1, excision_hold takes the place of lock_falling.
 lock_falling reads and writes no register of the excision unit, so HOLD keeps its reset value there,
 and lock_rising makes the same lock checks at the other edge. lock_falling and fft_saturation stand as
-extra bench runs of that configuration, which count for coverage and mutants in every run but not at
-a release. ``make checks-extra DESIGN=agraffe_isu_2ch ECO=hold`` simulates them on the patched RTL and
-on the change's synthesized and final netlists.
+extra bench runs of signoff/agraffe_isu_2ch.toml, which count for coverage and mutants in every run
+but not at a release. ``make checks-extra DESIGN=agraffe_isu_2ch`` simulates them on the RTL and on
+the synthesized and final netlists.
 
 Loads of the derivative's registers
 -----------------------------------

@@ -40,9 +40,6 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*)
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
-# A change of eco/ (ECO=hold) takes its stages up to routing from the
-# base's build and makes its final stage by its script (flow/eco.mk).
-ifeq ($(ECO),)
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
@@ -53,9 +50,6 @@ layout-place: layout-floorplan
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_netlist
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing.tcl) LAYOUT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_timing
-else
-layout-floorplan layout-place: eco-base
-endif
 
 # ------------------------------------------------------------------
 # Gate
@@ -110,7 +104,6 @@ CHECK_STAGE      ?= 6_final
 
 .PHONY: layout-cts layout-route layout-final layout-clock-tree layout-utilization layout-outline layout-ports
 
-ifeq ($(ECO),)
 layout-cts: layout-place
 	$(LAYOUT_MAKE) cts
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_def
@@ -123,14 +116,6 @@ layout-final: layout-route
 	$(LAYOUT_MAKE) finish
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
-else
-layout-cts layout-route: eco-base
-layout-final: layout-eco
-endif
-
-ifneq ($(ECO),)
-include flow/eco.mk
-endif
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures

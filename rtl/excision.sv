@@ -26,6 +26,7 @@ module excision (
   // Registers and threshold loop
   // ------------------------------------------------------------------
   logic        enable;
+  logic        hold;
   logic [2:0]  avg_shift;
   logic [3:0]  step_shift;
   logic [8:0]  target;
@@ -49,6 +50,7 @@ module excision (
     .threshold       (threshold),
     .excision_count  (excision_count),
     .enable          (enable),
+    .hold            (hold),
     .avg_shift       (avg_shift),
     .step_shift      (step_shift),
     .target          (target),
@@ -303,6 +305,7 @@ module excision (
     .threshold_max   (threshold_max),
     .threshold_write (threshold_write),
     .threshold_wdata (threshold_wdata),
+    .hold            (hold),
     .threshold       (threshold),
     .excision_count  (excision_count)
   );

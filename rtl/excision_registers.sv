@@ -16,6 +16,7 @@ module excision_registers
   input  logic [31:0] threshold,
   input  logic [8:0]  excision_count,
   output logic        enable,
+  output logic        hold,
   output logic [2:0]  avg_shift,
   output logic [3:0]  step_shift,
   output logic [8:0]  target,
@@ -104,6 +105,7 @@ module excision_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
+      hold <= 1'b0;
       avg_shift <= 3'd3;
       step_shift <= 4'd4;
       target <= 9'd8;
@@ -111,6 +113,7 @@ module excision_registers
       case (request_offset)
         CONTROL_OFFSET: begin
           enable <= request_wdata[0];
+          hold <= request_wdata[1];
           avg_shift <= request_wdata[6:4];
           step_shift <= request_wdata[11:8];
         end
@@ -155,7 +158,7 @@ module excision_registers
 
   always_comb begin
     case (request_offset)
-      CONTROL_OFFSET: read_value = {20'd0, step_shift, 1'b0, avg_shift, 3'd0, enable};
+      CONTROL_OFFSET: read_value = {20'd0, step_shift, 1'b0, avg_shift, 2'd0, hold, enable};
       TARGET_OFFSET: read_value = {23'd0, target};
       THRESHOLD_OFFSET: read_value = threshold;
       MINIMUM_OFFSET: read_value = threshold_min;

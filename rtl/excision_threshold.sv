@@ -15,6 +15,7 @@ module excision_threshold (
   input  logic [31:0] threshold_max,
   input  logic        threshold_write,
   input  logic [31:0] threshold_wdata,
+  input  logic        hold,
   output logic [31:0] threshold,
   output logic [8:0]  excision_count
 );
@@ -52,7 +53,8 @@ module excision_threshold (
   logic        block_end_clock;
   logic        sum_clock;
 
-  // a threshold write cancels an update in flight, so the written value stands
+  // a threshold write cancels an update in flight, so the written value
+  // stands, and HOLD drops the update of the block just ended
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -63,7 +65,7 @@ module excision_threshold (
       step_valid <= block_end && !block_first && !threshold_write;
       raise <= running_count > target;
       lower <= running_count < target;
-      sum_valid <= step_valid && !threshold_write;
+      sum_valid <= step_valid && !threshold_write && !hold;
     end
   end
 

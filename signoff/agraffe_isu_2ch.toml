@@ -104,12 +104,14 @@ reason = "outside shift scan_out shows the last register of its chain, and the t
 # ------------------------------------------------------------------
 # Runs beyond the twelve of the bench
 # ------------------------------------------------------------------
-# The bench takes at most twelve runs, and the derivative's twelve are all in
-# its design description, so a later run of the same testbench stands here.
-# It counts for coverage and mutants, but not at a release.
+# The bench takes at most twelve runs. excision_hold takes the place of
+# lock_falling among the twelve of the design description: lock_falling
+# reads and writes no register of the excision unit, so HOLD keeps its
+# reset value, and lock_rising makes the same lock checks at the other
+# edge. The runs here count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top       = "agraffe_isu_tb"
 files     = ["tb/agraffe_tb_pkg.sv", "tb/agraffe_isu_tb.sv"]
 defines   = ["FUNCTIONAL", "AGRAFFE_ISU_2CH"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=fft_saturation"]
+plusargs  = ["+test=lock_falling", "+test=fft_saturation"]

@@ -1,134 +1,0 @@
-# ------------------------------------------------------------------
-# agraffe_isu_hold.toml: sign-off configuration of the HOLD change of the block
-# ------------------------------------------------------------------
-include = ["signoff/agraffe_isu_hold.limits.toml", "signoff/agraffe_isu.power.toml"]
-design  = "eco/agraffe_isu_hold.json"
-
-[files]
-synth = "build/hold/syn/synth.v"
-def   = "build/hold/flow/final.def"
-gds   = "build/hold/flow/final.gds"
-
-# ------------------------------------------------------------------
-# Memories
-# ------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ------------------------------------------------------------------
-# Port drivers and loads
-# ------------------------------------------------------------------
-# clocks come from the chip's clock buffers
-[[timing.port]]
-name   = "clk_*"
-driver = "sg13g2_buf_8"
-
-# other inputs from a neighbour's or a repeater's buffer; outputs drive about 100 um of wire
-[[timing.port]]
-name    = "*"
-driver  = "sg13g2_buf_4"
-load_ff = 20
-
-# the tester drives scan_in and sees scan_out from clk_shift in every mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "capture"]
-input_ns  = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
-
-# ------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_capture.u_write.gray_pointer", "u_capture.u_write.pointer_parity", "u_capture.u_write.reset_level"]
-reason = "Gray write pointer, its parity for the falling-edge lock sample, and the adc reset level, each into a synchronizer on clk_dsp"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["test_trigger"]
-reason = "tester pin with no relation to the functional clocks, synchronized in each clock controller"
-
-[[crossing]]
-scheme = "reset"
-from   = ["dsp_rst_n", "adc_rst_n"]
-modes  = ["func"]
-reason = "resets asserted at once and released through two-stage synchronizers in their own domains"
-
-[[crossing]]
-scheme = "reset"
-from   = ["dsp_rst_n"]
-modes  = ["shift", "capture"]
-reason = "in test modes dsp_rst_n resets both domains, released through the same synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func", "capture"]
-reason = "outside shift scan_out shows the last register of its chain, and the tester samples it only while shifting"
-
-# ------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------
-# The layout is the base's routed layout with the HOLD bit made on spare
-# cells. Only signal wiring may change; the listed layers hold the supply
-# grid and must not change.
-[frozen]
-start  = "build/flow/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-
-# the change moves no cell and reroutes only the nets that it joins
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 15
