@@ -180,6 +180,20 @@ layout-spares:
 	python3 scripts/spare_report.py $(LAYOUT_FINAL_DEF) --report $(LAYOUT_REPORTS)/spare_cells.rpt
 
 # ------------------------------------------------------------------
+# Placement windows
+# ------------------------------------------------------------------
+# Every window of 200 um that lies wholly in the rows outside the macros
+# and their halos must hold logic cells, on the placed DEF or another
+# (WINDOWS_DEF).
+WINDOWS_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: layout-windows
+
+layout-windows:
+	python3 scripts/placement_windows.py $(WINDOWS_DEF) --config flow/config.mk \
+	    $(addprefix --config ,$(wildcard flow/$(DESIGN).mk)) --report $(LAYOUT_REPORTS)/placement_windows.rpt
+
+# ------------------------------------------------------------------
 # Antenna diodes
 # ------------------------------------------------------------------
 # Nets that end at an SRAM input, the diodes and the nets that carry

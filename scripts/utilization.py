@@ -26,7 +26,7 @@ def kit_lefs():
 # statement by statement. The floorplan check's reader also parses every
 # net and takes many minutes on a routed DEF, so it is not used here.
 def read_def(path):
-    design = {"dbu": None, "die": None, "rows": [], "components": []}
+    design = {"dbu": None, "die": None, "rows": [], "components": [], "declared": None, "ended": False}
     section = None
     with open(path) as file:
         statement = []
@@ -41,8 +41,10 @@ def read_def(path):
                 continue
             if words[0] == "COMPONENTS":
                 section = "components"
+                design["declared"] = int(words[1]) if len(words) > 1 and words[1].isdigit() else None
             elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
                 section = None
+                design["ended"] = True
             elif section == "components" and words[0] == "-":
                 placed = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", text)
                 component = {"name": words[1], "master": words[2], "placed": placed is not None}
