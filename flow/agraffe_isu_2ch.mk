@@ -13,8 +13,10 @@ export SCAN_CHAIN_LIMIT = 1400
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-# Each channel is placed toward its own code memory.
-export CHANNEL_REGIONS = 1
+# The rows hold about 41% of cells, so the target density stands a tenth
+# of the free share above that bound, and the cells reach every part of
+# the east body.
+export PLACE_DENSITY_LB_ADDON = 0.1
 
 # ------------------------------------------------------------------
 # Stage inputs that the flow does not track

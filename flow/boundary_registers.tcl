@@ -138,7 +138,3 @@ foreach {name patterns} $interfaces {
     [llength $cells] $registers $name [expr {double($x_max - $x_min) / $dbu}] [expr {double($y_max - $y_min) / $dbu}]]
 }
 close $report
-
-if {[info exists ::env(CHANNEL_REGIONS)] && $::env(CHANNEL_REGIONS)} {
-  source [file dirname [file normalize [info script]]]/channel_regions.tcl
-}

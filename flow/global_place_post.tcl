@@ -3,11 +3,10 @@
 # ------------------------------------------------------------------
 set flow_scripts [file dirname [file normalize [info script]]]
 
-# Placement regions off (interface fences and channel regions), their
-# cells stay where global placement put them
+# Interface fences off, their cells stay where global placement put them
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-  if {[string match *_boundary [$region getName]] || [string match channel_*_region [$region getName]]} {
+  if {[string match *_boundary [$region getName]]} {
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }
