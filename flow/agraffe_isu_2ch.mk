@@ -18,6 +18,9 @@ export SCAN_CHAIN_LIMIT = 1400
 # the east body.
 export PLACE_DENSITY_LB_ADDON = 0.1
 
+# The frame lock samplers stand beside the write pointer.
+export LOCK_SAMPLERS_AT_SOURCES = 1
+
 # ------------------------------------------------------------------
 # Stage inputs that the flow does not track
 # ------------------------------------------------------------------

@@ -95,7 +95,7 @@ LAYOUT_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/tracks.tcl \
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
-$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/global_place_post.tcl \
+$(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/global_place_post.tcl $(FLOW_SCRIPTS)/lock_samplers.tcl \
                                    $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
                                    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \

@@ -14,6 +14,10 @@ foreach region [$block getRegions] {
   }
 }
 
+if {[info exists ::env(LOCK_SAMPLERS_AT_SOURCES)] && $::env(LOCK_SAMPLERS_AT_SOURCES)} {
+  source $flow_scripts/lock_samplers.tcl
+}
+
 source $flow_scripts/clock_gates.tcl
 source $flow_scripts/clock_controller.tcl
 source $flow_scripts/spare_cells.tcl
