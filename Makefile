@@ -218,10 +218,10 @@ signoff-config: syn layout-final power-sources handoff
 # ------------------------------------------------------------------
 # On the routed layout: four-state reset, both clock controller netlists,
 # the scan shift of every chain of the routed netlist, the floorplan and
-# scan targets, the routed shapes inside the L, the spare cells, insertion
-# delay and skew of the routed trees, and utilization after placement,
-# tree and routing.
-own-checks: checks-reset checks-controller layout-check layout-outline layout-spares
+# scan targets, logic in every placement window, the routed shapes inside
+# the L, the spare cells, insertion delay and skew of the routed trees,
+# and utilization after placement, tree and routing.
+own-checks: checks-reset checks-controller layout-check layout-windows layout-outline layout-spares
 	$(MAKE) --no-print-directory checks-scan SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory layout-clock-tree CHECK_STAGE=6_final
 	for stage in 3_place 4_cts 6_final; do \

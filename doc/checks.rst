@@ -11,7 +11,7 @@ Project checks
 
 The checks below cover what the sign-off command does not measure: the four-state reset simulation of
 the whole block, the netlist simulations of the two clock controllers, the scan shift simulation and
-the routed shapes against the L outline, proofs that two surviving mutants of the canceller
+the routed shapes against the L outline, the spread of logic over the rows, proofs that two surviving mutants of the canceller
 channel change no port, and the kit's antenna rules with diffusion counted layer by layer. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
 on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
 and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
@@ -365,6 +365,39 @@ The check failed on it, naming that wire and its DEF line (runs/, record ``notch
 also failed on a pin moved into the notch, an unknown routing word, a diagonal wire and a DEF without
 shapes.
 
+Placement windows
+=================
+
+Logic must reach every part of the rows, so that no part of the core holds only fill and spare cells
+far from any register. ``scripts/placement_windows.py`` reads a placed DEF with the kit's cell and SRAM
+LEFs and the macro halo of the flow settings (MACRO_PLACE_HALO, 20 x 20 um). The standard-cell area is
+the union of the rows less every macro grown by its halo. Windows of 200 x 200 um stand on a grid of
+50 um from the south-west corner of that area, and a window is judged only when it lies wholly inside
+it. A window cut by a macro, a halo or the notch is therefore never called empty for want of rows, and
+strips narrower than 200 um, such as the channels between the stacked SRAMs, are not judged. The judged
+windows cover 81% of the standard-cell area of the derivative and 75% of that of the released block.
+
+A cell counts in the window that holds its centre. Fill, decap, tap, tie and antenna cells and the spare
+clusters are not logic cells, so a window that holds only a spare cluster is empty. The script lists
+every empty window and the five sparsest of the others with the share of their area that logic cells
+take. It exits with code 0 when every judged window holds a logic cell, 1 when one does not, and 2 when
+the DEF, a LEF or the settings cannot be read, when the COMPONENTS section is cut short, or when no
+window is judged.
+
+The check was run on the inputs in the following table.
+
+=============================================== ================================================================
+Input                                           Result
+=============================================== ================================================================
+agraffe_isu_2ch, placed DEF of release 1.3      fail (exit 1), 62 of 815 windows empty, all in the east body
+                                                between the code memories (x 2160 to 2710 um, y 361 to 1361 um)
+agraffe_isu, placed DEF of release 1.3          pass, 652 windows, the sparsest holds 7 logic cells (0.2%)
+agraffe_isu_2ch, placed DEF after the fix       pass, 815 windows, the sparsest 27.6% logic (runs/, record
+                                                derivative_placement)
+first 100,000 bytes of the release 1.3 DEF      exit 2, the COMPONENTS section declares 75,569 and holds 868
+a LEF that does not exist                       exit 2
+=============================================== ================================================================
+
 Proof of the reached survivor
 =============================
 
@@ -513,6 +546,7 @@ checks-controller-faults     the faulty controller netlists, each of which must 
 checks-scan                  scan shift simulation of the stitched netlist (SCAN_NETLIST)
 checks-scan-faults           the broken chains, each of which must be rejected
 layout-outline               routed shapes of the final DEF inside the L outline
+layout-windows               logic cells in every window of 200 um of the placed DEF (or WINDOWS_DEF)
 proof-reached                proof that the reached survivor changes no port of the channel
 proof-reached-fault          the same proof on a faulty mutant, which must be refuted
 proof-result-gate            proof that the result gate survivor changes no port with scan_en low
