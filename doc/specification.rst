@@ -1274,19 +1274,25 @@ the west arm keep their channels of at least 60 um.
 Unit placement
 --------------
 
-Channel 0 fills the north-east of the body below its code memory. Its input datapath (mixer,
-replica, sine table and input registers) sits in the south arm beside the code memory of channel 1
-and the capture unit, because it takes the block read stream from the capture unit. Channel 1 fills
-the middle of the east body. Only its code interface sits by its code memory. The code buffer wrapper
-and the chip fetch registers lie along the pin edge of that memory in the south-east corner, and the
-rest of the channel lies up to about 600 um north of it.
+Channel 0 lies along the east edge of the body, from its code memory down to about 370 um above the
+south edge, and channel 1 lies west of it in the middle and the north of the body. The FFT reaches
+through the south arm into the south-east corner around the code memory of channel 1. The code
+interface of each channel (the code buffer wrapper and the chip fetch registers) lies along the pin
+edge of its own memory, so the read data of channel 1's memory run up to about 1 mm to the rest of
+the channel, through buffers that repair adds. Logic cells reach every window of 200 x 200 um of the
+rows outside the macros and their halos (make layout-windows).
 
-In release 1.1 channel 1 was not fenced, and a trial with an inclusive region of 820 x 820 um in the
-south-east alone missed setup by 0.338 ns in the flow. Since release 1.2 each channel's named cells
-have an inclusive region during global placement, channel 0 from the middle of the east body up to its
-code memory and channel 1 from the middle down to its own, 920 x 637 um each from x = 1,800 um to the
-core's east edge (flow setting CHANNEL_REGIONS). Against the same layout without them, setup rose from
-+0.146 to +0.234 ns and the workload power fell from 85.98 to 85.59 mW, so the regions were kept.
+Releases 1.2 to 1.3.1 held each channel's named cells in an inclusive region of 920 x 637 um during
+global placement. The placer keeps every other cell out of a region, and the named cells filled only
+15% of theirs, so they gathered at its west edge and the east body between the code memories held
+nothing but spare cells. Since release 1.4 the derivative has no regions, and its target density is
+set 0.1 of the free share above the rows' fill (flow setting PLACE_DENSITY_LB_ADDON, 0.488 against
+0.60), which took the routed wire from 4.52 to 4.03 m. The wider spread raised the clock tree's share
+of the workload power from 19.12 to 22.49 mW and the total from 87.46 to 90.26 mW. Regions sized to
+the named cells at that density, against each memory's pin edge, put each channel by its memory but
+raised the placed wire length by 29%. The frame lock samplers of the capture unit stand beside the
+write pointer, because the wider spread otherwise leaves them up to 120 um from it (flow setting
+LOCK_SAMPLERS_AT_SOURCES, runs/, record derivative_placement).
 
 The interface registers are fenced at their pins during global placement, as in the released block.
 Every port budget is met in the slack check of sign-off. The routed floorplan, with the two channels coloured apart, is drawn by make

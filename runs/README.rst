@@ -376,6 +376,36 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - 2.147
      - 55.1%
+   * - derivative_placement 1 D
+     - 1d13eb3, agraffe_isu_2ch, no channel regions, target density 0.488
+     - 6_final
+     - +0.210
+     - 0.00
+     - +0.037
+     - not read
+     - 13 router markers
+     - 2.143
+     - 55.0%
+   * - derivative_placement 2 D
+     - regions sized to the named cells at the memories, lock samplers moved, not committed
+     - 3_place
+     - +0.36 (flow)
+     - 0.00 (flow)
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - derivative_placement 3 D
+     - b8f8487, agraffe_isu_2ch, attempt 1 with the lock samplers beside the write pointer
+     - 6_final
+     - +0.241
+     - 0.00
+     - +0.068
+     - not read
+     - 13 router markers
+     - 2.143
+     - 55.0%
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -403,7 +433,10 @@ the change, which held the signal metals and their vias and failed on every rero
 check holds TopVia1 and TopMetal1 instead (D4-7). Record release_1_3_1 holds both blocks of the
 metal-only change; its cells and places are those of release 1.3. Record eco_configurations holds
 the four configurations that sign off release 1.3 as the base in the tree and release 1.3.1 as the
-change of eco/, with the same netlists and DEFs as those two releases.
+change of eco/, with the same netlists and DEFs as those two releases. Record derivative_placement
+drops the derivative's channel regions and lowers its target density, so that logic reaches the east
+body between the code memories; its attempt 2 was judged at placement alone, with the flow's placed
+timing under ideal clocks.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at
