@@ -375,7 +375,7 @@ the union of the rows less every macro grown by its halo. Windows of 200 x 200 u
 50 um from the south-west corner of that area, and a window is judged only when it lies wholly inside
 it. A window cut by a macro, a halo or the notch is therefore never called empty for want of rows, and
 strips narrower than 200 um, such as the channels between the stacked SRAMs, are not judged. The judged
-windows cover 81% of the standard-cell area of the derivative and 75% of that of the released block.
+windows cover 93% of the standard-cell area of the derivative and 90% of that of the released block.
 
 A cell counts in the window that holds its centre. Fill, decap, tap, tie and antenna cells and the spare
 clusters are not logic cells, so a window that holds only a spare cluster is empty. The script lists
@@ -392,6 +392,8 @@ Input                                           Result
 agraffe_isu_2ch, placed DEF of release 1.3      fail (exit 1), 62 of 815 windows empty, all in the east body
                                                 between the code memories (x 2160 to 2710 um, y 361 to 1361 um)
 agraffe_isu, placed DEF of release 1.3          pass, 652 windows, the sparsest holds 7 logic cells (0.2%)
+agraffe_isu, placed DEF of commit c2be437       fail (exit 1), 5 of 652 windows empty below the code memory
+                                                (x 2260 to 2510 um, y 961 to 1261 um)
 agraffe_isu_2ch, placed DEF after the fix       pass, 815 windows, the sparsest 27.6% logic (runs/, record
                                                 derivative_placement)
 first 100,000 bytes of the release 1.3 DEF      exit 2, the COMPONENTS section declares 75,569 and holds 868

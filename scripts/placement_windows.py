@@ -41,8 +41,8 @@ is judged.
 # Standard-cell area
 # ------------------------------------------------------------------
 # The rows and the grown macros are few rectangles, so the area is kept
-# exactly on the grid of their edges.
-def cell_area_grid(design, masters, halo):
+# exactly on the grid of their edges and of the windows' edges.
+def cell_area_grid(design, masters, halo, window_xs=(), window_ys=()):
     dbu = design["dbu"]
     heights = sorted({row["y"] for row in design["rows"]})
     if len(heights) < 2:
@@ -63,8 +63,10 @@ def cell_area_grid(design, masters, halo):
         x0, y0, x1, y1 = component_box(component, master, dbu)
         keepouts.append((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
 
-    xs = np.array(sorted({edge for box in rows + keepouts for edge in (box[0], box[2])}), dtype=np.int64)
-    ys = np.array(sorted({edge for box in rows + keepouts for edge in (box[1], box[3])}), dtype=np.int64)
+    xs = {edge for box in rows + keepouts for edge in (box[0], box[2])} | set(window_xs)
+    ys = {edge for box in rows + keepouts for edge in (box[1], box[3])} | set(window_ys)
+    xs = np.array(sorted(xs), dtype=np.int64)
+    ys = np.array(sorted(ys), dtype=np.int64)
     inside = np.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
     for boxes, value in ((rows, True), (keepouts, False)):
         for x0, y0, x1, y1 in boxes:
@@ -95,6 +97,10 @@ def survey(design, masters, halo, size_um, step_um):
         raise CheckError("the rows lie wholly in macros and their halos")
     x_min, x_max = int(xs[columns[0]]), int(xs[columns[-1] + 1])
     y_min, y_max = int(ys[lines[0]]), int(ys[lines[-1] + 1])
+    corners_x = range(x_min, x_max - size + 1, step)
+    corners_y = range(y_min, y_max - size + 1, step)
+    xs, ys, inside = cell_area_grid(design, masters, halo, [x + edge for x in corners_x for edge in (0, size)],
+                                    [y + edge for y in corners_y for edge in (0, size)])
 
     centres_x, centres_y, areas = [], [], []
     for component in design["components"]:
@@ -115,8 +121,8 @@ def survey(design, masters, halo, size_um, step_um):
 
     windows = []
     judged_cover = np.zeros_like(inside)
-    for x0 in range(x_min, x_max - size + 1, step):
-        for y0 in range(y_min, y_max - size + 1, step):
+    for x0 in corners_x:
+        for y0 in corners_y:
             box = (x0, y0, x0 + size, y0 + size)
             if covered(xs, ys, inside, box) < size * size:
                 continue
