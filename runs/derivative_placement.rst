@@ -129,11 +129,18 @@ while logic and registers fell by 0.57 mW. The tree of clk_dsp has fewer buffers
 8.09 to 10.69 mW. The gate copies made after global placement rose by 60 to 1,165, because the
 registers of each gate lie farther apart. The derivative stays below its limit of 92.5 mW.
 
+The own checks that read the layout pass on attempt 3: the floorplan and scan check (165 items,
+chains of 79, 6 x 1,392 and 1,386 cells against 1,400), the routed shapes inside the L, and the clock
+trees, whose clk_dsp insertion and skew at the slow corner are 2.32 and 0.33 ns (2.36 and 0.40 ns in
+release 1.3). The spare report finds its farthest register 232.0 um from a spare flop, in the spectrum
+reorder, as before.
+
 5 Not checked
 =============
 
 IR drop, DRC, LVS and every sign-off check but slack and power were not run on attempts 1 and 3, and
-neither were the view comparison and the own checks beyond the windows and the spare report. The
+neither were the view comparison, the simulations of the own checks and the utilization reports after
+placement and the clock tree. The
 layout without regions at the target density of 0.60, and any target between 0.488 and 0.60, were
 not tried, so it is not known how much of the fill and of the clock power each of the two changes of
 attempt 1 brings. The released block was not laid out again with the lower target density or the
