@@ -14,11 +14,12 @@ placed four times on four threads (``make layout-place DESIGN=agraffe_isu_2ch LA
 unchanged as the base, and once for each of three attempts. Attempts 1 and 3 were routed
 (``make layout-final``) and timed by the sign-off command (``signoff run signoff/agraffe_isu_2ch.toml
 --only slack -j 4``), and the workload power of attempt 3 was read by its power check (``--only
-power``). The base placement on four threads gave the placed DEF of release 1.3 byte for
-byte but for its header line, so the routed figures of release 1.3 (record release_1_3) stand for it. Attempt 3 is commit
-b8f8487, attempt 1 is commit 1d13eb3, and attempt 2 was not committed. The wire length is the
-router's total in the log of stage 5_2_route, which is the figure wire_length_um of the sign-off
-command.
+power``). The base placement on four threads gave the placed DEF of release 1.3 byte for byte but
+for its header line, so the routed figures of release 1.3 (record release_1_3) stand for it. Attempt
+3 is commit b8f8487, attempt 1 is commit 1d13eb3, and attempt 2 was not committed. Placed again from
+commit b8f8487, the derivative gave the placed DEF of attempt 3 byte for byte, and the released block
+gave the same placed DEF as with the flow scripts of commit bbb60cb. The wire length is the router's
+total in the log of stage 5_2_route, which is the figure wire_length_um of the sign-off command.
 
 2 Cause
 =======
@@ -43,9 +44,9 @@ The placer handles a region apart and keeps every other cell out of it. The two 
 2.88 mm² of rows, but held only the channels' named cells, 87,500 um² each. The rest of each channel
 has no hierarchical name after synthesis and was placed with the top level. In the regions the named
 cells packed to the target density of 0.60 toward their fanin in the west, and logic fell from 40%
-of the area at x = 1,800 um to 3% or less east of x = 2,300 um. The top level meanwhile filled the remaining
-rows at 59% under the same target, above what the target allows. The code memories pull little to
-the east: each has 187 two-pin nets, whose registers lie along its pin edge, and no net joins the
+of the area at x = 1,800 um to 3% or less east of x = 2,300 um. The top level meanwhile filled the
+remaining rows at 59% under the same target, above what the target allows. The code memories pull
+little to the east: each has 187 two-pin nets, whose registers lie along its pin edge, and no net joins the
 two memories but the gated clock.
 
 The released block has no regions, and its window check passes, but the same target of 0.60 over
@@ -67,9 +68,8 @@ paths of the capture unit, which are bounded at 1.0 ns::
 
 Clock to output and setup take 0.79 ns of the bound. The parity sampler stood 121 um from its source
 (19 um in release 1.3), and the longer wire raised the load on the source to 19.7 fF, against 15.5 fF
-at the worst lock path of release 1.3. Channel 1 lay
-in the middle and north of the body, up to 1.2 mm from its code memory, and hold at that memory's
-inputs fell to +0.037 ns at the fast corner.
+at the worst lock path of release 1.3. Channel 1 lay in the middle and north of the body, up to
+1.2 mm from its code memory, and hold at that memory's inputs fell to +0.037 ns at the fast corner.
 
 Attempt 2 brought the regions back, each sized to its named cells at the target density (417 x
 452 um against its memory's pin edge), and moved the lock samplers beside their sources. Each channel
@@ -140,10 +140,9 @@ reorder, as before.
 
 IR drop, DRC, LVS and every sign-off check but slack and power were not run on attempts 1 and 3, and
 neither were the view comparison, the simulations of the own checks and the utilization reports after
-placement and the clock tree. The
-layout without regions at the target density of 0.60, and any target between 0.488 and 0.60, were
-not tried, so it is not known how much of the fill and of the clock power each of the two changes of
-attempt 1 brings. The released block was not laid out again with the lower target density or the
-lock samplers, although its least setup slack (+0.248 ns) lies on the same lock paths, because the
-derivative showed the clock power that the spread costs. The runs used the RTL of release 1.3, not
-the RTL with HOLD of commit c2be437.
+placement and the clock tree. The layout without regions at the target density of 0.60, and any target
+between 0.488 and 0.60, were not tried, so it is not known how much of the fill and of the clock power
+each of the two changes of attempt 1 brings. The released block was not laid out again with the lower
+target density or the lock samplers, although its least setup slack (+0.248 ns) lies on the same lock
+paths, because the derivative showed the clock power that the spread costs. The runs used the RTL of
+release 1.3, not the RTL with HOLD of commit c2be437.
