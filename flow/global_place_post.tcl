@@ -3,16 +3,19 @@
 # ------------------------------------------------------------------
 set flow_scripts [file dirname [file normalize [info script]]]
 
-# Placement regions off (interface fences and channel regions), their
-# cells stay where global placement put them
+# Interface fences off, their cells stay where global placement put them
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-  if {[string match *_boundary [$region getName]] || [string match channel_*_region [$region getName]]} {
+  if {[string match *_boundary [$region getName]]} {
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
   }
+}
+
+if {[info exists ::env(LOCK_SAMPLERS_AT_SOURCES)] && $::env(LOCK_SAMPLERS_AT_SOURCES)} {
+  source $flow_scripts/lock_samplers.tcl
 }
 
 source $flow_scripts/clock_gates.tcl
