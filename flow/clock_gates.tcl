@@ -1,25 +1,26 @@
 # ------------------------------------------------------------------
-# clock_gates.tcl: register clock gates at their registers, cloned
+# clock_gates.tcl: register clock gates at their register clusters
 # ------------------------------------------------------------------
 # Global placement puts each register clock gate by its enable logic, up to
 # 400 um from the registers that it clocks, and some groups spread over
 # 900 um. Each gate goes to the centroid of its registers. A group is
 # split in two, again and again, while it holds more registers than the
-# fanout limit or reaches farther than 60 um from its centroid, and each
-# further part gets a copy of the gate on the same clock, enable and test
-# enable, at its own centroid. The clock controllers' own gates are
-# another cell and stay as they are.
+# cluster size or reaches farther than the cluster reach from its
+# centroid, and each further part gets a copy of the gate on the same
+# clock, enable and test enable, at its own centroid. The clock
+# controllers' own gates are another cell and stay as they are.
 #
-# Gates that drove up to 240 registers got trees of their own, which the
-# tree above could not balance: their registers came 0.4 to 0.7 ns after
-# the others at the slow corner (1.06 ns of skew). Behind a copy that
-# drives one cluster the tree is one leaf buffer deep, and the tree above
-# balances it (cts.tcl).
+# Each gate or copy drives a subtree of its own, which cts.tcl builds
+# ahead of the main trees, so the buffers below the gate switch only in
+# the enabled cycles. Gates that each drove a single leaf of 8 registers
+# (944 cells for 119 gates) left the tree above them switching on every
+# cycle. The limits of 64 registers and 150 um keep each subtree two
+# levels deep, so that the main trees can balance it.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set gate_cell     sg13g2_slgcp_1
-set cluster_reach [expr {60.0 * $dbu}]
-set cluster_size  8
+set cluster_reach [expr {150.0 * $dbu}]
+set cluster_size  64
 
 proc sink_center {iterm} {
   set box [[$iterm getInst] getBBox]

@@ -229,24 +229,21 @@ foreach load $shift_loads {
 # The tree builder leaves the net behind a clock gate as it is, and
 # balances the tree above it against the delay that stands behind the
 # gate. After placement each gate was copied until every copy drives one
-# cluster of registers (clock_gates.tcl). Each cluster gets its leaf
-# buffers first, on its own, so that the trees below the muxes count them.
-# The leaf buffers behind the gates are small ones. The weak gate drove the
-# builder's own choice slowly, and the trees above then delayed every other
-# register by about 0.4 ns to match.
+# cluster of registers (clock_gates.tcl). The subtree below each gate is
+# built first, on its own, so that the trees below the muxes count it.
+# Its root is a small buffer: the weak gate drove the builder's own
+# choice slowly, and the trees above then delayed every other register by
+# about 0.4 ns to match.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {[llength [$net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
-      error "cts: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] registers, over the cluster size"
-    }
-    lappend gated_nets $net
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+  -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
-puts "Clock tree: leaves behind [llength $gated_nets] register clock gates"
+puts "Clock tree: subtrees behind [llength $gated_nets] register clock gates"
 
 # ------------------------------------------------------------------
 # Tree builder arguments
