@@ -241,9 +241,27 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
-  -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
-puts "Clock tree: subtrees behind [llength $gated_nets] register clock gates"
+
+# The main trees would size every buffer of the subtrees up to
+# sg13g2_buf_16, and in release 1.3 such leaves below the gates took 1.3
+# mW at the workload. The subtrees are kept as built.
+set kept 0
+set pending $gated_nets
+while {[llength $pending] > 0} {
+  set net     [lindex $pending end]
+  set pending [lreplace $pending end end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+      lappend pending [[$inst findITerm X] getNet]
+      incr kept
+    }
+  }
+}
+puts "Clock tree: subtrees of $kept buffers behind [llength $gated_nets] register clock gates"
 
 # ------------------------------------------------------------------
 # Tree builder arguments
