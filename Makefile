@@ -118,6 +118,15 @@ load-duty: $(DUTY_VCD) $(DUTY_NETLIST)
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_DIR) $(if $(wildcard $(DUTY_TABLE)),--duty $(DUTY_TABLE))
 
+# Worst setup and hold slack at the register clock gate enables, in func
+# and capture at every corner, from a sign-off run with the slack check.
+SLACK_DIR ?= $(POWER_DIR)
+
+.PHONY: enable-slack
+
+enable-slack:
+	python3 scripts/enable_slack.py $(SLACK_DIR)
+
 # Each faulty copy of the power table must be refused: a line cut short, a
 # register left out, a cell that no netlist holds and a doubled power.
 power-breakdown-faults:
