@@ -118,6 +118,36 @@ load-duty: $(DUTY_VCD) $(DUTY_NETLIST)
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_DIR) $(if $(wildcard $(DUTY_TABLE)),--duty $(DUTY_TABLE))
 
+# Clock-tree power above, in and below the register clock gates. Each
+# faulty copy of the power table must be refused: a gate left out and a
+# doubled clock buffer.
+CLOCK_SPLIT_FAULTS := $(BUILD_DIR)/checks/clock_split_faults
+
+.PHONY: clock-power-split clock-power-split-faults
+
+clock-power-split:
+	python3 scripts/clock_power_split.py $(POWER_DIR)
+
+clock-power-split-faults:
+	rm -rf $(CLOCK_SPLIT_FAULTS)
+	for fault in dropped_gate doubled_buffer; do \
+	    mkdir -p $(CLOCK_SPLIT_FAULTS)/$$fault/power; \
+	    ln -s $(abspath $(POWER_DIR))/report.json $(abspath $(POWER_DIR))/layout $(CLOCK_SPLIT_FAULTS)/$$fault/; \
+	    ln -s $(abspath $(POWER_DIR))/power/clocks.log $(abspath $(POWER_DIR))/power/power.tcl $(CLOCK_SPLIT_FAULTS)/$$fault/power/; \
+	done
+	table=$(POWER_DIR)/power/instances.tsv; \
+	awk -F'\t' '$$2 ~ /^sg13g2_slgcp_/ && !dropped { dropped = 1; next } 1' $$table \
+	    > $(CLOCK_SPLIT_FAULTS)/dropped_gate/power/instances.tsv; \
+	awk -F'\t' -v OFS='\t' -v OFMT=%.17g -v CONVFMT=%.17g '$$1 ~ /^clkbuf_/ && $$3 > 1e-6 && !doubled { doubled = 1; $$3 *= 2; $$6 = $$3 + $$4 + $$5 } 1' $$table \
+	    > $(CLOCK_SPLIT_FAULTS)/doubled_buffer/power/instances.tsv
+	for fault in dropped_gate doubled_buffer; do \
+	    if python3 scripts/clock_power_split.py $(CLOCK_SPLIT_FAULTS)/$$fault > $(CLOCK_SPLIT_FAULTS)/$$fault.log 2>&1; then \
+	        echo "$$fault: the faulty table was not refused"; exit 1; \
+	    fi; \
+	    grep -q '^clock_power_split: ' $(CLOCK_SPLIT_FAULTS)/$$fault.log || { tail -5 $(CLOCK_SPLIT_FAULTS)/$$fault.log; exit 1; }; \
+	    sed -n "s/^clock_power_split: /$$fault: /p" $(CLOCK_SPLIT_FAULTS)/$$fault.log; \
+	done
+
 # Worst setup and hold slack at the register clock gate enables, in func
 # and capture at every corner, from a sign-off run with the slack check.
 SLACK_DIR ?= $(POWER_DIR)
