@@ -868,11 +868,26 @@ buffer and the ADC pins. The wire from the clock pin to the controller counts in
 
 The trees are built through the register clock gates (section Clock gating). After global placement
 each gate is moved to the centroid of the registers that it clocks, and a group is split in two, again
-and again, while it holds more than 8 registers or reaches farther than 60 um from its centroid. Each
-further part gets a copy of the gate on the same clock, enable and test enable, at its own centroid,
-so the 119 gates of the block stand as 944 cells (1,103 in the derivative). Behind each copy the tree
-is one leaf buffer deep, and the tree above balances the gated branches with the others. The gates'
-enable checks are timed in func and capture at every corner.
+and again, while it holds more than 64 registers or reaches farther than 150 um from its centroid.
+Each further part gets a copy of the gate on the same clock, enable and test enable, at its own
+centroid, so the 119 gates of the block stand as 318 cells (310 for the 135 gates of the derivative).
+
+Each gate drives a subtree of its own, which is built before the main trees from sg13g2_buf_2 and
+sg13g2_buf_4 cells with a fanout of 8 at most, and is then kept as built. The limits of 64 registers
+and 150 um keep nearly every subtree two buffers deep, with a latency of about 0.35 ns at the slow
+corner. The main trees count that latency and reach each gate's clock pin earlier than the registers
+that they drive directly, so the gated branches are balanced with the others. The buffers below a
+gate switch only in the cycles in which its enable is high, and the trees above it end at one gate
+for up to 64 registers.
+
+Up to release 1.3 each copy of a gate clocked at most 8 registers within 60 um behind one leaf buffer
+(944 cells in the block), so the trees up to the last level switched on every cycle. The main trees
+also sized the buffers below the gates up to sg13g2_buf_16. The subtrees cut the clock-tree power at
+the workload by about a fifth.
+
+The gates' enable checks are timed in func and capture at every corner. The gate sees the clock
+earlier than the registers that launch its enable, so the enable paths have that much less setup
+slack.
 
 The limits of each tree are listed in the following table. They hold in every mode at both corners,
 and the project's own script measures them.
