@@ -870,7 +870,7 @@ The trees are built through the register clock gates (section Clock gating). Aft
 each gate is moved to the centroid of the registers that it clocks, and a group is split in two, again
 and again, while it holds more than 64 registers or reaches farther than 150 um from its centroid.
 Each further part gets a copy of the gate on the same clock, enable and test enable, at its own
-centroid, so the 119 gates of the block stand as 318 cells (310 for the 135 gates of the derivative).
+centroid, so the 119 gates of the block stand as 282 cells (395 for the 135 gates of the derivative).
 
 Each gate drives a subtree of its own, which is built before the main trees from sg13g2_buf_2 and
 sg13g2_buf_4 cells with a fanout of 8 at most, and is then kept as built. The limits of 64 registers
@@ -883,7 +883,7 @@ for up to 64 registers.
 Up to release 1.3 each copy of a gate clocked at most 8 registers within 60 um behind one leaf buffer
 (944 cells in the block), so the trees up to the last level switched on every cycle. The main trees
 also sized the buffers below the gates up to sg13g2_buf_16. The subtrees cut the clock-tree power at
-the workload by about a fifth.
+the workload by 17 to 25% against release 1.3.
 
 The gates' enable checks are timed in func and capture at every corner. The gate sees the clock
 earlier than the registers that launch its enable, so the enable paths have that much less setup

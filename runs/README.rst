@@ -406,6 +406,66 @@ placed design. Utilization is that area over the L-shaped core.
      - 13 router markers
      - 2.143
      - 55.0%
+   * - clock_gate_clusters 1
+     - 99c4e70, agraffe_isu, copies of up to 64 registers within 150 um, each with a subtree
+     - 6_final
+     - +0.247
+     - 0.00
+     - +0.008
+     - not read
+     - not read
+     - not read
+     - not read
+   * - clock_gate_clusters 1 D
+     - 99c4e70, agraffe_isu_2ch, as attempt 1
+     - 6_final
+     - +0.091
+     - 0.00
+     - +0.057
+     - not read
+     - not read
+     - not read
+     - not read
+   * - clock_gate_clusters 2
+     - 0f4b3dc, agraffe_isu, subtrees of small buffers kept as built
+     - 6_final
+     - +0.240
+     - 0.00
+     - +0.018
+     - not read
+     - not read
+     - not read
+     - not read
+   * - clock_gate_clusters 2 D
+     - 0f4b3dc, agraffe_isu_2ch, as attempt 2
+     - 6_final
+     - +0.247
+     - 0.00
+     - +0.068
+     - not read
+     - not read
+     - not read
+     - not read
+   * - clock_gate_clusters merged
+     - eddc964, agraffe_isu, attempt 2 on the main line with HOLD
+     - 6_final
+     - +0.028
+     - 0.00
+     - +0.065
+     - not read
+     - not read
+     - not read
+     - not read
+   * - clock_gate_clusters merged D
+     - eddc964, agraffe_isu_2ch, attempt 2 on the main line with HOLD
+     - 6_final
+     - +0.277
+     - 0.00
+     - -0.006
+     - not read
+     - not read
+     - not read
+     - not read
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -436,7 +496,10 @@ the four configurations that sign off release 1.3 as the base in the tree and re
 change of eco/, with the same netlists and DEFs as those two releases. Record derivative_placement
 drops the derivative's channel regions and lowers its target density, so that logic reaches the east
 body between the code memories; its attempt 2 was judged at placement alone, with the flow's placed
-timing under ideal clocks.
+timing under ideal clocks. Record clock_gate_clusters lets each register clock gate drive a
+subtree of up to 64 registers, which cut the clock-tree power at the workload by 17 to 25% against
+release 1.3. Its runs read WNS and hold from the sign-off command's slack and power checks alone, and
+its merged D run misses hold by 6 ps in shift mode on the capture lock path.
 
 The two-channel trial was timed under the constraints of its day, which gave the scan ports no
 delay. Every hold miss lies at an SRAM input (data, address and enables), and the worst are those at

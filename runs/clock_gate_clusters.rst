@@ -10,7 +10,8 @@ Clock gate clusters
 ======
 
 Both blocks were built from the RTL of release 1.3 (commit bbb60cb) with ``make syn layout-final
-LAYOUT_CORES=4``, once for each of two attempts. Each layout was judged after the tree with ``make layout-clock-tree
+LAYOUT_CORES=4``, once for each of two attempts, whose flow scripts are those of commits 99c4e70 and
+0f4b3dc on that base (before this change was rebased onto the main line). Each layout was judged after the tree with ``make layout-clock-tree
 CHECK_STAGE=4_cts`` and then routed. Its power and slack came from the sign-off command alone:
 
 ::
@@ -174,11 +175,58 @@ one (+0.091 ns). The second attempt kept the same placement and met +0.247 ns.
 The clock checks of sign-off (``--only electrical,clocks``) passed on the second attempt of both
 blocks, so the small buffers below the gates meet the slew limits at the registers.
 
-5 Not checked
+5 On the merged base
+====================
+
+The second attempt was then rebased onto the main line with HOLD in the RTL and the derivative's
+placement without channel regions (commit eddc964), and both blocks were built and checked again with
+the same commands. That placement alone had raised the derivative's clock tree to 22.49 mW (record
+derivative_placement). The following table gives the figures of both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - agraffe_isu
+     - agraffe_isu_2ch
+   * - clock-tree power
+     - 12.623 mW (-25.2% against release 1.3)
+     - 15.900 mW (-16.8%)
+   * - total power
+     - 76.748 mW
+     - 83.742 mW
+   * - gate cells
+     - 282
+     - 395
+   * - insertion delay / skew
+     - 2.371 / 0.332 ns
+     - 2.566 / 0.334 ns
+   * - worst enable setup / hold
+     - +0.313 / +0.281 ns
+     - +0.620 / +0.278 ns
+   * - setup / hold slack
+     - +0.028 / +0.065 ns
+     - +0.277 / -0.006 ns
+
+Both blocks meet the power targets there, but the derivative misses hold by 6 ps in shift mode at the
+fast corner, on the capture lock path that record derivative_placement names:
+
+::
+
+    Startpoint: u_capture.u_write.gray_pointer[4]$_DFFE_PP_ (clk_shift, adc tree, 0.873 ns)
+    Endpoint: u_capture.u_lock.u_pointer_sync.first_stage[4]$_DFF_PP0_ (clk_shift, dsp tree, 1.066 ns)
+    -0.0056 slack (VIOLATED)
+
+The path has no logic, and no repair reads shift mode, so its hold rests on the matched clk_shift
+branches alone. The synchronizer stands among the late leaves of the dsp tree. The least setup slack
+of agraffe_isu (+0.028 ns) is an FFT register file path from the ungated write pointer (2.38 ns) into
+a gated word (2.10 ns), so the early gated branch costs that path 0.28 ns.
+
+6 Not checked
 =============
 
-* The runs used the RTL of release 1.3. HOLD in the RTL, fill and the other changes of release 1.4
-  were not built with this change.
+* The attempts used the RTL of release 1.3. Fill and the other changes of release 1.4 that are not
+  on the main line were not built with this change, and the merged base was not built without it.
 * Only the slack, power, electrical and clocks checks ran. DRC, LVS, IR drop, equivalence, the
   gate-level bench, the hand-off views and the own checks other than the clock tree report did not.
 * In shift mode the least hold slack of agraffe_isu fell from +0.024 to +0.018 ns at the fast corner.
