@@ -69,10 +69,12 @@ export SCAN_CHAINS            = 8
 export SCAN_CHAIN_LIMIT       = 1200
 export TIE_FANOUT             = 8
 
-# Spare cell clusters stand on a grid, and more are added near registers
-# beyond the reach of every site. Their ties are kept out of tie sharing.
+# Spare cell clusters stand on a grid, and small ones are added near
+# registers beyond the reach of every site. Their ties are kept out of tie
+# sharing. The reach is 10 um under the specification's 150 um, because
+# detailed placement still moves the registers by up to 9 um.
 export SPARE_PITCH = 220
-export SPARE_REACH = 150
+export SPARE_REACH = 140
 
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1

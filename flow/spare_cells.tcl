@@ -23,6 +23,11 @@ set spare_mix {
   delay sg13g2_dlygate4sd3_1 1
   diode sg13g2_antennanp     2
 }
+
+# The clusters at sites added for far registers hold one cell of each
+# kind, so that the chains can take the flops of more sites.
+set small_mix [concat {*}[lmap {kind master count} $spare_mix {list $kind $master 1}]]
+set mixes     [dict create full $spare_mix small $small_mix]
 set tie_fanout $::env(TIE_FANOUT)
 
 # ------------------------------------------------------------------
@@ -149,10 +154,43 @@ proc branch_nets {flops source x y} {
 # Sites lie on a square grid over the core. A site whose box is not
 # covered by rows (macros, halos, the notch) or inside a fence moves to the nearest free
 # box within a third of the pitch, or is dropped.
-set row_spans [dict create]
+set row_spans  [dict create]
+set row_orient [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend row_spans [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+  dict set row_orient [$box yMin] [$row getOrient]
+}
+set first_row [lindex [$block getRows] 0]
+set ::spare_site_step  [[$first_row getSite] getWidth]
+set ::spare_site_start [[$first_row getBBox] xMin]
+
+# a narrow strip is found from its row ends, a low channel from its row
+# bottoms, whatever the step
+set row_edges   {}
+set row_bottoms {}
+dict for {band spans} $row_spans {
+  lappend row_bottoms [lindex $band 0]
+  foreach span $spans {
+    lappend row_edges {*}$span
+  }
+}
+set row_edges   [lsort -integer -unique $row_edges]
+set row_bottoms [lsort -integer -unique $row_bottoms]
+set ::spare_row_bottoms $row_bottoms
+
+# A box starts on a site and a row, so that its spare flops can be fixed
+# where their reach is measured. It moves up and right, never out of the
+# part that holds the flops.
+proc snap_site {site} {
+  upvar #0 spare_site_step step spare_site_start start spare_row_bottoms bottoms
+  lassign $site x_min y_min
+  set x_min [expr {$start + int(ceil(double($x_min - $start) / $step)) * $step}]
+  set index [lsearch -bisect -integer $bottoms $y_min]
+  if {[lindex $bottoms $index] != $y_min} {
+    incr index
+  }
+  return [lreplace $site 0 1 $x_min [lindex $bottoms $index]]
 }
 
 set fences {}
@@ -190,17 +228,20 @@ proc rows_cover {row_spans fences x_min y_min x_max y_max} {
   return [expr {$crossed > 0}]
 }
 
-set core     [$block getCoreArea]
-set width    [expr {round(32.0 * $dbu)}]
-set height   [expr {round(20.0 * $dbu)}]
-set narrow   [expr {round(20.0 * $dbu)}]
-set tall     [expr {round(32.0 * $dbu)}]
-set step     [expr {round(10.0 * $dbu)}]
-set reach    [expr {$pitch / 3 / $step}]
-set columns  [expr {([$core xMax] - [$core xMin]) / $pitch}]
-set lines    [expr {([$core yMax] - [$core yMin]) / $pitch}]
-set x_origin [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch) / 2}]
-set y_origin [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($lines - 1) * $pitch) / 2}]
+set core       [$block getCoreArea]
+set width      [expr {round(32.0 * $dbu)}]
+set height     [expr {round(20.0 * $dbu)}]
+set narrow     [expr {round(20.0 * $dbu)}]
+set tall       [expr {round(32.0 * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set low_width  [expr {round(48.0 * $dbu)}]
+set low_height [expr {4 * $row_height}]
+set step       [expr {round(10.0 * $dbu)}]
+set reach      [expr {$pitch / 3 / $step}]
+set columns    [expr {([$core xMax] - [$core xMin]) / $pitch}]
+set lines      [expr {([$core yMax] - [$core yMin]) / $pitch}]
+set x_origin   [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch) / 2}]
+set y_origin   [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($lines - 1) * $pitch) / 2}]
 
 set offsets {}
 for {set i -$reach} {$i <= $reach} {incr i} {
@@ -219,7 +260,7 @@ for {set line 0} {$line < $lines} {incr line} {
       set x_min [expr {$x + [lindex $offset 1] - $width / 2}]
       set y_min [expr {$y + [lindex $offset 2] - $height / 2}]
       if {[rows_cover $row_spans $fences $x_min $y_min [expr {$x_min + $width}] [expr {$y_min + $height}]]} {
-        lappend sites [list $x_min $y_min $width $height]
+        lappend sites [snap_site [list $x_min $y_min $width $height full]]
         break
       }
     }
@@ -231,11 +272,40 @@ for {set line 0} {$line < $lines} {incr line} {
 # ------------------------------------------------------------------
 # Registers between macros can lie far from every grid site. While one
 # lies beyond the reach, a site is added at the free box nearest to the
-# farthest, as long as the clk_dsp chains stay within their limit.
+# farthest. The reach is measured to the spare flops, which are packed
+# first from the lower left corner of each box.
 set reach_limit [expr {$::env(SPARE_REACH) * $dbu}]
-set flop_count  [lindex $spare_mix [expr {[lsearch -exact $spare_mix flop] + 2}]]
-set site_limit  [expr {($::env(SCAN_CHAIN_LIMIT) * ($::env(SCAN_CHAINS) - 1) - $domain_count(dsp)) / $flop_count + 1}]
+set flop_index  [lsearch -exact $spare_mix flop]
+set flop_master [$db findMaster [lindex $spare_mix [expr {$flop_index + 1}]]]
 set search      [expr {round($::env(SPARE_REACH) * $dbu) / $step}]
+set ::spare_flops [list [$flop_master getWidth] [$flop_master getHeight]]
+set ::spare_site_flops [dict map {name mix} $mixes {lindex $mix [expr {$flop_index + 2}]}]
+
+proc flop_points {site} {
+  lassign $site x_min y_min site_width site_height mix
+  lassign $::spare_flops flop_width flop_height
+  set count [dict get $::spare_site_flops $mix]
+  set x $x_min
+  set y $y_min
+  set points {}
+  for {set number 0} {$number < $count} {incr number} {
+    if {$x + $flop_width > $x_min + $site_width} {
+      set x $x_min
+      incr y $flop_height
+    }
+    lappend points [list [expr {$x + $flop_width / 2}] [expr {$y + $flop_height / 2}]]
+    incr x $flop_width
+  }
+  return $points
+}
+
+proc site_distance {x y points} {
+  set distance inf
+  foreach point $points {
+    set distance [expr {min($distance, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+  }
+  return $distance
+}
 
 set far_offsets {}
 for {set i -$search} {$i <= $search} {incr i} {
@@ -245,29 +315,19 @@ for {set i -$search} {$i <= $search} {incr i} {
 }
 set far_offsets [lsort -real -index 0 $far_offsets]
 
-# a narrow strip is found from its row ends, whatever the step
-set row_edges {}
-dict for {band spans} $row_spans {
-  foreach span $spans {
-    lappend row_edges {*}$span
+set nearest_site [lmap register $registers {expr {inf}}]
+foreach site $sites {
+  set points [flop_points $site]
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lassign [lindex $registers $index] x y
+    lset nearest_site $index [expr {min([lindex $nearest_site $index], [site_distance $x $y $points])}]
   }
 }
-set row_edges [lsort -integer -unique $row_edges]
-
-set nearest_site {}
-foreach register $registers {
-  set distance inf
-  foreach site $sites {
-    lassign $site x_min y_min site_width site_height
-    set distance [expr {min($distance, hypot([lindex $register 0] - $x_min - $site_width / 2,
-                                             [lindex $register 1] - $y_min - $site_height / 2))}]
-  }
-  lappend nearest_site $distance
-}
+set grid_count [llength $sites]
 
 set added 0
 set unserved {}
-while {[llength $sites] < $site_limit} {
+while {1} {
   set farthest -1
   set far_distance 0.0
   for {set index 0} {$index < [llength $registers]} {incr index} {
@@ -280,8 +340,11 @@ while {[llength $sites] < $site_limit} {
   if {$far_distance <= $reach_limit} {
     break
   }
-  # the strips beside macros are narrower than a site, so a tall box is
-  # tried where the wide one does not fit
+
+  # The strips beside macros are narrower than a site, so a tall box is
+  # tried where the wide one does not fit. The channel between the two
+  # SRAMs on the west side holds five rows (18.9 um), so a low box of
+  # four rows is tried there.
   lassign [lindex $registers $farthest] x y
   set taken [lmap site $sites {
     lassign $site x_min y_min site_width site_height
@@ -305,11 +368,51 @@ while {[llength $sites] < $site_limit} {
       }
     }
   }
-  set found ""
-  foreach candidate [lsort -real -index 0 $candidates] {
+  foreach bottom $row_bottoms {
+    set rise [expr {$bottom + $low_height / 2 - $y}]
+    if {abs($rise) > $reach_limit} {
+      continue
+    }
+    for {set i -$search} {$i <= $search} {incr i} {
+      set distance [expr {hypot($i * $step, $rise) / $step}]
+      lappend candidates [list $distance [expr {$x + $i * $step - $low_width / 2}] $bottom $low_width $low_height]
+    }
+  }
+  # Of the free boxes that serve the farthest register, the one that
+  # serves most of the others still beyond the reach is taken, the
+  # nearest among equals.
+  set beyond {}
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lassign [lindex $registers $index] register_x register_y
+    if {[lindex $nearest_site $index] > $reach_limit && ![dict exists $unserved $index] &&
+        abs($register_x - $x) <= 2 * $reach_limit && abs($register_y - $y) <= 2 * $reach_limit} {
+      lappend beyond [list $register_x $register_y]
+    }
+  }
+  set ranked {}
+  foreach candidate $candidates {
     lassign $candidate distance x_min y_min site_width site_height
+    set points [flop_points [list $x_min $y_min $site_width $site_height small]]
+    set gain 0
+    foreach register $beyond {
+      lassign $register register_x register_y
+      if {abs($register_x - $x_min) < $reach_limit + $site_width && abs($register_y - $y_min) < $reach_limit + $site_height &&
+          [site_distance $register_x $register_y $points] <= $reach_limit} {
+        incr gain
+      }
+    }
+    if {[site_distance $x $y $points] <= $reach_limit} {
+      incr gain [llength $registers]
+    }
+    lappend ranked [list $gain {*}$candidate]
+  }
+  set ranked [lsort -integer -decreasing -index 0 [lsort -real -index 1 $ranked]]
+
+  set found ""
+  foreach candidate $ranked {
+    lassign $candidate gain distance x_min y_min site_width site_height
     if {[rows_cover $row_spans [concat $fences $taken] $x_min $y_min [expr {$x_min + $site_width}] [expr {$y_min + $site_height}]]} {
-      set found [list $x_min $y_min $site_width $site_height]
+      set found [snap_site [list $x_min $y_min $site_width $site_height small]]
       break
     }
   }
@@ -319,10 +422,10 @@ while {[llength $sites] < $site_limit} {
   }
   lappend sites $found
   incr added
-  lassign $found x_min y_min site_width site_height
+  set points [flop_points $found]
   for {set index 0} {$index < [llength $registers]} {incr index} {
-    set distance [expr {hypot([lindex $registers $index 0] - $x_min - $site_width / 2,
-                              [lindex $registers $index 1] - $y_min - $site_height / 2)}]
+    lassign [lindex $registers $index] x y
+    set distance [site_distance $x $y $points]
     if {$distance < [lindex $nearest_site $index]} {
       lset nearest_site $index $distance
     }
@@ -334,28 +437,115 @@ while {[llength $sites] < $site_limit} {
     dict set unserved $farthest 1
   }
 }
-puts [format "Spare cells: %d sites added for far registers, farthest register %.0f um from a site" \
-  $added [expr {[tcl::mathfunc::max {*}$nearest_site] / double($dbu)}]]
+
+# ------------------------------------------------------------------
+# Sites within the chain limit
+# ------------------------------------------------------------------
+# The site nearest the clk_adc flops clocks its spare flops from clk_adc,
+# and the flops of the others go on the clk_dsp chains.
+proc adc_nearest {sites centroid} {
+  set choice  0
+  set nearest inf
+  for {set index 0} {$index < [llength $sites]} {incr index} {
+    set distance [expr {hypot([lindex $sites $index 0] - [lindex $centroid 0], [lindex $sites $index 1] - [lindex $centroid 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set choice  $index
+    }
+  }
+  return $choice
+}
+
+proc dsp_flops {sites adc_site} {
+  set count 0
+  for {set index 0} {$index < [llength $sites]} {incr index} {
+    if {$index != $adc_site} {
+      incr count [dict get $::spare_site_flops [lindex $sites $index 4]]
+    }
+  }
+  return $count
+}
+
+# The grid does not know the added sites, so some grid sites serve only
+# registers that other sites reach as well. These are dropped, the site
+# that serves fewest registers first, which leaves room in the chains.
+# Should the clk_dsp chains still be unable to take the spare flops, the
+# sites that are alone in serving fewest registers go next.
+set capacity [expr {$::env(SCAN_CHAIN_LIMIT) * ($::env(SCAN_CHAINS) - 1) - $domain_count(dsp)}]
+set adc_site [adc_nearest $sites $centroid(adc)]
+set served {}
+set serving [lmap register $registers {expr {0}}]
+foreach site $sites {
+  set points [flop_points $site]
+  set list {}
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lassign [lindex $registers $index] x y
+    if {[site_distance $x $y $points] <= $reach_limit} {
+      lappend list $index
+      lset serving $index [expr {[lindex $serving $index] + 1}]
+    }
+  }
+  lappend served $list
+}
+
+proc sole_count {list serving} {
+  set count 0
+  foreach index $list {
+    if {[lindex $serving $index] == 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set dropped 0
+while {[llength $sites] > 1} {
+  set choice -1
+  set least inf
+  for {set site 0} {$site < [llength $sites]} {incr site} {
+    if {$site == $adc_site} {
+      continue
+    }
+    set list [lindex $served $site]
+    set sole [sole_count $list $serving]
+    set cost [expr {$sole > 0 ? 1e9 * $sole + [llength $list] : [llength $list]}]
+    if {$cost < $least} {
+      set least  $cost
+      set choice $site
+    }
+  }
+  if {$least >= 1e9 && [dsp_flops $sites $adc_site] <= $capacity} {
+    break
+  }
+  foreach index [lindex $served $choice] {
+    lset serving $index [expr {[lindex $serving $index] - 1}]
+  }
+  set sites  [lreplace $sites $choice $choice]
+  set served [lreplace $served $choice $choice]
+  if {$choice < $adc_site} {
+    incr adc_site -1
+  }
+  incr dropped
+}
+
+set nearest_site [lmap register $registers {expr {inf}}]
+foreach site $sites {
+  set points [flop_points $site]
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lassign [lindex $registers $index] x y
+    lset nearest_site $index [expr {min([lindex $nearest_site $index], [site_distance $x $y $points])}]
+  }
+}
+puts [format "Spare cells: %d grid sites, %d added for far registers, %d dropped, %d of %d free clk_dsp chain places, farthest register %.0f um from a spare flop" \
+  $grid_count $added $dropped [dsp_flops $sites $adc_site] $capacity [expr {[tcl::mathfunc::max {*}$nearest_site] / double($dbu)}]]
 
 # ------------------------------------------------------------------
 # Clusters
 # ------------------------------------------------------------------
-# The site nearest the clk_adc flops clocks its spare flops from clk_adc.
-set adc_site 0
-set nearest  inf
-foreach site $sites {
-  set distance [expr {hypot([lindex $site 0] - [lindex $centroid(adc) 0], [lindex $site 1] - [lindex $centroid(adc) 1])}]
-  if {$distance < $nearest} {
-    set nearest  $distance
-    set adc_site [lsearch -exact $sites $site]
-  }
-}
-
-set row_height [expr {round(3.78 * $dbu)}]
 set cell_count 0
 set cell_area  0.0
 for {set index 0} {$index < [llength $sites]} {incr index} {
-  lassign [lindex $sites $index] x_min y_min site_width
+  lassign [lindex $sites $index] x_min y_min site_width site_height mix
   set domain [expr {$index == $adc_site ? "adc" : "dsp"}]
   set prefix spare_c$index
   lassign [branch_nets $domain_flops($domain) $reset_source($domain) $x_min $y_min] enable_net reset_net
@@ -365,7 +555,7 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
   set y $y_min
   set low_pins {}
   set held     {}
-  foreach {kind master_name count} $spare_mix {
+  foreach {kind master_name count} [dict get $mixes $mix] {
     set master [$db findMaster $master_name]
     for {set number 0} {$number < $count} {incr number} {
       set inst [odb::dbInst_create $block $master ${prefix}_$kind$number]
@@ -373,8 +563,13 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
         set x $x_min
         incr y $row_height
       }
+      # the flops are fixed in their row's orientation, set ahead of the
+      # location, which odb keeps at the lower left corner
+      if {$kind eq "flop"} {
+        $inst setOrient [dict get $row_orient $y]
+      }
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [expr {$kind eq "flop" ? "FIRM" : "PLACED"}]
       incr x [$master getWidth]
       incr cell_count
       set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -426,5 +621,5 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
   }
 }
 
-puts [format "Spare cells: %d clusters at a %.0f um pitch, %d cells, %.0f um2, cluster %d on clk_adc" \
-  [llength $sites] [expr {$pitch / double($dbu)}] $cell_count $cell_area $adc_site]
+puts [format "Spare cells: %d clusters at a %.0f um pitch, %d of them small, %d cells, %.0f um2, cluster %d on clk_adc" \
+  [llength $sites] [expr {$pitch / double($dbu)}] [llength [lsearch -all -index 4 $sites small]] $cell_count $cell_area $adc_site]
