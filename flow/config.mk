@@ -121,7 +121,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off reads hold into the SRAM inputs up to 45 ps worse than the
 # flow's final report at the fast corner, so repair keeps 0.15 ns in hand.
 # Its extraction at maximum RC reads setup about 0.04 ns worse than the
-# flow.
+# flow. Repair times the shift mode beside the functional one
+# (shift_mode.tcl).
 export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.1
 
@@ -148,9 +149,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # Stage inputs that the flow does not track, after placement
 # ------------------------------------------------------------------
 $(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl \
-                              $(FLOW_SCRIPTS)/layout.sdc
+                              $(FLOW_SCRIPTS)/layout.sdc $(FLOW_SCRIPTS)/shift_mode.tcl
 $(LAYOUT_STAGES)/5_1_grt.odb: $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/global_route_post.tcl \
-                              $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl
+                              $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl \
+                              $(FLOW_SCRIPTS)/shift_mode.tcl
 $(LAYOUT_STAGES)/5_2_route.odb: $(FLOW_SCRIPTS)/fill.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_SCRIPTS)/final.tcl
 

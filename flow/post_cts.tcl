@@ -12,8 +12,9 @@ clock_balance_branches $::env(REPORTS_DIR)/4_clock_branches.rpt
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
-# The branches moved registers that the port budgets may refer to.
-source $::env(FLOW_SDC_FILE)
+# The branches moved registers that the port budgets may refer to. The
+# constraints are read again with the shift mode beside them.
+source [file join [file dirname [info script]] shift_mode.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper
@@ -21,8 +22,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-foreach corner [clock_corners] {
-  puts [format "Post-tree timing at %s: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+foreach scene [concat [clock_corners] [lmap corner [clock_corners] {format shift_%s $corner}]] {
+  puts [format "Post-tree timing at %s: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
