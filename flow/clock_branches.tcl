@@ -16,14 +16,16 @@ set ::clock_built_cells {^(clk_\w+_repeater|\w+_clock_controller_branch_|clk_shi
 # Clock arrival
 # ------------------------------------------------------------------
 # Rising arrival at a pin from either edge of the clock, midway between
-# early and late, with the edge itself taken off.
-proc clock_rise_arrival {pin clock corner} {
+# early and late unless one of them is asked for, with the edge itself
+# taken off.
+proc clock_rise_arrival {pin clock corner {side mid}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   set period [get_property [get_clocks $clock] period]
   foreach {source edge} [list "($clock ^)" 0.0 "($clock v)" [expr {$period / 2}]] {
     set at [string first $source $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $source]}] end] " r %f:%f" early late] == 2} {
-      return [expr {($early + $late) / 2 - $edge}]
+      set time [dict get [dict create early $early late $late mid [expr {($early + $late) / 2}]] $side]
+      return [expr {$time - $edge}]
     }
   }
   return ""
@@ -47,6 +49,21 @@ proc clock_mean_arrival {pins clock corner} {
 
 proc clock_corners {} {
   return $::env(CORNERS)
+}
+
+# Clock pins of the launching and capturing register of every path from
+# clk_adc into a rising clk_dsp register.
+proc clock_crossing_pairs {} {
+  set pairs {}
+  foreach path [find_timing_paths -path_delay max -from [get_clocks clk_adc] -rise_to [get_clocks clk_dsp] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set launch  [[[get_property $path startpoint] instance] find_pin CLK]
+    set capture [[[get_property $path endpoint] instance] find_pin CLK]
+    if {$launch ne "NULL" && $capture ne "NULL"} {
+      lappend pairs [list $launch $capture]
+    }
+  }
+  return $pairs
 }
 
 # ------------------------------------------------------------------
@@ -202,6 +219,54 @@ proc clock_balance_branches {report_file} {
   puts $report [format "%-24s %-10s %8.3f %8.3f %8.3f %8.3f  %s" $early clk_shift \
     {*}$before {*}$after [join $added ,]]
   puts "Clock branch: clk_shift into $early gap [join $before /] ns closed to [join $after /] with [llength $added] cells"
+
+  # The functional constraints leave out hold from clk_adc to clk_dsp, but
+  # in shift these paths are timed between the two trees, with the launch
+  # read early and the capture late. A capturing register on a late dsp
+  # leaf left the Gray pointer 0.024 ns at the fast corner. Small cells go
+  # in front of the adc tree's shift input until no such register is
+  # reached later than its launching register, although the adc leaves
+  # then lag the dsp leaves on average. Each tree's part behind its mux is
+  # read on the functional clock.
+  set ::clock_crossings [clock_crossing_pairs]
+  proc crossing_gap {} {
+    set dsp_shift [get_pins u_dsp_clock_controller.u_clock_mux.u_cell/A1]
+    set adc_shift [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A1]
+    set dsp_mux   [get_pins u_dsp_clock_controller.u_clock_mux.u_cell/A0]
+    set adc_mux   [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A0]
+    return [lmap corner [clock_corners] {
+      set late  [expr {[clock_rise_arrival $dsp_shift clk_shift $corner late] - [clock_rise_arrival $dsp_mux clk_dsp $corner late]}]
+      set early [expr {[clock_rise_arrival $adc_shift clk_shift $corner early] - [clock_rise_arrival $adc_mux clk_adc $corner early]}]
+      set gap -inf
+      foreach pair $::clock_crossings {
+        lassign $pair launch capture
+        set gap [expr {max($gap, $late + [clock_rise_arrival $capture clk_dsp $corner late] -
+                                 $early - [clock_rise_arrival $launch clk_adc $corner early])}]
+      }
+      set gap
+    }]
+  }
+  set adc_input [get_full_name [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A1]]
+  set box [[$block findInst u_adc_clock_controller.u_clock_mux.u_cell] getBBox]
+  set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+  set before [crossing_gap]
+  set added {}
+  while {[llength $::clock_crossings] > 0 && [tcl::mathfunc::max {*}[crossing_gap]] > 0.0} {
+    if {[llength $added] == 8} {
+      error "clock_branches: [llength $::clock_crossings] paths from clk_adc into clk_dsp still need [join [crossing_gap] /] ns"
+    }
+    set inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $adc_input] -location $location \
+      -buffer_name clk_shift_u_adc_clock_controller_delay -net_name clk_shift_u_adc_clock_controller_delay]
+    set group [$block findGroup u_adc_clock_controller]
+    if {$group ne "NULL"} {
+      $group addInst [$block findInst [get_full_name $inst]]
+    }
+    lappend added sg13g2_buf_2
+  }
+  set after [crossing_gap]
+  puts $report [format "%-24s %-10s %8.3f %8.3f %8.3f %8.3f  %s" crossings clk_shift \
+    {*}$before {*}$after [join $added ,]]
+  puts "Clock branch: [llength $::clock_crossings] paths from clk_adc into clk_dsp, gap [join $before /] ns closed to [join $after /] with [llength $added] cells"
   close $report
 
   # Repair would size or remove the hand-built trunks, branches and port
