@@ -10,6 +10,7 @@ set ::clock_controllers {
 }
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::clock_tolerance   0.04
+set ::clock_shift_skew  0.5
 set ::clock_built_cells {^(clk_\w+_repeater|\w+_clock_controller_branch_|clk_shift_\w+_delay|port_buffer)}
 
 # ------------------------------------------------------------------
@@ -31,20 +32,29 @@ proc clock_rise_arrival {pin clock corner {side mid}} {
   return ""
 }
 
-proc clock_mean_arrival {pins clock corner} {
+# mean, earliest and latest arrival
+proc clock_arrival_range {pins clock corner} {
   set total 0.0
   set count 0
+  set first inf
+  set last  -inf
   foreach pin $pins {
     set time [clock_rise_arrival $pin $clock $corner]
     if {$time ne ""} {
       set total [expr {$total + $time}]
+      set first [expr {min($first, $time)}]
+      set last  [expr {max($last, $time)}]
       incr count
     }
   }
   if {$count == 0} {
     error "clock_branches: $clock reaches none of [llength $pins] pins at $corner"
   }
-  return [expr {$total / $count}]
+  return [list [expr {$total / $count}] $first $last]
+}
+
+proc clock_mean_arrival {pins clock corner} {
+  return [lindex [clock_arrival_range $pins $clock $corner] 0]
 }
 
 proc clock_corners {} {
@@ -159,9 +169,11 @@ proc clock_balance_branches {report_file} {
     set mux_input [get_pins $controller.u_clock_mux.u_cell/A0]
     set ::clock_leaf_mean {}
     foreach corner [clock_corners] {
-      set mean [clock_mean_arrival $leaves $clock $corner]
+      lassign [clock_arrival_range $leaves $clock $corner] mean first last
       dict set ::clock_leaf_mean $corner $mean
-      set tree_latency($controller,$corner) [expr {$mean - [clock_rise_arrival $mux_input $clock $corner]}]
+      set mux_time [clock_rise_arrival $mux_input $clock $corner]
+      set tree_latency($controller,$corner) [expr {$mean - $mux_time}]
+      set ::clock_tree_span($controller,$corner) [list [expr {$first - $mux_time}] [expr {$last - $mux_time}]]
     }
 
     set ::clock_gap_pins  $own
@@ -227,7 +239,22 @@ proc clock_balance_branches {report_file} {
   # in front of the adc tree's shift input until no such register is
   # reached later than its launching register, although the adc leaves
   # then lag the dsp leaves on average. Each tree's part behind its mux is
-  # read on the functional clock.
+  # read on the functional clock. The cells stop where the skew across
+  # both trees would pass 0.5 ns at either corner, which leaves 0.1 ns of
+  # the 0.6 ns limit to the routed wires, and hold repair pads the rest.
+  proc shift_skew {} {
+    return [lmap corner [clock_corners] {
+      set first inf
+      set last  -inf
+      foreach controller {u_dsp_clock_controller u_adc_clock_controller} {
+        set shift_time [clock_rise_arrival [get_pins $controller.u_clock_mux.u_cell/A1] clk_shift $corner]
+        lassign $::clock_tree_span($controller,$corner) early late
+        set first [expr {min($first, $shift_time + $early)}]
+        set last  [expr {max($last, $shift_time + $late)}]
+      }
+      expr {$last - $first}
+    }]
+  }
   set ::clock_crossings [clock_crossing_pairs]
   proc crossing_gap {} {
     set dsp_shift [get_pins u_dsp_clock_controller.u_clock_mux.u_cell/A1]
@@ -252,21 +279,23 @@ proc clock_balance_branches {report_file} {
   set before [crossing_gap]
   set added {}
   while {[llength $::clock_crossings] > 0 && [tcl::mathfunc::max {*}[crossing_gap]] > 0.0} {
-    if {[llength $added] == 8} {
-      error "clock_branches: [llength $::clock_crossings] paths from clk_adc into clk_dsp still need [join [crossing_gap] /] ns"
-    }
     set inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $adc_input] -location $location \
       -buffer_name clk_shift_u_adc_clock_controller_delay -net_name clk_shift_u_adc_clock_controller_delay]
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {[tcl::mathfunc::max {*}[shift_skew]] > $::clock_shift_skew} {
+      clock_remove_cell $db_inst
+      break
+    }
     set group [$block findGroup u_adc_clock_controller]
     if {$group ne "NULL"} {
-      $group addInst [$block findInst [get_full_name $inst]]
+      $group addInst $db_inst
     }
     lappend added sg13g2_buf_2
   }
   set after [crossing_gap]
   puts $report [format "%-24s %-10s %8.3f %8.3f %8.3f %8.3f  %s" crossings clk_shift \
     {*}$before {*}$after [join $added ,]]
-  puts "Clock branch: [llength $::clock_crossings] paths from clk_adc into clk_dsp, gap [join $before /] ns closed to [join $after /] with [llength $added] cells"
+  puts "Clock branch: [llength $::clock_crossings] paths from clk_adc into clk_dsp, gap [join $before /] ns closed to [join $after /] with [llength $added] cells, shift skew [join [shift_skew] /] ns"
   close $report
 
   # Repair would size or remove the hand-built trunks, branches and port
