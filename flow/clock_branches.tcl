@@ -232,16 +232,13 @@ proc clock_balance_branches {report_file} {
     {*}$before {*}$after [join $added ,]]
   puts "Clock branch: clk_shift into $early gap [join $before /] ns closed to [join $after /] with [llength $added] cells"
 
-  # The functional constraints leave out hold from clk_adc to clk_dsp, but
-  # in shift these paths are timed between the two trees, with the launch
-  # read early and the capture late. A capturing register on a late dsp
-  # leaf left the Gray pointer 0.024 ns at the fast corner. Small cells go
-  # in front of the adc tree's shift input until no such register is
-  # reached later than its launching register, although the adc leaves
-  # then lag the dsp leaves on average. Each tree's part behind its mux is
-  # read on the functional clock. The cells stop where the skew across
-  # both trees would pass 0.5 ns at either corner, which leaves 0.1 ns of
-  # the 0.6 ns limit to the routed wires, and hold repair pads the rest.
+  # In shift the paths from clk_adc into clk_dsp are timed for hold
+  # between the two trees, launched early and captured late, though the
+  # functional constraints leave their hold out. The adc tree's shift
+  # input is delayed until no such path is captured later than launched,
+  # or until the skew across both trees would pass 0.5 ns, which keeps
+  # 0.1 ns of the 0.6 ns limit for the routed wires. Hold repair pads the
+  # rest. Each tree's part behind its mux is read on its own clock.
   proc shift_skew {} {
     return [lmap corner [clock_corners] {
       set first inf
