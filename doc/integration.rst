@@ -719,15 +719,12 @@ scan_out[n].
    * - 0
      - clk_adc
      - 79
-   * - 1 to 6
+   * - 1 to 7
      - clk_dsp
-     - 1,393 each
-   * - 7
-     - clk_dsp
-     - 1,390
+     - 1,383 each
 
-A load or unload therefore takes 1,393 clk_shift cycles, 55.7 us at 25 MHz, against 48.0 us for
-agraffe_isu. The scan shift simulation of the routed netlist in record release_1_3 compared 35,773
+A load or unload therefore takes 1,383 clk_shift cycles, 55.3 us at 25 MHz, against 47.9 us for
+agraffe_isu. The scan shift simulation of the routed netlist in record spare_reach compared 35,520
 bits in all chains with no mismatch. Shift and capture run as in section Test.
 
 View accuracy

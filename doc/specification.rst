@@ -904,111 +904,148 @@ the branch is under half a period, so the latch of the clock gate still takes a 
 clock is low. These registers are not scan cells.
 
 In shift mode both trees hang from clk_shift and count as one domain. The clk_shift branch into the
-shorter tree is delayed to match the longer one, so that the skew across both trees stays within
-0.6 ns, and hold between the domains closes at the fast corner. SRAM clock pins may be clocked early for their read paths, within the skew
-limit.
+shorter tree is delayed to match the longer one on average, so that the skew across both trees stays
+within 0.6 ns. SRAM clock pins may be clocked early for their read paths, within the skew limit.
+
+The paths from clk_adc into clk_dsp (the Gray write pointer and the reset level into the frame lock)
+are then timed for hold between the two trees, launched on the early reading of the adc tree and
+captured on the late reading of the dsp tree. Their capturing registers sit on late dsp leaves, so
+the branch into the adc tree is delayed further, one sg13g2_buf_2 at a time. It stops once no such
+path is captured later than it is launched, or before the skew across both trees would pass 0.5 ns at
+either corner, which keeps 0.1 ns of the limit for the routed wires.
 
 A short netlist simulation of each controller checks two pulses at the functional period for each
 trigger, and no pulse shorter than half a period at any change of mode.
 
-Timing repair after the tree reads the functional constraints alone at the slow and the fast
-corner, with setup and hold margins of 0.1 ns. Capture mode times the same paths at the same
-periods. Shift mode times the scan paths from clk_shift at 40 ns, which no repair sees; their hold
-rests on the matched clk_shift branches and the chains stitched by location. The sign-off of all
-three modes at three corners judges the result. In the final sign-off run the least hold slack was
-0.032 ns in func and capture and 0.057 ns in shift, both at the fast corner.
+Timing repair after the tree and at global route times the functional constraints and the shift
+mode's constraints at the slow and the fast corner, with a setup margin of 0.1 ns and a hold margin of
+0.15 ns. Capture mode times the same paths as func at the same periods. The shift mode adds the scan
+paths from clk_shift at 40 ns and the crossings above, whose hold the functional constraints cut.
+Repair can pad the pointer paths only a little, because the lock holds them to 1.0 ns and the setup
+time of the capturing cell takes 0.33 ns of that at the slow corner, so the clock branch gives them
+most of their margin. The sign-off of all three modes at three corners judges the result.
 
 Spare cells
 ===========
 
 From release 1.3 the block carries spare cells in its base layers, so that a late change of the
-function can be made in the metal layers alone. The spares stand in clusters, and each cluster holds
+function can be made in the metal layers alone. The spares stand in clusters of two sizes, which hold
 the cells listed in the following table. The mix follows the changes that a block of this kind most
 often needs: a new control bit with its load enable and read-back, a term added to an enable or a
-select, an inverted signal, and a buffer or delay to close timing on a long new net.
+select, an inverted signal, and a buffer or delay to close timing on a long new net. A small cluster
+holds one cell of each kind, which is what the HOLD change of release 1.3.1 took from its cluster.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Count
+     - Full cluster
+     - Small cluster
      - Chosen for
    * - sg13g2_sdfrbp_1
      - 2
+     - 1
      - new state, such as a control bit, with reset and scan
    * - sg13g2_nand2_1, sg13g2_nor2_1
      - 2 each
+     - 1 each
      - enables and selects, either polarity
    * - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
      - 1 each
      - a term added to an enable without an inversion
    * - sg13g2_a21oi_1, sg13g2_o21ai_1
      - 1 each
+     - 1 each
      - and-or terms of read-back and next-state logic
    * - sg13g2_xor2_1
+     - 1
      - 1
      - a comparison or a changed polarity
    * - sg13g2_inv_1
      - 2
+     - 1
      - an inverted signal
    * - sg13g2_mux2_1
      - 2
+     - 1
      - the load enable of a new flip-flop, or a new select
    * - sg13g2_buf_2, sg13g2_buf_4
+     - 1 each
      - 1 each
      - a long new net, or a load split off a net at its fanout limit
    * - sg13g2_dlygate4sd3_1
      - 1
+     - 1
      - hold on a new short path
    * - sg13g2_antennanp
      - 2
+     - 1
      - an antenna violation on a changed net
    * - sg13g2_tielo
      - 5
+     - 4
      - the tie-off of the cluster's inputs
 
 Clusters
 --------
 
-Clusters are created after global placement and placed on a square grid of 220 um over the core.
-Each grid site is a box of 32 x 20 um that rows must cover, so a site that falls on a macro, a halo,
-the notch or the clock controller's fence moves to the nearest free box within a third of the pitch,
-or is dropped. Registers between the macros can then lie far from every site. While a register lies
-more than 150 um from the nearest site, a site is added at the free box nearest to the farthest such
-register (a box of 20 x 32 um in the strips beside the macros), as long as the clk_dsp chains stay
-within their limit. Detailed placement then legalizes the clusters with the rest of the logic. The
-cluster nearest the clk_adc registers is clocked by clk_adc, the others by clk_dsp.
+Clusters are created after global placement. Full clusters stand on a square grid of 220 um over the
+core. Each grid site is a box of 32 x 20 um that rows must cover, so a site that falls on a macro, a
+halo, the notch or the clock controller's fence moves to the nearest free box within a third of the
+pitch, or is dropped. The grid alone leaves registers up to 156 um from a site (half the diagonal of
+its squares), and registers between the macros farther still.
 
-The clusters of each block are listed in the following table, from the release 1.3 layouts.
-The distance is measured from each register's centre to the nearest spare flip-flop.
+While a register lies more than 140 um from the nearest spare flip-flop, a small cluster is added at
+the free box that serves it and brings the most other such registers within that reach. Besides the
+box of 32 x 20 um, a box of 20 x 32 um is tried in the strips beside the macros, and a box of four
+rows (48 x 15.1 um) on the row edges of a channel. The channel between the SRAMs of the spectrum
+reorder and the excision units holds five rows (18.9 um), so no box of 20 um fits there. Grid sites
+whose registers all lie within reach of other clusters are then dropped, those that serve the fewest
+registers first. Should the clk_dsp chains still be unable to take the spare flip-flops, the cluster
+that is alone in serving the fewest registers is dropped next.
+
+The reach of 140 um leaves 10 um of the 150 um aim to detailed placement, which moved registers by
+up to 9 um. Every box starts on a site and a row, and its spare flip-flops are fixed there, so that
+legalization moves the other cells around them. In a crowded channel of the derivative, legalization
+had otherwise moved two spare flip-flops by up to 71 um. Detailed placement legalizes the other
+cells of the clusters with the rest of the logic. The cluster nearest the clk_adc registers is
+clocked by clk_adc, the others by clk_dsp.
+
+Small clusters are used because the chains are short of room. In agraffe_isu the grid and the added
+sites need 74 clusters to bring every register within 140 um, and full clusters would put 146 spare
+flip-flops on the clk_dsp chains, which have room for 140 at 1,200 cells. With the small clusters
+they hold 123. The clusters of each
+block are listed in the following table, from the release 1.4 layouts. The distance is measured from
+each register's centre to the nearest spare flip-flop.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - Clusters
+     - Spare flip-flops
      - Spare cells
      - Spare area
      - Largest distance
      - Utilization of the L
    * - agraffe_isu
-     - 71
-     - 1,775
-     - 24,992 um2 (0.74%)
-     - 232 um
-     - 54.5%
+     - 74 (24 small)
+     - 124
+     - 1,682
+     - 23,174 um2 (0.68%)
+     - 142 um
+     - 54.4%
    * - agraffe_isu_2ch
-     - 98
-     - 2,450
-     - 34,495 um2 (0.89%)
-     - 233 um
-     - 55.1%
+     - 80 (31 small)
+     - 129
+     - 1,783
+     - 24,447 um2 (0.63%)
+     - 142 um
+     - 54.7%
 
-In agraffe_isu the spare flip-flops fill the clk_dsp chains to their limit of 1,200 cells, which ends
-the added sites. In the derivative every register that a cluster box can reach is within 150 um, and
-the chains hold up to 1,393 cells. In both blocks the farthest
-registers are output registers of the spectrum reorder unit in the channel between its SRAM and the
-excision unit's SRAM, which no cluster box fits. The utilization includes the spares, and the
+Release 1.3 had 71 and 98 full clusters, and its farthest registers lay 232 and 233 um from a spare
+flip-flop, in the channel between the two SRAMs. The utilization includes the spares, and the
 project's spare cell report gives all figures of the table.
 
 Tie-off
@@ -1320,7 +1357,7 @@ The derivative keeps eight chains and the released scan pins (scan_in[7:0], scan
 more chains would need new scan pins, which the chip would have to route differently for each block.
 Chain 0 holds the clk_adc flip-flops, and chains 1 to 7 share the 9,539 clk_dsp flip-flops in strips
 from west to east. From release 1.3 the chains also hold the spare flip-flops (section Spare cells),
-2 on chain 0 and 194 on chains 1 to 7, as listed in the following table.
+2 on chain 0 and 127 on chains 1 to 7 in release 1.4, as listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1331,16 +1368,13 @@ from west to east. From release 1.3 the chains also hold the spare flip-flops (s
    * - 0
      - clk_adc registers
      - 79 cells
-   * - 1 to 6
+   * - 1 to 7
      - clk_dsp registers
-     - 1,393 cells each
-   * - 7
-     - clk_dsp registers
-     - 1,390 cells
+     - 1,383 cells each
 
 Seven chains of at most 1,200 cells cannot hold 9,539 flip-flops, so the chain limit of the derivative
-is 1,400 cells. A load or unload takes 1,393 clk_shift cycles, which is 55.7 us at the 40 ns period of
-clk_shift against 48.0 us for agraffe_isu, 16% longer.
+is 1,400 cells. A load or unload takes 1,383 clk_shift cycles, which is 55.3 us at the 40 ns period of
+clk_shift against 47.9 us (1,198 cycles) for agraffe_isu, 15% longer.
 
 No chain ends on a synchronizer's first stage or on the source register of a crossing, because
 scan_out would then read the crossing beside its synchronizer. In the derivative the stitching by
