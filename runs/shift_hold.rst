@@ -145,6 +145,8 @@ The following table lists the attempts that did not reach the target or broke a 
 5 Unchecked
 ===========
 
-The slack check, the own clock tree report and the scan shift simulation (record spare_reach) ran on
-the layouts of commit 00beebd. The clocks, electrical and crossings checks and the rest of sign-off
-were not run. The hold buffers that the shift repair adds on scan paths were not counted.
+The slack check, the own clock tree report, the scan shift simulation (record spare_reach) and the
+clocks and electrical checks of sign-off (``--only clocks,electrical``, folders try3_clocks and
+try2_clocks, all items passed in both blocks) ran on the layouts of commit 00beebd. The crossings
+check and the rest of sign-off were not run. The hold buffers that the shift repair adds on scan paths
+were not counted.

@@ -140,7 +140,7 @@ every chain.
 6 Unchecked
 ===========
 
-The power check, the equivalence proof and the sign-off checks other than slack were not run on these
-layouts. The spare area fell in both blocks, and the number of clocked spare flip-flops with it, but
+The power check, the equivalence proof and the sign-off checks other than slack, clocks and
+electrical (record shift_hold) were not run on these layouts. The spare area fell in both blocks, and the number of clocked spare flip-flops with it, but
 the power of the spares was not measured. The fixed spare flip-flops and the small clusters were seen
-by placement, routing, the slack check and the scan shift simulation only.
+by placement, routing, those three checks and the scan shift simulation only.
