@@ -10,43 +10,70 @@ set ::clock_controllers {
 }
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::clock_tolerance   0.04
+set ::clock_shift_skew  0.5
 set ::clock_built_cells {^(clk_\w+_repeater|\w+_clock_controller_branch_|clk_shift_\w+_delay|port_buffer)}
 
 # ------------------------------------------------------------------
 # Clock arrival
 # ------------------------------------------------------------------
 # Rising arrival at a pin from either edge of the clock, midway between
-# early and late, with the edge itself taken off.
-proc clock_rise_arrival {pin clock corner} {
+# early and late unless one of them is asked for, with the edge itself
+# taken off.
+proc clock_rise_arrival {pin clock corner {side mid}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   set period [get_property [get_clocks $clock] period]
   foreach {source edge} [list "($clock ^)" 0.0 "($clock v)" [expr {$period / 2}]] {
     set at [string first $source $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $source]}] end] " r %f:%f" early late] == 2} {
-      return [expr {($early + $late) / 2 - $edge}]
+      set time [dict get [dict create early $early late $late mid [expr {($early + $late) / 2}]] $side]
+      return [expr {$time - $edge}]
     }
   }
   return ""
 }
 
-proc clock_mean_arrival {pins clock corner} {
+# mean, earliest and latest arrival
+proc clock_arrival_range {pins clock corner} {
   set total 0.0
   set count 0
+  set first inf
+  set last  -inf
   foreach pin $pins {
     set time [clock_rise_arrival $pin $clock $corner]
     if {$time ne ""} {
       set total [expr {$total + $time}]
+      set first [expr {min($first, $time)}]
+      set last  [expr {max($last, $time)}]
       incr count
     }
   }
   if {$count == 0} {
     error "clock_branches: $clock reaches none of [llength $pins] pins at $corner"
   }
-  return [expr {$total / $count}]
+  return [list [expr {$total / $count}] $first $last]
+}
+
+proc clock_mean_arrival {pins clock corner} {
+  return [lindex [clock_arrival_range $pins $clock $corner] 0]
 }
 
 proc clock_corners {} {
   return $::env(CORNERS)
+}
+
+# Clock pins of the launching and capturing register of every path from
+# clk_adc into a rising clk_dsp register.
+proc clock_crossing_pairs {} {
+  set pairs {}
+  foreach path [find_timing_paths -path_delay max -from [get_clocks clk_adc] -rise_to [get_clocks clk_dsp] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set launch  [[[get_property $path startpoint] instance] find_pin CLK]
+    set capture [[[get_property $path endpoint] instance] find_pin CLK]
+    if {$launch ne "NULL" && $capture ne "NULL"} {
+      lappend pairs [list $launch $capture]
+    }
+  }
+  return $pairs
 }
 
 # ------------------------------------------------------------------
@@ -142,9 +169,11 @@ proc clock_balance_branches {report_file} {
     set mux_input [get_pins $controller.u_clock_mux.u_cell/A0]
     set ::clock_leaf_mean {}
     foreach corner [clock_corners] {
-      set mean [clock_mean_arrival $leaves $clock $corner]
+      lassign [clock_arrival_range $leaves $clock $corner] mean first last
       dict set ::clock_leaf_mean $corner $mean
-      set tree_latency($controller,$corner) [expr {$mean - [clock_rise_arrival $mux_input $clock $corner]}]
+      set mux_time [clock_rise_arrival $mux_input $clock $corner]
+      set tree_latency($controller,$corner) [expr {$mean - $mux_time}]
+      set ::clock_tree_span($controller,$corner) [list [expr {$first - $mux_time}] [expr {$last - $mux_time}]]
     }
 
     set ::clock_gap_pins  $own
@@ -202,6 +231,68 @@ proc clock_balance_branches {report_file} {
   puts $report [format "%-24s %-10s %8.3f %8.3f %8.3f %8.3f  %s" $early clk_shift \
     {*}$before {*}$after [join $added ,]]
   puts "Clock branch: clk_shift into $early gap [join $before /] ns closed to [join $after /] with [llength $added] cells"
+
+  # In shift the paths from clk_adc into clk_dsp are timed for hold
+  # between the two trees, launched early and captured late, though the
+  # functional constraints leave their hold out. The adc tree's shift
+  # input is delayed until no such path is captured later than launched,
+  # or until the skew across both trees would pass 0.5 ns, which keeps
+  # 0.1 ns of the 0.6 ns limit for the routed wires. Hold repair pads the
+  # rest. Each tree's part behind its mux is read on its own clock.
+  proc shift_skew {} {
+    return [lmap corner [clock_corners] {
+      set first inf
+      set last  -inf
+      foreach controller {u_dsp_clock_controller u_adc_clock_controller} {
+        set shift_time [clock_rise_arrival [get_pins $controller.u_clock_mux.u_cell/A1] clk_shift $corner]
+        lassign $::clock_tree_span($controller,$corner) early late
+        set first [expr {min($first, $shift_time + $early)}]
+        set last  [expr {max($last, $shift_time + $late)}]
+      }
+      expr {$last - $first}
+    }]
+  }
+  set ::clock_crossings [clock_crossing_pairs]
+  proc crossing_gap {} {
+    set dsp_shift [get_pins u_dsp_clock_controller.u_clock_mux.u_cell/A1]
+    set adc_shift [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A1]
+    set dsp_mux   [get_pins u_dsp_clock_controller.u_clock_mux.u_cell/A0]
+    set adc_mux   [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A0]
+    return [lmap corner [clock_corners] {
+      set late  [expr {[clock_rise_arrival $dsp_shift clk_shift $corner late] - [clock_rise_arrival $dsp_mux clk_dsp $corner late]}]
+      set early [expr {[clock_rise_arrival $adc_shift clk_shift $corner early] - [clock_rise_arrival $adc_mux clk_adc $corner early]}]
+      set gap -inf
+      foreach pair $::clock_crossings {
+        lassign $pair launch capture
+        set gap [expr {max($gap, $late + [clock_rise_arrival $capture clk_dsp $corner late] -
+                                 $early - [clock_rise_arrival $launch clk_adc $corner early])}]
+      }
+      set gap
+    }]
+  }
+  set adc_input [get_full_name [get_pins u_adc_clock_controller.u_clock_mux.u_cell/A1]]
+  set box [[$block findInst u_adc_clock_controller.u_clock_mux.u_cell] getBBox]
+  set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+  set before [crossing_gap]
+  set added {}
+  while {[llength $::clock_crossings] > 0 && [tcl::mathfunc::max {*}[crossing_gap]] > 0.0} {
+    set inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $adc_input] -location $location \
+      -buffer_name clk_shift_u_adc_clock_controller_delay -net_name clk_shift_u_adc_clock_controller_delay]
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {[tcl::mathfunc::max {*}[shift_skew]] > $::clock_shift_skew} {
+      clock_remove_cell $db_inst
+      break
+    }
+    set group [$block findGroup u_adc_clock_controller]
+    if {$group ne "NULL"} {
+      $group addInst $db_inst
+    }
+    lappend added sg13g2_buf_2
+  }
+  set after [crossing_gap]
+  puts $report [format "%-24s %-10s %8.3f %8.3f %8.3f %8.3f  %s" crossings clk_shift \
+    {*}$before {*}$after [join $added ,]]
+  puts "Clock branch: [llength $::clock_crossings] paths from clk_adc into clk_dsp, gap [join $before /] ns closed to [join $after /] with [llength $added] cells, shift skew [join [shift_skew] /] ns"
   close $report
 
   # Repair would size or remove the hand-built trunks, branches and port
