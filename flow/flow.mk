@@ -121,8 +121,9 @@ layout-route: layout-cts
 
 layout-final: layout-route
 	$(LAYOUT_MAKE) finish
+	$(MAKE) --no-print-directory $(LAYOUT_FILLED_GDS)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL_DEF)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL_GDS)
+	cp $(LAYOUT_FILLED_GDS) $(LAYOUT_FINAL_GDS)
 else
 layout-cts layout-route: eco-base
 layout-final: layout-eco
@@ -131,6 +132,51 @@ endif
 ifneq ($(ECO),)
 include flow/eco.mk
 endif
+
+# ------------------------------------------------------------------
+# Density fill
+# ------------------------------------------------------------------
+# Fill goes into the GDS alone, so the final DEF, and the extraction and
+# checks that read it, stay those of the routed database. The fill keeps
+# its space from every drawn shape and lies in the outline.
+LAYOUT_FILLED_GDS := $(LAYOUT_RESULTS)/7_fill.gds
+
+$(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	python3 flow/fill_shapes.py --gds $< --top $(DESIGN) --out $(@D)/7_fill.part.gds \
+	    --report $(LAYOUT_REPORTS)/7_fill.rpt --jobs $(LAYOUT_CORES) 2>&1 | tee $(LAYOUT_LOGS)/7_fill.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	mv $(@D)/7_fill.part.gds $@
+
+# ------------------------------------------------------------------
+# Timing with the metal fill
+# ------------------------------------------------------------------
+# Sign-off extracts the final DEF, which holds no fill. Here the fill of
+# the final GDS is added to a copy of the database as a grounded net,
+# both are extracted, and each mode is timed at both corners with either
+# extraction.
+FILL_TIMING_DIR  := $(LAYOUT_HOME)/fill_timing
+FILL_TIMING_MAKE  = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
+    FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_BOXES=$(FILL_TIMING_DIR)/fill.boxes
+
+.PHONY: layout-fill-timing
+
+layout-fill-timing:
+	test -s $(LAYOUT_FINAL_GDS)
+	mkdir -p $(FILL_TIMING_DIR)
+	python3 scripts/fill_boxes.py --gds $(LAYOUT_FINAL_GDS) --top $(DESIGN) --out $(FILL_TIMING_DIR)/fill.boxes
+	for case in plain filled; do \
+	    $(FILL_TIMING_MAKE) FILL_STEP=extract FILL_CASE=$$case RUN_LOG_NAME_STEM=fill_extract_$$case > /dev/null || exit 1; \
+	    test -s $(FILL_TIMING_DIR)/$$case.spef || exit 1; \
+	done
+	for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	        $(FILL_TIMING_MAKE) FILL_STEP=time FILL_MODE=$$mode FILL_CORNER=$$corner \
+	            RUN_LOG_NAME_STEM=fill_timing_$${mode}_$$corner > /dev/null & \
+	    done; \
+	    wait; \
+	done
+	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing.rpt
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures
@@ -230,9 +276,10 @@ HANDOFF_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_HOME)
 
 handoff:
 	test -s $(LAYOUT_RESULTS)/6_final.odb
+	test -s $(LAYOUT_FILLED_GDS)
 	rm -rf $(HANDOFF_HOME)
 	mkdir -p $(HANDOFF_HOME)/logs
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_HOME)/$(DESIGN).gds
+	cp $(LAYOUT_FILLED_GDS) $(HANDOFF_HOME)/$(DESIGN).gds
 	$(HANDOFF_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=views
 	grep -q '^    LAYER OVERLAP ;' $(HANDOFF_HOME)/$(DESIGN).lef
 	for mode in $(HANDOFF_MODES); do \

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# fill_timing.py: slack and net capacitance with and without fill
+# ------------------------------------------------------------------
+import argparse
+import pathlib
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--folder", required=True)
+parser.add_argument("--report", required=True)
+arguments = parser.parse_args()
+folder = pathlib.Path(arguments.folder)
+
+
+def net_capacitance(path):
+    """{net: total capacitance} of a SPEF file, in its own unit, and that unit."""
+    text = path.read_text()
+    unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(\S+)", text, re.M)
+    names = dict(re.findall(r"^\*(\d+)\s+(\S+)$", text.partition("*NAME_MAP")[2].partition("*PORTS")[0], re.M))
+    totals = {}
+    for net, value in re.findall(r"^\*D_NET\s+\*?(\S+)\s+(\S+)", text, re.M):
+        totals[names.get(net, net)] = float(value)
+    if not totals or unit is None:
+        sys.exit(f"fill_timing: {path} holds no net capacitance")
+    return totals, f"{unit[1]} {unit[2]}"
+
+
+# Capacitance
+plain, unit = net_capacitance(folder / "plain.spef")
+filled, _ = net_capacitance(folder / "filled.spef")
+common = sorted(set(plain) & set(filled))
+if len(common) < len(plain):
+    sys.exit(f"fill_timing: {len(plain) - len(common)} nets of plain.spef are missing from filled.spef")
+added = {net: filled[net] - plain[net] for net in common}
+total_plain, total_filled = sum(plain[net] for net in common), sum(filled[net] for net in common)
+
+# Slack
+rows = []
+for path in sorted(folder.glob("*.rows")):
+    for line in path.read_text().splitlines():
+        mode, corner, case, *values = line.split()
+        rows.append((mode, corner, case, [float(value) for value in values]))
+cases = {(mode, corner, case): values for mode, corner, case, values in rows}
+pairs = sorted({(mode, corner) for mode, corner, _, _ in rows})
+if len(pairs) != 6 or any((mode, corner, case) not in cases for mode, corner in pairs for case in ("plain", "filled")):
+    sys.exit(f"fill_timing: expected both cases of three modes at two corners in {folder}, found {len(rows)} rows")
+
+with open(arguments.report, "w") as report:
+    print(f"net capacitance ({unit}): {total_plain:.4g} without fill, {total_filled:.4g} with grounded fill, "
+          f"{100 * (total_filled / total_plain - 1):+.2f}% over {len(common)} nets", file=report)
+    for net in sorted(added, key=added.get, reverse=True)[:5]:
+        print(f"    most added: {net} {plain[net]:.4g} -> {filled[net]:.4g}", file=report)
+    print(file=report)
+    print(f"{'mode':<8} {'corner':<6} {'setup':>9} {'setup':>9} {'change':>8} {'hold':>9} {'hold':>9} {'change':>8}", file=report)
+    print(f"{'':<8} {'':<6} {'plain':>9} {'filled':>9} {'':>8} {'plain':>9} {'filled':>9} {'':>8}", file=report)
+    for mode, corner in pairs:
+        before, after = cases[mode, corner, "plain"], cases[mode, corner, "filled"]
+        print(f"{mode:<8} {corner:<6} {before[0]:>9.4f} {after[0]:>9.4f} {after[0] - before[0]:>+8.4f} "
+              f"{before[2]:>9.4f} {after[2]:>9.4f} {after[2] - before[2]:>+8.4f}", file=report)
+print(open(arguments.report).read(), end="")
