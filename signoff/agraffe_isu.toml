@@ -10,6 +10,14 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+# The GDS is filled and carries the L as its prBoundary, over which the
+# kit's density rules are measured.
+[decks]
+density = true
+
+# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
 [[macro]]
