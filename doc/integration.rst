@@ -237,6 +237,83 @@ y = 553 um has no pins. Inside the block, the sample buffer and the capture unit
 side and the spectrum reorder and bin power SRAMs along the north side (specification, section
 Macro placement).
 
+Density fill
+------------
+
+The GDS is filled on every layer that the block draws, Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, with shapes on the kit's filler purpose (datatype 22) in the top cell. Its L is drawn as
+the prBoundary (189/0), so that the kit's density deck measures the block over the L. The block's
+densities are given in the following table, with windows of 800 um clipped to the L (runs/,
+record fill_density).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - agraffe_isu, whole L
+     - agraffe_isu, least window
+     - agraffe_isu_2ch, whole L
+     - agraffe_isu_2ch, least window
+   * - Activ
+     - 36.2%
+     - 34.7%
+     - 36.3%
+     - 30.1%
+   * - GatPoly
+     - 23.4%
+     - 17.7%
+     - 23.4%
+     - 18.1%
+   * - Metal1
+     - 45.6%
+     - 42.9%
+     - 45.1%
+     - 39.8%
+   * - Metal2
+     - 42.4%
+     - 36.0%
+     - 41.2%
+     - 26.5%
+   * - Metal3
+     - 43.5%
+     - 35.2%
+     - 42.1%
+     - 26.1%
+   * - Metal4
+     - 42.6%
+     - 32.5%
+     - 40.5%
+     - 22.7%
+   * - Metal5
+     - 52.7%
+     - 46.6%
+     - 50.4%
+     - 39.3%
+   * - TopMetal1
+     - 43.6%
+     - 43.4%
+     - 43.9%
+     - 43.2%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+
+Every layer that the block draws passes its whole-die rule over the L. The kit's window rules divide
+by the whole window, so the windows that reach into the notch pass only with the chip's shapes there:
+in agraffe_isu the two south-west windows need 7% to 18% of each layer over the notch's part of the
+window, which the ADC and AGC macro and the chip's fill must give. In agraffe_isu_2ch one Metal4
+window over the macros stays at 22.7% inside the L, under the kit's 25%, and is open. Fill
+keeps at least 1 um from the outline, so the chip's wires at the block's edge and at its pins meet
+no fill. The abstract obstructs the L on Metal1 to TopMetal1 as before, so the chip adds no fill
+over the block on those layers.
+
+TopMetal2 stays empty. Its density over the L is the chip's straps and the chip's fill: two 10 um
+straps in 120 um give 16.7% (section Supply), so the chip must fill between them to reach the
+kit's 25%, keeping 3 um from the straps.
+
 Pins
 ====
 

@@ -857,6 +857,165 @@ and the rule sizes the core from above, so the routed fill lies 0.3 points under
 smaller outline on the steps, 2570 x 1560 um, filled 52.45% and left router shorts at the ADC pins
 (runs/, record outline_trial).
 
+Density fill
+------------
+
+The kit's density rules bound each layer's share of the die from below and from above, over the
+whole die and in every window of 800 x 800 um, stepped by 400 um from the south-west corner. They
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Whole die
+     - Every window
+     - Rules
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+     - AFil.g, AFil.g1 to AFil.g3
+   * - GatPoly
+     - at least 15%
+     - none
+     - GFil.g
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - M1.j, M1.k, Mn.j, Mn.k, MnFil.h, MnFil.k
+   * - TopMetal1
+     - 25% to 70%
+     - none
+     - TM1.c, TM1.d
+   * - TopMetal2
+     - 25% to 70%
+     - none
+     - TM2.c, TM2.d
+
+The deck measures the whole die over the prBoundary shape where there is one, and over the bounding
+box otherwise. The block's GDS carries its L as the prBoundary, because the notch is the chip's, and
+over the bounding box the empty notch would take 14% of the die. The window rules, however, divide by
+the whole window. The two south-west windows of agraffe_isu, from x = 0 and x = 400 um, lie 69% and
+54% in the notch, so they fail however densely the L is filled. Inside the L they hold 36% to 60% of
+each layer, and the chip's shapes in the notch decide the rest. These windows are listed as open
+items. Every other window of agraffe_isu passes. In the derivative one Metal4 window over its macros,
+from (800, 400) to (1600, 1200) um, holds 22.7% inside the L and is open.
+
+The densities of agraffe_isu's L before and after fill are given in the following table (the routed
+release 1.3 layout with its SRAM macros, windows clipped to the L, measured by the fill stage).
+Without fill every layer but GatPoly is short of its minimum, and Metal2 to Metal5 fall to 3.5% to
+7.1% in the least dense window. The densest window after fill holds 59.8% of Metal5 and at most
+49.9% of the other metals, and Metal5 reaches 52.7% of the whole L, against its maximum of 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Whole L
+     - Least window
+     - Filled, whole L
+     - Filled, least window
+   * - Activ
+     - 33.2%
+     - 29.6%
+     - 36.2%
+     - 34.7%
+   * - GatPoly
+     - 22.8%
+     - 16.8%
+     - 23.4%
+     - 17.7%
+   * - Metal1
+     - 25.8%
+     - 23.8%
+     - 45.6%
+     - 42.9%
+   * - Metal2
+     - 13.2%
+     - 6.2%
+     - 42.4%
+     - 36.0%
+   * - Metal3
+     - 15.2%
+     - 7.1%
+     - 43.5%
+     - 35.2%
+   * - Metal4
+     - 14.2%
+     - 5.5%
+     - 42.6%
+     - 32.5%
+   * - Metal5
+     - 11.2%
+     - 3.5%
+     - 52.7%
+     - 46.6%
+   * - TopMetal1
+     - 9.9%
+     - 9.6%
+     - 43.6%
+     - 43.4%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+
+Fill is added to the GDS after routing, as shapes on each layer's filler purpose (datatype 22) in the
+block's top cell. It takes all room that keeps the kit's spaces, with a margin, from the drawn shapes,
+and a grid of cuts then splits it into pieces within the largest filler width. The cuts also set the
+density of open ground, where the whole-die maximum would otherwise be at risk. Pieces narrower than
+the least filler width are dropped, and every piece keeps 1 um from the outline. The settings are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Space to drawn shapes
+     - Width of pieces
+     - Cut pitch and width
+     - Where
+   * - Activ
+     - 0.5 um to Activ, 1.2 um to GatPoly, Cont, NWell and implants
+     - 1 to 4 um
+     - 5 um, 1 um
+     - outside cells and macros
+   * - GatPoly
+     - 1.2 um to Activ and the layers above
+     - 1.2 um bands every 10 um
+     - 5 um, 0.8 um
+     - outside cells and macros
+   * - Metal1 to Metal4
+     - 0.45 um
+     - 1 to 4.55 um
+     - 5 um, 0.45 um
+     - outside the macros
+   * - Metal5
+     - 0.45 um
+     - 1 to 4 um
+     - 5 um, 1 um
+     - whole L
+   * - TopMetal1
+     - 3.1 um
+     - 5 to 9.4 um
+     - 12.5 um, 3.1 um
+     - whole L
+
+Activ and GatPoly fill stays out of every cell outline, so that no device layer lies over a cell, and
+GatPoly keeps 0.6 um from the Activ fill, which it never crosses. The macros draw Metal1 to Metal4,
+so those layers are not filled over them. TopMetal2 is left empty, because the chip runs its supply
+straps over the L on it (integration notes, section Supply), and its density is the chip's.
+
+Fill lies in the GDS alone. The DEF, and with it the extraction, routing, grid and IR checks, is the
+routed database's. The fill is floating metal and joins no net, so those checks are unchanged, while
+DRC and LVS read the filled GDS. Sign-off timing does not see the fill. Its effect is measured by
+``make layout-fill-timing``, which adds the fill to a copy of the database as a grounded net and
+extracts it (runs/, record fill_density).
+
 Clock trees
 ===========
 
@@ -1047,8 +1206,7 @@ that is applied to a copy of the RTL. The change maps onto spare cells and onto 
 existing cells by changing connections only, routes the changed nets, and writes the GDS. Release
 1.3.1, which adds HOLD to the excision unit, is made this way. No cell is added, removed, moved,
 resized or swapped, so the base layers, the filler cells, the clock trees, the pins and the outline
-stay as they were. The layout has no fill, so a change redoes none. Without fill the kit's minimum
-density rules fail on the block (runs/, record eco_configurations), and fill is still open.
+stay as they were. Release 1.3.1 has no fill, which came with release 1.4 (section Density fill).
 
 Test
 ====
