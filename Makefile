@@ -223,6 +223,19 @@ signoff-config: syn layout-final power-sources handoff
 	exit $$status
 
 # ------------------------------------------------------------------
+# Density rules
+# ------------------------------------------------------------------
+# The kit's density rules on the signed, filled GDS of the block that
+# DESIGN names, in a run of the sign-off command's DRC that also takes
+# every other rule of the deck. The release configuration leaves the
+# density rules out, because TopMetal2 and the windows over the notch are
+# the chip's (signoff/pending); the density configuration adds them.
+.PHONY: density
+
+density: layout-final
+	signoff run signoff/$(DESIGN)_density.toml --only drc -j 4 --out $(BUILD_DIR)/signoff/density
+
+# ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 # On the routed layout: four-state reset, both clock controller netlists,
