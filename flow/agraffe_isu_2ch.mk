@@ -13,11 +13,6 @@ export SCAN_CHAIN_LIMIT = 1400
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-# The rows hold about 41% of cells, so the target density stands a tenth
-# of the free share above that bound, and the cells reach every part of
-# the east body.
-export PLACE_DENSITY_LB_ADDON = 0.1
-
 # The frame lock samplers stand beside the write pointer.
 export LOCK_SAMPLERS_AT_SOURCES = 1
 

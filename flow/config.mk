@@ -60,6 +60,11 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
+
+# The target density stands a tenth of the free share above the rows'
+# lower bound, so that the cells reach every part of the body, below the
+# code memories too, and no window of the standard-cell area is empty.
+export PLACE_DENSITY_LB_ADDON = 0.1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/boundary_registers.tcl
@@ -71,10 +76,11 @@ export TIE_FANOUT             = 8
 
 # Spare cell clusters stand on a grid, and small ones are added near
 # registers beyond the reach of every site. Their ties are kept out of tie
-# sharing. The reach is 10 um under the specification's 150 um, because
-# detailed placement still moves the registers by up to 9 um.
+# sharing. The reach is 25 um under the specification's 150 um, because
+# timing repair and detailed placement still move the registers, by up to
+# 21 um in the derivative.
 export SPARE_PITCH = 220
-export SPARE_REACH = 140
+export SPARE_REACH = 125
 
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1

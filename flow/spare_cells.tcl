@@ -27,7 +27,11 @@ set spare_mix {
 # The clusters at sites added for far registers hold one cell of each
 # kind, so that the chains can take the flops of more sites.
 set small_mix [concat {*}[lmap {kind master count} $spare_mix {list $kind $master 1}]]
-set mixes     [dict create full $spare_mix small $small_mix]
+
+# Where the chains have no room for two flops at every site, full
+# clusters take one (below, sites within the chain limit).
+set single_mix [concat {*}[lmap {kind master count} $spare_mix {list $kind $master [expr {$kind eq "flop" ? 1 : $count}]}]]
+set mixes     [dict create full $spare_mix small $small_mix single $single_mix]
 set tie_fanout $::env(TIE_FANOUT)
 
 # ------------------------------------------------------------------
@@ -470,7 +474,9 @@ proc dsp_flops {sites adc_site} {
 # registers that other sites reach as well. These are dropped, the site
 # that serves fewest registers first, which leaves room in the chains.
 # Should the clk_dsp chains still be unable to take the spare flops, the
-# sites that are alone in serving fewest registers go next.
+# full clusters that serve fewest registers take one flop instead of two,
+# and only then do the sites that are alone in serving fewest registers
+# go.
 set capacity [expr {$::env(SCAN_CHAIN_LIMIT) * ($::env(SCAN_CHAINS) - 1) - $domain_count(dsp)}]
 set adc_site [adc_nearest $sites $centroid(adc)]
 set served {}
@@ -499,6 +505,7 @@ proc sole_count {list serving} {
 }
 
 set dropped 0
+set singled 0
 while {[llength $sites] > 1} {
   set choice -1
   set least inf
@@ -516,6 +523,21 @@ while {[llength $sites] > 1} {
   }
   if {$least >= 1e9 && [dsp_flops $sites $adc_site] <= $capacity} {
     break
+  }
+  if {$least >= 1e9} {
+    set single -1
+    set fewest inf
+    for {set site 0} {$site < [llength $sites]} {incr site} {
+      if {$site != $adc_site && [lindex $sites $site 4] eq "full" && [llength [lindex $served $site]] < $fewest} {
+        set fewest [llength [lindex $served $site]]
+        set single $site
+      }
+    }
+    if {$single >= 0} {
+      lset sites $single 4 single
+      incr singled
+      continue
+    }
   }
   foreach index [lindex $served $choice] {
     lset serving $index [expr {[lindex $serving $index] - 1}]
@@ -536,8 +558,8 @@ foreach site $sites {
     lset nearest_site $index [expr {min([lindex $nearest_site $index], [site_distance $x $y $points])}]
   }
 }
-puts [format "Spare cells: %d grid sites, %d added for far registers, %d dropped, %d of %d free clk_dsp chain places, farthest register %.0f um from a spare flop" \
-  $grid_count $added $dropped [dsp_flops $sites $adc_site] $capacity [expr {[tcl::mathfunc::max {*}$nearest_site] / double($dbu)}]]
+puts [format "Spare cells: %d grid sites, %d added for far registers, %d dropped, %d with one flop, %d of %d free clk_dsp chain places, farthest register %.0f um from a spare flop" \
+  $grid_count $added $dropped $singled [dsp_flops $sites $adc_site] $capacity [expr {[tcl::mathfunc::max {*}$nearest_site] / double($dbu)}]]
 
 # ------------------------------------------------------------------
 # Clusters
