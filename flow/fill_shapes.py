@@ -108,33 +108,44 @@ WORK = {}
 # ------------------------------------------------------------------
 # Drawn shapes and fill together, over the whole outline and in windows of
 # 800 um in steps of 400 um from its south-west corner, as the kit's rules
-# measure them.
-def density(name, window_um=800.0):
+# measure them. Each job measures one layer in one box: the whole outline
+# is the sum over the tiles, which do not overlap, and each window is a
+# job of its own.
+def box_density(job):
+    name, kind, box = job
     layout, top, outline = WORK["layout"], WORK["top"], WORK["outline"]
-    um = lambda value: round(value / layout.dbu)
     number = LAYERS[name]["fill"][0]
     shapes = db.Region()
     for datatype in (0, 22):
         index = layout.find_layer(number, datatype)
         if index is not None:
-            shapes.insert(top.begin_shapes_rec(index))
-    shapes = shapes.merged() & outline
-    box, step, size = outline.bbox(), um(window_um / 2), um(window_um)
+            shapes.insert(top.begin_shapes_rec_touching(index, box))
+    ground = outline & db.Region(box)
+    return name, kind, (shapes.merged() & ground).area(), ground.area()
+
+
+def densities(pool, tiles, window_um=800.0):
+    layout, outline = WORK["layout"], WORK["outline"]
+    step, size = round(window_um / 2 / layout.dbu), round(window_um / layout.dbu)
+    box = outline.bbox()
     xs = list(range(box.left, max(box.left, box.right - size) + 1, step))
     ys = list(range(box.bottom, max(box.bottom, box.top - size) + 1, step))
     xs += [box.right - size] if xs[-1] + size < box.right else []
     ys += [box.top - size] if ys[-1] + size < box.top else []
-    ratios = []
-    for x in xs:
-        for y in ys:
-            window = outline & db.Region(db.Box(x, y, x + size, y + size))
-            if window.area():
-                ratios.append((shapes & window).area() / window.area())
-    return name, shapes.area() / outline.area(), min(ratios), max(ratios)
-
-
-def densities(pool):
-    return {name: row for name, *row in pool.map(density, LAYERS)}
+    windows = [db.Box(x, y, x + size, y + size) for x in xs for y in ys]
+    jobs = [(name, "tile", tile) for name in LAYERS for tile in tiles]
+    jobs += [(name, "window", window) for name in LAYERS for window in windows]
+    totals = {name: [0, 0] for name in LAYERS}
+    ratios = {name: [] for name in LAYERS}
+    for name, kind, shape_area, ground_area in pool.map(box_density, jobs, chunksize=2):
+        if kind == "tile":
+            totals[name][0] += shape_area
+            totals[name][1] += ground_area
+        elif ground_area:
+            ratios[name].append(shape_area / ground_area)
+    if any(total[1] != outline.area() for total in totals.values()):
+        sys.exit("fill_shapes: the tiles do not cover the outline")
+    return {name: (totals[name][0] / totals[name][1], min(ratios[name]), max(ratios[name])) for name in LAYERS}
 
 
 # ------------------------------------------------------------------
@@ -181,6 +192,7 @@ def main():
     step = um(TILE_UM)
     tiles = [db.Box(x, y, min(x + step, box.right), min(y + step, box.top))
              for x in range(box.left, box.right, step) for y in range(box.bottom, box.top, step)]
+    every_tile = tiles
     tiles = [tile for tile in tiles if not (inside & db.Region(tile)).is_empty()]
 
     # GatPoly before Activ, which keeps away from the GatPoly fill. Workers
@@ -198,7 +210,7 @@ def main():
             counts[name] = counts.get(name, 0) + len(boxes)
     print(f"fill_shapes: fill placed at {time.time() - start:.0f} s", file=sys.stderr)
     with context.Pool(arguments.jobs) as pool:
-        after = densities(pool)
+        after = densities(pool, every_tile)
 
     # The outline as prBoundary, so that the density rules measure the L
     top.shapes(layout.layer(*OUTLINE)).insert(outline)
