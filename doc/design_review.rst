@@ -491,3 +491,110 @@ table.
        its layout is the change script run on the base's routed database. Each block has a base
        configuration and a change configuration with its own limits, frozen table and goals.
      - make signoff (four configurations), CI
+
+8 Release 1.4
+=============
+
+The plan of release 1.4 was read by one reader who took no part in writing it, before the first
+layout run (runs/, record release_1_4_plan). Its serious findings, those of the integrated builds,
+and one row for each aim of the release are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5-1
+     - Plan reading: with the density rules in the release configurations, the TopMetal2 rule,
+       which the block cannot meet because TopMetal2 is the chip's, and the windows over the notch
+       would leave each release OPEN.
+     - serious
+     - The density rules run in density configurations of their own (make density), whose pending
+       rows name TopMetal2 and the notch windows; the release configurations stay without open rows.
+     - make density, release runs
+   * - D5-2
+     - Plan reading: fill made as cells in the routed database would change the DEF that
+       extraction, routing and IR read, and took 17 minutes for 22% to 27% of Metal2 to Metal5.
+     - serious
+     - Fill lies in the GDS alone, made by a scripted stage after routing from the routed GDS; its
+       timing effect is measured by a grounded-fill extraction.
+     - fill stage report, make layout-fill-timing, DRC and LVS of the release runs
+   * - D5-3
+     - Plan reading: subtrees below clock gates had failed in release 1.2, because the main trees
+       resized and rebuilt them, and enable setup shrinks when a gate sees the clock early.
+     - serious
+     - The subtrees are built before the main trees and kept as built; the enable slack is read at
+       every corner in func and capture.
+     - make enable-slack, make clock-power-split, clocks check
+   * - D5-4
+     - Plan reading: the room in the scan chains and the spare distance must be measured on the
+       final DEF, since repair and legalization move registers after the spare step.
+     - serious
+     - The spare report reads the final DEF. The integrated build showed a register 154 um from a
+       spare flop in the derivative after moving 21 um, so the reach is 125 um.
+     - make layout-spares
+   * - D5-5
+     - Plan reading: timing repair timed only func, so the shift paths kept less hold margin than
+       the repair margin.
+     - serious
+     - Repair times the shift mode at both corners too, and the adc tree's shift branch is delayed
+       for the clk_adc to clk_dsp paths, bounded by 0.5 ns of skew.
+     - slack check, shift mode at the fast corner
+   * - D5-6
+     - Integrated build: with the wider placement of agraffe_isu and a reach of 125 um, the sites
+       needed 154 spare flops on clk_dsp chains that had room for 139, and dropping sites left a
+       register 188 um from a spare flop.
+     - serious
+     - Full clusters that serve the fewest registers take one spare flop instead of two before any
+       site is dropped (15 in agraffe_isu); the farthest register lies 129.8 um away.
+     - make layout-spares, scan chain check (longest chain 1,200)
+   * - D5-7
+     - Aim 1, HOLD in the RTL: the change of release 1.3.1 lay in a patch beside the RTL.
+     - serious
+     - HOLD is in rtl/, the change configurations and eco/ are gone, and excision_hold counts in
+       both blocks' configurations; releases 1.3 and 1.3.1 are built from commit bbb60cb.
+     - bench, equiv and rtl checks, README md5s of bbb60cb
+   * - D5-8
+     - Aim 2, derivative placement: channel regions kept other cells out and packed the channels
+       to the west, leaving 62 of 815 windows without logic and 4.52 m of wire.
+     - serious
+     - No regions; target density 0.1 above the rows' lower bound in both blocks; lock samplers at
+       their sources. No window is empty in either block, and the derivative's wire is 3.94 m with
+       setup +0.260 ns.
+     - make layout-windows (fails on release 1.3's DEF), routing and slack checks
+   * - D5-9
+     - Aim 3, clock-gate clusters: 944 leaf-level gate copies left the trees above them toggling
+       every cycle.
+     - serious
+     - Gates copied only above 64 registers or 150 um, each driving a subtree: clock-tree power
+       13.70 and 14.99 mW, 19% and 22% below release 1.3, with every enable met.
+     - make clock-power-split, make enable-slack, clocks check
+   * - D5-10
+     - Aim 4, spares: the farthest register lay 232 um (233 um) from a spare flop.
+     - serious
+     - Small clusters at added sites, fixed spare flops, single-flop full clusters where the chains
+       lack room, reach 125 um: 129.8 and 129.4 um.
+     - make layout-spares
+   * - D5-11
+     - Aim 5, hold margin: least hold +0.024 ns in shift mode at the fast corner.
+     - serious
+     - Repair sees the shift mode (D5-5): least hold +0.066 and +0.071 ns, shift +0.127 and +0.122
+       ns at the fast corner.
+     - slack check
+   * - D5-12
+     - Aim 6, fill: no fill, and every minimum density broken.
+     - serious
+     - Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill in the GDS after routing; TopMetal2 and
+       the two south-west windows over the notch stay open as the chip's (signoff/pending).
+     - make density, record fill_density
+   * - D5-13
+     - Aim 7, release: the sign-off command refuses ``--release`` together with ``--record``, and
+       the first release runs failed only the record check on release 1.3's figures.
+     - minor
+     - The figures were recorded in runs of their own and committed, and the release runs were
+       made again from clean clones of that commit.
+     - record check, record release_1_4

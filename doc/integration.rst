@@ -243,8 +243,8 @@ Density fill
 The GDS is filled on every layer that the block draws, Activ, GatPoly, Metal1 to Metal5 and
 TopMetal1, with shapes on the kit's filler purpose (datatype 22) in the top cell. Its L is drawn as
 the prBoundary (189/0), so that the kit's density deck measures the block over the L. The block's
-densities are given in the following table, with windows of 800 um clipped to the L (runs/,
-record fill_density).
+densities in release 1.4 are given in the following table, with windows of 800 um clipped to the
+L, as the fill stage reports them (7_fill.rpt; runs/, record fill_density).
 
 .. list-table::
    :header-rows: 1
@@ -256,40 +256,40 @@ record fill_density).
      - agraffe_isu_2ch, whole L
      - agraffe_isu_2ch, least window
    * - Activ
-     - 36.2%
-     - 34.7%
-     - 36.3%
-     - 30.1%
-   * - GatPoly
-     - 23.4%
-     - 17.7%
-     - 23.4%
-     - 18.1%
-   * - Metal1
-     - 45.6%
-     - 42.9%
-     - 45.1%
-     - 39.8%
-   * - Metal2
-     - 42.4%
      - 36.0%
-     - 41.2%
-     - 26.5%
-   * - Metal3
-     - 43.5%
-     - 35.2%
+     - 34.7%
+     - 36.0%
+     - 34.9%
+   * - GatPoly
+     - 23.3%
+     - 18.1%
+     - 23.5%
+     - 19.0%
+   * - Metal1
+     - 44.6%
+     - 42.8%
+     - 44.4%
      - 42.1%
-     - 26.1%
+   * - Metal2
+     - 39.9%
+     - 36.2%
+     - 39.6%
+     - 34.7%
+   * - Metal3
+     - 40.9%
+     - 35.5%
+     - 40.3%
+     - 34.2%
    * - Metal4
-     - 42.6%
-     - 32.5%
-     - 40.5%
-     - 22.7%
-   * - Metal5
-     - 52.7%
-     - 46.6%
-     - 50.4%
+     - 40.1%
+     - 32.1%
      - 39.3%
+     - 31.5%
+   * - Metal5
+     - 51.9%
+     - 46.8%
+     - 50.2%
+     - 43.4%
    * - TopMetal1
      - 43.6%
      - 43.4%
@@ -304,8 +304,8 @@ record fill_density).
 Every layer that the block draws passes its whole-die rule over the L. The kit's window rules divide
 by the whole window, so the windows that reach into the notch pass only with the chip's shapes there:
 in agraffe_isu the two south-west windows need 7% to 18% of each layer over the notch's part of the
-window, which the ADC and AGC macro and the chip's fill must give. In agraffe_isu_2ch one Metal4
-window over the macros stays at 22.7% inside the L, under the kit's 25%, and is open. Fill
+window, which the ADC and AGC macro and the chip's fill must give, and the same holds for the two
+south-west windows of agraffe_isu_2ch. Every other window passes in both blocks. Fill
 keeps at least 1 um from the outline, so the chip's wires at the block's edge and at its pins meet
 no fill. The abstract obstructs the L on Metal1 to TopMetal1 as before, so the chip adds no fill
 over the block on those layers.

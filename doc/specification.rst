@@ -752,7 +752,10 @@ cmd_ready in release 1.0). The port buffers stand next to their pins, and every 
 on a functional gate has a buffer of its own, as in the derivative. The dsp clock controller sits within about 100 um of the centroid of the clk_dsp sinks, which lies in
 the body about 770 um south of the pin gap, so the root of its tree is at the centroid and the wire
 from the clk_dsp pin counts in the insertion delay. Channel 0 fills the east end of
-the body. The routed floorplan with the cells coloured by unit is drawn by make
+the body. From release 1.4 the target density of global placement stands 0.1 of the free share above
+the rows' fill (flow setting PLACE_DENSITY_LB_ADDON, 0.479 against the fixed 0.60 before). At 0.60
+five windows of 200 x 200 um below the code memory held no logic cell; at 0.479 logic cells reach
+every window of the rows outside the macros and their halos (make layout-windows). The routed floorplan with the cells coloured by unit is drawn by make
 layout-floorplan-image. The floorplan check in CI bounds the
 local density in each arm.
 
@@ -899,8 +902,9 @@ over the bounding box the empty notch would take 14% of the die. The window rule
 the whole window. The two south-west windows of agraffe_isu, from x = 0 and x = 400 um, lie 69% and
 54% in the notch, so they fail however densely the L is filled. Inside the L they hold 36% to 60% of
 each layer, and the chip's shapes in the notch decide the rest. These windows are listed as open
-items. Every other window of agraffe_isu passes. In the derivative one Metal4 window over its macros,
-from (800, 400) to (1600, 1200) um, holds 22.7% inside the L and is open.
+items. Every other window passes, in both blocks at release 1.4 (runs/, record release_1_4). A
+Metal4 window of the derivative over its macros, from (800, 400) to (1600, 1200) um, held 22.7% on
+the release 1.3 layout and passes on that of release 1.4.
 
 The densities of agraffe_isu's L before and after fill are given in the following table (the routed
 release 1.3 layout with its SRAM macros, windows clipped to the L, measured by the fill stage).
@@ -1029,7 +1033,7 @@ The trees are built through the register clock gates (section Clock gating). Aft
 each gate is moved to the centroid of the registers that it clocks, and a group is split in two, again
 and again, while it holds more than 64 registers or reaches farther than 150 um from its centroid.
 Each further part gets a copy of the gate on the same clock, enable and test enable, at its own
-centroid, so the 119 gates of the block stand as 282 cells (395 for the 135 gates of the derivative).
+centroid, so the 119 gates of the block stand as 337 cells (395 for the 135 gates of the derivative).
 
 Each gate drives a subtree of its own, which is built before the main trees from sg13g2_buf_2 and
 sg13g2_buf_4 cells with a fanout of 8 at most, and is then kept as built. The limits of 64 registers
@@ -1042,7 +1046,8 @@ for up to 64 registers.
 Up to release 1.3 each copy of a gate clocked at most 8 registers within 60 um behind one leaf buffer
 (944 cells in the block), so the trees up to the last level switched on every cycle. The main trees
 also sized the buffers below the gates up to sg13g2_buf_16. The subtrees cut the clock-tree power at
-the workload by 17 to 25% against release 1.3.
+the workload to 13.70 and 14.99 mW in release 1.4, 19% and 22% below release 1.3's 16.87 and
+19.12 mW, counted as the power breakdown record counts them (make clock-power-split).
 
 The gates' enable checks are timed in func and capture at every corner. The gate sees the clock
 earlier than the registers that launch its enable, so the enable paths have that much less setup
@@ -1170,28 +1175,31 @@ halo, the notch or the clock controller's fence moves to the nearest free box wi
 pitch, or is dropped. The grid alone leaves registers up to 156 um from a site (half the diagonal of
 its squares), and registers between the macros farther still.
 
-While a register lies more than 140 um from the nearest spare flip-flop, a small cluster is added at
+While a register lies more than 125 um from the nearest spare flip-flop, a small cluster is added at
 the free box that serves it and brings the most other such registers within that reach. Besides the
 box of 32 x 20 um, a box of 20 x 32 um is tried in the strips beside the macros, and a box of four
 rows (48 x 15.1 um) on the row edges of a channel. The channel between the SRAMs of the spectrum
 reorder and the excision units holds five rows (18.9 um), so no box of 20 um fits there. Grid sites
 whose registers all lie within reach of other clusters are then dropped, those that serve the fewest
-registers first. Should the clk_dsp chains still be unable to take the spare flip-flops, the cluster
-that is alone in serving the fewest registers is dropped next.
+registers first. Should the clk_dsp chains still be unable to take the spare flip-flops, the full
+clusters that serve the fewest registers take one spare flip-flop instead of two, and only then is
+the cluster that is alone in serving the fewest registers dropped.
 
-The reach of 140 um leaves 10 um of the 150 um aim to detailed placement, which moved registers by
-up to 9 um. Every box starts on a site and a row, and its spare flip-flops are fixed there, so that
-legalization moves the other cells around them. In a crowded channel of the derivative, legalization
-had otherwise moved two spare flip-flops by up to 71 um. Detailed placement legalizes the other
-cells of the clusters with the rest of the logic. The cluster nearest the clk_adc registers is
-clocked by clk_adc, the others by clk_dsp.
+The reach of 125 um leaves 25 um of the 150 um aim to timing repair and detailed placement, which
+moved registers by up to 21 um in the derivative after global placement. Every box starts on a site
+and a row, and its spare flip-flops are fixed there, so that legalization moves the other cells
+around them. In a crowded channel of the derivative, legalization had otherwise moved two spare
+flip-flops by up to 71 um. Detailed placement legalizes the other cells of the clusters with the rest
+of the logic. The cluster nearest the clk_adc registers is clocked by clk_adc, the others by clk_dsp.
 
-Small clusters are used because the chains are short of room. In agraffe_isu the grid and the added
-sites need 74 clusters to bring every register within 140 um, and full clusters would put 146 spare
-flip-flops on the clk_dsp chains, which have room for 140 at 1,200 cells. With the small clusters
-they hold 123. The clusters of each
-block are listed in the following table, from the release 1.4 layouts. The distance is measured from
-each register's centre to the nearest spare flip-flop.
+Small clusters and full clusters with one flip-flop are used because the chains are short of room.
+In agraffe_isu the clk_dsp chains have room for 139 spare flip-flops at 1,200 cells. From release
+1.4 the cells spread wider (section Logic placement), and the grid and the added sites need 104
+clusters to bring every register within 125 um; with two flip-flops in each full cluster they would put 154 spare
+flip-flops on those chains. With 53 small clusters and 15 full clusters of one flip-flop they hold
+139. The derivative's chains have room at 1,400 cells, so its full clusters keep both flip-flops.
+The clusters of each block are listed in the following table, from the release 1.4 layouts. The
+distance is measured from each register's centre to the nearest spare flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -1202,25 +1210,22 @@ each register's centre to the nearest spare flip-flop.
      - Spare cells
      - Spare area
      - Largest distance
-     - Utilization of the L
    * - agraffe_isu
-     - 74 (24 small)
-     - 124
-     - 1,682
-     - 23,174 um2 (0.68%)
-     - 142 um
-     - 54.4%
+     - 104 (53 small, 15 with one flip-flop)
+     - 140
+     - 2,214
+     - 29,226 um2 (0.86%)
+     - 129.8 um
    * - agraffe_isu_2ch
-     - 80 (31 small)
-     - 129
-     - 1,783
-     - 24,447 um2 (0.63%)
-     - 142 um
-     - 54.7%
+     - 117 (56 small)
+     - 178
+     - 2,533
+     - 34,477 um2 (0.89%)
+     - 129.4 um
 
 Release 1.3 had 71 and 98 full clusters, and its farthest registers lay 232 and 233 um from a spare
-flip-flop, in the channel between the two SRAMs. The utilization includes the spares, and the
-project's spare cell report gives all figures of the table.
+flip-flop, in the channel between the two SRAMs. The project's spare cell report (make
+layout-spares) gives all figures of the table.
 
 Tie-off
 -------
@@ -1500,9 +1505,10 @@ Releases 1.2 to 1.3.1 held each channel's named cells in an inclusive region of 
 global placement. The placer keeps every other cell out of a region, and the named cells filled only
 15% of theirs, so they gathered at its west edge and the east body between the code memories held
 nothing but spare cells. Since release 1.4 the derivative has no regions, and its target density is
-set 0.1 of the free share above the rows' fill (flow setting PLACE_DENSITY_LB_ADDON, 0.488 against
-0.60), which took the routed wire from 4.52 to 4.03 m. The wider spread raised the clock tree's share
-of the workload power from 19.12 to 22.49 mW and the total from 87.46 to 90.26 mW. Regions sized to
+set 0.1 of the free share above the rows' fill, as in the released block (0.488 against 0.60). In
+release 1.4 the routed wire is 3.94 m, against 4.52 m in release 1.3. With release 1.3's clock gating
+the wider spread had raised the clock tree's share of the workload power from 19.12 to 22.49 mW;
+with the gate clusters of release 1.4 (section Clock trees) it is 14.99 mW. Regions sized to
 the named cells at that density, against each memory's pin edge, put each channel by its memory but
 raised the placed wire length by 29%. The frame lock samplers of the capture unit stand beside the
 write pointer, because the wider spread otherwise leaves them up to 120 um from it (flow setting

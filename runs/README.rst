@@ -466,6 +466,26 @@ placed design. Utilization is that area over the L-shaped core.
      - not read
      - not read
      - not read
+   * - release_1_4
+     - d0774ad, agraffe_isu, HOLD in the RTL, 51,941 cells, 104 spare clusters, filled GDS
+     - 6_final
+     - +0.151
+     - 0.00
+     - +0.066
+     - not read
+     - 0
+     - not read
+     - 53.9%
+   * - release_1_4 D
+     - d0774ad, agraffe_isu_2ch, HOLD in the RTL, 63,028 cells, 117 spare clusters, filled GDS
+     - 6_final
+     - +0.260
+     - 0.00
+     - +0.071
+     - not read
+     - 0
+     - not read
+     - 53.8%
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -561,3 +581,12 @@ table shows.
      - 834c18a
      - both 'tool:' rows tried again: a thirteenth bench run still fails, and the equivalence
        checker's spare keys need a reset on every register; both rows stay
+   * - fill_density
+     - release 1.3 layouts, then release 1.4 (d0774ad)
+     - fill of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 in the GDS passes every rule of the
+       layers that the block draws but the windows over the notch (and one Metal4 window over the
+       derivative's macros); TopMetal2 is the chip's; grounded fill costs 13.5 ps of setup
+   * - tool_rows_retry 1.4
+     - release 1.4 tree
+     - both 'tool:' rows tried again: a thirteenth bench run still fails design, and the equivalence
+       checker ends INCONCLUSIVE on the final netlist (unmatched registers); both rows stay

@@ -240,3 +240,25 @@ a gated word (2.10 ns), so the early gated branch costs that path 0.28 ns.
 
   ``make enable-slack`` exits 2 on a folder without timing tables, and on tables without any gate
   enable.
+
+7 Release 1.4
+=============
+
+On the release 1.4 layouts (record release_1_4, the same DEFs as the integrated build of cf8020e),
+``make clock-power-split`` splits the sign-off power check's clock tree as follows, and ``make
+enable-slack`` gives the worst enable slack of every gate in func and capture at every corner:
+
+===============================  ===============  ===============
+Figure                           agraffe_isu      agraffe_isu_2ch
+===============================  ===============  ===============
+clock tree (mW), release 1.3     16.87            19.12
+clock tree (mW), release 1.4     13.70 (-19%)     14.99 (-22%)
+  above the gates                2.763            3.200
+  gates (cells)                  0.789 (337)      0.931 (395)
+  below the gates                0.866            1.053
+  other                          9.283            9.802
+worst enable setup / hold (ns)   1.726 / 0.274    0.674 / 0.312
+===============================  ===============  ===============
+
+The clocks check and the own clock-tree check pass in both release runs: every domain within 2.7 ns
+of insertion and 0.6 ns of skew.

@@ -146,3 +146,35 @@ each of the two changes of attempt 1 brings. The released block was not laid out
 target density or the lock samplers, although its least setup slack (+0.248 ns) lies on the same lock
 paths, because the derivative showed the clock power that the spread costs. The runs used the RTL of
 release 1.3, not the RTL with HOLD of commit c2be437.
+
+6 Integrated builds of release 1.4
+==================================
+
+Two integrated builds of both blocks followed on the main line, with HOLD in the RTL, the clock gate
+clusters, the spare step and the shift mode in repair, on eight threads (``make syn layout-final``,
+``make layout-windows``, ``make layout-spares`` and ``signoff run ... --only
+slack,power,clocks,electrical``).
+
+The first, at 8f8110f, kept the fixed target density of 0.60 in agraffe_isu. Its derivative held
+logic in all 815 windows, but agraffe_isu left 5 of 652 windows empty, below its code memory, where
+only spare cells stood, as in the picture of release 1.3. The second, from cf8020e on, sets the target
+density 0.1 above the rows' lower bound in both blocks (0.479 in agraffe_isu). Both blocks then hold
+logic in every window, and these are the release 1.4 layouts (record release_1_4):
+
+============================  ===============  ===============  ===============  ===============
+Figure                        agraffe_isu,     agraffe_isu,     agraffe_isu_2ch  agraffe_isu_2ch
+                              8f8110f          cf8020e                           cf8020e
+============================  ===============  ===============  ===============  ===============
+empty windows                 5 of 652         0 of 652         0 of 815         0 of 815
+routed wire (um)              not read         3,192,124        not read         3,938,747
+setup slack (ns)              +0.082           +0.151           +0.174           +0.260
+hold slack (ns)               +0.060           +0.066           +0.060           +0.071
+workload power (mW)           76.79            78.38            83.03            82.72
+clock-tree power (mW)         12.70            13.70            15.25            14.99
+============================  ===============  ===============  ===============  ===============
+
+The wider spread of agraffe_isu cost 1.0 mW of clock-tree power and gained 0.069 ns of setup; its
+worst path at 8f8110f ran from the FFT's line 3 pointer to gated words of its register file. The
+derivative's setup at cf8020e (+0.260 ns) is above release 1.3's +0.248 ns, and its wire 13% below
+release 1.3's 4,518,138 um. Its first integrated build (+0.174 ns) had the capture lock's Gray
+pointer paths, padded for shift hold, as its worst; the worst path of the cf8020e layout was not read.

@@ -172,3 +172,25 @@ the 2.0 ns of shift, and hold slack rises in every mode. Func and capture give t
   metal and join no net.
 * No full layout was rebuilt from RTL with the stage in ``make layout-final``; the stage ran as a
   file target on copied databases.
+
+7 Release 1.4
+=============
+
+From commit ff5f771 the fill stage is part of ``make layout-final``, which copies the filled GDS to
+final.gds, and the release configurations' DRC, LVS and frozen-layer checks read it. The density
+rules run in configurations of their own, signoff/agraffe_isu_density.toml and
+signoff/agraffe_isu_2ch_density.toml, which include the release configurations and set ``[decks]
+density``; ``make density`` runs their DRC. An earlier commit of the fill branch (ea03e5d) set the
+density rules in the release configurations themselves; that would have left each release OPEN on the
+TopMetal2 and notch rows, so it was not kept.
+
+From aacbd7a the stage measures the densities after fill per tile and per window in parallel. On the
+release 1.4 layout of agraffe_isu the report and the filled GDS are the same as before, and the stage
+took 316 s on eight processes (489 s before the change, the first 284 s of it placing the fill).
+The derivative's stage took 468 s at commit 31eab18 (599 s before).
+
+The density runs on the signed GDS of both blocks are in record release_1_4, section DRC with the
+density rules. On the release 1.4 layouts only the two south-west windows of each block and the
+TopMetal2 minimum fail; the derivative's Metal4 window over its macros, which failed on release 1.3's
+layout at 22.7%, passes. The fill's timing (section 5) was not measured again on the release 1.4
+layouts.

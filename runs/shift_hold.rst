@@ -150,3 +150,11 @@ clocks and electrical checks of sign-off (``--only clocks,electrical``, folders 
 try2_clocks, all items passed in both blocks) ran on the layouts of commit 00beebd. The crossings
 check and the rest of sign-off were not run. The hold buffers that the shift repair adds on scan paths
 were not counted.
+
+6 Release 1.4
+=============
+
+In the release 1.4 layouts (record release_1_4) the least hold slack at the fast corner is +0.066 ns
+in func and capture and +0.127 ns in shift in agraffe_isu, and +0.071 and +0.122 ns in the
+derivative, all above the aim of +0.050 ns. The derivative's row hold-margin-2ch (+0.049 ns on an
+SRAM address pin in a scratch run) was therefore removed from the open items.

@@ -144,3 +144,25 @@ The power check, the equivalence proof and the sign-off checks other than slack,
 electrical (record shift_hold) were not run on these layouts. The spare area fell in both blocks, and the number of clocked spare flip-flops with it, but
 the power of the spares was not measured. The fixed spare flip-flops and the small clusters were seen
 by placement, routing, those three checks and the scan shift simulation only.
+
+7 Release 1.4
+=============
+
+The first integrated build of both blocks (8f8110f, reach 140 um) measured the farthest register at
+144.8 um in agraffe_isu and 154.3 um in the derivative, where a register had moved 21 um after the
+spare step (140 um at global placement). The reach is therefore 125 um from cf8020e. With the wider
+placement of agraffe_isu (record derivative_placement, section 6) and that reach, the sites needed
+154 spare flops on clk_dsp chains with room for 139, and the step dropped sites until a register lay
+188 um from a spare flop (log of the spare step: ``139 of 139 free clk_dsp chain places, farthest
+register 188 um``). From cf8020e, full clusters that serve the fewest registers take one spare
+flop instead of two before any site is dropped. The release 1.4 layouts (make layout-spares on the
+final DEFs):
+
+=====================  ==========================  ===========  ========  ===========  ==========
+Block                  Clusters                    Spare flops  Cells     Area (um2)   Farthest
+=====================  ==========================  ===========  ========  ===========  ==========
+agraffe_isu            104 (53 small, 15 single)   140          2,214     29,226       129.8 um
+agraffe_isu_2ch        117 (56 small)              178          2,533     34,477       129.4 um
+=====================  ==========================  ===========  ========  ===========  ==========
+
+The longest chains are 1,200 and 1,391 cells, within the limits of 1,200 and 1,400.

@@ -11,53 +11,86 @@ derivative).
 
 ![Routed floorplan: standard cells coloured by unit, SRAMs labelled, L outline with the notch at the south-west](doc/images/agraffe_isu_floorplan.png)
 
-The picture shows the routed design of release 1.3 (2560 x 1580 um, notch 1024 x 553 um at the
-south-west) with the wiring and the supply grid hidden and the standard cells coloured by top-level
-unit (`make layout-floorplan-image`). The black spots are the 71 spare cell clusters. Logic cells
-without a unit in their name take the unit of the nearest named cell on their nets.
+The picture shows the routed design of release 1.4 (2560 x 1580 um, notch 1024 x 553 um at the
+south-west) with the wiring, the fill and the supply grid hidden and the standard cells coloured by
+top-level unit (`make layout-floorplan-image`). The black spots are the 104 spare cell clusters.
+Logic cells without a unit in their name take the unit of the nearest named cell on their nets.
 
 ## Status
 
-Five releases are signed off: release 1.0 of the block `agraffe_isu` (commit
-3a611b7), release 1.1 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section
-Two-channel derivative), release 1.2 of both blocks, which recovers power by clock gating,
-release 1.3 of both blocks, which adds spare cells, and release 1.3.1 of both blocks, which adds the
-excision unit's HOLD bit as a metal-only change of release 1.3. The figures in this file come from the
-runs named with them.
+Six releases are signed off: release 1.0 of the block `agraffe_isu` (commit 3a611b7), release 1.1
+of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section Two-channel derivative),
+release 1.2 of both blocks, which recovers power by clock gating, release 1.3 of both blocks, which
+adds spare cells, release 1.3.1 of both blocks, which adds the excision unit's HOLD bit as a
+metal-only change of release 1.3, and release 1.4 of both blocks, the next base. The figures in this
+file come from the runs named with them.
 
-**Base and change (commit 137c5c3, signed off).** The tree holds release 1.3 of both blocks as the
-base. rtl/ equals the RTL of release 1.3, the scripts build the same netlists and routed DEFs, and
-make builds them from the checkout alone. Release 1.3.1 is the change in eco/. It consists of the RTL
-patch eco/hold.patch, which make applies to a copy of rtl/ in the change's build folder, and the
-change script eco/hold.tcl, which runs on the base's routed database (eco/README.rst). Each release
-has its own sign-off configuration, as the following table shows.
+**Release 1.4 (commit d0774ad), signed off.** A full build of both blocks from RTL to GDS, with the
+same pins, outlines, die areas, function, latency and throughput as release 1.3.1:
 
-| Configuration | Signs off | Build folder | Build and sign-off |
+- HOLD is in the RTL (frozen again at the release commit), and excision_hold counts in both blocks'
+  bench configurations.
+- Density fill of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 is added to the GDS after routing
+  (specification, section Density fill); TopMetal2 is the chip's.
+- The derivative is placed without channel regions, and both blocks at a target density 0.1 above
+  the rows' lower bound, so every 200 x 200 um window of the rows holds logic (`make layout-windows`).
+- Clock gates are copied only above 64 registers or 150 um, and each drives a subtree built ahead of
+  the main trees (`make clock-power-split`, `make enable-slack`).
+- Spare flip-flops lie within 150 um of every register (`make layout-spares`).
+- Timing repair sees the shift mode, so hold keeps its margin there.
+
+Two clean clones of commit d0774ad, placed beside the locked limits with empty build folders, ran
+`make signoff-agraffe_isu SIGNOFF_FLAGS=--release` and `make signoff-agraffe_isu_2ch
+SIGNOFF_FLAGS=--release` in 36 min 39 s and 42 min 42 s, and both ended `SIGNOFF PASS ...: 30
+passed`, in every mode at the slow, typical and fast corners (runs/, record `release_1_4`, with the
+md5 of each netlist, DEF and GDS and the GDS content md5). Each clone of the identical layouts of
+31eab18 ran the command of `make density` afterwards: every rule of the kit's deck, the extra and the density rules
+included, passed but the items listed as open below. Setup and hold are the worst of all modes at
+the slow, typical and fast corners.
+
+| Figure | agraffe_isu 1.3 | agraffe_isu 1.4 | agraffe_isu_2ch 1.3 | agraffe_isu_2ch 1.4 | Aim or limit |
+|---|---|---|---|---|---|
+| Verdict with --release | PASS | PASS, 30 passed | PASS | PASS, 30 passed | SIGNOFF PASS |
+| Power, workload | 81.34 mW | 78.38 mW | 87.46 mW | 82.72 mW | not above 1.3 |
+| Clock-tree power | 16.87 mW | 13.70 mW (-19%) | 19.12 mW | 14.99 mW (-22%) | 15% below 1.3 |
+| Setup / hold | +0.248 / +0.024 ns | +0.151 / +0.066 ns | +0.248 / +0.072 ns | +0.260 / +0.071 ns | derivative setup not below 1.3; hold +0.050 ns |
+| Gate enable setup / hold, worst | not recorded | +1.726 / +0.274 ns | not recorded | +0.674 / +0.312 ns | met |
+| Wire length | 3.07 m | 3.19 m | 4.52 m | 3.94 m | derivative below 1.3 |
+| Windows without logic | not measured | 0 of 652 | 62 of 815 | 0 of 815 | none |
+| Farthest register from a spare flop | 232 um | 129.8 um | 233 um | 129.4 um | 150 um |
+| Longest scan chain | 1,200 | 1,200 | 1,393 | 1,391 | 1,200 / 1,400 |
+| Density rules, layers the block draws (`make density`) | not filled | pass but the 2 windows over the notch | not filled | pass but the 2 windows over the notch | pass |
+| DRC, all rules of the kit's deck but density | 0 markers | 0 markers | 0 markers | 0 markers | none |
+
+**Open at release 1.4** (signoff/pending): the kit's TopMetal2 density rule (the chip's layer), the
+window density rules in the two south-west windows of 800 um of each block, which lie mostly in the
+notch and hold 36.8% to 63.1% of each layer inside the L. These stand in the density configurations (`make density`), not in the release
+configurations. Sign-off extraction does not count the fill, which lies in the GDS alone; a
+grounded-fill extraction of release 1.3's layout of agraffe_isu costs 13.5 ps of setup at the slow
+corner and adds hold slack (record `fill_density`); it was not repeated on the 1.4 layouts.
+
+**Releases 1.3 and 1.3.1 stay buildable from commit bbb60cb**, whose tree holds release 1.3 as the
+base and HOLD as a metal-only change (eco/). A clean clone of bbb60cb built these on 2026-12-24:
+
+    git clone <repository> r13 && cd r13 && git checkout bbb60cb
+    make syn layout-final                                   # release 1.3, agraffe_isu
+    make syn layout-final ECO=hold                          # release 1.3.1, agraffe_isu
+    make syn layout-final DESIGN=agraffe_isu_2ch            # release 1.3, derivative
+    make syn layout-final DESIGN=agraffe_isu_2ch ECO=hold   # release 1.3.1, derivative
+
+| Build | Netlist md5 | DEF md5 | GDS content md5 |
 |---|---|---|---|
-| signoff/agraffe_isu.toml | release 1.3 of agraffe_isu | build | `make syn layout-final`, `make signoff-config` |
-| signoff/agraffe_isu_hold.toml | release 1.3.1 of agraffe_isu | build/hold | `make syn layout-final ECO=hold`, `make signoff-config ECO=hold` |
-| signoff/agraffe_isu_2ch.toml | release 1.3 of agraffe_isu_2ch | build/agraffe_isu_2ch | the same with `DESIGN=agraffe_isu_2ch` |
-| signoff/agraffe_isu_2ch_hold.toml | release 1.3.1 of agraffe_isu_2ch | build/agraffe_isu_2ch/hold | the same with `DESIGN=agraffe_isu_2ch ECO=hold` |
+| 1.3 agraffe_isu | 1b66a249b0d5cd79a65fa81c9321fb56 | 9cabe0557818da212668f9f11ed9dd0f | 996a58853a654b0dd6074bc047d6da91 |
+| 1.3.1 agraffe_isu | 080a0fdee0296711555c577ccec47c47 | 20d744c6e1e47d7664e76ecf14c19374 | c0f08ee69ca53b44815f8d9d6df97018 |
+| 1.3 agraffe_isu_2ch | cc1e209bda7acad3bed535d76e526818 | 7b69994d5bf9b7b8c9e872f424181c9a | 0e080897008ebb6cb203d4529b0286e3 |
+| 1.3.1 agraffe_isu_2ch | cdcfefe39be19d2355de312bc72838e4 | 673a53da15c069fa35034917eb577945 | caced7c56380691d5a63f5f40f3cf24e |
 
-`make signoff` signs off all four, each block's base before its change (`make -j2 signoff` runs the
-two blocks side by side). A change configuration has the same limits as its block, the frozen table
-against the base's routed DEF built in the same tree (base layers, clock tree, pins, pin order and
-outline kept, TopVia1 and TopMetal1 held), a design description with the patched RTL, which the equiv
-check (through the patched RTL's synthesized netlist) and the rtl check compare with the final
-netlist, and goals of no cell added, removed, resized or moved and at most 15 rerouted nets.
+Each equals its release record. The GDS content md5 is that of `scripts/gds_content_md5.py`, since
+the GDS writer stores the time of writing in its headers. The 1.3 and 1.3.1 figures below come from
+the release runs of commit 137c5c3, whose four configurations (base and change of each block) are no
+longer in the tree (runs/, record `eco_configurations`).
 
-A clean clone of commit 137c5c3, placed beside the locked limits with an empty build folder, ran
-`make -j2 signoff SIGNOFF_FLAGS=--release` (runs/, record `eco_configurations`). The figures below come
-from that run. Setup and hold are the worst of all modes at the slow, typical and fast corners.
-
-| Configuration | Verdict | Time | Bench runs at the release | Setup / hold | Power | Frozen: cells added, removed, resized, moved; nets rerouted |
-|---|---|---|---|---|---|---|
-| agraffe_isu | SIGNOFF PASS, 30 passed | 24 min 9 s | 11: those of release 1.3 and fft_saturation | +0.248 / +0.024 ns | 81.34 mW | not applicable |
-| agraffe_isu_hold | SIGNOFF PASS, 31 passed | 26 min 25 s | 12: the base's and excision_hold | +0.248 / +0.024 ns | 81.34 mW | 0, 0, 0, 0; 15 |
-| agraffe_isu_2ch | SIGNOFF PASS, 30 passed | 28 min 34 s | 12 of release 1.2 (fft_saturation extra) | +0.248 / +0.072 ns | 87.46 mW | not applicable |
-| agraffe_isu_2ch_hold | SIGNOFF PASS, 31 passed | 24 min 15 s | 12: excision_hold in place of lock_falling (lock_falling and fft_saturation extra) | +0.248 / +0.072 ns | 87.46 mW | 0, 0, 0, 0; 15 |
-
-The derivative's change was stopped in that run by the kernel's out-of-memory killer, because
+In the release runs of 137c5c3 the derivative's change was stopped by the kernel's out-of-memory killer, because
 the 862-rule DRC runs of both bases had been started beside the change runs; `make signoff-config
 DESIGN=agraffe_isu_2ch ECO=hold SIGNOFF_FLAGS=--release` then signed it off in the same clone.
 
@@ -213,17 +246,17 @@ Open or not measured:
   Clock-gated RTL). The fft_saturation run saturates inverse FFT stages 4 to 7 in every path and
   catches the two listed FFT survivors in directed runs; FFT stages 1 to 3 are saturated by no run
   (verification chapter, section FFT saturation).
-- The sign-off bench takes at most twelve runs, so the derivative's base runs fft_saturation, and its
-  change lock_falling and fft_saturation, as extra bench runs that do not count at a release
-  (signoff/pending, row extra-runs-2ch; tried again on 834c18a and on the change's configuration at
-  5211db2, a thirteenth run still fails); `make checks-extra DESIGN=agraffe_isu_2ch` (with `ECO=hold`
-  for the change) runs them on the RTL and both netlists.
+- The sign-off bench takes at most twelve runs, so the derivative, which from release 1.4 runs
+  excision_hold in place of lock_falling, has lock_falling and fft_saturation as extra bench runs
+  that do not count at a release (signoff/pending, row extra-runs-2ch; tried again on 834c18a,
+  5211db2 and the release 1.4 tree, a thirteenth run still fails); `make checks-extra
+  DESIGN=agraffe_isu_2ch` runs them on the RTL and both netlists.
 - The equivalence checker leaves netlists with spare flip-flops inconclusive (the spares have no
   partner), so the CI proves the final netlist with the sign-off command's equiv check (`make
   layout-proof`; Flow tools, section Equivalence). Tried again on 834c18a, the keys that let spare
-  registers go want a reset on every register, which the datapaths lack. The CI proves each base's
-  final netlist with the equiv check and each change's with the equiv and frozen checks. The CI
-  was not run on the release 1.3 commit 5ae1a8a itself.
+  registers go want a reset on every register, which the datapaths lack; a release 1.4 final netlist
+  ends INCONCLUSIVE (unmatched registers) as before. The CI proves each block's final netlist with
+  the equiv check.
 - The frozen check's layers key names the layers that must not change, so it lists TopVia1 and
   TopMetal1 and leaves Metal1 to Metal5 and their vias free to the change (review finding D4-7).
 - With scan_en high in func, which is no mode of the block, a channel's period gate clears its aiding
@@ -231,13 +264,10 @@ Open or not measured:
 - A GDS md5 changes at every build, because the GDS writer stores the time of writing in the
   headers. Builds are compared by the md5 of the netlist and DEF and by the content md5 of
   `scripts/gds_content_md5.py`, and a DRC record stands only for the GDS file that it checked.
-- No configuration sets the kit's density rules (`[decks] density`), and every DRC run of 137c5c3
-  notes that density was not checked. The records of releases 1.2 to 1.3.1 say that their release
-  runs checked density, which the runs of 137c5c3 do not bear out. A scratch run of the density
-  rules on the signed base GDS of agraffe_isu, stopped after its density deck, finds every minimum
-  density broken without fill: Activ 28.6% (35%), Metal1 to Metal5 9.6% to 22.2% (35%), TopMetal1
-  8.5% and TopMetal2 0% (25%). The block has no fill, and fill is open. Activ fill lies in the base
-  layers, which a metal-only change cannot touch (record `eco_configurations`).
+- Up to release 1.3.1 no configuration set the kit's density rules and the blocks had no fill. From
+  release 1.4 the GDS is filled, and the density configurations run the density rules with every
+  other rule of the kit's deck (`make density`); the items that stay open are listed under Release
+  1.4 above.
 - The lock check needs the locked limits beside the repository; it passes in the working tree and in
   a clone placed beside them.
 - The router's own log of the final layout may end with shorts at the ADC pins, which abut the notch
@@ -286,22 +316,22 @@ from the same layouts in the release clones.
 
 ![Routed floorplan of the derivative: standard cells coloured by unit, the two channels apart](doc/images/agraffe_isu_2ch_floorplan.png)
 
-The picture shows the routed layout of release 1.3, made by `make layout-floorplan-image
-DESIGN=agraffe_isu_2ch`. Each channel is placed toward its own code memory, and the black spots are
-the 98 spare cell clusters.
+The picture shows the routed layout of release 1.4, made by `make layout-floorplan-image
+DESIGN=agraffe_isu_2ch`. Without channel regions the cells reach every part of the east body between
+the code memories, and the black spots are the 117 spare cell clusters.
 
 `agraffe_isu_2ch` is the released RTL with NUM_CHANNELS = 2, selected by the define AGRAFFE_ISU_2CH
 in the top level's header: its own module, GDS and LEF names, the same 122 pins on the same edges,
 and eight SRAMs, the code memory of channel 1 in the south arm's east corner. Its latency is 2,061
 cycles (6 more for the second channel), and its identity reads 0x4147_0102. It has its own design
-description (designs/agraffe_isu_2ch.json), locked limits and sign-off configurations of its base
-and change (signoff/agraffe_isu_2ch.toml, signoff/agraffe_isu_2ch_hold.toml), flow settings
+description (designs/agraffe_isu_2ch.json), locked limits, a sign-off configuration and a density
+configuration (signoff/agraffe_isu_2ch.toml, signoff/agraffe_isu_2ch_density.toml), flow settings
 (flow/agraffe_isu_2ch.mk), feed points and test cases (tests/cases/agraffe_isu_2ch). It builds into
-build/agraffe_isu_2ch, and its change into build/agraffe_isu_2ch/hold:
+build/agraffe_isu_2ch:
 
     make ci DESIGN=agraffe_isu_2ch
     make signoff-config DESIGN=agraffe_isu_2ch
-    make signoff-config DESIGN=agraffe_isu_2ch ECO=hold
+    make density DESIGN=agraffe_isu_2ch
 
 What differs in the layout: the outline is 2730 x 1700 um with a notch of 1092 x 595 um (the rule's
 step after the measured 5.5% growth; 2720 x 1720 um at the rule's 7% filled 51.65%); the eight chains
@@ -309,7 +339,8 @@ and scan pins stay, with up to 1,393 cells a chain from release 1.3 (55.7 us a l
 their pins; timing repair keeps a hold margin of 0.15 ns (runs/, record `derivative_layout`).
 
 **Releases of the derivative.** The figures come from the release runs (records `release_1_3_1`,
-`release_1_3` and `release_1_2`) and the own checks of the same layouts.
+`release_1_3` and `release_1_2`) and the own checks of the same layouts. Release 1.4's figures are in
+the table of section Status and in record `release_1_4`.
 
 | Target | Limit | Release 1.3.1 | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|---|
@@ -339,14 +370,10 @@ The test command, which `.ci/run` calls:
 
     make ci && make clean && make ci DESIGN=agraffe_isu_2ch
 
-It runs, for the base of each block, the bench, coverage and mutants in the sign-off command,
-synthesis, the layout with the placement gate and the floorplan check, the proof of the synthesized
-netlist against the RTL, the sign-off command's equiv check of the final netlist (`make
-layout-proof`) and early sign-off of the placed design. For the change it then applies the patch to a
-copy of the RTL (a patch that no longer applies fails), runs the change's bench on the patched RTL
-with excision_hold among its runs, and proves the change's final netlist against the patched RTL's
-netlist and its layout against the base with the equiv and frozen checks (`make ci-eco ECO=hold`).
-`make clean` then removes the first block's build, so that the disk holds one block's layouts at a
+It runs, for each block, the bench, coverage and mutants in the sign-off command, synthesis, the
+layout with the placement gate and the floorplan check, the proof of the synthesized netlist against
+the RTL, the layout to the filled GDS with the sign-off command's equiv check of the final netlist
+(`make layout-proof`) and early sign-off of the placed design. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
 time, and the last call does the same for the derivative. A clean clone of commit 137c5c3 with an empty HOME and only PATH set ran
 `.ci/run` in 25 min 36 s and passed, with at most 3.6 GB and 4.5 GB of build on the disk, while two
 DRC runs shared the machine (record `eco_configurations`). Later commits change only documents and
@@ -359,14 +386,14 @@ changes no layout.
 
     make signoff
 
-rebuilds everything from the committed files and signs off the four configurations, each block's
-base before its change. `make -j2 signoff` runs the blocks side by side, and `make signoff-config`
-with DESIGN and ECO runs one configuration. For each it makes synthesis, the layout to GDS (`make
-layout-final`, which for a change runs the change script on the base's layout), the feed points of the IR analysis, the
-hand-off views, the own checks (`make own-checks`: four-state reset, both clock controller netlists,
-scan shift of the routed netlist, floorplan and scan check, routed shapes inside the L, insertion
-delay and skew, utilization, spare cells, and for a change the mask layers and the LEF abstract
-against the base) and the sign-off command. `SIGNOFF_FLAGS=--record` writes the figures that later
+rebuilds everything from the committed files and signs off both blocks. `make -j2 signoff` runs the
+blocks side by side, and `make signoff-config` with DESIGN runs one. For each it makes synthesis, the
+layout to the filled GDS (`make layout-final`), the feed points of the IR analysis, the hand-off
+views, the own checks (`make own-checks`: four-state reset, both clock controller netlists, scan
+shift of the routed netlist, floorplan and scan check, logic in every placement window, routed
+shapes inside the L, insertion delay and skew, utilization and spare cells) and the sign-off command.
+`make density` runs the density configuration's DRC, every rule of the kit's deck with the density
+rules, on the filled GDS of the block that DESIGN names. `SIGNOFF_FLAGS=--record` writes the figures that later
 runs are compared with to runs/signoff.csv. `make docs` builds the documents in doc/.
 
 `make handoff` writes the views of the routed block that the chip's top level needs into
