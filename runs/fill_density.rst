@@ -192,5 +192,27 @@ The derivative's stage took 468 s at commit 31eab18 (599 s before).
 The density runs on the signed GDS of both blocks are in record release_1_4, section DRC with the
 density rules. On the release 1.4 layouts only the two south-west windows of each block and the
 TopMetal2 minimum fail; the derivative's Metal4 window over its macros, which failed on release 1.3's
-layout at 22.7%, passes. The fill's timing (section 5) was not measured again on the release 1.4
-layouts.
+layout at 22.7%, passes.
+
+``make layout-fill-timing LAYOUT_CORES=2`` (commit 18b4301) measured the fill on the release 1.4
+layouts of both blocks, in the working tree's builds, whose final DEFs have the release md5s. Grounded
+fill remains an upper bound of its coupling::
+
+    agraffe_isu      net capacitance (1 PF): 431.2 without fill, 507.2 with grounded fill, +17.62%
+    agraffe_isu_2ch  net capacitance (1 PF): 536.7 without fill, 625.4 with grounded fill, +16.53%
+
+    block            mode           corner  setup plain  filled  change   hold plain  filled  change
+    agraffe_isu      func, capture  slow    0.1554       0.1440  -0.0114  0.2320      0.3120  +0.0800
+    agraffe_isu      func, capture  fast    0.6574       0.6532  -0.0042  0.0786      0.1255  +0.0469
+    agraffe_isu      shift          slow    2.2780       2.1815  -0.0965  0.3536      0.3392  -0.0144
+    agraffe_isu      shift          fast    2.8318       2.7987  -0.0331  0.1244      0.1255  +0.0011
+    agraffe_isu_2ch  func, capture  slow    0.2647       0.1619  -0.1028  0.2303      0.3187  +0.0884
+    agraffe_isu_2ch  func, capture  fast    0.7042       0.7028  -0.0014  0.0937      0.1269  +0.0332
+    agraffe_isu_2ch  shift          slow    2.1561       2.0685  -0.0876  0.3450      0.3188  -0.0262
+    agraffe_isu_2ch  shift          fast    2.7557       2.7344  -0.0213  0.1117      0.1269  +0.0152
+
+In agraffe_isu grounded fill costs 11.4 ps of setup in func and capture at the slow corner. In the
+derivative it costs 102.8 ps there, which would leave about +0.16 ns of the sign-off's +0.260 ns if
+the fill coupled as a grounded net; the path that loses it was not read. Hold rises at the fast corner
+in every mode; it falls by 14 and 26 ps in shift at the slow corner, where it stays above +0.31 ns.
+Sign-off timing does not include the fill.

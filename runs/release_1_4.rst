@@ -144,7 +144,8 @@ of release 1.3 applies to the derivative, which keeps +0.260 ns against +0.248 n
 5 Not run
 =========
 
-* The fill timing (make layout-fill-timing) was measured on release 1.3's layout of agraffe_isu
-  (record fill_density) and not on the release 1.4 layouts.
+* The fill timing (make layout-fill-timing) is measured outside the sign-off command, on the
+  working tree's builds of the same DEFs (record fill_density, section 7): grounded fill costs 11.4
+  ps of setup in agraffe_isu and 102.8 ps in the derivative at the slow corner.
 * The equivalence checker of the flow tools is not run on the final netlists (signoff/pending, row
   own-layout-proof); the sign-off command's equiv check proves them.

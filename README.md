@@ -65,9 +65,10 @@ the slow, typical and fast corners.
 **Open at release 1.4** (signoff/pending): the kit's TopMetal2 density rule (the chip's layer), the
 window density rules in the two south-west windows of 800 um of each block, which lie mostly in the
 notch and hold 36.8% to 63.1% of each layer inside the L. These stand in the density configurations (`make density`), not in the release
-configurations. Sign-off extraction does not count the fill, which lies in the GDS alone; a
-grounded-fill extraction of release 1.3's layout of agraffe_isu costs 13.5 ps of setup at the slow
-corner and adds hold slack (record `fill_density`); it was not repeated on the 1.4 layouts.
+configurations. Sign-off extraction does not count the fill, which lies in the GDS alone. An
+extraction with the fill as a grounded net (`make layout-fill-timing`, an upper bound) on the release
+1.4 layouts costs 11.4 ps of setup in agraffe_isu and 102.8 ps in the derivative at the slow corner,
+which leaves both positive, and raises hold at the fast corner (record `fill_density`, section 7).
 
 **Releases 1.3 and 1.3.1 stay buildable from commit bbb60cb**, whose tree holds release 1.3 as the
 base and HOLD as a metal-only change (eco/). A clean clone of bbb60cb built these on 2026-12-24:
@@ -374,15 +375,14 @@ It runs, for each block, the bench, coverage and mutants in the sign-off command
 layout with the placement gate and the floorplan check, the proof of the synthesized netlist against
 the RTL, the layout to the filled GDS with the sign-off command's equiv check of the final netlist
 (`make layout-proof`) and early sign-off of the placed design. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
-time, and the last call does the same for the derivative. A clean clone of commit 137c5c3 with an empty HOME and only PATH set ran
-`.ci/run` in 25 min 36 s and passed, with at most 3.6 GB and 4.5 GB of build on the disk, while two
-DRC runs shared the machine (record `eco_configurations`). Later commits change only documents and
-add one own row to signoff/pending. The CI of 834c18a had run out of disk
-space with both blocks' builds on the disk, until the change's build linked the base's stage
-databases instead of copying them (record `ci_disk`, review finding D4-11). The CI of the release
-commit 98f6d28 had stopped at the placement gate, which counted the spare cells' supply pins as open
-before the flow's global connection joins them (review finding D4-9). 2cf5d60 mends the gate and
-changes no layout.
+time, and the last call does the same for the derivative. A clean clone of the release commit d0774ad with an empty HOME and only PATH set ran `.ci/run` in
+35 min 54 s and passed, with 2.9 GB of build on the disk at its end; for its first 18 minutes it
+shared the machine with both release runs. The CI of release 1.3's tree (137c5c3) took 25 min 36 s.
+The fill stage, which `make layout-proof` now needs through the final layout, took 450 s of the
+derivative's part (7_fill.rpt), so the CI's content is kept but its run time is not: it grew by
+about the two fill stages. Later commits change only documents, tools/README.rst and signoff/pending
+rows of the density configurations. Earlier CI findings are in records `ci_disk` and
+`eco_configurations`.
 
     make signoff
 
