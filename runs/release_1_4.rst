@@ -138,7 +138,7 @@ samples per kcycle              250           250           250           250
 
 Setup slack of agraffe_isu fell from +0.248 to +0.151 ns: its worst path runs from the FFT's line 3
 pointer to the gated words of its register file, whose gate copies now stand higher in the tree and
-see the clock earlier (specification, section Clock trees). It meets the limit; the issue's setup aim
+see the clock earlier (specification, section Clock trees). It meets the limit; release 1.4's setup aim
 of release 1.3 applies to the derivative, which keeps +0.260 ns against +0.248 ns.
 
 5 Not run
