@@ -136,10 +136,10 @@ latency (cycles)                2055          2055          2061          2061
 samples per kcycle              250           250           250           250
 ==============================  ============  ============  ============  ============
 
-Setup slack of agraffe_isu fell from +0.248 to +0.151 ns: its worst path runs from the FFT's line 3
-pointer to the gated words of its register file, whose gate copies now stand higher in the tree and
-see the clock earlier (specification, section Clock trees). It meets the limit; release 1.4's setup aim
-of release 1.3 applies to the derivative, which keeps +0.260 ns against +0.248 ns.
+Setup slack of agraffe_isu fell from +0.248 to +0.151 ns. It meets the limit. The release's setup aim
+(not below release 1.3) is the derivative's, which keeps +0.260 ns against +0.248 ns. The worst path
+of agraffe_isu's release layout was not read; in the integrated build of 8f8110f (+0.082 ns) it ran
+from the FFT's line 3 pointer to gated words of its register file.
 
 5 Not run
 =========
