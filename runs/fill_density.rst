@@ -187,7 +187,11 @@ TopMetal2 and notch rows, so it was not kept.
 From aacbd7a the stage measures the densities after fill per tile and per window in parallel. On the
 release 1.4 layout of agraffe_isu the report and the filled GDS are the same as before, and the stage
 took 316 s on eight processes (489 s before the change, the first 284 s of it placing the fill).
-The derivative's stage took 468 s at commit 31eab18 (599 s before).
+The derivative's stage took 468 s at commit 31eab18 (599 s before). The stage stops when the tiles
+of the sum do not cover the outline. This guard was seen to fire once: the densities of agraffe_isu's
+filled GDS were asked for with one tile left out, from a scratch script that imports the stage, and
+the stage stopped with ``fill_shapes: the tiles do not cover the outline``. With every tile it gave
+Metal1 44.56%, as in the report.
 
 The density runs on the signed GDS of both blocks are in record release_1_4, section DRC with the
 density rules. On the release 1.4 layouts only the two south-west windows of each block and the

@@ -286,6 +286,9 @@ Open or not measured:
 
 ## Targets and results
 
+The figures of release 1.4 are in the table of section Status (record `release_1_4`). The tables
+below are those of releases 1.2 to 1.3.1, kept for comparison.
+
 The figures of each release of `agraffe_isu` come from its release run (records `release_1_3_1`,
 `release_1_3` and `release_1_2`); the own checks' figures (insertion, skew, utilization, scan, views)
 from the same layouts in the release clones.
