@@ -132,13 +132,14 @@ slow, typical and fast corners (runs/, record `release_1_3_1`). Afterwards each 
 sign-off command's DRC alone with all 862 rules on the signed GDS, and both passed with no marker
 (38 min 29 s and 48 min 10 s).
 
-The RTL of release 1.3.1 was frozen at commit 98f6d28 and is now the patched copy that eco/hold.patch
-makes. At that commit the derivative's twelve bench runs were all those of release 1.2, the most that
+The RTL of release 1.3.1 was frozen at commit 98f6d28 as a patch of release 1.3's RTL. From release
+1.4 rtl/ holds HOLD itself, frozen again at the release commit d0774ad. At that commit the derivative's twelve bench runs were all those of release 1.2, the most that
 the sign-off bench takes, so its excision_hold and fft_saturation runs were extra bench runs, which
 the sign-off command counts for coverage and mutants but not at a release. From acded17 the
 derivative's change configuration runs excision_hold in place of lock_falling, the run that the
-change can least reach, and lock_falling and fft_saturation are its extra runs; `make checks-extra
-DESIGN=agraffe_isu_2ch ECO=hold` simulates them on the patched RTL and both netlists of the change,
+change can least reach, and lock_falling and fft_saturation are its extra runs; at bbb60cb `make checks-extra
+DESIGN=agraffe_isu_2ch ECO=hold` simulates them on the patched RTL and both netlists of the change.
+From release 1.4 `make checks-extra DESIGN=agraffe_isu_2ch` does so on the RTL and both netlists,
 and the item stays open in signoff/pending (row extra-runs-2ch, a limit of the sign-off command).
 
 **Release 1.3 (commit 5ae1a8a), signed off.** Release 1.3 has the RTL, function, pins, outlines and
