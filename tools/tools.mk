@@ -39,10 +39,11 @@ EQ_JOB = sed -e "s/_top: 'agraffe_isu'/_top: '$(DESIGN)'/" tools/eqcheck/$(1).ya
 # ------------------------------------------------------------------
 syn: $(SYN_DIR)/synth.v
 
-$(SYN_DIR)/synth.v: tools/synth.tcl $(RTL) $(wildcard constraints/*)
+# Synthesis runs at the grade that the layout is closed at.
+$(SYN_DIR)/synth.v: tools/synth.tcl $(RTL) $(wildcard constraints/*) $(LAYOUT_GRADE_FILE)
 	rm -rf $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
-	gatesyn tools/synth.tcl $(SYN_DIR) $(DESIGN) $(DESIGN_DEFINES) > $(SYN_DIR)/synth.log 2>&1 \
+	CLOCK_GRADE=$(LAYOUT_GRADE) gatesyn tools/synth.tcl $(SYN_DIR) $(DESIGN) $(DESIGN_DEFINES) > $(SYN_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -F '[FLOW-040]' $(SYN_DIR)/synth.log
 
