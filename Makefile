@@ -14,16 +14,45 @@ ifeq ($(DESIGN),agraffe_isu)
   BUILD_DIR      := build
   DESIGN_DEFINES :=
   PIN_TABLE      := doc/pin_table.rst
+  LAYOUT_GRADE   := 135
 else ifeq ($(DESIGN),agraffe_isu_2ch)
   BUILD_DIR      := build/agraffe_isu_2ch
   DESIGN_DEFINES := AGRAFFE_ISU_2CH
   PIN_TABLE      := doc/pin_table_2ch.rst
+  LAYOUT_GRADE   := base
 else
   $(error DESIGN is agraffe_isu or agraffe_isu_2ch, not $(DESIGN))
 endif
 
-CONFIG_NAME    := $(DESIGN)
+# ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+# agraffe_isu is synthesized and laid out once, at the speed grade of
+# 135.168 MHz (LAYOUT_GRADE), and that layout is signed off by two
+# configurations: agraffe_isu at the base grade of 122.88 MHz and
+# agraffe_isu_135 at the speed grade. GRADE=135 picks the second for the
+# targets that depend on the configuration: sign-off, hand-off views and
+# timing with fill. The derivative has the base grade only. The
+# constraints read the grade from CLOCK_GRADE (constraints/clocks.tcl).
+GRADE ?= base
+ifeq ($(GRADE),base)
+  CONFIG_NAME := $(DESIGN)
+else ifeq ($(GRADE)$(DESIGN),135agraffe_isu)
+  CONFIG_NAME := $(DESIGN)_135
+else
+  $(error GRADE is base, or 135 with DESIGN=agraffe_isu, not $(GRADE) with $(DESIGN))
+endif
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+GRADE_SUFFIX   := $(if $(filter 135,$(GRADE)),_135)
+HANDOFF_DIR       := $(BUILD_DIR)/handoff$(GRADE_SUFFIX)
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check$(GRADE_SUFFIX)
+
+# The grade of the layout is an input of synthesis and of every layout
+# stage. Its file is rewritten only when the grade changes, so that the
+# stages are made again only then.
+LAYOUT_GRADE_FILE := $(BUILD_DIR)/layout_grade
+$(shell mkdir -p $(BUILD_DIR) && { test "$$(cat $(LAYOUT_GRADE_FILE) 2>/dev/null)" = "$(LAYOUT_GRADE)" \
+    || echo $(LAYOUT_GRADE) > $(LAYOUT_GRADE_FILE); })
 
 include tools/tools.mk
 include flow/flow.mk
@@ -198,22 +227,28 @@ layout-proof: syn layout-final
 # ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
-# make signoff signs off both blocks, and with -j2 runs them side by side.
-# make signoff-config signs off the one that DESIGN names.
+# make signoff signs off both blocks at each of their grades, and with -j
+# runs them side by side. make signoff-config signs off the configuration
+# that DESIGN and GRADE name.
 # For each, synthesis, the routed layout, its feed points and the hand-off
 # views are made first. The project's own checks, the comparison of the
 # views with flat timing and the command then all run, and the target
 # fails if any fails; the command's verdict is its last line.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_BLOCKS := agraffe_isu agraffe_isu_2ch
+SIGNOFF_BLOCKS := agraffe_isu agraffe_isu_135 agraffe_isu_2ch
 
 .PHONY: signoff-config $(addprefix signoff-,$(SIGNOFF_BLOCKS))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_BLOCKS))
 
-$(addprefix signoff-,$(SIGNOFF_BLOCKS)):
+signoff-agraffe_isu signoff-agraffe_isu_2ch:
 	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=$(@:signoff-%=%)
+
+# The speed grade signs off the layout of agraffe_isu, so it waits for
+# that layout when both run in one call.
+signoff-agraffe_isu_135:
+	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=agraffe_isu GRADE=135
 
 signoff-config: syn layout-final power-sources handoff
 	status=0; \
@@ -265,4 +300,5 @@ power-sources: layout-final
 	    || { echo "$(POWER_SOURCES) differs from the final layout's straps: copy $(BUILD_DIR)/signoff/power_sources.toml"; exit 1; }
 
 clean:
-	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/antenna_strict
+	rm -rf build/syn build/flow build/signoff build/doc build/handoff build/checks build/handoff_check build/agraffe_isu_2ch build/proof build/antenna_strict \
+	    build/handoff_135 build/handoff_check_135 build/layout_grade

@@ -10,7 +10,7 @@
 # The bound of one clk_dsp period keeps the bits of the Gray write pointer
 # within one receiving cycle of each other. Hold against an unrelated edge
 # has no meaning and is not checked.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
+set_max_delay $::agraffe::clk_dsp_period -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 set_false_path -hold                      -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 
 # ------------------------------------------------------------------

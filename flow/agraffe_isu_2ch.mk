@@ -11,12 +11,6 @@
 export SCAN_CHAIN_LIMIT = 1400
 
 # ------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------
-# The frame lock samplers stand beside the write pointer.
-export LOCK_SAMPLERS_AT_SOURCES = 1
-
-# ------------------------------------------------------------------
 # Stage inputs that the flow does not track
 # ------------------------------------------------------------------
 # The settings above act from placement on, so a change redoes the layout.

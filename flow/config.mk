@@ -82,6 +82,11 @@ export TIE_FANOUT             = 8
 export SPARE_PITCH = 220
 export SPARE_REACH = 125
 
+# The frame lock samplers stand beside the write pointer. In release 1.4
+# of agraffe_isu, whose samplers were placed freely, the parity sampler
+# stood 280 um from its source and took the block's worst setup slack.
+export LOCK_SAMPLERS_AT_SOURCES = 1
+
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1
 
@@ -121,6 +126,16 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_MAX_SKEW           = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# At the speed grade of 135.168 MHz the read data of a 512-word SRAM
+# leave no room for the capture register, so the read port's clock is
+# taken from higher up the tree until its reads keep 0.25 ns at the slow
+# corner, and at most 0.55 ns ahead of the latest register, which leaves
+# 0.05 ns of the 0.6 ns skew limit to routing (macro_clocks.tcl).
+ifeq ($(CLOCK_GRADE),135)
+export MACRO_CLOCK_MARGIN = 0.25
+export MACRO_CLOCK_SKEW   = 0.55
+endif
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
@@ -154,7 +169,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # ------------------------------------------------------------------
 # Stage inputs that the flow does not track, after placement
 # ------------------------------------------------------------------
-$(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl \
+$(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl \
                               $(FLOW_SCRIPTS)/layout.sdc $(FLOW_SCRIPTS)/shift_mode.tcl
 $(LAYOUT_STAGES)/5_1_grt.odb: $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/global_route_post.tcl \
                               $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl \

@@ -15,10 +15,14 @@ LAYOUT_CORES   ?= 8
 
 # The netlist and constraints come from synthesis, so the flow starts at
 # its database step and never runs its own synthesis.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages run at the layout's grade, and the steps that time the layout
+# for one sign-off configuration (GRADE_MAKE) at that configuration's.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN=$(DESIGN) WORK_HOME=$(LAYOUT_HOME) \
     OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+LAYOUT_MAKE = CLOCK_GRADE=$(LAYOUT_GRADE) $(FLOW_MAKE)
+GRADE_MAKE  = CLOCK_GRADE=$(GRADE) $(FLOW_MAKE)
 
 .PHONY: layout-floorplan layout-place layout-gate layout-image layout-check
 
@@ -32,7 +36,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYN_DIR)/synth.v
 	cp $< $@
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*) $(LAYOUT_GRADE_FILE)
 	mkdir -p $(@D)
 	echo "source $(abspath constraints/func.sdc)" > $@
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
@@ -140,8 +144,8 @@ $(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py
 # the final GDS is added to a copy of the database as a grounded net,
 # both are extracted, and each mode is timed at both corners with either
 # extraction.
-FILL_TIMING_DIR  := $(LAYOUT_HOME)/fill_timing
-FILL_TIMING_MAKE  = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
+FILL_TIMING_DIR  := $(LAYOUT_HOME)/fill_timing$(GRADE_SUFFIX)
+FILL_TIMING_MAKE  = $(GRADE_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
     FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_BOXES=$(FILL_TIMING_DIR)/fill.boxes
 
 .PHONY: layout-fill-timing
@@ -161,7 +165,7 @@ layout-fill-timing:
 	    done; \
 	    wait; \
 	done
-	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing.rpt
+	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing$(GRADE_SUFFIX).rpt
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures
@@ -268,7 +272,7 @@ HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORES   := 4
 
-HANDOFF_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_HOME)/logs \
+HANDOFF_MAKE = $(GRADE_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_HOME)/logs \
     LAYOUT_STAGE=6_final HANDOFF_DIR=$(HANDOFF_HOME)
 
 .PHONY: handoff
@@ -306,7 +310,7 @@ HANDOFF_CHECK_DIR  ?= $(BUILD_DIR)/handoff_check
 HANDOFF_CHECK_HOME := $(abspath $(HANDOFF_CHECK_DIR))
 HANDOFF_LEF        ?= $(HANDOFF_HOME)/$(DESIGN).lef
 
-HANDOFF_CHECK_MAKE = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_CHECK_HOME)/logs \
+HANDOFF_CHECK_MAKE = $(GRADE_MAKE) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(HANDOFF_CHECK_HOME)/logs \
     OPENROAD_EXE=$(shell command -v sta) HANDOFF_DIR=$(HANDOFF_HOME) \
     HANDOFF_SDC=$(HANDOFF_HOME)/logs/timing_views.sdc CHECK_DIR=$(HANDOFF_CHECK_HOME)
 
@@ -333,3 +337,16 @@ handoff-compare:
 	    --design $(DESIGN) --def $(LAYOUT_FINAL_DEF) --outline "$(shell python3 flow/outline.py --design $(DESIGN) die)" \
 	    --report $(HANDOFF_CHECK_HOME)/abstract.rpt || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Failing paths by class
+# ------------------------------------------------------------------
+# Setup endpoints below SLACK_BOUND at the slow corner of one stage, put
+# into classes (ports, crossings, memory reads and inputs, fanout, long
+# wires, arithmetic) with the worst of each.
+.PHONY: layout-timing-classes
+
+layout-timing-classes:
+	test -s $(LAYOUT_RESULTS)/$(CHECK_STAGE).odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/timing_classes.tcl) LAYOUT_STAGE=$(CHECK_STAGE) \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_timing_classes

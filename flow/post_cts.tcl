@@ -9,6 +9,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_branches.tcl]
 clock_balance_branches $::env(REPORTS_DIR)/4_clock_branches.rpt
 
+# The speed grade's layout takes the read clocks of the 512-word SRAMs
+# early (macro_clocks.tcl).
+if {[info exists ::env(MACRO_CLOCK_MARGIN)] && $::env(MACRO_CLOCK_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] macro_clocks.tcl]
+  macro_clocks_early $::env(REPORTS_DIR)/4_macro_clocks.rpt
+}
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------

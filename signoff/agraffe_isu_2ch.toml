@@ -30,14 +30,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "base" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLOCK_GRADE = "base" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+vars = { CLOCK_GRADE = "base" }
 
 # ------------------------------------------------------------------
 # Port drivers and loads
