@@ -81,7 +81,7 @@ function:
 # Constraints and taps on the placed design
 # ------------------------------------------------------------------
 early: layout-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early$(GRADE_SUFFIX)
 
 # ------------------------------------------------------------------
 # Documents
@@ -212,7 +212,10 @@ power-breakdown-faults:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
+# agraffe_isu also runs the early check of its speed grade on the same
+# placement.
 ci: function layout-gate layout-check equivalence layout-proof early
+	$(if $(filter agraffe_isu,$(DESIGN)),$(MAKE) --no-print-directory early GRADE=135)
 
 # ------------------------------------------------------------------
 # Proof of the final netlist

@@ -87,6 +87,12 @@ export SPARE_REACH = 125
 # stood 280 um from its source and took the block's worst setup slack.
 export LOCK_SAMPLERS_AT_SOURCES = 1
 
+# At the speed grade the registers that capture a 512-word SRAM's read
+# data stand beside the SRAM (read_registers.tcl).
+ifeq ($(CLOCK_GRADE),135)
+export READ_REGISTERS_AT_SRAMS = 1
+endif
+
 # Port buffers stand next to their pins, so the chip sees sharp edges.
 export PORT_BUFFERS_AT_PINS = 1
 
@@ -109,7 +115,7 @@ $(LAYOUT_STAGES)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.py $(FLOW_SCRIPTS)/t
                                     $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(LAYOUT_STAGES)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(LAYOUT_STAGES)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/boundary_registers.tcl $(FLOW_SCRIPTS)/global_place_post.tcl $(FLOW_SCRIPTS)/lock_samplers.tcl \
-                                   $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
+                                   $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_controller.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/read_registers.tcl \
                                    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/tie_share.tcl
 $(LAYOUT_STAGES)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/resize_post.tcl $(FLOW_SCRIPTS)/port_buffers.tcl \
                                         $(FLOW_SCRIPTS)/held_pin_buffers.tcl
@@ -129,11 +135,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # At the speed grade of 135.168 MHz the read data of a 512-word SRAM
 # leave no room for the capture register, so the read port's clock is
 # taken from higher up the tree until its reads keep 0.25 ns at the slow
-# corner, and at most 0.55 ns ahead of the latest register, which leaves
-# 0.05 ns of the 0.6 ns skew limit to routing (macro_clocks.tcl).
+# corner, and at most 0.50 ns ahead of the latest sink of its clock, which
+# leaves 0.1 ns of the 0.6 ns skew limit to routing (macro_clocks.tcl).
 ifeq ($(CLOCK_GRADE),135)
 export MACRO_CLOCK_MARGIN = 0.25
-export MACRO_CLOCK_SKEW   = 0.55
+export MACRO_CLOCK_SKEW   = 0.50
 endif
 
 # ------------------------------------------------------------------

@@ -18,6 +18,10 @@ if {[info exists ::env(LOCK_SAMPLERS_AT_SOURCES)] && $::env(LOCK_SAMPLERS_AT_SOU
   source $flow_scripts/lock_samplers.tcl
 }
 
+if {[info exists ::env(READ_REGISTERS_AT_SRAMS)] && $::env(READ_REGISTERS_AT_SRAMS)} {
+  source $flow_scripts/read_registers.tcl
+}
+
 source $flow_scripts/clock_gates.tcl
 source $flow_scripts/clock_controller.tcl
 source $flow_scripts/spare_cells.tcl

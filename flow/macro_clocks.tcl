@@ -7,41 +7,61 @@
 # uncertainty. After the tree, the clock pin of each such SRAM's read port
 # is moved up its tree, through buffers or pairs of inverters, one level
 # at a time, while its worst read path at the slow corner lies below
-# MACRO_CLOCK_MARGIN and the level above still arrives no more than
-# MACRO_CLOCK_SKEW before the latest register of the clock. Sourced by the
-# step after the tree, before timing repair; skipped where
-# MACRO_CLOCK_MARGIN is unset.
-# master, read clock pin and read data bus
+# MACRO_CLOCK_MARGIN. A move is taken back when the port's own inputs
+# would fall below that margin, or when the pin would arrive more than
+# MACRO_CLOCK_SKEW before the latest sink of its clock (registers and
+# SRAMs, late arrivals, at either corner), as the clock tree check counts
+# skew. Buffers that a move leaves without a load are removed. Sourced by
+# the step after the tree, before timing repair.
+
+# master, read clock pin and read port prefix
 set ::macro_clock_ports {
-  {RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK B_DOUT}
-  {RM_IHPSG13_1P_512x32_c2_bm_bist CLK   DOUT}
+  {RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK B_}
+  {RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK A_}
 }
 
-# worst setup slack of the paths out of an SRAM's read port
-proc macro_read_slack {inst data} {
-  set path [lindex [find_timing_paths -path_delay max -through [get_pins $inst/$data*] \
-    -group_path_count 1 -sort_by_slack] 0]
+# worst setup slack through a set of pins
+proc macro_slack {pins} {
+  if {![llength $pins]} { return inf }
+  set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} { return inf }
   get_property $path slack
 }
 
-# latest rising arrival at a register clock pin of the clock, any corner
-proc macro_latest_register {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {![$master isBlock]} { lappend pins $pin }
+# clock pins of every sink of a clock: registers and SRAMs
+proc macro_clock_sinks {clock} {
+  set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+  set names [lmap pin $pins {get_full_name $pin}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$name in $names} continue
+      set pin [get_pins $name]
+      if {[clock_rise_arrival $pin $clock [lindex [clock_corners] 0] late] ne ""} {
+        lappend pins $pin
+        lappend names $name
+      }
+    }
   }
-  set latest {}
-  foreach corner [clock_corners] {
-    lassign [clock_arrival_range $pins $clock $corner] mean first last
-    lappend latest $last
+  return $pins
+}
+
+# latest late arrival over the sinks, at each corner
+proc macro_latest_sink {pins clock} {
+  lmap corner [clock_corners] {
+    set latest -inf
+    foreach pin $pins {
+      set time [clock_rise_arrival $pin $clock $corner late]
+      if {$time ne "" && $time > $latest} { set latest $time }
+    }
+    set latest
   }
-  return $latest
 }
 
 proc macro_arrival {pin clock} {
-  lmap corner [clock_corners] { clock_rise_arrival $pin $clock $corner }
+  lmap corner [clock_corners] { clock_rise_arrival $pin $clock $corner late }
 }
 
 # The net one level above a clock net, through a buffer, or two levels
@@ -56,48 +76,77 @@ proc macro_parent_net {net} {
     }
     if {$driver eq ""} { return {} }
     set master [[$driver getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      # a buffer passes the clock unchanged
-    } elseif {[string match sg13g2_inv_* $master]} {
+    if {[string match sg13g2_inv_* $master]} {
       incr inversions
-    } else {
+    } elseif {![string match sg13g2_buf_* $master]} {
       return {}
     }
     set input [[$driver findITerm A] getNet]
     if {$input eq "NULL"} { return {} }
-    lappend passed [$driver getName]
+    lappend passed $driver
     set net $input
     if {$inversions % 2 == 0} { return [list $net $passed] }
   }
 }
 
+# a clock buffer or inverter with no load left, and the ones above it
+proc macro_remove_unloaded {cells} {
+  set removed 0
+  foreach driver $cells {
+    set output_pin [$driver findITerm X]
+    if {$output_pin eq "NULL"} { set output_pin [$driver findITerm Y] }
+    set output [$output_pin getNet]
+    if {[llength [$output getITerms]] > 1} break
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
 proc macro_clocks_early {report_file} {
-  set block [ord::get_db_block]
+  set block  [ord::get_db_block]
   set margin $::env(MACRO_CLOCK_MARGIN)
   set skew   $::env(MACRO_CLOCK_SKEW)
   set report [open $report_file w]
-  puts $report "Read clocks of the 512-word SRAMs: aim $margin ns of read slack, at most $skew ns before the latest register"
-  puts $report [format "%-48s %-6s %-8s %8s %8s %17s %17s %17s  %s" instance pin clock before after \
-    "arrival before" "arrival after" "latest register" "cells passed"]
+  puts $report "Read clocks of the 512-word SRAMs: aim $margin ns of read slack, at most $skew ns before the latest sink"
+  puts $report [format "%-46s %-6s %-8s %7s %7s %7s %7s %13s %13s %13s  %s" instance pin clock read \
+    after inputs after "arrival" "moved to" "latest sink" "cells passed"]
+  set sinks(clk_dsp) [macro_clock_sinks clk_dsp]
+  set sinks(clk_adc) [macro_clock_sinks clk_adc]
+  set srams {}
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set entry [lsearch -inline -index 0 -exact $::macro_clock_ports $master]
-    if {$entry eq ""} continue
-    lassign $entry master clock_pin data
-    set name [$inst getName]
+    set entry [lsearch -inline -index 0 -exact $::macro_clock_ports [[$inst getMaster] getName]]
+    if {$entry ne ""} { lappend srams [list $inst $entry] }
+  }
+  foreach sram $srams {
+    lassign $sram inst entry
+    lassign $entry master clock_pin prefix
+    set name  [$inst getName]
     set iterm [$inst findITerm $clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "macro_clocks: $name has no connected $clock_pin"
+    }
     set pin [get_pins $name/$clock_pin]
     set clock ""
     foreach candidate {clk_dsp clk_adc} {
       if {[clock_rise_arrival $pin $candidate [lindex [clock_corners] 0]] ne ""} { set clock $candidate; break }
     }
     if {$clock eq ""} { error "macro_clocks: $name/$clock_pin carries neither functional clock" }
-    set floor [lmap last [macro_latest_register $clock] { expr {$last - $skew} }]
-    set before [macro_read_slack $name $data]
+    set outputs [get_pins -quiet "$name/${prefix}DOUT*"]
+    set inputs  {}
+    foreach port_pin [get_pins -quiet "$name/${prefix}*"] {
+      if {[sta::pin_direction $port_pin] eq "input" && [lindex [split [get_full_name $port_pin] /] end] ne $clock_pin} {
+        lappend inputs $port_pin
+      }
+    }
+    set read_before  [macro_slack $outputs]
+    set input_before [macro_slack $inputs]
     set arrival_before [macro_arrival $pin $clock]
+    set read $read_before
+    set input $input_before
     set passed {}
-    set slack $before
-    while {$slack < $margin} {
+    while {$read < $margin} {
       set parent [macro_parent_net [$iterm getNet]]
       if {$parent eq ""} break
       lassign $parent net cells
@@ -105,23 +154,30 @@ proc macro_clocks_early {report_file} {
       $iterm disconnect
       $iterm connect $net
       estimate_parasitics -placement
-      set low 0
-      foreach time [macro_arrival $pin $clock] bound $floor {
-        if {$time < $bound} { set low 1 }
+      set early 0
+      foreach time [macro_arrival $pin $clock] latest [macro_latest_sink $sinks($clock) $clock] {
+        if {$latest - $time > $skew} { set early 1 }
       }
-      if {$low} {
+      set next_input [macro_slack $inputs]
+      if {$early || ($next_input < $margin && $next_input < $input)} {
         $iterm disconnect
         $iterm connect $old
         estimate_parasitics -placement
         break
       }
       lappend passed {*}$cells
-      set slack [macro_read_slack $name $data]
+      set read  [macro_slack $outputs]
+      set input $next_input
     }
-    puts $report [format "%-48s %-6s %-8s %8.3f %8.3f %17s %17s %17s  %s" $name $clock_pin $clock $before $slack \
+    set names [lmap cell $passed {$cell getName}]
+    set removed [macro_remove_unloaded $passed]
+    if {$removed} { estimate_parasitics -placement }
+    puts $report [format "%-46s %-6s %-8s %7.3f %7.3f %7.3f %7.3f %13s %13s %13s  %s" $name $clock_pin $clock \
+      $read_before $read $input_before $input \
       [join [lmap t $arrival_before {format %.3f $t}] /] [join [lmap t [macro_arrival $pin $clock] {format %.3f $t}] /] \
-      [join [lmap t [macro_latest_register $clock] {format %.3f $t}] /] [join $passed ,]]
-    puts "Macro clock: $name/$clock_pin read slack $before -> $slack ns, [llength $passed] cells passed"
+      [join [lmap t [macro_latest_sink $sinks($clock) $clock] {format %.3f $t}] /] \
+      "[join $names ,] ($removed removed)"]
+    puts "Macro clock: $name/$clock_pin read slack $read_before -> $read ns, [llength $passed] cells passed, $removed removed"
   }
   close $report
 }

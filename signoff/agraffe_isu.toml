@@ -22,3 +22,11 @@ vars = { CLOCK_GRADE = "base" }
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 vars = { CLOCK_GRADE = "base" }
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# not above release 1.3's workload power on the layout of the speed grade
+[[goal]]
+figure = "power_mw"
+max    = 81.34

@@ -23,3 +23,15 @@ vars = { CLOCK_GRADE = "135" }
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 vars = { CLOCK_GRADE = "135" }
+
+# ------------------------------------------------------------------
+# Workload and power
+# ------------------------------------------------------------------
+# The workload runs clk_dsp at the grade's period, and clk_adc at twice it.
+[power]
+workload = "test=workload +period_ns=7.398"
+
+# energy per sample not above release 1.4's 78.38 mW at 122.88 MHz
+[[goal]]
+figure = "power_mw"
+max    = 86.2

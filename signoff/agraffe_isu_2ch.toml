@@ -118,3 +118,11 @@ files     = ["tb/agraffe_tb_pkg.sv", "tb/agraffe_isu_tb.sv"]
 defines   = ["FUNCTIONAL", "AGRAFFE_ISU_2CH"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=lock_falling", "+test=fft_saturation"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# not above release 1.3's workload power
+[[goal]]
+figure = "power_mw"
+max    = 87.46
