@@ -598,3 +598,67 @@ and one row for each aim of the release are listed in the following table.
      - The figures were recorded in runs of their own and committed, and the release runs were
        made again from clean clones of that commit.
      - record check, record release_1_4
+
+9 Release 1.5
+=============
+
+The plan of the speed grade (runs/, record speed_grade_plan) was read by one reader who took no
+part in writing it, before the first layout run. Its serious findings are listed in the following
+table, with the failing case and the fix that was made before that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6-1
+     - Plan reading: the single-port SRAM's read clock and data pins were named CLK and DOUT,
+       which that SRAM does not have (A_CLK, A_DOUT), so the step after the tree would stop on the
+       code buffer; and its one clock serves its writes too.
+     - serious
+     - The names are the SRAM's own, and every move is also held back by the worst setup into the
+       moved port's inputs.
+     - report 4_macro_clocks of the layout run
+   * - D6-2
+     - Plan reading: the read clocks were bounded against the mean-of-early-and-late arrival of
+       the latest register, once before any move, while the clock tree check counts the late
+       arrivals of every sink, SRAMs included. The trial left 0.02 ns of the skew limit to routing.
+     - serious
+     - Each move is bounded against the latest late arrival of any sink of the clock, recomputed
+       after every move, at 0.50 ns, which leaves 0.1 ns to routing.
+     - make layout-clock-tree in every mode and corner
+   * - D6-3
+     - Plan reading: in shift mode both trees hang from clk_shift, whose skew was 0.477 ns in
+       release 1.4; SRAM clocks taken 0.25 ns early would take it over 0.6 ns, and the branch
+       delays matched again after global routing could then leave shift hold open on the crossing
+       paths with no repair after them.
+     - serious
+     - The delay of the adc tree's shift input stays bounded by the shift skew with the SRAM clock
+       pins counted, so hold repair at the tree and at global routing pads what the branch leaves.
+       Shift skew and hold are read on the layout run.
+     - make layout-clock-tree, slack check (hold in shift at the fast corner)
+   * - D6-4
+     - Plan reading: two of the three failing reads reached only +0.14 and +0.22 ns in the trial,
+       and nothing read the reads again after global routing.
+     - serious
+     - The reads are classed at global routing (make layout-timing-classes CHECK_STAGE=5_1_grt)
+       before detailed routing is judged, and the read registers stand beside their SRAMs (D6-5).
+     - report 5_1_grt_timing_classes
+   * - D6-5
+     - Plan reading: the read capture registers stood 219 to 406 um from their SRAMs, and in
+       release 1.4 such a read took a 0.39 ns buffer, which repair would add again after routing.
+     - serious
+     - After global placement each register that a 512-word SRAM's read data drive directly is
+       placed just outside the SRAM's halo, across from its pin (119 registers).
+     - slack check, report of the placement step
+   * - D6-6
+     - Plan reading: the workload ran at the bench's default 8.138 ns, so the speed grade's power
+       check would refuse it, and no limit held power to 86.2 and 81.34 mW.
+     - serious
+     - agraffe_isu_135 runs the workload at 7.398 ns, and power goals of 86.2 mW (speed grade),
+       81.34 mW (agraffe_isu) and 87.46 mW (derivative) stand in the configurations.
+     - power check and goals of each configuration

@@ -8,7 +8,8 @@
 # drives directly goes just outside the SRAM's halo, across from the pin.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set halo   [expr {round(([lindex $::env(MACRO_PLACE_HALO) 1] + 1.0) * $micron)}]
+# 1 um beyond the floorplan's 20 um macro halo
+set halo   [expr {round(21.0 * $micron)}]
 set read_buses {
   RM_IHPSG13_2P_512x32_c2_bm_bist B_DOUT
   RM_IHPSG13_1P_512x32_c2_bm_bist A_DOUT
