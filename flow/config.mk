@@ -135,11 +135,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # At the speed grade of 135.168 MHz the read data of a 512-word SRAM
 # leave no room for the capture register, so the read port's clock is
 # taken from higher up the tree until its reads keep 0.25 ns at the slow
-# corner, and at most 0.50 ns ahead of the latest sink of its clock, which
-# leaves 0.1 ns of the 0.6 ns skew limit to routing (macro_clocks.tcl).
+# corner, and at most 0.55 ns ahead of the latest sink of its clock
+# (macro_clocks.tcl). The tree's placement estimate reads the latest sink
+# about 0.3 ns later than extraction does (2.81 against 2.51 ns in the
+# first layout of the grade), so the routed skew stays near 0.5 ns.
 ifeq ($(CLOCK_GRADE),135)
 export MACRO_CLOCK_MARGIN = 0.25
-export MACRO_CLOCK_SKEW   = 0.50
+export MACRO_CLOCK_SKEW   = 0.55
 endif
 
 # ------------------------------------------------------------------
@@ -175,7 +177,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # ------------------------------------------------------------------
 # Stage inputs that the flow does not track, after placement
 # ------------------------------------------------------------------
-$(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl \
+# The tree step also reads this file's settings of the read clocks.
+$(LAYOUT_STAGES)/4_1_cts.odb: $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl \
                               $(FLOW_SCRIPTS)/layout.sdc $(FLOW_SCRIPTS)/shift_mode.tcl
 $(LAYOUT_STAGES)/5_1_grt.odb: $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/global_route_post.tcl \
                               $(FLOW_SCRIPTS)/clock_branches.tcl $(FLOW_SCRIPTS)/antenna.tcl \

@@ -146,6 +146,7 @@ proc macro_clocks_early {report_file} {
     set read $read_before
     set input $input_before
     set passed {}
+    set padded 0
     while {$read < $margin} {
       set parent [macro_parent_net [$iterm getNet]]
       if {$parent eq ""} break
@@ -158,16 +159,38 @@ proc macro_clocks_early {report_file} {
       foreach time [macro_arrival $pin $clock] latest [macro_latest_sink $sinks($clock) $clock] {
         if {$latest - $time > $skew} { set early 1 }
       }
+      # A level that overshoots the skew bound is kept only with delay
+      # cells in front of the pin that bring it back within the bound, and
+      # only where the read gains by it.
+      set pads {}
+      while {$early && [llength $pads] < 6} {
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}] \
+                           [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]]
+        set pad [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list "$name/$clock_pin"] -location $location \
+          -buffer_name macro_clock_delay -net_name macro_clock_delay]
+        lappend pads [$block findInst [get_full_name $pad]]
+        estimate_parasitics -placement
+        set early 0
+        foreach time [macro_arrival $pin $clock] latest [macro_latest_sink $sinks($clock) $clock] {
+          if {$latest - $time > $skew} { set early 1 }
+        }
+      }
       set next_input [macro_slack $inputs]
-      if {$early || ($next_input < $margin && $next_input < $input)} {
+      set next_read  [macro_slack $outputs]
+      if {$early || ($next_input < $margin && $next_input < $input) || ($next_read <= $read)} {
+        foreach pad [lreverse $pads] { clock_remove_cell $pad }
         $iterm disconnect
         $iterm connect $old
         estimate_parasitics -placement
         break
       }
       lappend passed {*}$cells
-      set read  [macro_slack $outputs]
+      foreach pad $pads { set_dont_touch [$pad getName] }
+      set padded [llength $pads]
+      set read  $next_read
       set input $next_input
+      if {$padded} break
     }
     set names [lmap cell $passed {$cell getName}]
     set removed [macro_remove_unloaded $passed]
@@ -176,7 +199,7 @@ proc macro_clocks_early {report_file} {
       $read_before $read $input_before $input \
       [join [lmap t $arrival_before {format %.3f $t}] /] [join [lmap t [macro_arrival $pin $clock] {format %.3f $t}] /] \
       [join [lmap t [macro_latest_sink $sinks($clock) $clock] {format %.3f $t}] /] \
-      "[join $names ,] ($removed removed)"]
+      "[join $names ,] ($removed removed, $padded delay cells)"]
     puts "Macro clock: $name/$clock_pin read slack $read_before -> $read ns, [llength $passed] cells passed, $removed removed"
   }
   close $report
