@@ -142,30 +142,54 @@ $(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py
 # ------------------------------------------------------------------
 # Sign-off extracts the final DEF, which holds no fill. Here the fill of
 # the final GDS is added to a copy of the database as a grounded net,
-# both are extracted, and each mode is timed at both corners with either
-# extraction.
-FILL_TIMING_DIR  := $(LAYOUT_HOME)/fill_timing$(GRADE_SUFFIX)
-FILL_TIMING_MAKE  = $(GRADE_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
+# both are extracted, and each mode is timed at every corner with either
+# extraction. The target fails when a setup or hold slack with fill is
+# negative anywhere.
+FILL_TIMING_DIR     := $(LAYOUT_HOME)/fill_timing$(GRADE_SUFFIX)
+FILL_TIMING_CORNERS := slow typ fast
+FILL_TIMING_MAKE     = $(GRADE_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
     FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_BOXES=$(FILL_TIMING_DIR)/fill.boxes
 
-.PHONY: layout-fill-timing
+.PHONY: layout-fill-timing layout-fill-timing-fault
 
 layout-fill-timing:
 	test -s $(LAYOUT_FINAL_GDS)
 	mkdir -p $(FILL_TIMING_DIR)
+	rm -f $(FILL_TIMING_DIR)/*.rows $(FILL_TIMING_DIR)/*.paths
 	python3 scripts/fill_boxes.py --gds $(LAYOUT_FINAL_GDS) --top $(DESIGN) --out $(FILL_TIMING_DIR)/fill.boxes
 	for case in plain filled; do \
 	    $(FILL_TIMING_MAKE) FILL_STEP=extract FILL_CASE=$$case RUN_LOG_NAME_STEM=fill_extract_$$case > /dev/null || exit 1; \
 	    test -s $(FILL_TIMING_DIR)/$$case.spef || exit 1; \
 	done
 	for mode in func shift capture; do \
-	    for corner in slow fast; do \
+	    for corner in $(FILL_TIMING_CORNERS); do \
 	        $(FILL_TIMING_MAKE) FILL_STEP=time FILL_MODE=$$mode FILL_CORNER=$$corner \
 	            RUN_LOG_NAME_STEM=fill_timing_$${mode}_$$corner > /dev/null & \
 	    done; \
 	    wait; \
 	done
 	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing$(GRADE_SUFFIX).rpt
+
+# The rows of the last run with one setup slack with fill made negative
+# must be refused (exit 1). A run that cannot read its input (exit 2) or
+# that passes fails this target.
+FILL_FAULT_DIR := $(FILL_TIMING_DIR)/fault
+
+layout-fill-timing-fault:
+	test -s $(FILL_TIMING_DIR)/plain.spef
+	test -s $(FILL_TIMING_DIR)/filled.spef
+	test -s $(FILL_TIMING_DIR)/func.slow.rows
+	rm -rf $(FILL_FAULT_DIR)
+	mkdir -p $(FILL_FAULT_DIR)
+	ln -s $(FILL_TIMING_DIR)/plain.spef $(FILL_TIMING_DIR)/filled.spef $(FILL_FAULT_DIR)/
+	cp $(FILL_TIMING_DIR)/*.rows $(FILL_FAULT_DIR)/
+	awk '$$3 == "filled" { $$4 = "-0.0500" } { print }' $(FILL_TIMING_DIR)/func.slow.rows > $(FILL_FAULT_DIR)/func.slow.rows
+	status=0; \
+	python3 scripts/fill_timing.py --folder $(FILL_FAULT_DIR) --report $(FILL_FAULT_DIR)/fill_timing.rpt \
+	    > $(FILL_FAULT_DIR)/fill_timing.log 2>&1 || status=$$?; \
+	cat $(FILL_FAULT_DIR)/fill_timing.log; \
+	test $$status -eq 1 && grep -q 'negative slack with grounded fill: func slow setup' $(FILL_FAULT_DIR)/fill_timing.log \
+	    || { echo "layout-fill-timing-fault: the negative slack was not refused (exit $$status)"; exit 1; }
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures

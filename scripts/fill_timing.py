@@ -12,6 +12,14 @@ parser.add_argument("--folder", required=True)
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 folder = pathlib.Path(arguments.folder)
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift", "capture")
+
+
+# Input faults exit with 2, so that a refusal on slack (exit 1) is told apart.
+def fail(message):
+    print(f"fill_timing: {message}", file=sys.stderr)
+    sys.exit(2)
 
 
 def net_capacitance(path):
@@ -23,16 +31,19 @@ def net_capacitance(path):
     for net, value in re.findall(r"^\*D_NET\s+\*?(\S+)\s+(\S+)", text, re.M):
         totals[names.get(net, net)] = float(value)
     if not totals or unit is None:
-        sys.exit(f"fill_timing: {path} holds no net capacitance")
+        fail(f"{path} holds no net capacitance")
     return totals, f"{unit[1]} {unit[2]}"
 
 
 # Capacitance
+for name in ("plain.spef", "filled.spef"):
+    if not (folder / name).is_file():
+        fail(f"{folder / name} is missing")
 plain, unit = net_capacitance(folder / "plain.spef")
 filled, _ = net_capacitance(folder / "filled.spef")
 common = sorted(set(plain) & set(filled))
 if len(common) < len(plain):
-    sys.exit(f"fill_timing: {len(plain) - len(common)} nets of plain.spef are missing from filled.spef")
+    fail(f"{len(plain) - len(common)} nets of plain.spef are missing from filled.spef")
 added = {net: filled[net] - plain[net] for net in common}
 total_plain, total_filled = sum(plain[net] for net in common), sum(filled[net] for net in common)
 
@@ -41,11 +52,20 @@ rows = []
 for path in sorted(folder.glob("*.rows")):
     for line in path.read_text().splitlines():
         mode, corner, case, *values = line.split()
-        rows.append((mode, corner, case, [float(value) for value in values]))
+        try:
+            numbers = [float(value) for value in values]
+        except ValueError:
+            fail(f"{path} holds a row without slack: {line}")
+        if len(numbers) != 4 or any(number != number for number in numbers):
+            fail(f"{path} holds a row without slack: {line}")
+        rows.append((mode, corner, case, numbers))
 cases = {(mode, corner, case): values for mode, corner, case, values in rows}
-pairs = sorted({(mode, corner) for mode, corner, _, _ in rows})
-if len(pairs) != 6 or any((mode, corner, case) not in cases for mode, corner in pairs for case in ("plain", "filled")):
-    sys.exit(f"fill_timing: expected both cases of three modes at two corners in {folder}, found {len(rows)} rows")
+pairs = [(mode, corner) for mode in MODES for corner in CORNERS]
+missing = [key for key in ((mode, corner, case) for mode, corner in pairs for case in ("plain", "filled"))
+           if key not in cases]
+if missing or len(rows) != 2 * len(pairs):
+    fail(f"expected both cases of {len(MODES)} modes at {len(CORNERS)} corners in {folder}, "
+         f"found {len(rows)} rows, missing {' '.join('.'.join(key) for key in missing) or 'none'}")
 
 with open(arguments.report, "w") as report:
     print(f"net capacitance ({unit}): {total_plain:.4g} without fill, {total_filled:.4g} with grounded fill, "
@@ -60,3 +80,11 @@ with open(arguments.report, "w") as report:
         print(f"{mode:<8} {corner:<6} {before[0]:>9.4f} {after[0]:>9.4f} {after[0] - before[0]:>+8.4f} "
               f"{before[2]:>9.4f} {after[2]:>9.4f} {after[2] - before[2]:>+8.4f}", file=report)
 print(open(arguments.report).read(), end="")
+
+# Check
+negative = [f"{mode} {corner} {check} {value:.4f}" for mode, corner in pairs
+            for check, value in zip(("setup", "hold"), cases[mode, corner, "filled"][0::2]) if value < 0]
+if negative:
+    print(f"fill_timing: negative slack with grounded fill: {', '.join(negative)}", file=sys.stderr)
+    sys.exit(1)
+print(f"fill_timing: every setup and hold slack with grounded fill is positive, {len(pairs)} modes and corners")
