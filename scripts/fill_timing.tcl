@@ -79,6 +79,13 @@ proc path_clocks {path} {
   }
   list $launch [expr {[$path target_clk_delay] * 1e9}]
 }
+# A port launches without a clock pin, so its latency is printed as -.
+proc latency {value} {
+  if {$value eq "nan"} {
+    return -
+  }
+  format %.4f $value
+}
 proc path_points {path} {
   set points {}
   foreach point [get_property $path points] {
@@ -104,8 +111,8 @@ set paths [open $folder/$mode.$corner.paths a]
 puts $paths [format "slack without fill %.4f, with fill %.4f" [get_property $plain slack] $filled_slack]
 lassign [path_clocks $plain] plain_launch plain_capture
 lassign $filled_clocks filled_launch filled_capture
-puts $paths [format "launch clock latency without fill %.4f, with fill %.4f; capture clock latency %.4f and %.4f" \
-  $plain_launch $filled_launch $plain_capture $filled_capture]
+puts $paths [format "launch clock latency without fill %s, with fill %s; capture clock latency %s and %s" \
+  {*}[lmap value [list $plain_launch $filled_launch $plain_capture $filled_capture] {latency $value}]]
 puts $paths [format "%-70s %10s %10s %10s" point plain filled "step change"]
 set last_plain 0.0; set last_filled 0.0
 foreach {pin arrival} $filled_points {
