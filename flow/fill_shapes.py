@@ -44,6 +44,14 @@ LAYERS = {
 }
 SPACE = {"Activ": 0.42, "GatPoly": 0.8, "TopMetal1": 3.0}
 
+# Clock and near-critical nets (--keep-out) keep the fill farther off on
+# their own layer and clear of the metal just above and below them, so
+# that grounded fill adds little to their capacitance.
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+KEEP_OUT_SPACE = 1.0
+KEEP_OUT_MARGIN = 0.5
+KEEP_OUT_DATATYPE = 250
+
 # Every fill shape stays this far inside the outline, so the chip's wires
 # at the edge never meet it. Tiles are a whole number of every pitch.
 EDGE_UM = 1.0
@@ -59,12 +67,22 @@ def opened(region, width):
     return region.sized(-width // 2).sized(width // 2)
 
 
+def critical_sources(name):
+    if name not in METALS:
+        return []
+    level = METALS.index(name)
+    sources = [(name, KEEP_OUT_SPACE)]
+    sources += [(METALS[other], KEEP_OUT_MARGIN) for other in (level - 1, level + 1) if 0 <= other < len(METALS)]
+    return [(WORK["critical"][source], space) for source, space in sources if source in WORK["critical"]]
+
+
 def fill_tile(job):
     name, tile = job
     layer = LAYERS[name]
     layout, top = WORK["layout"], WORK["top"]
     um = lambda value: round(value / layout.dbu)
-    halo = um(max(space for _, space in layer["keep_out"]) + 1.0)
+    critical = critical_sources(name)
+    halo = um(max(space for _, space in layer["keep_out"] + critical) + 1.0)
 
     area = WORK["inside"] & db.Region(tile)
     if not layer["inside_cells"]:
@@ -72,11 +90,18 @@ def fill_tile(job):
     if not layer["over_macros"]:
         area -= WORK["macros"]
     if area.is_empty():
-        return name, []
+        return name, [], 0
     for source, space in layer["keep_out"]:
         index = layout.find_layer(*source)
         if index is not None:
             area -= db.Region(top.begin_shapes_rec_touching(index, tile.enlarged(halo, halo))).sized(um(space))
+
+    # Keep-out of the critical nets
+    keep = db.Region()
+    for index, space in critical:
+        keep += db.Region(top.begin_shapes_rec_touching(index, tile.enlarged(halo, halo))).sized(um(space))
+    taken = (area & keep).area()
+    area -= keep
 
     # Cuts
     pitch, cut, width = um(layer["pitch"]), um(layer["cut"]), um(layer["width"])
@@ -97,7 +122,7 @@ def fill_tile(job):
     for pairs in (pieces.width_check(width), pieces.space_check(space)):
         faults += pairs.polygons(1)
     pieces -= pieces.interacting(faults)
-    return name, [polygon.to_s() for polygon in pieces.each()]
+    return name, [polygon.to_s() for polygon in pieces.each()], taken
 
 
 WORK = {}
@@ -158,6 +183,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--keep-out", action="append", default=[],
+                        help="routed shapes of clock and near-critical nets, one file per mode")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -187,6 +214,26 @@ def main():
     macros = macros.merged().sized(um(1.0))
     inside = outline.sized(-um(EDGE_UM))
 
+    # Critical shapes on layers of their own, which are dropped before the
+    # GDS is written. Their lines are a layer and a box in units of 1 nm.
+    critical, critical_count = {}, 0
+    for path in arguments.keep_out:
+        with open(path) as shapes:
+            for line in shapes:
+                name, *corners = line.split()
+                if name not in METALS or len(corners) != 4:
+                    sys.exit(f"fill_shapes: {path} holds a line that is not a metal box: {line.strip()}")
+                if name not in critical:
+                    number = LAYERS[name]["fill"][0]
+                    if layout.find_layer(number, KEEP_OUT_DATATYPE) is not None:
+                        sys.exit(f"fill_shapes: {arguments.gds} uses {number}/{KEEP_OUT_DATATYPE} already")
+                    critical[name] = layout.layer(number, KEEP_OUT_DATATYPE)
+                x1, y1, x2, y2 = (round(int(value) * 0.001 / layout.dbu) for value in corners)
+                top.shapes(critical[name]).insert(db.Box(x1, y1, x2, y2))
+                critical_count += 1
+    if arguments.keep_out and critical_count == 0:
+        sys.exit(f"fill_shapes: no critical shapes in {' '.join(arguments.keep_out)}")
+
     # Tiles
     box = outline.bbox()
     step = um(TILE_UM)
@@ -197,17 +244,20 @@ def main():
 
     # GatPoly before Activ, which keeps away from the GatPoly fill. Workers
     # are forked after each step, so that they see the shapes made so far.
-    WORK.update(layout=layout, top=top, inside=inside, cells=cells, macros=macros, outline=outline)
+    WORK.update(layout=layout, top=top, inside=inside, cells=cells, macros=macros, outline=outline, critical=critical)
     context = multiprocessing.get_context("fork")
-    counts = {}
+    counts, taken = {}, {}
     for group in (["GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"], ["Activ"]):
         with context.Pool(arguments.jobs) as pool:
             results = pool.map(fill_tile, [(name, tile) for name in group for tile in tiles], chunksize=2)
-        for name, boxes in results:
+        for name, boxes, area in results:
             shapes = top.shapes(layout.layer(*LAYERS[name]["fill"]))
             for text in boxes:
                 shapes.insert(db.Polygon.from_s(text))
             counts[name] = counts.get(name, 0) + len(boxes)
+            taken[name] = taken.get(name, 0) + area
+    for index in critical.values():
+        layout.delete_layer(index)
     print(f"fill_shapes: fill placed at {time.time() - start:.0f} s", file=sys.stderr)
     with context.Pool(arguments.jobs) as pool:
         after = densities(pool, every_tile)
@@ -223,6 +273,15 @@ def main():
                   file=report)
         print(f"outline {outline.area() * layout.dbu ** 2:.0f} um2, windows of 800 um in steps of 400 um, "
               f"{time.time() - start:.0f} s", file=report)
+
+        # Keep-out
+        print(file=report)
+        print(f"keep-out of {critical_count} critical shapes, {KEEP_OUT_SPACE:.2f} um on their layer, "
+              f"{KEEP_OUT_MARGIN:.2f} um on the layers above and below", file=report)
+        print(f"{'layer':<10} {'um2':>11} {'outline':>8}", file=report)
+        for name in METALS:
+            area = taken.get(name, 0) * layout.dbu ** 2
+            print(f"{name:<10} {area:>11.0f} {100 * taken.get(name, 0) / outline.area():>7.2f}%", file=report)
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"

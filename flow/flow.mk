@@ -130,9 +130,31 @@ layout-final: layout-route
 # its space from every drawn shape and lies in the outline.
 LAYOUT_FILLED_GDS := $(LAYOUT_RESULTS)/7_fill.gds
 
-$(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py
+# Critical nets
+# The routed shapes of every clock net, and of every net whose setup
+# slack at the slow corner lies within FILL_SLACK_MARGIN (ns) of the
+# mode's worst, are kept clear of fill (flow/fill_shapes.py). The margin
+# is kept in a file that is rewritten only when it changes.
+FILL_SLACK_MARGIN := 0.3
+KEEP_OUT_DIR      := $(LAYOUT_RESULTS)/keep_out
+KEEP_OUT_MODES    := func shift capture
+KEEP_OUT_SHAPES   := $(foreach mode,$(KEEP_OUT_MODES),$(KEEP_OUT_DIR)/$(mode).shapes)
+KEEP_OUT_FILE     := $(KEEP_OUT_DIR)/slack_margin
+$(shell mkdir -p $(KEEP_OUT_DIR) && { test "$$(cat $(KEEP_OUT_FILE) 2>/dev/null)" = "$(FILL_SLACK_MARGIN)" \
+    || echo $(FILL_SLACK_MARGIN) > $(KEEP_OUT_FILE); })
+
+$(KEEP_OUT_DIR)/%.shapes: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef scripts/critical_shapes.tcl \
+    $(KEEP_OUT_FILE) $(wildcard constraints/*)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/critical_shapes.tcl) LAYOUT_STAGE=6_final \
+	    KEEP_OUT_MODE=$* KEEP_OUT_MARGIN=$(FILL_SLACK_MARGIN) KEEP_OUT_DIR=$(KEEP_OUT_DIR) \
+	    RUN_LOG_NAME_STEM=7_keep_out_$* > /dev/null
+	test -s $@
+	grep '^critical_shapes:' $(LAYOUT_LOGS)/7_keep_out_$*.log
+
+$(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py $(KEEP_OUT_SHAPES)
 	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	python3 flow/fill_shapes.py --gds $< --top $(DESIGN) --out $(@D)/7_fill.part.gds \
+	    $(addprefix --keep-out ,$(KEEP_OUT_SHAPES)) \
 	    --report $(LAYOUT_REPORTS)/7_fill.rpt --jobs $(LAYOUT_CORES) 2>&1 | tee $(LAYOUT_LOGS)/7_fill.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	mv $(@D)/7_fill.part.gds $@
