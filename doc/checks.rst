@@ -554,4 +554,6 @@ proof-result-gate            proof that the result gate survivor changes no port
 proof-result-gate-fault      the same proof on a faulty mutant, which must be refuted
 layout-antenna-strict        stricter antenna deck on the final GDS
 layout-antenna-strict-faults the drawn antenna fault, which the kit's deck must pass and the stricter deck must find
+layout-fill-timing           timing with grounded fill in every mode and corner, failing on a negative slack
+layout-fill-timing-fault     the last run's rows with one negative setup slack, which must be refused
 ============================ =======================================================================================
