@@ -1014,6 +1014,13 @@ GatPoly keeps 0.6 um from the Activ fill, which it never crosses. The macros dra
 so those layers are not filled over them. TopMetal2 is left empty, because the chip runs its supply
 straps over the L on it (integration notes, section Supply), and its density is the chip's.
 
+Fill keeps farther from the clock network and from the nets near the worst setup slack, so that
+it adds little to their delay. Every net of the clock network, and every net whose driver has a
+setup slack at the slow corner within 0.3 ns of its mode's worst, is kept 1.0 um from the fill on
+its own layer and 0.5 um from it on the metal layers just above and below. The margin exceeds the
+245 ps that the derivative's worst path lost to grounded fill less the 25 ps that fill may cost, and
+the spaces are the least that bound that cost in every mode (runs/, record fill_keep_out).
+
 Fill lies in the GDS alone. The DEF, and with it the extraction, routing, grid and IR checks, is the
 routed database's. The fill is floating metal and joins no net, so those checks are unchanged, while
 DRC and LVS read the filled GDS. Sign-off timing does not see the fill. Its effect is measured by
