@@ -590,3 +590,8 @@ table shows.
      - release 1.4 tree
      - both 'tool:' rows tried again: a thirteenth bench run still fails design, and the equivalence
        checker ends INCONCLUSIVE on the final netlist (unmatched registers); both rows stay
+   * - fill_keep_out
+     - release 1.4 (derivative)
+     - fill kept 1.0 um from clock nets and nets within 0.3 ns of the worst setup slack, and 0.5 um
+       from them above and below; grounded fill then costs 1.0 ps of setup in func and 13.6 ps in
+       shift (102.8 and 87.6 ps before), and every density stays within the kit's limits

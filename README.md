@@ -68,7 +68,9 @@ notch and hold 36.8% to 63.1% of each layer inside the L. These stand in the den
 configurations. Sign-off extraction does not count the fill, which lies in the GDS alone. An
 extraction with the fill as a grounded net (`make layout-fill-timing`, an upper bound) on the release
 1.4 layouts costs 11.4 ps of setup in agraffe_isu and 102.8 ps in the derivative at the slow corner,
-which leaves both positive, and raises hold at the fast corner (record `fill_density`, section 7).
+which leaves both positive, and raises hold at the fast corner (record `fill_density`, section 7). With
+the fill kept off the clock and near-critical nets (record `fill_keep_out`), the derivative's cost
+falls to 1.0 ps in func and 13.6 ps in shift.
 
 **Releases 1.3 and 1.3.1 stay buildable from commit bbb60cb**, whose tree holds release 1.3 as the
 base and HOLD as a metal-only change (eco/). A clean clone of bbb60cb built these on 2026-12-24:
