@@ -230,26 +230,31 @@ layout-proof: syn layout-final
 # ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
-# make signoff signs off both blocks at each of their grades, and with -j
-# runs them side by side. make signoff-config signs off the configuration
-# that DESIGN and GRADE name.
+# make signoff signs off both blocks at each of their grades, and with -j2
+# runs the two blocks side by side. make signoff-config signs off the
+# configuration that DESIGN and GRADE name.
 # For each, synthesis, the routed layout, its feed points and the hand-off
 # views are made first. The project's own checks, the comparison of the
-# views with flat timing and the command then all run, and the target
-# fails if any fails; the command's verdict is its last line.
+# views with flat timing, the timing with grounded fill and the command
+# then all run, and the target fails if any fails; the command's verdict
+# is its last line.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_BLOCKS := agraffe_isu agraffe_isu_135 agraffe_isu_2ch
 
-.PHONY: signoff-config $(addprefix signoff-,$(SIGNOFF_BLOCKS))
+.PHONY: signoff-config signoff-agraffe_isu-grades $(addprefix signoff-,$(SIGNOFF_BLOCKS))
 
-signoff: $(addprefix signoff-,$(SIGNOFF_BLOCKS))
+# Both grades of agraffe_isu sign off one layout and share its build
+# folder, so they run one after the other.
+signoff: signoff-agraffe_isu_2ch signoff-agraffe_isu-grades
+
+signoff-agraffe_isu-grades:
+	$(MAKE) --no-print-directory signoff-agraffe_isu
+	$(MAKE) --no-print-directory signoff-agraffe_isu_135
 
 signoff-agraffe_isu signoff-agraffe_isu_2ch:
 	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=$(@:signoff-%=%)
 
-# The speed grade signs off the layout of agraffe_isu, so it waits for
-# that layout when both run in one call.
 signoff-agraffe_isu_135:
 	$(MAKE) --no-print-directory -j1 signoff-config DESIGN=agraffe_isu GRADE=135
 
@@ -257,6 +262,7 @@ signoff-config: syn layout-final power-sources handoff
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	$(MAKE) --no-print-directory layout-fill-timing || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG_NAME) || status=1; \
 	exit $$status
 

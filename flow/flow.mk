@@ -169,6 +169,7 @@ $(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py $(KEEP_O
 # negative anywhere.
 FILL_TIMING_DIR     := $(LAYOUT_HOME)/fill_timing$(GRADE_SUFFIX)
 FILL_TIMING_CORNERS := slow typ fast
+FILL_SETUP_LOSS     := 0.025
 FILL_TIMING_MAKE     = $(GRADE_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) LAYOUT_STAGE=6_final \
     FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_BOXES=$(FILL_TIMING_DIR)/fill.boxes
 
@@ -190,7 +191,8 @@ layout-fill-timing:
 	    done; \
 	    wait; \
 	done
-	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing$(GRADE_SUFFIX).rpt
+	python3 scripts/fill_timing.py --folder $(FILL_TIMING_DIR) --report $(LAYOUT_REPORTS)/fill_timing$(GRADE_SUFFIX).rpt \
+	    --max-setup-loss $(FILL_SETUP_LOSS)
 
 # The rows of the last run with one setup slack with fill made negative
 # must be refused (exit 1). A run that cannot read its input (exit 2) or
@@ -212,6 +214,14 @@ layout-fill-timing-fault:
 	cat $(FILL_FAULT_DIR)/fill_timing.log; \
 	test $$status -eq 1 && grep -q 'negative slack with grounded fill: func slow setup' $(FILL_FAULT_DIR)/fill_timing.log \
 	    || { echo "layout-fill-timing-fault: the negative slack was not refused (exit $$status)"; exit 1; }
+	awk '$$3 == "plain" { plain = $$4 } $$3 == "filled" { $$4 = sprintf("%.4f", plain - 0.03) } { print }' \
+	    $(FILL_TIMING_DIR)/func.slow.rows > $(FILL_FAULT_DIR)/func.slow.rows
+	status=0; \
+	python3 scripts/fill_timing.py --folder $(FILL_FAULT_DIR) --report $(FILL_FAULT_DIR)/fill_timing.rpt \
+	    --max-setup-loss $(FILL_SETUP_LOSS) > $(FILL_FAULT_DIR)/fill_timing_loss.log 2>&1 || status=$$?; \
+	cat $(FILL_FAULT_DIR)/fill_timing_loss.log; \
+	test $$status -eq 1 && grep -q 'costs more than 25 ps of setup: func slow 30.0 ps' $(FILL_FAULT_DIR)/fill_timing_loss.log \
+	    || { echo "layout-fill-timing-fault: the 30 ps setup loss was not refused (exit $$status)"; exit 1; }
 
 # ------------------------------------------------------------------
 # Clock tree and utilization figures

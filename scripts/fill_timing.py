@@ -10,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--max-setup-loss", type=float, help="most setup, in ns, that fill may cost at the slow corner")
 arguments = parser.parse_args()
 folder = pathlib.Path(arguments.folder)
 CORNERS = ("slow", "typ", "fast")
@@ -84,7 +85,19 @@ print(open(arguments.report).read(), end="")
 # Check
 negative = [f"{mode} {corner} {check} {value:.4f}" for mode, corner in pairs
             for check, value in zip(("setup", "hold"), cases[mode, corner, "filled"][0::2]) if value < 0]
+losses = []
+if arguments.max_setup_loss is not None:
+    for mode in MODES:
+        loss = cases[mode, "slow", "plain"][0] - cases[mode, "slow", "filled"][0]
+        if loss > arguments.max_setup_loss + 1e-9:
+            losses.append(f"{mode} slow {1000 * loss:.1f} ps")
 if negative:
     print(f"fill_timing: negative slack with grounded fill: {', '.join(negative)}", file=sys.stderr)
+if losses:
+    print(f"fill_timing: grounded fill costs more than {1000 * arguments.max_setup_loss:.0f} ps of setup: "
+          f"{', '.join(losses)}", file=sys.stderr)
+if negative or losses:
     sys.exit(1)
-print(f"fill_timing: every setup and hold slack with grounded fill is positive, {len(pairs)} modes and corners")
+print(f"fill_timing: every setup and hold slack with grounded fill is positive, {len(pairs)} modes and corners"
+      + ("" if arguments.max_setup_loss is None else
+         f", and fill costs at most {1000 * arguments.max_setup_loss:.0f} ps of setup at the slow corner"))
