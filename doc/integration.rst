@@ -54,6 +54,49 @@ with which the block was closed, so the jitter of each clock at the block's pin 
      - test pad, shift mode only
      - 0.80 / 0.05
 
+Speed grades
+------------
+
+From release 1.5 the layout of ``agraffe_isu`` is closed at a speed grade of 1.1 times the base
+clocks, and the one layout is signed off at both grades. The derivative ``agraffe_isu_2ch`` has the
+base grade only. The following table gives the grades and the hand-off views of each. Pins, outline,
+die area, port budgets in ns, uncertainties, latency and throughput in cycles are the same at both
+grades, so a chip may run either grade on the same GDS. The port budgets are delays outside the
+block, so the chip's timing at the faster grade leaves it less of each period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 14 38
+
+   * - Configuration
+     - clk_dsp
+     - clk_adc
+     - Complex rate
+     - Hand-off constraints and Liberty
+   * - agraffe_isu
+     - 8.138 ns (122.88 MHz)
+     - 16.276 ns (61.44 MHz)
+     - 30.72 MS/s
+     - ``make handoff`` (build/handoff)
+   * - agraffe_isu_135
+     - 7.398 ns (135.168 MHz)
+     - 14.796 ns (67.584 MHz)
+     - 33.792 MS/s
+     - ``make handoff GRADE=135`` (build/handoff_135)
+   * - agraffe_isu_2ch
+     - 8.138 ns (122.88 MHz)
+     - 16.276 ns (61.44 MHz)
+     - 30.72 MS/s
+     - ``make handoff DESIGN=agraffe_isu_2ch``
+
+At the speed grade the read clocks of the four 512-word SRAMs reach them up to 0.47 ns ahead of the
+latest register of clk_dsp (specification, section Speed grade). This is inside the block and
+changes nothing at its pins. The Liberty views of both grades come from the same netlist and SPEF,
+and differ only in the constraints that they were written from.
+
+Clock relation
+--------------
+
 clk_dsp must run at exactly twice the frequency of clk_adc, and both must come from the
 receiver's common reference. Their phase is unknown but must drift by much less than a quarter of
 a clk_dsp period while the block runs. Fixed latency is impossible without this assumption,

@@ -77,6 +77,14 @@ The block has three clocks, listed in the following table.
 clk_adc and clk_dsp come from one reference with an exact 1:2 frequency ratio and an unknown
 phase (integration notes, section 2).
 
+The layout of agraffe_isu is closed at a speed grade of 1.1 times these clocks, clk_dsp at
+135.168 MHz (7.398 ns) and clk_adc at 67.584 MHz (14.796 ns), and signed off at both grades
+(configurations agraffe_isu and agraffe_isu_135). Everything else in this table, the port budgets in
+ns and the cycle counts are the same at both grades. The constraints take the grade from the Tcl or
+environment variable CLOCK_GRADE (base or 135), and every bound of one clk_dsp period follows it.
+Synthesis and every layout stage of agraffe_isu run at the speed grade. The derivative has the base
+grade only.
+
 Each fast domain has its own clock controller at the root of its tree. It is described in the
 clocking section of the unit chapters.
 
@@ -755,7 +763,9 @@ from the clk_dsp pin counts in the insertion delay. Channel 0 fills the east end
 the body. From release 1.4 the target density of global placement stands 0.1 of the free share above
 the rows' fill (flow setting PLACE_DENSITY_LB_ADDON, 0.479 against the fixed 0.60 before). At 0.60
 five windows of 200 x 200 um below the code memory held no logic cell; at 0.479 logic cells reach
-every window of the rows outside the macros and their halos (make layout-windows). The routed floorplan with the cells coloured by unit is drawn by make
+every window of the rows outside the macros and their halos (make layout-windows). From release 1.5 the ten frame lock samplers stand beside
+their sources, as in the derivative. Placed freely they stood up to 280 um away, and the parity
+sampler took the block's worst setup slack against its 1.0 ns bound. The routed floorplan with the cells coloured by unit is drawn by make
 layout-floorplan-image. The floorplan check in CI bounds the
 local density in each arm.
 
@@ -1110,6 +1120,30 @@ paths from clk_shift at 40 ns and the crossings above, whose hold the functional
 Repair can pad the pointer paths only a little, because the lock holds them to 1.0 ns and the setup
 time of the capturing cell takes 0.33 ns of that at the slow corner, so the clock branch gives them
 most of their margin. The sign-off of all three modes at three corners judges the result.
+
+Read clocks at the speed grade
+------------------------------
+
+At the slow corner a 512-word SRAM gives its read data 6.56 to 6.67 ns after its clock, 6.89 to
+7.00 ns with the late derate. With the capture register's setup of about 0.33 ns and the uncertainty
+of 0.25 ns, 7.47 to 7.58 ns are needed, which exceeds the speed grade's 7.398 ns whatever the
+placement. Two steps close these reads at the speed grade.
+
+* After global placement each register whose D pin a 512-word SRAM's read data pin drives directly
+  is placed 21 um from the SRAM's edge, across from its pin (119 registers), so that the read data
+  see no wire and no buffer.
+* After the tree, and before timing repair, the read clock pin of each 512-word SRAM (B_CLK of the
+  two-port ones, A_CLK of the code buffer) is moved up its tree, through a buffer or a pair of
+  inverters at a time, while its worst read lies below 0.25 ns of slack at the slow corner. A move
+  is kept only while the pin arrives no more than 0.55 ns before the latest sink of its clock (late
+  arrivals of every register and SRAM at the placement estimate, which reads the latest sink about
+  0.3 ns later than extraction) and while the port's own inputs keep 0.25 ns. A level that
+  overshoots that bound is kept with sg13g2_buf_2 delay cells in front of the pin that bring it back
+  within it, where the read gains by it. A buffer that is left without a load is removed.
+
+The clock tree check counts the SRAMs as sinks, so the skew that this costs is held to the 0.6 ns
+limit of every domain. The write ports of the two-port SRAMs keep their place in the tree. The
+step runs at the speed grade only, so the derivative's trees are those of release 1.4.
 
 Spare cells
 ===========
