@@ -89,7 +89,8 @@ block, so the chip's timing at the faster grade leaves it less of each period.
      - 30.72 MS/s
      - ``make handoff DESIGN=agraffe_isu_2ch``
 
-At the speed grade the read clocks of the four 512-word SRAMs reach them up to 0.47 ns ahead of the
+Release 1.5 moves no pin and no SRAM, and keeps the outlines and die areas of release 1.4, so the
+pin tables and the abstracts' pin shapes are unchanged. At the speed grade the read clocks of the four 512-word SRAMs reach them up to 0.47 ns ahead of the
 latest register of clk_dsp (specification, section Speed grade). This is inside the block and
 changes nothing at its pins. The Liberty views of both grades come from the same netlist and SPEF,
 and differ only in the constraints that they were written from.

@@ -486,6 +486,26 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - not read
      - 53.8%
+   * - speed_grade A
+     - 7398 ps clk_dsp, 512-word read clocks one tree level early, read registers at their SRAMs
+     - 6_final
+     - +0.020
+     - 0.00
+     - +0.083
+     - not read
+     - not read
+     - not read
+     - not read
+   * - speed_grade C
+     - as A, a level past the skew bound padded back to it with delay cells
+     - 6_final
+     - +0.076
+     - 0.00
+     - +0.083
+     - not read
+     - not read
+     - not read
+     - not read
 
 The rows named derivative_layout, derivative_signoff, release_1_1 and release_1_2 D are runs of the
 two-channel derivative agraffe_isu_2ch (records of the same names; release_1_2 holds both blocks).
@@ -595,3 +615,20 @@ table shows.
      - fill kept 1.0 um from clock nets and nets within 0.3 ns of the worst setup slack, and 0.5 um
        from them above and below; grounded fill then costs 1.0 ps of setup in func and 13.6 ps in
        shift (102.8 and 87.6 ps before), and every density stays within the kit's limits
+   * - release_1_4_paths
+     - release 1.4 (d0774ad)
+     - worst setup paths of both blocks with their cell and wire parts; agraffe_isu's +0.151 ns is
+       the parity lock sampler 280 um from its source, a 1.0 ns bound that no period sets
+   * - fft_spread
+     - release 1.4 (d0774ad)
+     - the FFT's stages follow the data flow as one loop in the east, with a 1.6 mm jump inside
+       rotator 1; the nets between stages and memories make 14% of the wire, and no path between
+       stages is critical at either grade
+   * - speed_grade_plan
+     - release 1.4 RTL at 7.398 ns
+     - after placement and the tree only reads of the 512-word SRAMs fail (96 and 33 endpoints,
+       worst -0.116 ns); the plan of the speed grade
+   * - speed_grade
+     - 3d38250 and later
+     - three layout runs at 135.168 MHz; with the read clocks taken early and the read registers at
+       their SRAMs, setup +0.076 ns at the grade and +0.163 ns at the base grade, power 85.44 mW

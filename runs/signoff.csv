@@ -2,19 +2,35 @@ name,figure,value
 agraffe_isu,bench_latency_cycles,2055
 agraffe_isu,bench_latency_spread_cycles,0
 agraffe_isu,bench_samples_per_kcycle,250
-agraffe_isu,cell_area_um2,1.09811e+06
+agraffe_isu,cell_area_um2,1.08732e+06
 agraffe_isu,core_area_um2,3.9552e+06
 agraffe_isu,die_area_um2,4.0448e+06
 agraffe_isu,excepted_endpoints,164
 agraffe_isu,exceptions,19
-agraffe_isu,hold_slack_ns,0.066143
+agraffe_isu,hold_slack_ns,0.083034
 agraffe_isu,max_delays_ns,29.138
 agraffe_isu,period_ns,8.138
-agraffe_isu,power_mw,78.3839
-agraffe_isu,setup_slack_ns,0.151074
-agraffe_isu,synth_cells,51941
-agraffe_isu,timed_endpoints,56890
-agraffe_isu,wire_length_um,3.19212e+06
+agraffe_isu,power_mw,77.6711
+agraffe_isu,setup_slack_ns,0.162788
+agraffe_isu,synth_cells,52166
+agraffe_isu,timed_endpoints,56782
+agraffe_isu,wire_length_um,3.25812e+06
+agraffe_isu_135,bench_latency_cycles,2055
+agraffe_isu_135,bench_latency_spread_cycles,0
+agraffe_isu_135,bench_samples_per_kcycle,250
+agraffe_isu_135,cell_area_um2,1.08732e+06
+agraffe_isu_135,core_area_um2,3.9552e+06
+agraffe_isu_135,die_area_um2,4.0448e+06
+agraffe_isu_135,excepted_endpoints,164
+agraffe_isu_135,exceptions,19
+agraffe_isu_135,hold_slack_ns,0.083034
+agraffe_isu_135,max_delays_ns,28.398
+agraffe_isu_135,period_ns,7.398
+agraffe_isu_135,power_mw,85.4389
+agraffe_isu_135,setup_slack_ns,0.075823
+agraffe_isu_135,synth_cells,52166
+agraffe_isu_135,timed_endpoints,56782
+agraffe_isu_135,wire_length_um,3.25812e+06
 agraffe_isu_2ch,bench_latency_cycles,2061
 agraffe_isu_2ch,bench_latency_spread_cycles,0
 agraffe_isu_2ch,bench_samples_per_kcycle,250
