@@ -662,3 +662,61 @@ table, with the failing case and the fix that was made before that run.
      - agraffe_isu_135 runs the workload at 7.398 ns, and power goals of 86.2 mW (speed grade),
        81.34 mW (agraffe_isu) and 87.46 mW (derivative) stand in the configurations.
      - power check and goals of each configuration
+
+Each aim of release 1.5 has one row in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6-7
+     - Aim 1, findings of release 1.4: agraffe_isu's worst path on the release layout was not read,
+       the FFT's spread was not measured, and the derivative's path that lost 102.8 ps with
+       grounded fill was not read.
+     - serious
+     - The worst path is the parity lock sampler 280 um from its source (+0.151 ns against a 1.0 ns
+       bound), now placed beside it. The FFT follows the data flow as one loop in the east with a
+       1.6 mm jump inside rotator 1, and no path between stages is critical at either grade. The
+       derivative's filled path lost 245 ps over 30 nets and both clock ends, from fill beside and
+       above its wires.
+     - records release_1_4_paths, fft_spread
+   * - D6-8
+     - Aim 2, speed study: the reads of the 512-word SRAMs need 7.47 to 7.58 ns at the slow corner
+       against 7.398 ns, and fail after placement and the tree (worst -0.116 ns); no other class
+       fails.
+     - serious
+     - Read registers beside their SRAMs, read clocks taken early within the skew limit.
+     - records speed_grade_plan, speed_grade
+   * - D6-9
+     - Aim 3, RTL: a register added to a pipeline would change the latency unless taken back.
+     - minor
+     - No path called for an RTL change, so the RTL of release 1.4 stays, with latency 2,055 and
+       2,061 cycles.
+     - bench in every configuration
+   * - D6-10
+     - Aim 4, layout at the speed grade: one layout closed at 135.168 MHz and signed off at both
+       grades, with the trees, hold, power, spares, chains and windows of release 1.4 kept.
+     - serious
+     - Setup +0.076 ns at 135.168 MHz and +0.163 ns at 122.88 MHz, hold +0.083 ns, skew at most
+       0.470 ns, power 85.44 and 77.67 mW (aims 86.2 and 81.34 mW).
+     - release runs of agraffe_isu and agraffe_isu_135, own checks
+   * - D6-11
+     - Aim 5, fill in the timing: grounded fill cost 102.8 ps of setup in the derivative, and its
+       timing was no check.
+     - serious
+     - Fill keeps 1.0 um from clock and near-critical nets and 0.5 um clear above and below them.
+       make layout-fill-timing runs in the sign-off of every configuration and fails on negative
+       slack or on more than 25 ps of setup lost at the slow corner.
+     - make layout-fill-timing, make layout-fill-timing-fault, make density
+   * - D6-12
+     - Aim 6, release: three configurations signed off from clean clones, with hand-off views of
+       the grade and the CI's early check of all three.
+     - serious
+     - make signoff-agraffe_isu-grades and make signoff-agraffe_isu_2ch with --release, make
+       handoff GRADE=135, and the CI's early check of agraffe_isu_135.
+     - record release_1_5

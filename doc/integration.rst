@@ -92,8 +92,9 @@ block, so the chip's timing at the faster grade leaves it less of each period.
 Release 1.5 moves no pin and no SRAM, and keeps the outlines and die areas of release 1.4, so the
 pin tables and the abstracts' pin shapes are unchanged. At the speed grade the read clocks of the four 512-word SRAMs reach them up to 0.47 ns ahead of the
 latest register of clk_dsp (specification, section Speed grade). This is inside the block and
-changes nothing at its pins. The Liberty views of both grades come from the same netlist and SPEF,
-and differ only in the constraints that they were written from.
+changes nothing at its pins. The Liberty views of both grades come from the same netlist and SPEF, and
+the release runs wrote them byte for byte alike, since no arc depends on the period. The grades
+differ only in their constraints.
 
 Clock relation
 --------------

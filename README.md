@@ -4,21 +4,86 @@ Agraffe-ISU is the narrowband interference suppressor and spread interferer canc
 wideband GNSS channel, built as one hardened block (`agraffe_isu`) in IHP SG13G2. It takes 10-bit
 interleaved I/Q at 61.44 MHz on clk_adc, cancels a tracked spread interferer in the time domain,
 excises narrowband interference in a 256-point FFT at 122.88 MHz on clk_dsp, and sends cleaned
-8-bit I/Q to the correlators once every fourth clk_dsp cycle at a fixed latency. Seven SRAMs are
+8-bit I/Q to the correlators once every fourth clk_dsp cycle at a fixed latency. From release 1.5 the
+block's layout is closed at a speed grade of 135.168 MHz (clk_adc 67.584 MHz, 33.792 MS/s complex)
+and signed off at both grades in the same pins and outline (`agraffe_isu` and `agraffe_isu_135`). Seven SRAMs are
 used in the built configuration (one canceller channel, NUM_CHANNELS = 1). A two-channel derivative,
 `agraffe_isu_2ch` with eight SRAMs, is built from the same RTL beside it (section Two-channel
 derivative).
 
 ![Routed floorplan: standard cells coloured by unit, SRAMs labelled, L outline with the notch at the south-west](doc/images/agraffe_isu_floorplan.png)
 
-The picture shows the routed design of release 1.4 (2560 x 1580 um, notch 1024 x 553 um at the
+The picture shows the routed design of release 1.5 (2560 x 1580 um, notch 1024 x 553 um at the
 south-west) with the wiring, the fill and the supply grid hidden and the standard cells coloured by
 top-level unit (`make layout-floorplan-image`). The black spots are the 104 spare cell clusters.
 Logic cells without a unit in their name take the unit of the nearest named cell on their nets.
 
 ## Status
 
-Six releases are signed off: release 1.0 of the block `agraffe_isu` (commit 3a611b7), release 1.1
+**Release 1.5 (commits 99bcd49 and 7d58cd1), signed off.** A speed grade of `agraffe_isu` at
+135.168 MHz (7.398 ns) and 67.584 MHz, 1.1 times the base clocks, in the same pins, outline, die
+area, port budgets, latency and throughput. One layout, synthesized and closed at the grade, is
+signed off by two configurations, `agraffe_isu` (122.88 MHz) and `agraffe_isu_135`; the derivative
+stays at 122.88 MHz and is built from the same RTL, which is that of release 1.4 (no path called for
+a change). At the grade only the reads of the 512-word SRAMs failed after placement and the tree
+(record `speed_grade_plan`), so:
+
+- the registers that capture those reads stand beside their SRAMs, and each read clock is taken
+  from higher up its tree, at most 0.55 ns ahead of the latest sink (specification, section Read
+  clocks at the speed grade; record `speed_grade`);
+- the frame lock samplers of `agraffe_isu` stand beside their sources, as in the derivative (the
+  parity sampler, 280 um away, gave release 1.4's worst path; record `release_1_4_paths`);
+- the fill keeps 1.0 um from clock and near-critical nets and 0.5 um clear above and below them,
+  and `make layout-fill-timing` runs in the sign-off of every configuration and fails on negative
+  slack or on more than 25 ps of setup lost at the slow corner (record `fill_keep_out`).
+
+A clean clone of 99bcd49 beside the locked limits ran `make signoff-agraffe_isu
+SIGNOFF_FLAGS=--release` (32 min 20 s) and then `make signoff-agraffe_isu_135
+SIGNOFF_FLAGS=--release` (26 min 14 s), and a clean clone of 7d58cd1 ran `make
+signoff-agraffe_isu_2ch SIGNOFF_FLAGS=--release` (36 min 35 s), which reads no file that differs
+between the two commits. All three ended `SIGNOFF PASS ...: 30 passed`, in every mode at the slow,
+typical and fast corners (runs/, record `release_1_5`, with the md5 of each netlist, DEF and GDS and
+the GDS content md5). `make density` on GDS files of the signed content passed every rule of the
+kit's deck but the open items below. Setup and hold are the worst of all modes and corners.
+
+| Figure | agraffe_isu 1.4 | agraffe_isu 1.5 | agraffe_isu_135 1.5 | agraffe_isu_2ch 1.5 | Aim or limit |
+|---|---|---|---|---|---|
+| Verdict with --release | PASS | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed | SIGNOFF PASS |
+| clk_dsp | 122.88 MHz | 122.88 MHz | 135.168 MHz | 122.88 MHz | |
+| Power, workload | 78.38 mW | 77.67 mW | 85.44 mW | 82.72 mW | 81.34 / 86.2 / 87.46 mW |
+| Clock-tree power | 13.70 mW | 12.89 mW | 14.18 mW | 14.99 mW | reported |
+| Setup / hold | +0.151 / +0.066 ns | +0.163 / +0.083 ns | +0.076 / +0.083 ns | +0.260 / +0.071 ns | met; hold +0.050 ns |
+| Least hold in shift, fast | +0.127 ns | +0.094 ns | +0.094 ns | +0.122 ns | +0.050 ns |
+| clk_dsp insertion / skew, slow | 2.36 / 0.33 ns | 2.50 / 0.47 ns | 2.50 / 0.47 ns | as release 1.4 | 2.7 / 0.6 ns |
+| Grounded fill's setup cost, slow | 11.4 ps | 24.5 ps (shift) | 24.5 ps (shift) | 13.6 ps (shift) | 25 ps |
+| Wire length | 3.19 m | 3.26 m | 3.26 m | 3.94 m | reported |
+| Farthest register from a spare flop | 129.8 um | 140.1 um | 140.1 um | 129.4 um | 150 um |
+| Longest scan chain | 1,200 | 1,200 | 1,200 | 1,391 | 1,200 / 1,400 |
+| Windows without logic | 0 of 652 | 0 of 652 | 0 of 652 | 0 of 815 | none |
+| Views against flat timing | within 15 ps | 5.3 ps | 5.3 ps | within 15 ps | 15 ps |
+| Latency | 2,055 | 2,055 | 2,055 | 2,061 | unchanged |
+
+**Open at release 1.5** (signoff/pending): the kit's TopMetal2 density rule (the chip's layer) and
+the window density rules in the two south-west windows of 800 um of each block, which lie mostly in
+the notch and hold 36.5% to 62.9% of each layer inside the L; they stand in the density
+configurations, not in the release ones. Sign-off extraction does not count the fill, which lies in
+the GDS alone, so the fill's effect on timing is the project's own check with grounded fill (an
+upper bound). agraffe_isu's shift mode comes within 0.5 ps of the 25 ps aim. The items below the
+release 1.4 block that are not marked as closed stay open.
+
+**Release 1.4 stays buildable from commit d0774ad**, which differs from the later tree in the fill,
+the constraints' grades and the layout of agraffe_isu:
+
+    git clone <repository> r14 && cd r14 && git checkout d0774ad
+    make syn layout-final && make syn layout-final DESIGN=agraffe_isu_2ch
+
+The release runs of d0774ad gave the netlists 080a0fdee0296711555c577ccec47c47 and
+cdcfefe39be19d2355de312bc72838e4, the DEFs d8a849f30923ef084b50c3099a6be8b8 and
+839d1f2f83e260dcf7f67a09db969b1c, and the GDS contents b48421d03500905feca648bf59278027 and
+675db911a5499fd0d9836a0a14dae982 (record `release_1_4`). The derivative of release 1.5 has the same
+netlist and DEF.
+
+Releases signed off before 1.5: release 1.0 of the block `agraffe_isu` (commit 3a611b7), release 1.1
 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section Two-channel derivative),
 release 1.2 of both blocks, which recovers power by clock gating, release 1.3 of both blocks, which
 adds spare cells, release 1.3.1 of both blocks, which adds the excision unit's HOLD bit as a
@@ -289,8 +354,8 @@ Open or not measured:
 
 ## Targets and results
 
-The figures of release 1.4 are in the table of section Status (record `release_1_4`). The tables
-below are those of releases 1.2 to 1.3.1, kept for comparison.
+The figures of releases 1.5 and 1.4 are in the tables of section Status (records `release_1_5` and
+`release_1_4`). The tables below are those of releases 1.2 to 1.3.1, kept for comparison.
 
 The figures of each release of `agraffe_isu` come from its release run (records `release_1_3_1`,
 `release_1_3` and `release_1_2`); the own checks' figures (insertion, skew, utilization, scan, views)
@@ -380,7 +445,7 @@ The test command, which `.ci/run` calls:
 It runs, for each block, the bench, coverage and mutants in the sign-off command, synthesis, the
 layout with the placement gate and the floorplan check, the proof of the synthesized netlist against
 the RTL, the layout to the filled GDS with the sign-off command's equiv check of the final netlist
-(`make layout-proof`) and early sign-off of the placed design. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
+(`make layout-proof`) and early sign-off of the placed design, for agraffe_isu at both grades. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
 time, and the last call does the same for the derivative. A clean clone of the release commit d0774ad with an empty HOME and only PATH set ran `.ci/run` in
 35 min 54 s and passed, with 2.9 GB of build on the disk at its end; for its first 18 minutes it
 shared the machine with both release runs. The CI of release 1.3's tree (137c5c3) took 25 min 36 s.
@@ -392,8 +457,10 @@ rows of the density configurations. Earlier CI findings are in records `ci_disk`
 
     make signoff
 
-rebuilds everything from the committed files and signs off both blocks. `make -j2 signoff` runs the
-blocks side by side, and `make signoff-config` with DESIGN runs one. For each it makes synthesis, the
+rebuilds everything from the committed files and signs off the three configurations: agraffe_isu,
+then agraffe_isu_135 on the same layout (`make signoff-agraffe_isu-grades`), and the derivative.
+`make -j2 signoff` runs the two blocks side by side, and `make signoff-config` with DESIGN (and
+GRADE=135 for the speed grade) runs one. For each it makes synthesis, the
 layout to the filled GDS (`make layout-final`), the feed points of the IR analysis, the hand-off
 views, the own checks (`make own-checks`: four-state reset, both clock controller netlists, scan
 shift of the routed netlist, floorplan and scan check, logic in every placement window, routed
@@ -403,7 +470,7 @@ rules, on the filled GDS of the block that DESIGN names. `SIGNOFF_FLAGS=--record
 runs are compared with to runs/signoff.csv. `make docs` builds the documents in doc/.
 
 `make handoff` writes the views of the routed block that the chip's top level needs into
-build/handoff/. It reads the finished database and starts no layout stage.
+build/handoff/, and `make handoff GRADE=135` those of the speed grade into build/handoff_135/. It reads the finished database and starts no layout stage.
 
 | File | Contents |
 |---|---|
