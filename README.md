@@ -77,11 +77,12 @@ the constraints' grades and the layout of agraffe_isu:
     git clone <repository> r14 && cd r14 && git checkout d0774ad
     make syn layout-final && make syn layout-final DESIGN=agraffe_isu_2ch
 
-The release runs of d0774ad gave the netlists 080a0fdee0296711555c577ccec47c47 and
+A clean clone of d0774ad ran these two commands on 2026-12-24 (10 min 42 s and 12 min 51 s on eight
+threads) and gave the netlists 080a0fdee0296711555c577ccec47c47 and
 cdcfefe39be19d2355de312bc72838e4, the DEFs d8a849f30923ef084b50c3099a6be8b8 and
 839d1f2f83e260dcf7f67a09db969b1c, and the GDS contents b48421d03500905feca648bf59278027 and
-675db911a5499fd0d9836a0a14dae982 (record `release_1_4`). The derivative of release 1.5 has the same
-netlist and DEF.
+675db911a5499fd0d9836a0a14dae982 (`scripts/gds_content_md5.py`), each equal to record
+`release_1_4`. The derivative of release 1.5 has the same netlist and DEF.
 
 Releases signed off before 1.5: release 1.0 of the block `agraffe_isu` (commit 3a611b7), release 1.1
 of the two-channel derivative `agraffe_isu_2ch` (commit 89937a3, section Two-channel derivative),
@@ -446,13 +447,12 @@ It runs, for each block, the bench, coverage and mutants in the sign-off command
 layout with the placement gate and the floorplan check, the proof of the synthesized netlist against
 the RTL, the layout to the filled GDS with the sign-off command's equiv check of the final netlist
 (`make layout-proof`) and early sign-off of the placed design, for agraffe_isu at both grades. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
-time, and the last call does the same for the derivative. A clean clone of the release commit d0774ad with an empty HOME and only PATH set ran `.ci/run` in
-35 min 54 s and passed, with 2.9 GB of build on the disk at its end; for its first 18 minutes it
-shared the machine with both release runs. The CI of release 1.3's tree (137c5c3) took 25 min 36 s.
-The fill stage, which `make layout-proof` now needs through the final layout, took 450 s of the
-derivative's part (7_fill.rpt), so the CI's content is kept but its run time is not: it grew by
-about the two fill stages. Later commits change only documents, tools/README.rst and signoff/pending
-rows of the density configurations. Earlier CI findings are in records `ci_disk` and
+time, and the last call does the same for the derivative. A clean clone of the release commit 99bcd49 with an empty HOME and only PATH set ran `.ci/run` in
+38 min 56 s and passed, within the hour that release 1.5 aims at, with 2.9 GB of build on the disk
+at its end; it shared the machine with a rebuild of release 1.4. At release 1.4 the CI took 35 min
+54 s against 25 min 36 s for release 1.3's tree, because `make layout-proof` builds the filled GDS;
+that aim of release 1.4 was missed and is superseded by the hour. Later commits change only
+documents and the pin tables' hashes. Earlier CI findings are in records `ci_disk` and
 `eco_configurations`.
 
     make signoff
