@@ -88,8 +88,9 @@ final layout.
    =======  ======  =========  ========  =======  =======  =======
 
 In shift the adc tree's input is still delayed against the dsp tree for the
-crossing paths. Least hold in shift at the fast corner is read in the
-release runs.
+crossing paths, bounded by the shift skew with the SRAM pins counted. Least
+hold in shift at the fast corner is +0.094 ns in the release runs (+0.127 ns
+in release 1.4), above the +0.050 ns limit.
 
 3 Power
 =======
