@@ -25,7 +25,7 @@ Logic cells without a unit in their name take the unit of the nearest named cell
 area, port budgets, latency and throughput. One layout, synthesized and closed at the grade, is
 signed off by two configurations, `agraffe_isu` (122.88 MHz) and `agraffe_isu_135`; the derivative
 stays at 122.88 MHz and is built from the same RTL, which is that of release 1.4 (no path called for
-a change). At the grade only the reads of the 512-word SRAMs failed after placement and the tree
+a change, so the RTL freeze holds and is confirmed at 99bcd49). At the grade only the reads of the 512-word SRAMs failed after placement and the tree
 (record `speed_grade_plan`), so:
 
 - the registers that capture those reads stand beside their SRAMs, and each read clock is taken
@@ -389,8 +389,8 @@ from the same layouts in the release clones.
 
 ![Routed floorplan of the derivative: standard cells coloured by unit, the two channels apart](doc/images/agraffe_isu_2ch_floorplan.png)
 
-The picture shows the routed layout of release 1.4, made by `make layout-floorplan-image
-DESIGN=agraffe_isu_2ch`. Without channel regions the cells reach every part of the east body between
+The picture shows the routed layout of release 1.4, which release 1.5 repeats with the same DEF,
+made by `make layout-floorplan-image DESIGN=agraffe_isu_2ch`. Without channel regions the cells reach every part of the east body between
 the code memories, and the black spots are the 117 spare cell clusters.
 
 `agraffe_isu_2ch` is the released RTL with NUM_CHANNELS = 2, selected by the define AGRAFFE_ISU_2CH
