@@ -13,25 +13,8 @@ set timing $::env(TIMING_DIR)
 set report $::env(REPORT)
 set count  [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 40}]
 
-set session [open $timing/sta.tcl]
-set found {}
-foreach line [split [read $session] \n] {
-  if {[regexp {^set ::so::(libs|spef|odb) (.*)$} $line -> key value]} {
-    eval set inputs($key) $value
-    lappend found $key
-  }
-}
-close $session
-foreach key {libs spef odb} {
-  if {$key ni $found} { error "path_parts: $timing/sta.tcl names no $key" }
-}
-
-suppress_message STA 1212
-foreach library $inputs(libs) { read_liberty $library }
-read_db $inputs(odb)
-read_spef $inputs(spef)
-set_cmd_units -time ns -capacitance fF -resistance kohm
-read_sdc $timing/effective.sdc
+source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
+load_signoff_session $timing path_parts
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 

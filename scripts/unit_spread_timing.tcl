@@ -4,22 +4,8 @@
 set timing $::env(TIMING_DIR)
 set out    $::env(OUT_DIR)
 
-# session inputs
-set session [open $timing/sta.tcl]
-foreach line [split [read $session] \n] {
-  if {[regexp {^set ::so::(libs|spef|odb) (.*)$} $line -> key value]} { eval set inputs($key) $value }
-}
-close $session
-foreach key {libs spef odb} {
-  if {![info exists inputs($key)]} { error "unit_spread_timing: $timing/sta.tcl names no $key" }
-}
-
-suppress_message STA 1212
-foreach library $inputs(libs) { read_liberty $library }
-read_db $inputs(odb)
-read_spef $inputs(spef)
-set_cmd_units -time ns -capacitance fF -resistance kohm
-read_sdc $timing/effective.sdc
+source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
+load_signoff_session $timing unit_spread_timing
 
 # groups
 # Only registers and macros keep hierarchical names, so the groups are
