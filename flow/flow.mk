@@ -151,9 +151,20 @@ $(KEEP_OUT_DIR)/%.shapes: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_fina
 	test -s $@
 	grep '^critical_shapes:' $(LAYOUT_LOGS)/7_keep_out_$*.log
 
-$(LAYOUT_FILLED_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/fill_shapes.py $(KEEP_OUT_SHAPES)
+# The finish step writes the routed GDS again at every call, with the same
+# content and new dates, so the fill follows the content md5 of that file
+# (scripts/gds_content_md5.py), which is rewritten only when it changes.
+LAYOUT_ROUTED_GDS     := $(LAYOUT_RESULTS)/6_final.gds
+LAYOUT_ROUTED_CONTENT := $(LAYOUT_RESULTS)/6_final.gds.md5
+
+$(LAYOUT_ROUTED_CONTENT): $(LAYOUT_ROUTED_GDS) scripts/gds_content_md5.py
+	python3 scripts/gds_content_md5.py $< | cut -d ' ' -f 1 > $@.new
+	test -s $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_FILLED_GDS): $(LAYOUT_ROUTED_CONTENT) flow/fill_shapes.py $(KEEP_OUT_SHAPES)
 	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
-	python3 flow/fill_shapes.py --gds $< --top $(DESIGN) --out $(@D)/7_fill.part.gds \
+	python3 flow/fill_shapes.py --gds $(LAYOUT_ROUTED_GDS) --top $(DESIGN) --out $(@D)/7_fill.part.gds \
 	    $(addprefix --keep-out ,$(KEEP_OUT_SHAPES)) \
 	    --report $(LAYOUT_REPORTS)/7_fill.rpt --jobs $(LAYOUT_CORES) 2>&1 | tee $(LAYOUT_LOGS)/7_fill.log; \
 	    test $${PIPESTATUS[0]} -eq 0
