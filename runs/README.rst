@@ -486,6 +486,36 @@ placed design. Utilization is that area over the L-shaped core.
      - 0
      - not read
      - 53.8%
+   * - release_1_5
+     - 99bcd49, agraffe_isu at 122.88 MHz on the layout of the speed grade, 52,166 cells, filled GDS
+     - 6_final
+     - +0.163
+     - 0.00
+     - +0.083
+     - not read
+     - 0
+     - 1.087
+     - not read
+   * - release_1_5 135
+     - 99bcd49, agraffe_isu_135 at 135.168 MHz, the same layout
+     - 6_final
+     - +0.076
+     - 0.00
+     - +0.083
+     - not read
+     - 0
+     - 1.087
+     - not read
+   * - release_1_5 D
+     - 7d58cd1, agraffe_isu_2ch, the DEF of release 1.4 with the new fill
+     - 6_final
+     - +0.260
+     - 0.00
+     - +0.071
+     - not read
+     - 0
+     - 1.286
+     - not read
    * - speed_grade A
      - 7398 ps clk_dsp, 512-word read clocks one tree level early, read registers at their SRAMs
      - 6_final
@@ -632,3 +662,7 @@ table shows.
      - 3d38250 and later
      - three layout runs at 135.168 MHz; with the read clocks taken early and the read registers at
        their SRAMs, setup +0.076 ns at the grade and +0.163 ns at the base grade, power 85.44 mW
+   * - release_1_5
+     - 99bcd49 and 7d58cd1
+     - all three configurations SIGNOFF PASS with --release from clean clones; density runs open only
+       on the pending rows; md5s and a table against release 1.4
