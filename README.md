@@ -451,8 +451,11 @@ time, and the last call does the same for the derivative. A clean clone of the r
 38 min 56 s and passed, within the hour that release 1.5 aims at, with 2.9 GB of build on the disk
 at its end; it shared the machine with a rebuild of release 1.4. At release 1.4 the CI took 35 min
 54 s against 25 min 36 s for release 1.3's tree, because `make layout-proof` builds the filled GDS;
-that aim of release 1.4 was missed and is superseded by the hour. Later commits change only
-documents and the pin tables' hashes. Earlier CI findings are in records `ci_disk` and
+that aim of release 1.4 was missed and is superseded by the hour. Later commits change documents,
+the pin tables' hashes, one shared loader of the report scripts, and the fill stage's trigger, which
+follows the routed GDS's content md5 in place of its date (5649835). That last change was run by two
+calls of `make layout-final` in the working tree (the second took 32 s and left the signed GDS
+content), not by the CI. Earlier CI findings are in records `ci_disk` and
 `eco_configurations`.
 
     make signoff
