@@ -332,7 +332,9 @@ Offset        Name                   Access  Reset      Contents
 0x001         status                 R       0          0 busy, 1 running, 2 start armed, 3 stop armed,
                                                         4 carrier aiding armed, 5 code aiding armed,
                                                         6 bit aiding armed, 8 bit of the latest decided
-                                                        or aided period, 0 after a start or a lock
+                                                        or aided period, read from requests six or more
+                                                        cycles after its sample at position D - 9 was on
+                                                        ``in_*``, 0 after a start or a lock
 0x002         code length            RW*     1023       13:0 chips, 1 to 14,336, refused for zero, for
                                                         values above 14,336 and for 32k + 1 with k of 1
                                                         or more
@@ -351,7 +353,8 @@ Offset        Name                   Access  Reset      Contents
                                                         is read from requests three or more cycles after
                                                         its update sample was on ``in_*``
 0x0F0         start at count         RW*     0          writes 31:0 sample count, reads 19:0 the count of
-                                                        the last start or stop armed
+                                                        the last start or stop write that was taken, also
+                                                        of a stop that armed nothing
 0x0F1         start at once          W*      0          any value
 0x0F2         stop at count          RW      0          the same register as 0x0F0
 0x0F3         stop at once           W       0          any value
@@ -370,8 +373,8 @@ The count registers keep bits 19:0 of the sample count. Offsets 0x9C0 to 0x9FF h
 refuse writes. The NCO registers read the running NCO, which moves on first reads and holds its last state
 after a stop, so they must be written again before the next start. A register write is taken in its request
 cycle and a read returns the state one cycle later, so both see the samples up to the one on ``in_*`` in
-the request cycle. The amplitude (0x00E) is the exception, as its row states. The code memory cannot be
-read back, and a read of it is refused.
+the request cycle. The amplitude (0x00E) and status bit 8 are the exceptions, as their rows state. The
+code memory cannot be read back, and a read of it is refused.
 
 Reset and restart
 ~~~~~~~~~~~~~~~~~

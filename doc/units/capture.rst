@@ -213,8 +213,9 @@ Offset Name          Access Reset      Bits   Meaning
 ====== ============= ====== ========== ====== ===========================================================
 0x000  CONTROL       rw     0          0      LOCK_ENABLE, lock the frame at the next change
                                        1      EDGE_SELECT, 0 rising edge, 1 falling edge
-0x001  LOCK_STATUS   r      0x00000002 0      LOCKED, the frame is locked (``frame_run``)
-                                       1      ADC_RESET, the adc reset level as seen on clk_dsp
+0x001  LOCK_STATUS   r      0          0      LOCKED, the frame is locked (``frame_run``)
+                                       1      ADC_RESET, the adc reset level as seen on clk_dsp, 1
+                                              while the adc domain is in reset, as at power-up
                                        2      FALLING, falling-edge sample in the lock cycle
                                        3      RISING, rising-edge sample in the lock cycle
                                        4      FALLING_BEFORE, falling-edge sample one cycle before

@@ -86,8 +86,8 @@ module short_reset_tb;
   };
 
   // Reset values after a dsp reset, with adc_rst_n high. LOCK_STATUS
-  // resets to 0x0000_0002, but its ADC_RESET bit follows the synchronized
-  // adc reset level from the first edge after the release, so it reads 0.
+  // resets to 0; its ADC_RESET bit reads 1 only while the adc domain is
+  // in reset.
   word_list_t command_reset  = '{32'h4147_0100 | NUM_CHANNELS, 32'h0000_0002, 32'd0, 32'd0, 32'd0};
   word_list_t capture_reset  = '{32'd0, 32'd0, 32'd0, 32'd0};
   word_list_t excision_reset = '{32'h0000_0430, 32'd8, 32'hFFFF_FFFF, 32'h0000_1000, 32'hFFFF_FFFF, 32'd0};

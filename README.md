@@ -66,12 +66,10 @@ at both grades is the parity lock sampler's bound of 1.0 ns, which does not depe
 
 **Open at release 1.6** (signoff/pending and record `release_1_6`): the density rows (TopMetal2 and
 the two windows over the notch), which stand in the density configurations, the tool rows, and the
-rows hold-margin, lock-status-reset-doc and short-reset-netlist for the three points below. The least hold slack is +0.046 ns in agraffe_isu (shift, fast corner) and +0.037 ns in the
-derivative (func, fast corner), under the aim of +0.050 ns of record `shift_hold`; sign-off's limit is
-met, with the 0.05 ns of hold uncertainty already taken off. The capture unit's register table gives
-LOCK_STATUS a reset value of 0x0000_0002, but after a dsp reset alone the bit reads 0, because it
-clears at the first edge after the release; the table is not yet mended. The short dsp reset is
-simulated on the RTL only. `make density` ran on the release GDS of each clone after the release and
+rows hold-margin and short-reset-netlist for the two points below. The least hold slack is +0.046 ns
+in agraffe_isu (shift, fast corner) and +0.037 ns in the derivative (func, fast corner), under the aim
+of +0.050 ns of record `shift_hold`; sign-off's limit is met, with the 0.05 ns of hold uncertainty
+already taken off. The short dsp reset is simulated on the RTL only. `make density` ran on the release GDS of each clone after the release and
 ended OPEN with only the pending rows failing (39 and 47 min). The stricter antenna deck (`make layout-antenna-strict`) found no violation in
 agraffe_isu's release GDS (19 min 53 s) and none in the derivative's (24 min 49 s).
 
@@ -511,7 +509,8 @@ time, and the last call does the same for the derivative. A clean clone of dd101
 set ran `.ci/run` in 39 min 1 s on 2026-12-25 and passed, with the short dsp reset simulation and
 the early check of all three configurations, beside the stricter antenna runs of release 1.6. It
 installed python3-docutils, which the machine lacked (tcl was present). Later commits change
-documents and open items, fold the two negative-slack cases of `make layout-fill-timing-fault` into
+documents and open items (among them three channel and capture register statements, with a comment of
+the short dsp reset testbench; that simulation ran again on 2026-12-25 and passed), fold the two negative-slack cases of `make layout-fill-timing-fault` into
 one loop (run again, both refused), and make the controller netlist once for both grades (both
 grades' runs and the faulty netlists run again with the same results); neither target is in the CI.
 Earlier CI findings are in records `ci_disk` and
