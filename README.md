@@ -504,17 +504,18 @@ It runs, for each block, the bench, coverage and mutants in the sign-off command
 reset simulation, synthesis, the
 layout with the placement gate and the floorplan check, the proof of the synthesized netlist against
 the RTL, the layout to the filled GDS with the sign-off command's equiv check of the final netlist
-(`make layout-proof`) and early sign-off of the placed design, for agraffe_isu at both grades. `make clean` then removes the first block's build, so that the disk holds one block's layouts at a
-time, and the last call does the same for the derivative. A clean clone of dd1010c, the release commit of agraffe_isu_135, with an empty HOME and only PATH
-set ran `.ci/run` in 39 min 1 s on 2026-12-25 and passed, with the short dsp reset simulation and
-the early check of all three configurations, beside the stricter antenna runs of release 1.6. It
-installed python3-docutils, which the machine lacked (tcl was present). Later commits change
-documents and open items (among them three channel and capture register statements, with a comment of
-the short dsp reset testbench; that simulation ran again on 2026-12-25 and passed), fold the two negative-slack cases of `make layout-fill-timing-fault` into
-one loop (run again, both refused), and make the controller netlist once for both grades (both
-grades' runs and the faulty netlists run again with the same results); neither target is in the CI.
-Earlier CI findings are in records `ci_disk` and
-`eco_configurations`.
+(`make layout-proof`) and early sign-off of the placed design, for agraffe_isu at both grades.
+`make clean` then removes the first block's build, so that the disk holds one block's layouts at a
+time, and the last call does the same for the derivative. A clean clone of a655b2f with an empty HOME
+and only PATH set ran `.ci/run` in 30 min 50 s on 2026-12-25 and passed, with the short dsp reset
+simulation, the proofs of both final netlists and the early check of all three configurations; a655b2f
+differs from the release commits only in documents, open items, a comment of the short dsp reset
+testbench, and two targets outside the CI (`make layout-fill-timing-fault`, whose two negative-slack
+cases now run in one loop and are both still refused, and the controller netlist made once for both
+grades, whose runs and faulty netlists gave the same results). An earlier CI run, on a clean clone
+of dd1010c (the release commit of agraffe_isu_135), passed in 39 min 1 s and installed
+python3-docutils, which the machine lacked. Later commits change only the open items and this
+README. Earlier CI findings are in records `ci_disk` and `eco_configurations`.
 
     make signoff
 
