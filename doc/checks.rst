@@ -12,7 +12,7 @@ Project checks
 The checks below cover what the sign-off command does not measure: the four-state reset simulation of
 the whole block, the short dsp reset simulation, the netlist simulations of the two clock controllers, the scan shift simulation and
 the routed shapes against the L outline, the spread of logic over the rows, proofs that two surviving mutants of the canceller
-channel change no port, and the kit's antenna rules with diffusion counted layer by layer. Each simulation is a testbench in ``tb/checks`` with helpers in ``scripts/checks``, and each has been seen to fail
+channel change no port, and the kit's antenna rules with diffusion counted layer by layer. Each simulation is a testbench in ``tb/checks`` with its scripts in ``scripts/checks``, and each has been seen to fail
 on a faulty input, as recorded in its last table. A run passes only when the simulator exits with code 0
 and its log holds the testbench's line ``CHECK PASS``. A missing input, a compile error or a run that
 ends early is a failure.

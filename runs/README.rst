@@ -676,3 +676,11 @@ table shows.
      - three layouts at the speed grade: the builder's clock slew aim split the leaf clusters and
        missed the power goal by 0.52 mW; leaves at 0.1 ns and every level for the read clocks meet it
        (85.00 mW, +0.131 ns); all three configurations SIGNOFF PASS with --release from clean clones
+   * - release_1_6, section 5
+     - a655b2f
+     - after three register statements of the documents were mended, CI passed on a clean clone
+       with an empty HOME in 30 min 50 s
+   * - tool_rows_retry, a655b2f
+     - a655b2f
+     - both 'tool:' rows tried again: a thirteenth bench run still fails design, and the equivalence
+       checker ends INCONCLUSIVE on the placed netlist (342 registers without a partner); both rows stay

@@ -132,3 +132,14 @@ windows over the notch), in 2,345 s and 2,832 s. Inside the L those windows hold
 Activ and 40.0% to 61.3% of Metal1 to Metal5 in agraffe_isu, and 39.5% and 36.8% and 42.5% to
 63.1% in the derivative (the deck's own marker text). The short dsp reset is simulated
 on the RTL only.
+
+5 Documents after the release
+=============================
+
+Commit a655b2f changes three register statements of the documents (channel count register 0x0F0,
+channel status bit 8, capture LOCK_STATUS reset value) and a comment of the short dsp reset
+testbench; no RTL or layout changes. ``make checks-short-reset`` passed again, and a clean clone of
+a655b2f ran ``.ci/run`` with an empty HOME and only PATH set in 30 min 50 s and passed, with the
+proofs of both final netlists and the early check of all three configurations. The placed netlist
+of agraffe_isu in that clone has the md5 74097b4339b4562eb86c7fd0c9d49319, the same as the
+machine's own build of the release layout.

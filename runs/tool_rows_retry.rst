@@ -28,7 +28,26 @@ own-layout-proof
     was refused because 8,301 of its 9,453 storage cells have no reset (Flow tools, section
     Equivalence).
 
+Retry at a655b2f
+----------------
+
+Both rows were tried again on 2026-12-25 at a655b2f, with the same sign-off command (1.6d) and
+equivalence checker (0.14.0) as at release 1.6.
+
+extra-runs-2ch
+    The scratch copy with lock_falling as a thirteenth run::
+
+        FAIL  design       13 of 14 items passed, 1 s
+                fail bench/runs: 13 runs (at most 12)
+        PASS  bench        18 of 18 items passed, 9 s
+
+own-layout-proof
+    The layout job on agraffe_isu's placed netlist (md5 74097b43…) ended INCONCLUSIVE with unmatched
+    registers: 342 registers without a partner, 141 spare flip-flops and 115 cloned clock gates
+    among them, and 110 points not compared in full. The proof of the synthesized netlist
+    (4d47ea76…) against the RTL in the same run ended EQUIVALENT.
+
 2 Outcome
 =========
 
-Both rows stay in signoff/pending, with the retry written into each.
+Both rows stay in signoff/pending, with the retries written into each.

@@ -64,6 +64,10 @@ at both grades is the parity lock sampler's bound of 1.0 ns, which does not depe
 | Longest scan chain | 1,200 | 1,200 | 1,200 | 1,200 | 1,391 | 1,391 | 1,200 / 1,400 |
 | Latency | 2,055 | 2,055 | 2,055 | 2,055 | 2,061 | 2,061 | unchanged |
 
+**After release 1.6** three register statements of the documents were brought into line with the
+design: the channel's count register 0x0F0 and status bit 8, and the reset value of the capture
+unit's LOCK_STATUS (record `release_1_6`, section 5). No RTL or layout changed.
+
 **Open at release 1.6** (signoff/pending and record `release_1_6`): the density rows (TopMetal2 and
 the two windows over the notch), which stand in the density configurations, the tool rows, and the
 rows hold-margin and short-reset-netlist for the two points below. The least hold slack is +0.046 ns
