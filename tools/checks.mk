@@ -106,8 +106,10 @@ ifeq ($(PERIOD_adc),)
 endif
 
 # The netlist and its delays serve every grade; the runs of the speed
-# grade have a folder of their own.
+# grade have a folder of their own, and are redone when the periods'
+# source changes.
 CONTROLLER_RUN_DIR := $(CONTROLLER_DIR)$(GRADE_SUFFIX)
+CONTROLLER_PERIOD_SOURCES := constraints/clocks.tcl scripts/checks/grade_periods.tcl
 
 $(CONTROLLER_DIR)/clock_controller.v: $(CONTROLLER_SYNTH) $(CONTROLLER_RTL)
 	mkdir -p $(@D)
@@ -135,7 +137,7 @@ endef
 CONTROLLER_RUNS := $(foreach controller,dsp adc,$(controller)_zero \
                      $(foreach corner,$(CORNERS),$(controller)_$(corner)))
 
-$(CONTROLLER_RUN_DIR)/%_zero.pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_TB)
+$(CONTROLLER_RUN_DIR)/%_zero.pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_TB) $(CONTROLLER_PERIOD_SOURCES)
 	mkdir -p $(@D)
 	$(call controller_zero_delay,$*,$<,$(@:.pass=.log)) || { tail -20 $(@:.pass=.log); exit 1; }
 	$(call expect_pass,$(@:.pass=.log))
@@ -143,7 +145,8 @@ $(CONTROLLER_RUN_DIR)/%_zero.pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTRO
 
 # timed run rule: $(1) dsp or adc, $(2) corner
 define controller_timed_rule
-$(CONTROLLER_RUN_DIR)/$(1)_$(2).pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DIR)/clock_controller.$(2).sdf $(CONTROLLER_TB)
+$(CONTROLLER_RUN_DIR)/$(1)_$(2).pass: $(CONTROLLER_DIR)/clock_controller.v $(CONTROLLER_DIR)/clock_controller.$(2).sdf $(CONTROLLER_TB) \
+    $(CONTROLLER_PERIOD_SOURCES)
 	mkdir -p $$(@D)
 	$$(call controller_timed,$(1),$$<,$(CONTROLLER_DIR)/clock_controller.$(2).sdf,$$(@:.pass=.log),$$(@:.pass=.tsv)) \
 	    || { tail -20 $$(@:.pass=.log); exit 1; }
