@@ -421,9 +421,8 @@ specification, section Command unit, relates to the cycle in which its word is t
        fields of a register are sampled in the same cycle. The amplitude of a channel (0x00E) is
        loaded at the end of pipeline cycle 3 of its update sample, so a new amplitude is read from
        requests three or more cycles after that sample was on the channel's input. Bit 8 of a
-       channel's status (0x001) takes the bit of a period six cycles after the sample at position
-       D - 9 of that period, so the new bit is read from requests six or more cycles after that
-       sample was on the channel's input.
+       channel's status (0x001) shows the bit of a period from requests six or more cycles after
+       the sample at position D - 9 of that period was on the channel's input.
    * - Read of several registers in one packet
      - The reads are made one at a time, five cycles apart, and are not a snapshot.
    * - Clearing write to a command unit status bit or counter in the cycle of an event
