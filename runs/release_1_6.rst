@@ -142,4 +142,6 @@ testbench; no RTL or layout changes. ``make checks-short-reset`` passed again, a
 a655b2f ran ``.ci/run`` with an empty HOME and only PATH set in 30 min 50 s and passed, with the
 proofs of both final netlists and the early check of all three configurations. The placed netlist
 of agraffe_isu in that clone has the md5 74097b4339b4562eb86c7fd0c9d49319, the same as the
-machine's own build of the release layout.
+machine's own build of the release layout. A clean clone of 90687ac (records of these runs, one interface row
+reworded, the controller runs redone when the periods' source changes) ran ``.ci/run`` the same way
+in 34 min 16 s and passed.

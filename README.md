@@ -518,8 +518,10 @@ testbench, and two targets outside the CI (`make layout-fill-timing-fault`, whos
 cases now run in one loop and are both still refused, and the controller netlist made once for both
 grades, whose runs and faulty netlists gave the same results). An earlier CI run, on a clean clone
 of dd1010c (the release commit of agraffe_isu_135), passed in 39 min 1 s and installed
-python3-docutils, which the machine lacked. Later commits change only the open items and this
-README. Earlier CI findings are in records `ci_disk` and `eco_configurations`.
+python3-docutils, which the machine lacked. A clean clone of 90687ac, which adds the records of
+those runs, a clearer interface row and the controller runs' dependence on the constraints that
+give their periods, ran `.ci/run` the same way in 34 min 16 s and passed. Later commits change only
+this README. Earlier CI findings are in records `ci_disk` and `eco_configurations`.
 
     make signoff
 
